@@ -299,9 +299,9 @@ Writes to read-only or unused addresses are ignored, and reads of unused address
      - [31:8] 0x434C49, [7:4] version 1, [3:0] interpolation lanes
      - 0x434C_4912 (two lanes)
 
-Unused bits read 0. A field written outside its range is limited when a slot takes it: S above 14 is used as
-written (the accumulation saturates), P0 or P1 of 7 is used as 6, and N of 0 or above 48 is used as 48. The
-refresh cycle count is the number of cycles from a refresh's first interpolated value to its last, inclusive,
+Unused bits read 0. A field written outside its range is limited when a slot takes it: S of 15 is used as
+written, P0 or P1 of 7 is used as 6, and N of 0 or above 48 is used as 48. Even at S = 15 an accumulated sum
+stays below 2^31. The refresh cycle count is the number of cycles from a refresh's first interpolated value to its last, inclusive,
 which is 36 N / LANES rounded up.
 
 Partition ports

@@ -74,8 +74,8 @@ bank of the PRB's edge. Bank e holds one 64-bit word per pair and guard PRB:
    symbol 0:  word = sext32(sum)
    symbol s>0: word = sat_32(word + sext32(sum))    for I and Q separately
 
-With at most 14 symbols a sum is at most 168 x 2^22, which fits 32 bits, so the saturation acts only on a
-configuration that breaks that rule.
+With at most 14 symbols a sum is at most 168 x 2^22, which fits 32 bits. Even the largest symbol count that the
+register field holds (15) stays below 2^31, so the saturation is a guard that no legal input reaches.
 
 Each flush is a read-modify-write of 36 words (72 bank cycles), done within the next PRB's 108 cycles. The
 last PRB of a slot is flushed in quad order, and from then on the decay fitter's reads have priority on the bank.

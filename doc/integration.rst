@@ -1,0 +1,96 @@
+Rosewood-CLIE integration notes
+===============================
+
+Rosewood-CLIE is delivered as one hard macro, ``clie_top``, that contains eight copies of the hardened partition
+``clie_part``. The chip connects its clocks, resets, power controller, guard bus, register port and the eight IRC
+ports, and supplies two rails: the always-on VDD and the switched VDD_CLI. Ports and registers are defined in the
+interface document.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - feeds
+     - bumps
+   * - VDD (0.7 V, always on)
+     - the spine, the west strip (guard ingress) and the east strip (IRC ports), the south strip (register port
+       and power control), every isolation clamp and every repeater in the channels
+     - 50 um pitch over the spine and the strips
+   * - VDD_CLI (0.7 V, switched)
+     - the eight partitions
+     - 50 um pitch over the partitions
+   * - VSS
+     - everything
+     - 50 um pitch throughout, alternating with the supply bumps
+
+The board regulator switches VDD_CLI for all eight partitions together. The static drop limit is 3% at 1.25 times
+peak power, shared as 0.6% inside a partition and 1.8% in the top grid at peak power (2.4% in total). Peak power is
+all partitions refreshing while the combiner reads every port.
+
+Reset order at power-up
+-----------------------
+
+1. Ramp VDD with clk_core and clk_reg running, rst_core_n = 0 and rst_reg_n = 0. Every clamp is set by rst_core_n,
+   so the partitions' outputs are held at 0 whatever VDD_CLI does.
+2. Hold rst_core_n low for at least 32 clk_core cycles and rst_reg_n for at least 4 clk_reg cycles, then release
+   them in either order. Release rst_core_n before the first guard beat of a slot, because the beat position of
+   each carrier is counted from that reset.
+3. Program CARRIER_CFG0 and CARRIER_CFG1 for each carrier over the register port. A carrier starts at the first
+   slot boundary after it is enabled.
+4. Power up the partitions as the next section describes.
+
+Partition power sequence
+------------------------
+
+The power controller drives pwr_iso[k] and pwr_rst_n[k] on clk_core. The clamp enable is registered in the top,
+so it acts on the second clk_core edge after pwr_iso[k] rises, and clk_core must run through every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - pwr_iso[k]
+     - pwr_rst_n[k]
+     - VDD_CLI
+     - rule
+   * - power-down
+     - 1
+     - 1, then 0
+     - on
+     - pwr_iso[k] at least two cycles before the rail falls; pwr_rst_n[k] may fall with it
+   * - off
+     - 1
+     - 0
+     - off
+     - beats of the carrier are accepted and discarded; irc_req_ready[k] is 0
+   * - power-up
+     - 1
+     - 0
+     - on
+     - hold pwr_rst_n[k] low for at least 32 cycles after the rail is stable
+   * - release
+     - 0
+     - 1
+     - on
+     - release pwr_iso[k] in the same cycle as pwr_rst_n[k] or later
+
+The partition needs no reprogramming after power-up, because its configuration is kept in the top. Its carrier
+starts again at the next slot, and irc_req_ready[k] rises when its first new table is complete.
+
+Scan
+----
+
+In test, test_mode and scan_en are 1 and scan_clk clocks every flop of both levels. pwr_iso must be held at 0 and
+every partition powered, because the partitions' scan outputs pass through the clamps. The eight clamp-enable
+registers are not in any chain, so they follow pwr_iso during shift.
+
+Abstracts
+---------
+
+The hand-off holds, for each level, the GDS, a LEF abstract, a Liberty timing view for the slow and the fast
+corner, the final netlist, SPEF and the SDC for each mode, and the UPF that describes both supply domains. The
+Liberty views are written one corner per session from an SDC without a driving cell, so that the fast view carries
+the fast clock-to-output.
