@@ -301,8 +301,9 @@ Writes to read-only or unused addresses are ignored, and reads of unused address
 
 Unused bits read 0. A field written outside its range is limited when a slot takes it: S of 15 is used as
 written, P0 or P1 of 7 is used as 6, and N of 0 or above 48 is used as 48. Even at S = 15 an accumulated sum
-stays below 2^31. The refresh cycle count is the number of cycles from a refresh's first interpolated value to its last, inclusive,
-which is 36 N / LANES rounded up.
+stays below 2^31. The refresh cycle count is the number of cycles from a refresh's first interpolated value to its last, inclusive.
+It is 36 N / LANES when the decay fitter keeps one quad ahead of the lanes, which holds for N of 12 or more at
+two lanes with six guard PRBs an edge. With fewer groups the lanes wait for the fitter between quads.
 
 Partition ports
 ---------------

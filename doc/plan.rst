@@ -145,3 +145,562 @@ Four 256 x 128 banks hold two tables: table A in banks 0 and 1, table B in banks
 table are in its first bank and groups 24 to 47 in its second, at address (g mod 24) x 9 + q. The first table
 after reset is written to table A. When a refresh ends, the table just written becomes the one that the reader
 serves, and the next refresh writes the other.
+
+Pipeline and latencies
+----------------------
+
+Every register hop that crosses the spine takes one clk_core cycle, with repeaters only in the spine and the
+channels. Edges are counted as in the interface document: a value loaded at edge n is sampled by the environment
+at edge n+1.
+
+Read path
+~~~~~~~~~
+
+A request accepted at edge A of the top port follows these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - A
+     - east input register (request accepted)
+     - east strip
+   * - A+1
+     - partition input register
+     - partition k, south edge
+   * - A+2
+     - bank address, latched by the SRAM
+     - table bank
+   * - A+3+i
+     - partition output register, beat i
+     - partition k, south edge
+   * - A+4+i
+     - east capture register, behind the clamp
+     - east strip
+   * - A+5+i
+     - port output register
+     - east strip
+
+The combiner samples beat i at edge A+6+i, so the read latency is 6 edges against the specification's 7. The
+spare edge is kept for one spine register. The two spine hops (A to A+1, and A+3+i to A+4+i with the clamp) are
+the longest, about 470 um between the east strip and a partition of the west column. If placed timing shows that
+either cannot be closed in one cycle, a register is added on that leg for every port, and the latency becomes 7
+at every port.
+
+The hop from A+2 to A+3 is the one exception to registering an SRAM output before logic. The four table banks
+share the partition output register, with one select in front of it. The path is the SRAM's clock-to-output of
+218 ps from its typical-only view, 240 ps with the 10% derate, then the select and about 170 um of wire, about
+430 ps of the 813.8 ps period (estimate).
+
+Guard path and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+A guard beat accepted at edge G reaches its partition in three hops. The decision between the skid buffer and
+the broadcast register uses only per-carrier flags that are already registered (in step, credit available), and
+adds no stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+   * - G
+     - skid buffer (beat accepted)
+     - west strip
+   * - G+1
+     - broadcast register, after the decision
+     - west end of the spine
+   * - G+2
+     - staging register of the target carrier
+     - spine, beside partition k
+   * - G+3
+     - input FIFO entry
+     - partition k
+   * - G+4
+     - earliest MAC pop
+     - partition k
+
+Each pop returns one credit over a registered, clamped signal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - P
+     - MAC pops a beat and loads smp_credit
+   * - P+1
+     - credit captured in the west strip
+   * - P+2
+     - carrier's credit count updated
+   * - P+3
+     - next beat of the carrier in the broadcast register
+   * - P+4
+     - staging register
+   * - P+5
+     - FIFO entry written
+   * - P+6
+     - earliest pop of that beat
+
+The loop takes 6 cycles, which is shorter than the MAC's 9 cycles a beat. A single credit would therefore keep
+a MAC busy on a free bus. The FIFO holds four beats and the top starts each carrier with four credits, which lets
+a source send one carrier's beats back to back without stalling the bus at once. With eight carriers in
+rotation each MAC takes one beat every 9 cycles, and the bus reaches 8/9 of a beat per cycle (889 per 1,000
+cycles) against the goal of 800. The FFT itself sends at most 0.8 beats a cycle.
+
+When the bus is saturated every FIFO stays full. A beat then uses the credit of the pop at P, reaches the FIFO at
+P+5 behind three beats and is popped at P+36. In the steady rotation it is accepted at P+1 at the earliest, so
+acceptance to pop takes at most 35 edges, against 4 on an idle bus.
+
+Table latency
+~~~~~~~~~~~~~
+
+The specification bounds the time from the acceptance of a slot's last guard beat to the edge at which the new
+table shows complete at the IRC port by 136 + 1,728 / LANES cycles. The budget below covers the worst case of six
+guard PRBs on each edge, 48 groups and a saturated bus. Only the total is a limit, and the split is the budget
+to which each unit is designed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - edge reached
+   * - ingress hops to the FIFO
+     - 3
+     - G+3
+   * - wait in the full FIFO and pop
+     - 32
+     - G+35
+   * - MAC drain: nine quad cycles and four pipeline stages, into the flush buffer
+     - 13
+     - G+48
+   * - last flush of the first quad: four reads, four writes, read latency 2
+     - 9
+     - G+57
+   * - first fits of quad 0: 24 reads a bank, log2, weighted sum, product with R_n, limit
+     - 32
+     - G+89
+   * - lane pipeline, before the first interpolated value
+     - 7
+     - G+96
+   * - refresh, first value to last (864 at two lanes)
+     - 1,728 / LANES
+     - G+960
+   * - last write into the table bank
+     - 2
+     - G+962
+   * - swap, partition status register, east capture and port register
+     - 4
+     - G+966
+
+The total is 102 + 1,728 / LANES (966 at two lanes), which leaves 34 cycles of the 136. On an idle bus the FIFO
+wait drops to one cycle and the total is 71 + 1,728 / LANES.
+
+A refresh of N groups takes 36 N / LANES cycles, because each lane computes one pair and group a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - refresh at N = 48
+     - table latency limit
+   * - 1
+     - 1,728
+     - 1,864
+   * - 2
+     - 864
+     - 1,000
+   * - 3
+     - 576
+     - 712
+
+The fitter must finish each quad before the lanes need it. A quad needs at most 24 reads a bank (six PRBs of four
+pairs, both banks read in parallel), and at N = 48 with two lanes the lanes spend 4 N / LANES = 96 cycles on a
+quad.
+
+Accumulation flush
+~~~~~~~~~~~~~~~~~~
+
+A PRB is 12 beats. Its sums reach the flush buffer at most once every 12 x 9 = 108 cycles at the MAC's full
+rate (120 at the FFT's rate). The flush of the previous PRB reads and writes 36 words in 72 bank cycles, which
+leaves 36 cycles for the wrapper's read latency and the add. The first symbol of a slot writes without
+reading and takes 36 bank cycles.
+
+Bit widths
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - largest magnitude
+     - width
+   * - product re, im
+     - 2 x 2^30 = 2^31
+     - 33 bits signed, exact
+   * - rounded product
+     - 2^31 / 2^9 = 2^22
+     - 24 bits signed
+   * - PRB ring sum, 12 subcarriers
+     - 12 x 2^22 = 50,331,648, below 2^26
+     - 28 bits signed
+   * - bank word, I and Q
+     - 15 symbols x 12 x 2^22 = 754,974,720, below 2^31
+     - 32 bits signed
+   * - m_r
+     - 2^31 + 2^30
+     - 32 bits unsigned
+   * - L_r
+     - 256 x 31 + 255 = 8,191
+     - 13 bits unsigned
+   * - slope numerator at n = 6
+     - 9 x 8,191 = 73,719
+     - 18 bits signed
+   * - slope s_e
+     - 8,191 (at n = 2)
+     - 16 bits signed
+   * - u = -s_e x d_e, with d_e up to 95
+     - 8,191 x 95 = 778,145, below 2^20
+     - 20 bits unsigned
+   * - ref_e x mant, mant up to 512
+     - 2^31 x 2^9 = 2^40
+     - 42 bits signed (32 by 10 bits)
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+``clie_part`` is a rectangle of aspect 1.6 at 56% utilization, where utilization is the SRAM and cell area over
+the outline. The outline is set from the first synthesis. Until the flow reports the cell area, the outline rests
+on an estimate of about 4,800 um2 of cells, of which about 8,000 scan flops (SDFHx1, 1.35 x 0.27 um) take 2,916 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - table banks, 4 x fakeram_256x128 (16.72 x 84 um)
+     - 5,617.9 um2
+   * - accumulation banks, 2 x fakeram_256x64 (16.72 x 42 um)
+     - 1,404.5 um2
+   * - SRAM total
+     - 7,022.4 um2
+   * - cells (estimate)
+     - 4,800 um2
+   * - outline at 56%, aspect 1.6
+     - 114.9 x 183.8 um
+   * - outline chosen
+     - 115.2 x 184.32 um (21,233.7 um2)
+   * - utilization with the estimate
+     - 55.7%, room for 4,868 um2 of cells at 56%
+
+The width is a multiple of 0.576 um, the common period of the vertical tracks (M1 and M3 at 0.036 um, M5 at
+0.048 um, M7 at 0.064 um), and the height is a multiple of 0.192 um, the common period of M4 (0.048 um) and M6
+(0.064 um). Every copy placed on those periods in the top then stays on the top's tracks, in R0 and in MX. At
+aspect 1.6 the outline grows in steps of 2.88 um in width and 4.608 um in height, if the first synthesis asks for
+more area. The core is inset 1.08 um, which gives 2,093 sites of 0.054 um and 674 rows of 0.27 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The kit's SRAMs have every signal pin on M4 along their west long edge, and their supply bars on M4 across their
+width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - place
+     - orientation
+   * - table A (banks 0 and 1)
+     - stack of two against the west edge, flush with the north edge, bank 0 on top
+     - MY, pins facing the centre
+   * - table B (banks 2 and 3)
+     - stack of two against the east edge, flush with the north edge, bank 2 on top
+     - R0, pins facing the centre
+   * - accumulation bank, edge 0
+     - north end of the centre column, west of the centre line
+     - R0, pins facing west
+   * - accumulation bank, edge 1
+     - north end of the centre column, east of the centre line
+     - MY, pins facing east
+
+Each macro has a 2 um keep-out, where rows are cut, to leave room for the hold buffers that the SRAM inputs need
+(50 ps of hold in the typical-only view). The stacks are 168 um tall, which leaves about 14 um of rows below them
+along the pin edge. The ingress FIFO, the table reader and the output registers stand along the south pin edge.
+The MAC takes the lower centre, about 80 um wide between the stacks and 140 um tall below the accumulation banks.
+The fitter and the lanes sit in the two gaps of about 23 um between each accumulation bank and its table stack,
+beside the pins of both.
+
+Partition pins and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All pins are on the south edge, which faces the spine, on M3 and M5. They run in data-flow order from west to
+east, with the sample input toward the guard ingress and the read port toward the IRC strip. MX copies in the
+south row keep the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, west to east
+     - pins
+   * - smp_valid, smp_first, smp_data, smp_credit
+     - 259
+   * - cfg_symbols, cfg_prbs0, cfg_prbs1, cfg_groups, cfg_decay0, cfg_decay1, cfg_shift
+     - 44
+   * - rst_n, test_mode, scan_en, scan_in, clk_core, scan_out
+     - 12
+   * - rd_req_valid, rd_req_group, rd_req_ready
+     - 8
+   * - rd_rsp_valid, rd_rsp_miss, rd_rsp_slot, rd_rsp_data
+     - 134
+   * - sts_valid, sts_slot, sts_refresh
+     - 16
+   * - total (317 inputs, 156 outputs)
+     - 473
+
+Pins alternate between M3 and M5 in pairs. At the track pitch a pair needs one 0.144 um period (four M3 tracks,
+three M5 tracks), and the 237 pairs would fit in 34 um. They are spread at three periods, 0.432 um a pair, and
+span 102.4 um of the 115.2 um edge, which gives the partition's routing room to turn each pin toward its logic.
+
+Signals route on M1 to M6. M5 and M6 also carry the partition's straps, and M7 and above are left to the top.
+
+Top level
+~~~~~~~~~
+
+``clie_top`` places the eight partitions in two rows of four about a horizontal spine. The north row holds
+partitions 0 to 3 from west to east, placed R0. The south row holds partitions 4 to 7, placed MX. Both rows
+face the spine with their pin edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - west to east
+     - width (um)
+   * - west strip (guard ingress)
+     - 28.8
+   * - four partitions
+     - 4 x 115.2 = 460.8
+   * - three channels
+     - 3 x 11.52 = 34.56
+   * - east strip (IRC ports)
+     - 25.84
+   * - die
+     - 550.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - south to north
+     - height (um)
+   * - south margin
+     - 6.144
+   * - south row
+     - 184.32
+   * - spine
+     - 75.072
+   * - north row
+     - 184.32
+   * - north margin
+     - 6.144
+   * - die
+     - 456.0
+
+The channels are 11.52 um, within the 12 um limit, so that the partitions' x origins (28.8, 155.52, 282.24 and
+408.96 um) lie on the 0.576 um period. Their y origins (6.144 and 265.536 um) lie on the 0.192 um period.
+
+The spine carries the long horizontal wires on M4 and M6, which give 1 / 0.048 + 1 / 0.064 = 36.46 tracks per um
+of height. Beside the easternmost column it carries the read traffic of the other six partitions (6 x 147 wires:
+140 eastward for the response and table status, 7 westward for the request), the broadcast bus (309 wires: 256
+data, first, eight selects and 44 of configuration) and that column's 280 clamped outputs, about 1,470 wires. The
+spine is sized for the range of 1,300 to 1,700 wires at 62% of its tracks:
+
+.. code-block:: text
+
+   height = 1,700 / (36.46 x 0.62) = 75.2 um, taken as 75.072 um (391 x 0.192 um)
+   tracks = 75.072 x 36.46 = 2,737       1,300 wires use 47.5%, 1,700 use 62%
+
+The other 38% serves the spine's cells (broadcast and staging registers, clamps and repeaters) and its M6
+straps.
+
+The west strip holds the skid buffer, the decision, the credit counts and the beat positions. The guard bus pins
+(261) stand on the west edge beside the spine, in M4 and M6 pairs at 0.384 um, and span 50.3 um of the spine's 75
+um. The east strip holds the IRC input, capture and output registers and the burst accounting, and fans out 148
+pins a port along the east edge, ports 0 to 3 in the north half and ports 4 to 7 in the south half. The 592 pins
+of a half, in M4 and M6 pairs at 0.576 um, span 170.5 um of its 228 um. About 590 wires turn north and as many
+south from the spine into the strip, against 1,660 vertical tracks on M3, M5 and M7 across its 25.84 um (36%).
+
+The 170 south pins (clocks, test, scan, register port, power control and resets) stand in M3 and M5 pairs at
+0.288 um and span 24.5 um of the south edge, centred on the middle channel between columns 1 and 2. The three
+clock pins are in the channel's mouth, and the south margin carries the other pins into the channel. The channel
+then holds 170 vertical wires against 740 tracks on M3, M5 and M7 (23%), beside its VDD straps. Signals in the top
+route on M1 to M7.
+
+Clock tree and port budgets
+---------------------------
+
+Port budgets count from the mean clock arrival at the registers of a level, so insertion delay is not charged
+to a port path. The skew of the port registers is bounded instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - spread of every port register about its level's mean arrival, every corner
+     - 40 ps (5% of 813.8 ps)
+   * - partition insertion at SS
+     - about 200 ps (planned)
+   * - top's arrival at partition k's clock pin
+     - the top's mean arrival less the partition's insertion from its timing view at that corner
+   * - clock-pin slew at typical
+     - 60 ps at most
+
+In ``clie_part`` the tree starts at the clk_core pin on the south edge. The port registers stand along that edge,
+and their leaves are balanced with the rest of the tree. A spine hop sees 5% OCV on the unshared clock branch at
+each end. With about 400 ps on the launching top register's branch and as much on the capturing partition
+register's, that costs 40 ps of the cycle (estimate), and more insertion would cost more. The partition's
+insertion is therefore held near 200 ps at SS.
+
+In ``clie_top`` the clock pins enter the middle channel from the south and the tree root sits at the centre of
+the spine, about 260 um from both the west and the east strip. The port registers stand on three edges up to
+530 um apart, and their branches are balanced with the spine's registers. The tree arrives early at each
+partition's clock pin by the insertion that the partition's timing view gives, which brings the partition's
+registers near the top's mean. The views are written one corner to a session, and from the routed partition,
+because a session with several corners gives the fast view the slow corner's clock-to-output, and the
+partition's latency changes with routing.
+
+At both levels the SRAM clock pins are taken out of the tree build and hung on the register tree afterwards,
+beside the registers that drive and capture them, because the tree builder otherwise puts macros on a separate
+tree with a different arrival. In shift mode the same trees carry scan_clk through the clock multiplexer at
+each root.
+
+Power grid and IR drop
+----------------------
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+   * - clie_part
+     - M1, M2
+     - cell rails, VDD_CLI and VSS
+   * - clie_part
+     - M5
+     - vertical straps 0.12 um wide at a 5.4 um pitch, and straps over each SRAM tied to its M4 supply bars
+   * - clie_part
+     - M6
+     - horizontal straps 0.288 um wide at a 5.4 um pitch, the partition's supply pins
+   * - clie_top
+     - M1, M2, M5, M6
+     - rails and straps of the top's rows in the spine, strips and channels, on VDD
+   * - clie_top
+     - M7
+     - vertical straps 0.544 um wide, VDD_CLI and VSS over the partitions, joining their M6 pins, and VDD and
+       VSS elsewhere
+   * - clie_top
+     - M8, M9
+     - straps 1.6 um wide, VDD_CLI over the partitions and VDD over the spine, strips and channels, VSS
+       throughout
+
+The partition's straps take about 7% of the M5 tracks and 14% of the M6 tracks, which the 56% utilization
+allows for. Each channel has VDD straps of its own, which feed the repeaters and clamps there from the spine and
+from the M9 strap above the channel. M9 is thin (0.4 ohm a square, 0.25 ohm per um of a 1.6 um strap), and
+the drop is therefore read with every bump as a source on the straps beneath it. Bumps stand at a 50 um pitch,
+VDD_CLI and VSS over the partitions and VDD and VSS over the spine and strips.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification allows 3% of static drop at 1.25 times peak power on each of VDD, VDD_CLI and VSS. Static drop
+scales with current, which makes this 2.4% at peak power, shared between the levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - at peak
+     - at 1.25 x peak
+   * - clie_part
+     - 0.6% (4.2 mV)
+     - 0.75% (5.25 mV)
+   * - clie_top
+     - 1.8% (12.6 mV)
+     - 2.25% (15.75 mV)
+   * - total
+     - 2.4% (16.8 mV)
+     - 3% (21 mV)
+
+Peak power is all partitions refreshing while the IRC reads every port. The SRAMs count at 2.4 mW for each
+active 256x128 and 1.4 mW for each active 256x64. During a refresh one table bank is written, the reader reads
+one bank of the other table, and the fitter reads both accumulation banks. The two other table banks are clock
+gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - active banks in a partition
+     - count
+     - power
+   * - table bank being written
+     - 1
+     - 2.4 mW
+   * - table bank read by the IRC
+     - 1
+     - 2.4 mW
+   * - accumulation banks read by the fitter
+     - 2
+     - 2.8 mW
+   * - SRAM part, one partition
+     - 4
+     - 7.6 mW (10.9 mA at 0.7 V)
+   * - SRAM part, eight partitions
+     - 32
+     - 60.8 mW (86.9 mA)
+   * - SRAM part at 1.25 x peak
+     -
+     - 9.5 mW a partition, 76 mW in all
+
+All of it is drawn from VDD_CLI and VSS. The logic part of the peak is not known before the planned power run,
+which takes its activity from the peak window of the top-level workload. Until then, every drop figure that
+includes the logic is an estimate.
+
+Design for test
+---------------
+
+Both levels are full scan. The flow swaps every flop for an SDFHx1, whose only output is inverted. The data
+therefore inverts at every flop of a chain, and a chain's output equals its input when its length is even.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - scan_in, scan_out bits
+     - flops a chain
+   * - partition k, four chains
+     - 4k+3 to 4k
+     - about 2,000
+   * - top, four chains
+     - 35 to 32
+     - about 1,600 (estimate from the register list)
+
+The flops are stitched by placement, and each chain ends on a flop beside its scan_out pin, never on the first
+stage of a synchronizer. In shift mode test_mode selects scan_clk at the root of both of the top's trees, and a
+chain can mix clk_core and clk_reg flops without a lockup latch. The clock gates are opened by scan_en in shift,
+and open while their domain's reset is asserted.
+
+The eight clamp-enable registers are left out of the chains. Every partition output, scan_out included, passes
+its clamp. A clamp-enable register in a chain would take shifted data and clamp the partitions' scan outputs
+during shift. Out of the chains they follow pwr_iso, which the test program holds low with every partition
+powered. These eight registers and the pwr_iso inputs are therefore not covered by scan.
