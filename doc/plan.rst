@@ -704,3 +704,91 @@ The eight clamp-enable registers are left out of the chains. Every partition out
 its clamp. A clamp-enable register in a chain would take shifted data and clamp the partitions' scan outputs
 during shift. Out of the chains they follow pwr_iso, which the test program holds low with every partition
 powered. These eight registers and the pwr_iso inputs are therefore not covered by scan.
+
+Partition port budgets
+----------------------
+
+``clie_part`` is hardened alone, so its pins carry budgets of their own. They count from the mean clock arrival at
+the partition's registers, as the top's do. The top's tree reaches each partition's clock pin early by the
+partition's insertion delay, so registers on both sides of a pin see clk_core at the same mean time, and every hop
+between a top register and a partition register takes exactly one period. The budget of a pin is the top's share
+of that hop, and the partition keeps the rest.
+
+There are two kinds of hop. Samples and slot configuration come from the staging register (``smp_stage``), which
+is placed beside the partition that it feeds. That hop is short, so the partition may use these inputs in logic
+(the FIFO write and its clock-gate enables, the slot sequencer). Read requests come from the east strip, the
+partition reset from the power control in the south strip, and every output goes to the east or the west strip,
+across up to about 500 um of spine. Those inputs are captured by a register at the pin, rst_n included, and every
+output is driven by a register.
+
+The split is worked out at the slow corner (SS, 0.63 V, 100 C) with the 5% derate, from RVT cells without wire.
+Each port register may sit up to 40 ps from its level's mean arrival, and each side keeps that allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (ps)
+     - short input hop
+     - spine input hop
+     - output hop
+   * - clk_core period less 25 setup uncertainty
+     - 788.8
+     - 788.8
+     - 788.8
+   * - budget (top's share)
+     - 300
+     - 600
+     - 550
+   * - top's path
+     - 71 clock to Q, 50 route, 40 offset
+     - 71 clock to Q, 250 route, 40 offset
+     - 63 clamp, 250 route, 40 setup, 40 offset
+   * - top's margin
+     - 139
+     - 239
+     - 157
+   * - inside share
+     - 488.8
+     - 188.8
+     - 238.8
+   * - partition's path
+     - logic, 40 offset
+     - 33 port buffer, 40 setup, 40 offset
+     - 71 clock to QN, 63 BUFx4 into 10 fF, 40 offset
+   * - partition's margin
+     - 448.8 less the logic
+     - 75.8
+     - 64.8
+
+The route figures are estimates before placement: about 50 ps for each 100 um of M6 repeated with BUFx12f (RVT),
+so 250 ps for the longest spine route and 50 ps from a register beside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - dir
+     - func (ps)
+     - shift (ps)
+   * - smp_valid, smp_first, smp_data, cfg_*
+     - in
+     - 300
+     - 4000
+   * - rst_n, rd_req_valid, rd_req_group, scan_in
+     - in
+     - 600
+     - 4000
+   * - test_mode, scan_en
+     - in
+     - held at 0
+     - 4000
+   * - smp_credit, rd_req_ready, rd_rsp_*, sts_*, scan_out
+     - out
+     - 550
+     - 4000
+
+Every minimum delay is 0, every input is driven by BUFx4_ASAP7_75t_R and every output carries 10 fF, as at the
+top. The shift budgets are those of the top's ports and leave 5,975 ps inside at the 10 ns scan_clk period.
+test_mode and scan_en reach every scan flop and clock gate without a register. The flow leaves them free and times
+them at clk_core with a 200 ps budget, which leaves 589 ps for the scan-enable tree. Sign-off holds them at 0 in
+func, so that value binds nothing there.

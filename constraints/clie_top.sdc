@@ -1,0 +1,101 @@
+# mode from signoff, func in the flow
+set mode ""
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set in_flow [expr {$mode eq ""}]
+if {$in_flow} {
+  set mode func
+} elseif {$mode ni {func shift}} {
+  error "clie_top.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "func"} {
+  create_clock -name clk_core -period 813.8 [get_ports clk_core]
+  create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+} else {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+}
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# clie_part is read from a view written at each corner, so it carries no typical-view derate
+
+# test controls
+if {!$in_flow} {
+  set test_level [expr {$mode eq "shift" ? 1 : 0}]
+  # test_mode selects scan_clk at the root of both trees in shift and is 0 in func. The flow leaves both controls
+  # free so that shift paths are repaired for hold against clk_core.
+  set_case_analysis $test_level [get_ports test_mode]
+  set_case_analysis $test_level [get_ports scan_en]
+}
+
+# boundary drive and load
+# timing views are written with TIMING_VIEW set, because write_timing_model would count the driver into every arc
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# port budgets from the mean clock arrival
+if {$mode eq "func"} {
+  set core [at_mean_arrival clk_core]
+  set reg [at_mean_arrival clk_reg]
+
+  # guard bus, west edge
+  set_input_delay {*}$core -max 366 [get_ports -filter "direction == input" gb_*]
+  set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" gb_*]
+  set_output_delay {*}$core -max 366 [get_ports -filter "direction == output" gb_*]
+  set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" gb_*]
+
+  # combiner ports, east edge
+  set_input_delay {*}$core -max 326 [get_ports -filter "direction == input" irc_*]
+  set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" irc_*]
+  set_output_delay {*}$core -max 326 [get_ports -filter "direction == output" irc_*]
+  set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" irc_*]
+
+  # power control, core reset and test, south edge
+  set controls [get_ports {pwr_* rst_core_n test_mode scan_en scan_in*}]
+  set_input_delay {*}$core -max 448 $controls
+  set_input_delay {*}$core -min 0 $controls
+  set_output_delay {*}$core -max 448 [get_ports scan_out*]
+  set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+  # scan_clk is deselected at both clock muxes, so its budget only keeps the port constrained
+  if {!$in_flow} {
+    set_input_delay {*}$core -max 448 [get_ports scan_clk]
+    set_input_delay {*}$core -min 0 [get_ports scan_clk]
+  }
+
+  # register port on clk_reg, south edge
+  set_input_delay {*}$reg -max 4000 [get_ports -filter "direction == input" {reg_* rst_reg_n}]
+  set_input_delay {*}$reg -min 0 [get_ports -filter "direction == input" {reg_* rst_reg_n}]
+  set_output_delay {*}$reg -max 4000 [get_ports -filter "direction == output" reg_*]
+  set_output_delay {*}$reg -min 0 [get_ports -filter "direction == output" reg_*]
+
+  # register port crossing
+  set reg_side [all_registers -clock clk_reg]
+  set core_side [all_registers -clock clk_core]
+  # clk_reg and clk_core are asynchronous. The request and acknowledge levels each pass a two-flop synchronizer,
+  # and the held address, write data and read word stay still until the far side has seen the synchronized level,
+  # so every path between the two clocks is bounded to one clk_core period and has no hold check.
+  set_max_delay 813.8 -ignore_clock_latency -from $reg_side -to [get_clocks clk_core]
+  set_max_delay 813.8 -ignore_clock_latency -from $core_side -to [get_clocks clk_reg]
+  set_false_path -hold -from $reg_side -to [get_clocks clk_core]
+  set_false_path -hold -from $core_side -to [get_clocks clk_reg]
+} else {
+  # clk_core and clk_reg are deselected at the clock muxes and take the budget of every other input
+  set scan [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
+  set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$scan -max 4000 [all_outputs]
+  set_output_delay {*}$scan -min 0 [all_outputs]
+}
