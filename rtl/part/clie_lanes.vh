@@ -1,0 +1,1 @@
+localparam LANES = 1;

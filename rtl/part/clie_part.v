@@ -1,0 +1,203 @@
+module clie_part (
+  input  wire         clk_core,
+  input  wire         rst_n,
+  input  wire         test_mode,
+  input  wire         scan_en,
+  input  wire [3:0]   scan_in,
+  output wire [3:0]   scan_out,
+  input  wire         smp_valid,
+  input  wire         smp_first,
+  input  wire [255:0] smp_data,
+  output wire         smp_credit,
+  input  wire [3:0]   cfg_symbols,
+  input  wire [2:0]   cfg_prbs0,
+  input  wire [2:0]   cfg_prbs1,
+  input  wire [5:0]   cfg_groups,
+  input  wire [11:0]  cfg_decay0,
+  input  wire [11:0]  cfg_decay1,
+  input  wire [3:0]   cfg_shift,
+  input  wire         rd_req_valid,
+  input  wire [5:0]   rd_req_group,
+  output wire         rd_req_ready,
+  output wire         rd_rsp_valid,
+  output wire [127:0] rd_rsp_data,
+  output wire         rd_rsp_miss,
+  output wire [3:0]   rd_rsp_slot,
+  output wire         sts_valid,
+  output wire [3:0]   sts_slot,
+  output wire [10:0]  sts_refresh
+);
+
+  `include "clie_lanes.vh"
+
+  // the flow stitches the chains, test_mode has no use inside the partition
+  assign scan_out = 4'd0;
+
+  wire         head_valid;
+  wire         head_first;
+  wire [255:0] head_data;
+  wire         head_take;
+  wire         pop;
+
+  smp_fifo u_smp_fifo (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .test_en(scan_en),
+    .smp_valid(smp_valid),
+    .smp_first(smp_first),
+    .smp_data(smp_data),
+    .pop(pop),
+    .head_valid(head_valid),
+    .head_first(head_first),
+    .head_data(head_data),
+    .smp_credit(smp_credit)
+  );
+
+  wire        beat_sub_first;
+  wire        beat_sub_last;
+  wire        beat_edge;
+  wire [2:0]  beat_prb;
+  wire        beat_sym0;
+  wire        beat_slot_last;
+  wire [2:0]  seq_prbs0;
+  wire [2:0]  seq_prbs1;
+  wire [5:0]  seq_groups;
+  wire [11:0] seq_decay0;
+  wire [11:0] seq_decay1;
+  wire [3:0]  seq_shift;
+
+  slot_seq u_slot_seq (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .pop(pop),
+    .head_first(head_first),
+    .head_take(head_take),
+    .cfg_symbols(cfg_symbols),
+    .cfg_prbs0(cfg_prbs0),
+    .cfg_prbs1(cfg_prbs1),
+    .cfg_groups(cfg_groups),
+    .cfg_decay0(cfg_decay0),
+    .cfg_decay1(cfg_decay1),
+    .cfg_shift(cfg_shift),
+    .beat_sub_first(beat_sub_first),
+    .beat_sub_last(beat_sub_last),
+    .beat_edge(beat_edge),
+    .beat_prb(beat_prb),
+    .beat_sym0(beat_sym0),
+    .beat_slot_last(beat_slot_last),
+    .seq_prbs0(seq_prbs0),
+    .seq_prbs1(seq_prbs1),
+    .seq_groups(seq_groups),
+    .seq_decay0(seq_decay0),
+    .seq_decay1(seq_decay1),
+    .seq_shift(seq_shift)
+  );
+
+  wire        slot_done;
+  wire [2:0]  slot_prbs0;
+  wire [2:0]  slot_prbs1;
+  wire [5:0]  slot_groups;
+  wire [11:0] slot_decay0;
+  wire [11:0] slot_decay1;
+  wire [3:0]  slot_shift;
+  wire [3:0]  flush_quads;
+  wire        fit_rd_en;
+  wire [7:0]  fit_rd_addr;
+  wire        fit_rd_valid;
+  wire [63:0] fit_rd_data0;
+  wire [63:0] fit_rd_data1;
+  wire        fit_banks_free;
+
+  cov_mac u_cov_mac (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .test_en(scan_en),
+    .head_valid(head_valid),
+    .head_first(head_first),
+    .head_take(head_take),
+    .head_data(head_data),
+    .pop(pop),
+    .beat_sub_first(beat_sub_first),
+    .beat_sub_last(beat_sub_last),
+    .beat_edge(beat_edge),
+    .beat_prb(beat_prb),
+    .beat_sym0(beat_sym0),
+    .beat_slot_last(beat_slot_last),
+    .seq_prbs0(seq_prbs0),
+    .seq_prbs1(seq_prbs1),
+    .seq_groups(seq_groups),
+    .seq_decay0(seq_decay0),
+    .seq_decay1(seq_decay1),
+    .seq_shift(seq_shift),
+    .slot_done(slot_done),
+    .slot_prbs0(slot_prbs0),
+    .slot_prbs1(slot_prbs1),
+    .slot_groups(slot_groups),
+    .slot_decay0(slot_decay0),
+    .slot_decay1(slot_decay1),
+    .slot_shift(slot_shift),
+    .flush_quads(flush_quads),
+    .fit_rd_en(fit_rd_en),
+    .fit_rd_addr(fit_rd_addr),
+    .fit_rd_valid(fit_rd_valid),
+    .fit_rd_data0(fit_rd_data0),
+    .fit_rd_data1(fit_rd_data1),
+    .fit_banks_free(fit_banks_free)
+  );
+
+  wire                tbl_start;
+  wire [5:0]          tbl_groups;
+  wire [LANES-1:0]    lane_valid;
+  wire [32*LANES-1:0] lane_data;
+  wire                tbl_last;
+
+  cov_interp #(
+    .LANES(LANES)
+  ) u_cov_interp (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .slot_done(slot_done),
+    .slot_prbs0(slot_prbs0),
+    .slot_prbs1(slot_prbs1),
+    .slot_groups(slot_groups),
+    .slot_decay0(slot_decay0),
+    .slot_decay1(slot_decay1),
+    .slot_shift(slot_shift),
+    .flush_quads(flush_quads),
+    .fit_rd_en(fit_rd_en),
+    .fit_rd_addr(fit_rd_addr),
+    .fit_rd_valid(fit_rd_valid),
+    .fit_rd_data0(fit_rd_data0),
+    .fit_rd_data1(fit_rd_data1),
+    .fit_banks_free(fit_banks_free),
+    .tbl_start(tbl_start),
+    .tbl_groups(tbl_groups),
+    .lane_valid(lane_valid),
+    .lane_data(lane_data),
+    .tbl_last(tbl_last)
+  );
+
+  table_ctrl #(
+    .LANES(LANES)
+  ) u_table_ctrl (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .test_en(scan_en),
+    .tbl_start(tbl_start),
+    .tbl_groups(tbl_groups),
+    .lane_valid(lane_valid),
+    .lane_data(lane_data),
+    .tbl_last(tbl_last),
+    .rd_req_valid(rd_req_valid),
+    .rd_req_group(rd_req_group),
+    .rd_req_ready(rd_req_ready),
+    .rd_rsp_valid(rd_rsp_valid),
+    .rd_rsp_data(rd_rsp_data),
+    .rd_rsp_miss(rd_rsp_miss),
+    .rd_rsp_slot(rd_rsp_slot),
+    .sts_valid(sts_valid),
+    .sts_slot(sts_slot),
+    .sts_refresh(sts_refresh)
+  );
+
+endmodule
