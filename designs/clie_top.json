@@ -80,16 +80,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=fullscale",
-      "+test=edges",
+      "+test=r2_fullscale",
+      "+test=r13_r14_edges",
       "+test=registers",
-      "+test=swap",
-      "+test=partition",
-      "+test=burst_reset",
-      "+test=burst_iso",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=resets"
+      "+test=r9_swap",
+      "+test=r3_partition",
+      "+test=r4_reset",
+      "+test=r4_iso",
+      "+test=core_reset +seed=1",
+      "+test=reg_reset +seed=2",
+      "+test=resets +seed=3",
+      "+test=resets +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1735 @@
+`timescale 1ns / 1ps
+
+module clie_tb;
+
+  localparam int CARRIERS = 8;
+  localparam int WORDS = 432;
+  localparam int MAX_CASES = 2;
+  localparam int MAX_SLOTS = 4;
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_SEGMENTS = 32;
+  localparam int MAX_TABLES = 1024;
+  localparam int MAX_EVENTS = 8;
+
+  localparam logic [31:0] CFG0_RESET = 32'h0C30_66E0;
+  localparam logic [31:0] CFG1_RESET = 32'h0100_0100;
+  localparam logic [31:0] CFG0_MASK = 32'h0F3F_77F1;
+  localparam logic [31:0] CFG1_MASK = 32'h0FFF_0FFF;
+  localparam logic [7:0] ADDR_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_TABLE = 8'h18;
+  localparam logic [7:0] ADDR_ID = 8'h20;
+
+  // a slot start this close to the release of a reset or isolation could go either way
+  localparam int SETTLE_EDGES = 4;
+
+  // an event this many edges before a burst's last beat must end the burst with status 2
+  localparam int TAIL_EDGES = 4;
+
+  localparam int TABLE_TIMEOUT = 4000;
+  localparam int REG_TIMEOUT = 40;
+
+  // ports of the design
+
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic gb_valid = 1'b0;
+  wire gb_ready;
+  logic [255:0] gb_data = '0;
+  logic [2:0] gb_tag = '0;
+  logic [7:0] irc_req_valid = '0;
+  logic [47:0] irc_req_group = '0;
+  wire [7:0] irc_req_ready;
+  wire [7:0] irc_rsp_valid;
+  wire [1023:0] irc_rsp_data;
+  wire [15:0] irc_rsp_status;
+  wire [31:0] irc_rsp_slot;
+  wire [7:0] irc_tbl_valid;
+  wire [31:0] irc_tbl_slot;
+  logic reg_req = 1'b0;
+  wire reg_ack;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire [31:0] reg_rdata;
+  logic [7:0] pwr_iso = 8'hFF;
+  logic [7:0] pwr_rst_n = 8'h00;
+  wire [35:0] scan_out;
+
+  clie_top dut (
+    .clk_core(clk_core),
+    .clk_reg(clk_reg),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n(rst_reg_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(36'd0),
+    .scan_out(scan_out),
+    .gb_valid(gb_valid),
+    .gb_ready(gb_ready),
+    .gb_data(gb_data),
+    .gb_tag(gb_tag),
+    .irc_req_valid(irc_req_valid),
+    .irc_req_group(irc_req_group),
+    .irc_req_ready(irc_req_ready),
+    .irc_rsp_valid(irc_rsp_valid),
+    .irc_rsp_data(irc_rsp_data),
+    .irc_rsp_status(irc_rsp_status),
+    .irc_rsp_slot(irc_rsp_slot),
+    .irc_tbl_valid(irc_tbl_valid),
+    .irc_tbl_slot(irc_tbl_slot),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .pwr_iso(pwr_iso),
+    .pwr_rst_n(pwr_rst_n)
+  );
+
+  // run settings
+
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int seed = 1;
+  int sweep_step = 1;
+  bit keep_going = 1'b0;
+  bit trace = 1'b0;
+  real period_ns = 0.8138;
+
+  int edge_count = 0;
+  int failures = 0;
+  bit checks_on = 1'b0;
+
+  function automatic void fail(input string why);
+    failures++;
+    $display("BENCH FAIL %s (edge %0d, %0.3f ns)", why, edge_count, $realtime);
+    if (!keep_going || failures >= 20) begin
+      $fatal(1, "%s", why);
+    end
+  endfunction
+
+  // clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #2.3;
+    forever #5.0 clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // case data
+
+  string case_names [MAX_CASES];
+  int cases = 0;
+  int beats_loaded = 0;
+  int case_base [MAX_CASES];
+  int case_beats [MAX_CASES];
+  int case_slots [MAX_CASES][CARRIERS];
+  logic [31:0] case_cfg0 [MAX_CASES][CARRIERS];
+  logic [31:0] case_cfg1 [MAX_CASES][CARRIERS];
+  logic [259:0] beat_mem [MAX_BEATS];
+  int beat_slot [MAX_BEATS];
+  int beat_pos [MAX_BEATS];
+  logic [127:0] table_mem [MAX_CASES * CARRIERS * MAX_SLOTS * WORDS];
+  logic [31:0] info_file [9];
+  logic [31:0] cfg_file [16];
+  string path_list [3] = '{"info.hex", "cfg.hex", "beats.hex"};
+
+  function automatic int prbs(input logic [2:0] field);
+    return field == 3'd7 ? 6 : int'(field);
+  endfunction
+
+  function automatic int slot_beats(input logic [31:0] cfg0);
+    return 12 * int'(cfg0[7:4]) * (prbs(cfg0[10:8]) + prbs(cfg0[14:12]));
+  endfunction
+
+  function automatic int group_count(input logic [31:0] cfg0);
+    int n;
+    n = int'(cfg0[21:16]);
+    return (n == 0 || n > 48) ? 48 : n;
+  endfunction
+
+  // fields that shape a slot and its table; a default decay counts only on an edge with one guard PRB
+  function automatic bit same_setting(input logic [31:0] a0, input logic [31:0] a1, input logic [31:0] b0,
+                                      input logic [31:0] b1);
+    if (a0[7:4] != b0[7:4] || a0[27:24] != b0[27:24]) return 1'b0;
+    if (prbs(a0[10:8]) != prbs(b0[10:8]) || prbs(a0[14:12]) != prbs(b0[14:12])) return 1'b0;
+    if (group_count(a0) != group_count(b0)) return 1'b0;
+    if (prbs(a0[10:8]) == 1 && a1[11:0] != b1[11:0]) return 1'b0;
+    if (prbs(a0[14:12]) == 1 && a1[27:16] != b1[27:16]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic int table_index(input int c, input int k, input int s);
+    return ((c * CARRIERS + k) * MAX_SLOTS + s) * WORDS;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    string path;
+    int c;
+    int base;
+    int count [CARRIERS];
+    int k;
+    int length;
+
+    dir = {case_root, "/", name};
+    foreach (count[i]) count[i] = 0;
+    if (cases == MAX_CASES) fail("too many cases for one run");
+    c = cases;
+    foreach (info_file[i]) info_file[i] = '0;
+    foreach (cfg_file[i]) cfg_file[i] = '0;
+    foreach (path_list[i]) begin
+      path = {dir, "/", path_list[i]};
+      if (!file_exists(path)) fail($sformatf("case file %s is missing", path));
+    end
+    $readmemh({dir, "/info.hex"}, info_file);
+    $readmemh({dir, "/cfg.hex"}, cfg_file);
+    base = beats_loaded;
+    if (info_file[0] == 0 || base + int'(info_file[0]) > MAX_BEATS) fail($sformatf("case %s holds %0d beats", name, info_file[0]));
+    $readmemh({dir, "/beats.hex"}, beat_mem, base, base + int'(info_file[0]) - 1);
+    case_names[c] = name;
+    case_base[c] = base;
+    case_beats[c] = int'(info_file[0]);
+    for (k = 0; k < CARRIERS; k++) begin
+      case_cfg0[c][k] = cfg_file[2 * k];
+      case_cfg1[c][k] = cfg_file[2 * k + 1];
+      case_slots[c][k] = int'(info_file[1 + k]);
+      if (case_slots[c][k] > MAX_SLOTS) fail($sformatf("case %s has %0d slots on carrier %0d", name, case_slots[c][k], k));
+      for (int s = 0; s < case_slots[c][k]; s++) begin
+        path = $sformatf("%s/table_c%0d_s%0d.hex", dir, k, s);
+        if (!file_exists(path)) fail($sformatf("case file %s is missing", path));
+        $readmemh(path, table_mem, table_index(c, k, s), table_index(c, k, s) + WORDS - 1);
+      end
+    end
+
+    // frame every beat as the top will
+    for (int i = base; i < base + case_beats[c]; i++) begin
+      if (beat_mem[i][259]) fail($sformatf("case %s beat %0d has bit 259 set", name, i - base));
+      k = int'(beat_mem[i][258:256]);
+      length = slot_beats(case_cfg0[c][k]);
+      if (length == 0) fail($sformatf("case %s has beats for carrier %0d, which frames no slot", name, k));
+      beat_slot[i] = count[k] / length;
+      beat_pos[i] = count[k] % length;
+      count[k]++;
+    end
+    for (k = 0; k < CARRIERS; k++) begin
+      if (count[k] != case_slots[c][k] * slot_beats(case_cfg0[c][k])) begin
+        fail($sformatf("case %s carrier %0d has %0d beats for %0d slots", name, k, count[k], case_slots[c][k]));
+      end
+    end
+    beats_loaded = base + case_beats[c];
+    cases++;
+  endtask
+
+  // stream of guard beats: cases played back to back
+
+  int segment_case [MAX_SEGMENTS];
+  int segments = 0;
+  int segment_now = 0;
+  int segment_beat = 0;
+  bit stream_on = 1'b0;
+  bit stream_hold = 1'b0;
+  bit stream_repeat = 1'b0;
+  bit stream_rewind = 1'b0;
+  int stall_percent = 0;
+  int presented_index = 0;
+  int beats_accepted = 0;
+
+  function automatic bit stream_done();
+    return segment_now >= segments;
+  endfunction
+
+  function automatic int stream_index();
+    return case_base[segment_case[segment_now]] + segment_beat;
+  endfunction
+
+  // the clk_core side as the bench knows it
+
+  logic [31:0] cfg0_now [CARRIERS];
+  logic [31:0] cfg1_now [CARRIERS];
+  bit cfg_known [CARRIERS];
+  bit cfg_busy [CARRIERS];
+
+  int pos [CARRIERS];
+  int slot_length [CARRIERS];
+  bit tracked [CARRIERS];
+  bit slot_enabled [CARRIERS];
+  int slot_case [CARRIERS];
+  int slot_index [CARRIERS];
+  int slots_started [CARRIERS];
+  int last_release [CARRIERS];
+  int last_first [CARRIERS];
+
+  int pend_case [CARRIERS][8];
+  int pend_slot [CARRIERS][8];
+  int pend_edge [CARRIERS][8];
+  int pend_head [CARRIERS];
+  int pend_count [CARRIERS];
+
+  int tables_seen [CARRIERS];
+  bit shown_valid [CARRIERS];
+  int shown_slot [CARRIERS];
+  int shown_edge [CARRIERS];
+  int current_table [CARRIERS];
+  int table_of [CARRIERS][16];
+  int first_edge_of [CARRIERS][16];
+  int quiet_until [CARRIERS];
+  int table_latency_last [CARRIERS];
+
+  int tbl_carrier [MAX_TABLES];
+  int tbl_case [MAX_TABLES];
+  int tbl_slot [MAX_TABLES];
+  int tbl_groups [MAX_TABLES];
+  int tbl_edge [MAX_TABLES];
+  realtime tbl_time [MAX_TABLES];
+  logic [63:0] tbl_read [MAX_TABLES];
+  logic [63:0] tbl_probe [MAX_TABLES];
+  bit tbl_cut [MAX_TABLES];
+  int tables_total = 0;
+  bit reads_required = 1'b1;
+  int release_edge = -1;
+  int ready_first_edge = 0;
+  int isolations = 0;
+  int partition_resets = 0;
+  int late_first_beat = 0;
+
+  // pins as sampled at this edge and the one before
+
+  bit s_core = 1'b0;
+  bit p_core = 1'b0;
+  logic [7:0] s_iso = '1;
+  logic [7:0] p_iso = '1;
+  logic [7:0] s_rst = '0;
+  logic [7:0] p_rst = '0;
+
+  // power controller: edges at which a new pin value is first sampled
+  int iso_on_at [CARRIERS];
+  int iso_off_at [CARRIERS];
+  int rst_on_at [CARRIERS];
+  int rst_off_at [CARRIERS];
+  int core_on_at = -1;
+  int core_off_at = -1;
+  int core_releases = 0;
+
+  // combiner
+
+  localparam int REQ_OFF = 0;
+  localparam int REQ_STREAM = 1;
+  localparam int REQ_RANDOM = 2;
+
+  int req_mode = REQ_OFF;
+  int random_percent = 40;
+  int sequence_groups [CARRIERS][64];
+  int sequence_length [CARRIERS];
+  int sequence_next [CARRIERS];
+  int last_accept [CARRIERS];
+  bit request_held [CARRIERS];
+  bit target_pending [CARRIERS];
+  int target_edge [CARRIERS];
+  int targets_planned [CARRIERS];
+  bit swap_targets = 1'b0;
+  int swap_offsets [8] = '{-1, 0, 1, -4, -2, 2, -3, 1};
+  bit swap_hit [16];
+
+  // bursts in flight on each port
+  int b_accept [CARRIERS][4];
+  int b_group [CARRIERS][4];
+  int b_beats [CARRIERS][4];
+  int b_at_slot [CARRIERS][4];
+  bit b_at_valid [CARRIERS][4];
+  int b_event [CARRIERS][4];
+  int b_slot [CARRIERS][4];
+  bit b_tail [CARRIERS][4];
+  bit b_cut [CARRIERS][4];
+  int b_head [CARRIERS];
+  int b_count [CARRIERS];
+  int latency = -1;
+  int bursts_total = 0;
+  int bursts_status2 = 0;
+
+  // disturbances of bursts
+  localparam int EVENT_RESET = 0;
+  localparam int EVENT_ISO = 1;
+  int ev_kind [CARRIERS][MAX_EVENTS];
+  int ev_offset [CARRIERS][MAX_EVENTS];
+  int ev_total [CARRIERS];
+  int ev_next [CARRIERS];
+  int ev_state [CARRIERS];
+  int ev_target [CARRIERS];
+  int ev_planned_offset [CARRIERS];
+  int ev_planned_kind [CARRIERS];
+  int bursts_since_table [CARRIERS];
+  bit event_hit [2][16];
+
+  // figures
+  int table_latency_max = 0;
+  int round_end_index = -1;
+  int round_first_edge = -1;
+  int round_last_edge = -1;
+  realtime edge_one_time = 0.0;
+  realtime edge_thousand_time = 0.0;
+
+  initial begin
+    for (int k = 0; k < CARRIERS; k++) begin
+      cfg0_now[k] = CFG0_RESET;
+      cfg1_now[k] = CFG1_RESET;
+      cfg_known[k] = 1'b1;
+      cfg_busy[k] = 1'b0;
+      pos[k] = 0;
+      slot_length[k] = 0;
+      tracked[k] = 1'b0;
+      slot_enabled[k] = 1'b0;
+      slot_case[k] = 0;
+      slot_index[k] = 0;
+      slots_started[k] = 0;
+      last_release[k] = -100;
+      last_first[k] = -100;
+      pend_head[k] = 0;
+      pend_count[k] = 0;
+      tables_seen[k] = 0;
+      shown_valid[k] = 1'b0;
+      shown_slot[k] = 0;
+      shown_edge[k] = -100;
+      current_table[k] = -1;
+      quiet_until[k] = 0;
+      table_latency_last[k] = -1;
+      for (int s = 0; s < 16; s++) begin
+        table_of[k][s] = -1;
+        first_edge_of[k][s] = -100;
+      end
+      iso_on_at[k] = -1;
+      iso_off_at[k] = -1;
+      rst_on_at[k] = -1;
+      rst_off_at[k] = -1;
+      sequence_length[k] = 1;
+      sequence_groups[k][0] = 0;
+      sequence_next[k] = 0;
+      last_accept[k] = -100;
+      request_held[k] = 1'b0;
+      target_pending[k] = 1'b0;
+      target_edge[k] = 0;
+      targets_planned[k] = 0;
+      b_head[k] = 0;
+      b_count[k] = 0;
+      ev_total[k] = 0;
+      ev_next[k] = 0;
+      ev_state[k] = 0;
+      ev_target[k] = 0;
+      bursts_since_table[k] = 0;
+    end
+    foreach (swap_hit[i]) swap_hit[i] = 1'b0;
+    foreach (event_hit[i, j]) event_hit[i][j] = 1'b0;
+  end
+
+  // carrier bookkeeping
+
+  function automatic void partition_cleared(input int k);
+    pend_count[k] = 0;
+    tables_seen[k] = 0;
+    shown_valid[k] = 1'b0;
+    if (current_table[k] >= 0) tbl_cut[current_table[k]] = 1'b1;
+    current_table[k] = -1;
+  endfunction
+
+  function automatic void build_sequence(input int k, input int groups);
+    int n;
+    n = 0;
+    for (int g = 0; g < groups; g++) sequence_groups[k][n++] = g;
+    sequence_groups[k][n++] = groups;
+    if (groups < 48) sequence_groups[k][n++] = 48;
+    if (groups < 63) sequence_groups[k][n++] = 63;
+    sequence_length[k] = n;
+    sequence_next[k] = 0;
+  endfunction
+
+  function automatic void new_table(input int k, input int slot, input int e);
+    int t;
+    int head;
+    if (slot != (tables_seen[k] + 1) % 16) begin
+      fail($sformatf("carrier %0d shows slot count %0d, expected %0d", k, slot, (tables_seen[k] + 1) % 16));
+    end
+    if (pend_count[k] == 0) begin
+      fail($sformatf("carrier %0d shows a table (slot count %0d) with no complete slot behind it", k, slot));
+      return;
+    end
+    if (tables_total == MAX_TABLES) begin
+      fail("too many tables for the bench");
+      return;
+    end
+    head = pend_head[k];
+    t = tables_total++;
+    tbl_carrier[t] = k;
+    tbl_case[t] = pend_case[k][head];
+    tbl_slot[t] = pend_slot[k][head];
+    tbl_groups[t] = group_count(case_cfg0[pend_case[k][head]][k]);
+    tbl_edge[t] = e;
+    tbl_time[t] = $realtime;
+    tbl_read[t] = '0;
+    tbl_probe[t] = '0;
+    tbl_cut[t] = !reads_required;
+    table_latency_last[k] = e - pend_edge[k][head];
+    if (table_latency_last[k] > table_latency_max) table_latency_max = table_latency_last[k];
+    pend_head[k] = (head + 1) % 8;
+    pend_count[k]--;
+    current_table[k] = t;
+    table_of[k][slot] = t;
+    first_edge_of[k][slot] = e;
+    tables_seen[k]++;
+    shown_valid[k] = 1'b1;
+    shown_slot[k] = slot;
+    shown_edge[k] = e;
+    build_sequence(k, tbl_groups[t]);
+    bursts_since_table[k] = 0;
+    if (ev_state[k] == 2) ev_state[k] = 0;
+    if (tables_seen[k] > 1 && e - last_accept[k] <= 5) swap_hit[8 + last_accept[k] - e] = 1'b1;
+  endfunction
+
+  // every beat of a slot, as the ingress counts it
+  function automatic void track_beat(input int k, input int index, input int e);
+    int c;
+    c = segment_case[segment_now];
+    if (pos[k] == 0) begin
+      if (cfg_busy[k] || !cfg_known[k]) fail($sformatf("bench: carrier %0d starts a slot while its configuration is unknown", k));
+      slot_length[k] = slot_beats(cfg0_now[k]);
+      if (slot_length[k] == 0) fail($sformatf("bench: beat for carrier %0d, whose configuration frames no slot", k));
+      slot_enabled[k] = cfg0_now[k][0];
+      if (slot_enabled[k] && e - last_release[k] <= SETTLE_EDGES) begin
+        fail($sformatf("bench: carrier %0d starts a slot %0d edges after a reset or isolation ended", k, e - last_release[k]));
+      end
+      tracked[k] = slot_enabled[k] && s_core && s_rst[k] && !s_iso[k];
+      if (tracked[k]) begin
+        if (beat_pos[index] != 0 || !same_setting(cfg0_now[k], cfg1_now[k], case_cfg0[c][k], case_cfg1[c][k])) begin
+          fail($sformatf("bench: carrier %0d starts a slot that case %s does not frame", k, case_names[c]));
+        end
+      end
+      slot_case[k] = c;
+      slot_index[k] = beat_slot[index];
+      slots_started[k]++;
+      last_first[k] = e;
+    end else if (cfg_busy[k] && pos[k] + 1 == slot_length[k]) begin
+      fail($sformatf("bench: carrier %0d ends a slot while its configuration is being written", k));
+    end
+    pos[k]++;
+    if (pos[k] == slot_length[k]) begin
+      if (tracked[k]) begin
+        if (pend_count[k] == 8) fail($sformatf("carrier %0d has eight slots waiting for their tables", k));
+        pend_case[k][(pend_head[k] + pend_count[k]) % 8] = slot_case[k];
+        pend_slot[k][(pend_head[k] + pend_count[k]) % 8] = slot_index[k];
+        pend_edge[k][(pend_head[k] + pend_count[k]) % 8] = e;
+        pend_count[k]++;
+        if (swap_targets && table_latency_last[k] > 0 && !target_pending[k]) begin
+          target_edge[k] = e + table_latency_last[k] + swap_offsets[(k + targets_planned[k]) % 8];
+          target_pending[k] = 1'b1;
+          targets_planned[k]++;
+        end
+      end
+      pos[k] = 0;
+      tracked[k] = 1'b0;
+    end
+  endfunction
+
+  // pins: resets, isolation and what they clear
+
+  function automatic void watch_pins(input int e);
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (s_iso[k] && !p_iso[k]) isolations++;
+      if (!s_rst[k] && p_rst[k]) partition_resets++;
+      if ((s_core && !p_core) || (s_rst[k] && !p_rst[k]) || (!s_iso[k] && p_iso[k])) begin
+        last_release[k] = e;
+        if (slot_enabled[k] && pos[k] != 0 && e - last_first[k] <= SETTLE_EDGES) begin
+          fail($sformatf("bench: a reset or isolation of carrier %0d ends %0d edges after a slot start", k, e - last_first[k]));
+        end
+      end
+      if (!s_core || !s_rst[k] || s_iso[k]) begin
+        tracked[k] = 1'b0;
+        quiet_until[k] = e + 3;
+        for (int j = 0; j < b_count[k]; j++) begin
+          if (b_event[k][(b_head[k] + j) % 4] < 0) b_event[k][(b_head[k] + j) % 4] = e;
+          if (!s_core) b_cut[k][(b_head[k] + j) % 4] = 1'b1;
+        end
+        if (!s_core || !s_rst[k]) partition_cleared(k);
+      end
+    end
+    if (!s_core) begin
+      for (int k = 0; k < CARRIERS; k++) begin
+        pos[k] = 0;
+        if (!cfg_busy[k]) begin
+          cfg0_now[k] = CFG0_RESET;
+          cfg1_now[k] = CFG1_RESET;
+        end
+        last_accept[k] = -100;
+        target_pending[k] = 1'b0;
+      end
+    end
+    if (s_core && !p_core) begin
+      core_releases++;
+      if (gb_valid) release_edge = e;
+    end
+  endfunction
+
+  function automatic void watch_tables(input int e);
+    logic [3:0] slot;
+    for (int k = 0; k < CARRIERS; k++) begin
+      slot = irc_tbl_slot[4 * k +: 4];
+      if (pend_count[k] > 0 && e - pend_edge[k][pend_head[k]] > TABLE_TIMEOUT) begin
+        fail($sformatf("carrier %0d shows no table %0d edges after a complete slot", k, TABLE_TIMEOUT));
+        pend_count[k] = 0;
+      end
+      if (e > quiet_until[k]) begin
+        if (irc_tbl_valid[k] === 1'b1) begin
+          if (!shown_valid[k] || slot != shown_slot[k]) new_table(k, int'(slot), e);
+        end else if (irc_tbl_valid[k] !== 1'b0) begin
+          fail($sformatf("irc_tbl_valid[%0d] is unknown", k));
+        end else if (shown_valid[k]) begin
+          fail($sformatf("irc_tbl_valid[%0d] fell with no reset or isolation", k));
+          shown_valid[k] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // guard bus
+
+  function automatic void watch_guard(input int e);
+    int k;
+    if (gb_ready !== 1'b0 && gb_ready !== 1'b1) fail("gb_ready is unknown");
+    if (gb_ready && !s_core && !p_core) fail("gb_ready is high while rst_core_n is asserted");
+    // a beat held through rst_core_n is taken at the release edge or the one after, the reset being registered
+    if (release_edge >= 0) begin
+      if (gb_valid && gb_ready && e > release_edge) late_first_beat++;
+      if (gb_valid && gb_ready) release_edge = -1;
+      else if (e > release_edge) begin
+        fail("a beat waiting at the end of rst_core_n is not taken in the first cycle after it");
+        release_edge = -1;
+      end
+    end
+    if (gb_valid && gb_ready) begin
+      k = int'(gb_tag);
+      beats_accepted++;
+      if (presented_index == case_base[0] && round_first_edge < 0) round_first_edge = e;
+      if (presented_index == round_end_index && round_last_edge < 0) round_last_edge = e;
+      if (s_core) track_beat(k, presented_index, e);
+    end
+  endfunction
+
+  // read ports
+
+  // a table shown for two edges, no reset or isolation near, nine edges since the last request
+  function automatic bit ready_expected(input int k, input int e);
+    return current_table[k] >= 0 && shown_valid[k] && e - tbl_edge[current_table[k]] >= 2 && e > quiet_until[k] + 2 &&
+           s_core && p_core && s_rst[k] && p_rst[k] && !s_iso[k] && !p_iso[k] && e - last_accept[k] >= 9;
+  endfunction
+
+  function automatic void accept_request(input int k, input int e);
+    int j;
+    if (b_count[k] == 4) begin
+      fail($sformatf("port %0d has four bursts in flight", k));
+      return;
+    end
+    j = (b_head[k] + b_count[k]) % 4;
+    b_accept[k][j] = e;
+    b_group[k][j] = int'(irc_req_group[6 * k +: 6]);
+    b_beats[k][j] = 0;
+    b_at_slot[k][j] = int'(irc_tbl_slot[4 * k +: 4]);
+    b_at_valid[k][j] = irc_tbl_valid[k];
+    b_event[k][j] = (!s_core || !s_rst[k] || s_iso[k]) ? e : -1;
+    b_slot[k][j] = -1;
+    b_tail[k][j] = 1'b0;
+    b_cut[k][j] = !s_core;
+    b_count[k]++;
+    bursts_total++;
+    if (tables_seen[k] > 1 && e - shown_edge[k] <= 5) swap_hit[8 + e - shown_edge[k]] = 1'b1;
+    if (target_pending[k] && e >= target_edge[k]) target_pending[k] = 1'b0;
+    last_accept[k] = e;
+    bursts_since_table[k]++;
+    plan_event(k, e);
+  endfunction
+
+  // a reset or isolation placed on the burst after this one
+  function automatic void plan_event(input int k, input int e);
+    int target;
+    int at;
+    if (ev_state[k] == 1) begin
+      if (e == ev_target[k]) event_hit[ev_planned_kind[k]][ev_planned_offset[k]] = 1'b1;
+      ev_state[k] = 2;
+      return;
+    end
+    if (ev_state[k] != 0 || ev_next[k] >= ev_total[k]) return;
+    if (tables_seen[k] == 0 || bursts_since_table[k] < 2) return;
+    if (!s_core || !s_rst[k] || s_iso[k] || e <= quiet_until[k] + 2) return;
+    if (pos[k] < 2 || slot_length[k] - pos[k] < 10) return;
+    target = e + 9;
+    at = target + ev_offset[k][ev_next[k]];
+    ev_planned_kind[k] = ev_kind[k][ev_next[k]];
+    ev_planned_offset[k] = ev_offset[k][ev_next[k]];
+    if (ev_planned_kind[k] == EVENT_RESET) begin
+      rst_on_at[k] = at;
+      rst_off_at[k] = at + 32;
+    end else begin
+      iso_on_at[k] = at;
+      rst_on_at[k] = at + 2;
+      rst_off_at[k] = at + 34;
+      iso_off_at[k] = at + 34;
+    end
+    if (trace) $display("edge %0d: carrier %0d gets %s at edge %0d, the next request due at %0d", e, k,
+                        ev_planned_kind[k] == EVENT_RESET ? "pwr_rst_n" : "pwr_iso", at, target);
+    ev_target[k] = target;
+    ev_state[k] = 1;
+    ev_next[k]++;
+  endfunction
+
+  function automatic void retire_burst(input int k);
+    int j;
+    int t;
+    j = b_head[k];
+    if (b_beats[k][j] == 9 && !b_tail[k][j] && b_slot[k][j] >= 0) begin
+      t = table_of[k][b_slot[k][j]];
+      if (t >= 0) begin
+        if (b_group[k][j] < tbl_groups[t]) tbl_read[t][b_group[k][j]] = 1'b1;
+        else tbl_probe[t][b_group[k][j]] = 1'b1;
+      end
+    end
+    if (b_tail[k][j]) bursts_status2++;
+    b_head[k] = (j + 1) % 4;
+    b_count[k]--;
+  endfunction
+
+  function automatic void check_beat(input int k, input int e);
+    int j;
+    int i;
+    int t;
+    int word;
+    logic [1:0] status;
+    logic [127:0] data;
+    logic [127:0] expected;
+    logic [3:0] slot;
+    j = b_head[k];
+    i = b_beats[k][j];
+    status = irc_rsp_status[2 * k +: 2];
+    data = irc_rsp_data[128 * k +: 128];
+    slot = irc_rsp_slot[4 * k +: 4];
+    if ($isunknown(status)) begin
+      fail($sformatf("port %0d beat %0d status is unknown", k, i));
+      return;
+    end
+    if (status == 2'd3) fail($sformatf("port %0d beat %0d has status 3", k, i));
+    if (status == 2'd2) begin
+      if (b_event[k][j] < 0 || b_event[k][j] >= e) begin
+        fail($sformatf("port %0d beat %0d of group %0d has status 2 with no reset or isolation", k, i, b_group[k][j]));
+      end
+      if (data !== '0) fail($sformatf("port %0d beat %0d has status 2 and data %h", k, i, data));
+      b_tail[k][j] = 1'b1;
+    end else if (status != 2'd3) begin
+      if (b_tail[k][j]) fail($sformatf("port %0d beat %0d has status %0d after a beat with status 2", k, i, status));
+      if ($isunknown(slot)) begin
+        fail($sformatf("port %0d beat %0d slot count is unknown", k, i));
+        return;
+      end
+      if (b_slot[k][j] < 0) begin
+        if (!((b_at_valid[k][j] && int'(slot) == b_at_slot[k][j]) ||
+              (first_edge_of[k][slot] > b_accept[k][j] && first_edge_of[k][slot] <= b_accept[k][j] + 4))) begin
+          fail($sformatf("port %0d burst accepted at edge %0d reads slot count %0d, but irc_tbl_slot showed %0d",
+                         k, b_accept[k][j], slot, b_at_valid[k][j] ? b_at_slot[k][j] : -1));
+        end
+        b_slot[k][j] = int'(slot);
+      end else if (int'(slot) != b_slot[k][j]) begin
+        fail($sformatf("port %0d burst reads slot count %0d and then %0d", k, b_slot[k][j], slot));
+      end
+      t = table_of[k][slot];
+      if (t < 0) begin
+        fail($sformatf("port %0d beat names slot count %0d, which never showed", k, slot));
+        return;
+      end
+      if (status == 2'd1) begin
+        if (b_group[k][j] < tbl_groups[t]) fail($sformatf("port %0d group %0d has status 1 below %0d groups", k, b_group[k][j], tbl_groups[t]));
+        if (data !== '0) fail($sformatf("port %0d beat %0d has status 1 and data %h", k, i, data));
+      end else begin
+        if (b_group[k][j] >= tbl_groups[t]) begin
+          fail($sformatf("port %0d group %0d has status 0 with %0d groups", k, b_group[k][j], tbl_groups[t]));
+        end else begin
+          word = table_index(tbl_case[t], k, tbl_slot[t]) + b_group[k][j] * 9 + i;
+          expected = table_mem[word];
+          if (data !== expected) begin
+            fail($sformatf("port %0d case %s slot %0d group %0d quad %0d: read %h, expected %h",
+                           k, case_names[tbl_case[t]], tbl_slot[t], b_group[k][j], i, data, expected));
+          end
+        end
+      end
+    end
+    b_beats[k][j]++;
+    if (b_beats[k][j] == 9) begin
+      if (!b_tail[k][j] && !b_cut[k][j] && b_event[k][j] >= 0 && b_event[k][j] <= b_accept[k][j] + latency + 8 - TAIL_EDGES) begin
+        fail($sformatf("port %0d burst accepted at edge %0d ends with data after a reset or isolation at edge %0d",
+                       k, b_accept[k][j], b_event[k][j]));
+      end
+      retire_burst(k);
+    end
+  endfunction
+
+  function automatic void watch_ports(input int e);
+    int j;
+    int due;
+    bit ready;
+    for (int k = 0; k < CARRIERS; k++) begin
+      ready = irc_req_ready[k];
+      if ($isunknown(irc_req_ready[k]) || $isunknown(irc_rsp_valid[k])) fail($sformatf("port %0d ready or valid is unknown", k));
+      // the top registers its reset and isolation pins, so ready may still be high at their first edge
+      if (ready && ((!s_core && p_core) || (!s_rst[k] && p_rst[k]) || (s_iso[k] && !p_iso[k]))) ready_first_edge++;
+      if (ready) begin
+        if (e - last_accept[k] < 9) fail($sformatf("irc_req_ready[%0d] is high %0d edges after an accepted request", k, e - last_accept[k]));
+        if (!s_core && !p_core) fail($sformatf("irc_req_ready[%0d] is high during rst_core_n", k));
+        if (!s_rst[k] && !p_rst[k]) fail($sformatf("irc_req_ready[%0d] is high during pwr_rst_n[%0d]", k, k));
+        if (s_iso[k] && p_iso[k]) fail($sformatf("irc_req_ready[%0d] is high while pwr_iso[%0d] is set", k, k));
+      end else if (irc_req_valid[k] && ready_expected(k, e)) begin
+        fail($sformatf("irc_req_ready[%0d] is low with a table, out of reset, %0d edges after the last request", k, e - last_accept[k]));
+      end
+      if (irc_req_valid[k] && ready) accept_request(k, e);
+
+      if (b_count[k] > 0) begin
+        j = b_head[k];
+        due = latency >= 0 ? b_accept[k][j] + latency + b_beats[k][j] : -1;
+        if (irc_rsp_valid[k]) begin
+          if (latency < 0) begin
+            latency = e - b_accept[k][j];
+            if (latency != 6 && latency != 7) fail($sformatf("read latency is %0d edges", latency));
+            due = e;
+          end
+          if (e != due) begin
+            fail($sformatf("port %0d beat %0d arrives at edge %0d, due at %0d", k, b_beats[k][j], e, due));
+          end
+          check_beat(k, e);
+        end else if (latency >= 0 && e >= due) begin
+          if (b_cut[k][j]) retire_burst(k);
+          else fail($sformatf("port %0d beat %0d of the burst accepted at edge %0d is missing", k, b_beats[k][j], b_accept[k][j]));
+        end else if (latency < 0 && e > b_accept[k][j] + 7) begin
+          fail($sformatf("port %0d returns no beat within 7 edges", k));
+        end
+      end else if (irc_rsp_valid[k]) begin
+        fail($sformatf("irc_rsp_valid[%0d] is high with no request in flight", k));
+      end
+    end
+  endfunction
+
+  // drivers on clk_core
+
+  task automatic drive_guard(input bit accepted);
+    int index;
+    if (stream_rewind) begin
+      segment_now = 0;
+      segment_beat = 0;
+      stream_rewind = 1'b0;
+      gb_valid <= 1'b0;
+      return;
+    end
+    if (accepted) begin
+      segment_beat++;
+      if (segment_beat == case_beats[segment_case[segment_now]]) begin
+        segment_beat = 0;
+        segment_now++;
+        if (segment_now == segments && stream_repeat) segment_now = 0;
+      end
+    end
+    if (gb_valid && !accepted) return;
+    if (stream_on && !stream_hold && !stream_done() && $urandom_range(99) >= stall_percent) begin
+      index = stream_index();
+      presented_index = index;
+      gb_data <= beat_mem[index][255:0];
+      gb_tag <= beat_mem[index][258:256];
+      gb_valid <= 1'b1;
+    end else begin
+      gb_valid <= 1'b0;
+    end
+  endtask
+
+  task automatic drive_ports(input int e);
+    logic [7:0] valid;
+    logic [47:0] group;
+    int next;
+    int earliest;
+    group = irc_req_group;
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (irc_req_valid[k] && irc_req_ready[k] === 1'b1) request_held[k] = 1'b0;
+      if (req_mode == REQ_OFF) request_held[k] = 1'b0;
+      if (!request_held[k]) begin
+        if (req_mode == REQ_STREAM) begin
+          request_held[k] = 1'b1;
+          group[6 * k +: 6] = 6'(sequence_groups[k][sequence_next[k]]);
+          sequence_next[k] = (sequence_next[k] + 1) % sequence_length[k];
+        end else if (req_mode == REQ_RANDOM && $urandom_range(99) < random_percent) begin
+          request_held[k] = 1'b1;
+          group[6 * k +: 6] = 6'($urandom_range(63));
+        end
+      end
+      valid[k] = request_held[k];
+
+      // hold a port back so that its next request lands on the planned edge
+      if (target_pending[k]) begin
+        next = e + 1;
+        earliest = next > last_accept[k] + 9 ? next : last_accept[k] + 9;
+        if (next < target_edge[k] && earliest > target_edge[k] - 9) valid[k] = 1'b0;
+        if (next >= target_edge[k]) valid[k] = 1'b1;
+      end
+    end
+    irc_req_valid <= valid;
+    irc_req_group <= group;
+  endtask
+
+  task automatic drive_power(input int e);
+    logic [7:0] iso;
+    logic [7:0] rst;
+    iso = pwr_iso;
+    rst = pwr_rst_n;
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (iso_on_at[k] == e + 1) iso[k] = 1'b1;
+      if (iso_off_at[k] == e + 1) iso[k] = 1'b0;
+      if (rst_on_at[k] == e + 1) rst[k] = 1'b0;
+      if (rst_off_at[k] == e + 1) rst[k] = 1'b1;
+    end
+    pwr_iso <= iso;
+    pwr_rst_n <= rst;
+    if (core_on_at == e + 1) rst_core_n <= 1'b0;
+    if (core_off_at == e + 1) rst_core_n <= 1'b1;
+  endtask
+
+  always @(posedge clk_core) begin : core_side
+    int e;
+    bit accepted;
+    edge_count = edge_count + 1;
+    e = edge_count;
+    if (e == 1) edge_one_time = $realtime;
+    if (e == 1001) edge_thousand_time = $realtime;
+    s_core = rst_core_n;
+    s_iso = pwr_iso;
+    s_rst = pwr_rst_n;
+    accepted = gb_valid && gb_ready === 1'b1;
+    if (checks_on) begin
+      watch_pins(e);
+      watch_tables(e);
+      watch_guard(e);
+      watch_ports(e);
+    end
+    drive_guard(accepted);
+    drive_ports(e);
+    drive_power(e);
+    p_core = s_core;
+    p_iso = s_iso;
+    p_rst = s_rst;
+  end
+
+  // register port
+
+  int reg_transfers = 0;
+  bit reg_start_now = 1'b0;
+  bit reg_ack_seen = 1'b0;
+  bit reg_ack_prev = 1'b0;
+  bit reg_req_prev = 1'b0;
+  bit reg_rst_prev = 1'b0;
+
+  always @(posedge clk_reg) begin : reg_side
+    if (checks_on) begin
+      if ($isunknown(reg_ack) || $isunknown(reg_rdata)) fail("reg_ack or reg_rdata is unknown");
+      if (!rst_reg_n && !reg_rst_prev && (reg_ack || reg_rdata != 0)) fail("reg_ack or reg_rdata is not 0 during rst_reg_n");
+      if (!reg_ack && reg_rdata != 0) fail($sformatf("reg_rdata is %h while reg_ack is 0", reg_rdata));
+      if (reg_ack && reg_write && reg_rdata != 0) fail($sformatf("reg_rdata is %h after a write", reg_rdata));
+      if (reg_ack && !reg_ack_prev && !reg_req_prev) fail("reg_ack rose with no request");
+      if (!reg_ack && reg_ack_prev && reg_req_prev && rst_reg_n && reg_rst_prev) fail("reg_ack fell while reg_req was high");
+    end
+    reg_ack_prev = reg_ack;
+    reg_req_prev = reg_req;
+    reg_rst_prev = rst_reg_n;
+  end
+
+  function automatic int carrier_of(input logic [7:0] addr);
+    return int'(addr[2:0]);
+  endfunction
+
+  function automatic bit is_cfg(input logic [7:0] addr);
+    return addr < 8'h10;
+  endfunction
+
+  // whether a configuration write could change how a slot is framed, kept or computed
+  function automatic bit changes_slots(input logic [7:0] addr, input logic [31:0] wdata);
+    int k;
+    k = carrier_of(addr);
+    if (!cfg_known[k]) return 1'b1;
+    if (addr[3]) return !same_setting(cfg0_now[k], cfg1_now[k], cfg0_now[k], wdata & CFG1_MASK);
+    return wdata[0] != cfg0_now[k][0] || slot_beats(wdata) != slot_beats(cfg0_now[k]) ||
+           !same_setting(cfg0_now[k], cfg1_now[k], wdata & CFG0_MASK, cfg1_now[k]);
+  endfunction
+
+  // one four-phase transfer; a write to a configuration register updates the bench's view when it completes
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    int releases;
+    bit core_low;
+    bit shaping;
+    int k;
+    if (!reg_start_now) @(posedge clk_reg);
+    reg_start_now = 1'b0;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    reg_req <= 1'b1;
+    k = carrier_of(addr);
+    shaping = write && is_cfg(addr) && changes_slots(addr, wdata);
+    if (shaping) cfg_busy[k] = 1'b1;
+    if (write && addr < 8'h08 && !wdata[0]) tracked[k] = 1'b0;
+    releases = core_releases;
+    core_low = !rst_core_n;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      if (rst_core_n) waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack for the %s of address %h", write ? "write" : "read", addr));
+        break;
+      end
+    end while (reg_ack !== 1'b1);
+    if (core_low && releases == core_releases) fail($sformatf("reg_ack for address %h rose before rst_core_n was released", addr));
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail("reg_ack does not fall");
+        break;
+      end
+    end while (reg_ack !== 1'b0);
+    if (write && is_cfg(addr)) begin
+      if (core_releases != releases && !core_low && shaping) begin
+        cfg_known[carrier_of(addr)] = 1'b0;
+      end else begin
+        if (addr[3]) cfg1_now[carrier_of(addr)] = wdata & CFG1_MASK;
+        else cfg0_now[carrier_of(addr)] = wdata & CFG0_MASK;
+        cfg_known[carrier_of(addr)] = 1'b1;
+      end
+      cfg_busy[carrier_of(addr)] = 1'b0;
+    end
+    reg_transfers++;
+  endtask
+
+  task automatic reg_write_word(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read_word(input logic [7:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    if ((data & mask) !== (value & mask)) fail($sformatf("%s: address %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  // sequencing helpers
+
+  task automatic wait_edges(input int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_reg_edges(input int n);
+    repeat (n) @(posedge clk_reg);
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    for (int k = 0; k < CARRIERS; k++) begin
+      rst_off_at[k] = 41;
+      iso_off_at[k] = 41;
+    end
+    core_off_at = 41;
+    wait_edges(4);
+    checks_on = 1'b1;
+    wait_reg_edges(5);
+    rst_reg_n <= 1'b1;
+    while (edge_count < 48) @(posedge clk_core);
+  endtask
+
+  task automatic program_case(input int c);
+    for (int k = 0; k < CARRIERS; k++) begin
+      reg_write_word(8'h08 + 8'(k), case_cfg1[c][k]);
+      reg_write_word(8'h00 + 8'(k), case_cfg0[c][k]);
+    end
+  endtask
+
+  task automatic core_reset(input int at, input int length);
+    core_on_at = at;
+    core_off_at = at + length;
+    while (edge_count < at + length + 1) @(posedge clk_core);
+  endtask
+
+  task automatic start_stream(input int case_a, input int case_b, input int passes);
+    segments = 0;
+    for (int p = 0; p < passes; p++) begin
+      segment_case[segments++] = case_a;
+      if (case_b >= 0) segment_case[segments++] = case_b;
+    end
+    segment_now = 0;
+    segment_beat = 0;
+    stream_hold = 1'b0;
+    stream_on = 1'b1;
+  endtask
+
+  function automatic bit tables_settled();
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (pend_count[k] != 0) return 1'b0;
+      if (current_table[k] >= 0 && !tbl_cut[current_table[k]] && !table_complete(current_table[k])) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // every group read, and the reads past the group count that the sequence holds
+  function automatic bit table_complete(input int t);
+    logic [63:0] need;
+    logic [63:0] probes;
+    need = (64'd1 << tbl_groups[t]) - 64'd1;
+    probes = (64'd1 << tbl_groups[t]) | (64'd1 << 63) | (tbl_groups[t] < 48 ? 64'd1 << 48 : 64'd0);
+    return (tbl_read[t] & need) == need && (tbl_probe[t] & probes) == probes;
+  endfunction
+
+  // the stream ends, every slot has its table and every table has been read
+  task automatic drain(input int limit);
+    int start;
+    start = edge_count;
+    while (!(stream_done() && !gb_valid && tables_settled())) begin
+      @(posedge clk_core);
+      if (edge_count - start > limit) begin
+        for (int k = 0; k < CARRIERS; k++) begin
+          $display("carrier %0d: slots %0d, beat %0d, waiting %0d, tables %0d, read %h, bursts %0d, ready %b",
+                   k, slots_started[k], pos[k], pend_count[k], tables_seen[k],
+                   current_table[k] >= 0 ? tbl_read[current_table[k]] : 64'd0, b_count[k], irc_req_ready[k]);
+        end
+        $display("stream segment %0d beat %0d of %0d, gb_valid %b gb_ready %b", segment_now, segment_beat, segments, gb_valid, gb_ready);
+        fail($sformatf("the run does not settle within %0d edges", limit));
+        break;
+      end
+    end
+    req_mode = REQ_OFF;
+    wait_edges(24);
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (b_count[k] != 0) fail($sformatf("port %0d still has bursts in flight", k));
+    end
+  endtask
+
+  task automatic check_tables_read();
+    for (int t = 0; t < tables_total; t++) begin
+      if (!tbl_cut[t] && !table_complete(t)) begin
+        fail($sformatf("table of carrier %0d, case %s slot %0d was replaced before every group was read (%h)",
+                       tbl_carrier[t], case_names[tbl_case[t]], tbl_slot[t], tbl_read[t]));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    check_tables_read();
+    $display("edges %0d, beats %0d, bursts %0d (%0d with status 2), tables %0d, register transfers %0d",
+             edge_count, beats_accepted, bursts_total, bursts_status2, tables_total, reg_transfers);
+    if (trace) $display("%0d isolations, %0d partition resets", isolations, partition_resets);
+    if (trace) $display("ready at the first edge of a reset or isolation %0d times, first beat after rst_core_n one edge late %0d times",
+                        ready_first_edge, late_first_beat);
+    if (failures != 0) $fatal(1, "%0d failures", failures);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // tests
+
+  int edge_limit = 60000;
+  int lanes = 2;
+
+  initial begin : watchdog
+    forever begin
+      @(posedge clk_core);
+      if (edge_count > edge_limit) fail($sformatf("watchdog: test %s runs past %0d edges", test_name, edge_limit));
+    end
+  end
+
+  function automatic string case_or(input string fallback);
+    string name;
+    if ($value$plusargs("case=%s", name)) return name;
+    return fallback;
+  endfunction
+
+  function automatic int refresh_cycles(input int groups);
+    return (36 * groups + lanes - 1) / lanes;
+  endfunction
+
+  task automatic read_identity();
+    logic [31:0] id;
+    reg_read_word(ADDR_ID, id);
+    if (id[31:4] != 28'h434_C491) fail($sformatf("ID reads %h", id));
+    lanes = int'(id[3:0]);
+    if (lanes < 1 || lanes > 3) begin
+      fail($sformatf("ID gives %0d lanes", lanes));
+      lanes = 2;
+    end
+  endtask
+
+  task automatic wait_first_tables();
+    for (int k = 0; k < CARRIERS; k++) begin
+      while (tables_seen[k] == 0) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic check_table_count(input int k, input int expected);
+    if (tables_seen[k] != expected) fail($sformatf("carrier %0d shows %0d tables, expected %0d", k, tables_seen[k], expected));
+  endtask
+
+  task automatic random_register_reads(input int count);
+    int k;
+    repeat (count) begin
+      k = $urandom_range(CARRIERS - 1);
+      case ($urandom_range(3))
+        0: if (cfg_known[k] && !cfg_busy[k]) reg_expect(8'(k), cfg0_now[k], '1, "configuration");
+        1: if (cfg_known[k] && !cfg_busy[k]) reg_expect(8'h08 + 8'(k), cfg1_now[k], '1, "configuration");
+        2: reg_expect(ADDR_ID, {28'h434_C491, 4'(lanes)}, '1, "identity");
+        default: reg_expect(8'h21 + 8'($urandom_range(8'hDE)), '0, '1, "unused address");
+      endcase
+      wait_edges($urandom_range(200));
+    end
+  endtask
+
+  // a carrier with a table shown, past the given beat of a slot and well before its end
+  task automatic wait_calm(input int k, input int beat);
+    int start;
+    start = edge_count;
+    while (!(tables_seen[k] > 0 && pos[k] >= beat && pos[k] <= slot_length[k] - 16)) begin
+      @(posedge clk_core);
+      if (edge_count - start > 20000) begin
+        fail($sformatf("bench: carrier %0d never reaches mid-slot with a table shown", k));
+        break;
+      end
+    end
+  endtask
+
+  task automatic power_cycle(input int k, input int at, input int hold);
+    iso_on_at[k] = at;
+    rst_on_at[k] = at + 2;
+    rst_off_at[k] = at + 2 + hold;
+    iso_off_at[k] = at + 2 + hold;
+  endtask
+
+  task automatic partition_reset(input int k, input int at, input int length);
+    rst_on_at[k] = at;
+    rst_off_at[k] = at + length;
+  endtask
+
+  task automatic start_tables(input int c);
+    power_up();
+    read_identity();
+    program_case(c);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] word;
+    int rate;
+    int t_first;
+    int t_last;
+    int start_edge;
+    int end_edge;
+    realtime period_measured;
+
+    load_case(case_or("workload"));
+    for (int i = 0; i < case_beats[0]; i++) begin
+      if (beat_slot[i] == 0) round_end_index = i;
+    end
+    edge_limit = 20000;
+
+    // the combiner holds every request valid from reset on
+    req_mode = REQ_STREAM;
+    start_tables(0);
+    start_stream(0, -1, 1);
+
+    wait_first_tables();
+    for (int k = 0; k < CARRIERS; k++) begin
+      reg_read_word(ADDR_TABLE + 8'(k), word);
+      if (word[0] !== 1'b1 || word[7:4] != 4'd1 || int'(word[26:16]) != refresh_cycles(48) || (word & 32'hF800_FF0E) != 0) begin
+        fail($sformatf("TABLE[%0d] reads %h with %0d lanes", k, word, lanes));
+      end
+    end
+
+    drain(12000);
+    for (int k = 0; k < CARRIERS; k++) check_table_count(k, 2);
+
+    rate = 1000 * (round_end_index + 1) / (round_last_edge - round_first_edge + 1);
+    if (rate < 800) fail($sformatf("the guard bus takes %0d beats per 1,000 cycles", rate));
+
+    // peak: every partition refreshes its second table while all ports read
+    t_first = 1 << 30;
+    t_last = -1;
+    for (int t = 0; t < tables_total; t++) begin
+      if (tbl_slot[t] == 1) begin
+        if (tbl_edge[t] < t_first) t_first = tbl_edge[t];
+        if (tbl_edge[t] > t_last) t_last = tbl_edge[t];
+      end
+    end
+    start_edge = t_last - refresh_cycles(48) + 16;
+    end_edge = t_first - 16;
+    if (end_edge <= start_edge) fail("the refreshes of the second slot do not overlap");
+    period_measured = (edge_thousand_time - edge_one_time) / 1000.0;
+
+    $display("FIGURE guard_beats_per_kcycle %0d", rate);
+    $display("FIGURE read_latency_cycles %0d", latency);
+    $display("FIGURE table_latency_cycles %0d", table_latency_max);
+    $display("FIGURE refresh_cycles %0d", refresh_cycles(48));
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE peak_start_ns %0d", $rtoi(edge_one_time + (start_edge - 1) * period_measured));
+    $display("FIGURE peak_end_ns %0d", $rtoi(edge_one_time + (end_edge - 1) * period_measured));
+  endtask
+
+  task automatic test_fullscale();
+    load_case(case_or("fullscale"));
+    edge_limit = 20000;
+    req_mode = REQ_STREAM;
+    start_tables(0);
+    start_stream(0, -1, 1);
+    drain(15000);
+    for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[0][k]);
+  endtask
+
+  // the second setting is written during each carrier's last slot of the first case
+  task automatic test_edges();
+    logic [7:0] written;
+    int groups;
+    load_case(case_or("edges"));
+    load_case("edges2");
+    edge_limit = 30000;
+    req_mode = REQ_STREAM;
+    start_tables(0);
+    start_stream(0, 1, 1);
+
+    written = '0;
+    while (written != 8'hFF) begin
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (!written[k] && slots_started[k] == case_slots[0][k] && pos[k] >= 1) begin
+          stream_hold = 1'b1;
+          reg_write_word(8'h08 + 8'(k), case_cfg1[1][k]);
+          reg_write_word(8'(k), case_cfg0[1][k]);
+          if (slots_started[k] != case_slots[0][k]) fail($sformatf("bench: carrier %0d left its slot during the write", k));
+          stream_hold = 1'b0;
+          written[k] = 1'b1;
+        end
+      end
+      @(posedge clk_core);
+    end
+
+    drain(20000);
+    for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[0][k] + case_slots[1][k]);
+
+    // requests past the group count: the first group past N, 48 and 63
+    for (int t = 0; t < tables_total; t++) begin
+      groups = tbl_groups[t];
+      if (!tbl_probe[t][groups] || !tbl_probe[t][63] || (groups < 48 && !tbl_probe[t][48])) begin
+        fail($sformatf("table of carrier %0d slot %0d lacks a read past its %0d groups", tbl_carrier[t], tbl_slot[t], groups));
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] word;
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    logic [7:0] unused [12] = '{8'h11, 8'h14, 8'h17, 8'h21, 8'h2F, 8'h30, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    logic [31:0] status;
+    logic [7:0] down;
+
+    load_case(case_or("short"));
+    edge_limit = 30000;
+    power_up();
+
+    // reset values
+    for (int k = 0; k < CARRIERS; k++) begin
+      reg_expect(8'(k), CFG0_RESET, '1, "reset value");
+      reg_expect(8'h08 + 8'(k), CFG1_RESET, '1, "reset value");
+      reg_expect(ADDR_TABLE + 8'(k), '0, '1, "reset value");
+    end
+    reg_expect(ADDR_STATUS, '0, '1, "status after reset");
+    read_identity();
+
+    // read-write fields
+    foreach (patterns[p]) begin
+      for (int k = 0; k < CARRIERS; k++) begin
+        reg_write_word(8'(k), patterns[p] ^ {8'(k), 8'(k), 8'(k), 8'(k)});
+        reg_write_word(8'h08 + 8'(k), ~patterns[p] ^ {8'(k), 8'(k), 8'(k), 8'(k)});
+      end
+      for (int k = 0; k < CARRIERS; k++) begin
+        reg_expect(8'(k), (patterns[p] ^ {8'(k), 8'(k), 8'(k), 8'(k)}) & CFG0_MASK, '1, "configuration");
+        reg_expect(8'h08 + 8'(k), (~patterns[p] ^ {8'(k), 8'(k), 8'(k), 8'(k)}) & CFG1_MASK, '1, "configuration");
+      end
+    end
+    for (int k = 0; k < CARRIERS; k++) begin
+      reg_write_word(8'(k), CFG0_RESET & ~32'h1);
+      reg_write_word(8'h08 + 8'(k), CFG1_RESET);
+    end
+
+    // unused addresses read 0, and writes to them or to read-only registers change nothing
+    foreach (unused[i]) begin
+      reg_write_word(unused[i], 32'hFFFF_FFFF);
+      reg_expect(unused[i], '0, '1, "unused address");
+    end
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_TABLE + 8'd3, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_ID, 32'h0000_0000);
+    reg_expect(ADDR_STATUS, '0, '1, "status after writes");
+    reg_expect(ADDR_TABLE + 8'd3, '0, '1, "read-only register");
+    reg_expect(ADDR_ID, {28'h434_C491, 4'(lanes)}, '1, "identity");
+    for (int k = 0; k < CARRIERS; k++) begin
+      reg_expect(8'(k), CFG0_RESET & ~32'h1, '1, "configuration after unused writes");
+      reg_expect(8'h08 + 8'(k), CFG1_RESET, '1, "configuration after unused writes");
+    end
+
+    // one slot on every carrier
+    req_mode = REQ_STREAM;
+    program_case(0);
+    for (int k = 0; k < CARRIERS; k++) reg_expect(8'(k), case_cfg0[0][k], '1, "configuration");
+    start_stream(0, -1, 1);
+    drain(8000);
+    for (int k = 0; k < CARRIERS; k++) begin
+      check_table_count(k, 1);
+      reg_expect(ADDR_TABLE + 8'(k), {5'd0, 11'(refresh_cycles(group_count(case_cfg0[0][k]))), 8'd0, 4'd1, 4'd1}, '1, "TABLE after one slot");
+    end
+    reg_expect(ADDR_STATUS, 32'hFF00_00FF, '1, "status after one slot");
+
+    // carrier 2 isolated and in reset, carrier 4 in reset
+    partition_reset(4, edge_count + 4, 1000);
+    power_cycle(2, edge_count + 4, 1000);
+    wait_edges(24);
+    down = 8'h14;
+    status = {~down, 8'h14, 8'h04, ~down};
+    reg_expect(ADDR_STATUS, status, '1, "status with partitions 2 and 4 down");
+    reg_expect(ADDR_TABLE + 8'd2, '0, 32'h0000_00F1, "TABLE of a partition in reset");
+    reg_expect(ADDR_TABLE + 8'd4, '0, 32'h0000_00F1, "TABLE of a partition in reset");
+    while (edge_count < rst_off_at[2] + 4) @(posedge clk_core);
+    reg_expect(ADDR_STATUS, {~down, 8'h00, 8'h00, ~down}, '1, "status after partitions 2 and 4 return");
+
+    // a disabled carrier leaves step and keeps serving its table
+    reg_write_word(8'd6, case_cfg0[0][6] & ~32'h1);
+    reg_expect(ADDR_STATUS, {~down & 8'hBF, 8'h00, 8'h00, ~down}, '1, "status with carrier 6 disabled");
+    wait_edges(200);
+    reg_expect(ADDR_TABLE + 8'd6, 32'h0000_0011, 32'h0000_00F1, "TABLE of a disabled carrier");
+  endtask
+
+  task automatic test_swap();
+    load_case(case_or("reset"));
+    edge_limit = 30000;
+    req_mode = REQ_STREAM;
+    swap_targets = 1'b1;
+    start_tables(0);
+    start_stream(0, -1, 2);
+    drain(25000);
+    $display("requests around a swap, edges from the swap -5 to +3: %b", {swap_hit[3], swap_hit[4], swap_hit[5], swap_hit[6],
+             swap_hit[7], swap_hit[8], swap_hit[9], swap_hit[10], swap_hit[11]});
+    if (!swap_hit[7] || !swap_hit[8] || !swap_hit[9]) fail("no request landed one edge before, at or after a table swap");
+  endtask
+
+  task automatic test_partition();
+    int slot;
+    load_case(case_or("reset"));
+    edge_limit = 40000;
+    req_mode = REQ_STREAM;
+    start_tables(0);
+    start_stream(0, -1, 3);
+
+    wait_calm(1, 12);
+    if (trace) $display("edge %0d: carrier 1 power cycle", edge_count);
+    power_cycle(1, edge_count + 2, 40);
+    wait_calm(3, 20);
+    if (trace) $display("edge %0d: carrier 3 reset", edge_count);
+    partition_reset(3, edge_count + 2, 32);
+
+    wait_calm(5, 4);
+    if (trace) $display("edge %0d: carrier 5 disabled", edge_count);
+    slot = slots_started[5];
+    reg_write_word(8'd5, case_cfg0[0][5] & ~32'h1);
+    reg_write_word(8'd5, case_cfg0[0][5]);
+    if (slots_started[5] != slot) fail("bench: carrier 5 left its slot before it was enabled again");
+
+    // carrier 6 held down while the register port looks at it
+    wait_calm(6, 12);
+    if (trace) $display("edge %0d: carrier 6 held down", edge_count);
+    power_cycle(6, edge_count + 2, 400);
+    wait_edges(40);
+    reg_expect(ADDR_STATUS, 32'h0040_4000, 32'h4040_4040, "status with partition 6 down");
+    reg_expect(ADDR_TABLE + 8'd6, '0, 32'h0000_00F1, "TABLE of a partition in reset");
+
+    drain(30000);
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (tables_seen[k] == 0) fail($sformatf("carrier %0d has no table at the end", k));
+    end
+  endtask
+
+  task automatic test_burst_events(input int kind);
+    bit busy;
+    load_case(case_or("reset"));
+    edge_limit = 60000;
+    req_mode = REQ_STREAM;
+    for (int k = 0; k < CARRIERS; k++) begin
+      ev_total[k] = 0;
+      for (int j = 0; j < 5; j++) begin
+        ev_kind[k][j] = kind;
+        ev_offset[k][j] = (k + 3 * j) % 15;
+      end
+      ev_total[k] = 5;
+    end
+    start_tables(0);
+    stream_repeat = 1'b1;
+    start_stream(0, -1, 1);
+    do begin
+      @(posedge clk_core);
+      busy = 1'b0;
+      for (int k = 0; k < CARRIERS; k++) busy |= ev_next[k] < ev_total[k] || ev_state[k] != 0;
+    end while (busy);
+    stream_repeat = 1'b0;
+    drain(20000);
+    for (int d = 1; d <= latency + 8; d++) begin
+      if (!event_hit[kind][d]) fail($sformatf("no %s landed %0d edges after a request was accepted", kind == EVENT_RESET ? "pwr_rst_n" : "pwr_iso", d));
+    end
+  endtask
+
+  // rst_core_n placed at an offset in edges from the rise of a register request
+  task automatic reg_access_core_cut(input bit write, input logic [7:0] addr, input logic [31:0] wdata, input int offset,
+                                     output logic [31:0] rdata);
+    if (offset >= 0) begin
+      fork
+        reg_access(write, addr, wdata, rdata);
+        begin
+          wait (reg_req === 1'b1);
+          core_reset(edge_count + 2 + offset, 32);
+        end
+      join
+    end else begin
+      fork
+        core_reset(edge_count + 2, 32);
+        begin
+          wait_edges(2 - offset);
+          reg_access(write, addr, wdata, rdata);
+        end
+      join
+    end
+    while (!rst_core_n) @(posedge clk_core);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] second;
+    int taken;
+    load_case(case_or("reset"));
+    edge_limit = 160000;
+    power_up();
+    read_identity();
+
+    // a read and a write cut by rst_core_n at every edge of the transfer
+    taken = 0;
+    for (int offset = -30; offset <= 130; offset += sweep_step) begin
+      first = {4'h0, 12'hA5A, 4'h0, 12'(offset + 100)};
+      second = {4'h0, 12'h3C3, 4'h0, 12'(offset + 100)};
+      reg_write_word(8'h0A, first);
+      reg_access_core_cut(1'b0, 8'h0A, '0, offset, data);
+      if (data !== first && data !== CFG1_RESET) fail($sformatf("read cut by rst_core_n at %0d returns %h", offset, data));
+      reg_access_core_cut(1'b1, 8'h0A, second, offset, data);
+      reg_read_word(8'h0A, data);
+      if (data !== second && data !== CFG1_RESET) fail($sformatf("write cut by rst_core_n at %0d leaves %h", offset, data));
+      if (data === second) taken++;
+    end
+    $display("writes that survived rst_core_n: %0d", taken);
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (k != 2) reg_expect(8'h08 + 8'(k), CFG1_RESET, '1, "configuration after rst_core_n");
+      reg_expect(8'(k), CFG0_RESET, '1, "configuration after rst_core_n");
+    end
+
+    // traffic from a random state, then rst_core_n at its minimum length
+    program_case(0);
+    stall_percent = 25;
+    req_mode = REQ_RANDOM;
+    reads_required = 1'b0;
+    stream_repeat = 1'b1;
+    start_stream(0, -1, 1);
+    wait_first_tables();
+    random_register_reads($urandom_range(6, 1));
+    wait_edges($urandom_range(600));
+    stall_percent = 0;
+    wait_edges(2);
+    fork
+      core_reset(edge_count + 2, 32);
+      begin
+        while (rst_core_n) @(posedge clk_core);
+        wait_edges(4);
+        reg_write_word(8'h08, 32'h0123_0456);
+      end
+    join
+    reg_expect(8'h08, 32'h0123_0456, '1, "write raised during rst_core_n");
+
+    // a second reset realigns the stream, and a write follows at once
+    stream_hold = 1'b1;
+    stream_repeat = 1'b0;
+    while (gb_valid) @(posedge clk_core);
+    stream_rewind = 1'b1;
+    core_reset(edge_count + 2, 32);
+    req_mode = REQ_STREAM;
+    reads_required = 1'b1;
+    program_case(0);
+    start_stream(0, -1, 1);
+    drain(20000);
+  endtask
+
+  // rst_reg_n at a clk_reg edge of a transfer; the master drops its request one edge later
+
+  task automatic reg_cut_transfer(input bit write, input logic [7:0] addr, input logic [31:0] wdata, input int cut, input bit with_core,
+                                  output bit acked, output logic [31:0] rdata);
+    int at;
+    acked = 1'b0;
+    rdata = '0;
+    @(posedge clk_reg);
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    reg_req <= 1'b1;
+    for (int n = 0; n < cut; n++) begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1 && !acked) begin
+        acked = 1'b1;
+        rdata = reg_rdata;
+        reg_req <= 1'b0;
+      end
+    end
+    rst_reg_n <= 1'b0;
+    if (with_core) begin
+      at = edge_count + 2;
+      core_on_at = at;
+      core_off_at = at + 32;
+      for (int k = 0; k < CARRIERS; k++) partition_reset(k, at, 32);
+    end
+    @(posedge clk_reg);
+    reg_req <= 1'b0;
+    repeat (3) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    reg_start_now = 1'b1;
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [7:0] addr;
+    bit acked;
+    int k;
+    load_case(case_or("reset"));
+    edge_limit = 30000;
+    req_mode = REQ_STREAM;
+    start_tables(0);
+    start_stream(0, -1, 2);
+    wait_first_tables();
+
+    // the decays are unused with two guard PRBs per edge, so these writes leave the tables alone
+    for (int cut = 0; cut <= 11; cut++) begin
+      for (int write = 1; write >= 0; write--) begin
+        k = cut % CARRIERS;
+        addr = 8'h08 + 8'(k);
+        old = cfg1_now[k];
+        value = ($urandom() & CFG1_MASK) ^ 32'h0000_0001;
+        if (value == old) value = value ^ 32'h0000_0002;
+        reg_cut_transfer(write[0], addr, value, cut, 1'b0, acked, data);
+        reg_read_word(addr, data);
+        if (write) begin
+          if (acked && data !== value) fail($sformatf("acknowledged write cut by rst_reg_n at %0d is lost", cut));
+          if (data !== value && data !== old) fail($sformatf("write cut by rst_reg_n at %0d leaves %h", cut, data));
+        end else if (data !== old) begin
+          fail($sformatf("read cut by rst_reg_n at %0d changed the register to %h", cut, data));
+        end
+        cfg1_now[k] = data;
+        reg_expect(8'h08 + 8'((k + 1) % CARRIERS), cfg1_now[(k + 1) % CARRIERS], '1, "neighbour after rst_reg_n");
+        reg_expect(8'(k), cfg0_now[k], '1, "configuration after rst_reg_n");
+      end
+    end
+    drain(20000);
+  endtask
+
+  task automatic test_resets();
+    bit acked;
+    logic [31:0] data;
+    load_case(case_or("reset"));
+    edge_limit = 40000;
+    start_tables(0);
+    stall_percent = 30;
+    req_mode = REQ_RANDOM;
+    reads_required = 1'b0;
+    stream_repeat = 1'b1;
+    start_stream(0, -1, 1);
+    wait_first_tables();
+    random_register_reads($urandom_range(8, 2));
+    wait_edges($urandom_range(800));
+    stall_percent = 0;
+    wait_edges(2);
+
+    // all three resets at their minimum lengths, during a register write
+    reg_cut_transfer(1'b1, 8'h09, 32'h0345_0678, $urandom_range(6, 1), 1'b1, acked, data);
+    reg_expect(ADDR_ID, {28'h434_C491, 4'(lanes)}, '1, "first read after the resets");
+    reg_read_word(8'h09, data);
+    if (data !== CFG1_RESET && data !== 32'h0345_0678) fail($sformatf("CFG1[1] reads %h after the resets", data));
+    cfg1_now[1] = data;
+    for (int k = 0; k < CARRIERS; k++) reg_expect(8'(k), CFG0_RESET, '1, "configuration after the resets");
+
+    stream_hold = 1'b1;
+    stream_repeat = 1'b0;
+    while (gb_valid) @(posedge clk_core);
+    stream_rewind = 1'b1;
+    core_reset(edge_count + 2, 32);
+    req_mode = REQ_STREAM;
+    reads_required = 1'b1;
+    program_case(0);
+    start_stream(0, -1, 1);
+    drain(20000);
+  endtask
+
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sweep_step=%d", sweep_step));
+    void'($value$plusargs("case_root=%s", case_root));
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    case (test_name)
+      "workload": test_workload();
+      "r2_fullscale": test_fullscale();
+      "r13_r14_edges": test_edges();
+      "registers": test_registers();
+      "r9_swap": test_swap();
+      "r3_partition": test_partition();
+      "r4_reset": test_burst_events(EVENT_RESET);
+      "r4_iso": test_burst_events(EVENT_ISO);
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
