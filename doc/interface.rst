@@ -456,7 +456,15 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset: gb_ready is 0 during rst_core_n,
 irc_req_ready[k] is 0 during rst_core_n and pwr_rst_n[k], and reg_ack does not rise for a request until
-rst_core_n is released. A transfer in the first cycle after a reset ends is accepted normally.
+rst_core_n is released. The reset and isolation pins are registered before they reach the ready outputs, so a
+reset first sampled at edge n turns the ready outputs to 0 from edge n+1 on. A transfer accepted at edge n
+itself belongs to the reset: a guard beat is dropped, and a request returns nine zero beats with status 2. A
+transfer in the first cycle after a reset ends is accepted normally, one edge after the first sample with the
+reset released.
+
+Isolation alone also restores carrier k's credits to four, because credits that the partition returns behind a
+closed clamp are lost. An isolation or reset first sampled at edge x turns every beat sampled from edge x+2 on
+into a zero beat with status 2.
 
 Power sequencing
 ----------------

@@ -1,0 +1,134 @@
+module cfg_regs (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        access,
+  input  wire        write,
+  input  wire [7:0]  addr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [31:0] wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output reg  [31:0] rdata,
+  input  wire [7:0]  tbl_valid,
+  input  wire [31:0] tbl_slot,
+  input  wire [87:0] tbl_refresh,
+  input  wire [7:0]  isolated,
+  input  wire [7:0]  in_reset,
+  input  wire [7:0]  in_step,
+  output wire [7:0]  cfg_usable,
+  output wire [7:0]  cfg_framed,
+  output wire [31:0] cfg_symbols,
+  output wire [23:0] cfg_prbs0,
+  output wire [23:0] cfg_prbs1,
+  output wire [47:0] cfg_groups,
+  output wire [95:0] cfg_decay0,
+  output wire [95:0] cfg_decay1,
+  output wire [31:0] cfg_shift
+);
+
+  `include "clie_lanes.vh"
+
+  localparam [23:0] ID_NAME = 24'h434c49;
+  localparam [3:0]  ID_VERSION = 4'd1;
+  localparam [3:0]  ID_LANES = LANES[3:0];
+
+  // write decode
+  wire [7:0] carrier_sel = 8'd1 << addr[2:0];
+  wire       write_cfg0 = access && write && addr[7:3] == 5'd0;
+  wire       write_cfg1 = access && write && addr[7:3] == 5'd1;
+
+  // both flags are computed from the write data and load in the same edge as the fields they describe
+  wire write_framed = wdata[7:4] != 4'd0 && (wdata[10:8] != 3'd0 || wdata[14:12] != 3'd0);
+  wire write_usable = wdata[0] && write_framed;
+
+  wire [255:0] cfg0_word;
+  wire [255:0] cfg1_word;
+  wire [255:0] table_word;
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : carrier
+      reg        enable;
+      reg [3:0]  symbols;
+      reg [2:0]  prbs0;
+      reg [2:0]  prbs1;
+      reg [5:0]  groups;
+      reg [3:0]  shift;
+      reg [11:0] decay0;
+      reg [11:0] decay1;
+      reg        usable;
+      reg        framed;
+
+      // CARRIER_CFG0
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          enable <= 1'b0;
+          symbols <= 4'd14;
+          prbs0 <= 3'd6;
+          prbs1 <= 3'd6;
+          groups <= 6'd48;
+          shift <= 4'd12;
+          usable <= 1'b0;
+          framed <= 1'b1;
+        end else if (write_cfg0 && carrier_sel[k]) begin
+          enable <= wdata[0];
+          symbols <= wdata[7:4];
+          prbs0 <= wdata[10:8];
+          prbs1 <= wdata[14:12];
+          groups <= wdata[21:16];
+          shift <= wdata[27:24];
+          usable <= write_usable;
+          framed <= write_framed;
+        end
+      end
+
+      // CARRIER_CFG1
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          decay0 <= 12'h100;
+          decay1 <= 12'h100;
+        end else if (write_cfg1 && carrier_sel[k]) begin
+          decay0 <= wdata[11:0];
+          decay1 <= wdata[27:16];
+        end
+      end
+
+      assign cfg0_word[32*k +: 32] = {4'd0, shift, 2'd0, groups, 1'b0, prbs1, 1'b0, prbs0, symbols, 3'd0, enable};
+      assign cfg1_word[32*k +: 32] = {4'd0, decay1, 4'd0, decay0};
+      assign table_word[32*k +: 32] = {5'd0, tbl_refresh[11*k +: 11], 8'd0, tbl_slot[4*k +: 4], 3'd0, tbl_valid[k]};
+
+      assign cfg_usable[k] = usable;
+      assign cfg_framed[k] = framed;
+      assign cfg_symbols[4*k +: 4] = symbols;
+      assign cfg_prbs0[3*k +: 3] = prbs0;
+      assign cfg_prbs1[3*k +: 3] = prbs1;
+      assign cfg_groups[6*k +: 6] = groups;
+      assign cfg_shift[4*k +: 4] = shift;
+      assign cfg_decay0[12*k +: 12] = decay0;
+      assign cfg_decay1[12*k +: 12] = decay1;
+    end
+  endgenerate
+
+  // read
+  wire [31:0] status_word = {in_step, in_reset, isolated, tbl_valid};
+  wire [31:0] id_word = {ID_NAME, ID_VERSION, ID_LANES};
+  reg  [31:0] read_word;
+
+  always @(*) begin
+    case (addr[7:3])
+      5'd0: read_word = cfg0_word[32*addr[2:0] +: 32];
+      5'd1: read_word = cfg1_word[32*addr[2:0] +: 32];
+      5'd2: read_word = (addr[2:0] == 3'd0) ? status_word : 32'd0;
+      5'd3: read_word = table_word[32*addr[2:0] +: 32];
+      5'd4: read_word = (addr[2:0] == 3'd0) ? id_word : 32'd0;
+      default: read_word = 32'd0;
+    endcase
+  end
+
+  // no reset here, because a core reset must not change the word while the clk_reg side samples it
+  always @(posedge clk) begin
+    if (access && !write) begin
+      rdata <= read_word;
+    end
+  end
+
+endmodule

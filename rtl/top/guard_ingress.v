@@ -1,0 +1,239 @@
+module guard_ingress (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         bus_rst_n,
+  input  wire         gb_valid,
+  output reg          gb_ready,
+  input  wire [255:0] gb_data,
+  input  wire [2:0]   gb_tag,
+  input  wire [7:0]   carrier_hold,
+  input  wire [7:0]   cfg_usable,
+  input  wire [7:0]   cfg_framed,
+  input  wire [31:0]  cfg_symbols,
+  input  wire [23:0]  cfg_prbs0,
+  input  wire [23:0]  cfg_prbs1,
+  input  wire [47:0]  cfg_groups,
+  input  wire [95:0]  cfg_decay0,
+  input  wire [95:0]  cfg_decay1,
+  input  wire [31:0]  cfg_shift,
+  input  wire [7:0]   credit_return,
+  output wire [7:0]   in_step,
+  output reg  [7:0]   bc_target,
+  output reg          bc_first,
+  output reg  [255:0] bc_data,
+  output reg  [43:0]  bc_cfg
+);
+
+  reg         head_valid;
+  reg [7:0]   head_sel;
+  reg [255:0] head_data;
+  reg         spare_valid;
+  reg [7:0]   spare_sel;
+  reg [255:0] spare_data;
+
+  wire [7:0] next_first;
+  wire [7:0] stepping;
+  wire [7:0] has_credit;
+
+  // decision on the head beat
+  // every term is a registered per-carrier flag, which keeps the decision to a one-hot select and a few gates
+  wire [7:0] carrier_ok = cfg_usable & ~carrier_hold;
+  wire [7:0] carrier_fwd = (next_first | stepping) & carrier_ok;
+  wire [7:0] carrier_wait = carrier_fwd & ~has_credit;
+  wire       stall = |(head_sel & carrier_wait);
+  wire       pop = head_valid & ~stall;
+  wire [7:0] take = head_sel & {8{pop}};
+  wire [7:0] send = take & carrier_fwd;
+
+  // skid buffer
+  wire [7:0] tag_sel = 8'd1 << gb_tag;
+  wire       accept = gb_valid & gb_ready;
+  wire       head_free = ~head_valid | pop;
+  wire       spare_next = spare_valid ? ~head_free : (accept & ~head_free);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_sel <= 8'd0;
+      spare_valid <= 1'b0;
+      spare_sel <= 8'd0;
+    end else begin
+      if (head_free) begin
+        head_valid <= spare_valid | accept;
+        head_sel <= spare_valid ? spare_sel : (tag_sel & {8{accept}});
+      end
+      if (!spare_valid) begin
+        spare_sel <= tag_sel;
+      end
+      spare_valid <= spare_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_free) begin
+      head_data <= spare_valid ? spare_data : gb_data;
+    end
+    if (!spare_valid) begin
+      spare_data <= gb_data;
+    end
+  end
+
+  // gb_ready takes the reset pin directly and falls in the edge after rst_core_n is first sampled low
+  always @(posedge clk) begin
+    gb_ready <= bus_rst_n & ~spare_next;
+  end
+
+  // configuration of the head carrier
+  reg [3:0]  head_symbols;
+  reg [2:0]  head_prbs0;
+  reg [2:0]  head_prbs1;
+  reg [5:0]  head_groups;
+  reg [11:0] head_decay0;
+  reg [11:0] head_decay1;
+  reg [3:0]  head_shift;
+  integer i;
+
+  always @(*) begin
+    head_symbols = 4'd0;
+    head_prbs0 = 3'd0;
+    head_prbs1 = 3'd0;
+    head_groups = 6'd0;
+    head_decay0 = 12'd0;
+    head_decay1 = 12'd0;
+    head_shift = 4'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      head_symbols = head_symbols | (cfg_symbols[4*i +: 4] & {4{head_sel[i]}});
+      head_prbs0 = head_prbs0 | (cfg_prbs0[3*i +: 3] & {3{head_sel[i]}});
+      head_prbs1 = head_prbs1 | (cfg_prbs1[3*i +: 3] & {3{head_sel[i]}});
+      head_groups = head_groups | (cfg_groups[6*i +: 6] & {6{head_sel[i]}});
+      head_decay0 = head_decay0 | (cfg_decay0[12*i +: 12] & {12{head_sel[i]}});
+      head_decay1 = head_decay1 | (cfg_decay1[12*i +: 12] & {12{head_sel[i]}});
+      head_shift = head_shift | (cfg_shift[4*i +: 4] & {4{head_sel[i]}});
+    end
+  end
+
+  // field limits
+  wire [2:0] head_prbs0_used = (head_prbs0 == 3'd7) ? 3'd6 : head_prbs0;
+  wire [2:0] head_prbs1_used = (head_prbs1 == 3'd7) ? 3'd6 : head_prbs1;
+  wire [5:0] head_groups_used = (head_groups == 6'd0 || head_groups > 6'd48) ? 6'd48 : head_groups;
+  wire [3:0] head_prb_last = {1'b0, head_prbs0_used} + {1'b0, head_prbs1_used} - 4'd1;
+  wire [3:0] head_symbol_last = head_symbols - 4'd1;
+  wire       head_first = |(head_sel & next_first);
+
+  // broadcast register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bc_target <= 8'd0;
+    end else begin
+      bc_target <= send;
+    end
+  end
+
+  always @(posedge clk) begin
+    bc_first <= head_first;
+    bc_data <= head_data;
+    if (head_first) begin
+      bc_cfg <= {head_shift, head_decay1, head_decay0, head_groups_used, head_prbs1_used, head_prbs0_used,
+                 head_symbols};
+    end
+  end
+
+  // per-carrier state
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : carrier
+      reg       first;
+      reg       step;
+      reg       returned;
+      reg [2:0] credit;
+      reg       credit_ok;
+      reg [3:0] subcarrier;
+      reg [3:0] prb;
+      reg [3:0] symbol;
+      reg [3:0] prb_last;
+      reg [3:0] symbol_last;
+
+      wire prb_done = subcarrier == 4'd11;
+      wire symbol_done = prb_done && prb == prb_last;
+      wire slot_done = symbol_done && symbol == symbol_last;
+
+      // beat position
+      // a slot taken with S or P0 + P1 of 0 is one beat long, and every beat is a first beat until the
+      // configuration gives the slot a length
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          first <= 1'b1;
+          subcarrier <= 4'd0;
+          prb <= 4'd0;
+          symbol <= 4'd0;
+        end else if (take[k]) begin
+          if (first) begin
+            first <= ~cfg_framed[k];
+            subcarrier <= 4'd1;
+            prb <= 4'd0;
+            symbol <= 4'd0;
+          end else begin
+            first <= slot_done;
+            subcarrier <= prb_done ? 4'd0 : subcarrier + 4'd1;
+            if (prb_done) begin
+              prb <= symbol_done ? 4'd0 : prb + 4'd1;
+            end
+            if (symbol_done) begin
+              symbol <= symbol + 4'd1;
+            end
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (take[k] && first) begin
+          prb_last <= head_prb_last;
+          symbol_last <= head_symbol_last;
+        end
+      end
+
+      // step state
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          step <= 1'b0;
+        end else if (take[k]) begin
+          step <= carrier_fwd[k];
+        end else begin
+          step <= step & carrier_ok[k];
+        end
+      end
+
+      // credits
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          returned <= 1'b0;
+        end else begin
+          returned <= credit_return[k];
+        end
+      end
+
+      // the count is restored to four while the carrier is held, isolation included, because credits returned
+      // behind a closed clamp are lost
+      always @(posedge clk) begin
+        if (!rst_n || carrier_hold[k]) begin
+          credit <= 3'd4;
+          credit_ok <= 1'b1;
+        end else if (send[k]) begin
+          credit <= credit - {2'd0, ~returned};
+          credit_ok <= returned | credit[2] | credit[1];
+        end else begin
+          if (returned && credit != 3'd4) begin
+            credit <= credit + 3'd1;
+          end
+          credit_ok <= credit_ok | returned;
+        end
+      end
+
+      assign next_first[k] = first;
+      assign stepping[k] = step;
+      assign has_credit[k] = credit_ok;
+      assign in_step[k] = step;
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,178 @@
+module irc_port (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         port_up,
+  input  wire         req_valid,
+  input  wire [5:0]   req_group,
+  output reg          req_ready,
+  output reg          rsp_valid,
+  output reg  [127:0] rsp_data,
+  output reg  [1:0]   rsp_status,
+  output reg  [3:0]   rsp_slot,
+  output reg          tbl_valid,
+  output reg  [3:0]   tbl_slot,
+  output reg  [10:0]  tbl_refresh,
+  output reg          rd_req_valid,
+  output reg  [5:0]   rd_req_group,
+  input  wire         rd_req_ready,
+  input  wire         rd_rsp_valid,
+  input  wire [127:0] rd_rsp_data,
+  input  wire         rd_rsp_miss,
+  input  wire [3:0]   rd_rsp_slot,
+  input  wire         sts_valid,
+  input  wire [3:0]   sts_slot,
+  input  wire [10:0]  sts_refresh
+);
+
+  localparam [1:0] STATUS_DATA = 2'd0;
+  localparam [1:0] STATUS_MISS = 2'd1;
+  localparam [1:0] STATUS_DOWN = 2'd2;
+
+  reg [2:0]   spacing;
+  reg         request_down;
+  reg [3:1]   token;
+  reg [3:1]   token_down;
+  reg         beat_valid;
+  reg         beat_miss;
+  reg [3:0]   beat_slot;
+  reg [127:0] beat_data;
+  reg         table_valid;
+  reg         table_ready;
+  reg [3:0]   table_slot;
+  reg         burst_expect;
+  reg [3:0]   burst_left;
+  reg         burst_down;
+
+  wire accept = req_valid & req_ready;
+  wire port_down = ~port_up;
+
+  // request spacing and ready
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      spacing <= 3'd0;
+      req_ready <= 1'b0;
+    end else begin
+      if (accept) begin
+        spacing <= 3'd7;
+      end else if (spacing != 3'd0) begin
+        spacing <= spacing - 3'd1;
+      end
+      req_ready <= port_up & table_valid & table_ready & ~accept & (spacing == 3'd0);
+    end
+  end
+
+  // east input register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req_valid <= 1'b0;
+    end else begin
+      rd_req_valid <= accept;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept) begin
+      rd_req_group <= req_group;
+    end
+  end
+
+  // expected beats
+  // a request travels four edges before its first beat reaches the capture register, and any isolation or
+  // reset seen on the way or during the burst turns the rest of the burst into zero beats with status 2
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      token <= 3'd0;
+      request_down <= 1'b0;
+      token_down <= 3'd0;
+    end else begin
+      token <= {token[2:1], rd_req_valid};
+      request_down <= port_down;
+      token_down <= {token_down[2:1], request_down} | {3{port_down}};
+    end
+  end
+
+  // east capture register
+  always @(posedge clk) begin
+    beat_data <= rd_rsp_data;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_miss <= 1'b0;
+      beat_slot <= 4'd0;
+      table_valid <= 1'b0;
+      table_ready <= 1'b0;
+      table_slot <= 4'd0;
+      tbl_refresh <= 11'd0;
+    end else begin
+      beat_valid <= rd_rsp_valid;
+      beat_miss <= rd_rsp_miss;
+      beat_slot <= rd_rsp_slot;
+      table_valid <= sts_valid;
+      table_ready <= rd_req_ready;
+      table_slot <= sts_slot;
+      tbl_refresh <= sts_refresh;
+    end
+  end
+
+  // burst accounting
+  wire beat_lost = burst_expect & ~beat_valid;
+  wire beat_down = burst_down | ~beat_valid;
+  wire beat_good = burst_expect & ~beat_down;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      burst_expect <= 1'b0;
+      burst_left <= 4'd0;
+      burst_down <= 1'b0;
+    end else if (token[3]) begin
+      burst_expect <= 1'b1;
+      burst_left <= 4'd8;
+      burst_down <= token_down[3] | port_down;
+    end else begin
+      burst_expect <= burst_left != 4'd0;
+      if (burst_left != 4'd0) begin
+        burst_left <= burst_left - 4'd1;
+      end
+      burst_down <= burst_down | port_down | beat_lost;
+    end
+  end
+
+  // port output register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_status <= STATUS_DATA;
+      rsp_slot <= 4'd0;
+    end else begin
+      rsp_valid <= burst_expect;
+      if (!burst_expect) begin
+        rsp_status <= STATUS_DATA;
+      end else if (beat_down) begin
+        rsp_status <= STATUS_DOWN;
+      end else if (beat_miss) begin
+        rsp_status <= STATUS_MISS;
+      end else begin
+        rsp_status <= STATUS_DATA;
+      end
+      rsp_slot <= beat_good ? beat_slot : 4'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    rsp_data <= (beat_good && !beat_miss) ? beat_data : 128'd0;
+  end
+
+  // table status
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_valid <= 1'b0;
+      tbl_slot <= 4'd0;
+    end else begin
+      tbl_valid <= port_up & table_valid;
+      tbl_slot <= table_slot;
+    end
+  end
+
+endmodule

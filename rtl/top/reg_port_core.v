@@ -1,0 +1,58 @@
+module reg_port_core (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        req_level,
+  input  wire        hold_write,
+  input  wire [7:0]  hold_addr,
+  input  wire [31:0] hold_wdata,
+  output reg         ack_level,
+  output reg         access,
+  output reg         write,
+  output reg  [7:0]  addr,
+  output reg  [31:0] wdata
+);
+
+  wire req_seen;
+  reg  settle;
+
+  sync_2ff #(
+    .WIDTH(1),
+    .RESET_VALUE(0)
+  ) u_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(req_level),
+    .q(req_seen)
+  );
+
+  wire start = req_seen && !access && !settle && !ack_level;
+
+  // capture the held request
+  always @(posedge clk) begin
+    if (start) begin
+      write <= hold_write;
+      addr <= hold_addr;
+      wdata <= hold_wdata;
+    end
+  end
+
+  // access, then acknowledge
+  // a captured access is performed even if the request falls, and the acknowledge stays up until the request
+  // is seen low
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      access <= 1'b0;
+      settle <= 1'b0;
+      ack_level <= 1'b0;
+    end else begin
+      access <= start;
+      settle <= access;
+      if (settle) begin
+        ack_level <= 1'b1;
+      end else if (!req_seen) begin
+        ack_level <= 1'b0;
+      end
+    end
+  end
+
+endmodule
