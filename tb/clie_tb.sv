@@ -4,7 +4,7 @@ module clie_tb;
 
   localparam int CARRIERS = 8;
   localparam int WORDS = 432;
-  localparam int MAX_CASES = 2;
+  localparam int MAX_CASES = 4;
   localparam int MAX_SLOTS = 4;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_SEGMENTS = 32;
@@ -100,6 +100,8 @@ module clie_tb;
   bit keep_going = 1'b0;
   bit trace = 1'b0;
   real period_ns = 0.8138;
+  real drive_delay = 0.2;
+  real sample_delay = 0.7;
 
   int edge_count = 0;
   int failures = 0;
@@ -117,6 +119,8 @@ module clie_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 4.0;
+    sample_delay = period_ns - period_ns / 8.0;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
@@ -127,6 +131,46 @@ module clie_tb;
 
   initial begin
     forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // sampling
+
+  // Inputs change a quarter period after a rising edge and outputs are taken an eighth of a period before the
+  // next one. Nothing the bench does then shares a time step with the design's own edge, and a design that
+  // moves on the wrong edge shows up one edge early.
+  localparam realtime REG_DELAY = 2.5;
+  localparam realtime REG_SAMPLE = 9.0;
+
+  logic s_gb_ready = 1'b0;
+  logic [7:0] s_irc_req_ready = '0;
+  logic [7:0] s_irc_rsp_valid = '0;
+  logic [1023:0] s_irc_rsp_data = '0;
+  logic [15:0] s_irc_rsp_status = '0;
+  logic [31:0] s_irc_rsp_slot = '0;
+  logic [7:0] s_irc_tbl_valid = '0;
+  logic [31:0] s_irc_tbl_slot = '0;
+  logic s_reg_ack = 1'b0;
+  logic [31:0] s_reg_rdata = '0;
+
+  // tasks step on this rather than on the clock, so they always see the bookkeeping of the edge
+  event core_step;
+
+  always @(posedge clk_core) begin
+    #(sample_delay);
+    s_gb_ready = gb_ready;
+    s_irc_req_ready = irc_req_ready;
+    s_irc_rsp_valid = irc_rsp_valid;
+    s_irc_rsp_data = irc_rsp_data;
+    s_irc_rsp_status = irc_rsp_status;
+    s_irc_rsp_slot = irc_rsp_slot;
+    s_irc_tbl_valid = irc_tbl_valid;
+    s_irc_tbl_slot = irc_tbl_slot;
+  end
+
+  always @(posedge clk_reg) begin
+    #(REG_SAMPLE);
+    s_reg_ack = reg_ack;
+    s_reg_rdata = reg_rdata;
   end
 
   // case data
@@ -184,13 +228,34 @@ module clie_tb;
     return ((c * CARRIERS + k) * MAX_SLOTS + s) * WORDS;
   endfunction
 
-  task automatic load_case(input string name);
+  // each carrier keeps its own order of beats, and only the interleaving changes
+  task automatic regroup(input int base, input int length, input int group);
+    int queue [CARRIERS][$];
+    logic [259:0] copy [$];
+    int next;
+    int k;
+    for (int i = base; i < base + length; i++) begin
+      queue[int'(beat_mem[i][258:256])].push_back(i - base);
+      copy.push_back(beat_mem[i]);
+    end
+    next = base;
+    while (next < base + length) begin
+      for (k = 0; k < CARRIERS; k++) begin
+        for (int n = 0; n < group && queue[k].size() > 0; n++) beat_mem[next++] = copy[queue[k].pop_front()];
+      end
+    end
+  endtask
+
+  // carrier k of the files is played on carrier k + rotation (mod 8), and a group above 1 sends each carrier's
+  // beats in runs of that length
+  task automatic load_case(input string name, input int rotation = 0, input int group = 1);
     string dir;
     string path;
     int c;
     int base;
     int count [CARRIERS];
     int k;
+    int p;
     int length;
 
     dir = {case_root, "/", name};
@@ -208,20 +273,23 @@ module clie_tb;
     base = beats_loaded;
     if (info_file[0] == 0 || base + int'(info_file[0]) > MAX_BEATS) fail($sformatf("case %s holds %0d beats", name, info_file[0]));
     $readmemh({dir, "/beats.hex"}, beat_mem, base, base + int'(info_file[0]) - 1);
-    case_names[c] = name;
+    case_names[c] = rotation == 0 ? name : $sformatf("%s+%0d", name, rotation);
     case_base[c] = base;
     case_beats[c] = int'(info_file[0]);
     for (k = 0; k < CARRIERS; k++) begin
-      case_cfg0[c][k] = cfg_file[2 * k];
-      case_cfg1[c][k] = cfg_file[2 * k + 1];
-      case_slots[c][k] = int'(info_file[1 + k]);
-      if (case_slots[c][k] > MAX_SLOTS) fail($sformatf("case %s has %0d slots on carrier %0d", name, case_slots[c][k], k));
-      for (int s = 0; s < case_slots[c][k]; s++) begin
+      p = (k + rotation) % CARRIERS;
+      case_cfg0[c][p] = cfg_file[2 * k];
+      case_cfg1[c][p] = cfg_file[2 * k + 1];
+      case_slots[c][p] = int'(info_file[1 + k]);
+      if (case_slots[c][p] > MAX_SLOTS) fail($sformatf("case %s has %0d slots on carrier %0d", name, case_slots[c][p], k));
+      for (int s = 0; s < case_slots[c][p]; s++) begin
         path = $sformatf("%s/table_c%0d_s%0d.hex", dir, k, s);
         if (!file_exists(path)) fail($sformatf("case file %s is missing", path));
-        $readmemh(path, table_mem, table_index(c, k, s), table_index(c, k, s) + WORDS - 1);
+        $readmemh(path, table_mem, table_index(c, p, s), table_index(c, p, s) + WORDS - 1);
       end
     end
+    for (int i = base; i < base + case_beats[c]; i++) beat_mem[i][258:256] = 3'(int'(beat_mem[i][258:256]) + rotation);
+    if (group > 1) regroup(base, case_beats[c], group);
 
     // frame every beat as the top will
     for (int i = base; i < base + case_beats[c]; i++) begin
@@ -313,6 +381,9 @@ module clie_tb;
   int isolations = 0;
   int partition_resets = 0;
   int late_first_beat = 0;
+  int burst_watch = 0;
+  bit watch_table_register = 1'b0;
+  int table_register_seen [CARRIERS] = '{default: 0};
 
   // pins as sampled at this edge and the one before
 
@@ -591,15 +662,15 @@ module clie_tb;
   function automatic void watch_tables(input int e);
     logic [3:0] slot;
     for (int k = 0; k < CARRIERS; k++) begin
-      slot = irc_tbl_slot[4 * k +: 4];
+      slot = s_irc_tbl_slot[4 * k +: 4];
       if (pend_count[k] > 0 && e - pend_edge[k][pend_head[k]] > TABLE_TIMEOUT) begin
         fail($sformatf("carrier %0d shows no table %0d edges after a complete slot", k, TABLE_TIMEOUT));
         pend_count[k] = 0;
       end
       if (e > quiet_until[k]) begin
-        if (irc_tbl_valid[k] === 1'b1) begin
+        if (s_irc_tbl_valid[k] === 1'b1) begin
           if (!shown_valid[k] || slot != shown_slot[k]) new_table(k, int'(slot), e);
-        end else if (irc_tbl_valid[k] !== 1'b0) begin
+        end else if (s_irc_tbl_valid[k] !== 1'b0) begin
           fail($sformatf("irc_tbl_valid[%0d] is unknown", k));
         end else if (shown_valid[k]) begin
           fail($sformatf("irc_tbl_valid[%0d] fell with no reset or isolation", k));
@@ -613,18 +684,26 @@ module clie_tb;
 
   function automatic void watch_guard(input int e);
     int k;
-    if (gb_ready !== 1'b0 && gb_ready !== 1'b1) fail("gb_ready is unknown");
-    if (gb_ready && !s_core && !p_core) fail("gb_ready is high while rst_core_n is asserted");
+    if (s_gb_ready !== 1'b0 && s_gb_ready !== 1'b1) fail("gb_ready is unknown");
+    if (s_gb_ready && !s_core && !p_core) fail("gb_ready is high while rst_core_n is asserted");
     // a beat held through rst_core_n is taken at the release edge or the one after, the reset being registered
     if (release_edge >= 0) begin
-      if (gb_valid && gb_ready && e > release_edge) late_first_beat++;
-      if (gb_valid && gb_ready) release_edge = -1;
+      if (gb_valid && s_gb_ready && e > release_edge) late_first_beat++;
+      if (gb_valid && s_gb_ready) release_edge = -1;
       else if (e > release_edge) begin
         fail("a beat waiting at the end of rst_core_n is not taken in the first cycle after it");
         release_edge = -1;
       end
     end
-    if (gb_valid && gb_ready) begin
+    // every carrier starts with four credits, so the first four beats of each carrier pass without a stall
+    if (burst_watch > 0 && gb_valid) begin
+      if (s_gb_ready) burst_watch--;
+      else begin
+        fail("gb_ready falls while every carrier still holds a credit");
+        burst_watch = 0;
+      end
+    end
+    if (gb_valid && s_gb_ready) begin
       k = int'(gb_tag);
       beats_accepted++;
       if (presented_index == case_base[0] && round_first_edge < 0) round_first_edge = e;
@@ -651,8 +730,8 @@ module clie_tb;
     b_accept[k][j] = e;
     b_group[k][j] = int'(irc_req_group[6 * k +: 6]);
     b_beats[k][j] = 0;
-    b_at_slot[k][j] = int'(irc_tbl_slot[4 * k +: 4]);
-    b_at_valid[k][j] = irc_tbl_valid[k];
+    b_at_slot[k][j] = int'(s_irc_tbl_slot[4 * k +: 4]);
+    b_at_valid[k][j] = s_irc_tbl_valid[k];
     b_event[k][j] = (!s_core || !s_rst[k] || s_iso[k]) ? e : -1;
     b_slot[k][j] = -1;
     b_tail[k][j] = 1'b0;
@@ -726,9 +805,9 @@ module clie_tb;
     logic [3:0] slot;
     j = b_head[k];
     i = b_beats[k][j];
-    status = irc_rsp_status[2 * k +: 2];
-    data = irc_rsp_data[128 * k +: 128];
-    slot = irc_rsp_slot[4 * k +: 4];
+    status = s_irc_rsp_status[2 * k +: 2];
+    data = s_irc_rsp_data[128 * k +: 128];
+    slot = s_irc_rsp_slot[4 * k +: 4];
     if ($isunknown(status)) begin
       fail($sformatf("port %0d beat %0d status is unknown", k, i));
       return;
@@ -792,8 +871,8 @@ module clie_tb;
     int due;
     bit ready;
     for (int k = 0; k < CARRIERS; k++) begin
-      ready = irc_req_ready[k];
-      if ($isunknown(irc_req_ready[k]) || $isunknown(irc_rsp_valid[k])) fail($sformatf("port %0d ready or valid is unknown", k));
+      ready = s_irc_req_ready[k];
+      if ($isunknown(s_irc_req_ready[k]) || $isunknown(s_irc_rsp_valid[k])) fail($sformatf("port %0d ready or valid is unknown", k));
       // the top registers its reset and isolation pins, so ready may still be high at their first edge
       if (ready && ((!s_core && p_core) || (!s_rst[k] && p_rst[k]) || (s_iso[k] && !p_iso[k]))) ready_first_edge++;
       if (ready) begin
@@ -809,7 +888,7 @@ module clie_tb;
       if (b_count[k] > 0) begin
         j = b_head[k];
         due = latency >= 0 ? b_accept[k][j] + latency + b_beats[k][j] : -1;
-        if (irc_rsp_valid[k]) begin
+        if (s_irc_rsp_valid[k]) begin
           if (latency < 0) begin
             latency = e - b_accept[k][j];
             if (latency != 6 && latency != 7) fail($sformatf("read latency is %0d edges", latency));
@@ -825,7 +904,7 @@ module clie_tb;
         end else if (latency < 0 && e > b_accept[k][j] + 7) begin
           fail($sformatf("port %0d returns no beat within 7 edges", k));
         end
-      end else if (irc_rsp_valid[k]) begin
+      end else if (s_irc_rsp_valid[k]) begin
         fail($sformatf("irc_rsp_valid[%0d] is high with no request in flight", k));
       end
     end
@@ -839,7 +918,7 @@ module clie_tb;
       segment_now = 0;
       segment_beat = 0;
       stream_rewind = 1'b0;
-      gb_valid <= 1'b0;
+      gb_valid <= #(drive_delay) 1'b0;
       return;
     end
     if (accepted) begin
@@ -854,11 +933,11 @@ module clie_tb;
     if (stream_on && !stream_hold && !stream_done() && $urandom_range(99) >= stall_percent) begin
       index = stream_index();
       presented_index = index;
-      gb_data <= beat_mem[index][255:0];
-      gb_tag <= beat_mem[index][258:256];
-      gb_valid <= 1'b1;
+      gb_data <= #(drive_delay) beat_mem[index][255:0];
+      gb_tag <= #(drive_delay) beat_mem[index][258:256];
+      gb_valid <= #(drive_delay) 1'b1;
     end else begin
-      gb_valid <= 1'b0;
+      gb_valid <= #(drive_delay) 1'b0;
     end
   endtask
 
@@ -869,7 +948,7 @@ module clie_tb;
     int earliest;
     group = irc_req_group;
     for (int k = 0; k < CARRIERS; k++) begin
-      if (irc_req_valid[k] && irc_req_ready[k] === 1'b1) request_held[k] = 1'b0;
+      if (irc_req_valid[k] && s_irc_req_ready[k] === 1'b1) request_held[k] = 1'b0;
       if (req_mode == REQ_OFF) request_held[k] = 1'b0;
       if (!request_held[k]) begin
         if (req_mode == REQ_STREAM) begin
@@ -891,8 +970,8 @@ module clie_tb;
         if (next >= target_edge[k]) valid[k] = 1'b1;
       end
     end
-    irc_req_valid <= valid;
-    irc_req_group <= group;
+    irc_req_valid <= #(drive_delay) valid;
+    irc_req_group <= #(drive_delay) group;
   endtask
 
   task automatic drive_power(input int e);
@@ -906,10 +985,10 @@ module clie_tb;
       if (rst_on_at[k] == e + 1) rst[k] = 1'b0;
       if (rst_off_at[k] == e + 1) rst[k] = 1'b1;
     end
-    pwr_iso <= iso;
-    pwr_rst_n <= rst;
-    if (core_on_at == e + 1) rst_core_n <= 1'b0;
-    if (core_off_at == e + 1) rst_core_n <= 1'b1;
+    pwr_iso <= #(drive_delay) iso;
+    pwr_rst_n <= #(drive_delay) rst;
+    if (core_on_at == e + 1) rst_core_n <= #(drive_delay) 1'b0;
+    if (core_off_at == e + 1) rst_core_n <= #(drive_delay) 1'b1;
   endtask
 
   always @(posedge clk_core) begin : core_side
@@ -922,7 +1001,7 @@ module clie_tb;
     s_core = rst_core_n;
     s_iso = pwr_iso;
     s_rst = pwr_rst_n;
-    accepted = gb_valid && gb_ready === 1'b1;
+    accepted = gb_valid && s_gb_ready === 1'b1;
     if (checks_on) begin
       watch_pins(e);
       watch_tables(e);
@@ -935,6 +1014,7 @@ module clie_tb;
     p_core = s_core;
     p_iso = s_iso;
     p_rst = s_rst;
+    -> core_step;
   end
 
   // register port
@@ -945,17 +1025,22 @@ module clie_tb;
   bit reg_ack_prev = 1'b0;
   bit reg_req_prev = 1'b0;
   bit reg_rst_prev = 1'b0;
+  logic [31:0] reg_rdata_prev = '0;
 
   always @(posedge clk_reg) begin : reg_side
     if (checks_on) begin
-      if ($isunknown(reg_ack) || $isunknown(reg_rdata)) fail("reg_ack or reg_rdata is unknown");
-      if (!rst_reg_n && !reg_rst_prev && (reg_ack || reg_rdata != 0)) fail("reg_ack or reg_rdata is not 0 during rst_reg_n");
-      if (!reg_ack && reg_rdata != 0) fail($sformatf("reg_rdata is %h while reg_ack is 0", reg_rdata));
-      if (reg_ack && reg_write && reg_rdata != 0) fail($sformatf("reg_rdata is %h after a write", reg_rdata));
-      if (reg_ack && !reg_ack_prev && !reg_req_prev) fail("reg_ack rose with no request");
-      if (!reg_ack && reg_ack_prev && reg_req_prev && rst_reg_n && reg_rst_prev) fail("reg_ack fell while reg_req was high");
+      if ($isunknown(s_reg_ack) || $isunknown(s_reg_rdata)) fail("reg_ack or reg_rdata is unknown");
+      if (!rst_reg_n && !reg_rst_prev && (s_reg_ack || s_reg_rdata != 0)) fail("reg_ack or reg_rdata is not 0 during rst_reg_n");
+      if (!s_reg_ack && s_reg_rdata != 0) fail($sformatf("reg_rdata is %h while reg_ack is 0", s_reg_rdata));
+      if (s_reg_ack && reg_write && s_reg_rdata != 0) fail($sformatf("reg_rdata is %h after a write", s_reg_rdata));
+      if (s_reg_ack && !reg_ack_prev && !reg_req_prev) fail("reg_ack rose with no request");
+      if (!s_reg_ack && reg_ack_prev && reg_req_prev && rst_reg_n && reg_rst_prev) fail("reg_ack fell while reg_req was high");
+      if (s_reg_ack && reg_ack_prev && rst_reg_n && s_reg_rdata !== reg_rdata_prev) begin
+        fail($sformatf("reg_rdata changes from %h to %h while reg_ack is high", reg_rdata_prev, s_reg_rdata));
+      end
     end
-    reg_ack_prev = reg_ack;
+    reg_ack_prev = s_reg_ack;
+    reg_rdata_prev = s_reg_rdata;
     reg_req_prev = reg_req;
     reg_rst_prev = rst_reg_n;
   end
@@ -987,10 +1072,10 @@ module clie_tb;
     int k;
     if (!reg_start_now) @(posedge clk_reg);
     reg_start_now = 1'b0;
-    reg_write <= write;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
-    reg_req <= 1'b1;
+    reg_write <= #(REG_DELAY) write;
+    reg_addr <= #(REG_DELAY) addr;
+    reg_wdata <= #(REG_DELAY) wdata;
+    reg_req <= #(REG_DELAY) 1'b1;
     k = carrier_of(addr);
     shaping = write && is_cfg(addr) && changes_slots(addr, wdata);
     if (shaping) cfg_busy[k] = 1'b1;
@@ -1005,10 +1090,13 @@ module clie_tb;
         fail($sformatf("no reg_ack for the %s of address %h", write ? "write" : "read", addr));
         break;
       end
-    end while (reg_ack !== 1'b1);
+    end while (s_reg_ack !== 1'b1);
     if (core_low && releases == core_releases) fail($sformatf("reg_ack for address %h rose before rst_core_n was released", addr));
-    rdata = reg_rdata;
-    reg_req <= 1'b0;
+    rdata = s_reg_rdata;
+
+    // the request may stay up a little after the acknowledge, and reg_rdata must hold meanwhile
+    repeat (reg_transfers % 3) @(posedge clk_reg);
+    reg_req <= #(REG_DELAY) 1'b0;
     waited = 0;
     do begin
       @(posedge clk_reg);
@@ -1017,7 +1105,7 @@ module clie_tb;
         fail("reg_ack does not fall");
         break;
       end
-    end while (reg_ack !== 1'b0);
+    end while (s_reg_ack !== 1'b0);
     if (write && is_cfg(addr)) begin
       if (core_releases != releases && !core_low && shaping) begin
         cfg_known[carrier_of(addr)] = 1'b0;
@@ -1049,7 +1137,7 @@ module clie_tb;
   // sequencing helpers
 
   task automatic wait_edges(input int n);
-    repeat (n) @(posedge clk_core);
+    repeat (n) @(core_step);
   endtask
 
   task automatic wait_reg_edges(input int n);
@@ -1067,8 +1155,8 @@ module clie_tb;
     wait_edges(4);
     checks_on = 1'b1;
     wait_reg_edges(5);
-    rst_reg_n <= 1'b1;
-    while (edge_count < 48) @(posedge clk_core);
+    rst_reg_n <= #(REG_DELAY) 1'b1;
+    while (edge_count < 48) @(core_step);
   endtask
 
   task automatic program_case(input int c);
@@ -1081,7 +1169,7 @@ module clie_tb;
   task automatic core_reset(input int at, input int length);
     core_on_at = at;
     core_off_at = at + length;
-    while (edge_count < at + length + 1) @(posedge clk_core);
+    while (edge_count < at + length + 1) @(core_step);
   endtask
 
   task automatic start_stream(input int case_a, input int case_b, input int passes);
@@ -1113,19 +1201,55 @@ module clie_tb;
     return (tbl_read[t] & need) == need && (tbl_probe[t] & probes) == probes;
   endfunction
 
+  // TABLE[k] against the newest table on port k. The refresh takes exactly 36 N / LANES cycles from 12 groups
+  // on. Below that the lanes may wait for the fitter, which reads four pairs of the widest edge for each quad
+  // and is never more than one quad ahead, so the refresh spans at least seven quads of reads.
+  task automatic check_table_register(input int k);
+    logic [31:0] word;
+    int seen;
+    int t;
+    int groups;
+    int widest;
+    int refresh;
+    seen = tables_seen[k];
+    t = current_table[k];
+    table_register_seen[k] = seen;
+    wait_edges(8);
+    reg_read_word(ADDR_TABLE + 8'(k), word);
+    if (tables_seen[k] != seen || !shown_valid[k] || t < 0) return;
+    if (word[0] !== 1'b1 || word[7:4] != 4'(shown_slot[k]) || (word & 32'hF800_FF0E) != 0) begin
+      fail($sformatf("TABLE[%0d] reads %h with slot count %0d shown", k, word, shown_slot[k]));
+    end
+    groups = tbl_groups[t];
+    widest = prbs(case_cfg0[tbl_case[t]][k][10:8]);
+    if (prbs(case_cfg0[tbl_case[t]][k][14:12]) > widest) widest = prbs(case_cfg0[tbl_case[t]][k][14:12]);
+    refresh = int'(word[26:16]);
+    if (groups >= 12 && lanes <= 2 ? refresh != refresh_cycles(groups) : refresh < refresh_cycles(groups) || refresh < 7 * 4 * widest) begin
+      fail($sformatf("TABLE[%0d] gives a refresh of %0d cycles for %0d groups and %0d guard PRBs", k, refresh, groups, widest));
+    end
+  endtask
+
+  task automatic check_new_tables();
+    if (!watch_table_register) return;
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (tables_seen[k] > 0 && tables_seen[k] != table_register_seen[k]) check_table_register(k);
+    end
+  endtask
+
   // the stream ends, every slot has its table and every table has been read
   task automatic drain(input int limit);
     int start;
     start = edge_count;
     while (!(stream_done() && !gb_valid && tables_settled())) begin
-      @(posedge clk_core);
+      check_new_tables();
+      @(core_step);
       if (edge_count - start > limit) begin
         for (int k = 0; k < CARRIERS; k++) begin
           $display("carrier %0d: slots %0d, beat %0d, waiting %0d, tables %0d, read %h, bursts %0d, ready %b",
                    k, slots_started[k], pos[k], pend_count[k], tables_seen[k],
-                   current_table[k] >= 0 ? tbl_read[current_table[k]] : 64'd0, b_count[k], irc_req_ready[k]);
+                   current_table[k] >= 0 ? tbl_read[current_table[k]] : 64'd0, b_count[k], s_irc_req_ready[k]);
         end
-        $display("stream segment %0d beat %0d of %0d, gb_valid %b gb_ready %b", segment_now, segment_beat, segments, gb_valid, gb_ready);
+        $display("stream segment %0d beat %0d of %0d, gb_valid %b gb_ready %b", segment_now, segment_beat, segments, gb_valid, s_gb_ready);
         fail($sformatf("the run does not settle within %0d edges", limit));
         break;
       end
@@ -1165,7 +1289,7 @@ module clie_tb;
 
   initial begin : watchdog
     forever begin
-      @(posedge clk_core);
+      @(core_step);
       if (edge_count > edge_limit) fail($sformatf("watchdog: test %s runs past %0d edges", test_name, edge_limit));
     end
   end
@@ -1193,7 +1317,7 @@ module clie_tb;
 
   task automatic wait_first_tables();
     for (int k = 0; k < CARRIERS; k++) begin
-      while (tables_seen[k] == 0) @(posedge clk_core);
+      while (tables_seen[k] == 0) @(core_step);
     end
   endtask
 
@@ -1220,7 +1344,7 @@ module clie_tb;
     int start;
     start = edge_count;
     while (!(tables_seen[k] > 0 && pos[k] >= beat && pos[k] <= slot_length[k] - 16)) begin
-      @(posedge clk_core);
+      @(core_step);
       if (edge_count - start > 20000) begin
         fail($sformatf("bench: carrier %0d never reaches mid-slot with a table shown", k));
         break;
@@ -1303,52 +1427,80 @@ module clie_tb;
     $display("FIGURE peak_end_ns %0d", $rtoi(edge_one_time + (end_edge - 1) * period_measured));
   endtask
 
+  // the first pass sends each carrier's beats four at a time, the second turns the carriers round
   task automatic test_fullscale();
-    load_case(case_or("fullscale"));
-    edge_limit = 20000;
+    load_case(case_or("fullscale"), 0, 4);
+    load_case(case_or("fullscale"), 7);
+    edge_limit = 40000;
+    watch_table_register = 1'b1;
     req_mode = REQ_STREAM;
     start_tables(0);
     start_stream(0, -1, 1);
+    burst_watch = 4 * CARRIERS;
     drain(15000);
     for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[0][k]);
+
+    core_reset(edge_count + 2, 32);
+    program_case(1);
+    req_mode = REQ_STREAM;
+    start_stream(1, -1, 1);
+    drain(15000);
+    for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[1][k]);
   endtask
 
   // the second setting is written during each carrier's last slot of the first case
-  task automatic test_edges();
+  task automatic edges_pass(input int c);
     logic [7:0] written;
     int groups;
-    load_case(case_or("edges"));
-    load_case("edges2");
-    edge_limit = 30000;
+    int first_table;
+    int started [CARRIERS];
+    first_table = tables_total;
+    foreach (started[k]) started[k] = slots_started[k];
     req_mode = REQ_STREAM;
-    start_tables(0);
-    start_stream(0, 1, 1);
+    start_stream(c, c + 1, 1);
 
     written = '0;
     while (written != 8'hFF) begin
       for (int k = 0; k < CARRIERS; k++) begin
-        if (!written[k] && slots_started[k] == case_slots[0][k] && pos[k] >= 1) begin
+        if (!written[k] && slots_started[k] - started[k] == case_slots[c][k] && pos[k] >= 1) begin
           stream_hold = 1'b1;
-          reg_write_word(8'h08 + 8'(k), case_cfg1[1][k]);
-          reg_write_word(8'(k), case_cfg0[1][k]);
-          if (slots_started[k] != case_slots[0][k]) fail($sformatf("bench: carrier %0d left its slot during the write", k));
+          reg_write_word(8'h08 + 8'(k), case_cfg1[c + 1][k]);
+          reg_write_word(8'(k), case_cfg0[c + 1][k]);
+          if (slots_started[k] - started[k] != case_slots[c][k]) fail($sformatf("bench: carrier %0d left its slot during the write", k));
           stream_hold = 1'b0;
           written[k] = 1'b1;
         end
       end
-      @(posedge clk_core);
+      check_new_tables();
+      @(core_step);
     end
 
     drain(20000);
-    for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[0][k] + case_slots[1][k]);
+    for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[c][k] + case_slots[c + 1][k]);
 
     // requests past the group count: the first group past N, 48 and 63
-    for (int t = 0; t < tables_total; t++) begin
+    for (int t = first_table; t < tables_total; t++) begin
       groups = tbl_groups[t];
       if (!tbl_probe[t][groups] || !tbl_probe[t][63] || (groups < 48 && !tbl_probe[t][48])) begin
         fail($sformatf("table of carrier %0d slot %0d lacks a read past its %0d groups", tbl_carrier[t], tbl_slot[t], groups));
       end
     end
+  endtask
+
+  // a second pass turns the carriers round, so that each partition meets another setting
+  task automatic test_edges();
+    load_case(case_or("edges"));
+    load_case("edges2");
+    load_case(case_or("edges"), 7);
+    load_case("edges2", 7);
+    edge_limit = 60000;
+    watch_table_register = 1'b1;
+    start_tables(0);
+    edges_pass(0);
+
+    core_reset(edge_count + 2, 32);
+    program_case(2);
+    edges_pass(2);
   endtask
 
   task automatic test_registers();
@@ -1359,7 +1511,7 @@ module clie_tb;
     logic [7:0] down;
 
     load_case(case_or("short"));
-    edge_limit = 30000;
+    edge_limit = 50000;
     power_up();
 
     // reset values
@@ -1424,7 +1576,7 @@ module clie_tb;
     reg_expect(ADDR_STATUS, status, '1, "status with partitions 2 and 4 down");
     reg_expect(ADDR_TABLE + 8'd2, '0, 32'h0000_00F1, "TABLE of a partition in reset");
     reg_expect(ADDR_TABLE + 8'd4, '0, 32'h0000_00F1, "TABLE of a partition in reset");
-    while (edge_count < rst_off_at[2] + 4) @(posedge clk_core);
+    while (edge_count < rst_off_at[2] + 4) @(core_step);
     reg_expect(ADDR_STATUS, {~down, 8'h00, 8'h00, ~down}, '1, "status after partitions 2 and 4 return");
 
     // a disabled carrier leaves step and keeps serving its table
@@ -1500,7 +1652,7 @@ module clie_tb;
     stream_repeat = 1'b1;
     start_stream(0, -1, 1);
     do begin
-      @(posedge clk_core);
+      @(core_step);
       busy = 1'b0;
       for (int k = 0; k < CARRIERS; k++) busy |= ev_next[k] < ev_total[k] || ev_state[k] != 0;
     end while (busy);
@@ -1531,7 +1683,7 @@ module clie_tb;
         end
       join
     end
-    while (!rst_core_n) @(posedge clk_core);
+    while (!rst_core_n) @(core_step);
   endtask
 
   task automatic test_core_reset();
@@ -1578,7 +1730,7 @@ module clie_tb;
     fork
       core_reset(edge_count + 2, 32);
       begin
-        while (rst_core_n) @(posedge clk_core);
+        while (rst_core_n) @(core_step);
         wait_edges(4);
         reg_write_word(8'h08, 32'h0123_0456);
       end
@@ -1588,7 +1740,7 @@ module clie_tb;
     // a second reset realigns the stream, and a write follows at once
     stream_hold = 1'b1;
     stream_repeat = 1'b0;
-    while (gb_valid) @(posedge clk_core);
+    while (gb_valid) @(core_step);
     stream_rewind = 1'b1;
     core_reset(edge_count + 2, 32);
     req_mode = REQ_STREAM;
@@ -1606,19 +1758,19 @@ module clie_tb;
     acked = 1'b0;
     rdata = '0;
     @(posedge clk_reg);
-    reg_write <= write;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
-    reg_req <= 1'b1;
+    reg_write <= #(REG_DELAY) write;
+    reg_addr <= #(REG_DELAY) addr;
+    reg_wdata <= #(REG_DELAY) wdata;
+    reg_req <= #(REG_DELAY) 1'b1;
     for (int n = 0; n < cut; n++) begin
       @(posedge clk_reg);
-      if (reg_ack === 1'b1 && !acked) begin
+      if (s_reg_ack === 1'b1 && !acked) begin
         acked = 1'b1;
-        rdata = reg_rdata;
-        reg_req <= 1'b0;
+        rdata = s_reg_rdata;
+        reg_req <= #(REG_DELAY) 1'b0;
       end
     end
-    rst_reg_n <= 1'b0;
+    rst_reg_n <= #(REG_DELAY) 1'b0;
     if (with_core) begin
       at = edge_count + 2;
       core_on_at = at;
@@ -1626,9 +1778,9 @@ module clie_tb;
       for (int k = 0; k < CARRIERS; k++) partition_reset(k, at, 32);
     end
     @(posedge clk_reg);
-    reg_req <= 1'b0;
+    reg_req <= #(REG_DELAY) 1'b0;
     repeat (3) @(posedge clk_reg);
-    rst_reg_n <= 1'b1;
+    rst_reg_n <= #(REG_DELAY) 1'b1;
     reg_start_now = 1'b1;
   endtask
 
@@ -1697,7 +1849,7 @@ module clie_tb;
 
     stream_hold = 1'b1;
     stream_repeat = 1'b0;
-    while (gb_valid) @(posedge clk_core);
+    while (gb_valid) @(core_step);
     stream_rewind = 1'b1;
     core_reset(edge_count + 2, 32);
     req_mode = REQ_STREAM;

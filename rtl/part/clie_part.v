@@ -33,6 +33,16 @@ module clie_part (
   // the flow stitches the chains, test_mode has no use inside the partition
   assign scan_out = 4'd0;
 
+  // partition reset
+  // The spine leaves rst_n too little of the cycle to reach every unit, so it is registered at the pin and
+  // the units take this register. Every reset is synchronous and at least 32 cycles long, so the extra stage
+  // only shifts the reset by one edge.
+  reg unit_rst_n;
+
+  always @(posedge clk_core) begin
+    unit_rst_n <= rst_n;
+  end
+
   wire         head_valid;
   wire         head_first;
   wire [255:0] head_data;
@@ -41,7 +51,7 @@ module clie_part (
 
   smp_fifo u_smp_fifo (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .test_en(scan_en),
     .smp_valid(smp_valid),
     .smp_first(smp_first),
@@ -68,7 +78,7 @@ module clie_part (
 
   slot_seq u_slot_seq (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .pop(pop),
     .head_first(head_first),
     .head_take(head_take),
@@ -110,7 +120,7 @@ module clie_part (
 
   cov_mac u_cov_mac (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .test_en(scan_en),
     .head_valid(head_valid),
     .head_first(head_first),
@@ -155,7 +165,7 @@ module clie_part (
     .LANES(LANES)
   ) u_cov_interp (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .slot_done(slot_done),
     .slot_prbs0(slot_prbs0),
     .slot_prbs1(slot_prbs1),
@@ -181,7 +191,7 @@ module clie_part (
     .LANES(LANES)
   ) u_table_ctrl (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .test_en(scan_en),
     .tbl_start(tbl_start),
     .tbl_groups(tbl_groups),

@@ -35,18 +35,42 @@ module decay_fit (
   // cycles from the slot's last read until its last slope is written
   localparam [3:0] DRAIN = 4'd13;
 
-  function [31:0] magnitude;
+  // The magnitudes are kept as ones' complement and sign. The +1 of a negative value then rides on the
+  // envelope's adder instead of a 32-bit increment in the first stage.
+  function [31:0] ones;
     input [31:0] x;
     begin
-      magnitude = x[31] ? (~x + 32'd1) : x;
+      ones = x ^ {32{x[31]}};
     end
   endfunction
 
-  function [31:0] envelope;
-    input [31:0] a;
-    input [31:0] b;
+  // |I| >= |Q| for a bank word, from (ones I + sign I) - (ones Q + sign Q) in 33 bits
+  function i_not_below;
+    input [63:0] word;
+    reg   [32:0] difference;
     begin
-      envelope = (a >= b) ? (a + {1'b0, b[31:1]}) : (b + {1'b0, a[31:1]});
+      difference = {1'b0, ones(word[31:0])} + {1'b1, ~ones(word[63:32])} + {32'd0, word[31]} + {32'd0, ~word[63]};
+      i_not_below = ~difference[32];
+    end
+  endfunction
+
+  // max + (min >> 1), with (ones + sign) >> 1 = (ones >> 1) + (ones[0] & sign)
+  function [31:0] envelope;
+    input [31:0] ones_i;
+    input        sign_i;
+    input [31:0] ones_q;
+    input        sign_q;
+    input        i_larger;
+    reg   [31:0] ones_max;
+    reg   [31:0] ones_min;
+    reg          sign_max;
+    reg          sign_min;
+    begin
+      ones_max = i_larger ? ones_i : ones_q;
+      ones_min = i_larger ? ones_q : ones_i;
+      sign_max = i_larger ? sign_i : sign_q;
+      sign_min = i_larger ? sign_q : sign_i;
+      envelope = ones_max + {1'b0, ones_min[31:1]} + {31'd0, sign_max} + {31'd0, ones_min[0] & sign_min};
     end
   endfunction
 
@@ -355,24 +379,36 @@ module decay_fit (
   end
 
   // magnitudes
-  reg  [31:0] abs_i0_s1;
-  reg  [31:0] abs_q0_s1;
-  reg  [31:0] abs_i1_s1;
-  reg  [31:0] abs_q1_s1;
+  reg  [31:0] ones_i0_s1;
+  reg  [31:0] ones_q0_s1;
+  reg  [31:0] ones_i1_s1;
+  reg  [31:0] ones_q1_s1;
+  reg         sign_i0_s1;
+  reg         sign_q0_s1;
+  reg         sign_i1_s1;
+  reg         sign_q1_s1;
+  reg         i_larger0_s1;
+  reg         i_larger1_s1;
 
   always @(posedge clk) begin
-    abs_i0_s1 <= magnitude(fit_rd_data0[31:0]);
-    abs_q0_s1 <= magnitude(fit_rd_data0[63:32]);
-    abs_i1_s1 <= magnitude(fit_rd_data1[31:0]);
-    abs_q1_s1 <= magnitude(fit_rd_data1[63:32]);
+    ones_i0_s1 <= ones(fit_rd_data0[31:0]);
+    ones_q0_s1 <= ones(fit_rd_data0[63:32]);
+    ones_i1_s1 <= ones(fit_rd_data1[31:0]);
+    ones_q1_s1 <= ones(fit_rd_data1[63:32]);
+    sign_i0_s1 <= fit_rd_data0[31];
+    sign_q0_s1 <= fit_rd_data0[63];
+    sign_i1_s1 <= fit_rd_data1[31];
+    sign_q1_s1 <= fit_rd_data1[63];
+    i_larger0_s1 <= i_not_below(fit_rd_data0);
+    i_larger1_s1 <= i_not_below(fit_rd_data1);
   end
 
   reg  [31:0] env0_s2;
   reg  [31:0] env1_s2;
 
   always @(posedge clk) begin
-    env0_s2 <= envelope(abs_i0_s1, abs_q0_s1);
-    env1_s2 <= envelope(abs_i1_s1, abs_q1_s1);
+    env0_s2 <= envelope(ones_i0_s1, sign_i0_s1, ones_q0_s1, sign_q0_s1, i_larger0_s1);
+    env1_s2 <= envelope(ones_i1_s1, sign_i1_s1, ones_q1_s1, sign_q1_s1, i_larger1_s1);
   end
 
   // log2 with 8 fraction bits

@@ -25,6 +25,28 @@ module slot_seq (
   output reg  [3:0]  seq_shift
 );
 
+  // configuration pins
+  // The pins are registered before any logic. The top changes them in the cycle that sends a slot's first
+  // beat, and that beat reaches the FIFO head one cycle later at the earliest, so the registered copy is
+  // already the slot's own when the beat is popped.
+  reg [3:0]  cfg_symbols_q;
+  reg [2:0]  cfg_prbs0_q;
+  reg [2:0]  cfg_prbs1_q;
+  reg [5:0]  cfg_groups_q;
+  reg [11:0] cfg_decay0_q;
+  reg [11:0] cfg_decay1_q;
+  reg [3:0]  cfg_shift_q;
+
+  always @(posedge clk) begin
+    cfg_symbols_q <= cfg_symbols;
+    cfg_prbs0_q <= cfg_prbs0;
+    cfg_prbs1_q <= cfg_prbs1;
+    cfg_groups_q <= cfg_groups;
+    cfg_decay0_q <= cfg_decay0;
+    cfg_decay1_q <= cfg_decay1;
+    cfg_shift_q <= cfg_shift;
+  end
+
   reg       active;
   reg [3:0] seq_symbols;
   reg [3:0] symbol;
@@ -33,14 +55,14 @@ module slot_seq (
   reg [3:0] sub;
 
   // a first beat whose slot would hold no beats is dropped like any stray beat
-  wire cfg_usable = (cfg_symbols != 4'd0) & ((cfg_prbs0 != 3'd0) | (cfg_prbs1 != 3'd0));
+  wire cfg_usable = (cfg_symbols_q != 4'd0) & ((cfg_prbs0_q != 3'd0) | (cfg_prbs1_q != 3'd0));
 
   assign head_take = head_first ? cfg_usable : active;
 
   // position of the head beat, a first beat from the incoming configuration
-  wire [3:0] use_symbols = head_first ? cfg_symbols : seq_symbols;
-  wire [2:0] use_prbs0 = head_first ? cfg_prbs0 : seq_prbs0;
-  wire [2:0] use_prbs1 = head_first ? cfg_prbs1 : seq_prbs1;
+  wire [3:0] use_symbols = head_first ? cfg_symbols_q : seq_symbols;
+  wire [2:0] use_prbs0 = head_first ? cfg_prbs0_q : seq_prbs0;
+  wire [2:0] use_prbs1 = head_first ? cfg_prbs1_q : seq_prbs1;
   wire       start_edge = (use_prbs0 == 3'd0);
   wire [3:0] at_symbol = head_first ? 4'd0 : symbol;
   wire       at_edge = head_first ? start_edge : edge_sel;
@@ -103,13 +125,13 @@ module slot_seq (
       seq_decay1 <= 12'd0;
       seq_shift <= 4'd0;
     end else if (taken & head_first) begin
-      seq_symbols <= cfg_symbols;
-      seq_prbs0 <= cfg_prbs0;
-      seq_prbs1 <= cfg_prbs1;
-      seq_groups <= cfg_groups;
-      seq_decay0 <= cfg_decay0;
-      seq_decay1 <= cfg_decay1;
-      seq_shift <= cfg_shift;
+      seq_symbols <= cfg_symbols_q;
+      seq_prbs0 <= cfg_prbs0_q;
+      seq_prbs1 <= cfg_prbs1_q;
+      seq_groups <= cfg_groups_q;
+      seq_decay0 <= cfg_decay0_q;
+      seq_decay1 <= cfg_decay1_q;
+      seq_shift <= cfg_shift_q;
     end
   end
 

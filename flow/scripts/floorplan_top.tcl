@@ -1,0 +1,166 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+read_libraries {slow}
+read_physical
+read_verilog $build/synth.v
+link_design $design
+read_constraints
+check_constraints
+
+# outline
+set db [ord::get_db]
+set part [$db findMaster clie_part]
+set part_width [ord::dbu_to_microns [$part getWidth]]
+set part_height [ord::dbu_to_microns [$part getHeight]]
+set pitch 0.144
+set column_pitch [expr {$part_width + $channel}]
+set die_width [expr {ceil(($strip_west + 4 * $part_width + 3 * $channel + $strip_east) / $pitch) * $pitch}]
+set die_height [expr {2 * $part_height + $spine + 2 * $edge_margin}]
+
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height / 2) * 2 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# partitions
+# Partition k stands in column k mod 4, the north row for carriers 0 to 3 and the south row, mirrored about
+# the x axis, for 4 to 7, so every pin edge faces the spine. Origins stay on the 0.144 um track period.
+set partitions [macros_of clie_part]
+if {[llength $partitions] != 8} {
+  utl::error FLW 211 "expected eight clie_part instances, found [llength $partitions]"
+}
+set north_y [expr {$die_height - $edge_margin - $part_height}]
+set south_y $edge_margin
+foreach inst $partitions index {0 1 2 3 4 5 6 7} {
+  set x [expr {round(($strip_west + ($index % 4) * $column_pitch) / $pitch) * $pitch}]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX
+  }
+}
+foreach inst [macros] {
+  $inst setPlacementStatus FIRM
+}
+check_macros
+
+# pins
+set block [ord::get_db_block]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {SIGNAL CLOCK}} {
+    lappend ports [$bterm getName]
+  }
+}
+set placed {}
+
+proc ports_matching {patterns} {
+  global ports placed
+  set ordered {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach name $ports {
+      if {[string match $pattern $name] && $name ni $ordered} {
+        lappend matched $name
+      }
+    }
+    if {[llength $matched] == 0} {
+      utl::error FLW 212 "pin pattern $pattern matches no port"
+    }
+    lappend ordered {*}[lsort -dictionary $matched]
+  }
+  lappend placed {*}$ordered
+  return $ordered
+}
+
+proc ports_named {names} {
+  global ports placed
+  foreach name $names {
+    if {$name ni $ports} {
+      utl::error FLW 214 "no port $name"
+    }
+  }
+  lappend placed {*}$names
+  return $names
+}
+
+# Pins go in pairs on two layers of one direction, at a multiple of the layers' common track period, from
+# start along the edge. Pins on the west and east edges run downward from start.
+proc place_edge_pins {names edge start pair_pitch} {
+  global die_width die_height
+  if {$edge in {west east}} {
+    set layers {M4 0.012 {0.2 0.024} M6 0.208 {0.2 0.032}}
+  } else {
+    set layers {M3 0.009 {0.018 0.2} M5 0.204 {0.024 0.2}}
+  }
+  set index 0
+  foreach name $names {
+    lassign [lrange $layers [expr {($index % 2) * 3}] [expr {($index % 2) * 3 + 2}]] layer offset size
+    switch $edge {
+      west { set location [list 0.1 [expr {$start - ($index / 2) * $pair_pitch + $offset}]] }
+      east { set location [list [expr {$die_width - 0.1}] [expr {$start - ($index / 2) * $pair_pitch + $offset}]] }
+      south { set location [list [expr {$start + ($index / 2) * $pair_pitch + $offset}] 0.1] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+proc on_period {value period} {
+  expr {round($value / $period) * $period}
+}
+
+# guard bus, west edge beside the spine
+set spine_centre [expr {$edge_margin + $part_height + $spine / 2}]
+set guard [ports_matching {gb_valid gb_tag* gb_data* gb_ready}]
+set guard_pitch 0.384
+set guard_span [expr {ceil([llength $guard] / 2.0) * $guard_pitch}]
+place_edge_pins $guard west [on_period [expr {$spine_centre + $guard_span / 2}] 0.192] $guard_pitch
+
+# combiner ports, east edge, ports 0 to 3 in the north half and 4 to 7 in the south half
+set irc_pitch 0.576
+set north_top [expr {$die_height - $edge_margin}]
+set south_top [expr {$spine_centre - $spine / 2}]
+set quarter [expr {$part_height / 4}]
+foreach port {0 1 2 3 4 5 6 7} {
+  set names [list irc_req_valid\[$port\] irc_req_ready\[$port\] irc_rsp_valid\[$port\] irc_tbl_valid\[$port\]]
+  foreach {bus width} {irc_req_group 6 irc_rsp_status 2 irc_rsp_slot 4 irc_tbl_slot 4 irc_rsp_data 128} {
+    for {set bit [expr {$port * $width}]} {$bit < ($port + 1) * $width} {incr bit} {
+      lappend names $bus\[$bit\]
+    }
+  }
+  set top [expr {$port < 4 ? $north_top : $south_top}]
+  place_edge_pins [ports_named $names] east [on_period [expr {$top - ($port % 4) * $quarter}] 0.192] $irc_pitch
+}
+
+# south edge, in the strips and channels between the south row partitions
+proc channel_start {column names pair_pitch} {
+  global strip_west part_width channel column_pitch
+  set left [expr {$strip_west + $column * $column_pitch + $part_width}]
+  set span [expr {ceil([llength $names] / 2.0) * $pair_pitch}]
+  on_period [expr {$left + ($channel - $span) / 2}] 0.144
+}
+set scan [ports_matching {scan_in* scan_out*}]
+place_edge_pins $scan south [on_period [expr {$core_margin + 2.0}] 0.144] 0.288
+set register [ports_matching {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* rst_reg_n}]
+place_edge_pins $register south [channel_start 0 $register 0.144] 0.144
+set clocks [ports_matching {clk_reg rst_core_n test_mode clk_core scan_en scan_clk}]
+place_edge_pins $clocks south [channel_start 1 $clocks 0.576] 0.576
+set power [ports_matching {pwr_iso* pwr_rst_n*}]
+place_edge_pins $power south [channel_start 2 $power 0.288] 0.288
+
+foreach name $ports {
+  if {$name ni $placed} {
+    utl::error FLW 213 "port $name has no place on the edges"
+  }
+}
+
+# keep-out and taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+save_design floorplan

@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+load_design pdn {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE_CELLS)
+
+# port buffers
+remove_buffers
+buffer_ports -inputs -outputs
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# electrical repair
+repair_design
+
+# detailed placement
+# optimize_mirroring is left out because it broke ties differently from run to run.
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# legality, supplies and constraints
+check_macros
+check_supplies 1
+check_constraints
+
+# figures
+write_figures $build/place.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded
+
+save_design placed
