@@ -111,6 +111,7 @@ do-place-part:
 do-abstract-part:
 	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,abstract_slow,VIEW_CORNER=slow)
 	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,abstract_fast,VIEW_CORNER=fast)
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,abstract_typical,VIEW_CORNER=typical)
 
 # top, on the placed partition's views
 synth-top: abstract-part

@@ -7,7 +7,7 @@ source $platform/liberty_suppressions.tcl
 # views
 proc cell_libraries {corner} {
   global platform
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   set libs {}
   foreach vt {LVT RVT SLVT} {
     lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz

@@ -1,0 +1,7 @@
+run,level,stage,source,lanes,synth_cells,synth_cell_area_um2,flops,utilization_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,note
+S1,clie_part,synthesis and placement,work tree before 0f6573e,2,86457,11130.5,11635,58,-166.2,-29794.5,-18.9,,,first synthesis; die 147.744 x 236.390; worst path in the lane's product stage
+S2,clie_part,synthesis,work tree before 0f6573e,1,69749,9270.1,11084,,,,,,,one lane; nearest the planned 27000 cells
+P2,clie_part,placement,work tree between 0f6573e and 957c2cf,1,69817,9283.8,11129,50.0,-20.6,-441.2,-16.6,,,old outline too large for one lane; floorplan check failed on utilization
+P3,clie_part,placement,957c2cf,1,69863,9287.0,11131,56,51.4,0.0,-19.6,,,outline 139.680 x 223.488; 22 of 22 floorplan checks pass
+T1,clie_top,synthesis,work tree before d787318,1,26005,3537.7,6572,,,,,,,partition as a black box
+T2,clie_top,placement,work tree before 957c2cf,1,,,,76,-943.1,-3417710.5,19.6,,,worst paths are scan_en to scan-enable pins with the flow's 448 ps budget
