@@ -28,11 +28,11 @@ set_timing_derate -late 1.05
 # clie_part is read from a view written at each corner, so it carries no typical-view derate
 
 # test controls
+# test_mode selects scan_clk at the root of both trees in shift and is 0 in func, and in the flow too, so the
+# flow builds and repairs the clk_core trees
+set test_level [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $test_level [get_ports test_mode]
 if {!$in_flow} {
-  set test_level [expr {$mode eq "shift" ? 1 : 0}]
-  # test_mode selects scan_clk at the root of both trees in shift and is 0 in func. The flow leaves both controls
-  # free so that shift paths are repaired for hold against clk_core.
-  set_case_analysis $test_level [get_ports test_mode]
   set_case_analysis $test_level [get_ports scan_en]
 }
 
@@ -70,9 +70,17 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
   # scan_clk is deselected at both clock muxes, so its budget only keeps the port constrained
-  if {!$in_flow} {
-    set_input_delay {*}$core -max 448 [get_ports scan_clk]
-    set_input_delay {*}$core -min 0 [get_ports scan_clk]
+  set_input_delay {*}$core -max 448 [get_ports scan_clk]
+  set_input_delay {*}$core -min 0 [get_ports scan_clk]
+
+  # The flow leaves scan_en free so that chain paths are repaired for hold, but scan_en only changes with the
+  # 10 ns scan_clk, where sign-off times it in shift mode. Its setup check in the flow is moved to twelve clk_core
+  # periods (9.77 ns) and its hold check stays at the launch edge. The clk_reg registers see it only in shift,
+  # where both trees carry scan_clk, so the flow does not time it against clk_reg.
+  if {$in_flow} {
+    set_multicycle_path -setup 12 -from [get_ports scan_en] -to [get_clocks clk_core]
+    set_multicycle_path -hold 11 -from [get_ports scan_en] -to [get_clocks clk_core]
+    set_false_path -from [get_ports scan_en] -to [get_clocks clk_reg]
   }
 
   # register port on clk_reg, south edge

@@ -456,14 +456,14 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset: gb_ready is 0 during rst_core_n,
 irc_req_ready[k] is 0 during rst_core_n and pwr_rst_n[k], and reg_ack does not rise for a request until
-rst_core_n is released. The reset and isolation pins are registered before they reach the ready outputs, so a
-reset first sampled at edge n turns the ready outputs to 0 from edge n+1 on. A transfer accepted at edge n
-itself belongs to the reset: a guard beat is dropped, and a request returns nine zero beats with status 2. A
-transfer in the first cycle after a reset ends is accepted normally, one edge after the first sample with the
-reset released.
+rst_core_n is released. The reset and isolation pins are registered at the south edge, and the ready registers
+take only the registered values, so a reset or isolation first sampled at edge n turns the ready outputs to 0
+from edge n+2 on. A transfer accepted at edge n or n+1 belongs to the reset: a guard beat is dropped, and a
+request returns nine zero beats with status 2. A transfer in the second cycle after a reset ends is accepted
+normally, two edges after the first sample with the reset released.
 
 Isolation alone also restores carrier k's credits to four, because credits that the partition returns behind a
-closed clamp are lost. An isolation or reset first sampled at edge x turns every beat sampled from edge x+2 on
+closed clamp are lost. An isolation or reset first sampled at edge x turns every beat sampled from edge x+3 on
 into a zero beat with status 2.
 
 Power sequencing
@@ -471,7 +471,9 @@ Power sequencing
 
 Partition k is powered down and up as follows. clk_core runs throughout.
 
-1. Assert pwr_iso[k]. The top registers it, and all of partition k's outputs are 0 from the second edge on.
+1. Assert pwr_iso[k]. The top registers it at the pin and again beside the partition, and all of partition k's
+   outputs are 0 from the third edge on. The clamps are therefore closed before a pwr_rst_n[k] asserted two
+   cycles later is first sampled.
 2. Assert pwr_rst_n[k] = 0 at least two cycles after pwr_iso[k], then switch VDD_CLI off. VDD_CLI is shared by all
    eight partitions, so in practice all carriers are taken down together.
 3. Switch VDD_CLI on with pwr_iso[k] = 1 and pwr_rst_n[k] = 0.

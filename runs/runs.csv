@@ -5,3 +5,4 @@ P2,clie_part,placement,work tree between 0f6573e and 957c2cf,1,69817,9283.8,1112
 P3,clie_part,placement,957c2cf,1,69863,9287.0,11131,56,51.4,0.0,-19.6,,,outline 139.680 x 223.488; 22 of 22 floorplan checks pass
 T1,clie_top,synthesis,work tree before d787318,1,26005,3537.7,6572,,,,,,,partition as a black box
 T2,clie_top,placement,work tree before 957c2cf,1,,,,76,-943.1,-3417710.5,19.6,,,worst paths are scan_en to scan-enable pins with the flow's 448 ps budget
+T3,clie_top,placement,work tree after 12bb595,1,25990,3542.4,6652,75,-197.6,-8116.8,,,,registered reset and isolation pins; scan stage registers; flow SDC with test_mode at 0 and scan_en on a 12-cycle setup; 30 of 30 floorplan checks pass

@@ -31,7 +31,7 @@ TOP_TARGETS = {
     ],
     "macro_halo_um": 2.0,
     "channel_max_um": 12.0,
-    "scan_exempt_flops": 8,
+    "scan_exempt_flops": 80,
     "slvt_share_pct": 35.0,
 }
 

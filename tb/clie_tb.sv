@@ -4,9 +4,9 @@ module clie_tb;
 
   localparam int CARRIERS = 8;
   localparam int WORDS = 432;
-  localparam int MAX_CASES = 4;
+  localparam int MAX_CASES = 9;
   localparam int MAX_SLOTS = 4;
-  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BEATS = 20000;
   localparam int MAX_SEGMENTS = 32;
   localparam int MAX_TABLES = 1024;
   localparam int MAX_EVENTS = 8;
@@ -183,6 +183,7 @@ module clie_tb;
   int case_slots [MAX_CASES][CARRIERS];
   logic [31:0] case_cfg0 [MAX_CASES][CARRIERS];
   logic [31:0] case_cfg1 [MAX_CASES][CARRIERS];
+  bit case_blind [MAX_CASES];
   logic [259:0] beat_mem [MAX_BEATS];
   int beat_slot [MAX_BEATS];
   int beat_pos [MAX_BEATS];
@@ -274,6 +275,7 @@ module clie_tb;
     if (info_file[0] == 0 || base + int'(info_file[0]) > MAX_BEATS) fail($sformatf("case %s holds %0d beats", name, info_file[0]));
     $readmemh({dir, "/beats.hex"}, beat_mem, base, base + int'(info_file[0]) - 1);
     case_names[c] = rotation == 0 ? name : $sformatf("%s+%0d", name, rotation);
+    case_blind[c] = 1'b0;
     case_base[c] = base;
     case_beats[c] = int'(info_file[0]);
     for (k = 0; k < CARRIERS; k++) begin
@@ -306,6 +308,42 @@ module clie_tb;
         fail($sformatf("case %s carrier %0d has %0d beats for %0d slots", name, k, count[k], case_slots[c][k]));
       end
     end
+    beats_loaded = base + case_beats[c];
+    cases++;
+  endtask
+
+  // One slot of the given setting on every carrier, made of the first beats of case source. Its tables have no
+  // reference, so their data is not checked and their reads are not required.
+  task automatic make_blind_case(input int source, input logic [31:0] cfg0);
+    int c;
+    int base;
+    int length;
+    int taken [CARRIERS];
+    int k;
+    if (cases == MAX_CASES) fail("too many cases for one run");
+    c = cases;
+    base = beats_loaded;
+    length = slot_beats(cfg0);
+    case_names[c] = "blind";
+    case_blind[c] = 1'b1;
+    case_base[c] = base;
+    case_beats[c] = CARRIERS * length;
+    foreach (taken[i]) taken[i] = 0;
+    for (k = 0; k < CARRIERS; k++) begin
+      case_cfg0[c][k] = cfg0;
+      case_cfg1[c][k] = case_cfg1[source][k];
+      case_slots[c][k] = 1;
+    end
+    for (int i = case_base[source]; i < case_base[source] + case_beats[source]; i++) begin
+      k = int'(beat_mem[i][258:256]);
+      if (taken[k] < length) begin
+        beat_mem[base + taken[k] * CARRIERS + k] = beat_mem[i];
+        beat_slot[base + taken[k] * CARRIERS + k] = 0;
+        beat_pos[base + taken[k] * CARRIERS + k] = taken[k];
+        taken[k]++;
+      end
+    end
+    foreach (taken[i]) if (taken[i] != length) fail($sformatf("case %s has too few beats for a blind slot", case_names[source]));
     beats_loaded = base + case_beats[c];
     cases++;
   endtask
@@ -385,14 +423,17 @@ module clie_tb;
   bit watch_table_register = 1'b0;
   int table_register_seen [CARRIERS] = '{default: 0};
 
-  // pins as sampled at this edge and the one before
+  // pins as sampled at this edge and the two before
 
   bit s_core = 1'b0;
   bit p_core = 1'b0;
+  bit p2_core = 1'b0;
   logic [7:0] s_iso = '1;
   logic [7:0] p_iso = '1;
+  logic [7:0] p2_iso = '1;
   logic [7:0] s_rst = '0;
   logic [7:0] p_rst = '0;
+  logic [7:0] p2_rst = '0;
 
   // power controller: edges at which a new pin value is first sampled
   int iso_on_at [CARRIERS];
@@ -558,7 +599,7 @@ module clie_tb;
     tbl_time[t] = $realtime;
     tbl_read[t] = '0;
     tbl_probe[t] = '0;
-    tbl_cut[t] = !reads_required;
+    tbl_cut[t] = !reads_required || case_blind[tbl_case[t]];
     table_latency_last[k] = e - pend_edge[k][head];
     if (table_latency_last[k] > table_latency_max) table_latency_max = table_latency_last[k];
     pend_head[k] = (head + 1) % 8;
@@ -685,13 +726,13 @@ module clie_tb;
   function automatic void watch_guard(input int e);
     int k;
     if (s_gb_ready !== 1'b0 && s_gb_ready !== 1'b1) fail("gb_ready is unknown");
-    if (s_gb_ready && !s_core && !p_core) fail("gb_ready is high while rst_core_n is asserted");
-    // a beat held through rst_core_n is taken at the release edge or the one after, the reset being registered
+    // the ready register sees rst_core_n two edges late, in both directions
+    if (s_gb_ready && !p2_core) fail("gb_ready is high while rst_core_n is asserted");
     if (release_edge >= 0) begin
-      if (gb_valid && s_gb_ready && e > release_edge) late_first_beat++;
+      if (gb_valid && s_gb_ready && e > release_edge + 2) late_first_beat++;
       if (gb_valid && s_gb_ready) release_edge = -1;
-      else if (e > release_edge) begin
-        fail("a beat waiting at the end of rst_core_n is not taken in the first cycle after it");
+      else if (e > release_edge + 1) begin
+        fail("a beat waiting at the end of rst_core_n is not taken in the second cycle after it");
         release_edge = -1;
       end
     end
@@ -717,7 +758,7 @@ module clie_tb;
   // a table shown for two edges, no reset or isolation near, nine edges since the last request
   function automatic bit ready_expected(input int k, input int e);
     return current_table[k] >= 0 && shown_valid[k] && e - tbl_edge[current_table[k]] >= 2 && e > quiet_until[k] + 2 &&
-           s_core && p_core && s_rst[k] && p_rst[k] && !s_iso[k] && !p_iso[k] && e - last_accept[k] >= 9;
+           s_core && p2_core && s_rst[k] && p2_rst[k] && !s_iso[k] && !p2_iso[k] && e - last_accept[k] >= 9;
   endfunction
 
   function automatic void accept_request(input int k, input int e);
@@ -846,7 +887,7 @@ module clie_tb;
       end else begin
         if (b_group[k][j] >= tbl_groups[t]) begin
           fail($sformatf("port %0d group %0d has status 0 with %0d groups", k, b_group[k][j], tbl_groups[t]));
-        end else begin
+        end else if (!case_blind[tbl_case[t]]) begin
           word = table_index(tbl_case[t], k, tbl_slot[t]) + b_group[k][j] * 9 + i;
           expected = table_mem[word];
           if (data !== expected) begin
@@ -873,13 +914,14 @@ module clie_tb;
     for (int k = 0; k < CARRIERS; k++) begin
       ready = s_irc_req_ready[k];
       if ($isunknown(s_irc_req_ready[k]) || $isunknown(s_irc_rsp_valid[k])) fail($sformatf("port %0d ready or valid is unknown", k));
-      // the top registers its reset and isolation pins, so ready may still be high at their first edge
-      if (ready && ((!s_core && p_core) || (!s_rst[k] && p_rst[k]) || (s_iso[k] && !p_iso[k]))) ready_first_edge++;
+      // ready reaches the reset and isolation pins through two registers, so it may still be high at their first
+      // two edges and stays low for two edges after they end
+      if (ready && ((!s_core && p2_core) || (!s_rst[k] && p2_rst[k]) || (s_iso[k] && !p2_iso[k]))) ready_first_edge++;
       if (ready) begin
         if (e - last_accept[k] < 9) fail($sformatf("irc_req_ready[%0d] is high %0d edges after an accepted request", k, e - last_accept[k]));
-        if (!s_core && !p_core) fail($sformatf("irc_req_ready[%0d] is high during rst_core_n", k));
-        if (!s_rst[k] && !p_rst[k]) fail($sformatf("irc_req_ready[%0d] is high during pwr_rst_n[%0d]", k, k));
-        if (s_iso[k] && p_iso[k]) fail($sformatf("irc_req_ready[%0d] is high while pwr_iso[%0d] is set", k, k));
+        if (!p2_core) fail($sformatf("irc_req_ready[%0d] is high during rst_core_n", k));
+        if (!p2_rst[k]) fail($sformatf("irc_req_ready[%0d] is high during pwr_rst_n[%0d]", k, k));
+        if (p2_iso[k]) fail($sformatf("irc_req_ready[%0d] is high while pwr_iso[%0d] is set", k, k));
       end else if (irc_req_valid[k] && ready_expected(k, e)) begin
         fail($sformatf("irc_req_ready[%0d] is low with a table, out of reset, %0d edges after the last request", k, e - last_accept[k]));
       end
@@ -1011,6 +1053,9 @@ module clie_tb;
     drive_guard(accepted);
     drive_ports(e);
     drive_power(e);
+    p2_core = p_core;
+    p2_iso = p_iso;
+    p2_rst = p_rst;
     p_core = s_core;
     p_iso = s_iso;
     p_rst = s_rst;
@@ -1487,31 +1532,35 @@ module clie_tb;
     end
   endtask
 
-  // a second pass turns the carriers round, so that each partition meets another setting
+  // later passes turn the carriers round, so that each partition meets four of the settings
   task automatic test_edges();
-    load_case(case_or("edges"));
-    load_case("edges2");
-    load_case(case_or("edges"), 7);
-    load_case("edges2", 7);
-    edge_limit = 60000;
+    int turns [4] = '{0, 7, 2, 5};
+    foreach (turns[i]) begin
+      load_case(case_or("edges"), turns[i]);
+      load_case("edges2", turns[i]);
+    end
+    edge_limit = 150000;
     watch_table_register = 1'b1;
     start_tables(0);
     edges_pass(0);
-
-    core_reset(edge_count + 2, 32);
-    program_case(2);
-    edges_pass(2);
+    for (int c = 2; c < 8; c += 2) begin
+      core_reset(edge_count + 2, 32);
+      program_case(c);
+      edges_pass(c);
+    end
   endtask
 
   task automatic test_registers();
     logic [31:0] word;
+    logic [7:0] written;
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
     logic [7:0] unused [12] = '{8'h11, 8'h14, 8'h17, 8'h21, 8'h2F, 8'h30, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
     logic [31:0] status;
     logic [7:0] down;
 
     load_case(case_or("short"));
-    edge_limit = 50000;
+    for (int r = 1; r < CARRIERS; r++) load_case(case_or("short"), r);
+    edge_limit = 80000;
     power_up();
 
     // reset values
@@ -1584,6 +1633,34 @@ module clie_tb;
     reg_expect(ADDR_STATUS, {~down & 8'hBF, 8'h00, 8'h00, ~down}, '1, "status with carrier 6 disabled");
     wait_edges(200);
     reg_expect(ADDR_TABLE + 8'd6, 32'h0000_0011, 32'h0000_00F1, "TABLE of a disabled carrier");
+
+    // the same slot turned round the carriers, so that every partition meets every pair of decays
+    for (int c = 1; c < CARRIERS - 1; c++) begin
+      program_case(c);
+      req_mode = REQ_STREAM;
+      start_stream(c, -1, 1);
+      drain(8000);
+    end
+
+    // A twelve-beat slot of another setting follows the last turn at once. It ends while the lanes still work
+    // on the table before it, which must keep the group count and shift of its own slot.
+    make_blind_case(CARRIERS - 1, 32'h0228_0111);
+    program_case(CARRIERS - 1);
+    req_mode = REQ_STREAM;
+    start_stream(CARRIERS - 1, CARRIERS, 1);
+    written = '0;
+    while (written != 8'hFF) begin
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (!written[k] && tracked[k] && pos[k] >= 1) begin
+          stream_hold = 1'b1;
+          reg_write_word(8'(k), case_cfg0[CARRIERS][k]);
+          stream_hold = 1'b0;
+          written[k] = 1'b1;
+        end
+      end
+      @(core_step);
+    end
+    drain(8000);
   endtask
 
   task automatic test_swap();

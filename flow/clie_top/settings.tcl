@@ -26,4 +26,4 @@ set max_routing_layer M7
 set place_density 0.60
 
 # scan
-set scan_exempt_flops 8
+set scan_exempt_flops 80

@@ -34,9 +34,8 @@ module clie_part (
   assign scan_out = 4'd0;
 
   // partition reset
-  // The spine leaves rst_n too little of the cycle to reach every unit, so it is registered at the pin and
-  // the units take this register. Every reset is synchronous and at least 32 cycles long, so the extra stage
-  // only shifts the reset by one edge.
+  // rst_n comes across the spine late in the cycle and is registered at the pin before it fans out. Every
+  // reset is synchronous and lasts at least 32 cycles, which absorbs the extra edge.
   reg unit_rst_n;
 
   always @(posedge clk_core) begin

@@ -35,8 +35,8 @@ module decay_fit (
   // cycles from the slot's last read until its last slope is written
   localparam [3:0] DRAIN = 4'd13;
 
-  // The magnitudes are kept as ones' complement and sign. The +1 of a negative value then rides on the
-  // envelope's adder instead of a 32-bit increment in the first stage.
+  // Magnitudes are kept as ones' complement and sign, and the +1 of a negative value is added by the
+  // envelope's adder. A full negation in the first stage missed setup after placement.
   function [31:0] ones;
     input [31:0] x;
     begin
@@ -47,10 +47,12 @@ module decay_fit (
   // |I| >= |Q| for a bank word, from (ones I + sign I) - (ones Q + sign Q) in 33 bits
   function i_not_below;
     input [63:0] word;
-    reg   [32:0] difference;
+    reg          below;
+    reg   [31:0] unused_difference;
     begin
-      difference = {1'b0, ones(word[31:0])} + {1'b1, ~ones(word[63:32])} + {32'd0, word[31]} + {32'd0, ~word[63]};
-      i_not_below = ~difference[32];
+      {below, unused_difference} = {1'b0, ones(word[31:0])} + {1'b1, ~ones(word[63:32])} + {32'd0, word[31]}
+                                   + {32'd0, ~word[63]};
+      i_not_below = ~below;
     end
   endfunction
 

@@ -26,9 +26,8 @@ module slot_seq (
 );
 
   // configuration pins
-  // The pins are registered before any logic. The top changes them in the cycle that sends a slot's first
-  // beat, and that beat reaches the FIFO head one cycle later at the earliest, so the registered copy is
-  // already the slot's own when the beat is popped.
+  // Registered before any logic. The top changes them with a slot's first beat, which reaches the FIFO head
+  // a cycle later at the earliest, and the copy is therefore current when that beat is popped.
   reg [3:0]  cfg_symbols_q;
   reg [2:0]  cfg_prbs0_q;
   reg [2:0]  cfg_prbs1_q;

@@ -167,7 +167,6 @@ module clie_top (
   guard_ingress u_ingress (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .bus_rst_n(rst_core_n),
     .gb_valid(gb_valid),
     .gb_ready(gb_ready),
     .gb_data(gb_data),
@@ -226,8 +225,19 @@ module clie_top (
   wire [31:0]   clamp_sts_slot;
   wire [87:0]   clamp_sts_refresh;
 
-  // the top's own chains are stitched by the flow
-  assign scan_out = {4'd0, clamp_scan_out};
+  // scan stages at the pins
+  // every partition chain gains one flop at its scan_in end and one at its scan_out end. They are plain flops on
+  // the core tree root, which carries scan_clk in shift, so they must stay out of scan replacement. The top's own
+  // chains on bits 35 to 32 are stitched by the flow.
+  reg [31:0] scan_in_stage;
+  reg [31:0] scan_out_stage;
+
+  always @(posedge core_clk) begin
+    scan_in_stage <= scan_in[31:0];
+    scan_out_stage <= clamp_scan_out;
+  end
+
+  assign scan_out = {4'd0, scan_out_stage};
 
   genvar k;
   generate
@@ -297,7 +307,7 @@ module clie_top (
     .rst_n(part_rst_n[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:0]),
+    .scan_in(scan_in_stage[3:0]),
     .scan_out(part_scan_out[3:0]),
     .smp_valid(stage_valid[0]),
     .smp_first(stage_first[0]),
@@ -327,7 +337,7 @@ module clie_top (
     .rst_n(part_rst_n[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:4]),
+    .scan_in(scan_in_stage[7:4]),
     .scan_out(part_scan_out[7:4]),
     .smp_valid(stage_valid[1]),
     .smp_first(stage_first[1]),
@@ -357,7 +367,7 @@ module clie_top (
     .rst_n(part_rst_n[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
+    .scan_in(scan_in_stage[11:8]),
     .scan_out(part_scan_out[11:8]),
     .smp_valid(stage_valid[2]),
     .smp_first(stage_first[2]),
@@ -387,7 +397,7 @@ module clie_top (
     .rst_n(part_rst_n[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
+    .scan_in(scan_in_stage[15:12]),
     .scan_out(part_scan_out[15:12]),
     .smp_valid(stage_valid[3]),
     .smp_first(stage_first[3]),
@@ -417,7 +427,7 @@ module clie_top (
     .rst_n(part_rst_n[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
+    .scan_in(scan_in_stage[19:16]),
     .scan_out(part_scan_out[19:16]),
     .smp_valid(stage_valid[4]),
     .smp_first(stage_first[4]),
@@ -447,7 +457,7 @@ module clie_top (
     .rst_n(part_rst_n[5]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:20]),
+    .scan_in(scan_in_stage[23:20]),
     .scan_out(part_scan_out[23:20]),
     .smp_valid(stage_valid[5]),
     .smp_first(stage_first[5]),
@@ -477,7 +487,7 @@ module clie_top (
     .rst_n(part_rst_n[6]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[27:24]),
+    .scan_in(scan_in_stage[27:24]),
     .scan_out(part_scan_out[27:24]),
     .smp_valid(stage_valid[6]),
     .smp_first(stage_first[6]),
@@ -507,7 +517,7 @@ module clie_top (
     .rst_n(part_rst_n[7]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:28]),
+    .scan_in(scan_in_stage[31:28]),
     .scan_out(part_scan_out[31:28]),
     .smp_valid(stage_valid[7]),
     .smp_first(stage_first[7]),

@@ -1,7 +1,6 @@
 module guard_ingress (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         bus_rst_n,
   input  wire         gb_valid,
   output reg          gb_ready,
   input  wire [255:0] gb_data,
@@ -78,9 +77,9 @@ module guard_ingress (
     end
   end
 
-  // gb_ready takes the reset pin directly and falls in the edge after rst_core_n is first sampled low
+  // bus ready
   always @(posedge clk) begin
-    gb_ready <= bus_rst_n & ~spare_next;
+    gb_ready <= rst_n & ~spare_next;
   end
 
   // configuration of the head carrier

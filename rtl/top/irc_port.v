@@ -42,22 +42,27 @@ module irc_port (
   reg         burst_expect;
   reg [3:0]   burst_left;
   reg         burst_down;
+  reg         beat_keep;
 
   wire accept = req_valid & req_ready;
   wire port_down = ~port_up;
 
   // request spacing and ready
+  // req_valid reaches only the east input register and the gate in front of req_ready. The spacing count starts
+  // from the registered request, one edge after acceptance, so it loads 6 to keep ready low for eight edges.
+  wire ready_hold = port_up & table_valid & table_ready & ~rd_req_valid & (spacing == 3'd0);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       spacing <= 3'd0;
       req_ready <= 1'b0;
     end else begin
-      if (accept) begin
-        spacing <= 3'd7;
+      if (rd_req_valid) begin
+        spacing <= 3'd6;
       end else if (spacing != 3'd0) begin
         spacing <= spacing - 3'd1;
       end
-      req_ready <= port_up & table_valid & table_ready & ~accept & (spacing == 3'd0);
+      req_ready <= ready_hold & ~accept;
     end
   end
 
@@ -71,9 +76,7 @@ module irc_port (
   end
 
   always @(posedge clk) begin
-    if (accept) begin
-      rd_req_group <= req_group;
-    end
+    rd_req_group <= req_group;
   end
 
   // expected beats
@@ -121,21 +124,42 @@ module irc_port (
   wire beat_down = burst_down | ~beat_valid;
   wire beat_good = burst_expect & ~beat_down;
 
+  reg       expect_next;
+  reg [3:0] left_next;
+  reg       down_next;
+
+  always @(*) begin
+    if (token[3]) begin
+      expect_next = 1'b1;
+      left_next = 4'd8;
+      down_next = token_down[3] | port_down;
+    end else begin
+      expect_next = burst_left != 4'd0;
+      left_next = (burst_left != 4'd0) ? burst_left - 4'd1 : 4'd0;
+      down_next = burst_down | port_down | beat_lost;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       burst_expect <= 1'b0;
       burst_left <= 4'd0;
       burst_down <= 1'b0;
-    end else if (token[3]) begin
-      burst_expect <= 1'b1;
-      burst_left <= 4'd8;
-      burst_down <= token_down[3] | port_down;
     end else begin
-      burst_expect <= burst_left != 4'd0;
-      if (burst_left != 4'd0) begin
-        burst_left <= burst_left - 4'd1;
-      end
-      burst_down <= burst_down | port_down | beat_lost;
+      burst_expect <= expect_next;
+      burst_left <= left_next;
+      burst_down <= down_next;
+    end
+  end
+
+  // data select
+  // the select of rsp_data is decoded one edge early from the next burst state and the raw beat, so the output
+  // register sees a single flop and one gate per bit
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beat_keep <= 1'b0;
+    end else begin
+      beat_keep <= expect_next & ~down_next & rd_rsp_valid & ~rd_rsp_miss;
     end
   end
 
@@ -161,7 +185,7 @@ module irc_port (
   end
 
   always @(posedge clk) begin
-    rsp_data <= (beat_good && !beat_miss) ? beat_data : 128'd0;
+    rsp_data <= beat_data & {128{beat_keep}};
   end
 
   // table status

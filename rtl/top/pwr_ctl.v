@@ -13,32 +13,49 @@ module pwr_ctl (
 );
 
   reg [7:0] iso_hold_reg;
+  reg [7:0] iso_hold_reg_local;
   reg [7:0] down_1;
   reg [7:0] down_2;
   reg [7:0] down_3;
 
-  wire [7:0] down_now = pwr_iso | ~pwr_rst_n | {8{~rst_core_n}};
-
-  // core reset, registered once before its fan-out
+  // pin registers
+  // each of rst_core_n, pwr_iso and pwr_rst_n drives exactly one flop here, and every other use in the top
+  // takes the registered value, because the pins arrive late on the south edge
   always @(posedge clk) begin
     core_reset_n <= rst_core_n;
   end
 
-  // clamp enables
-  // these eight flops must stay out of the scan chains, because in shift they would load scan data and clamp
+  // the clamp enables must stay out of the scan chains, because in shift they would load scan data and clamp
   // the partitions' scan outputs
   always @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!core_reset_n) begin
       iso_hold_reg <= 8'hff;
     end else begin
       iso_hold_reg <= pwr_iso;
     end
   end
 
-  // partition resets
   always @(posedge clk) begin
-    part_rst_n <= pwr_rst_n & {8{rst_core_n}};
+    if (!core_reset_n) begin
+      part_rst_n <= 8'h00;
+    end else begin
+      part_rst_n <= pwr_rst_n;
+    end
   end
+
+  // local clamp enables
+  // a second copy of each clamp enable is placed beside its partition so that the 156 clamp gates are driven
+  // locally. It adds one edge to the clamp, which still closes before pwr_rst_n can follow pwr_iso.
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      iso_hold_reg_local <= 8'hff;
+    end else begin
+      iso_hold_reg_local <= iso_hold_reg;
+    end
+  end
+
+  // carrier state
+  wire [7:0] down_now = iso_hold_reg | ~part_rst_n | {8{~core_reset_n}};
 
   // the ingress hold lasts three edges past the event to cover a partition that registers its reset once more
   // and a credit pulse still on its way back
@@ -49,7 +66,7 @@ module pwr_ctl (
     carrier_hold <= down_now | down_1 | down_2 | down_3;
   end
 
-  assign clamp_pass = ~iso_hold_reg;
+  assign clamp_pass = ~iso_hold_reg_local;
   assign isolated = iso_hold_reg;
   assign in_reset = ~part_rst_n;
   assign carrier_up = ~down_now;

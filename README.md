@@ -15,21 +15,25 @@ The placed partition (run P3): four 256x128 table banks in two stacks on the wes
 ## Status
 
 The design is not signed off. RTL, testbench, constraints and the flow through placement exist for both levels;
-clock trees, routing, GDS and the whole sign-off run are the next stage. The RTL is not frozen.
+clock trees, scan stitching, routing, GDS and the whole sign-off run are the next stage, and the RTL is not frozen.
+The partition meets setup at placement. The top misses by 197.6 ps at placement (run T3), on request pins whose
+registers were placed far from the east edge, because the flow has no timing repair or region for the east strip
+yet. Coverage has not been measured against its bar. The partition's outline follows the one-lane synthesis, so
+the top's die is 644.7 x 534.9 um, not the 550 x 456 um that the architecture estimated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| guard beats per 1,000 cycles | at least 800 | RESULT_BEATS | RUN_BENCH |
-| read latency (cycles) | at most 7 | RESULT_READ | RUN_BENCH |
-| refresh cycles x lanes | at most 1,728 | RESULT_REFRESH | RUN_BENCH |
-| table latency less 1,728 / lanes (cycles) | at most 136 | RESULT_TABLE | RUN_BENCH |
+| guard beats per 1,000 cycles | at least 800 | 899 | bench workload run, CI trial on this commit |
+| read latency (cycles) | at most 7 | 6 | bench workload run, CI trial on this commit |
+| refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, CI trial on this commit |
+| table latency less 1,728 / lanes (cycles) | at most 136 | 1,831 - 1,728 = 103 | bench workload run, CI trial on this commit |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | RESULT_PART_CELLS | RUN_PART |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | RESULT_TOP_CELLS | RUN_TOP |
-| `clie_part` placed setup slack at SS | no worse than -41 ps (issue target before the clock tree) | RESULT_PART_WNS | RUN_PART |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | RESULT_PART_UTIL | RUN_PART |
-| SLVT share | at most 35% | RESULT_SLVT | RUN_PART |
-| `clie_top` placed setup slack at SS | met at sign-off | RESULT_TOP_WNS | RUN_TOPPLACE |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 69,863 | P3 |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 25,990 | T3 |
+| `clie_part` placed setup slack at SS | no worse than -41 ps (issue target before the clock tree) | +51.4 ps | P3 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 56%, 1.600 | P3 |
+| SLVT share | at most 35% | 25.6% (part), 30.0% (top, synthesis) | P3 |
+| `clie_top` placed setup slack at SS | met at sign-off | -197.6 ps (missed) | T3PLACE |
 | static IR drop, clamp trace, power-cycle simulation, sign-off | see the requirements | not run yet | |
 
 Open items stand in `signoff/pending` with their figures. The run records are in `runs/`.
