@@ -136,8 +136,7 @@ module clie_tb;
   // sampling
 
   // Inputs change a quarter period after a rising edge and outputs are taken an eighth of a period before the
-  // next one. Nothing the bench does then shares a time step with the design's own edge, and a design that
-  // moves on the wrong edge shows up one edge early.
+  // next one, so no check depends on the order of events at the design's edge.
   localparam realtime REG_DELAY = 2.5;
   localparam realtime REG_SAMPLE = 9.0;
 
@@ -229,7 +228,7 @@ module clie_tb;
     return ((c * CARRIERS + k) * MAX_SLOTS + s) * WORDS;
   endfunction
 
-  // each carrier keeps its own order of beats, and only the interleaving changes
+  // same beats per carrier, other interleaving
   task automatic regroup(input int base, input int length, input int group);
     int queue [CARRIERS][$];
     logic [259:0] copy [$];
@@ -675,7 +674,7 @@ module clie_tb;
       end
       if (!s_core || !s_rst[k] || s_iso[k]) begin
         tracked[k] = 1'b0;
-        quiet_until[k] = e + 3;
+        quiet_until[k] = e + 4;
         for (int j = 0; j < b_count[k]; j++) begin
           if (b_event[k][(b_head[k] + j) % 4] < 0) b_event[k][(b_head[k] + j) % 4] = e;
           if (!s_core) b_cut[k][(b_head[k] + j) % 4] = 1'b1;
@@ -736,7 +735,7 @@ module clie_tb;
         release_edge = -1;
       end
     end
-    // every carrier starts with four credits, so the first four beats of each carrier pass without a stall
+    // four credits per carrier at the start
     if (burst_watch > 0 && gb_valid) begin
       if (s_gb_ready) burst_watch--;
       else begin
@@ -914,6 +913,11 @@ module clie_tb;
     for (int k = 0; k < CARRIERS; k++) begin
       ready = s_irc_req_ready[k];
       if ($isunknown(s_irc_req_ready[k]) || $isunknown(s_irc_rsp_valid[k])) fail($sformatf("port %0d ready or valid is unknown", k));
+      // between beats the port drives zeros, except while a reset flushes data registers that have none
+      if (e > quiet_until[k] && s_irc_rsp_valid[k] !== 1'b1 && (s_irc_rsp_data[128 * k +: 128] !== '0 ||
+          s_irc_rsp_status[2 * k +: 2] !== 2'd0 || s_irc_rsp_slot[4 * k +: 4] !== 4'd0)) begin
+        fail($sformatf("port %0d drives data, status or slot count between beats", k));
+      end
       // ready reaches the reset and isolation pins through two registers, so it may still be high at their first
       // two edges and stays low for two edges after they end
       if (ready && ((!s_core && p2_core) || (!s_rst[k] && p2_rst[k]) || (s_iso[k] && !p2_iso[k]))) ready_first_edge++;
@@ -1139,7 +1143,7 @@ module clie_tb;
     if (core_low && releases == core_releases) fail($sformatf("reg_ack for address %h rose before rst_core_n was released", addr));
     rdata = s_reg_rdata;
 
-    // the request may stay up a little after the acknowledge, and reg_rdata must hold meanwhile
+    // request held past the acknowledge
     repeat (reg_transfers % 3) @(posedge clk_reg);
     reg_req <= #(REG_DELAY) 1'b0;
     waited = 0;
@@ -1204,10 +1208,18 @@ module clie_tb;
     while (edge_count < 48) @(core_step);
   endtask
 
-  task automatic program_case(input int c);
+  // with aliases set, six guard PRBs are written as 7 and 48 groups as 0 or 63, which a slot must take alike
+  task automatic program_case(input int c, input bit aliases = 1'b0);
+    logic [31:0] word;
     for (int k = 0; k < CARRIERS; k++) begin
+      word = case_cfg0[c][k];
+      if (aliases) begin
+        if (word[10:8] == 3'd6) word[10:8] = 3'd7;
+        if (word[14:12] == 3'd6) word[14:12] = 3'd7;
+        if (word[21:16] == 6'd48) word[21:16] = k % 2 == 0 ? 6'd0 : 6'd63;
+      end
       reg_write_word(8'h08 + 8'(k), case_cfg1[c][k]);
-      reg_write_word(8'h00 + 8'(k), case_cfg0[c][k]);
+      reg_write_word(8'h00 + 8'(k), word);
     end
   endtask
 
@@ -1472,7 +1484,7 @@ module clie_tb;
     $display("FIGURE peak_end_ns %0d", $rtoi(edge_one_time + (end_edge - 1) * period_measured));
   endtask
 
-  // the first pass sends each carrier's beats four at a time, the second turns the carriers round
+  // runs of four beats, then turned carriers with limited fields
   task automatic test_fullscale();
     load_case(case_or("fullscale"), 0, 4);
     load_case(case_or("fullscale"), 7);
@@ -1486,7 +1498,7 @@ module clie_tb;
     for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[0][k]);
 
     core_reset(edge_count + 2, 32);
-    program_case(1);
+    program_case(1, 1'b1);
     req_mode = REQ_STREAM;
     start_stream(1, -1, 1);
     drain(15000);
@@ -1532,7 +1544,7 @@ module clie_tb;
     end
   endtask
 
-  // later passes turn the carriers round, so that each partition meets four of the settings
+  // four turns of the carriers
   task automatic test_edges();
     int turns [4] = '{0, 7, 2, 5};
     foreach (turns[i]) begin
@@ -1552,7 +1564,8 @@ module clie_tb;
 
   task automatic test_registers();
     logic [31:0] word;
-    logic [7:0] written;
+    int turn [CARRIERS];
+    int finished;
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
     logic [7:0] unused [12] = '{8'h11, 8'h14, 8'h17, 8'h21, 8'h2F, 8'h30, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
     logic [31:0] status;
@@ -1634,33 +1647,34 @@ module clie_tb;
     wait_edges(200);
     reg_expect(ADDR_TABLE + 8'd6, 32'h0000_0011, 32'h0000_00F1, "TABLE of a disabled carrier");
 
-    // the same slot turned round the carriers, so that every partition meets every pair of decays
-    for (int c = 1; c < CARRIERS - 1; c++) begin
-      program_case(c);
-      req_mode = REQ_STREAM;
-      start_stream(c, -1, 1);
-      drain(8000);
-    end
-
-    // A twelve-beat slot of another setting follows the last turn at once. It ends while the lanes still work
-    // on the table before it, which must keep the group count and shift of its own slot.
+    // every turn of the short case, back to back
+    // Each setting is written during the slot before it, so the next setting is on the partition pins before
+    // the current slot ends. A twelve-beat slot follows the last turn and ends while the lanes still work on
+    // the table before it.
     make_blind_case(CARRIERS - 1, 32'h0228_0111);
-    program_case(CARRIERS - 1);
+    program_case(1);
     req_mode = REQ_STREAM;
-    start_stream(CARRIERS - 1, CARRIERS, 1);
-    written = '0;
-    while (written != 8'hFF) begin
+    for (int c = 1; c <= CARRIERS; c++) segment_case[c - 1] = c;
+    segments = CARRIERS;
+    segment_now = 0;
+    segment_beat = 0;
+    stream_on = 1'b1;
+    foreach (turn[k]) turn[k] = 1;
+    finished = 0;
+    while (finished < CARRIERS) begin
       for (int k = 0; k < CARRIERS; k++) begin
-        if (!written[k] && tracked[k] && pos[k] >= 1) begin
+        if (turn[k] < CARRIERS && tracked[k] && slot_case[k] == turn[k] && pos[k] >= 1) begin
           stream_hold = 1'b1;
-          reg_write_word(8'(k), case_cfg0[CARRIERS][k]);
+          reg_write_word(8'h08 + 8'(k), case_cfg1[turn[k] + 1][k]);
+          reg_write_word(8'(k), case_cfg0[turn[k] + 1][k]);
           stream_hold = 1'b0;
-          written[k] = 1'b1;
+          turn[k]++;
+          if (turn[k] == CARRIERS) finished++;
         end
       end
       @(core_step);
     end
-    drain(8000);
+    drain(20000);
   endtask
 
   task automatic test_swap();
@@ -1678,6 +1692,7 @@ module clie_tb;
 
   task automatic test_partition();
     int slot;
+    int cut [5] = '{5, 0, 2, 7, 1};
     load_case(case_or("reset"));
     edge_limit = 40000;
     req_mode = REQ_STREAM;
@@ -1691,12 +1706,21 @@ module clie_tb;
     if (trace) $display("edge %0d: carrier 3 reset", edge_count);
     partition_reset(3, edge_count + 2, 32);
 
-    wait_calm(5, 4);
-    if (trace) $display("edge %0d: carrier 5 disabled", edge_count);
-    slot = slots_started[5];
-    reg_write_word(8'd5, case_cfg0[0][5] & ~32'h1);
-    reg_write_word(8'd5, case_cfg0[0][5]);
-    if (slots_started[5] != slot) fail("bench: carrier 5 left its slot before it was enabled again");
+    // slots cut by a disable
+    foreach (cut[i]) begin
+      wait_calm(cut[i], 4);
+      if (trace) $display("edge %0d: carrier %0d disabled", edge_count, cut[i]);
+      slot = slots_started[cut[i]];
+      reg_write_word(8'(cut[i]), case_cfg0[0][cut[i]] & ~32'h1);
+      reg_write_word(8'(cut[i]), case_cfg0[0][cut[i]]);
+      if (slots_started[cut[i]] != slot) fail($sformatf("bench: carrier %0d left its slot before it was enabled again", cut[i]));
+    end
+
+    // isolation without reset
+    wait_calm(4, 12);
+    if (trace) $display("edge %0d: carrier 4 isolated", edge_count);
+    iso_on_at[4] = edge_count + 2;
+    iso_off_at[4] = edge_count + 42;
 
     // carrier 6 held down while the register port looks at it
     wait_calm(6, 12);
