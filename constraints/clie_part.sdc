@@ -65,6 +65,19 @@ if {$mode eq "func"} {
   set_input_delay {*}$outside -min 0 $test_inputs
   set_output_delay {*}$outside -max 550 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
+
+  # The flow leaves scan_en free so that chain paths are repaired for hold, but scan_en and the chains only
+  # move with the 10 ns scan_clk, where sign-off times them in shift mode. Their setup checks in the flow are
+  # moved to twelve clk_core periods (9.77 ns), and their hold checks stay at the launch edge.
+  if {$in_flow} {
+    set_multicycle_path -setup 12 -from [get_ports scan_en]
+    set_multicycle_path -hold 11 -from [get_ports scan_en]
+    set chain_inputs [get_pins -quiet -of_objects [all_registers] -filter "lib_pin_name == SI"]
+    if {[llength $chain_inputs] > 0} {
+      set_multicycle_path -setup 12 -to $chain_inputs
+      set_multicycle_path -hold 11 -to $chain_inputs
+    }
+  }
 } else {
   set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]

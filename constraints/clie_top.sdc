@@ -76,11 +76,19 @@ if {$mode eq "func"} {
   # The flow leaves scan_en free so that chain paths are repaired for hold, but scan_en only changes with the
   # 10 ns scan_clk, where sign-off times it in shift mode. Its setup check in the flow is moved to twelve clk_core
   # periods (9.77 ns) and its hold check stays at the launch edge. The clk_reg registers see it only in shift,
-  # where both trees carry scan_clk, so the flow does not time it against clk_reg.
+  # where both trees carry scan_clk, so toward clk_reg the flow bounds it to 9 ns from the pin, without clock
+  # latency, and to no less than 0 for hold.
   if {$in_flow} {
     set_multicycle_path -setup 12 -from [get_ports scan_en] -to [get_clocks clk_core]
     set_multicycle_path -hold 11 -from [get_ports scan_en] -to [get_clocks clk_core]
-    set_false_path -from [get_ports scan_en] -to [get_clocks clk_reg]
+    set_max_delay 9000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
+    set_min_delay 0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
+    # the chain paths likewise, through the flops' scan inputs
+    set chain_inputs [get_pins -quiet -of_objects [all_registers -clock clk_core] -filter "lib_pin_name == SI"]
+    if {[llength $chain_inputs] > 0} {
+      set_multicycle_path -setup 12 -to $chain_inputs
+      set_multicycle_path -hold 11 -to $chain_inputs
+    }
   }
 
   # register port on clk_reg, south edge

@@ -14,6 +14,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PART_DIR = $(FLOW_BUILD)/clie_part
 TOP_DIR = $(FLOW_BUILD)/clie_top
+PART_VIEWS = $(PART_DIR)/views
 PART_SDC ?= $(CLIE_ROOT)/constraints/clie_part.sdc
 TOP_SDC ?= $(CLIE_ROOT)/constraints/clie_top.sdc
 
@@ -30,17 +31,17 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 
 # $(call openroad,level,sdc,script,log[,environment])
 openroad = cd $(FLOW_BUILD)/$(1) && DESIGN=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
-  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(2) PART_DIR=$(PART_DIR) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(5) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(2) PART_DIR=$(PART_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(5) \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(3) > $(FLOW_BUILD)/$(1)/$(4).log 2>&1 \
   || { tail -n 30 $(FLOW_BUILD)/$(1)/$(4).log; exit 1; }
 
 # placed view
 # save_image needs the gui for its display controls, so the gui renders off screen. A script error leaves
 # it waiting, hence the time limit.
-# $(call image,level)
-image = cd $(FLOW_BUILD)/$(1) && DESIGN=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-  PART_DIR=$(PART_DIR) QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -no_init -no_splash -gui $(SCRIPTS)/image.tcl \
-  > $(FLOW_BUILD)/$(1)/image.log 2>&1 || { cat $(FLOW_BUILD)/$(1)/image.log; exit 1; }
+# $(call image,level[,stage])
+image = cd $(FLOW_BUILD)/$(1) && IMAGE_STAGE=$(or $(2),placed) DESIGN=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  PART_DIR=$(PART_VIEWS) QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -no_init -no_splash -gui $(SCRIPTS)/image.tcl \
+  > $(FLOW_BUILD)/$(1)/image_$(or $(2),placed).log 2>&1 || { cat $(FLOW_BUILD)/$(1)/image_$(or $(2),placed).log; exit 1; }
 
 # $(call synthesize,level,sdc)
 define synthesize
@@ -56,7 +57,7 @@ endef
 # $(call check_floorplan,level)
 define check_floorplan
 cd $(FLOW_BUILD)/$(1) && FLOORPLAN_DB=$(FLOW_BUILD)/$(1)/placed.odb FLOORPLAN_REPORT=$(FLOW_BUILD)/$(1)/floorplan.rpt \
-  DESIGN=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PART_DIR=$(PART_DIR) \
+  DESIGN=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PART_DIR=$(PART_VIEWS) \
   $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/report_floorplan.tcl > $(FLOW_BUILD)/$(1)/report_floorplan.log 2>&1 \
   || { tail -n 30 $(FLOW_BUILD)/$(1)/report_floorplan.log; exit 1; }
 $(FLOW_PYTHON) $(CLIE_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/$(1)/floorplan.rpt
@@ -65,9 +66,9 @@ endef
 # $(call stage,level,output,inputs,target)
 stage = $(STAGE) $(FLOW_BUILD)/$(1)/$(2) $(3) -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(4)
 
-.PHONY: synth-part floorplan-part place-part abstract-part check-floorplan-part
+.PHONY: synth-part floorplan-part place-part views-part check-floorplan-part
 .PHONY: synth-top floorplan-top place-top check-floorplan-top
-.PHONY: do-synth-part do-floorplan-part do-scan-part do-pdn-part do-place-part do-abstract-part
+.PHONY: do-synth-part do-floorplan-part do-scan-part do-pdn-part do-place-part do-views-part
 .PHONY: do-synth-top do-floorplan-top do-scan-top do-pdn-top do-place-top
 
 # partition
@@ -88,8 +89,6 @@ place-part: floorplan-part
 check-floorplan-part:
 	@$(call check_floorplan,clie_part)
 
-abstract-part: place-part
-	@$(call stage,clie_part,clie_part.lef,$(PART_DIR)/placed.odb.key $(SCRIPTS)/abstract.tcl,do-abstract-part)
 
 do-synth-part:
 	$(call synthesize,clie_part,$(PART_SDC))
@@ -107,20 +106,17 @@ do-place-part:
 	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/place.tcl,place)
 	$(call image,clie_part)
 
-# one session for each corner, so that neither view sees the other corner's libraries
-do-abstract-part:
-	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,abstract_slow,VIEW_CORNER=slow)
-	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,abstract_fast,VIEW_CORNER=fast)
-	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,abstract_typical,VIEW_CORNER=typical)
-
-# top, on the placed partition's views
-synth-top: abstract-part
+# top
+# Synthesis keeps the partition a black box, so it needs none of its views.
+synth-top:
 	@mkdir -p $(TOP_DIR)
-	@$(call stage,clie_top,synth.v,$(PART_DIR)/clie_part.lef.key $(COMMON_SCRIPTS) $(FLOW_DIR)/clie_top/config.mk \
+	@$(call stage,clie_top,synth.v,$(COMMON_SCRIPTS) $(FLOW_DIR)/clie_top/config.mk \
 	  $(FLOW_DIR)/clie_top/settings.tcl $(TOP_SDC) $(TOP_RTL) $(SCRIPTS)/synth_report.tcl,do-synth-top)
 
-floorplan-top: synth-top
-	@$(call stage,clie_top,floorplan.odb,$(TOP_DIR)/synth.v.key $(SCRIPTS)/floorplan_top.tcl,do-floorplan-top)
+# the rest of the top stands on the routed partition's views
+floorplan-top: synth-top views-part
+	@$(call stage,clie_top,floorplan.odb,$(TOP_DIR)/synth.v.key $(PART_VIEWS)/clie_part.lef.key \
+	  $(SCRIPTS)/floorplan_top.tcl,do-floorplan-top)
 	@$(call stage,clie_top,scan.odb,$(TOP_DIR)/floorplan.odb.key $(SCRIPTS)/scan.tcl,do-scan-top)
 	@$(call stage,clie_top,pdn.odb,$(TOP_DIR)/scan.odb.key $(SCRIPTS)/pdn_top.tcl,do-pdn-top)
 
@@ -146,3 +142,115 @@ do-pdn-top:
 do-place-top:
 	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/place.tcl,place)
 	$(call image,clie_top)
+
+# layout
+# KLayout streams the final DEF with the cells' GDS. The kit's SRAMs have no layout, so only they may be empty,
+# and the top takes the partition's own GDS.
+KLAYOUT ?= klayout
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# $(call gds,level,macro lefs,macro gds)
+define gds
+cd $(FLOW_BUILD)/$(1) && $(LAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW_BUILD)/$(1)/klayout.lyt \
+  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(2) --reference-dir $(FLOW_BUILD)/$(1) \
+  > $(FLOW_BUILD)/$(1)/gds.log 2>&1
+cd $(FLOW_BUILD)/$(1) && GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
+  -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/$(1)/final.gds \
+  -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+  >> $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
+endef
+
+.PHONY: stitch-part cts-part grt-part route-part final-part gds-part
+.PHONY: do-stitch-part do-cts-part do-grt-part do-route-part do-final-part do-gds-part
+
+stitch-part: place-part
+	@$(call stage,clie_part,stitched.odb,$(PART_DIR)/placed.odb.key $(SCRIPTS)/stitch.tcl,do-stitch-part)
+
+cts-part: stitch-part
+	@$(call stage,clie_part,cts.odb,$(PART_DIR)/stitched.odb.key $(SCRIPTS)/cts.tcl,do-cts-part)
+
+grt-part: cts-part
+	@$(call stage,clie_part,grouted.odb,$(PART_DIR)/cts.odb.key $(SCRIPTS)/grt.tcl,do-grt-part)
+
+route-part: grt-part
+	@$(call stage,clie_part,routed.odb,$(PART_DIR)/grouted.odb.key $(SCRIPTS)/drt.tcl,do-route-part)
+
+final-part: route-part
+	@$(call stage,clie_part,final.odb,$(PART_DIR)/routed.odb.key $(SCRIPTS)/finish.tcl $(SCRIPTS)/image.tcl,do-final-part)
+
+gds-part: final-part
+	@$(call stage,clie_part,final.gds,$(PART_DIR)/final.odb.key,do-gds-part)
+
+do-stitch-part:
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/stitch.tcl,stitch)
+
+do-cts-part:
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/cts.tcl,cts)
+
+do-grt-part:
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/grt.tcl,grt)
+
+do-route-part:
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/drt.tcl,route)
+
+do-final-part:
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/finish.tcl,final)
+	$(call image,clie_part,final)
+
+do-gds-part:
+	$(call gds,clie_part,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,)
+
+# timing views of the routed partition, one session for each corner, so that no view sees another corner's
+# libraries
+views-part: gds-part
+	@$(call stage,clie_part,views/clie_part.lef,$(PART_DIR)/final.odb.key $(SCRIPTS)/abstract.tcl,do-views-part)
+
+do-views-part:
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,views_slow,VIEW_CORNER=slow)
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,views_fast,VIEW_CORNER=fast)
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,views_typical,VIEW_CORNER=typical)
+
+.PHONY: stitch-top cts-top grt-top route-top final-top gds-top
+.PHONY: do-stitch-top do-cts-top do-grt-top do-route-top do-final-top do-gds-top
+
+stitch-top: place-top
+	@$(call stage,clie_top,stitched.odb,$(TOP_DIR)/placed.odb.key $(SCRIPTS)/stitch.tcl,do-stitch-top)
+
+cts-top: stitch-top
+	@$(call stage,clie_top,cts.odb,$(TOP_DIR)/stitched.odb.key $(SCRIPTS)/cts.tcl,do-cts-top)
+
+grt-top: cts-top
+	@$(call stage,clie_top,grouted.odb,$(TOP_DIR)/cts.odb.key $(SCRIPTS)/grt.tcl,do-grt-top)
+
+route-top: grt-top
+	@$(call stage,clie_top,routed.odb,$(TOP_DIR)/grouted.odb.key $(SCRIPTS)/drt.tcl,do-route-top)
+
+final-top: route-top
+	@$(call stage,clie_top,final.odb,$(TOP_DIR)/routed.odb.key $(SCRIPTS)/finish.tcl $(SCRIPTS)/image.tcl,do-final-top)
+
+gds-top: final-top gds-part
+	@$(call stage,clie_top,final.gds,$(TOP_DIR)/final.odb.key $(PART_DIR)/final.gds.key,do-gds-top)
+
+do-stitch-top:
+	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/stitch.tcl,stitch)
+
+do-cts-top:
+	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/cts.tcl,cts)
+
+do-grt-top:
+	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/grt.tcl,grt)
+
+do-route-top:
+	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/drt.tcl,route)
+
+do-final-top:
+	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/finish.tcl,final)
+	$(call image,clie_top,final)
+
+do-gds-top:
+	$(call gds,clie_top,$(PART_VIEWS)/clie_part.lef,$(PART_DIR)/final.gds)

@@ -25,6 +25,28 @@ set max_routing_layer M6
 
 # placement
 set place_density 0.60
+set place_repair_setup 0
+
+proc place_regions {} {
+  return {}
+}
+
+proc region_pins {name} {
+  return {}
+}
+
+# clock tree and timing repair
+# Hold is repaired with 10 ps to spare, because a partition's own paths read a few ps worse once the top's
+# parasitics are in.
+# SLVT buffers and larger clusters took the partition's insertion at SS from 427 to 325 ps, with the clock gates
+# in SLVT as well (rtl/common/clk_gate.v)
+set cts_arguments {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60}
+set setup_margin 0
+set hold_margin 10
+
+# global route: M2 half free for pin access
+set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3}
 
 # scan
 set scan_exempt_flops 0

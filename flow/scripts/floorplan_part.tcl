@@ -77,7 +77,7 @@ set pin_order {
   rst_n test_mode scan_en scan_in* clk_core scan_out*
   rd_req_valid rd_req_group* rd_req_ready
   rd_rsp_valid rd_rsp_miss rd_rsp_slot* rd_rsp_data*
-  sts_valid sts_slot* sts_refresh*
+  sts_valid sts_slot* sts_refresh* sts_shift*
 }
 set block [ord::get_db_block]
 set ports {}

@@ -138,6 +138,82 @@ proc macros_of {master_name} {
   return $found
 }
 
+# Each region of the level's settings is an exclusive fence with a group of its own. The group takes every
+# instance that matches the region's patterns and the port buffers of the pins that it names, including cells
+# that repair added since the last call, so that detailed placement keeps them inside.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  foreach {name patterns box} [place_regions] {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+      utl::error FLW 311 "region $name has no group"
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inst_name [$inst getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $inst_name]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+    foreach pin [region_pins $name] {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 314 "region $name names no pin $pin"
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getGroup] eq "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+    set members [llength [$group getInsts]]
+    if {$members == 0} {
+      utl::error FLW 312 "region $name holds no instance"
+    }
+    utl::info FLW 313 "region $name: $members instances, $joined joined now"
+  }
+}
+
+# Moves each region's members into its box, by the affine map of their bounding box onto it.
+proc pull_into_regions {} {
+  set block [ord::get_db_block]
+  foreach {name patterns box} [place_regions] {
+    set members [[$block findGroup $name] getInsts]
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set x_high [tcl::mathfunc::max {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set y_high [tcl::mathfunc::max {*}$ys]
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set site [ord::microns_to_dbu 0.054]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set new_x [expr {$x0 + int(double($x - $x_low) / max(1, $x_high - $x_low) * ($x1 - $x0 - $width))}]
+      set new_y [expr {$y0 + int(double($y - $y_low) / max(1, $y_high - $y_low) * ($y1 - $y0 - $height))}]
+      $inst setLocation [expr {$new_x / $site * $site}] $new_y
+      $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 315 "region $name: [llength $members] instances moved in"
+  }
+}
+
 # legality
 proc check_macros {} {
   set block [ord::get_db_block]

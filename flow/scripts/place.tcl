@@ -10,13 +10,32 @@ buffer_ports -inputs -outputs
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# regions
+# Global placement does not converge with the fences in, so the fences are set after it and their members are
+# moved into them, keeping their order, before repair and legalization.
+set block [ord::get_db_block]
+foreach {name patterns box} [place_regions] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  odb::dbGroup_create $region $name
+}
+join_regions
+pull_into_regions
+
 estimate_parasitics -placement
 
-# electrical repair
+# electrical and timing repair
 repair_design
+if {$place_repair_setup} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
 
 # detailed placement
 # optimize_mirroring is left out because it broke ties differently from run to run.
+join_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

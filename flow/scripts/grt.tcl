@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+# port budgets count from the mean clock arrival of the built tree
+set ::clock_tree_built 1
+load_design cts {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# global route
+# M2 is kept half free for pin access, and the rest carry most of the load.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on the routed parasitics, rerouting only what moved
+repair_design
+global_route -start_incremental
+join_regions
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+join_regions
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+write_figures $build/global_route.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded
+save_design grouted
+

@@ -1,0 +1,178 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+load_design placed {slow fast}
+set block [ord::get_db_block]
+
+# chains and their pins
+set chain_ports [dict get {clie_part {0 1 2 3} clie_top {32 33 34 35}} $design]
+set chain_count [llength $chain_ports]
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_location {bterm} {
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# the net that a port reaches through its port buffer, if it has one
+proc port_side_net {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# the input pin that feeds an output port, past its port buffer
+proc port_feed {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  return $bterm
+}
+
+# scan flops, by position
+# A chain must not end on the first stage of a synchronizer, because its capture of an asynchronous input
+# would then reach the scan output in the same shift cycle.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops [list $inst {*}[location $inst]]
+  }
+}
+set all_flops $flops
+if {[llength $flops] < 2 * $chain_count} {
+  utl::error FLW 401 "only [llength $flops] scan flops"
+}
+
+proc first_stage {inst} {
+  string match */meta_reg* [$inst getName]
+}
+
+# The flop nearest each output pin is kept for the end of its chain. Each chain then takes one band of the core,
+# west to east, and runs up and down columns 4.32 um wide inside it, so neighbours in the chain are neighbours on
+# the die.
+set reserved {}
+foreach port $chain_ports {
+  set out_at [pin_location [$block findBTerm "scan_out\[$port\]"]]
+  set best -1
+  set best_distance 0
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    lassign [lindex $flops $index] inst x y
+    if {[first_stage $inst]} {
+      continue
+    }
+    set span [distance [list $x $y] $out_at]
+    if {$best < 0 || $span < $best_distance} {
+      set best $index
+      set best_distance $span
+    }
+  }
+  lappend reserved [lindex $flops $best 0]
+  set flops [lreplace $flops $best $best]
+}
+
+set by_x [lsort -integer -index 1 $flops]
+set pool [llength $flops]
+set column [ord::microns_to_dbu 4.32]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $pool / $chain_count}]
+  set band [lrange $by_x $start [expr {$end - 1}]]
+  set start $end
+
+  set keyed {}
+  foreach entry $band {
+    lassign $entry inst x y
+    set index [expr {$x / $column}]
+    set along [expr {$index % 2 == 0 ? $y : -$y}]
+    lappend keyed [list $inst $index $along]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend ordered [lindex $entry 0]
+  }
+
+  set port [lindex $chain_ports $chain]
+  set in_pin [$block findBTerm "scan_in\[$port\]"]
+  set out_pin [$block findBTerm "scan_out\[$port\]"]
+  set out_at [pin_location $out_pin]
+  if {[distance [location [lindex $ordered 0]] $out_at] < [distance [location [lindex $ordered end]] $out_at]} {
+    set ordered [lreverse $ordered]
+  }
+  lappend ordered [lindex $reserved $chain]
+  lappend chains [list $port $in_pin $out_pin $ordered]
+}
+
+# stitching
+# SDFH has QN only, so every stage inverts the shifted value. The shift simulation accounts for it.
+set stitched 0
+foreach entry $chains {
+  lassign $entry port in_pin out_pin ordered
+  set previous [port_side_net $in_pin]
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      utl::error FLW 402 "[$inst getName]/SI is already connected"
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${port}_[incr stitched]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # the output port was tied low until now
+  set feed [port_feed $out_pin]
+  set tie_net [$feed getNet]
+  $feed disconnect
+  $feed connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  utl::info FLW 403 "chain $port: [llength $ordered] flops, last [[lindex $ordered end] getName]"
+}
+
+# every scan flop is in exactly one chain
+foreach entry $all_flops {
+  set inst [lindex $entry 0]
+  if {[[$inst findITerm SI] getNet] eq "NULL"} {
+    utl::error FLW 404 "[$inst getName] is in no chain"
+  }
+}
+
+# chain report, read by the floorplan check and the shift simulation
+set report [open $build/chains.rpt w]
+foreach entry $chains {
+  lassign $entry port in_pin out_pin ordered
+  set last [lindex $ordered end]
+  set out_at [pin_location $out_pin]
+  puts $report "chain $port [llength $ordered] [format %.3f [ord::dbu_to_microns [distance [location $last] $out_at]]] [$last getName]"
+  foreach inst $ordered {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
+
+read_constraints
+check_constraints
+save_design stitched

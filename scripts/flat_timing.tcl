@@ -1,0 +1,52 @@
+# Flat timing of the whole die: the top's final netlist with eight copies of the partition's, each with its own
+# extracted parasitics, in one session for one corner. Run with sta, CORNER (slow or fast) and MODE (func or
+# shift) in the environment.
+set flow $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report_path $::env(REPORT)
+
+source $platform/liberty_suppressions.tcl
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+read_verilog $flow/clie_part/final.v
+read_verilog $flow/clie_top/final.v
+link_design clie_top
+
+read_spef $flow/clie_top/final.spef
+set copies 0
+foreach inst [get_cells -filter "ref_name == clie_part" *] {
+  read_spef -path [get_full_name $inst] $flow/clie_part/final.spef
+  incr copies
+}
+if {$copies != 8} {
+  error "expected eight partitions, found $copies"
+}
+
+# the top's constraints in the chosen mode; the partition pins are internal here, so its own budgets do not apply
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set report [open $report_path w]
+foreach {name delay} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $delay]
+  puts $report "${name}_wns_ps [format %.1f [expr {$worst * 1e12}]]"
+  puts $report "${name}_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]]"
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay max -through [get_pins u_part*/*] -group_path_count 3
+report_checks -path_delay min -through [get_pins u_part*/*] -group_path_count 3
