@@ -57,7 +57,7 @@ set test_inputs [get_ports {test_mode scan_en}]
 if {$mode eq "func"} {
   set_input_delay {*}$outside -max 300 $staged_inputs
   set_input_delay {*}$outside -min 0 $staged_inputs
-  set_input_delay {*}$outside -max 600 $spine_inputs
+  set_input_delay {*}$outside -max 540 $spine_inputs
   set_input_delay {*}$outside -min 0 $spine_inputs
   # test_mode and scan_en reach every scan flop unregistered. Sign-off holds them at 0 here, and in the flow the
   # short budget leaves most of the cycle to the scan enable tree.

@@ -105,8 +105,12 @@ if {$mode eq "func"} {
   # so every path between the two clocks is bounded to one clk_core period and has no hold check.
   set_max_delay 813.8 -ignore_clock_latency -from $reg_side -to [get_clocks clk_core]
   set_max_delay 813.8 -ignore_clock_latency -from $core_side -to [get_clocks clk_reg]
-  set_false_path -hold -from $reg_side -to [get_clocks clk_core]
-  set_false_path -hold -from $core_side -to [get_clocks clk_reg]
+  # The hold exceptions end at the data pins. A scan chain that passes from one clock's registers to the other's
+  # goes through scan inputs, which the flow times for hold like any other chain path.
+  set core_data [get_pins -of_objects $core_side -filter "lib_pin_name == D"]
+  set reg_data [get_pins -of_objects $reg_side -filter "lib_pin_name == D"]
+  set_false_path -hold -from $reg_side -to $core_data
+  set_false_path -hold -from $core_side -to $reg_data
 } else {
   # clk_core and clk_reg are deselected at the clock muxes and take the budget of every other input
   set scan [at_mean_arrival scan_clk]

@@ -6,3 +6,6 @@ P3,clie_part,placement,957c2cf,1,69863,9287.0,11131,56,51.4,0.0,-19.6,,,outline 
 T1,clie_top,synthesis,work tree before d787318,1,26005,3537.7,6572,,,,,,,partition as a black box
 T2,clie_top,placement,work tree before 957c2cf,1,,,,76,-943.1,-3417710.5,19.6,,,worst paths are scan_en to scan-enable pins with the flow's 448 ps budget
 T3,clie_top,placement,work tree after 12bb595,1,25990,3542.4,6652,75,-197.6,-8116.8,,,,registered reset and isolation pins; scan stage registers; flow SDC with test_mode at 0 and scan_en on a 12-cycle setup; 30 of 30 floorplan checks pass
+P4,clie_part,clock tree,29b0cfa with the flow of 0afad30,1,69863,9287.0,11131,59,-35.4,-257.1,0.5,,,SLVT tree buffers and ICGx3 SLVT gates (swapped in the database); insertion about 336 ps at SS; 6079 hold buffers
+P4,clie_part,global route,29b0cfa with the flow of 0afad30,1,69863,9287.0,11131,59,-68.6,-471.9,9.4,0,,after repair on routed parasitics; worst paths are spine inputs (rst_n and rd_req_group) with hold buffers
+P4,clie_part,detailed route and extraction,29b0cfa with the flow of 0afad30,1,69863,9287.0,11131,59,-62.9,-409.1,-3.0,0,2,two M4 spacing markers at table bank rdata pins; GDS written; 76169 cells in the final netlist; SLVT 23.5%

@@ -27,13 +27,8 @@ set max_routing_layer M6
 set place_density 0.60
 set place_repair_setup 0
 
-proc place_regions {} {
-  return {}
-}
-
-proc region_pins {name} {
-  return {}
-}
+set pin_register_ports {}
+set pin_feeder_ports {}
 
 # clock tree and timing repair
 # Hold is repaired with 10 ps to spare, because a partition's own paths read a few ps worse once the top's

@@ -81,7 +81,6 @@ report_clock_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-join_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -138,80 +138,121 @@ proc macros_of {master_name} {
   return $found
 }
 
-# Each region of the level's settings is an exclusive fence with a group of its own. The group takes every
-# instance that matches the region's patterns and the port buffers of the pins that it names, including cells
-# that repair added since the last call, so that detailed placement keeps them inside.
-proc join_regions {} {
+# The register that each named pin reaches through buffers and inverters alone is placed beside the pin and
+# held there (FIRM), and so is the pin's port buffer. They go into the pin's row, packed from the core's edge
+# inward, so that none overlaps another. For outputs that match feeder_patterns, the registers that feed the
+# output register through one gate are held too. Returns the instances it held.
+proc place_pin_registers {patterns feeder_patterns} {
   set block [ord::get_db_block]
-  foreach {name patterns box} [place_regions] {
-    set group [$block findGroup $name]
-    if {$group eq "NULL"} {
-      utl::error FLW 311 "region $name has no group"
+  set core [$block getCoreArea]
+  set site [ord::microns_to_dbu 0.054]
+  set row_height [ord::microns_to_dbu 0.27]
+  set held {}
+  set used {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted 1
+      }
     }
-    set joined 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    if {!$wanted} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set row [expr {max(0, min((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height,
+                              ([$core dy] / $row_height) - 1))}]
+    set east [expr {([$box xMin] + [$box xMax]) / 2 > ([$core xMin] + [$core xMax]) / 2}]
+    set path [pin_path [$bterm getNet] [$bterm getIoType] 3]
+    set feeders 0
+    foreach pattern $feeder_patterns {
+      if {[string match $pattern $name]} {
+        set feeders 1
+      }
+    }
+    if {$feeders && [$bterm getIoType] eq "OUTPUT"} {
+      foreach inst $path {
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          lappend path {*}[feeding_registers $inst]
+        }
+      }
+    }
+    foreach inst $path {
+      if {$inst in $held} {
         continue
       }
-      set inst_name [$inst getName]
-      foreach pattern $patterns {
-        if {[string match $pattern $inst_name]} {
-          $group addInst $inst
-          incr joined
-          break
-        }
+      set width [[$inst getMaster] getWidth]
+      set taken [expr {[dict exists $used $row] ? [dict get $used $row] : 0}]
+      dict set used $row [expr {$taken + $width + $site}]
+      if {$east} {
+        set x [expr {([$core xMax] - $taken - $width) / $site * $site}]
+      } else {
+        set x [expr {([$core xMin] + $taken + $site - 1) / $site * $site}]
       }
+      set y [expr {[$core yMin] + $row * $row_height}]
+      $inst setLocation $x $y
+      $inst setOrient [expr {$row % 2 == 0 ? "R0" : "MX"}]
+      $inst setPlacementStatus FIRM
+      lappend held $inst
     }
-    foreach pin [region_pins $name] {
-      set bterm [$block findBTerm $pin]
-      if {$bterm eq "NULL"} {
-        utl::error FLW 314 "region $name names no pin $pin"
-      }
-      foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getGroup] eq "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-          $group addInst $inst
-          incr joined
-        }
-      }
-    }
-    set members [llength [$group getInsts]]
-    if {$members == 0} {
-      utl::error FLW 312 "region $name holds no instance"
-    }
-    utl::info FLW 313 "region $name: $members instances, $joined joined now"
   }
+  utl::info FLW 316 "[llength $held] registers and buffers held beside their pins"
+  return $held
 }
 
-# Moves each region's members into its box, by the affine map of their bounding box onto it.
-proc pull_into_regions {} {
-  set block [ord::get_db_block]
-  foreach {name patterns box} [place_regions] {
-    set members [[$block findGroup $name] getInsts]
-    set xs {}
-    set ys {}
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x_low [tcl::mathfunc::min {*}$xs]
-    set x_high [tcl::mathfunc::max {*}$xs]
-    set y_low [tcl::mathfunc::min {*}$ys]
-    set y_high [tcl::mathfunc::max {*}$ys]
-    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
-    set site [ord::microns_to_dbu 0.054]
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      set width [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
-      set new_x [expr {$x0 + int(double($x - $x_low) / max(1, $x_high - $x_low) * ($x1 - $x0 - $width))}]
-      set new_y [expr {$y0 + int(double($y - $y_low) / max(1, $y_high - $y_low) * ($y1 - $y0 - $height))}]
-      $inst setLocation [expr {$new_x / $site * $site}] $new_y
-      $inst setPlacementStatus PLACED
-    }
-    utl::info FLW 315 "region $name: [llength $members] instances moved in"
+# The registers that feed a register's D pin through one gate, and that gate's buffers. An output register is
+# often a select of captured data, whose registers and select control must stand beside it too.
+proc feeding_registers {register} {
+  set found {}
+  set d [$register findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+    return $found
   }
+  set gate [[[$d getNet] getFirstOutput] getInst]
+  if {[regexp {^(SDF|DFF)} [[$gate getMaster] getName]]} {
+    return $found
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach inst [pin_path [$iterm getNet] OUTPUT 3] {
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          lappend found $inst
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# instances from a net to the first register, across buffers and inverters
+proc pin_path {net direction depth} {
+  set found {}
+  if {$depth == 0 || $net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction eq "INPUT" && ![$iterm isInputSignal]} {
+      continue
+    }
+    if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend found $inst
+      foreach other [$inst getITerms] {
+        set side [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$side} {
+          lappend found {*}[pin_path [$other getNet] $direction [expr {$depth - 1}]]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend found $inst
+    }
+  }
+  return $found
 }
 
 # legality

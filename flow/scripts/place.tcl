@@ -8,23 +8,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports -inputs -outputs
 
+# registers at their pins
+# The registers that drive or capture a pin named in the settings stand beside it through global placement,
+# which otherwise pulls them toward the logic they talk to, far from the pin. Legalization moves them last.
+set pinned [place_pin_registers $pin_register_ports $pin_feeder_ports]
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# regions
-# Global placement does not converge with the fences in, so the fences are set after it and their members are
-# moved into them, keeping their order, before repair and legalization.
-set block [ord::get_db_block]
-foreach {name patterns box} [place_regions] {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  odb::dbGroup_create $region $name
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
 }
-join_regions
-pull_into_regions
-
 estimate_parasitics -placement
 
 # electrical and timing repair
@@ -35,7 +29,6 @@ if {$place_repair_setup} {
 
 # detailed placement
 # optimize_mirroring is left out because it broke ties differently from run to run.
-join_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

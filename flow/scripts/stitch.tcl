@@ -4,6 +4,7 @@ load_design placed {slow fast}
 set block [ord::get_db_block]
 
 # chains and their pins
+set scan_out_buffer BUFx4_ASAP7_75t_R
 set chain_ports [dict get {clie_part {0 1 2 3} clie_top {32 33 34 35}} $design]
 set chain_count [llength $chain_ports]
 
@@ -62,7 +63,13 @@ proc first_stage {inst} {
   string match */meta_reg* [$inst getName]
 }
 
-# The flop nearest each output pin is kept for the end of its chain. Each chain then takes one band of the core,
+# Synthesis names a flop with a synchronous reset $_SDFF..., so a chain that ends on one drives a known scan_out
+# from the first clock edge of a reset.
+proc has_reset {inst} {
+  string match {*$_SDFF*} [$inst getName]
+}
+
+# The flop with a reset nearest each output pin is kept for the end of its chain. Each chain then takes one band of the core,
 # west to east, and runs up and down columns 4.32 um wide inside it, so neighbours in the chain are neighbours on
 # the die.
 set reserved {}
@@ -72,7 +79,7 @@ foreach port $chain_ports {
   set best_distance 0
   for {set index 0} {$index < [llength $flops]} {incr index} {
     lassign [lindex $flops $index] inst x y
-    if {[first_stage $inst]} {
+    if {[first_stage $inst] || ![has_reset $inst]} {
       continue
     }
     set span [distance [list $x $y] $out_at]
@@ -80,6 +87,9 @@ foreach port $chain_ports {
       set best $index
       set best_distance $span
     }
+  }
+  if {$best < 0} {
+    utl::error FLW 405 "no flop with a reset can end chain $port"
   }
   lappend reserved [lindex $flops $best 0]
   set flops [lreplace $flops $best $best]
@@ -137,11 +147,24 @@ foreach entry $chains {
     }
   }
 
-  # the output port was tied low until now
+  # The output port was tied low until now, so it has no port buffer. It gets one beside the last flop, whose
+  # output also feeds logic.
   set feed [port_feed $out_pin]
   set tie_net [$feed getNet]
   $feed disconnect
-  $feed connect $previous
+  if {[string match *BTerm* [$feed getObjName]]} {
+    set last [lindex $ordered end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$port"]
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_net_$port"]
+    [$buffer findITerm Y] connect $port_net
+    $feed connect $port_net
+    lassign [$last getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    $feed connect $previous
+  }
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     if {[string match TIE* [[$tie getMaster] getName]]} {
@@ -172,6 +195,11 @@ foreach entry $chains {
   }
 }
 close $report
+
+# the new port buffers, legal and on the supplies
+detailed_placement
+check_placement -verbose
+check_supplies
 
 read_constraints
 check_constraints
