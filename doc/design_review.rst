@@ -118,3 +118,46 @@ testbench; the other entries are flow or sign-off runs.
      - The rest of the partition is counted at 5,500 cells. The first synthesis then measured each lane at about
        17,000 cells, so LANES is 1, the value nearest the planned size.
      - first synthesis of the partition
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan and the requirements, after the RTL existed, raised five cases. Each was then
+tested on the design as it stood. Three held and are listed here. The other two, a request checked against the
+configured rather than the served table's group count, and a configuration change reaching a refresh of the
+previous slot, did not hold: the partition keeps the served table's group count and copies each slot's
+configuration for its fit and refresh. Both are tested by ``+test=registers`` (settings written during the slot
+before each turn, and a short slot of another setting behind the last turn).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R17
+     - Beats are counted into slots from rst_core_n's release with the reset configuration. A site whose slot
+       length differs keeps every later slot misaligned, since only rst_core_n clears the count.
+     - serious
+     - The CARRIER_ALIGN register restarts a carrier's count at its next accepted beat. The source holds the
+       carrier's beats back around the write and resumes with a slot's first beat.
+     - ``+test=registers`` (the align case)
+   * - R18
+     - The fitter kept one quad ahead of the lanes and held the accumulation banks for most of a refresh (about
+       1,350 cycles at one lane). A carrier whose next slot began meanwhile ran out of credits, and its next beat
+       stalled the shared bus for every carrier: with slot ends spread over the carriers the bus fell to 230
+       beats per 1,000 cycles.
+     - serious
+     - The fitter fits all nine quads at once and frees each bank within about 300 cycles, the references stay
+       in the banks' spare words and only the slopes in registers, and the next slot accumulates meanwhile.
+     - ``+test=workload`` (slot ends spread over the carriers; prints guard_beats_per_kcycle)
+   * - R19
+     - The output shift of a table was not reported, so after a run-time change of the shift the combiner could
+       not tell which scale a table had. (The case as raised assumed no scale factor at all; the configured
+       output shift, 0 to 15, already keeps weak interference at shift 0.)
+     - minor
+     - TABLE[k] returns the served table's output shift in bits 11 to 8, switched with the table.
+     - ``+test=r13_r14_edges`` and ``+test=registers`` (weak data at shift 0, the shift in TABLE[k])

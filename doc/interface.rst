@@ -194,8 +194,8 @@ subcarriers, so a slot is 12 x S x (P0 + P1) beats:
          for subcarrier in 0 .. 11
            one beat
 
-The count of carrier k advances on every beat tagged k, including beats that are discarded, and only
-rst_core_n clears it. The configuration of a slot (S, P0, P1, group count, decays and output shift) is taken from
+The count of carrier k advances on every beat tagged k, including beats that are discarded. rst_core_n
+clears it, and a write of CARRIER_ALIGN with bit k set restarts it. The configuration of a slot (S, P0, P1, group count, decays and output shift) is taken from
 the registers when the slot's first beat is accepted and holds for the whole slot and its table, so a
 configuration write during a slot takes effect at the next slot.
 
@@ -206,6 +206,14 @@ enabled, therefore starts at the next slot. A beat of a carrier in step is forwa
 carrier has a credit, and otherwise waits, holding the bus.
 
 A carrier whose configuration has S = 0 or P0 + P1 = 0 is treated as disabled.
+
+The count starts at rst_core_n's release with the reset configuration, before software can write the site's
+own. Software therefore aligns each carrier once it is configured: the source holds back carrier k's beats,
+software writes CARRIER_ALIGN with bit k set, and the source resumes with a slot's first beat once reg_ack has
+risen. The next beat of carrier k that the bus accepts after the write is performed in the clk_core domain is
+then the first beat of a slot, taken with the configuration then in the registers, and the count starts again
+from it. A beat accepted before the write keeps its old position, even while it still waits in the skid buffer. A slot that the command cuts short gives no table. The same sequence realigns a carrier after any
+change of S, P0 or P1 that the source does not make at the same slot boundary.
 
 IRC read ports
 --------------
@@ -288,22 +296,30 @@ Writes to read-only or unused addresses are ignored, and reads of unused address
      - ro
      - [7:0] table valid, [15:8] isolated, [23:16] partition in reset, [31:24] carrier in step
      - follows the inputs
+   * - 0x12
+     - CARRIER_ALIGN
+     - wo
+     - [7:0] one bit per carrier. Writing 1 restarts that carrier's beat count at its next beat (see "Guard
+       bus"). Reads return 0.
+     - 0
    * - 0x18 + k
      - TABLE[k]
      - ro
-     - [0] table valid, [7:4] slot count, [26:16] cycles of the last refresh
+     - [0] table valid, [7:4] slot count, [11:8] output shift of the served table, [26:16] cycles of the last
+       refresh
      - 0
    * - 0x20
      - ID
      - ro
      - [31:8] 0x434C49, [7:4] version 1, [3:0] interpolation lanes
-     - 0x434C_4912 (two lanes)
+     - 0x434C_4911 (one lane)
 
 Unused bits read 0. A field written outside its range is limited when a slot takes it: S of 15 is used as
 written, P0 or P1 of 7 is used as 6, and N of 0 or above 48 is used as 48. Even at S = 15 an accumulated sum
 stays below 2^31. The refresh cycle count is the number of cycles from a refresh's first interpolated value to its last, inclusive.
-It is 36 N / LANES when the decay fitter keeps one quad ahead of the lanes, which holds for N of 12 or more at
-two lanes with six guard PRBs an edge. With fewer groups the lanes wait for the fitter between quads.
+It is 36 N / LANES once the fitter's results and references for the first quad are ready, because the fitter
+fits all nine quads before the lanes need them, except at the smallest group counts, where the lanes can wait for
+the fitter or for a reference fetch between quads.
 
 Partition ports
 ---------------
@@ -409,6 +425,10 @@ All pins of ``clie_part`` are on its south edge, facing the spine. The top clamp
      - out
      - 11
      - cycles of the last refresh
+   * - sts_shift
+     - out
+     - 4
+     - output shift of the served table, 0 while no table is complete
 
 The cfg_ inputs carry the configuration that the top took with the slot's first beat; they are stable from the
 cycle in which smp_first is sent until the next slot's first beat is sent. The partition takes them when it pops
@@ -419,9 +439,17 @@ at edge A+2, and beat i leaves the partition's output register at edge A+3+i. Th
 distance in cycles from the east strip, which adds one capture register and the port's output register.
 
 A smp_first beat always starts a new slot. A partition that leaves reset discards beats until it sees smp_first,
-and a slot cut short by a new first beat is dropped without a table. A slot's first beat is not taken from the
-FIFO while the decay fitter still reads the accumulation banks for the previous slot, so the credits for the
-new slot's beats are withheld until the banks are free.
+and a slot cut short by a new first beat is dropped without a table.
+
+After a slot's last beat the decay fitter reads the accumulation banks once for all nine quads and then lets
+them go, before the interpolation lanes have used its results. The next slot's beats are popped and
+accumulated meanwhile. Only a PRB flush waits for the banks, in the flush buffer, and a beat is held in the FIFO
+only when it would end a PRB while the previous PRB's sums are still waiting there. With six guard PRBs on each
+edge the banks are free about 300 cycles after the closing flush starts, which is less than the two PRBs (24
+beats) that the ring and the flush buffer hold at the source's rate of one beat per carrier in 10 cycles, so a
+slot boundary does not hold the bus. A slot shorter than a refresh can hold its first beat until the lanes have
+finished one of the two tables in progress. Each table keeps the group count and output shift of its own slot, and each fit the PRB
+counts and decays of its own slot, whatever the configuration pins carry by then.
 
 Resets
 ------
@@ -499,7 +527,14 @@ Requests that meet
    * - a request for a group at or above N
      - nine zero beats with status 1
    * - a new slot's beats while the fitter reads the accumulation banks
-     - credits are withheld until the banks are free; the beats wait in the FIFO and then on the bus
+     - accumulated; the first PRB's flush waits for the banks (see "Partition ports")
+   * - a configuration write while a refresh of the previous slot runs
+     - the refresh uses its own slot's configuration; the write takes effect at the next slot
+   * - a request for a group between the served table's group count and a newly configured one
+     - answered against the served table's count, so nine zero beats with status 1 until the new table is
+       served
+   * - CARRIER_ALIGN during a slot
+     - the slot is dropped without a table, and the next beat of the carrier is a slot's first
    * - a configuration write during a slot
      - takes effect at the next slot
    * - beats for a carrier that is disabled, isolated or in reset

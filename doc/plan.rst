@@ -70,6 +70,7 @@ bank of the PRB's edge. Bank e holds one 64-bit word per pair and guard PRB:
 .. code-block:: text
 
    address = prb * 36 + pair          (0 .. 215)
+           = 216 + pair               innermost PRB, in the slot's last symbol
    word    = { Q[31:0], I[31:0] }
    symbol 0:  word = sext32(sum)
    symbol s>0: word = sat_32(word + sext32(sum))    for I and Q separately
@@ -77,8 +78,10 @@ bank of the PRB's edge. Bank e holds one 64-bit word per pair and guard PRB:
 With at most 14 symbols a sum is at most 168 x 2^22, which fits 32 bits. Even the largest symbol count that the
 register field holds (15) stays below 2^31, so the saturation is a guard that no legal input reaches.
 
-Each flush is a read-modify-write of 36 words (72 bank cycles), done within the next PRB's 108 cycles. The
-last PRB of a slot is flushed in quad order, and from then on the decay fitter's reads have priority on the bank.
+Each flush is a read-modify-write of 36 words (72 bank cycles), done within the next PRB's 108 cycles. The last
+symbol's flush of an edge's innermost PRB reads the running sums at their PRB address and writes the slot's sums
+to the spare words 216 + pair of the same bank, so they stay readable there after the next slot starts to
+accumulate. The last PRB of a slot is flushed in quad order.
 
 Decay fit
 ~~~~~~~~~
@@ -105,7 +108,8 @@ units per PRB with 8 fraction bits, is:
 
 R_n is 2^16 divided by twice the sum of squared distances from the mean PRB, rounded, so s_e is the
 least-squares slope. The slope is limited to no growth. The reference covariance of the edge is the word of its
-innermost guard PRB, ref_e = C_(n-1), which lies next to the uplink band.
+innermost guard PRB, ref_e = C_(n-1), which lies next to the uplink band, and it is read from the spare word
+216 + pair.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -136,7 +140,8 @@ quad by quad, and within a quad group by group and pair by pair:
          pair 4q + j of group g
 
 LANES lanes take LANES consecutive values each cycle, so a refresh of 48 groups takes 1,728 / LANES cycles with no
-gap. The fitter works one quad ahead of the lanes.
+gap. The fitter fits all nine quads as soon as each bank's last PRB is flushed, and the lanes start on quad 0 as
+soon as its fits are ready and its references have been fetched from the banks' spare words.
 
 Tables
 ~~~~~~
@@ -284,21 +289,21 @@ to which each unit is designed.
    * - first fits of quad 0: 24 reads a bank, log2, weighted sum, product with R_n, limit
      - 32
      - G+89
-   * - lane pipeline, before the first interpolated value
-     - 7
-     - G+96
+   * - fetch of quad 0's references, four reads in both banks, and the lane pipeline
+     - 11
+     - G+100
    * - refresh, first value to last (864 at two lanes)
      - 1,728 / LANES
-     - G+960
+     - G+964
    * - last write into the table bank
      - 2
-     - G+962
+     - G+966
    * - swap, partition status register, east capture and port register
      - 4
-     - G+966
+     - G+970
 
-The total is 102 + 1,728 / LANES (966 at two lanes), which leaves 34 cycles of the 136. On an idle bus the FIFO
-wait drops to one cycle and the total is 71 + 1,728 / LANES.
+The total is 106 + 1,728 / LANES (970 at two lanes), which leaves 30 cycles of the 136. On an idle bus the FIFO
+wait drops to one cycle and the total is 75 + 1,728 / LANES.
 
 A refresh of N groups takes 36 N / LANES cycles, because each lane computes one pair and group a cycle:
 
@@ -322,12 +327,36 @@ The fitter must finish each quad before the lanes need it. A quad needs at most 
 pairs, both banks read in parallel), and at N = 48 with two lanes the lanes spend 4 N / LANES = 96 cycles on a
 quad.
 
+Slot boundaries
+~~~~~~~~~~~~~~~
+
+The fitter runs one stream for each bank, with its own address, and reads each bank once, in 9 x 24 = 216 cycles
+at six guard PRBs an edge. Edge 0's bank is handed to the fitter when the slot's last symbol turns to edge 1, so
+it is free again before the slot ends, and edge 1's bank is free about 300 cycles after its closing flush starts.
+The slopes of all nine quads (72 of 13 bits) are kept in registers beside the lanes. The references stay in the
+banks' spare words, and the lanes fetch each quad's eight references, four words from each bank, into a buffer of
+two quads before they need them. A fetch takes the bank ahead of the fitter and of a flush, and at four words a
+quad it takes at most about 12 of the 108 cycles in which a flush must end. A closing flush waits until the
+previous table's references on its bank have all been fetched, which matters only when a slot is shorter than a
+refresh.
+
+The next slot's beats are accumulated in the PRB ring while the fitter reads. A PRB's sums then wait in the flush
+buffer for the bank, and the MAC holds a beat only when it would end the next PRB while the flush buffer still
+waits. The ring and the flush buffer thus hold two PRBs, 24 beats, which take 240 cycles at the source's rate of
+one beat per carrier in 10 cycles. From 10 groups a lane, the fitter also gives way on its bank while the closing
+flush still runs and the lanes have two of its quads left to take, so the flush buffer empties early without
+lengthening the refresh. So no carrier's slot boundary holds the bus, whatever the phase of the other carriers'
+slots.
+
+A slot's first beat is also held while two tables are unfinished, which only slots shorter than a refresh reach,
+and after a cut slot until the edge 0 results of the cut slot are dropped.
+
 Accumulation flush
 ~~~~~~~~~~~~~~~~~~
 
 A PRB is 12 beats. Its sums reach the flush buffer at most once every 12 x 9 = 108 cycles at the MAC's full
 rate (120 at the FFT's rate). The flush of the previous PRB reads and writes 36 words in 72 bank cycles, which
-leaves 36 cycles for the wrapper's read latency and the add. The first symbol of a slot writes without
+leaves 36 cycles for the wrapper's read latency, the add and up to about 12 cycles of reference fetches. The first symbol of a slot writes without
 reading and takes 36 bank cycles.
 
 Bit widths
@@ -377,8 +406,8 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 ``clie_part`` is a rectangle of aspect 1.6 at 56% utilization, where utilization is the SRAM and cell area over
-the outline. The outline is set from the first synthesis. Until the flow reports the cell area, the outline rests
-on an estimate of about 4,800 um2 of cells, of which about 8,000 scan flops (SDFHx1, 1.35 x 0.27 um) take 2,916 um2.
+the core. The outline is set from the first synthesis at one lane (runs S2 and P3), whose cells take about
+10,090 um2 once placed with scan flops and port buffers, against the 4,800 um2 estimated before synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -391,20 +420,17 @@ on an estimate of about 4,800 um2 of cells, of which about 8,000 scan flops (SDF
      - 1,404.5 um2
    * - SRAM total
      - 7,022.4 um2
-   * - cells (estimate)
-     - 4,800 um2
+   * - cells, placed with scan flops (run P3)
+     - about 10,090 um2
    * - outline at 56%, aspect 1.6
-     - 114.9 x 183.8 um
+     - 138.2 x 221.1 um
    * - outline chosen
-     - 115.2 x 184.32 um (21,233.7 um2)
-   * - utilization with the estimate
-     - 55.7%, room for 4,868 um2 of cells at 56%
+     - 139.68 x 223.488 um (31,216.8 um2)
 
-The width is a multiple of 0.576 um, the common period of the vertical tracks (M1 and M3 at 0.036 um, M5 at
-0.048 um, M7 at 0.064 um), and the height is a multiple of 0.192 um, the common period of M4 (0.048 um) and M6
-(0.064 um). Every copy placed on those periods in the top then stays on the top's tracks, in R0 and in MX. At
-aspect 1.6 the outline grows in steps of 2.88 um in width and 4.608 um in height, if the first synthesis asks for
-more area. The core is inset 1.08 um, which gives 2,093 sites of 0.054 um and 674 rows of 0.27 um.
+The width is a multiple of 0.144 um, the common period of the vertical tracks that the partition uses (M1 and M3
+at 0.036 um, M5 at 0.048 um), and the height is a multiple of 0.192 um, the common period of M4 (0.048 um) and M6
+(0.064 um). Every copy placed on those periods in the top then stays on the top's tracks, in R0 and in MX. The
+core is inset 1.08 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -460,14 +486,14 @@ south row keep the same order.
      - 8
    * - rd_rsp_valid, rd_rsp_miss, rd_rsp_slot, rd_rsp_data
      - 134
-   * - sts_valid, sts_slot, sts_refresh
-     - 16
-   * - total (317 inputs, 156 outputs)
-     - 473
+   * - sts_valid, sts_slot, sts_refresh, sts_shift
+     - 20
+   * - total (317 inputs, 160 outputs)
+     - 477
 
 Pins alternate between M3 and M5 in pairs. At the track pitch a pair needs one 0.144 um period (four M3 tracks,
-three M5 tracks), and the 237 pairs would fit in 34 um. They are spread at three periods, 0.432 um a pair, and
-span 102.4 um of the 115.2 um edge, which gives the partition's routing room to turn each pin toward its logic.
+three M5 tracks), and the 239 pairs would fit in 34 um. They are spread at three periods, 0.432 um a pair, and
+span 103.2 um of the 139.68 um edge, which gives the partition's routing room to turn each pin toward its logic.
 
 Signals route on M1 to M6. M5 and M6 also carry the partition's straps, and M7 and above are left to the top.
 
@@ -483,16 +509,16 @@ face the spine with their pin edges.
 
    * - west to east
      - width (um)
-   * - west strip (guard ingress)
-     - 28.8
+   * - west strip (guard ingress), to the first partition
+     - 25.056
    * - four partitions
-     - 4 x 115.2 = 460.8
+     - 4 x 139.68 = 558.72
    * - three channels
-     - 3 x 11.52 = 34.56
+     - 3 x 11.952 = 35.856
    * - east strip (IRC ports)
-     - 25.84
+     - 25.056
    * - die
-     - 550.0
+     - 644.688
 
 .. list-table::
    :header-rows: 1
@@ -500,31 +526,33 @@ face the spine with their pin edges.
    * - south to north
      - height (um)
    * - south margin
-     - 6.144
+     - 6.48
    * - south row
-     - 184.32
+     - 223.488
    * - spine
-     - 75.072
+     - 75.0
    * - north row
-     - 184.32
+     - 223.488
    * - north margin
-     - 6.144
+     - 6.48
    * - die
-     - 456.0
+     - 534.936
 
-The channels are 11.52 um, within the 12 um limit, so that the partitions' x origins (28.8, 155.52, 282.24 and
-408.96 um) lie on the 0.576 um period. Their y origins (6.144 and 265.536 um) lie on the 0.192 um period.
+The channels are 11.952 um, within the 12 um limit, so that the partitions' x origins (25.056, 176.688, 328.32 and
+479.952 um) lie on the 0.144 um period of the vertical tracks, which the partitions' pins use. Their y origins
+(6.48 and 304.968 um) are off the 0.192 um period of M4 and M6, which no pin uses. The die follows the partition
+outline and is larger than the 550 x 456 um estimated before the first synthesis.
 
 The spine carries the long horizontal wires on M4 and M6, which give 1 / 0.048 + 1 / 0.064 = 36.46 tracks per um
-of height. Beside the easternmost column it carries the read traffic of the other six partitions (6 x 147 wires:
-140 eastward for the response and table status, 7 westward for the request), the broadcast bus (309 wires: 256
-data, first, eight selects and 44 of configuration) and that column's 280 clamped outputs, about 1,470 wires. The
+of height. Beside the easternmost column it carries the read traffic of the other six partitions (6 x 151 wires:
+144 eastward for the response and table status, 7 westward for the request), the broadcast bus (309 wires: 256
+data, first, eight selects and 44 of configuration) and that column's 288 clamped outputs, about 1,500 wires. The
 spine is sized for the range of 1,300 to 1,700 wires at 62% of its tracks:
 
 .. code-block:: text
 
-   height = 1,700 / (36.46 x 0.62) = 75.2 um, taken as 75.072 um (391 x 0.192 um)
-   tracks = 75.072 x 36.46 = 2,737       1,300 wires use 47.5%, 1,700 use 62%
+   height = 1,700 / (36.46 x 0.62) = 75.2 um, taken as 75.0 um
+   tracks = 75.0 x 36.46 = 2,734         1,300 wires use 47.5%, 1,700 use 62%
 
 The other 38% serves the spine's cells (broadcast and staging registers, clamps and repeaters) and its M6
 straps.
@@ -533,8 +561,8 @@ The west strip holds the skid buffer, the decision, the credit counts and the be
 (261) stand on the west edge beside the spine, in M4 and M6 pairs at 0.384 um, and span 50.3 um of the spine's 75
 um. The east strip holds the IRC input, capture and output registers and the burst accounting, and fans out 148
 pins a port along the east edge, ports 0 to 3 in the north half and ports 4 to 7 in the south half. The 592 pins
-of a half, in M4 and M6 pairs at 0.576 um, span 170.5 um of its 228 um. About 590 wires turn north and as many
-south from the spine into the strip, against 1,660 vertical tracks on M3, M5 and M7 across its 25.84 um (36%).
+of a half, in M4 and M6 pairs at 0.576 um, span 170.5 um of its 230 um. About 590 wires turn north and as many
+south from the spine into the strip, against about 1,610 vertical tracks on M3, M5 and M7 across its 25 um (37%).
 
 The 170 south pins (clocks, test, scan, register port, power control and resets) stand in M3 and M5 pairs at
 0.288 um and span 24.5 um of the south edge, centred on the middle channel between columns 1 and 2. The three
@@ -556,7 +584,7 @@ to a port path. The skew of the port registers is bounded instead.
    * - spread of every port register about its level's mean arrival, every corner
      - 40 ps (5% of 813.8 ps)
    * - partition insertion at SS
-     - about 200 ps (planned)
+     - as short as the tree allows, about 330 ps after the tree (run P4)
    * - top's arrival at partition k's clock pin
      - the top's mean arrival less the partition's insertion from its timing view at that corner
    * - clock-pin slew at typical
@@ -566,7 +594,11 @@ In ``clie_part`` the tree starts at the clk_core pin on the south edge. The port
 and their leaves are balanced with the rest of the tree. A spine hop sees 5% OCV on the unshared clock branch at
 each end. With about 400 ps on the launching top register's branch and as much on the capturing partition
 register's, that costs 40 ps of the cycle (estimate), and more insertion would cost more. The partition's
-insertion is therefore held near 200 ps at SS.
+insertion is therefore kept short: the tree uses SLVT buffers of x12 to x24 with clusters of up to 30 sinks in 60
+um, and the clock gates are SLVT ICGx3, like the buffers, so that gated and free branches keep pace at every
+corner. With the stock buffers and RVT ICGx1 gates the insertion at SS was 427 ps; with these settings it is 325
+ps before repair (tree experiments on the placed partition of run P4), and the registers spread over about +/-20
+ps about the mean at SS and FF.
 
 In ``clie_top`` the clock pins enter the middle channel from the south and the tree root sits at the centre of
 the spine, about 260 um from both the west and the east strip. The port registers stand on three edges up to
@@ -576,9 +608,10 @@ registers near the top's mean. The views are written one corner to a session, an
 because a session with several corners gives the fast view the slow corner's clock-to-output, and the
 partition's latency changes with routing.
 
-At both levels the SRAM clock pins are taken out of the tree build and hung on the register tree afterwards,
-beside the registers that drive and capture them, because the tree builder otherwise puts macros on a separate
-tree with a different arrival. In shift mode the same trees carry scan_clk through the clock multiplexer at
+Each SRAM is clocked through the clock gate of its wrapper, which is a sink of the register tree, so the SRAMs need
+no tree of their own. An SRAM on the main tree without a gate would be taken out of the tree build and hung on
+the register tree afterwards, because the tree builder otherwise puts macros on a separate tree with a different
+arrival. In shift mode the same trees carry scan_clk through the clock multiplexer at
 each root.
 
 Power grid and IR drop
@@ -737,7 +770,7 @@ Each port register may sit up to 40 ps from its level's mean arrival, and each s
      - 788.8
    * - budget (top's share)
      - 300
-     - 600
+     - 540
      - 550
    * - top's path
      - 71 clock to Q, 50 route, 40 offset
@@ -745,23 +778,29 @@ Each port register may sit up to 40 ps from its level's mean arrival, and each s
      - 63 clamp, 250 route, 40 setup, 40 offset
    * - top's margin
      - 139
-     - 239
+     - 179
      - 157
    * - inside share
      - 488.8
-     - 188.8
+     - 248.8
      - 238.8
    * - partition's path
      - logic, 40 offset
-     - 33 port buffer, 40 setup, 40 offset
+     - 33 port buffer, 40 setup, 40 offset, about 95 hold delay
      - 71 clock to QN, 63 BUFx4 into 10 fF, 40 offset
    * - partition's margin
      - 448.8 less the logic
-     - 75.8
+     - 40.8
      - 64.8
 
 The route figures are estimates before placement: about 50 ps for each 100 um of M6 repeated with BUFx12f (RVT),
 so 250 ps for the longest spine route and 50 ps from a register beside the partition.
+
+A spine input is captured by a register at the pin, and with a minimum delay of 0 its hold check at FF needs
+about 40 ps of delay after the port buffer: the 5% derate on each clock branch (about 24 ps at 240 ps of
+insertion), 10 ps of hold uncertainty and the flop's hold time. Hold buffers that give 40 ps at FF take about
+95 ps at SS. The first routed partition (run P4) missed setup by 63 ps on these pins with a budget of 600, so the
+top's share of the spine input hop is 540.
 
 .. list-table::
    :header-rows: 1
@@ -776,7 +815,7 @@ so 250 ps for the longest spine route and 50 ps from a register beside the parti
      - 4000
    * - rst_n, rd_req_valid, rd_req_group, scan_in
      - in
-     - 600
+     - 540
      - 4000
    * - test_mode, scan_en
      - in

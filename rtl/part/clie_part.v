@@ -25,7 +25,8 @@ module clie_part (
   output wire [3:0]   rd_rsp_slot,
   output wire         sts_valid,
   output wire [3:0]   sts_slot,
-  output wire [10:0]  sts_refresh
+  output wire [10:0]  sts_refresh,
+  output wire [3:0]   sts_shift
 );
 
   `include "clie_lanes.vh"
@@ -102,20 +103,29 @@ module clie_part (
     .seq_shift(seq_shift)
   );
 
-  wire        slot_done;
-  wire [2:0]  slot_prbs0;
-  wire [2:0]  slot_prbs1;
-  wire [5:0]  slot_groups;
-  wire [11:0] slot_decay0;
-  wire [11:0] slot_decay1;
-  wire [3:0]  slot_shift;
-  wire [3:0]  flush_quads;
-  wire        fit_rd_en;
-  wire [7:0]  fit_rd_addr;
-  wire        fit_rd_valid;
-  wire [63:0] fit_rd_data0;
-  wire [63:0] fit_rd_data1;
-  wire        fit_banks_free;
+  wire [1:0]          fit_start;
+  wire                fit_void;
+  wire                fit_early;
+  wire                void_done;
+  wire [2:0]          fit_prbs0;
+  wire [2:0]          fit_prbs1;
+  wire [11:0]         fit_decay0;
+  wire [11:0]         fit_decay1;
+  wire [5:0]          fit_groups;
+  wire [3:0]          fit_shift;
+  wire [7:0]          close_quads;
+  wire [1:0]          fit_rd_en;
+  wire [15:0]         fit_rd_addr;
+  wire [1:0]          fit_rd_valid;
+  wire [127:0]        fit_rd_data;
+  wire [1:0]          fit_banks_free;
+  wire                refs_taken;
+  wire                tbl_start;
+  wire [5:0]          tbl_groups;
+  wire [3:0]          tbl_shift;
+  wire [LANES-1:0]    lane_valid;
+  wire [32*LANES-1:0] lane_data;
+  wire                tbl_last;
 
   cov_mac u_cov_mac (
     .clk(clk_core),
@@ -138,49 +148,53 @@ module clie_part (
     .seq_decay0(seq_decay0),
     .seq_decay1(seq_decay1),
     .seq_shift(seq_shift),
-    .slot_done(slot_done),
-    .slot_prbs0(slot_prbs0),
-    .slot_prbs1(slot_prbs1),
-    .slot_groups(slot_groups),
-    .slot_decay0(slot_decay0),
-    .slot_decay1(slot_decay1),
-    .slot_shift(slot_shift),
-    .flush_quads(flush_quads),
+    .cfg_symbols(cfg_symbols),
+    .tbl_done(tbl_last),
+    .void_done(void_done),
+    .fit_start(fit_start),
+    .fit_void(fit_void),
+    .fit_early(fit_early),
+    .fit_prbs0(fit_prbs0),
+    .fit_prbs1(fit_prbs1),
+    .fit_decay0(fit_decay0),
+    .fit_decay1(fit_decay1),
+    .fit_groups(fit_groups),
+    .fit_shift(fit_shift),
+    .close_quads(close_quads),
     .fit_rd_en(fit_rd_en),
     .fit_rd_addr(fit_rd_addr),
     .fit_rd_valid(fit_rd_valid),
-    .fit_rd_data0(fit_rd_data0),
-    .fit_rd_data1(fit_rd_data1),
-    .fit_banks_free(fit_banks_free)
+    .fit_rd_data(fit_rd_data),
+    .fit_banks_free(fit_banks_free),
+    .refs_taken(refs_taken)
   );
-
-  wire                tbl_start;
-  wire [5:0]          tbl_groups;
-  wire [LANES-1:0]    lane_valid;
-  wire [32*LANES-1:0] lane_data;
-  wire                tbl_last;
 
   cov_interp #(
     .LANES(LANES)
   ) u_cov_interp (
     .clk(clk_core),
     .rst_n(unit_rst_n),
-    .slot_done(slot_done),
-    .slot_prbs0(slot_prbs0),
-    .slot_prbs1(slot_prbs1),
-    .slot_groups(slot_groups),
-    .slot_decay0(slot_decay0),
-    .slot_decay1(slot_decay1),
-    .slot_shift(slot_shift),
-    .flush_quads(flush_quads),
+    .test_en(scan_en),
+    .fit_start(fit_start),
+    .fit_void(fit_void),
+    .fit_early(fit_early),
+    .void_done(void_done),
+    .fit_prbs0(fit_prbs0),
+    .fit_prbs1(fit_prbs1),
+    .fit_decay0(fit_decay0),
+    .fit_decay1(fit_decay1),
+    .fit_groups(fit_groups),
+    .fit_shift(fit_shift),
+    .close_quads(close_quads),
     .fit_rd_en(fit_rd_en),
     .fit_rd_addr(fit_rd_addr),
     .fit_rd_valid(fit_rd_valid),
-    .fit_rd_data0(fit_rd_data0),
-    .fit_rd_data1(fit_rd_data1),
+    .fit_rd_data(fit_rd_data),
     .fit_banks_free(fit_banks_free),
+    .refs_taken(refs_taken),
     .tbl_start(tbl_start),
     .tbl_groups(tbl_groups),
+    .tbl_shift(tbl_shift),
     .lane_valid(lane_valid),
     .lane_data(lane_data),
     .tbl_last(tbl_last)
@@ -194,6 +208,7 @@ module clie_part (
     .test_en(scan_en),
     .tbl_start(tbl_start),
     .tbl_groups(tbl_groups),
+    .tbl_shift(tbl_shift),
     .lane_valid(lane_valid),
     .lane_data(lane_data),
     .tbl_last(tbl_last),
@@ -206,7 +221,8 @@ module clie_part (
     .rd_rsp_slot(rd_rsp_slot),
     .sts_valid(sts_valid),
     .sts_slot(sts_slot),
-    .sts_refresh(sts_refresh)
+    .sts_refresh(sts_refresh),
+    .sts_shift(sts_shift)
   );
 
 endmodule

@@ -19,32 +19,52 @@ module cov_mac (
   input  wire [11:0]  seq_decay0,
   input  wire [11:0]  seq_decay1,
   input  wire [3:0]   seq_shift,
-  output reg          slot_done,
-  output reg  [2:0]   slot_prbs0,
-  output reg  [2:0]   slot_prbs1,
-  output reg  [5:0]   slot_groups,
-  output reg  [11:0]  slot_decay0,
-  output reg  [11:0]  slot_decay1,
-  output reg  [3:0]   slot_shift,
-  output wire [3:0]   flush_quads,
-  input  wire         fit_rd_en,
-  input  wire [7:0]   fit_rd_addr,
-  output reg          fit_rd_valid,
-  output wire [63:0]  fit_rd_data0,
-  output wire [63:0]  fit_rd_data1,
-  input  wire         fit_banks_free
+  input  wire [3:0]   cfg_symbols,
+  input  wire         tbl_done,
+  input  wire         void_done,
+  output reg  [1:0]   fit_start,
+  output reg          fit_void,
+  output reg          fit_early,
+  output reg  [2:0]   fit_prbs0,
+  output reg  [2:0]   fit_prbs1,
+  output reg  [11:0]  fit_decay0,
+  output reg  [11:0]  fit_decay1,
+  output reg  [5:0]   fit_groups,
+  output reg  [3:0]   fit_shift,
+  output wire [7:0]   close_quads,
+  input  wire [1:0]   fit_rd_en,
+  input  wire [15:0]  fit_rd_addr,
+  output reg  [1:0]   fit_rd_valid,
+  output wire [127:0] fit_rd_data,
+  input  wire [1:0]   fit_banks_free,
+  input  wire         refs_taken
 );
 
   // beat issue, one quad a cycle for nine cycles
   reg       issuing;
   reg [3:0] quad;
-  reg       banks_busy;
+  reg [3:0] sub_taken;
+  reg [1:0] tables_open;
+  reg       close0_open;
+  reg       void_wait;
+  wire      flush_busy;
+  wire [1:0] close_start;
 
+  // A PRB's last beat is held while the flush buffer still holds the previous PRB. The count follows the
+  // subcarrier of the last beat taken, and a first beat always starts a PRB.
+  // A slot's first beat is held while the tables of the two slots before it are both unfinished. The lanes
+  // keep one table and the fitter fills the next, so the third slot's beats would otherwise wait for the
+  // banks in mid-slot, where an isolation can meet a full FIFO. A first beat that cuts a slot after its edge 0
+  // stream has begun is held until that stream's results are dropped.
+  // Both conditions come from registers, so only the choice by head_first follows the FIFO head.
   wire mac_free = ~issuing | (quad == 4'd8);
-  wire first_held = head_first & banks_busy;
-  wire load = head_valid & head_take & mac_free & ~first_held;
+  wire open_cut = close0_open & ~beat_slot_last;
+  wire hold_prb_end = (sub_taken == 4'd10) & flush_busy;
+  wire hold_first = tables_open[1] | open_cut | void_wait;
+  wire held = head_first ? hold_first : hold_prb_end;
+  wire load = head_valid & head_take & mac_free & ~held;
 
-  assign pop = head_valid & (~head_take | (mac_free & ~first_held));
+  assign pop = head_valid & (~head_take | (mac_free & ~held));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -59,14 +79,111 @@ module cov_mac (
     end
   end
 
-  // the banks belong to the fitter from the slot's last beat until it lets go
   always @(posedge clk) begin
     if (!rst_n) begin
-      banks_busy <= 1'b0;
-    end else if (fit_banks_free) begin
-      banks_busy <= 1'b0;
-    end else if (issuing & (quad == 4'd0) & beat_slot_last) begin
-      banks_busy <= 1'b1;
+      sub_taken <= 4'd0;
+    end else if (load) begin
+      sub_taken <= (head_first | (sub_taken == 4'd11)) ? 4'd0 : sub_taken + 4'd1;
+    end
+  end
+
+  // slots whose last beat has issued and whose table is not yet complete
+  wire slot_ending = issuing & (quad == 4'd0) & beat_slot_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tables_open <= 2'd0;
+    end else begin
+      tables_open <= tables_open + {1'b0, slot_ending} - {1'b0, tbl_done};
+    end
+  end
+
+  // symbol of the issuing beat, against the slot's symbol count taken from the pins as the sequencer takes it
+  reg [3:0] cfg_symbols_q;
+  reg [3:0] slot_symbols;
+  reg [3:0] symbol;
+
+  always @(posedge clk) begin
+    cfg_symbols_q <= cfg_symbols;
+  end
+
+  always @(posedge clk) begin
+    if (load & head_first) begin
+      slot_symbols <= cfg_symbols_q;
+    end
+  end
+
+  wire start_edge = (seq_prbs0 == 3'd0);
+  wire symbol_first = beat_sub_first & (beat_prb == 3'd0) & (beat_edge == start_edge);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      symbol <= 4'd0;
+    end else if (issuing & (quad == 4'd0) & symbol_first) begin
+      symbol <= beat_sym0 ? 4'd0 : symbol + 4'd1;
+    end
+  end
+
+  // the last PRB of an edge in the slot's last symbol closes that edge's bank
+  wire [2:0] edge_prbs = beat_edge ? seq_prbs1 : seq_prbs0;
+  wire       beat_close = beat_sub_last & (symbol == slot_symbols - 4'd1) & (beat_prb == edge_prbs - 3'd1);
+
+  // slot cut after edge 0 closed
+  // Edge 0 closes before the slot ends. A first beat at the head while the last beat taken was not the slot's
+  // last cuts the slot, and the results of its edge 0 stream are then dropped. The drop is sent once the
+  // stream's start has gone out, so that it reaches that stream and no other.
+  wire cut = head_valid & head_first & open_cut;
+  reg  close0_begun;
+  reg  void_later;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      close0_open <= 1'b0;
+      close0_begun <= 1'b0;
+      void_later <= 1'b0;
+      void_wait <= 1'b0;
+      fit_void <= 1'b0;
+    end else begin
+      if (cut | slot_ending) begin
+        close0_open <= 1'b0;
+      end else if (issuing & (quad == 4'd0) & beat_close & ~beat_edge & ~beat_slot_last) begin
+        close0_open <= 1'b1;
+      end
+      if (issuing & (quad == 4'd0) & beat_close & ~beat_edge & ~beat_slot_last) begin
+        close0_begun <= 1'b0;
+      end else if (close_start[0]) begin
+        close0_begun <= 1'b1;
+      end
+      fit_void <= (cut & (close0_begun | close_start[0])) | (void_later & close_start[0]);
+      if (cut & ~close0_begun & ~close_start[0]) begin
+        void_later <= 1'b1;
+      end else if (close_start[0]) begin
+        void_later <= 1'b0;
+      end
+      if (cut) begin
+        void_wait <= 1'b1;
+      end else if (void_done) begin
+        void_wait <= 1'b0;
+      end
+    end
+  end
+
+  // configuration of the slot whose last beat is issuing, before the next slot's first beat replaces it
+  reg [2:0]  end_prbs0;
+  reg [2:0]  end_prbs1;
+  reg [5:0]  end_groups;
+  reg [11:0] end_decay0;
+  reg [11:0] end_decay1;
+  reg [3:0]  end_shift;
+
+  always @(posedge clk) begin
+    if (issuing & (quad == 4'd0) & beat_slot_last) begin
+      end_prbs0 <= seq_prbs0;
+      end_prbs1 <= seq_prbs1;
+      end_groups <= seq_groups;
+      end_decay0 <= seq_decay0;
+      end_decay1 <= seq_decay1;
+      end_shift <= seq_shift;
     end
   end
 
@@ -154,6 +271,7 @@ module cov_mac (
   reg [2:0] stage_prb [0:2];
   reg [2:0] stage_sym0;
   reg [2:0] stage_slot_last;
+  reg [2:0] stage_close;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -175,12 +293,13 @@ module cov_mac (
     stage_edge <= {stage_edge[1:0], beat_edge};
     stage_sym0 <= {stage_sym0[1:0], beat_sym0};
     stage_slot_last <= {stage_slot_last[1:0], beat_slot_last};
+    stage_close <= {stage_close[1:0], beat_close};
   end
 
   wire advance = stage_valid[2];
   wire prb_end = advance & stage_last[2];
   wire flush_start = prb_end & (stage_quad[2] == 4'd8);
-  wire slot_end = flush_start & stage_slot_last[2];
+  wire       alone = stage_slot_last[2] & ((end_prbs0 == 3'd0) | (end_prbs1 == 3'd0));
 
   wire [223:0] quad_sum;
 
@@ -205,7 +324,8 @@ module cov_mac (
   wire        bank0_we;
   wire        bank1_ce;
   wire        bank1_we;
-  wire [7:0]  bank_addr;
+  wire [7:0]  bank0_addr;
+  wire [7:0]  bank1_addr;
   wire [63:0] bank_wdata;
   wire [63:0] bank0_rdata;
   wire [63:0] bank1_rdata;
@@ -220,18 +340,24 @@ module cov_mac (
     .start_edge(stage_edge[2]),
     .start_prb(stage_prb[2]),
     .start_sym0(stage_sym0[2]),
-    .start_final(stage_slot_last[2]),
+    .start_close(stage_close[2]),
+    .start_alone(alone),
     .fit_rd_en(fit_rd_en),
     .fit_rd_addr(fit_rd_addr),
+    .fit_banks_free(fit_banks_free),
+    .refs_free({refs_taken, refs_taken | void_done}),
+    .busy(flush_busy),
+    .close_start(close_start),
     .bank0_ce(bank0_ce),
     .bank0_we(bank0_we),
+    .bank0_addr(bank0_addr),
     .bank1_ce(bank1_ce),
     .bank1_we(bank1_we),
-    .bank_addr(bank_addr),
+    .bank1_addr(bank1_addr),
     .bank_wdata(bank_wdata),
     .bank0_rdata(bank0_rdata),
     .bank1_rdata(bank1_rdata),
-    .flush_quads(flush_quads)
+    .close_quads(close_quads)
   );
 
   sram_256x64 u_bank0 (
@@ -240,7 +366,7 @@ module cov_mac (
     .test_en(test_en),
     .ce(bank0_ce),
     .we(bank0_we),
-    .addr(bank_addr),
+    .addr(bank0_addr),
     .wdata(bank_wdata),
     .rvalid(),
     .rdata(bank0_rdata)
@@ -252,48 +378,76 @@ module cov_mac (
     .test_en(test_en),
     .ce(bank1_ce),
     .we(bank1_we),
-    .addr(bank_addr),
+    .addr(bank1_addr),
     .wdata(bank_wdata),
     .rvalid(),
     .rdata(bank1_rdata)
   );
 
-  // fitter read port, fixed latency of the wrapper
-  reg fit_rd_pipe;
+  // fitter read ports, fixed latency of the wrapper
+  reg [1:0] fit_rd_pipe;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      fit_rd_pipe <= 1'b0;
-      fit_rd_valid <= 1'b0;
+      fit_rd_pipe <= 2'b00;
+      fit_rd_valid <= 2'b00;
     end else begin
       fit_rd_pipe <= fit_rd_en;
       fit_rd_valid <= fit_rd_pipe;
     end
   end
 
-  assign fit_rd_data0 = bank0_rdata;
-  assign fit_rd_data1 = bank1_rdata;
+  assign fit_rd_data = {bank1_rdata, bank0_rdata};
 
-  // slot completion and the configuration the fitter works from
+  // configuration for the fitter's stream of each edge, handed over when the edge's bank closes
+  // The table's groups and shift go with edge 0, whose bank closes first.
+  wire [2:0]  close_prbs0 = stage_slot_last[2] ? end_prbs0 : seq_prbs0;
+  wire [2:0]  close_prbs1 = stage_slot_last[2] ? end_prbs1 : seq_prbs1;
+  wire [11:0] close_decay0 = stage_slot_last[2] ? end_decay0 : seq_decay0;
+  wire [11:0] close_decay1 = stage_slot_last[2] ? end_decay1 : seq_decay1;
+  wire [5:0]  close_groups = stage_slot_last[2] ? end_groups : seq_groups;
+  wire [3:0]  close_shift = stage_slot_last[2] ? end_shift : seq_shift;
+
+  reg  [2:0]  held_prbs0;
+  reg  [2:0]  held_prbs1;
+  reg  [11:0] held_decay0;
+  reg  [11:0] held_decay1;
+  reg  [5:0]  held_groups;
+  reg  [3:0]  held_shift;
+  reg         held_early;
+
+  // a flush that waits keeps its request's configuration, and no other request comes while it waits
+  always @(posedge clk) begin
+    if (flush_start) begin
+      held_prbs0 <= close_prbs0;
+      held_prbs1 <= close_prbs1;
+      held_decay0 <= close_decay0;
+      held_decay1 <= close_decay1;
+      held_groups <= close_groups;
+      held_shift <= close_shift;
+      held_early <= ~stage_slot_last[2];
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      slot_done <= 1'b0;
-      slot_prbs0 <= 3'd0;
-      slot_prbs1 <= 3'd0;
-      slot_groups <= 6'd0;
-      slot_decay0 <= 12'd0;
-      slot_decay1 <= 12'd0;
-      slot_shift <= 4'd0;
+      fit_start <= 2'b00;
     end else begin
-      slot_done <= slot_end;
-      if (slot_end) begin
-        slot_prbs0 <= seq_prbs0;
-        slot_prbs1 <= seq_prbs1;
-        slot_groups <= seq_groups;
-        slot_decay0 <= seq_decay0;
-        slot_decay1 <= seq_decay1;
-        slot_shift <= seq_shift;
-      end
+      fit_start <= close_start;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (close_start[0]) begin
+      fit_prbs0 <= flush_start ? close_prbs0 : held_prbs0;
+      fit_decay0 <= flush_start ? close_decay0 : held_decay0;
+      fit_groups <= flush_start ? close_groups : held_groups;
+      fit_shift <= flush_start ? close_shift : held_shift;
+      fit_early <= flush_start ? ~stage_slot_last[2] : held_early;
+    end
+    if (close_start[1]) begin
+      fit_prbs1 <= flush_start ? close_prbs1 : held_prbs1;
+      fit_decay1 <= flush_start ? close_decay1 : held_decay1;
     end
   end
 

@@ -1,35 +1,39 @@
-module decay_fit (
-  input  wire        clk,
-  input  wire        rst_n,
+module decay_fit #(
+  parameter LANES = 2
+) (
+  input  wire         clk,
+  input  wire         rst_n,
 
-  input  wire        slot_done,
-  input  wire [2:0]  slot_prbs0,
-  input  wire [2:0]  slot_prbs1,
-  input  wire [11:0] slot_decay0,
-  input  wire [11:0] slot_decay1,
-  input  wire [3:0]  flush_quads,
+  input  wire [1:0]   fit_start,
+  input  wire         fit_void,
+  input  wire         fit_early,
+  output wire         void_done,
+  input  wire [2:0]   fit_prbs0,
+  input  wire [2:0]   fit_prbs1,
+  input  wire [11:0]  fit_decay0,
+  input  wire [11:0]  fit_decay1,
+  input  wire [5:0]   fit_groups,
+  input  wire [3:0]   fit_shift,
+  input  wire [7:0]   close_quads,
 
-  output reg         fit_rd_en,
-  output reg  [7:0]  fit_rd_addr,
-  input  wire        fit_rd_valid,
-  input  wire [63:0] fit_rd_data0,
-  input  wire [63:0] fit_rd_data1,
-  output reg         fit_banks_free,
+  output wire [1:0]   fit_rd_en,
+  output wire [15:0]  fit_rd_addr,
+  input  wire [1:0]   fit_rd_valid,
+  input  wire [127:0] fit_rd_data,
+  output wire [1:0]   fit_banks_free,
 
-  input  wire [1:0]  buf_busy,
-  output reg         buf_claim,
-  output reg         buf_claim_index,
+  input  wire [17:0]  buf_busy,
+  output wire [1:0]   buf_claim,
+  output wire [7:0]   buf_claim_quad,
+  output reg  [5:0]   table_groups,
+  output reg  [3:0]   table_shift,
 
-  output wire        ref_we0,
-  output wire        ref_we1,
-  output wire [2:0]  ref_addr,
-  output wire [63:0] ref_data0,
-  output wire [63:0] ref_data1,
+  input  wire         ref_fetch,
+  output wire [1:0]   ref_used,
 
-  output reg         slope_we,
-  output reg  [2:0]  slope_addr,
-  output reg  [12:0] slope_data0,
-  output reg  [12:0] slope_data1
+  output wire [1:0]   slope_we,
+  output wire [11:0]  slope_addr,
+  output wire [25:0]  slope_data
 );
 
   // cycles from the slot's last read until its last slope is written
@@ -160,306 +164,6 @@ module decay_fit (
     end
   endfunction
 
-  // slot configuration
-  wire [2:0] prbs0_in = (slot_prbs0 == 3'd7) ? 3'd6 : slot_prbs0;
-  wire [2:0] prbs1_in = (slot_prbs1 == 3'd7) ? 3'd6 : slot_prbs1;
-  wire [2:0] prbs_max = (prbs0_in > prbs1_in) ? prbs0_in : prbs1_in;
-
-  reg        pending;
-  reg        active;
-  reg  [3:0] drain;
-  reg  [2:0] prbs0;
-  reg  [2:0] prbs1;
-  reg  [2:0] reads_last;
-  reg  [2:0] ref_prb0;
-  reg  [2:0] ref_prb1;
-  reg        used0;
-  reg        used1;
-  reg  [11:0] decay0;
-  reg  [11:0] decay1;
-  reg  [11:0] mult0;
-  reg  [11:0] mult1;
-  reg  [15:0] bias0;
-  reg  [15:0] bias1;
-
-  wire start = (slot_done || pending) && !active && (drain == 4'd0);
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      prbs0 <= 3'd0;
-      prbs1 <= 3'd0;
-      reads_last <= 3'd0;
-      ref_prb0 <= 3'd0;
-      ref_prb1 <= 3'd0;
-      used0 <= 1'b0;
-      used1 <= 1'b0;
-    end else if (start) begin
-      prbs0 <= prbs0_in;
-      prbs1 <= prbs1_in;
-      reads_last <= (prbs_max == 3'd0) ? 3'd0 : prbs_max - 3'd1;
-      ref_prb0 <= (prbs0_in == 3'd0) ? 3'd0 : prbs0_in - 3'd1;
-      ref_prb1 <= (prbs1_in == 3'd0) ? 3'd0 : prbs1_in - 3'd1;
-      used0 <= (prbs0_in != 3'd0);
-      used1 <= (prbs1_in != 3'd0);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (start) begin
-      decay0 <= slot_decay0;
-      decay1 <= slot_decay1;
-      mult0 <= multiplier(prbs0_in);
-      mult1 <= multiplier(prbs1_in);
-      bias0 <= rounding(prbs0_in);
-      bias1 <= rounding(prbs1_in);
-    end
-  end
-
-  // bank reads, quad by quad, prb-minor
-  reg        reading;
-  reg  [3:0] quad;
-  reg  [1:0] pair;
-  reg  [2:0] prb;
-  reg  [7:0] prb_base;
-  reg        write_buf;
-  reg        free_next;
-
-  wire quad_go = active && !reading && (flush_quads > quad) && !buf_busy[write_buf];
-  wire issue = quad_go || reading;
-  wire pair_end = (prb == reads_last);
-  wire quad_end = pair_end && (pair == 2'd3);
-  wire slot_end = quad_end && (quad == 4'd8);
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
-      active <= 1'b0;
-      drain <= 4'd0;
-      reading <= 1'b0;
-      quad <= 4'd0;
-      pair <= 2'd0;
-      prb <= 3'd0;
-      prb_base <= 8'd0;
-      write_buf <= 1'b0;
-      fit_rd_en <= 1'b0;
-      buf_claim <= 1'b0;
-      buf_claim_index <= 1'b0;
-      free_next <= 1'b0;
-      fit_banks_free <= 1'b0;
-    end else begin
-      if (start) begin
-        pending <= 1'b0;
-      end else if (slot_done) begin
-        pending <= 1'b1;
-      end
-
-      if (start) begin
-        active <= 1'b1;
-        quad <= 4'd0;
-        pair <= 2'd0;
-        prb <= 3'd0;
-        prb_base <= 8'd0;
-      end else if (issue) begin
-        reading <= !quad_end;
-        if (pair_end) begin
-          prb <= 3'd0;
-          prb_base <= 8'd0;
-          pair <= pair + 2'd1;
-          if (pair == 2'd3) begin
-            quad <= quad + 4'd1;
-            write_buf <= !write_buf;
-            if (quad == 4'd8) begin
-              active <= 1'b0;
-            end
-          end
-        end else begin
-          prb <= prb + 3'd1;
-          prb_base <= prb_base + 8'd36;
-        end
-      end
-
-      if (issue && slot_end) begin
-        drain <= DRAIN;
-      end else if (drain != 4'd0) begin
-        drain <= drain - 4'd1;
-      end
-
-      fit_rd_en <= issue;
-      buf_claim <= quad_go;
-      buf_claim_index <= write_buf;
-      free_next <= issue && slot_end;
-      fit_banks_free <= free_next;
-    end
-  end
-
-  always @(posedge clk) begin
-    fit_rd_addr <= prb_base + {2'b00, quad, pair};
-  end
-
-  // returned words, in the order of the reads
-  reg  [2:0] ret_prb;
-  reg  [1:0] ret_pair;
-  reg        ret_buf;
-
-  wire ret_first = (ret_prb == 3'd0);
-  wire ret_last = (ret_prb == reads_last);
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      ret_prb <= 3'd0;
-      ret_pair <= 2'd0;
-      ret_buf <= 1'b0;
-    end else if (fit_rd_valid) begin
-      if (ret_last) begin
-        ret_prb <= 3'd0;
-        ret_pair <= ret_pair + 2'd1;
-        if (ret_pair == 2'd3) begin
-          ret_buf <= !ret_buf;
-        end
-      end else begin
-        ret_prb <= ret_prb + 3'd1;
-      end
-    end
-  end
-
-  // reference word straight into the result buffer, zero for an unused edge
-  assign ref_we0 = fit_rd_valid && (ret_prb == ref_prb0);
-  assign ref_we1 = fit_rd_valid && (ret_prb == ref_prb1);
-  assign ref_addr = {ret_buf, ret_pair};
-  assign ref_data0 = used0 ? fit_rd_data0 : 64'd0;
-  assign ref_data1 = used1 ? fit_rd_data1 : 64'd0;
-
-  // pipeline tags
-  reg  [4:0] valid_pipe;
-  reg  [4:0] first_pipe;
-  reg  [6:0] done_pipe;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      valid_pipe <= 5'd0;
-      first_pipe <= 5'd0;
-      done_pipe <= 7'd0;
-    end else begin
-      valid_pipe <= {valid_pipe[3:0], fit_rd_valid};
-      first_pipe <= {first_pipe[3:0], fit_rd_valid && ret_first};
-      done_pipe <= {done_pipe[5:0], fit_rd_valid && ret_last};
-    end
-  end
-
-  reg  [2:0]  addr_s1;
-  reg  [2:0]  addr_s2;
-  reg  [2:0]  addr_s3;
-  reg  [2:0]  addr_s4;
-  reg  [2:0]  addr_s5;
-  reg  [2:0]  addr_s6;
-  reg  [2:0]  addr_s7;
-  reg  [3:0]  weight0_s1;
-  reg  [3:0]  weight1_s1;
-  reg  [3:0]  weight0_s2;
-  reg  [3:0]  weight1_s2;
-  reg  [3:0]  weight0_s3;
-  reg  [3:0]  weight1_s3;
-  reg  [3:0]  weight0_s4;
-  reg  [3:0]  weight1_s4;
-
-  always @(posedge clk) begin
-    addr_s1 <= {ret_buf, ret_pair};
-    addr_s2 <= addr_s1;
-    addr_s3 <= addr_s2;
-    addr_s4 <= addr_s3;
-    addr_s5 <= addr_s4;
-    addr_s6 <= addr_s5;
-    addr_s7 <= addr_s6;
-    weight0_s1 <= weight(prbs0, ret_prb);
-    weight1_s1 <= weight(prbs1, ret_prb);
-    weight0_s2 <= weight0_s1;
-    weight1_s2 <= weight1_s1;
-    weight0_s3 <= weight0_s2;
-    weight1_s3 <= weight1_s2;
-    weight0_s4 <= weight0_s3;
-    weight1_s4 <= weight1_s3;
-  end
-
-  // magnitudes
-  reg  [31:0] ones_i0_s1;
-  reg  [31:0] ones_q0_s1;
-  reg  [31:0] ones_i1_s1;
-  reg  [31:0] ones_q1_s1;
-  reg         sign_i0_s1;
-  reg         sign_q0_s1;
-  reg         sign_i1_s1;
-  reg         sign_q1_s1;
-  reg         i_larger0_s1;
-  reg         i_larger1_s1;
-
-  always @(posedge clk) begin
-    ones_i0_s1 <= ones(fit_rd_data0[31:0]);
-    ones_q0_s1 <= ones(fit_rd_data0[63:32]);
-    ones_i1_s1 <= ones(fit_rd_data1[31:0]);
-    ones_q1_s1 <= ones(fit_rd_data1[63:32]);
-    sign_i0_s1 <= fit_rd_data0[31];
-    sign_q0_s1 <= fit_rd_data0[63];
-    sign_i1_s1 <= fit_rd_data1[31];
-    sign_q1_s1 <= fit_rd_data1[63];
-    i_larger0_s1 <= i_not_below(fit_rd_data0);
-    i_larger1_s1 <= i_not_below(fit_rd_data1);
-  end
-
-  reg  [31:0] env0_s2;
-  reg  [31:0] env1_s2;
-
-  always @(posedge clk) begin
-    env0_s2 <= envelope(ones_i0_s1, sign_i0_s1, ones_q0_s1, sign_q0_s1, i_larger0_s1);
-    env1_s2 <= envelope(ones_i1_s1, sign_i1_s1, ones_q1_s1, sign_q1_s1, i_larger1_s1);
-  end
-
-  // log2 with 8 fraction bits
-  reg  [31:0] env0_s3;
-  reg  [31:0] env1_s3;
-  reg  [4:0]  lead0_s3;
-  reg  [4:0]  lead1_s3;
-
-  always @(posedge clk) begin
-    env0_s3 <= env0_s2;
-    env1_s3 <= env1_s2;
-    lead0_s3 <= leading_one(env0_s2);
-    lead1_s3 <= leading_one(env1_s2);
-  end
-
-  reg  [12:0] log0_s4;
-  reg  [12:0] log1_s4;
-
-  always @(posedge clk) begin
-    log0_s4 <= {lead0_s3, fraction(env0_s3, lead0_s3)};
-    log1_s4 <= {lead1_s3, fraction(env1_s3, lead1_s3)};
-  end
-
-  // weighted sum, negated so that decay comes out positive
-  wire signed [3:0]  weight0_signed = weight0_s4;
-  wire signed [3:0]  weight1_signed = weight1_s4;
-  wire signed [13:0] log0_signed = {1'b0, log0_s4};
-  wire signed [13:0] log1_signed = {1'b0, log1_s4};
-
-  reg  signed [16:0] term0_s5;
-  reg  signed [16:0] term1_s5;
-
-  always @(posedge clk) begin
-    term0_s5 <= weight0_signed * log0_signed;
-    term1_s5 <= weight1_signed * log1_signed;
-  end
-
-  wire signed [18:0] term0 = {{2{term0_s5[16]}}, term0_s5};
-  wire signed [18:0] term1 = {{2{term1_s5[16]}}, term1_s5};
-
-  reg  signed [18:0] acc0_s6;
-  reg  signed [18:0] acc1_s6;
-
-  always @(posedge clk) begin
-    if (valid_pipe[4]) begin
-      acc0_s6 <= (first_pipe[4] ? 19'sd0 : acc0_s6) + term0;
-      acc1_s6 <= (first_pipe[4] ? 19'sd0 : acc1_s6) + term1;
-    end
-  end
 
   // slope magnitude, multiplier and rounding in carry-save form
   function [28:0] partial;
@@ -506,13 +210,6 @@ module decay_fit (
     end
   endfunction
 
-  reg  [57:0] rows0_s7;
-  reg  [57:0] rows1_s7;
-
-  always @(posedge clk) begin
-    rows0_s7 <= slope_rows(acc0_s6, mult0, bias0);
-    rows1_s7 <= slope_rows(acc1_s6, mult1, bias1);
-  end
 
   function [12:0] slope_magnitude;
     input [2:0]  n;
@@ -532,18 +229,356 @@ module decay_fit (
     end
   endfunction
 
+  // one stream for each edge
+  // A stream starts when its bank closes and reads quad by quad, prb-minor, each quad once the closing flush
+  // has written it. Every quad has its own result buffer, so the quads follow each other without waiting for
+  // the lanes, and the bank is let go right after the last read. With both edges in use, edge 0 closes when the
+  // slot's last symbol turns to edge 1, so its bank is free again before the next slot's first flush.
+  wire table_take;
+  wire [5:0] groups_in = (fit_groups == 6'd0 || fit_groups > 6'd48) ? 6'd48 : fit_groups;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      slope_we <= 1'b0;
-    end else begin
-      slope_we <= done_pipe[6];
+    if (table_take) begin
+      table_groups <= fit_groups;
+      table_shift <= fit_shift;
     end
   end
 
-  always @(posedge clk) begin
-    slope_addr <= addr_s7;
-    slope_data0 <= slope_magnitude(prbs0, decay0, rows0_s7);
-    slope_data1 <= slope_magnitude(prbs1, decay1, rows1_s7);
-  end
+  genvar e;
+  generate
+    for (e = 0; e < 2; e = e + 1) begin : g_edge
+      wire [2:0]  prbs_pin = (e == 0) ? fit_prbs0 : fit_prbs1;
+      wire [2:0]  prbs_in = (prbs_pin == 3'd7) ? 3'd6 : prbs_pin;
+      wire [11:0] decay_in = (e == 0) ? fit_decay0 : fit_decay1;
+      wire [3:0]  closed = close_quads[4*e +: 4];
+      wire [8:0]  busy = buf_busy[9*e +: 9];
+      wire        rd_valid = fit_rd_valid[e];
+      wire [63:0] rd_data = fit_rd_data[64*e +: 64];
+
+      // configuration
+      reg         pending;
+      reg         active;
+      reg  [3:0]  drain;
+      reg  [2:0]  prbs;
+      reg  [2:0]  reads_last;
+      reg         used;
+      reg  [11:0] decay;
+      reg  [11:0] mult;
+      reg  [15:0] bias;
+      reg         may_wait;
+      reg         early;
+
+      wire start = (fit_start[e] || pending) && !active && (drain == 4'd0);
+
+      // dropped results of a cut slot, edge 0 only
+      // A drop goes to the stream that starts next if one is waiting, else to the one that ran last. Once that
+      // stream has written its last slope, the lanes forget its quads.
+      if (e == 0) begin : g_edge0
+        reg  void_next;
+        reg  void_now;
+        reg  dropped;
+        wire finished = !active && (drain == 4'd0) && !pending && !fit_start[e];
+
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            void_next <= 1'b0;
+            void_now <= 1'b0;
+            dropped <= 1'b0;
+          end else begin
+            dropped <= 1'b0;
+            if (start) begin
+              void_now <= void_next | fit_void;
+              void_next <= 1'b0;
+            end else if (fit_void && (pending || fit_start[e])) begin
+              void_next <= 1'b1;
+            end else if (fit_void) begin
+              void_now <= 1'b1;
+            end else if (void_now && finished) begin
+              void_now <= 1'b0;
+              dropped <= 1'b1;
+            end
+          end
+        end
+
+        assign void_done = dropped;
+        assign table_take = start;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          prbs <= 3'd0;
+          reads_last <= 3'd0;
+          used <= 1'b0;
+        end else if (start) begin
+          prbs <= prbs_in;
+          reads_last <= (prbs_in == 3'd0) ? 3'd0 : prbs_in - 3'd1;
+          used <= (prbs_in != 3'd0);
+        end
+      end
+
+      always @(posedge clk) begin
+        if (start) begin
+          decay <= decay_in;
+          mult <= multiplier(prbs_in);
+          bias <= rounding(prbs_in);
+          may_wait <= (groups_in >= 6'd10 * LANES[5:0]);
+          early <= (e == 0) && fit_early;
+        end
+      end
+
+      // bank reads
+      // A stream whose bank closes before the slot ends waits for the whole closing flush, which then has the
+      // bank to itself and empties the flush buffer early. After the slot's last flush the stream follows it
+      // quad by quad, and waits at a quad boundary while that flush still needs the bank and the lanes have
+      // two quads of this stream still to take. The lanes then spend at least 4 N / LANES cycles on a quad
+      // before they need the next, which covers a quad of reads and the pipeline (about 40 cycles) from 10
+      // groups a lane on. Below that the stream never waits. A reference fetch of the lanes holds the stream for
+      // the cycles it reads the banks.
+      reg         reading;
+      reg  [3:0]  quad;
+      reg  [1:0]  pair;
+      reg  [2:0]  prb;
+      reg  [7:0]  prb_base;
+      reg         free_next;
+      reg         rd_en;
+      reg  [7:0]  rd_addr;
+      reg         claim;
+      reg  [3:0]  claim_quad;
+      reg         banks_free;
+
+      wire ready = !used || (early ? (closed == 4'd9) : (closed > quad));
+      wire ahead = may_wait && used && (closed != 4'd9) && (quad >= 4'd2) && busy[quad - 4'd2];
+      wire quad_go = active && !reading && ready && !busy[quad] && !ahead && !ref_fetch;
+      wire issue = quad_go || (reading && !ref_fetch);
+      wire pair_end = (prb == reads_last);
+      wire quad_end = pair_end && (pair == 2'd3);
+      wire last_read = quad_end && (quad == 4'd8);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          pending <= 1'b0;
+          active <= 1'b0;
+          drain <= 4'd0;
+          reading <= 1'b0;
+          quad <= 4'd0;
+          pair <= 2'd0;
+          prb <= 3'd0;
+          prb_base <= 8'd0;
+          rd_en <= 1'b0;
+          claim <= 1'b0;
+          claim_quad <= 4'd0;
+          free_next <= 1'b0;
+          banks_free <= 1'b0;
+        end else begin
+          if (start) begin
+            pending <= 1'b0;
+          end else if (fit_start[e]) begin
+            pending <= 1'b1;
+          end
+
+          if (start) begin
+            active <= 1'b1;
+            quad <= 4'd0;
+            pair <= 2'd0;
+            prb <= 3'd0;
+            prb_base <= 8'd0;
+          end else if (issue) begin
+            reading <= !quad_end;
+            if (pair_end) begin
+              prb <= 3'd0;
+              prb_base <= 8'd0;
+              pair <= pair + 2'd1;
+              if (pair == 2'd3) begin
+                quad <= quad + 4'd1;
+                if (quad == 4'd8) begin
+                  active <= 1'b0;
+                end
+              end
+            end else begin
+              prb <= prb + 3'd1;
+              prb_base <= prb_base + 8'd36;
+            end
+          end
+
+          if (issue && last_read) begin
+            drain <= DRAIN;
+          end else if (drain != 4'd0) begin
+            drain <= drain - 4'd1;
+          end
+
+          rd_en <= issue;
+          claim <= quad_go;
+          claim_quad <= quad;
+          free_next <= issue && last_read;
+          banks_free <= free_next;
+        end
+      end
+
+      // the closing flush writes the innermost prb to the spare words
+      always @(posedge clk) begin
+        rd_addr <= (pair_end ? 8'd216 : prb_base) + {2'b00, quad, pair};
+      end
+
+      assign fit_rd_en[e] = rd_en;
+      assign fit_rd_addr[8*e +: 8] = rd_addr;
+      assign fit_banks_free[e] = banks_free;
+      assign buf_claim[e] = claim;
+      assign buf_claim_quad[4*e +: 4] = claim_quad;
+
+      // returned words, in the order of the reads
+      reg  [2:0]  ret_prb;
+      reg  [1:0]  ret_pair;
+      reg  [3:0]  ret_quad;
+
+      wire ret_first = (ret_prb == 3'd0);
+      wire ret_last = (ret_prb == reads_last);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          ret_prb <= 3'd0;
+          ret_pair <= 2'd0;
+          ret_quad <= 4'd0;
+        end else if (rd_valid) begin
+          if (ret_last) begin
+            ret_prb <= 3'd0;
+            ret_pair <= ret_pair + 2'd1;
+            if (ret_pair == 2'd3) begin
+              ret_quad <= (ret_quad == 4'd8) ? 4'd0 : ret_quad + 4'd1;
+            end
+          end else begin
+            ret_prb <= ret_prb + 3'd1;
+          end
+        end
+      end
+
+      assign ref_used[e] = used;
+
+      // pipeline tags
+      reg  [4:0]  valid_pipe;
+      reg  [4:0]  first_pipe;
+      reg  [6:0]  done_pipe;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          valid_pipe <= 5'd0;
+          first_pipe <= 5'd0;
+          done_pipe <= 7'd0;
+        end else begin
+          valid_pipe <= {valid_pipe[3:0], rd_valid};
+          first_pipe <= {first_pipe[3:0], rd_valid && ret_first};
+          done_pipe <= {done_pipe[5:0], rd_valid && ret_last};
+        end
+      end
+
+      reg  [5:0]  addr_s1;
+      reg  [5:0]  addr_s2;
+      reg  [5:0]  addr_s3;
+      reg  [5:0]  addr_s4;
+      reg  [5:0]  addr_s5;
+      reg  [5:0]  addr_s6;
+      reg  [5:0]  addr_s7;
+      reg  [3:0]  weight_s1;
+      reg  [3:0]  weight_s2;
+      reg  [3:0]  weight_s3;
+      reg  [3:0]  weight_s4;
+
+      always @(posedge clk) begin
+        addr_s1 <= {ret_quad, ret_pair};
+        addr_s2 <= addr_s1;
+        addr_s3 <= addr_s2;
+        addr_s4 <= addr_s3;
+        addr_s5 <= addr_s4;
+        addr_s6 <= addr_s5;
+        addr_s7 <= addr_s6;
+        weight_s1 <= weight(prbs, ret_prb);
+        weight_s2 <= weight_s1;
+        weight_s3 <= weight_s2;
+        weight_s4 <= weight_s3;
+      end
+
+      // magnitude
+      reg  [31:0] ones_i_s1;
+      reg  [31:0] ones_q_s1;
+      reg         sign_i_s1;
+      reg         sign_q_s1;
+      reg         i_larger_s1;
+
+      always @(posedge clk) begin
+        ones_i_s1 <= ones(rd_data[31:0]);
+        ones_q_s1 <= ones(rd_data[63:32]);
+        sign_i_s1 <= rd_data[31];
+        sign_q_s1 <= rd_data[63];
+        i_larger_s1 <= i_not_below(rd_data);
+      end
+
+      reg  [31:0] env_s2;
+
+      always @(posedge clk) begin
+        env_s2 <= envelope(ones_i_s1, sign_i_s1, ones_q_s1, sign_q_s1, i_larger_s1);
+      end
+
+      // log2 with 8 fraction bits
+      reg  [31:0] env_s3;
+      reg  [4:0]  lead_s3;
+
+      always @(posedge clk) begin
+        env_s3 <= env_s2;
+        lead_s3 <= leading_one(env_s2);
+      end
+
+      reg  [12:0] log_s4;
+
+      always @(posedge clk) begin
+        log_s4 <= {lead_s3, fraction(env_s3, lead_s3)};
+      end
+
+      // weighted sum, negated so that decay comes out positive
+      wire signed [3:0]  weight_signed = weight_s4;
+      wire signed [13:0] log_signed = {1'b0, log_s4};
+
+      reg  signed [16:0] term_s5;
+
+      always @(posedge clk) begin
+        term_s5 <= weight_signed * log_signed;
+      end
+
+      wire signed [18:0] term = {{2{term_s5[16]}}, term_s5};
+
+      reg  signed [18:0] acc_s6;
+
+      always @(posedge clk) begin
+        if (valid_pipe[4]) begin
+          acc_s6 <= (first_pipe[4] ? 19'sd0 : acc_s6) + term;
+        end
+      end
+
+      reg  [57:0] rows_s7;
+
+      always @(posedge clk) begin
+        rows_s7 <= slope_rows(acc_s6, mult, bias);
+      end
+
+      reg         slope_valid;
+      reg  [5:0]  slope_entry;
+      reg  [12:0] slope_value;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          slope_valid <= 1'b0;
+        end else begin
+          slope_valid <= done_pipe[6];
+        end
+      end
+
+      always @(posedge clk) begin
+        slope_entry <= addr_s7;
+        slope_value <= slope_magnitude(prbs, decay, rows_s7);
+      end
+
+      assign slope_we[e] = slope_valid;
+      assign slope_addr[6*e +: 6] = slope_entry;
+      assign slope_data[13*e +: 13] = slope_value;
+    end
+  endgenerate
 
 endmodule

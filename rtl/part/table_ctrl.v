@@ -6,6 +6,7 @@ module table_ctrl #(
   input  wire                test_en,
   input  wire                tbl_start,
   input  wire [5:0]          tbl_groups,
+  input  wire [3:0]          tbl_shift,
   input  wire [LANES-1:0]    lane_valid,
   input  wire [32*LANES-1:0] lane_data,
   input  wire                tbl_last,
@@ -18,7 +19,8 @@ module table_ctrl #(
   output wire [3:0]          rd_rsp_slot,
   output reg                 sts_valid,
   output reg  [3:0]          sts_slot,
-  output reg  [10:0]         sts_refresh
+  output reg  [10:0]         sts_refresh,
+  output reg  [3:0]          sts_shift
 );
 
   reg          served_table;
@@ -29,6 +31,7 @@ module table_ctrl #(
   wire [127:0] write_data;
   wire         write_done;
   wire [5:0]   write_groups;
+  wire [3:0]   write_shift;
   wire [10:0]  refresh_cycles;
 
   wire [3:0]   bank_read;
@@ -44,6 +47,7 @@ module table_ctrl #(
     .back_table(~served_table),
     .tbl_start(tbl_start),
     .tbl_groups(tbl_groups),
+    .tbl_shift(tbl_shift),
     .lane_valid(lane_valid),
     .lane_data(lane_data),
     .tbl_last(tbl_last),
@@ -52,6 +56,7 @@ module table_ctrl #(
     .wr_data(write_data),
     .wr_done(write_done),
     .groups(write_groups),
+    .shift(write_shift),
     .refresh_cycles(refresh_cycles)
   );
 
@@ -65,6 +70,7 @@ module table_ctrl #(
       sts_valid <= 1'b0;
       sts_slot <= 4'd0;
       sts_refresh <= 11'd0;
+      sts_shift <= 4'd0;
       rd_req_ready <= 1'b0;
     end else begin
       rd_req_ready <= sts_valid;
@@ -74,6 +80,7 @@ module table_ctrl #(
         sts_valid <= 1'b1;
         sts_slot <= sts_slot + 4'd1;
         sts_refresh <= refresh_cycles;
+        sts_shift <= write_shift;
       end
     end
   end

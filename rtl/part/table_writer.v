@@ -6,6 +6,7 @@ module table_writer #(
   input  wire                back_table,
   input  wire                tbl_start,
   input  wire [5:0]          tbl_groups,
+  input  wire [3:0]          tbl_shift,
   input  wire [LANES-1:0]    lane_valid,
   input  wire [32*LANES-1:0] lane_data,
   input  wire                tbl_last,
@@ -14,6 +15,7 @@ module table_writer #(
   output reg  [127:0]        wr_data,
   output reg                 wr_done,
   output reg  [5:0]          groups,
+  output reg  [3:0]          shift,
   output reg  [10:0]         refresh_cycles
 );
 
@@ -78,6 +80,7 @@ module table_writer #(
   always @(posedge clk) begin
     if (!rst_n) begin
       groups <= 6'd0;
+      shift <= 4'd0;
       group <= 6'd0;
       row <= 5'd0;
       upper <= 1'b0;
@@ -85,6 +88,7 @@ module table_writer #(
       next_addr <= 8'd0;
     end else if (tbl_start) begin
       groups <= tbl_groups;
+      shift <= tbl_shift;
       group <= 6'd0;
       row <= 5'd0;
       upper <= 1'b0;

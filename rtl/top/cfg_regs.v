@@ -10,6 +10,7 @@ module cfg_regs (
   output reg  [31:0] rdata,
   input  wire [7:0]  tbl_valid,
   input  wire [31:0] tbl_slot,
+  input  wire [31:0] tbl_shift,
   input  wire [87:0] tbl_refresh,
   input  wire [7:0]  isolated,
   input  wire [7:0]  in_reset,
@@ -22,7 +23,8 @@ module cfg_regs (
   output wire [47:0] cfg_groups,
   output wire [95:0] cfg_decay0,
   output wire [95:0] cfg_decay1,
-  output wire [31:0] cfg_shift
+  output wire [31:0] cfg_shift,
+  output reg  [7:0]  carrier_align
 );
 
   `include "clie_lanes.vh"
@@ -35,6 +37,7 @@ module cfg_regs (
   wire [7:0] carrier_sel = 8'd1 << addr[2:0];
   wire       write_cfg0 = access && write && addr[7:3] == 5'd0;
   wire       write_cfg1 = access && write && addr[7:3] == 5'd1;
+  wire       write_align = access && write && addr == 8'h12;
 
   // both flags are computed from the write data and load in the same edge as the fields they describe
   wire write_framed = wdata[7:4] != 4'd0 && (wdata[10:8] != 3'd0 || wdata[14:12] != 3'd0);
@@ -43,6 +46,27 @@ module cfg_regs (
   wire [255:0] cfg0_word;
   wire [255:0] cfg1_word;
   wire [255:0] table_word;
+
+  // status copies
+  // The status comes from the east strip and the power control, hundreds of um away. A copy registered here
+  // keeps the read select local, and a read, which takes dozens of cycles, never sees the cycle of lag.
+  reg [7:0]  tbl_valid_q;
+  reg [31:0] tbl_slot_q;
+  reg [31:0] tbl_shift_q;
+  reg [87:0] tbl_refresh_q;
+  reg [7:0]  isolated_q;
+  reg [7:0]  in_reset_q;
+  reg [7:0]  in_step_q;
+
+  always @(posedge clk) begin
+    tbl_valid_q <= tbl_valid;
+    tbl_slot_q <= tbl_slot;
+    tbl_shift_q <= tbl_shift;
+    tbl_refresh_q <= tbl_refresh;
+    isolated_q <= isolated;
+    in_reset_q <= in_reset;
+    in_step_q <= in_step;
+  end
 
   genvar k;
   generate
@@ -94,7 +118,8 @@ module cfg_regs (
 
       assign cfg0_word[32*k +: 32] = {4'd0, shift, 2'd0, groups, 1'b0, prbs1, 1'b0, prbs0, symbols, 3'd0, enable};
       assign cfg1_word[32*k +: 32] = {4'd0, decay1, 4'd0, decay0};
-      assign table_word[32*k +: 32] = {5'd0, tbl_refresh[11*k +: 11], 8'd0, tbl_slot[4*k +: 4], 3'd0, tbl_valid[k]};
+      assign table_word[32*k +: 32] = {5'd0, tbl_refresh_q[11*k +: 11], 4'd0, tbl_shift_q[4*k +: 4],
+                                       tbl_slot_q[4*k +: 4], 3'd0, tbl_valid_q[k]};
 
       assign cfg_usable[k] = usable;
       assign cfg_framed[k] = framed;
@@ -108,8 +133,18 @@ module cfg_regs (
     end
   endgenerate
 
+  // CARRIER_ALIGN
+  // registered at the decode, because the beat positions in the west strip must be driven by a flop
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      carrier_align <= 8'd0;
+    end else begin
+      carrier_align <= wdata[7:0] & {8{write_align}};
+    end
+  end
+
   // read
-  wire [31:0] status_word = {in_step, in_reset, isolated, tbl_valid};
+  wire [31:0] status_word = {in_step_q, in_reset_q, isolated_q, tbl_valid_q};
   wire [31:0] id_word = {ID_NAME, ID_VERSION, ID_LANES};
   reg  [31:0] read_word;
 

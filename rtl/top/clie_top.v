@@ -33,7 +33,7 @@ module clie_top (
   input  wire [7:0]    pwr_rst_n
 );
 
-  localparam CLAMP_WIDTH = 156;
+  localparam CLAMP_WIDTH = 160;
 
   wire core_clk;
   wire reg_clk;
@@ -131,6 +131,8 @@ module clie_top (
   wire [31:0] cfg_shift;
   wire [7:0]  in_step;
   wire [87:0] tbl_refresh;
+  wire [31:0] tbl_shift;
+  wire [7:0]  carrier_align;
 
   cfg_regs u_cfg (
     .clk(core_clk),
@@ -142,6 +144,7 @@ module clie_top (
     .rdata(cfg_rdata),
     .tbl_valid(irc_tbl_valid),
     .tbl_slot(irc_tbl_slot),
+    .tbl_shift(tbl_shift),
     .tbl_refresh(tbl_refresh),
     .isolated(isolated),
     .in_reset(in_reset),
@@ -154,7 +157,8 @@ module clie_top (
     .cfg_groups(cfg_groups),
     .cfg_decay0(cfg_decay0),
     .cfg_decay1(cfg_decay1),
-    .cfg_shift(cfg_shift)
+    .cfg_shift(cfg_shift),
+    .carrier_align(carrier_align)
   );
 
   // guard ingress
@@ -182,6 +186,7 @@ module clie_top (
     .cfg_decay1(cfg_decay1),
     .cfg_shift(cfg_shift),
     .credit_return(clamp_credit),
+    .carrier_align(carrier_align),
     .in_step(in_step),
     .bc_target(bc_target),
     .bc_first(bc_first),
@@ -213,6 +218,7 @@ module clie_top (
   wire [31:0]   part_rsp_slot;
   wire [7:0]    part_sts_valid;
   wire [31:0]   part_sts_slot;
+  wire [31:0]   part_sts_shift;
   wire [87:0]   part_sts_refresh;
 
   wire [31:0]   clamp_scan_out;
@@ -223,6 +229,7 @@ module clie_top (
   wire [31:0]   clamp_rsp_slot;
   wire [7:0]    clamp_sts_valid;
   wire [31:0]   clamp_sts_slot;
+  wire [31:0]   clamp_sts_shift;
   wire [87:0]   clamp_sts_refresh;
 
   // scan stages at the pins
@@ -265,12 +272,12 @@ module clie_top (
         .WIDTH(CLAMP_WIDTH)
       ) u_clamp (
         .pass(clamp_pass[k]),
-        .part_out({part_scan_out[4*k +: 4], part_sts_refresh[11*k +: 11], part_sts_slot[4*k +: 4],
-                   part_sts_valid[k], part_rsp_slot[4*k +: 4], part_rsp_miss[k], part_rsp_data[128*k +: 128],
-                   part_rsp_valid[k], part_req_ready[k], part_credit[k]}),
-        .clamped({clamp_scan_out[4*k +: 4], clamp_sts_refresh[11*k +: 11], clamp_sts_slot[4*k +: 4],
-                  clamp_sts_valid[k], clamp_rsp_slot[4*k +: 4], clamp_rsp_miss[k], clamp_rsp_data[128*k +: 128],
-                  clamp_rsp_valid[k], clamp_req_ready[k], clamp_credit[k]})
+        .part_out({part_scan_out[4*k +: 4], part_sts_refresh[11*k +: 11], part_sts_shift[4*k +: 4],
+                   part_sts_slot[4*k +: 4], part_sts_valid[k], part_rsp_slot[4*k +: 4], part_rsp_miss[k],
+                   part_rsp_data[128*k +: 128], part_rsp_valid[k], part_req_ready[k], part_credit[k]}),
+        .clamped({clamp_scan_out[4*k +: 4], clamp_sts_refresh[11*k +: 11], clamp_sts_shift[4*k +: 4],
+                  clamp_sts_slot[4*k +: 4], clamp_sts_valid[k], clamp_rsp_slot[4*k +: 4], clamp_rsp_miss[k],
+                  clamp_rsp_data[128*k +: 128], clamp_rsp_valid[k], clamp_req_ready[k], clamp_credit[k]})
       );
 
       irc_port u_irc (
@@ -286,6 +293,7 @@ module clie_top (
         .rsp_slot(irc_rsp_slot[4*k +: 4]),
         .tbl_valid(irc_tbl_valid[k]),
         .tbl_slot(irc_tbl_slot[4*k +: 4]),
+        .tbl_shift(tbl_shift[4*k +: 4]),
         .tbl_refresh(tbl_refresh[11*k +: 11]),
         .rd_req_valid(part_req_valid[k]),
         .rd_req_group(part_req_group[6*k +: 6]),
@@ -296,6 +304,7 @@ module clie_top (
         .rd_rsp_slot(clamp_rsp_slot[4*k +: 4]),
         .sts_valid(clamp_sts_valid[k]),
         .sts_slot(clamp_sts_slot[4*k +: 4]),
+        .sts_shift(clamp_sts_shift[4*k +: 4]),
         .sts_refresh(clamp_sts_refresh[11*k +: 11])
       );
     end
@@ -329,6 +338,7 @@ module clie_top (
     .rd_rsp_slot(part_rsp_slot[3:0]),
     .sts_valid(part_sts_valid[0]),
     .sts_slot(part_sts_slot[3:0]),
+    .sts_shift(part_sts_shift[3:0]),
     .sts_refresh(part_sts_refresh[10:0])
   );
 
@@ -359,6 +369,7 @@ module clie_top (
     .rd_rsp_slot(part_rsp_slot[7:4]),
     .sts_valid(part_sts_valid[1]),
     .sts_slot(part_sts_slot[7:4]),
+    .sts_shift(part_sts_shift[7:4]),
     .sts_refresh(part_sts_refresh[21:11])
   );
 
@@ -389,6 +400,7 @@ module clie_top (
     .rd_rsp_slot(part_rsp_slot[11:8]),
     .sts_valid(part_sts_valid[2]),
     .sts_slot(part_sts_slot[11:8]),
+    .sts_shift(part_sts_shift[11:8]),
     .sts_refresh(part_sts_refresh[32:22])
   );
 
@@ -419,6 +431,7 @@ module clie_top (
     .rd_rsp_slot(part_rsp_slot[15:12]),
     .sts_valid(part_sts_valid[3]),
     .sts_slot(part_sts_slot[15:12]),
+    .sts_shift(part_sts_shift[15:12]),
     .sts_refresh(part_sts_refresh[43:33])
   );
 
@@ -449,6 +462,7 @@ module clie_top (
     .rd_rsp_slot(part_rsp_slot[19:16]),
     .sts_valid(part_sts_valid[4]),
     .sts_slot(part_sts_slot[19:16]),
+    .sts_shift(part_sts_shift[19:16]),
     .sts_refresh(part_sts_refresh[54:44])
   );
 
@@ -479,6 +493,7 @@ module clie_top (
     .rd_rsp_slot(part_rsp_slot[23:20]),
     .sts_valid(part_sts_valid[5]),
     .sts_slot(part_sts_slot[23:20]),
+    .sts_shift(part_sts_shift[23:20]),
     .sts_refresh(part_sts_refresh[65:55])
   );
 
@@ -509,6 +524,7 @@ module clie_top (
     .rd_rsp_slot(part_rsp_slot[27:24]),
     .sts_valid(part_sts_valid[6]),
     .sts_slot(part_sts_slot[27:24]),
+    .sts_shift(part_sts_shift[27:24]),
     .sts_refresh(part_sts_refresh[76:66])
   );
 
@@ -539,6 +555,7 @@ module clie_top (
     .rd_rsp_slot(part_rsp_slot[31:28]),
     .sts_valid(part_sts_valid[7]),
     .sts_slot(part_sts_slot[31:28]),
+    .sts_shift(part_sts_shift[31:28]),
     .sts_refresh(part_sts_refresh[87:77])
   );
 

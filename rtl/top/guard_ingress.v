@@ -16,6 +16,7 @@ module guard_ingress (
   input  wire [95:0]  cfg_decay1,
   input  wire [31:0]  cfg_shift,
   input  wire [7:0]   credit_return,
+  input  wire [7:0]   carrier_align,
   output wire [7:0]   in_step,
   output reg  [7:0]   bc_target,
   output reg          bc_first,
@@ -29,15 +30,18 @@ module guard_ingress (
   reg         spare_valid;
   reg [7:0]   spare_sel;
   reg [255:0] spare_data;
+  reg [7:0]   head_align;
+  reg [7:0]   spare_align;
 
   wire [7:0] next_first;
+  wire [7:0] align_pending;
   wire [7:0] stepping;
   wire [7:0] has_credit;
 
   // decision on the head beat
   // every term is a registered per-carrier flag, which keeps the decision to a one-hot select and a few gates
   wire [7:0] carrier_ok = cfg_usable & ~carrier_hold;
-  wire [7:0] carrier_fwd = (next_first | stepping) & carrier_ok;
+  wire [7:0] carrier_fwd = (next_first | stepping | head_align) & carrier_ok;
   wire [7:0] carrier_wait = carrier_fwd & ~has_credit;
   wire       stall = |(head_sel & carrier_wait);
   wire       pop = head_valid & ~stall;
@@ -56,13 +60,17 @@ module guard_ingress (
       head_sel <= 8'd0;
       spare_valid <= 1'b0;
       spare_sel <= 8'd0;
+      head_align <= 8'd0;
+      spare_align <= 8'd0;
     end else begin
       if (head_free) begin
         head_valid <= spare_valid | accept;
         head_sel <= spare_valid ? spare_sel : (tag_sel & {8{accept}});
+        head_align <= spare_valid ? spare_align : (tag_sel & align_pending & {8{accept}});
       end
       if (!spare_valid) begin
         spare_sel <= tag_sel;
+        spare_align <= tag_sel & align_pending;
       end
       spare_valid <= spare_next;
     end
@@ -117,7 +125,7 @@ module guard_ingress (
   wire [5:0] head_groups_used = (head_groups == 6'd0 || head_groups > 6'd48) ? 6'd48 : head_groups;
   wire [3:0] head_prb_last = {1'b0, head_prbs0_used} + {1'b0, head_prbs1_used} - 4'd1;
   wire [3:0] head_symbol_last = head_symbols - 4'd1;
-  wire       head_first = |(head_sel & next_first);
+  wire       head_first = |((head_sel & next_first) | head_align);
 
   // broadcast register
   always @(posedge clk) begin
@@ -142,6 +150,7 @@ module guard_ingress (
   generate
     for (k = 0; k < 8; k = k + 1) begin : carrier
       reg       first;
+      reg       pending;
       reg       step;
       reg       returned;
       reg [2:0] credit;
@@ -156,6 +165,19 @@ module guard_ingress (
       wire symbol_done = prb_done && prb == prb_last;
       wire slot_done = symbol_done && symbol == symbol_last;
 
+      // align command
+      // The mark goes with the first beat accepted after the command rather than to the beat position, because
+      // beats accepted before the command can still wait in the skid buffer for a credit and must keep the old count.
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          pending <= 1'b0;
+        end else if (carrier_align[k]) begin
+          pending <= 1'b1;
+        end else if (accept && tag_sel[k]) begin
+          pending <= 1'b0;
+        end
+      end
+
       // beat position
       // a slot taken with S or P0 + P1 of 0 is one beat long, and every beat is a first beat until the
       // configuration gives the slot a length
@@ -166,7 +188,7 @@ module guard_ingress (
           prb <= 4'd0;
           symbol <= 4'd0;
         end else if (take[k]) begin
-          if (first) begin
+          if (first || head_align[k]) begin
             first <= ~cfg_framed[k];
             subcarrier <= 4'd1;
             prb <= 4'd0;
@@ -185,7 +207,7 @@ module guard_ingress (
       end
 
       always @(posedge clk) begin
-        if (take[k] && first) begin
+        if (take[k] && (first || head_align[k])) begin
           prb_last <= head_prb_last;
           symbol_last <= head_symbol_last;
         end
@@ -229,6 +251,7 @@ module guard_ingress (
       end
 
       assign next_first[k] = first;
+      assign align_pending[k] = pending;
       assign stepping[k] = step;
       assign has_credit[k] = credit_ok;
       assign in_step[k] = step;

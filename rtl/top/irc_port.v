@@ -11,6 +11,7 @@ module irc_port (
   output reg  [3:0]   rsp_slot,
   output reg          tbl_valid,
   output reg  [3:0]   tbl_slot,
+  output reg  [3:0]   tbl_shift,
   output reg  [10:0]  tbl_refresh,
   output reg          rd_req_valid,
   output reg  [5:0]   rd_req_group,
@@ -21,6 +22,7 @@ module irc_port (
   input  wire [3:0]   rd_rsp_slot,
   input  wire         sts_valid,
   input  wire [3:0]   sts_slot,
+  input  wire [3:0]   sts_shift,
   input  wire [10:0]  sts_refresh
 );
 
@@ -39,6 +41,7 @@ module irc_port (
   reg         table_valid;
   reg         table_ready;
   reg [3:0]   table_slot;
+  reg [3:0]   table_shift;
   reg         burst_expect;
   reg [3:0]   burst_left;
   reg         burst_down;
@@ -107,6 +110,7 @@ module irc_port (
       table_valid <= 1'b0;
       table_ready <= 1'b0;
       table_slot <= 4'd0;
+      table_shift <= 4'd0;
       tbl_refresh <= 11'd0;
     end else begin
       beat_valid <= rd_rsp_valid;
@@ -115,6 +119,7 @@ module irc_port (
       table_valid <= sts_valid;
       table_ready <= rd_req_ready;
       table_slot <= sts_slot;
+      table_shift <= sts_shift;
       tbl_refresh <= sts_refresh;
     end
   end
@@ -193,9 +198,11 @@ module irc_port (
     if (!rst_n) begin
       tbl_valid <= 1'b0;
       tbl_slot <= 4'd0;
+      tbl_shift <= 4'd0;
     end else begin
       tbl_valid <= port_up & table_valid;
       tbl_slot <= table_slot;
+      tbl_shift <= table_shift;
     end
   end
 

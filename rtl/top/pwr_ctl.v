@@ -44,7 +44,7 @@ module pwr_ctl (
   end
 
   // local clamp enables
-  // a second copy of each clamp enable is placed beside its partition so that the 156 clamp gates are driven
+  // a second copy of each clamp enable is placed beside its partition so that the 160 clamp gates are driven
   // locally. It adds one edge to the clamp, which still closes before pwr_rst_n can follow pwr_iso.
   always @(posedge clk) begin
     if (!core_reset_n) begin
