@@ -43,6 +43,9 @@ class SlotConfig:
         return self.enable and self.length > 0
 
 
+RESET_REGISTERS = (0x0C3066E0, 0x01000100)
+
+
 def decode_config(cfg0, cfg1):
     groups = (cfg0 >> 16) & 0x3F
     if groups == 0 or groups > MAX_GROUPS:
@@ -78,11 +81,28 @@ def beat_position(config, index):
     return symbol, edge, prb, subcarrier
 
 
+WRITE = "write"
+ALIGN = "align"
+
+
+# A stream item is a beat (tag, data), a register write (WRITE, k, (cfg0, cfg1)) or a CARRIER_ALIGN write
+# (ALIGN, mask), in bus order.
 def frame(beats, registers):
+    registers = list(registers)
     slots = [[] for _ in range(CARRIERS)]
     open_slots = [None] * CARRIERS
 
-    for tag, data in beats:
+    for item in beats:
+        if item[0] == WRITE:
+            registers[item[1]] = item[2]
+            continue
+        if item[0] == ALIGN:
+            for k in range(CARRIERS):
+                if item[1] >> k & 1:
+                    open_slots[k] = None
+            continue
+
+        tag, data = item
         if open_slots[tag] is None:
             config = decode_config(*registers[tag])
 

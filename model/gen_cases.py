@@ -107,6 +107,7 @@ class Carrier:
     slots: int
     decays: tuple = DEFAULT_DECAYS
     shift: int = None
+    start: int = 0
 
     def registers(self, shift):
         return model.encode_config(self.symbols, self.prbs, self.groups, shift, self.decays)
@@ -119,11 +120,17 @@ def carrier_rng(seed, carrier):
     return random.Random(seed * 100 + carrier)
 
 
+# carrier k joins the rotation this many rounds after carrier k - 1, so no two carriers end a slot together
+STAGGER = 20
+
+WEAK_DBFS = 20 * math.log10(200 / FULL_SCALE)
+
+
 def workload():
     carriers = []
     for k in range(model.CARRIERS):
         rng = carrier_rng(1, k)
-        carriers.append(Carrier(2, (6, 6), 48, Scene(rng, -12.0), slots=2, shift=SHARED))
+        carriers.append(Carrier(2, (6, 6), 48, Scene(rng, -12.0), slots=2, shift=SHARED, start=STAGGER * k))
     return carriers
 
 
@@ -191,14 +198,54 @@ def reset():
     return carriers
 
 
+WEAK_SETTINGS = [((6, 6), 48), ((3, 2), 30), ((4, 4), 48), ((2, 6), 40), ((1, 1), 48), ((5, 3), 16), ((6, 1), 8),
+                 ((3, 3), 48)]
+
+
+def weak():
+    carriers = []
+    for k, (prbs, groups) in enumerate(WEAK_SETTINGS):
+        carriers.append(Carrier(2, prbs, groups, Scene(carrier_rng(7, k), WEAK_DBFS), slots=1, shift=0))
+    return carriers
+
+
+def weak2():
+    carriers = []
+    for k, (prbs, groups) in enumerate(WEAK_SETTINGS):
+        carriers.append(Carrier(6, prbs, groups, Scene(carrier_rng(8, k), WEAK_DBFS), slots=1, shift=1 + k % 3))
+    return carriers
+
+
+# even carriers go from 24 groups to 48 and odd ones from 48 to 24, and the guard PRBs, decays and shift change too
+def groups():
+    carriers = []
+    for k in range(model.CARRIERS):
+        carriers.append(Carrier(1, (1, 3), 24 if k % 2 == 0 else 48, Scene(carrier_rng(9, k), -12.0), slots=2,
+                                decays=(0x0C0 + 0x20 * k, 0x100)))
+    return carriers
+
+
+def groups2():
+    carriers = []
+    for k in range(model.CARRIERS):
+        carriers.append(Carrier(1, (3, 1), 48 if k % 2 == 0 else 24, Scene(carrier_rng(10, k), -30.0), slots=1,
+                                decays=(0x100, 0x1A0 - 0x10 * k)))
+    return carriers
+
+
 CASES = {
-    "workload": (workload, "S = 2, P0 = P1 = 6, N = 48, one shift for all carriers, tags in rotation",
-                 "random at -12 dBFS, new samples every slot"),
+    "workload": (workload, "S = 2, P0 = P1 = 6, N = 48, one shift for all carriers, carrier k joins the rotation "
+                 f"{STAGGER} k rounds after carrier 0", "random at -12 dBFS, new samples every slot"),
     "fullscale": (fullscale, "S = 2, P0, P1 and N differ per carrier, shift 0 on carrier 2", "see below"),
     "edges": (edges, "a field at its limit or at a special value on each carrier, see below", "random at -12 dBFS"),
     "edges2": (edges2, "a second setting for every carrier, see below", "random at -12 dBFS"),
     "short": (short, "S = 1, P0 = P1 = 1, N = 48, default decays differ per carrier", "random at -12 dBFS"),
     "reset": (reset, "S = 1, P0 = P1 = 2, N = 48", "random at -12 dBFS"),
+    "weak": (weak, "S = 2, P0, P1 and N as in fullscale, shift 0", "random at -44 dBFS (200 of 32768)"),
+    "weak2": (weak2, "as weak with S = 6 and shift 1, 2 or 3", "random at -44 dBFS, other samples"),
+    "groups": (groups, "S = 1, P0 = 1, P1 = 3, N = 24 on even and 48 on odd carriers", "random at -12 dBFS"),
+    "groups2": (groups2, "S = 1, P0 = 3, P1 = 1, N = 48 on even and 24 on odd carriers, other decays",
+                "random at -30 dBFS"),
 }
 
 
@@ -220,14 +267,17 @@ def smallest_shift(sums):
     raise ValueError("no output shift avoids saturation")
 
 
-def rotate(streams):
+def rotate(streams, starts=None):
+    starts = starts or [0] * len(streams)
     beats = []
     position = [0] * len(streams)
+    rounds = 0
     while any(position[k] < len(stream) for k, stream in enumerate(streams)):
         for k, stream in enumerate(streams):
-            if position[k] < len(stream):
+            if rounds >= starts[k] and position[k] < len(stream):
                 beats.append((k, stream[position[k]]))
                 position[k] += 1
+        rounds += 1
     return beats
 
 
@@ -256,7 +306,7 @@ def build(plan):
 
     # tables from the bus stream
     registers = [carrier.registers(shift) for carrier, shift in zip(carriers, shifts)]
-    beats = rotate(streams)
+    beats = rotate(streams, [carrier.start for carrier in carriers])
     tables = model.carrier_tables(beats, registers)
     for carrier, carrier_tables in zip(carriers, tables):
         if len(carrier_tables) != carrier.slots or None in carrier_tables:
@@ -264,14 +314,88 @@ def build(plan):
     return carriers, registers, beats, tables
 
 
+# alignment after rst_core_n: carriers 0 to 3 carry slots of a site setting from the release on, while the
+# registers still hold their reset values
+ALIGN_SITE = (14, (3, 2))
+ALIGN_GROUPS = (48, 40, 48, 24)
+ALIGN_FIRST = 0x0B
+ALIGN_CUT = 3
+ALIGN_MISSING = 2
+
+
+def build_align():
+    carriers = [Carrier(*ALIGN_SITE, groups, Scene(carrier_rng(11, k), -12.0), slots=3)
+                for k, groups in enumerate(ALIGN_GROUPS)]
+    length = carriers[0].config().length
+    lead = model.decode_config(*model.RESET_REGISTERS).length
+    generated = max(3, -(-(lead + length) // length))
+    slots = [[[model.pack_beat(ports) for ports in carrier.source.ports(carrier.config())] for _ in range(generated)]
+             for carrier in carriers]
+
+    # carrier 2 is never aligned and stops where its own count ends a slot; carrier 3 is cut in its second slot
+    streams = [slot[0] + slot[1] + slot[2] for slot in slots]
+    streams[ALIGN_MISSING] = sum(slots[ALIGN_MISSING], [])[:lead + length]
+    streams[ALIGN_CUT] = slots[ALIGN_CUT][0] + slots[ALIGN_CUT][1][:length // 2] + slots[ALIGN_CUT][2]
+    streams += [[] for _ in range(model.CARRIERS - len(carriers))]
+    beats = rotate(streams)
+
+    # the first command follows every carrier's first slot, the second cuts carrier 3 halfway through its next
+    sent = [0] * model.CARRIERS
+    aligns = []
+    for index, (tag, _) in enumerate(beats):
+        if tag == 0 and sent[0] == length:
+            aligns.append((index, ALIGN_FIRST))
+        if tag == ALIGN_CUT and sent[tag] == length + length // 2:
+            aligns.append((index, 1 << ALIGN_CUT))
+        sent[tag] += 1
+
+    def stream(registers):
+        items = []
+        seen = set()
+        marks = dict(aligns)
+        for index, (tag, data) in enumerate(beats):
+            if index in marks:
+                items.append((model.ALIGN, marks[index]))
+            items.append((tag, data))
+            if tag not in seen:
+                seen.add(tag)
+                items.append((model.WRITE, tag, registers[tag]))
+        return items
+
+    reset = [model.RESET_REGISTERS] * model.CARRIERS
+    registers = [carrier.registers(0) for carrier in carriers] + reset[len(carriers):]
+    framed = model.frame(stream(registers), reset)
+    for k, carrier in enumerate(carriers):
+        sums = [model.interpolate(model.fit_slot(config, data), config.groups)
+                for config, data in framed[k] if config.active]
+        registers[k] = carrier.registers(smallest_shift(sums))
+
+    tables = [[words for words in slot_tables if words is not None]
+              for slot_tables in model.carrier_tables(stream(registers), reset)]
+    if [len(words) for words in tables[:len(carriers)]] != [2, 2, 1, 1]:
+        raise RuntimeError("align framing does not match the plan")
+    for k in (0, 1):
+        config = model.decode_config(*registers[k])
+        if tables[k] != [model.run_slot(config, slots[k][1]), model.run_slot(config, slots[k][2])]:
+            raise RuntimeError("aligned tables differ from the slots as sent")
+    config = model.decode_config(*registers[ALIGN_MISSING])
+    if tables[ALIGN_MISSING][0] == model.run_slot(config, slots[ALIGN_MISSING][1]):
+        raise RuntimeError("the table of the carrier without the command equals the aligned one")
+    return carriers, registers, beats, tables, aligns
+
+
 def write_hex(path, values, digits):
     path.write_text(HEADER + "".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def write_case(directory, registers, beats, tables):
+def write_case(directory, registers, beats, tables, aligns=None):
     directory.mkdir(parents=True, exist_ok=True)
     for stale in directory.glob("*.hex"):
         stale.unlink()
+
+    if aligns is not None:
+        write_hex(directory / "start.hex", [model.RESET_REGISTERS[0]] * model.CARRIERS, 8)
+        write_hex(directory / "align.hex", [len(aligns)] + [index << 8 | mask for index, mask in aligns], 8)
 
     write_hex(directory / "cfg.hex", [word for pair in registers for word in pair], 8)
     write_hex(directory / "beats.hex", [tag << 256 | data for tag, data in beats], 65)
@@ -279,6 +403,11 @@ def write_case(directory, registers, beats, tables):
     for k, slots in enumerate(tables):
         for index, words in enumerate(slots):
             write_hex(directory / f"table_c{k}_s{index}.hex", words, 32)
+
+
+def mostly_zero(words, groups):
+    values = [model.signed(word >> (16 * j), 16) for word in words[:groups * model.QUADS] for j in range(8)]
+    return 4 * sum(1 for value in values if value) < len(values)
 
 
 # readme
@@ -319,6 +448,13 @@ below count from 0 after that comment.
      - 432
      - table of carrier k from slot i of its stream (counted from 0), 32 hex digits. Line 9g+q is the word of
        group g and quad q, and groups at or above the slot's group count are zero.
+   * - start.hex
+     - 8
+     - align case only: line k is the CARRIER_CFG0[k] that frames carrier k's first slot
+   * - align.hex
+     - 1 + n
+     - align case only: line 0 is the number n of CARRIER_ALIGN writes, and each further line holds the beat
+       index in bits 31 to 8 and the written mask in bits 7 to 0
 
 Playback
 --------
@@ -327,7 +463,13 @@ The configuration is fixed for a whole case and must be written before the first
 and its stream ends on a slot boundary, so each complete slot yields one table while the carrier stays in step.
 Because no slot is left open, cases can be played back to back without rst_core_n. Configuration written before
 a carrier's first beat of the next case applies to that carrier from then on (edges followed by edges2, for
-example). When a carrier runs out of beats, the rotation skips it.
+example). When a carrier runs out of beats, the rotation skips it, and a carrier that joins late is skipped
+until its round.
+
+The align case is the exception. It is played after rst_core_n with the registers at their reset values, so
+start.hex frames each carrier's first slot, and cfg.hex is written during that slot. Each CARRIER_ALIGN write is
+made after every beat before its index has been accepted and before the beat at its index is sent. A table
+file then counts only the slots that give a table, so slot i is the carrier's i-th table.
 
 Random data is built per carrier from three interferers with random steering vectors, whose power falls by 0.3 to
 3 dB per PRB away from the downlink edge, plus noise 16 to 24 dB below them. Its level is the mean power of the
@@ -340,6 +482,17 @@ Cases
 {cases}
 
 The reset case is meant for a disturbance in mid-slot, after which the table of the following slot is checked.
+
+The weak cases carry samples of about 200 of 32768 with shift 0 in weak, so the table values are small but not
+zero. weak2 follows with six symbols and another shift on every carrier, which makes its slots long enough to
+read TABLE[k] while the new shift waits for its table. The groups cases are played one after the other, so the
+group count, the guard PRBs, the decays and the shift all change at one slot boundary.
+
+In the align case carriers 0 to 3 carry slots of the site setting given in the table from the release of
+rst_core_n, while the reset configuration frames 2,016 beats. Carriers 0, 1 and 3 are aligned after their
+first slot. Carrier 3 is aligned again halfway through its second slot, which therefore gives no table, and its
+stream goes on with its third. Carrier 2 is never aligned. Its count ends the reset-framed slot at beat 2,016,
+its one table is taken from the slot that follows, and its stream stops there. Carriers 4 to 7 carry no beats.
 
 In the fullscale case, carriers 0 and 4 carry samples of -32768 or 32767 on every port at random, and carrier 7
 carries such a sample on all eight ports at once, so every pair holds the largest products. Ports 0 and 1 of
@@ -377,6 +530,10 @@ def write_readme(directory, summaries):
         carriers, beats = summaries[name]
         slots = sorted({carrier.slots for carrier in carriers})
         rows.append([name, setting_text, data_text, " or ".join(map(str, slots)), f"{len(beats):,}"])
+    symbols, prbs = ALIGN_SITE
+    site = f"S = {symbols}, P0 = {prbs[0]}, P1 = {prbs[1]}, N = {', '.join(map(str, ALIGN_GROUPS))} on carriers 0 to 3"
+    rows.append(["align", f"{site}, first framed by the reset configuration", "random at -12 dBFS", "3, see below",
+                 f"{len(summaries['align'][1]):,}"])
 
     settings = [["carrier", "edges (S, P0, P1, N, decays)", "edges2 (S, P0, P1, N, decays)"]]
     for k, (first, second) in enumerate(zip(summaries["edges"][0], summaries["edges2"][0])):
@@ -397,6 +554,10 @@ def main():
         carriers, registers, beats, tables = build(plan)
         write_case(directory / name, registers, beats, tables)
         summaries[name] = (carriers, beats)
+        if name == "weak":
+            for k, slots in enumerate(tables):
+                if any(mostly_zero(words, model.decode_config(*registers[k]).groups) for words in slots):
+                    raise RuntimeError(f"{name} table of carrier {k} is mostly zero")
 
         shifts = [model.decode_config(*pair).shift for pair in registers]
         slots = [len(carrier_tables) for carrier_tables in tables]
@@ -406,6 +567,11 @@ def main():
                 length = carrier.config().length
                 print(f"  carrier {k}: {length} beats per slot, {length * carrier.slots} in all")
             print(f"  total {len(beats)} beats")
+
+    carriers, registers, beats, tables, aligns = build_align()
+    write_case(directory / "align", registers, beats, tables, aligns)
+    summaries["align"] = (carriers, beats)
+    print(f"align: {len(beats)} beats, tables per carrier {[len(words) for words in tables]}, commands at {aligns}")
 
     write_readme(directory, summaries)
 

@@ -94,6 +94,33 @@ def test_slot():
     check("rest of table", sum(1 for word in words if word), 1)
 
 
+def test_align():
+    site = model.encode_config(1, (1, 0), 1, 0, (0, 0))
+    registers = [model.RESET_REGISTERS] * model.CARRIERS
+    beats = [(2, n) for n in range(2100)]
+
+    # a write takes effect at the next slot, so the reset configuration frames the first 2,016 beats
+    stream = beats[:1] + [(model.WRITE, 2, site)] + beats[1:2040]
+    slots = model.frame(stream, registers)[2]
+    check("misaligned slots", [(config.active, len(data)) for config, data in slots],
+          [(False, 2016), (True, 12), (True, 12)])
+    check("misaligned slot data", slots[1][1], list(range(2016, 2028)))
+
+    # the command starts the next beat as a slot's first
+    stream = beats[:1] + [(model.WRITE, 2, site)] + beats[1:30] + [(model.ALIGN, 0x04)] + beats[30:42]
+    slots = model.frame(stream, registers)[2]
+    check("aligned slot", [data for _, data in slots], [list(range(30, 42))])
+
+    # a slot cut by the command gives nothing, and other carriers keep their count
+    registers[2] = site
+    registers[5] = site
+    stream = [(2, n) for n in range(17)] + [(5, n) for n in range(5)] + [(model.ALIGN, 0x04)]
+    stream += [(5, n) for n in range(5, 12)] + [(2, n) for n in range(17, 29)]
+    tables = model.frame(stream, registers)
+    check("cut slot", [data for _, data in tables[2]], [list(range(12)), list(range(17, 29))])
+    check("carrier left alone", [data for _, data in tables[5]], [list(range(12))])
+
+
 def main():
     tests = [function for name, function in globals().items() if name.startswith("test_")]
     for test in tests:

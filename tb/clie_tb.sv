@@ -4,18 +4,20 @@ module clie_tb;
 
   localparam int CARRIERS = 8;
   localparam int WORDS = 432;
-  localparam int MAX_CASES = 9;
+  localparam int MAX_CASES = 11;
   localparam int MAX_SLOTS = 4;
   localparam int MAX_BEATS = 20000;
   localparam int MAX_SEGMENTS = 32;
   localparam int MAX_TABLES = 1024;
   localparam int MAX_EVENTS = 8;
+  localparam int MAX_ALIGNS = 4;
 
   localparam logic [31:0] CFG0_RESET = 32'h0C30_66E0;
   localparam logic [31:0] CFG1_RESET = 32'h0100_0100;
   localparam logic [31:0] CFG0_MASK = 32'h0F3F_77F1;
   localparam logic [31:0] CFG1_MASK = 32'h0FFF_0FFF;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_ALIGN = 8'h12;
   localparam logic [7:0] ADDR_TABLE = 8'h18;
   localparam logic [7:0] ADDR_ID = 8'h20;
 
@@ -183,12 +185,17 @@ module clie_tb;
   logic [31:0] case_cfg0 [MAX_CASES][CARRIERS];
   logic [31:0] case_cfg1 [MAX_CASES][CARRIERS];
   bit case_blind [MAX_CASES];
+  int case_aligns [MAX_CASES];
+  int case_align_index [MAX_CASES][MAX_ALIGNS];
+  logic [7:0] case_align_mask [MAX_CASES][MAX_ALIGNS];
   logic [259:0] beat_mem [MAX_BEATS];
   int beat_slot [MAX_BEATS];
   int beat_pos [MAX_BEATS];
   logic [127:0] table_mem [MAX_CASES * CARRIERS * MAX_SLOTS * WORDS];
   logic [31:0] info_file [9];
   logic [31:0] cfg_file [16];
+  logic [31:0] start_file [8];
+  logic [31:0] align_file [1 + MAX_ALIGNS];
   string path_list [3] = '{"info.hex", "cfg.hex", "beats.hex"};
 
   function automatic int prbs(input logic [2:0] field);
@@ -256,7 +263,17 @@ module clie_tb;
     int count [CARRIERS];
     int k;
     int p;
+    int next_align;
     int length;
+    bit framed_start;
+    logic [31:0] first_cfg0 [CARRIERS];
+    logic [31:0] cfg0;
+    bit slot_open [CARRIERS];
+    bit enabled_of [CARRIERS];
+    int raw_slot [CARRIERS];
+    int slot_length_of [CARRIERS];
+    int tables_framed [CARRIERS];
+    int slot_table [CARRIERS][$];
 
     dir = {case_root, "/", name};
     foreach (count[i]) count[i] = 0;
@@ -292,19 +309,64 @@ module clie_tb;
     for (int i = base; i < base + case_beats[c]; i++) beat_mem[i][258:256] = 3'(int'(beat_mem[i][258:256]) + rotation);
     if (group > 1) regroup(base, case_beats[c], group);
 
-    // frame every beat as the top will
+    // a case played after rst_core_n frames each carrier's first slot with the registers it finds
+    framed_start = file_exists({dir, "/start.hex"});
+    if (framed_start) $readmemh({dir, "/start.hex"}, start_file);
+    for (k = 0; k < CARRIERS; k++) begin
+      p = (k + rotation) % CARRIERS;
+      first_cfg0[p] = framed_start ? start_file[k] : case_cfg0[c][p];
+    end
+    case_aligns[c] = 0;
+    if (file_exists({dir, "/align.hex"})) begin
+      foreach (align_file[i]) align_file[i] = '0;
+      $readmemh({dir, "/align.hex"}, align_file);
+      if (align_file[0] > MAX_ALIGNS) fail($sformatf("case %s has %0d CARRIER_ALIGN writes", name, align_file[0]));
+      case_aligns[c] = int'(align_file[0]);
+      for (int j = 0; j < case_aligns[c]; j++) begin
+        case_align_index[c][j] = int'(align_file[1 + j][31:8]);
+        case_align_mask[c][j] = 8'((16'(align_file[1 + j][7:0]) << rotation) | (16'(align_file[1 + j][7:0]) >> (8 - rotation)));
+      end
+    end
+
+    // frame every beat as the top will; a slot gives a table when it is enabled and complete
+    foreach (tables_framed[i]) tables_framed[i] = 0;
+    for (k = 0; k < CARRIERS; k++) begin
+      slot_open[k] = 1'b0;
+      raw_slot[k] = -1;
+      slot_table[k].delete();
+    end
+    next_align = 0;
     for (int i = base; i < base + case_beats[c]; i++) begin
+      while (next_align < case_aligns[c] && case_align_index[c][next_align] == i - base) begin
+        for (k = 0; k < CARRIERS; k++) if (case_align_mask[c][next_align][k]) slot_open[k] = 1'b0;
+        next_align++;
+      end
       if (beat_mem[i][259]) fail($sformatf("case %s beat %0d has bit 259 set", name, i - base));
       k = int'(beat_mem[i][258:256]);
-      length = slot_beats(case_cfg0[c][k]);
-      if (length == 0) fail($sformatf("case %s has beats for carrier %0d, which frames no slot", name, k));
-      beat_slot[i] = count[k] / length;
-      beat_pos[i] = count[k] % length;
+      if (!slot_open[k]) begin
+        cfg0 = raw_slot[k] < 0 ? first_cfg0[k] : case_cfg0[c][k];
+        length = slot_beats(cfg0);
+        if (length == 0) fail($sformatf("case %s has beats for carrier %0d, which frames no slot", name, k));
+        slot_open[k] = 1'b1;
+        raw_slot[k]++;
+        count[k] = 0;
+        slot_length_of[k] = length;
+        slot_table[k].push_back(-1);
+        enabled_of[k] = cfg0[0];
+      end
+      beat_slot[i] = raw_slot[k];
+      beat_pos[i] = count[k];
       count[k]++;
+      if (count[k] == slot_length_of[k]) begin
+        slot_open[k] = 1'b0;
+        if (enabled_of[k]) slot_table[k][raw_slot[k]] = tables_framed[k]++;
+      end
     end
+    if (next_align != case_aligns[c]) fail($sformatf("case %s has a CARRIER_ALIGN write past its last beat", name));
+    for (int i = base; i < base + case_beats[c]; i++) beat_slot[i] = slot_table[int'(beat_mem[i][258:256])][beat_slot[i]];
     for (k = 0; k < CARRIERS; k++) begin
-      if (count[k] != case_slots[c][k] * slot_beats(case_cfg0[c][k])) begin
-        fail($sformatf("case %s carrier %0d has %0d beats for %0d slots", name, k, count[k], case_slots[c][k]));
+      if (tables_framed[k] != case_slots[c][k] || (!framed_start && slot_open[k])) begin
+        fail($sformatf("case %s carrier %0d frames %0d tables for %0d slots", name, k, tables_framed[k], case_slots[c][k]));
       end
     end
     beats_loaded = base + case_beats[c];
@@ -325,6 +387,7 @@ module clie_tb;
     length = slot_beats(cfg0);
     case_names[c] = "blind";
     case_blind[c] = 1'b1;
+    case_aligns[c] = 0;
     case_base[c] = base;
     case_beats[c] = CARRIERS * length;
     foreach (taken[i]) taken[i] = 0;
@@ -360,6 +423,9 @@ module clie_tb;
   int stall_percent = 0;
   int presented_index = 0;
   int beats_accepted = 0;
+  int align_next = 0;
+  bit align_due = 1'b0;
+  int aligns_made = 0;
 
   function automatic bit stream_done();
     return segment_now >= segments;
@@ -385,6 +451,9 @@ module clie_tb;
   int slots_started [CARRIERS];
   int last_release [CARRIERS];
   int last_first [CARRIERS];
+  int last_beat_edge [CARRIERS];
+  int last_case_of [CARRIERS];
+  int case_gap [CARRIERS];
 
   int pend_case [CARRIERS][8];
   int pend_slot [CARRIERS][8];
@@ -397,6 +466,7 @@ module clie_tb;
   int shown_slot [CARRIERS];
   int shown_edge [CARRIERS];
   int current_table [CARRIERS];
+  int prev_table [CARRIERS];
   int table_of [CARRIERS][16];
   int first_edge_of [CARRIERS][16];
   int quiet_until [CARRIERS];
@@ -407,6 +477,7 @@ module clie_tb;
   int tbl_slot [MAX_TABLES];
   int tbl_groups [MAX_TABLES];
   int tbl_edge [MAX_TABLES];
+  int tbl_count [MAX_TABLES];
   realtime tbl_time [MAX_TABLES];
   logic [63:0] tbl_read [MAX_TABLES];
   logic [63:0] tbl_probe [MAX_TABLES];
@@ -493,8 +564,13 @@ module clie_tb;
   int bursts_since_table [CARRIERS];
   bit event_hit [2][16];
 
+  // groups answered against the served table where the configured count says otherwise
+  logic [63:0] served_miss [CARRIERS] = '{default: '0};
+  logic [63:0] served_data [CARRIERS] = '{default: '0};
+
   // figures
   int table_latency_max = 0;
+  int round_start_index = -1;
   int round_end_index = -1;
   int round_first_edge = -1;
   int round_last_edge = -1;
@@ -516,6 +592,9 @@ module clie_tb;
       slots_started[k] = 0;
       last_release[k] = -100;
       last_first[k] = -100;
+      last_beat_edge[k] = -100;
+      last_case_of[k] = -1;
+      case_gap[k] = -1;
       pend_head[k] = 0;
       pend_count[k] = 0;
       tables_seen[k] = 0;
@@ -523,6 +602,7 @@ module clie_tb;
       shown_slot[k] = 0;
       shown_edge[k] = -100;
       current_table[k] = -1;
+      prev_table[k] = -1;
       quiet_until[k] = 0;
       table_latency_last[k] = -1;
       for (int s = 0; s < 16; s++) begin
@@ -561,6 +641,7 @@ module clie_tb;
     shown_valid[k] = 1'b0;
     if (current_table[k] >= 0) tbl_cut[current_table[k]] = 1'b1;
     current_table[k] = -1;
+    prev_table[k] = -1;
   endfunction
 
   function automatic void build_sequence(input int k, input int groups);
@@ -568,6 +649,7 @@ module clie_tb;
     n = 0;
     for (int g = 0; g < groups; g++) sequence_groups[k][n++] = g;
     sequence_groups[k][n++] = groups;
+    if (groups < 30) sequence_groups[k][n++] = 30;
     if (groups < 48) sequence_groups[k][n++] = 48;
     if (groups < 63) sequence_groups[k][n++] = 63;
     sequence_length[k] = n;
@@ -595,6 +677,7 @@ module clie_tb;
     tbl_slot[t] = pend_slot[k][head];
     tbl_groups[t] = group_count(case_cfg0[pend_case[k][head]][k]);
     tbl_edge[t] = e;
+    tbl_count[t] = slot;
     tbl_time[t] = $realtime;
     tbl_read[t] = '0;
     tbl_probe[t] = '0;
@@ -603,6 +686,7 @@ module clie_tb;
     if (table_latency_last[k] > table_latency_max) table_latency_max = table_latency_last[k];
     pend_head[k] = (head + 1) % 8;
     pend_count[k]--;
+    prev_table[k] = current_table[k];
     current_table[k] = t;
     table_of[k][slot] = t;
     first_edge_of[k][slot] = e;
@@ -621,6 +705,8 @@ module clie_tb;
     int c;
     c = segment_case[segment_now];
     if (pos[k] == 0) begin
+      if (c != last_case_of[k]) case_gap[k] = e - last_beat_edge[k];
+      last_case_of[k] = c;
       if (cfg_busy[k] || !cfg_known[k]) fail($sformatf("bench: carrier %0d starts a slot while its configuration is unknown", k));
       slot_length[k] = slot_beats(cfg0_now[k]);
       if (slot_length[k] == 0) fail($sformatf("bench: beat for carrier %0d, whose configuration frames no slot", k));
@@ -641,9 +727,12 @@ module clie_tb;
     end else if (cfg_busy[k] && pos[k] + 1 == slot_length[k]) begin
       fail($sformatf("bench: carrier %0d ends a slot while its configuration is being written", k));
     end
+    last_beat_edge[k] = e;
     pos[k]++;
     if (pos[k] == slot_length[k]) begin
-      if (tracked[k]) begin
+      if (tracked[k] && slot_index[k] < 0) begin
+        fail($sformatf("bench: carrier %0d completes a slot for which case %s has no table", k, case_names[slot_case[k]]));
+      end else if (tracked[k]) begin
         if (pend_count[k] == 8) fail($sformatf("carrier %0d has eight slots waiting for their tables", k));
         pend_case[k][(pend_head[k] + pend_count[k]) % 8] = slot_case[k];
         pend_slot[k][(pend_head[k] + pend_count[k]) % 8] = slot_index[k];
@@ -746,7 +835,7 @@ module clie_tb;
     if (gb_valid && s_gb_ready) begin
       k = int'(gb_tag);
       beats_accepted++;
-      if (presented_index == case_base[0] && round_first_edge < 0) round_first_edge = e;
+      if (presented_index == round_start_index && round_first_edge < 0) round_first_edge = e;
       if (presented_index == round_end_index && round_last_edge < 0) round_last_edge = e;
       if (s_core) track_beat(k, presented_index, e);
     end
@@ -821,12 +910,16 @@ module clie_tb;
   function automatic void retire_burst(input int k);
     int j;
     int t;
+    int configured;
     j = b_head[k];
     if (b_beats[k][j] == 9 && !b_tail[k][j] && b_slot[k][j] >= 0) begin
       t = table_of[k][b_slot[k][j]];
+      configured = group_count(cfg0_now[k]);
       if (t >= 0) begin
         if (b_group[k][j] < tbl_groups[t]) tbl_read[t][b_group[k][j]] = 1'b1;
         else tbl_probe[t][b_group[k][j]] = 1'b1;
+        if (b_group[k][j] < tbl_groups[t] && b_group[k][j] >= configured) served_data[k][b_group[k][j]] = 1'b1;
+        if (b_group[k][j] >= tbl_groups[t] && b_group[k][j] < configured) served_miss[k][b_group[k][j]] = 1'b1;
       end
     end
     if (b_tail[k][j]) bursts_status2++;
@@ -963,6 +1056,7 @@ module clie_tb;
     if (stream_rewind) begin
       segment_now = 0;
       segment_beat = 0;
+      align_next = 0;
       stream_rewind = 1'b0;
       gb_valid <= #(drive_delay) 1'b0;
       return;
@@ -972,10 +1066,16 @@ module clie_tb;
       if (segment_beat == case_beats[segment_case[segment_now]]) begin
         segment_beat = 0;
         segment_now++;
+        align_next = 0;
         if (segment_now == segments && stream_repeat) segment_now = 0;
       end
     end
     if (gb_valid && !accepted) return;
+    if (stream_on && !stream_hold && !stream_done() && align_next < case_aligns[segment_case[segment_now]] &&
+        segment_beat == case_align_index[segment_case[segment_now]][align_next]) begin
+      stream_hold = 1'b1;
+      align_due = 1'b1;
+    end
     if (stream_on && !stream_hold && !stream_done() && $urandom_range(99) >= stall_percent) begin
       index = stream_index();
       presented_index = index;
@@ -1237,6 +1337,8 @@ module clie_tb;
     end
     segment_now = 0;
     segment_beat = 0;
+    align_next = 0;
+    align_due = 1'b0;
     stream_hold = 1'b0;
     stream_on = 1'b1;
   endtask
@@ -1274,8 +1376,8 @@ module clie_tb;
     wait_edges(8);
     reg_read_word(ADDR_TABLE + 8'(k), word);
     if (tables_seen[k] != seen || !shown_valid[k] || t < 0) return;
-    if (word[0] !== 1'b1 || word[7:4] != 4'(shown_slot[k]) || (word & 32'hF800_FF0E) != 0) begin
-      fail($sformatf("TABLE[%0d] reads %h with slot count %0d shown", k, word, shown_slot[k]));
+    if (word[0] !== 1'b1 || word[7:4] != 4'(shown_slot[k]) || word[11:8] != table_shift(t) || (word & 32'hF800_F00E) != 0) begin
+      fail($sformatf("TABLE[%0d] reads %h with slot count %0d and shift %0d shown", k, word, shown_slot[k], table_shift(t)));
     end
     groups = tbl_groups[t];
     widest = prbs(case_cfg0[tbl_case[t]][k][10:8]);
@@ -1293,12 +1395,82 @@ module clie_tb;
     end
   endtask
 
+  function automatic logic [3:0] table_shift(input int t);
+    return case_cfg0[tbl_case[t]][tbl_carrier[t]][27:24];
+  endfunction
+
+  // TABLE[k] at any time must name a table shown during the read, with that table's own shift. The register
+  // path may lag irc_tbl_slot by a few edges, so the table before is accepted just after a swap.
+  bit poll_tables = 1'b0;
+  int poll_next = 0;
+  int polls_old_shift [CARRIERS] = '{default: 0};
+
+  task automatic poll_table_register();
+    logic [31:0] word;
+    int k;
+    int start;
+    int first;
+    int now;
+    int earlier;
+    bit named;
+    k = poll_next;
+    for (int n = 0; n < CARRIERS; n++) begin
+      int j;
+      j = (poll_next + n) % CARRIERS;
+      if (current_table[j] >= 0 && table_shift(current_table[j]) != cfg0_now[j][27:24]) begin
+        k = j;
+        break;
+      end
+    end
+    poll_next = (k + 1) % CARRIERS;
+    start = edge_count;
+    first = tables_total;
+    now = current_table[k];
+    earlier = prev_table[k];
+    reg_read_word(ADDR_TABLE + 8'(k), word);
+    wait_edges(8);
+    if (now < 0 || quiet_until[k] >= start - 8 || current_table[k] < 0) return;
+    named = 1'b0;
+    for (int t = first; t < tables_total; t++) begin
+      if (tbl_carrier[t] == k && word[7:4] == 4'(tbl_count[t]) && word[11:8] == table_shift(t)) named = 1'b1;
+    end
+    if (word[7:4] == 4'(tbl_count[now]) && word[11:8] == table_shift(now)) named = 1'b1;
+    if (earlier >= 0 && start - tbl_edge[now] <= 8 && word[7:4] == 4'(tbl_count[earlier]) && word[11:8] == table_shift(earlier)) begin
+      named = 1'b1;
+    end
+    if (word[0] !== 1'b1 || !named) fail($sformatf("TABLE[%0d] reads %h, which names no table shown during the read", k, word));
+    else if (word[11:8] != cfg0_now[k][27:24]) polls_old_shift[k]++;
+  endtask
+
+  // CARRIER_ALIGN with the stream held, so no beat of these carriers is accepted during the transfer
+  task automatic align_carriers(input logic [7:0] mask);
+    reg_write_word(ADDR_ALIGN, {24'd0, mask});
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (mask[k]) begin
+        pos[k] = 0;
+        tracked[k] = 1'b0;
+      end
+    end
+  endtask
+
+  // the stream stops before a beat that the case aligns, and goes on after the write
+  task automatic serve_align();
+    if (!align_due) return;
+    align_carriers(case_align_mask[segment_case[segment_now]][align_next]);
+    align_next++;
+    aligns_made++;
+    align_due = 1'b0;
+    stream_hold = 1'b0;
+  endtask
+
   // the stream ends, every slot has its table and every table has been read
   task automatic drain(input int limit);
     int start;
     start = edge_count;
     while (!(stream_done() && !gb_valid && tables_settled())) begin
       check_new_tables();
+      serve_align();
+      if (poll_tables) poll_table_register();
       @(core_step);
       if (edge_count - start > limit) begin
         for (int k = 0; k < CARRIERS; k++) begin
@@ -1435,12 +1607,37 @@ module clie_tb;
     int start_edge;
     int end_edge;
     realtime period_measured;
+    int first_beat [CARRIERS];
+    int last_beat [CARRIERS];
+    int boundary [CARRIERS];
+    int k;
 
     load_case(case_or("workload"));
-    for (int i = 0; i < case_beats[0]; i++) begin
-      if (beat_slot[i] == 0) round_end_index = i;
+    edge_limit = 30000;
+
+    // The rate is taken while all eight carriers are in rotation, from the first beat of the last carrier to join
+    // to the last beat of the first to leave. Their slot phases differ, so every slot boundary falls inside.
+    foreach (first_beat[i]) begin
+      first_beat[i] = -1;
+      boundary[i] = -1;
     end
-    edge_limit = 20000;
+    for (int i = 0; i < case_beats[0]; i++) begin
+      k = int'(beat_mem[i][258:256]);
+      if (first_beat[k] < 0) first_beat[k] = i;
+      last_beat[k] = i;
+      if (beat_slot[i] == 1 && beat_pos[i] == 0) boundary[k] = i;
+    end
+    round_start_index = first_beat[0];
+    round_end_index = last_beat[0];
+    for (k = 0; k < CARRIERS; k++) begin
+      if (first_beat[k] > round_start_index) round_start_index = first_beat[k];
+      if (last_beat[k] < round_end_index) round_end_index = last_beat[k];
+    end
+    for (k = 0; k < CARRIERS; k++) begin
+      if (boundary[k] <= round_start_index || boundary[k] > round_end_index) begin
+        fail($sformatf("bench: the rate window misses the slot boundary of carrier %0d", k));
+      end
+    end
 
     // the combiner holds every request valid from reset on
     req_mode = REQ_STREAM;
@@ -1450,16 +1647,16 @@ module clie_tb;
     wait_first_tables();
     for (int k = 0; k < CARRIERS; k++) begin
       reg_read_word(ADDR_TABLE + 8'(k), word);
-      if (word[0] !== 1'b1 || word[7:4] != 4'd1 || int'(word[26:16]) != refresh_cycles(48) || (word & 32'hF800_FF0E) != 0) begin
-        fail($sformatf("TABLE[%0d] reads %h with %0d lanes", k, word, lanes));
+      if (word[0] !== 1'b1 || word[7:4] != 4'd1 || word[11:8] != case_cfg0[0][k][27:24] || int'(word[26:16]) != refresh_cycles(48) ||
+          (word & 32'hF800_F00E) != 0) begin
+        fail($sformatf("TABLE[%0d] reads %h with %0d lanes and shift %0d", k, word, lanes, case_cfg0[0][k][27:24]));
       end
     end
 
-    drain(12000);
+    drain(24000);
     for (int k = 0; k < CARRIERS; k++) check_table_count(k, 2);
 
-    rate = 1000 * (round_end_index + 1) / (round_last_edge - round_first_edge + 1);
-    if (rate < 800) fail($sformatf("the guard bus takes %0d beats per 1,000 cycles", rate));
+    rate = 1000 * (round_end_index - round_start_index + 1) / (round_last_edge - round_first_edge + 1);
 
     // peak: every partition refreshes its second table while all ports read
     t_first = 1 << 30;
@@ -1472,8 +1669,9 @@ module clie_tb;
     end
     start_edge = t_last - refresh_cycles(48) + 16;
     end_edge = t_first - 16;
-    if (end_edge <= start_edge) fail("the refreshes of the second slot do not overlap");
     period_measured = (edge_thousand_time - edge_one_time) / 1000.0;
+    $display("rate window: beats %0d to %0d at edges %0d to %0d, peak window: edges %0d to %0d", round_start_index, round_end_index,
+             round_first_edge, round_last_edge, start_edge, end_edge);
 
     $display("FIGURE guard_beats_per_kcycle %0d", rate);
     $display("FIGURE read_latency_cycles %0d", latency);
@@ -1482,13 +1680,17 @@ module clie_tb;
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE peak_start_ns %0d", $rtoi(edge_one_time + (start_edge - 1) * period_measured));
     $display("FIGURE peak_end_ns %0d", $rtoi(edge_one_time + (end_edge - 1) * period_measured));
+    if (rate < 800) fail($sformatf("the guard bus takes %0d beats per 1,000 cycles", rate));
+    if (end_edge <= start_edge) fail("the refreshes of the second slot do not overlap");
   endtask
 
-  // runs of four beats, then turned carriers with limited fields
+  // runs of four beats, then turned carriers with limited fields, then weak samples at shift 0 and a shift change
   task automatic test_fullscale();
     load_case(case_or("fullscale"), 0, 4);
     load_case(case_or("fullscale"), 7);
-    edge_limit = 40000;
+    load_case("weak");
+    load_case("weak2");
+    edge_limit = 60000;
     watch_table_register = 1'b1;
     req_mode = REQ_STREAM;
     start_tables(0);
@@ -1503,16 +1705,34 @@ module clie_tb;
     start_stream(1, -1, 1);
     drain(15000);
     for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[1][k]);
+
+    // TABLE[k] is read all along, so it is seen to keep the old shift while the new one waits for its table
+    core_reset(edge_count + 2, 32);
+    program_case(2);
+    poll_tables = 1'b1;
+    pair_pass(2);
+    poll_tables = 1'b0;
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (polls_old_shift[k] == 0) fail($sformatf("TABLE[%0d] was not read while a new shift waited for its table", k));
+    end
   endtask
 
-  // the second setting is written during each carrier's last slot of the first case
-  task automatic edges_pass(input int c);
+  // The second setting is written during each carrier's last slot of the first case, and no register is read
+  // until every carrier has its write, because a short slot could end meanwhile. With served set, every
+  // carrier must have been asked, between the write and the new table, for the groups that the served table and
+  // the new count answer differently, and its next slot must start right after its last one.
+  task automatic pair_pass(input int c, input bit served = 1'b0);
     logic [7:0] written;
     int groups;
     int first_table;
     int started [CARRIERS];
+    int seen [CARRIERS];
+    int old_groups;
+    int new_groups;
+    int widest_gap;
     first_table = tables_total;
     foreach (started[k]) started[k] = slots_started[k];
+    foreach (seen[k]) seen[k] = tables_seen[k];
     req_mode = REQ_STREAM;
     start_stream(c, c + 1, 1);
 
@@ -1524,16 +1744,21 @@ module clie_tb;
           reg_write_word(8'h08 + 8'(k), case_cfg1[c + 1][k]);
           reg_write_word(8'(k), case_cfg0[c + 1][k]);
           if (slots_started[k] - started[k] != case_slots[c][k]) fail($sformatf("bench: carrier %0d left its slot during the write", k));
+          served_miss[k] = '0;
+          served_data[k] = '0;
           stream_hold = 1'b0;
           written[k] = 1'b1;
         end
       end
-      check_new_tables();
       @(core_step);
     end
 
     drain(20000);
-    for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[c][k] + case_slots[c + 1][k]);
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (tables_seen[k] - seen[k] != case_slots[c][k] + case_slots[c + 1][k]) begin
+        fail($sformatf("carrier %0d shows %0d tables, expected %0d", k, tables_seen[k] - seen[k], case_slots[c][k] + case_slots[c + 1][k]));
+      end
+    end
 
     // requests past the group count: the first group past N, 48 and 63
     for (int t = first_table; t < tables_total; t++) begin
@@ -1542,6 +1767,24 @@ module clie_tb;
         fail($sformatf("table of carrier %0d slot %0d lacks a read past its %0d groups", tbl_carrier[t], tbl_slot[t], groups));
       end
     end
+    if (!served) return;
+
+    widest_gap = 0;
+    for (int k = 0; k < CARRIERS; k++) begin
+      old_groups = group_count(case_cfg0[c][k]);
+      new_groups = group_count(case_cfg0[c + 1][k]);
+      if (case_gap[k] > widest_gap) widest_gap = case_gap[k];
+      if (case_gap[k] < 0 || case_gap[k] > 24) begin
+        fail($sformatf("bench: carrier %0d starts case %s %0d edges after its last beat", k, case_names[c + 1], case_gap[k]));
+      end
+      for (int g = 0; g < 64; g++) begin
+        if ((g == old_groups || (g == 30 && old_groups < 30)) && g < new_groups && !served_miss[k][g] ||
+            g >= new_groups && g < old_groups && !served_data[k][g]) begin
+          fail($sformatf("port %0d was not asked for group %0d between %0d and %0d groups", k, g, old_groups, new_groups));
+        end
+      end
+    end
+    $display("case %s starts at most %0d edges after the last beat of case %s", case_names[c + 1], widest_gap, case_names[c]);
   endtask
 
   // four turns of the carriers
@@ -1554,11 +1797,11 @@ module clie_tb;
     edge_limit = 150000;
     watch_table_register = 1'b1;
     start_tables(0);
-    edges_pass(0);
+    pair_pass(0);
     for (int c = 2; c < 8; c += 2) begin
       core_reset(edge_count + 2, 32);
       program_case(c);
-      edges_pass(c);
+      pair_pass(c);
     end
   endtask
 
@@ -1573,7 +1816,7 @@ module clie_tb;
 
     load_case(case_or("short"));
     for (int r = 1; r < CARRIERS; r++) load_case(case_or("short"), r);
-    edge_limit = 80000;
+    edge_limit = 100000;
     power_up();
 
     // reset values
@@ -1612,6 +1855,8 @@ module clie_tb;
     reg_expect(ADDR_STATUS, '0, '1, "status after writes");
     reg_expect(ADDR_TABLE + 8'd3, '0, '1, "read-only register");
     reg_expect(ADDR_ID, {28'h434_C491, 4'(lanes)}, '1, "identity");
+    align_carriers(8'hFF);
+    reg_expect(ADDR_ALIGN, '0, '1, "write-only CARRIER_ALIGN");
     for (int k = 0; k < CARRIERS; k++) begin
       reg_expect(8'(k), CFG0_RESET & ~32'h1, '1, "configuration after unused writes");
       reg_expect(8'h08 + 8'(k), CFG1_RESET, '1, "configuration after unused writes");
@@ -1625,7 +1870,8 @@ module clie_tb;
     drain(8000);
     for (int k = 0; k < CARRIERS; k++) begin
       check_table_count(k, 1);
-      reg_expect(ADDR_TABLE + 8'(k), {5'd0, 11'(refresh_cycles(group_count(case_cfg0[0][k]))), 8'd0, 4'd1, 4'd1}, '1, "TABLE after one slot");
+      word = {5'd0, 11'(refresh_cycles(group_count(case_cfg0[0][k]))), 4'd0, case_cfg0[0][k][27:24], 4'd1, 4'd1};
+      reg_expect(ADDR_TABLE + 8'(k), word, '1, "TABLE after one slot");
     end
     reg_expect(ADDR_STATUS, 32'hFF00_00FF, '1, "status after one slot");
 
@@ -1636,8 +1882,8 @@ module clie_tb;
     down = 8'h14;
     status = {~down, 8'h14, 8'h04, ~down};
     reg_expect(ADDR_STATUS, status, '1, "status with partitions 2 and 4 down");
-    reg_expect(ADDR_TABLE + 8'd2, '0, 32'h0000_00F1, "TABLE of a partition in reset");
-    reg_expect(ADDR_TABLE + 8'd4, '0, 32'h0000_00F1, "TABLE of a partition in reset");
+    reg_expect(ADDR_TABLE + 8'd2, '0, 32'h0000_0FF1, "TABLE of a partition in reset");
+    reg_expect(ADDR_TABLE + 8'd4, '0, 32'h0000_0FF1, "TABLE of a partition in reset");
     while (edge_count < rst_off_at[2] + 4) @(core_step);
     reg_expect(ADDR_STATUS, {~down, 8'h00, 8'h00, ~down}, '1, "status after partitions 2 and 4 return");
 
@@ -1645,7 +1891,7 @@ module clie_tb;
     reg_write_word(8'd6, case_cfg0[0][6] & ~32'h1);
     reg_expect(ADDR_STATUS, {~down & 8'hBF, 8'h00, 8'h00, ~down}, '1, "status with carrier 6 disabled");
     wait_edges(200);
-    reg_expect(ADDR_TABLE + 8'd6, 32'h0000_0011, 32'h0000_00F1, "TABLE of a disabled carrier");
+    reg_expect(ADDR_TABLE + 8'd6, {20'd0, case_cfg0[0][6][27:24], 8'h11}, 32'h0000_0FF1, "TABLE of a disabled carrier");
 
     // every turn of the short case, back to back
     // Each setting is written during the slot before it, so the next setting is on the partition pins before
@@ -1675,6 +1921,13 @@ module clie_tb;
       @(core_step);
     end
     drain(20000);
+
+    // 24 groups to 48 and back at one slot boundary, with the guard PRBs, decays and shift changed as well
+    load_case("groups");
+    load_case("groups2");
+    watch_table_register = 1'b1;
+    program_case(cases - 2);
+    pair_pass(cases - 2, 1'b1);
   endtask
 
   task automatic test_swap();
@@ -1728,7 +1981,7 @@ module clie_tb;
     power_cycle(6, edge_count + 2, 400);
     wait_edges(40);
     reg_expect(ADDR_STATUS, 32'h0040_4000, 32'h4040_4040, "status with partition 6 down");
-    reg_expect(ADDR_TABLE + 8'd6, '0, 32'h0000_00F1, "TABLE of a partition in reset");
+    reg_expect(ADDR_TABLE + 8'd6, '0, 32'h0000_0FF1, "TABLE of a partition in reset");
 
     drain(30000);
     for (int k = 0; k < CARRIERS; k++) begin
@@ -1793,7 +2046,8 @@ module clie_tb;
     logic [31:0] second;
     int taken;
     load_case(case_or("reset"));
-    edge_limit = 160000;
+    load_case("align");
+    edge_limit = 220000;
     power_up();
     read_identity();
 
@@ -1849,6 +2103,43 @@ module clie_tb;
     program_case(0);
     start_stream(0, -1, 1);
     drain(20000);
+    test_align(1);
+  endtask
+
+  // The site's slots start at the release of rst_core_n while the registers hold their reset values. Its
+  // configuration is written during the first slot, and the case's CARRIER_ALIGN writes follow.
+  task automatic test_align(input int c);
+    int started [CARRIERS];
+    bit sends [CARRIERS];
+    int made;
+    made = aligns_made;
+    foreach (sends[k]) sends[k] = 1'b0;
+    for (int i = case_base[c]; i < case_base[c] + case_beats[c]; i++) sends[int'(beat_mem[i][258:256])] = 1'b1;
+    stream_hold = 1'b1;
+    while (gb_valid) @(core_step);
+    core_reset(edge_count + 2, 32);
+    req_mode = REQ_STREAM;
+    foreach (started[k]) started[k] = slots_started[k];
+    start_stream(c, -1, 1);
+    for (int k = 0; k < CARRIERS; k++) begin
+      while (sends[k] && slots_started[k] == started[k]) @(core_step);
+    end
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (!sends[k]) continue;
+      if (slots_started[k] - started[k] != 1 || pos[k] == 0) fail($sformatf("bench: carrier %0d is not in its first slot", k));
+      reg_write_word(8'h08 + 8'(k), case_cfg1[c][k]);
+      reg_write_word(8'(k), case_cfg0[c][k]);
+    end
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (sends[k] && slots_started[k] - started[k] != 1) begin
+        fail($sformatf("bench: carrier %0d left its first slot before it was configured", k));
+      end
+    end
+    drain(60000);
+    if (aligns_made - made != case_aligns[c]) begin
+      fail($sformatf("bench: %0d of %0d CARRIER_ALIGN writes made", aligns_made - made, case_aligns[c]));
+    end
+    for (int k = 0; k < CARRIERS; k++) check_table_count(k, case_slots[c][k]);
   endtask
 
   // rst_reg_n at a clk_reg edge of a transfer; the master drops its request one edge later

@@ -1,0 +1,55 @@
+GATE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+GATE_ROOT := $(abspath $(GATE_DIR)/../..)
+
+GATE_PYTHON ?= python3
+GATE_BUILD ?= $(GATE_ROOT)/build/gate
+GATE_FLOW ?= $(or $(FLOW_BUILD),$(GATE_ROOT)/build/flow)
+GATE_PART_NETLIST ?= $(GATE_FLOW)/clie_part/final.v
+GATE_TOP_NETLIST ?= $(GATE_FLOW)/clie_top/final.v
+GATE_PART_CHAINS ?= $(GATE_FLOW)/clie_part/chains.rpt
+GATE_TOP_CHAINS ?= $(GATE_FLOW)/clie_top/chains.rpt
+GATE_PART_TIMEOUT ?= 1200
+GATE_TOP_TIMEOUT ?= 5400
+
+.PHONY: scan-shift-part scan-shift-top scan-shift-part-bad power-up-part power-up-top power-up-bad
+
+# scan shift, test_mode and scan_en high, at 100 MHz
+scan-shift-part:
+	$(GATE_PYTHON) $(GATE_DIR)/scan_shift.py --level clie_part --netlist $(GATE_PART_NETLIST) \
+	  --chains $(GATE_PART_CHAINS) --out $(GATE_BUILD)/scan_part --timeout $(GATE_PART_TIMEOUT)
+
+scan-shift-top:
+	$(GATE_PYTHON) $(GATE_DIR)/scan_shift.py --level clie_top --netlist $(GATE_TOP_NETLIST) \
+	  --chains $(GATE_TOP_CHAINS) --part-netlist $(GATE_PART_NETLIST) --part-chains $(GATE_PART_CHAINS) \
+	  --out $(GATE_BUILD)/scan_top --timeout $(GATE_TOP_TIMEOUT)
+
+# the shift must reject a broken chain: a copy of the netlist in which one flop of chain 1 skips five others
+scan-shift-part-bad:
+	mkdir -p $(GATE_BUILD)/scan_part_bad
+	$(GATE_PYTHON) $(GATE_DIR)/break_chain.py $(GATE_PART_NETLIST) $(GATE_PART_CHAINS) \
+	  $(GATE_BUILD)/scan_part_bad/clie_part_broken.v --chain 1 --skip 5
+	! $(GATE_PYTHON) $(GATE_DIR)/scan_shift.py --level clie_part --netlist $(GATE_BUILD)/scan_part_bad/clie_part_broken.v \
+	  --chains $(GATE_PART_CHAINS) --out $(GATE_BUILD)/scan_part_bad --timeout $(GATE_PART_TIMEOUT) \
+	  > $(GATE_BUILD)/scan_part_bad.log
+	cat $(GATE_BUILD)/scan_part_bad.log
+	grep -q '^FAIL  chain 1  length' $(GATE_BUILD)/scan_part_bad.log
+	test `grep -c '^PASS  chain [023] ' $(GATE_BUILD)/scan_part_bad.log` -eq 3
+
+# four-state power-up from X
+power-up-part:
+	$(GATE_PYTHON) $(GATE_DIR)/power_up.py --level clie_part --netlist $(GATE_PART_NETLIST) \
+	  --out $(GATE_BUILD)/power_part --timeout $(GATE_PART_TIMEOUT)
+
+power-up-top:
+	$(GATE_PYTHON) $(GATE_DIR)/power_up.py --level clie_top --netlist $(GATE_TOP_NETLIST) \
+	  --part-netlist $(GATE_PART_NETLIST) --out $(GATE_BUILD)/power_top --timeout $(GATE_TOP_TIMEOUT)
+
+# the power-up check must reject a clamp that opens while the partition's rail is off
+power-up-bad:
+	mkdir -p $(GATE_BUILD)
+	! $(GATE_PYTHON) $(GATE_DIR)/power_up.py --level clie_top --netlist $(GATE_TOP_NETLIST) \
+	  --part-netlist $(GATE_PART_NETLIST) --out $(GATE_BUILD)/power_bad --timeout $(GATE_TOP_TIMEOUT) --bad \
+	  > $(GATE_BUILD)/power_bad.log
+	cat $(GATE_BUILD)/power_bad.log
+	grep -q '^BAD [1-9][0-9]* outputs first unknown after the clamp opened' $(GATE_BUILD)/power_bad.log
+	grep -q '^FAIL  power-up clie_top: [0-9]* edges checked, [1-9][0-9]* unknown' $(GATE_BUILD)/power_bad.log
