@@ -24,13 +24,48 @@ model-test:
 # signoff's function group, without layout
 function:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$$level.function || exit 1; \
 	done
 
 include flow/flow.mk
+include tests/gate/gate.mk
 
 # the floorplan check must reject a wrong outline: a square die in place of the placed one
 check-floorplan-part-bad:
 	sed 's/^die .*/die 0.000 0.000 150.000 150.000/' build/flow/clie_part/floorplan.rpt > build/flow/clie_part/floorplan_bad.rpt
 	! $(PYTHON) scripts/check_floorplan.py build/flow/clie_part/floorplan_bad.rpt > build/flow/clie_part/floorplan_bad.log
 	grep -q '^FAIL  aspect' build/flow/clie_part/floorplan_bad.log
+
+# release build: both levels from a clean checkout to GDS, the whole sign-off run of each level, then the
+# project's own checks. A level that does not pass stops nothing; the summary lists every result.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff layout flat-timing
+
+layout:
+	$(MAKE) --no-print-directory -f flow/flow.mk gds-top views-part NUM_CORES=$(SIGNOFF_JOBS)
+
+flat-timing: layout
+	@mkdir -p build/flat
+	@for corner in slow fast; do for mode in func shift; do \
+	  FLOW_BUILD=$(abspath build/flow) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CORNER=$$corner MODE=$$mode \
+	    TOP_SDC=$(abspath constraints/clie_top.sdc) REPORT=build/flat/$$corner.$$mode.rpt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/flat/$$corner.$$mode.log 2>&1 \
+	    || { tail -n 20 build/flat/$$corner.$$mode.log; exit 1; }; \
+	  echo "$$corner $$mode: $$(tr '\n' ' ' < build/flat/$$corner.$$mode.rpt)"; \
+	done; done
+
+signoff: layout
+	$(PYTHON) scripts/release.py
+
+# clamp trace on the routed top, and its failure when one partition output bypasses its clamp
+.PHONY: clamp-trace clamp-trace-bad
+clamp-trace:
+	cd build/flow/clie_top && CLAMP_DB=final.odb CLAMP_REPORT=clamp_trace.rpt openroad -no_init -no_splash -exit \
+	  $(abspath scripts/clamp_trace.tcl) > clamp_trace.log 2>&1 || { tail -n 20 clamp_trace.log; exit 1; }
+	tail -n 1 build/flow/clie_top/clamp_trace.rpt
+
+clamp-trace-bad:
+	cd build/flow/clie_top && openroad -no_init -no_splash -exit $(abspath scripts/clamp_bypass.tcl) > clamp_bypass.log 2>&1
+	cd build/flow/clie_top && ! CLAMP_DB=clamp_bypass.odb CLAMP_REPORT=clamp_bypass.rpt openroad -no_init -no_splash \
+	  -exit $(abspath scripts/clamp_trace.tcl) > clamp_bypass_trace.log 2>&1
+	grep -q '^FAIL  u_part' build/flow/clie_top/clamp_bypass.rpt

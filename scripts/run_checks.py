@@ -16,9 +16,9 @@ MODEL = [
 ]
 
 FUNCTION = [
-    ("function_clie_top", "signoff run signoff/clie_top.toml -j 4 --only lock,design,bench,mutants "
+    ("function_clie_top", "signoff run signoff/clie_top.toml -j 4 --only lock,design,bench,mutants,coverage "
      "--out build/signoff/clie_top.function", 5400),
-    ("function_clie_part", "signoff run signoff/clie_part.toml -j 4 --only lock,design,bench,mutants "
+    ("function_clie_part", "signoff run signoff/clie_part.toml -j 4 --only lock,design,bench,mutants,coverage "
      "--out build/signoff/clie_part.function", 5400),
 ]
 

@@ -17,9 +17,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "clie_part"
-lef = "build/flow/clie_part/clie_part.lef"
+lef = "build/flow/clie_part/views/clie_part.lef"
 gds = "build/flow/clie_part/final.gds"
-lib = { slow = "build/flow/clie_part/clie_part_slow.lib", typical = "build/flow/clie_part/clie_part_typical.lib", fast = "build/flow/clie_part/clie_part_fast.lib" }
+lib = { slow = "build/flow/clie_part/views/clie_part_slow.lib", typical = "build/flow/clie_part/views/clie_part_typical.lib", fast = "build/flow/clie_part/views/clie_part_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -138,16 +138,18 @@ proc macros_of {master_name} {
   return $found
 }
 
-# The register that each named pin reaches through buffers and inverters alone is placed beside the pin and
-# held there (FIRM), and so is the pin's port buffer. They go into the pin's row, packed from the core's edge
-# inward, so that none overlaps another. For outputs that match feeder_patterns, the registers that feed the
-# output register through one gate are held too. Returns the instances it held.
+# The register that each named pin reaches through buffers and inverters alone (up to 16 of them, since timing-
+# driven global placement adds some) is placed beside the pin, and so
+# is the pin's port buffer. They go into the pin's row, packed from the core's edge
+# inward, so that none overlaps another. For outputs that match feeder_patterns, the cone that feeds the output
+# register is moved too. Returns the instances it moved.
 proc place_pin_registers {patterns feeder_patterns} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site [ord::microns_to_dbu 0.054]
   set row_height [ord::microns_to_dbu 0.27]
   set held {}
+  set seen {}
   set used {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -164,7 +166,7 @@ proc place_pin_registers {patterns feeder_patterns} {
     set row [expr {max(0, min((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height,
                               ([$core dy] / $row_height) - 1))}]
     set east [expr {([$box xMin] + [$box xMax]) / 2 > ([$core xMin] + [$core xMax]) / 2}]
-    set path [pin_path [$bterm getNet] [$bterm getIoType] 3]
+    set path [pin_path [$bterm getNet] [$bterm getIoType] 16]
     set feeders 0
     foreach pattern $feeder_patterns {
       if {[string match $pattern $name]} {
@@ -179,9 +181,10 @@ proc place_pin_registers {patterns feeder_patterns} {
       }
     }
     foreach inst $path {
-      if {$inst in $held} {
+      if {[dict exists $seen $inst]} {
         continue
       }
+      dict set seen $inst 1
       set width [[$inst getMaster] getWidth]
       set taken [expr {[dict exists $used $row] ? [dict get $used $row] : 0}]
       dict set used $row [expr {$taken + $width + $site}]
@@ -193,33 +196,48 @@ proc place_pin_registers {patterns feeder_patterns} {
       set y [expr {[$core yMin] + $row * $row_height}]
       $inst setLocation $x $y
       $inst setOrient [expr {$row % 2 == 0 ? "R0" : "MX"}]
-      $inst setPlacementStatus FIRM
+      $inst setPlacementStatus PLACED
       lappend held $inst
     }
   }
-  utl::info FLW 316 "[llength $held] registers and buffers held beside their pins"
+  utl::info FLW 316 "[llength $held] registers and buffers moved beside their pins"
   return $held
 }
 
-# The registers that feed a register's D pin through one gate, and that gate's buffers. An output register is
-# often a select of captured data, whose registers and select control must stand beside it too.
+# The cone that feeds a register's D pin, up to two gates deep across buffers and inverters, with the registers
+# at its inputs. An output register is often a select of captured data, and a ready register a function of the
+# request pin, and these must stand beside it too.
 proc feeding_registers {register} {
   set found {}
   set d [$register findITerm D]
-  if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+  if {$d eq "NULL"} {
     return $found
   }
-  set gate [[[$d getNet] getFirstOutput] getInst]
-  if {[regexp {^(SDF|DFF)} [[$gate getMaster] getName]]} {
+  return [cone_of [$d getNet] 2]
+}
+
+proc cone_of {net gates} {
+  set found {}
+  if {$net eq "NULL"} {
     return $found
   }
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach inst [pin_path [$iterm getNet] OUTPUT 3] {
-        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-          lappend found $inst
-        }
-      }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $found
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    return [list $inst]
+  }
+  set repeater [regexp {^(BUF|INV)} $master]
+  if {!$repeater && $gates == 0} {
+    return $found
+  }
+  lappend found $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found {*}[cone_of [$iterm getNet] [expr {$repeater ? $gates : $gates - 1}]]
     }
   }
   return $found

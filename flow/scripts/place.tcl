@@ -8,16 +8,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports -inputs -outputs
 
-# registers at their pins
-# The registers that drive or capture a pin named in the settings stand beside it through global placement,
-# which otherwise pulls them toward the logic they talk to, far from the pin. Legalization moves them last.
-set pinned [place_pin_registers $pin_register_ports $pin_feeder_ports]
-
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-foreach inst $pinned {
-  $inst setPlacementStatus PLACED
+# registers at their pins
+# Global placement pulls the registers that drive or capture the pins named in the settings toward the logic
+# they talk to, far from the pins, and it does not converge with them held at the pins. They are moved to their
+# pins after it, legalized there, and repair then buffers their longer nets.
+if {[llength [place_pin_registers $pin_register_ports $pin_feeder_ports]] > 0} {
+  detailed_placement
 }
 estimate_parasitics -placement
 
