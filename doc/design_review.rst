@@ -126,8 +126,9 @@ A second reading of the plan and the requirements, after the RTL existed, raised
 tested on the design as it stood. Three held and are listed here. The other two, a request checked against the
 configured rather than the served table's group count, and a configuration change reaching a refresh of the
 previous slot, did not hold: the partition keeps the served table's group count and copies each slot's
-configuration for its fit and refresh. Both are tested by ``+test=registers`` (settings written during the slot
-before each turn, and a short slot of another setting behind the last turn).
+configuration for its fit and refresh. Both are tested by ``+test=registers``: a table of 24 groups served while
+48 are configured and the other way round, with requests for group 30, and a slot whose guard PRBs, decays, group
+count and shift all change, with the next slot's first beat 9 cycles after the last.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,9 @@ before each turn, and a short slot of another setting behind the last turn).
      - serious
      - The CARRIER_ALIGN register restarts a carrier's count at its next accepted beat. The source holds the
        carrier's beats back around the write and resumes with a slot's first beat.
-     - ``+test=registers`` (the align case)
+     - ``+test=core_reset +seed=1`` (a site slot of 840 beats sent before the configuration, then aligned;
+       one carrier realigned mid-slot; one never aligned, against the model's misaligned table), and
+       ``+test=registers`` (CARRIER_ALIGN reads 0)
    * - R18
      - The fitter kept one quad ahead of the lanes and held the accumulation banks for most of a refresh (about
        1,350 cycles at one lane). A carrier whose next slot began meanwhile ran out of credits, and its next beat
@@ -160,4 +163,5 @@ before each turn, and a short slot of another setting behind the last turn).
        output shift, 0 to 15, already keeps weak interference at shift 0.)
      - minor
      - TABLE[k] returns the served table's output shift in bits 11 to 8, switched with the table.
-     - ``+test=r13_r14_edges`` and ``+test=registers`` (weak data at shift 0, the shift in TABLE[k])
+     - ``+test=r2_fullscale`` (the weak case, samples of about 200 of 32,768 at shift 0, and a shift change while
+       TABLE[k] is read all along), and the TABLE[k] checks of every run that reads it

@@ -43,7 +43,7 @@ image = cd $(FLOW_BUILD)/$(1) && IMAGE_STAGE=$(or $(2),placed) DESIGN=$(1) LEVEL
   PART_DIR=$(PART_VIEWS) QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -no_init -no_splash -gui $(SCRIPTS)/image.tcl \
   > $(FLOW_BUILD)/$(1)/image_$(or $(2),placed).log 2>&1 || { cat $(FLOW_BUILD)/$(1)/image_$(or $(2),placed).log; exit 1; }
 
-# $(call synthesize,level,sdc)
+# $(call synthesize,level,sdc[,environment of the report])
 define synthesize
 mkdir -p $(FLOW_BUILD)/$(1)
 $(call orfs,$(1),$(2)) clean_synth > /dev/null
@@ -51,7 +51,7 @@ $(call orfs,$(1),$(2)) $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys
   || { tail -n 30 $(FLOW_BUILD)/$(1)/synth.log; exit 1; }
 cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v
 cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
-$(call openroad,$(1),$(2),$(SCRIPTS)/synth_report.tcl,synth_report)
+$(call openroad,$(1),$(2),$(SCRIPTS)/synth_report.tcl,synth_report,$(3))
 endef
 
 # $(call check_floorplan,level)
@@ -66,9 +66,9 @@ endef
 # $(call stage,level,output,inputs,target)
 stage = $(STAGE) $(FLOW_BUILD)/$(1)/$(2) $(3) -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(4)
 
-.PHONY: synth-part floorplan-part place-part views-part check-floorplan-part
+.PHONY: synth-part floorplan-part place-part early-views-part views-part check-floorplan-part
 .PHONY: synth-top floorplan-top place-top check-floorplan-top
-.PHONY: do-synth-part do-floorplan-part do-scan-part do-pdn-part do-place-part do-views-part
+.PHONY: do-synth-part do-floorplan-part do-scan-part do-pdn-part do-place-part do-early-views-part do-views-part
 .PHONY: do-synth-top do-floorplan-top do-scan-top do-pdn-top do-place-top
 
 # partition
@@ -106,11 +106,18 @@ do-place-part:
 	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/place.tcl,place)
 	$(call image,clie_part)
 
+# early views of the placed partition, for the top's synthesis report alone
+early-views-part: place-part
+	@$(call stage,clie_part,early/clie_part.lef,$(PART_DIR)/placed.odb.key $(SCRIPTS)/abstract.tcl,do-early-views-part)
+
+do-early-views-part:
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,early_slow,VIEW_CORNER=slow VIEW_STAGE=placed)
+
 # top
-# Synthesis keeps the partition a black box, so it needs none of its views.
-synth-top:
+# Synthesis keeps the partition a black box. Its report links the netlist with the partition's early views.
+synth-top: early-views-part
 	@mkdir -p $(TOP_DIR)
-	@$(call stage,clie_top,synth.v,$(COMMON_SCRIPTS) $(FLOW_DIR)/clie_top/config.mk \
+	@$(call stage,clie_top,synth.v,$(PART_DIR)/early/clie_part.lef.key $(COMMON_SCRIPTS) $(FLOW_DIR)/clie_top/config.mk \
 	  $(FLOW_DIR)/clie_top/settings.tcl $(TOP_SDC) $(TOP_RTL) $(SCRIPTS)/synth_report.tcl,do-synth-top)
 
 # the rest of the top stands on the routed partition's views
@@ -128,7 +135,7 @@ check-floorplan-top:
 	@$(call check_floorplan,clie_top)
 
 do-synth-top:
-	$(call synthesize,clie_top,$(TOP_SDC))
+	$(call synthesize,clie_top,$(TOP_SDC),PART_DIR=$(PART_DIR)/early)
 
 do-floorplan-top:
 	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/floorplan_top.tcl,floorplan)

@@ -29,6 +29,8 @@ set place_repair_setup 0
 
 set pin_register_ports {}
 set pin_feeder_ports {}
+set pin_feeder_gates 0
+set pin_feeder_move_gates 0
 
 # clock tree and timing repair
 # Hold is repaired with 10 ps to spare, because a partition's own paths read a few ps worse once the top's

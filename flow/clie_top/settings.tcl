@@ -28,8 +28,10 @@ set place_repair_setup 1
 
 # the combiner ports' registers, and the scan stage registers, stand beside their pins
 set pin_register_ports {irc_* scan_in* scan_out*}
-# and so do the registers that feed the combiner port's output registers through a select
+# and so does the cone, two gates deep, that feeds the combiner port's output registers
 set pin_feeder_ports {irc_*}
+set pin_feeder_gates 2
+set pin_feeder_move_gates 1
 
 # clock tree and timing repair
 # the partition's tree settings, which shortened its insertion

@@ -144,6 +144,7 @@ proc macros_of {master_name} {
 # inward, so that none overlaps another. For outputs that match feeder_patterns, the cone that feeds the output
 # register is moved too. Returns the instances it moved.
 proc place_pin_registers {patterns feeder_patterns} {
+  global pin_feeder_gates pin_feeder_move_gates
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site [ord::microns_to_dbu 0.054]
@@ -176,7 +177,7 @@ proc place_pin_registers {patterns feeder_patterns} {
     if {$feeders && [$bterm getIoType] eq "OUTPUT"} {
       foreach inst $path {
         if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-          lappend path {*}[feeding_registers $inst]
+          lappend path {*}[feeding_registers $inst $pin_feeder_gates $pin_feeder_move_gates]
         }
       }
     }
@@ -204,19 +205,18 @@ proc place_pin_registers {patterns feeder_patterns} {
   return $held
 }
 
-# The cone that feeds a register's D pin, up to two gates deep across buffers and inverters, with the registers
-# at its inputs. An output register is often a select of captured data, and a ready register a function of the
-# request pin, and these must stand beside it too.
-proc feeding_registers {register} {
-  set found {}
+# The cone that feeds a register's D pin, up to the given number of gates deep across buffers and inverters, with
+# the registers at its inputs. An output register is often a select of captured data, and a ready register a
+# function of the request pin. With move_gates 0 only the registers are returned.
+proc feeding_registers {register gates move_gates} {
   set d [$register findITerm D]
   if {$d eq "NULL"} {
-    return $found
+    return {}
   }
-  return [cone_of [$d getNet] 2]
+  return [cone_of [$d getNet] $gates $move_gates]
 }
 
-proc cone_of {net gates} {
+proc cone_of {net gates move_gates} {
   set found {}
   if {$net eq "NULL"} {
     return $found
@@ -234,10 +234,12 @@ proc cone_of {net gates} {
   if {!$repeater && $gates == 0} {
     return $found
   }
-  lappend found $inst
+  if {$move_gates || $repeater} {
+    lappend found $inst
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend found {*}[cone_of [$iterm getNet] [expr {$repeater ? $gates : $gates - 1}]]
+      lappend found {*}[cone_of [$iterm getNet] [expr {$repeater ? $gates : $gates - 1}] $move_gates]
     }
   }
   return $found

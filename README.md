@@ -7,51 +7,61 @@ table of interpolated covariances for every two-PRB uplink group, which the inte
 over one port per carrier. Eight copies of the hardened partition `clie_part` sit on the switched rail VDD_CLI
 around the shared logic of `clie_top` on the always-on rail VDD.
 
-![clie_part after placement](doc/img/clie_part_placed.png)
+![clie_part after routing](doc/img/clie_part_routed.png)
 
-The placed partition (run P3): four 256x128 table banks in two stacks on the west and east edges, the two
-256x64 accumulation banks at the north end of the centre column, and every pin on the south edge.
+The routed partition (run P4, cells and macros shown): four 256x128 table banks in two stacks on the west and east
+edges, the two 256x64 accumulation banks at the north end of the centre column, and every pin on the south edge.
 
 ## Status
 
-The design is not signed off. RTL, testbench, constraints and the flow through placement exist for both levels;
-clock trees, scan stitching, routing, GDS and the whole sign-off run are the next stage, and the RTL is not frozen.
-The partition meets setup at placement. The top misses by 197.6 ps at placement (run T3), on request pins whose
-registers were placed far from the east edge, because the flow has no timing repair or region for the east strip
-yet. Coverage has not been measured against its bar. The partition's outline follows the one-lane synthesis, so
-the top's die is 644.7 x 534.9 um, not the 550 x 456 um that the architecture estimated.
+The design is not signed off, and the RTL is not frozen. RTL, testbench, constraints and the flow to GDS exist for
+both levels. The partition of commit 29b0cfa went through the whole flow and a whole sign-off run (run P4): 23
+checks passed, and slack, IR drop, routing, one electrical item and the run record did not (see
+`runs/P4-partition-first-pass.rst`). The second review's changes (commits 16bb214 and b202164) then changed the
+partition and the top: the fitter frees the accumulation banks early, a register command realigns a carrier's
+beat count, and TABLE[k] reports the table's output shift. The partition of the changed RTL has been synthesised
+(71,531 cells) but not yet taken to GDS, and the top has not been routed. The top's placed timing misses its
+target (see the T runs in `runs/`). Open items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| guard beats per 1,000 cycles | at least 800 | 899 | bench workload run, CI trial on this commit |
-| read latency (cycles) | at most 7 | 6 | bench workload run, CI trial on this commit |
-| refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, CI trial on this commit |
-| table latency less 1,728 / lanes (cycles) | at most 136 | 1,831 - 1,728 = 103 | bench workload run, CI trial on this commit |
+| guard beats per 1,000 cycles | at least 800 | 877 (slot ends spread over the carriers) | bench workload run, commit b202164 |
+| read latency (cycles) | at most 7 | 6 | bench workload run, commit b202164 |
+| refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b202164 |
+| table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b202164 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 69,863 | P3 |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,531 | synthesis of commit 16bb214 |
 | `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 25,990 | T3 |
-| `clie_part` placed setup slack at SS | no worse than -41 ps (issue target before the clock tree) | +51.4 ps | P3 |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 56%, 1.600 | P3 |
-| SLVT share | at most 35% | 25.6% (part), 30.0% (top, synthesis) | P3 |
-| `clie_top` placed setup slack at SS | met at sign-off | -197.6 ps (missed) | T3PLACE |
-| static IR drop, clamp trace, power-cycle simulation, sign-off | see the requirements | not run yet | |
-
-Open items stand in `signoff/pending` with their figures. The run records are in `runs/`.
+| line and branch coverage | at least 90% each | 99.6% and 97.3% (part), 99.7% and 98.1% (top) | P4, and `--only coverage` on 29b0cfa |
+| `clie_part` setup slack at SS, routed | met at sign-off | -69.7 ps on 11 spine inputs | P4 (RTL of 29b0cfa) |
+| `clie_part` hold slack, routed | met at sign-off | +1.5 ps at FF | P4 |
+| `clie_part` static IR drop | at most 0.6% | 1.06% | P4 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 56%, 1.600 at placement | P3 |
+| SLVT share | at most 35% | 23.5% (part, routed), 30.0% (top, synthesis) | P4, T3 |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | see runs/ (missed) | T runs |
+| scan shift, four-state power-up, clamp trace, flat timing | see the requirements | partition scan shift and power-up pass on the P4 netlist; the top's not run | P4 |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts with its asap7 platform at `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5,
-KLayout (pictures) and Python 3 with its standard library.
+OpenROAD-flow-scripts with its asap7 platform at `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with `read_slang`,
+Verilator 5, Icarus Verilog (the netlist simulations), KLayout (GDS and pictures) and Python 3 with its standard
+library.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants` at both levels, the flow through placement of `clie_part` and synthesis of `clie_top`, the floorplan check (and its failure on a bad outline), and `signoff run --early` at both levels |
+| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the flow through placement of `clie_part` and synthesis of `clie_top`, the floorplan check (and its failure on a bad outline), and `signoff run --early` at both levels |
 | `make cases` | regenerates the test vectors in `tests/cases` from the reference model |
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
-| `make -f flow/flow.mk place-top` | the same for `clie_top`, with the placed partition's abstract |
+| `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, routing, GDS and its timing views |
+| `make layout` | both levels to GDS, the top on the routed partition's views |
+| `make signoff` | `make layout`, then the whole sign-off run of each level and the project's own checks (`scripts/release.py`) |
+| `make scan-shift-part`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists, with its failure on a broken chain (`scan-shift-part-bad`) |
+| `make power-up-part`, `make power-up-top` | four-state power-up and power-cycle simulation of the final netlists (Icarus), with its failure on an open clamp (`power-up-bad`) |
+| `make clamp-trace` | every partition output of the routed top reaches only its clamp, with its failure on a bypass (`clamp-trace-bad`) |
+| `make flat-timing` | both levels' final netlists with each copy's parasitics, setup and hold at SS and FF in both modes |
 
 Each flow stage saves a database under `build/flow/LEVEL/` and is redone only when the content of its inputs
 changes. `build/` is a scratch folder (a link to a cache folder is fine) and is never committed.
