@@ -4,7 +4,7 @@ JOBS ?= 8
 
 LEVELS := clie_part clie_top
 
-.PHONY: test cases cases-check model-test function early check-floorplan signoff clean
+.PHONY: test cases cases-check model-test function early check-floorplan signoff clean check-chains-part-bad check-floorplan-part-bad
 
 # continuous integration: the README's test command
 test:
@@ -29,6 +29,13 @@ function:
 
 include flow/flow.mk
 include tests/gate/gate.mk
+
+# the chain check must reject a chain report that leaves a flop out
+check-chains-part-bad:
+	sed '2d' build/flow/clie_part/chains.rpt > build/flow/clie_part/chains_bad.rpt
+	! $(PYTHON) scripts/check_floorplan.py build/flow/clie_part/floorplan.rpt --chains build/flow/clie_part/chains_bad.rpt \
+	  > build/flow/clie_part/chains_bad.log
+	grep -q '^FAIL  chain lengths as listed' build/flow/clie_part/chains_bad.log
 
 # the floorplan check must reject a wrong outline: a square die in place of the placed one
 check-floorplan-part-bad:

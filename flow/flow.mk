@@ -54,13 +54,13 @@ cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/
 $(call openroad,$(1),$(2),$(SCRIPTS)/synth_report.tcl,synth_report,$(3))
 endef
 
-# $(call check_floorplan,level)
+# $(call check_floorplan,level[,chain report])
 define check_floorplan
 cd $(FLOW_BUILD)/$(1) && FLOORPLAN_DB=$(FLOW_BUILD)/$(1)/placed.odb FLOORPLAN_REPORT=$(FLOW_BUILD)/$(1)/floorplan.rpt \
   DESIGN=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PART_DIR=$(PART_VIEWS) \
   $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/report_floorplan.tcl > $(FLOW_BUILD)/$(1)/report_floorplan.log 2>&1 \
   || { tail -n 30 $(FLOW_BUILD)/$(1)/report_floorplan.log; exit 1; }
-$(FLOW_PYTHON) $(CLIE_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/$(1)/floorplan.rpt
+$(FLOW_PYTHON) $(CLIE_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/$(1)/floorplan.rpt $(if $(2),--chains $(2))
 endef
 
 # $(call stage,level,output,inputs,target)
@@ -88,6 +88,10 @@ place-part: floorplan-part
 
 check-floorplan-part:
 	@$(call check_floorplan,clie_part)
+
+# the placed partition with the chains of the stitch stage
+check-chains-part: stitch-part
+	@$(call check_floorplan,clie_part,$(PART_DIR)/chains.rpt)
 
 
 do-synth-part:
@@ -134,6 +138,9 @@ place-top: floorplan-top
 check-floorplan-top:
 	@$(call check_floorplan,clie_top)
 
+check-chains-top: stitch-top
+	@$(call check_floorplan,clie_top,$(TOP_DIR)/chains.rpt)
+
 do-synth-top:
 	$(call synthesize,clie_top,$(TOP_SDC),PART_DIR=$(PART_DIR)/early)
 
@@ -172,6 +179,7 @@ cd $(FLOW_BUILD)/$(1) && GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_n
   >> $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
 endef
 
+.PHONY: check-chains-part check-chains-top
 .PHONY: stitch-part cts-part grt-part route-part final-part gds-part
 .PHONY: do-stitch-part do-cts-part do-grt-part do-route-part do-final-part do-gds-part
 

@@ -37,6 +37,9 @@ TOP_TARGETS = {
 
 TARGETS = {"clie_part": PART_TARGETS, "clie_top": TOP_TARGETS}
 
+CHAIN_PORTS = {"clie_part": [0, 1, 2, 3], "clie_top": [32, 33, 34, 35]}
+CHAIN_END_UM = 10.0
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -230,12 +233,59 @@ def rows(macros, centre_y):
     return grouped
 
 
+def read_chains(path):
+    chains = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "chain" and len(fields) == 5:
+                try:
+                    chains.append({"port": int(fields[1]), "length": int(fields[2]), "distance": float(fields[3]),
+                                   "last": fields[4], "flops": []})
+                except ValueError:
+                    raise SystemExit(f"{path}:{number}: cannot read '{line.strip()}'")
+            elif len(fields) == 1 and chains:
+                chains[-1]["flops"].append(fields[0])
+            else:
+                raise SystemExit(f"{path}:{number}: cannot read '{line.strip()}'")
+    return chains
+
+
+# chains written by the stitch stage: their ports, their balance, every scan flop in exactly one, and each end
+# beside its scan_out pin on a flop with a reset that is no synchronizer's first stage
+def check_chains(design, chains, scan_flops):
+    results = []
+    expected = CHAIN_PORTS[design]
+    ports = [chain["port"] for chain in chains]
+    results.append(("scan chains", " ".join(map(str, expected)), " ".join(map(str, ports)), ports == expected))
+    lengths = [chain["length"] for chain in chains]
+    listed = [len(chain["flops"]) for chain in chains]
+    results.append(("chain lengths as listed", "equal", " ".join(map(str, lengths)), lengths == listed))
+    spread = max(lengths) - min(lengths) if lengths else 0
+    results.append(("chain balance (longest less shortest)", "at most 2", str(spread), bool(lengths) and spread <= 2))
+    names = [name for chain in chains for name in chain["flops"]]
+    results.append(("scan flops in the chains", str(scan_flops), f"{len(names)}, {len(set(names))} distinct",
+                    len(names) == scan_flops and len(set(names)) == len(names)))
+    for chain in chains:
+        last = chain["last"]
+        good_end = "$_SDFF" in last and "/meta_reg" not in last and chain["flops"][-1:] == [last]
+        results.append((f"chain {chain['port']} end", f"a reset flop within {CHAIN_END_UM} um of its pin",
+                        f"{chain['distance']:.1f} um, {last[-40:]}", good_end and chain["distance"] <= CHAIN_END_UM))
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="report written by flow/scripts/report_floorplan.tcl")
+    parser.add_argument("--chains", help="chain report written by flow/scripts/stitch.tcl")
     arguments = parser.parse_args()
 
-    design, results = check(Report(arguments.report))
+    report = Report(arguments.report)
+    design, results = check(report)
+    if arguments.chains:
+        results += check_chains(design, read_chains(arguments.chains), int(report.need("scan_flops")))
     width = max(len(name) for name, *_ in results)
     print(f"{design} floorplan and scan targets")
     for name, target, measured, passed in results:

@@ -30,11 +30,11 @@ proc loads_of {net path} {
         lappend found {*}[loads_of $out [concat $path [$inst getName]]]
       }
     } else {
-      lappend found [list $iterm $path]
+      lappend found [list pin $iterm $path]
     }
   }
   if {[llength [$net getBTerms]] > 0} {
-    lappend found [list [lindex [$net getBTerms] 0] $path]
+    lappend found [list port [lindex [$net getBTerms] 0] $path]
   }
   return $found
 }
@@ -82,8 +82,8 @@ foreach inst [$block getInsts] {
       continue
     }
     foreach entry [loads_of $net {}] {
-      lassign $entry load path
-      if {[string match *BTerm* [$load getObjName]]} {
+      lassign $entry kind load path
+      if {$kind eq "port"} {
         fail "$pin reaches the top pin [$load getName] without a clamp"
         continue
       }

@@ -24,13 +24,15 @@ FUNCTION = [
 
 # the top's synthesis reads the placed partition's abstract, so the two run in turn
 FLOW = [
-    ("place_clie_part_then_synth_clie_top", "make --no-print-directory -f flow/flow.mk place-part NUM_CORES=6 && "
+    ("place_and_stitch_clie_part_then_synth_clie_top", "make --no-print-directory -f flow/flow.mk stitch-part NUM_CORES=6 && "
      "make --no-print-directory -f flow/flow.mk synth-top NUM_CORES=6", 5400),
 ]
 
 AFTER_FLOW = [
     ("floorplan_clie_part", "make --no-print-directory -f flow/flow.mk check-floorplan-part", 900),
     ("floorplan_check_fails_on_bad_input", "make --no-print-directory check-floorplan-part-bad", 900),
+    ("chains_clie_part", "make --no-print-directory -f flow/flow.mk check-chains-part", 900),
+    ("chain_check_fails_on_bad_input", "make --no-print-directory check-chains-part-bad", 900),
     ("early_clie_part", "signoff run signoff/clie_part.toml -j 4 --early build/flow/clie_part/placed.odb "
      "--out build/signoff/clie_part.early", 1800),
     ("early_clie_top", "signoff run signoff/clie_top.toml -j 4 --early build/flow/clie_top/synth.v "

@@ -34,15 +34,15 @@ proc port_side_net {bterm} {
   return $net
 }
 
-# the input pin that feeds an output port, past its port buffer
+# the input pin that feeds an output port, past its port buffer, as {kind object}
 proc port_feed {bterm} {
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] findITerm A]
+      return [list iterm [[$iterm getInst] findITerm A]]
     }
   }
-  return $bterm
+  return [list bterm $bterm]
 }
 
 # scan flops, by position
@@ -149,10 +149,10 @@ foreach entry $chains {
 
   # The output port was tied low until now, so it has no port buffer. It gets one beside the last flop, whose
   # output also feeds logic.
-  set feed [port_feed $out_pin]
+  lassign [port_feed $out_pin] kind feed
   set tie_net [$feed getNet]
   $feed disconnect
-  if {[string match *BTerm* [$feed getObjName]]} {
+  if {$kind eq "bterm"} {
     set last [lindex $ordered end]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$port"]
     [$buffer findITerm A] connect $previous
