@@ -47,6 +47,30 @@ than the ports, was the register read select, from u_core_side/addr to u_cfg/rda
 the select gathered the table status of the east strip. The RTL now registers a copy of that status beside the
 select (cfg_regs, commit 16bb214).
 
-The flow keeps the approach of T9 with the walk across buffers: the combiner's pin registers, their port
-buffers, and the cone two gates deep behind each output register move to their pins after global placement, and
-repair buffers the nets that then run long. The runs on the changed RTL are T10 and T11.
+The runs on the changed RTL (commits 16bb214 to 06f31f5, with the status copies beside the read select) tried
+the last approach again, with the walk across up to 16 buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup WNS / TNS at SS (ps)
+     - what the reports showed
+   * - T10
+     - pin registers, port buffers and the cone two gates deep behind each output register moved to the pins
+       (8,761 instances)
+     - -454.0 / -9,336.5 after repair
+     - the moved cones stretched the nets of the power control: the worst endpoint is u_pwr/iso_hold_reg[5]
+   * - T11
+     - pin registers and the registers that feed the output registers through one gate, without the gates
+       (7,546 instances)
+     - -1,059.2 before repair
+     - the gates left behind sat between the old and the new places of their registers; stopped
+   * - T12
+     - none of these moves: repair at placement only, as T4
+     - see the record's last lines
+
+None of the moves beat T4, so the flow places the top as in T4, and the code for the moves is removed. The
+combiner ports' paths stay open. Placement alone did not close them, so the next step is in the RTL of the east
+strip: the ready decision that irc_req_valid feeds, and the select in front of the output registers.

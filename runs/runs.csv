@@ -9,3 +9,9 @@ T3,clie_top,placement,work tree after 12bb595,1,25990,3542.4,6652,75,-197.6,-811
 P4,clie_part,clock tree,29b0cfa with the flow of 0afad30,1,69863,9287.0,11131,59,-35.4,-257.1,0.5,,,SLVT tree buffers and ICGx3 SLVT gates (swapped in the database); insertion about 336 ps at SS; 6079 hold buffers
 P4,clie_part,global route,29b0cfa with the flow of 0afad30,1,69863,9287.0,11131,59,-68.6,-471.9,9.4,0,,after repair on routed parasitics; worst paths are spine inputs (rst_n and rd_req_group) with hold buffers
 P4,clie_part,detailed route and extraction,29b0cfa with the flow of 0afad30,1,69863,9287.0,11131,59,-62.9,-409.1,-3.0,0,2,two M4 spacing markers at table bank rdata pins; GDS written; 76169 cells in the final netlist; SLVT 23.5%
+T4,clie_top,placement,29b0cfa with the flow of 0afad30,1,25990,3542.4,6652,75,-106.4,-4279.9,-6.8,,,repair_timing at placement; worst paths between combiner pins and their registers
+T5,clie_top,placement,29b0cfa with fences,1,25990,3542.4,6652,75,-1977.0,-368145.3,,,,exclusive fences with repair buffers joined: repeater chains pulled into the fences
+T8,clie_top,placement,29b0cfa with pin registers moved,1,25990,3542.4,6652,75,-171.6,-14442.2,-4.5,,,the walk from each pin stopped after three buffers
+T10,clie_top,placement,06f31f5,1,,,,,-454.0,-9336.5,,,,pin registers and their two-gate cones moved (8761 instances); after repair; power control nets stretched
+P5,clie_part,placement,06f31f5,1,71525,9683.3,12236,58,55.9,0.0,-11.7,,,changed RTL; 30 of 30 floorplan and chain checks pass
+P5,clie_part,clock tree,06f31f5,1,71525,9683.3,12236,62,4.3,0.0,8.0,,,spine input budget 540 ps

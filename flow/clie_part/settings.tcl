@@ -27,11 +27,6 @@ set max_routing_layer M6
 set place_density 0.60
 set place_repair_setup 0
 
-set pin_register_ports {}
-set pin_feeder_ports {}
-set pin_feeder_gates 0
-set pin_feeder_move_gates 0
-
 # clock tree and timing repair
 # Hold is repaired with 10 ps to spare, because a partition's own paths read a few ps worse once the top's
 # parasitics are in.

@@ -26,13 +26,6 @@ set max_routing_layer M7
 set place_density 0.60
 set place_repair_setup 1
 
-# the combiner ports' registers, and the scan stage registers, stand beside their pins
-set pin_register_ports {irc_* scan_in* scan_out*}
-# and so does the cone, two gates deep, that feeds the combiner port's output registers
-set pin_feeder_ports {irc_*}
-set pin_feeder_gates 2
-set pin_feeder_move_gates 1
-
 # clock tree and timing repair
 # the partition's tree settings, which shortened its insertion
 set cts_arguments {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL

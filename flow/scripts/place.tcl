@@ -10,14 +10,6 @@ buffer_ports -inputs -outputs
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
-
-# registers at their pins
-# Global placement pulls the registers that drive or capture the pins named in the settings toward the logic
-# they talk to, far from the pins, and it does not converge with them held at the pins. They are moved to their
-# pins after it, legalized there, and repair then buffers their longer nets.
-if {[llength [place_pin_registers $pin_register_ports $pin_feeder_ports]] > 0} {
-  detailed_placement
-}
 estimate_parasitics -placement
 
 # electrical and timing repair
