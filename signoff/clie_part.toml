@@ -29,6 +29,12 @@ name = ["smp_valid", "smp_first", "smp_data", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
 
+# inputs across the spine, captured at the pin
+[[timing.port]]
+name = ["rst_n", "rd_req_valid", "rd_req_group", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.54]
+
 # every other input and every output crosses the spine
 [[timing.port]]
 name = "*"
