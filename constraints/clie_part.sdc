@@ -68,8 +68,9 @@ if {$mode eq "func"} {
 
   # The flow leaves scan_en free so that chain paths are repaired for hold, but scan_en and the chains only
   # move with the 10 ns scan_clk, where sign-off times them in shift mode. Their setup checks in the flow are
-  # moved to twelve clk_core periods (9.77 ns), and their hold checks stay at the launch edge.
-  if {$in_flow} {
+  # moved to twelve clk_core periods (9.77 ns), and their hold checks stay at the launch edge. The timing views
+  # leave these out, because write_timing_model folds a multicycle into the pin's checks, and the top sets its own.
+  if {$in_flow && ![info exists ::env(TIMING_VIEW)]} {
     set_multicycle_path -setup 12 -from [get_ports scan_en]
     set_multicycle_path -hold 11 -from [get_ports scan_en]
     set chain_inputs [get_pins -quiet -of_objects [all_registers] -filter "lib_pin_name == SI"]
