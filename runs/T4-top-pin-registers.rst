@@ -69,8 +69,16 @@ the last approach again, with the walk across up to 16 buffers:
      - the gates left behind sat between the old and the new places of their registers; stopped
    * - T12
      - none of these moves: repair at placement only, as T4
-     - see the record's last lines
+     - -103.6 / -21,116.2
+     - the register port's paths into u_cfg lead: the read select into u_cfg/rdata (-103.6 ps) and the write
+       decode into the configuration registers (-91.7 ps at carrier[0].framed), which stand toward the west strip
+       that reads them; no combiner port path is among the 15 worst
 
-None of the moves beat T4, so the flow places the top as in T4, and the code for the moves is removed. The
-combiner ports' paths stay open. Placement alone did not close them, so the next step is in the RTL of the east
-strip: the ready decision that irc_req_valid feeds, and the select in front of the output registers.
+None of the moves beat T4, so the flow places the top as in T4, and the code for the moves is removed. The top's
+placed timing stays open, at -103.6 ps (T12). Placement alone did not close it, so the next step is in the RTL: a
+register stage on the register port's write decode and read select inside cfg_regs, which the four-phase
+handshake can absorb, and then the combiner ports' ready decision and output select in the east strip.
+
+T12 also missed hold by 2.4 ns at the partitions' scan_en pins. Its partition views came from the placed
+partition with the flow's scan multicycles in force, and write_timing_model had folded them into a hold check of
+10.4 ns at scan_en. The views are now written without those exceptions.

@@ -15,3 +15,4 @@ T8,clie_top,placement,29b0cfa with pin registers moved,1,25990,3542.4,6652,75,-1
 T10,clie_top,placement,06f31f5,1,,,,,-454.0,-9336.5,,,,pin registers and their two-gate cones moved (8761 instances); after repair; power control nets stretched
 P5,clie_part,placement,06f31f5,1,71525,9683.3,12236,58,55.9,0.0,-11.7,,,changed RTL; 30 of 30 floorplan and chain checks pass
 P5,clie_part,clock tree,06f31f5,1,71525,9683.3,12236,62,4.3,0.0,8.0,,,spine input budget 540 ps
+T12,clie_top,placement,06f31f5 placed as T4,1,,,,75,-103.6,-21116.2,-2422.5,,,worst paths into u_cfg from the register port; hold miss from the early partition view's folded scan multicycle

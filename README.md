@@ -20,8 +20,8 @@ checks passed, and slack, IR drop, routing, one electrical item and the run reco
 `runs/P4-partition-first-pass.rst`). The second review's changes (commits 16bb214 and b202164) then changed the
 partition and the top: the fitter frees the accumulation banks early, a register command realigns a carrier's
 beat count, and TABLE[k] reports the table's output shift. The partition of the changed RTL has been synthesised
-(71,531 cells) but not yet taken to GDS, and the top has not been routed. The top's placed timing misses its
-target (see the T runs in `runs/`). Open items stand in `signoff/pending` with their figures.
+(71,531 cells) and taken through the clock tree (setup +4.3 ps, hold +8.0 ps, run P5), not yet to GDS, and the
+top has not been routed. The top's placed timing misses its target by 62.6 ps (run T12). Open items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ target (see the T runs in `runs/`). Open items stand in `signoff/pending` with t
 | `clie_part` static IR drop | at most 0.6% | 1.06% | P4 |
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 56%, 1.600 at placement | P3 |
 | SLVT share | at most 35% | 23.5% (part, routed), 30.0% (top, synthesis) | P4, T3 |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | see runs/ (missed) | T runs |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | -103.6 ps (missed), on the register port's paths into u_cfg | T12, commit 06f31f5 |
 | scan shift, four-state power-up, clamp trace, flat timing | see the requirements | partition scan shift and power-up pass on the P4 netlist; the top's not run | P4 |
 
 ## Tools
@@ -52,7 +52,7 @@ library.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the flow through placement of `clie_part` and synthesis of `clie_top`, the floorplan check (and its failure on a bad outline), and `signoff run --early` at both levels |
+| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
 | `make cases` | regenerates the test vectors in `tests/cases` from the reference model |
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
 | `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, routing, GDS and its timing views |
