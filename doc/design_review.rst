@@ -68,7 +68,8 @@ testbench; the other entries are flow or sign-off runs.
      - The plan's clock budget keeps every port register within 40 ps of its level's mean arrival and the
        partition's insertion near 200 ps. The other claim, that insertion delay is charged to a port path, does
        not hold against budgets counted from the mean.
-     - port skew and latency after the clock tree at both levels (not run yet)
+     - sign-off's clocks check: the partition passed in run P4 (port-register skew 13 ps, mean arrival 303 ps at
+       SS); the top has no clock tree yet
    * - R8
      - The last flush and the fitter's first reads share one bank, which puts the table about four cycles late.
      - minor
@@ -88,12 +89,14 @@ testbench; the other entries are flow or sign-off runs.
      - Clamp-enable registers in a scan chain clamp the partitions' scan outputs during shift.
      - minor
      - The eight clamp-enable registers stay out of the chains, and pwr_iso is held low in test.
-     - scan shift simulation through every chain (not written yet)
+     - ``make scan-shift-part`` and ``make scan-shift-top``: the partition's four chains pass on the netlist of run
+       P4; the top's have not run on a final netlist
    * - R12
      - A synchronous reset does not reach flops behind a closed clock gate.
      - minor
      - The clock-gate wrapper is open while its reset is asserted.
-     - four-state reset simulation of the final netlists (not written yet)
+     - ``make power-up-part`` and ``make power-up-top`` (Icarus, every flop from X): the partition passes on the
+       netlist of run P4; the top has not run on a final netlist
    * - R13
      - A request for a group at or above the configured count reads unwritten or foreign words.
      - minor
@@ -111,7 +114,8 @@ testbench; the other entries are flow or sign-off runs.
      - Not adopted as proposed (driving the clamp from the pin as well), because that path through 138 clamps
        and across the spine cannot be timed in one cycle. Integration rules instead: pwr_iso[k] at least two
        cycles before the rail falls, and rst_core_n low with clk_core running before any partition is powered.
-     - four-state power-cycle simulation from power-up (not written yet)
+     - the power cycle of ``make power-up-top``, and its failure on a clamp opened while the rail is off
+       (``make power-up-bad``); not yet run on a final top netlist
    * - R16
      - The unit estimates summed to 26,500 cells, not 27,000.
      - minor
