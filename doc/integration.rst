@@ -40,7 +40,12 @@ Reset order at power-up
    each carrier is counted from that reset.
 3. Program CARRIER_CFG0 and CARRIER_CFG1 for each carrier over the register port. A carrier starts at the first
    slot boundary after it is enabled.
-4. Power up the partitions as the next section describes.
+4. Align each carrier whose slot length (S and the guard PRB counts) differs from the reset configuration, or
+   whose source started sending before the release of rst_core_n: hold back the carrier's beats, write
+   CARRIER_ALIGN with its bit set, wait for reg_ack, and resume with a slot's first beat. The same sequence
+   realigns a carrier after any change of its slot length that the source does not make at the same slot
+   boundary.
+5. Power up the partitions as the next section describes.
 
 Partition power sequence
 ------------------------
@@ -83,9 +88,11 @@ starts again at the next slot, and irc_req_ready[k] rises when its first new tab
 Scan
 ----
 
-In test, test_mode and scan_en are 1 and scan_clk clocks every flop of both levels. pwr_iso must be held at 0 and
-every partition powered, because the partitions' scan outputs pass through the clamps. The eight clamp-enable
-registers are not in any chain, so they follow pwr_iso during shift.
+In test, test_mode and scan_en are 1 and scan_clk clocks every flop of both levels. pwr_iso must be held at 0,
+rst_core_n at 1, and every partition powered, because the partitions' scan outputs pass through the clamps. The
+eight clamp-enable registers and the registered core reset are not in any chain, so they follow pwr_iso and
+rst_core_n during shift. The kit's scan flop has only an inverted output, so each chain inverts a value once for
+every flop it passes. Each chain's length is in the flow's chains.rpt.
 
 Abstracts
 ---------
