@@ -16,3 +16,4 @@ T10,clie_top,placement,06f31f5,1,,,,,-454.0,-9336.5,,,,pin registers and their t
 P5,clie_part,placement,06f31f5,1,71525,9683.3,12236,58,55.9,0.0,-11.7,,,changed RTL; 30 of 30 floorplan and chain checks pass
 P5,clie_part,clock tree,06f31f5,1,71525,9683.3,12236,62,4.3,0.0,8.0,,,spine input budget 540 ps
 T12,clie_top,placement,06f31f5 placed as T4,1,,,,75,-103.6,-21116.2,-2422.5,,,worst paths into u_cfg from the register port; hold miss from the early partition view's folded scan multicycle
+P5,clie_part,global route,06f31f5,1,71525,9683.3,12236,62,-21.0,-63.3,8.7,0,,spine inputs at 540 ps; detailed routing still in its second iteration when recorded
