@@ -20,8 +20,8 @@ checks passed, and slack, IR drop, routing, one electrical item and the run reco
 `runs/P4-partition-first-pass.rst`). The second review's changes (commits 16bb214 and b202164) then changed the
 partition and the top: the fitter frees the accumulation banks early, a register command realigns a carrier's
 beat count, and TABLE[k] reports the table's output shift. The partition of the changed RTL has been synthesised
-(71,531 cells) and taken through the clock tree (setup +4.3 ps, hold +8.0 ps, run P5), not yet to GDS, and the
-top has not been routed. The top's placed timing misses its target by 62.6 ps (run T12). Open items stand in `signoff/pending` with their figures.
+(71,531 cells) and taken through global route (setup -21.0 ps, hold +8.7 ps, no overflow, run P5), not yet to
+GDS, and the top has not been routed. The top's placed timing misses its target by 62.6 ps (run T12). Open items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
