@@ -33,11 +33,40 @@ module cfg_regs (
   localparam [3:0]  ID_VERSION = 4'd1;
   localparam [3:0]  ID_LANES = LANES[3:0];
 
-  // write decode
+  // access stage
+  // The port's capture registers stand beside the register port in the south, these registers toward the west
+  // strip that reads them. The address is copied here and the write is decoded into registered strobes, so an
+  // access takes effect one edge after its pulse, and the read select and the write enables are local. The write
+  // data stays on the capture registers, which hold it until the next transfer.
   wire [7:0] carrier_sel = 8'd1 << addr[2:0];
   wire       write_cfg0 = access && write && addr[7:3] == 5'd0;
   wire       write_cfg1 = access && write && addr[7:3] == 5'd1;
   wire       write_align = access && write && addr == 8'h12;
+
+  reg        read_q;
+  reg [7:0]  addr_q;
+  reg [7:0]  write_cfg0_q;
+  reg [7:0]  write_cfg1_q;
+  reg        write_align_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      write_cfg0_q <= 8'd0;
+      write_cfg1_q <= 8'd0;
+      write_align_q <= 1'b0;
+    end else begin
+      read_q <= access && !write;
+      write_cfg0_q <= carrier_sel & {8{write_cfg0}};
+      write_cfg1_q <= carrier_sel & {8{write_cfg1}};
+      write_align_q <= write_align;
+    end
+  end
+
+  // no reset, because the address only selects a word for read_q
+  always @(posedge clk) begin
+    addr_q <= addr;
+  end
 
   // both flags are computed from the write data and load in the same edge as the fields they describe
   wire write_framed = wdata[7:4] != 4'd0 && (wdata[10:8] != 3'd0 || wdata[14:12] != 3'd0);
@@ -93,7 +122,7 @@ module cfg_regs (
           shift <= 4'd12;
           usable <= 1'b0;
           framed <= 1'b1;
-        end else if (write_cfg0 && carrier_sel[k]) begin
+        end else if (write_cfg0_q[k]) begin
           enable <= wdata[0];
           symbols <= wdata[7:4];
           prbs0 <= wdata[10:8];
@@ -110,7 +139,7 @@ module cfg_regs (
         if (!rst_n) begin
           decay0 <= 12'h100;
           decay1 <= 12'h100;
-        end else if (write_cfg1 && carrier_sel[k]) begin
+        end else if (write_cfg1_q[k]) begin
           decay0 <= wdata[11:0];
           decay1 <= wdata[27:16];
         end
@@ -139,7 +168,7 @@ module cfg_regs (
     if (!rst_n) begin
       carrier_align <= 8'd0;
     end else begin
-      carrier_align <= wdata[7:0] & {8{write_align}};
+      carrier_align <= wdata[7:0] & {8{write_align_q}};
     end
   end
 
@@ -149,19 +178,19 @@ module cfg_regs (
   reg  [31:0] read_word;
 
   always @(*) begin
-    case (addr[7:3])
-      5'd0: read_word = cfg0_word[32*addr[2:0] +: 32];
-      5'd1: read_word = cfg1_word[32*addr[2:0] +: 32];
-      5'd2: read_word = (addr[2:0] == 3'd0) ? status_word : 32'd0;
-      5'd3: read_word = table_word[32*addr[2:0] +: 32];
-      5'd4: read_word = (addr[2:0] == 3'd0) ? id_word : 32'd0;
+    case (addr_q[7:3])
+      5'd0: read_word = cfg0_word[32*addr_q[2:0] +: 32];
+      5'd1: read_word = cfg1_word[32*addr_q[2:0] +: 32];
+      5'd2: read_word = (addr_q[2:0] == 3'd0) ? status_word : 32'd0;
+      5'd3: read_word = table_word[32*addr_q[2:0] +: 32];
+      5'd4: read_word = (addr_q[2:0] == 3'd0) ? id_word : 32'd0;
       default: read_word = 32'd0;
     endcase
   end
 
   // no reset here, because a core reset must not change the word while the clk_reg side samples it
   always @(posedge clk) begin
-    if (access && !write) begin
+    if (read_q) begin
       rdata <= read_word;
     end
   end
