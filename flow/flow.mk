@@ -180,8 +180,8 @@ cd $(FLOW_BUILD)/$(1) && GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_n
 endef
 
 .PHONY: check-chains-part check-chains-top
-.PHONY: stitch-part cts-part grt-part route-part final-part gds-part
-.PHONY: do-stitch-part do-cts-part do-grt-part do-route-part do-final-part do-gds-part
+.PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part
+.PHONY: do-stitch-part do-cts-part do-grt-part do-route-part do-eco-part do-final-part do-gds-part
 
 stitch-part: place-part
 	@$(call stage,clie_part,stitched.odb,$(PART_DIR)/placed.odb.key $(SCRIPTS)/stitch.tcl,do-stitch-part)
@@ -195,8 +195,11 @@ grt-part: cts-part
 route-part: grt-part
 	@$(call stage,clie_part,routed.odb,$(PART_DIR)/grouted.odb.key $(SCRIPTS)/drt.tcl,do-route-part)
 
-final-part: route-part
-	@$(call stage,clie_part,final.odb,$(PART_DIR)/routed.odb.key $(SCRIPTS)/finish.tcl $(SCRIPTS)/image.tcl,do-final-part)
+eco-part: route-part
+	@$(call stage,clie_part,eco.odb,$(PART_DIR)/routed.odb.key $(SCRIPTS)/eco.tcl,do-eco-part)
+
+final-part: eco-part
+	@$(call stage,clie_part,final.odb,$(PART_DIR)/eco.odb.key $(SCRIPTS)/finish.tcl $(SCRIPTS)/image.tcl,do-final-part)
 
 gds-part: final-part
 	@$(call stage,clie_part,final.gds,$(PART_DIR)/final.odb.key,do-gds-part)
@@ -212,6 +215,9 @@ do-grt-part:
 
 do-route-part:
 	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/drt.tcl,route)
+
+do-eco-part:
+	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/eco.tcl,eco)
 
 do-final-part:
 	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/finish.tcl,final)
@@ -230,8 +236,8 @@ do-views-part:
 	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,views_fast,VIEW_CORNER=fast)
 	$(call openroad,clie_part,$(PART_SDC),$(SCRIPTS)/abstract.tcl,views_typical,VIEW_CORNER=typical)
 
-.PHONY: stitch-top cts-top grt-top route-top final-top gds-top
-.PHONY: do-stitch-top do-cts-top do-grt-top do-route-top do-final-top do-gds-top
+.PHONY: stitch-top cts-top grt-top route-top eco-top final-top gds-top
+.PHONY: do-stitch-top do-cts-top do-grt-top do-route-top do-eco-top do-final-top do-gds-top
 
 stitch-top: place-top
 	@$(call stage,clie_top,stitched.odb,$(TOP_DIR)/placed.odb.key $(SCRIPTS)/stitch.tcl,do-stitch-top)
@@ -245,8 +251,11 @@ grt-top: cts-top
 route-top: grt-top
 	@$(call stage,clie_top,routed.odb,$(TOP_DIR)/grouted.odb.key $(SCRIPTS)/drt.tcl,do-route-top)
 
-final-top: route-top
-	@$(call stage,clie_top,final.odb,$(TOP_DIR)/routed.odb.key $(SCRIPTS)/finish.tcl $(SCRIPTS)/image.tcl,do-final-top)
+eco-top: route-top
+	@$(call stage,clie_top,eco.odb,$(TOP_DIR)/routed.odb.key $(SCRIPTS)/eco.tcl,do-eco-top)
+
+final-top: eco-top
+	@$(call stage,clie_top,final.odb,$(TOP_DIR)/eco.odb.key $(SCRIPTS)/finish.tcl $(SCRIPTS)/image.tcl,do-final-top)
 
 gds-top: final-top gds-part
 	@$(call stage,clie_top,final.gds,$(TOP_DIR)/final.odb.key $(PART_DIR)/final.gds.key,do-gds-top)
@@ -262,6 +271,9 @@ do-grt-top:
 
 do-route-top:
 	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/drt.tcl,route)
+
+do-eco-top:
+	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/eco.tcl,eco)
 
 do-final-top:
 	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/finish.tcl,final)

@@ -36,6 +36,8 @@ set cts_arguments {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_A
   -sink_clustering_size 30 -sink_clustering_max_diameter 60}
 set setup_margin 0
 set hold_margin 10
+# the ECO on the routed database repairs what still misses on extracted parasitics, with 5 ps to spare
+set eco_margin 5
 
 # global route: M2 half free for pin access
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3}

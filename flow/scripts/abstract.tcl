@@ -10,15 +10,17 @@ read_db $build/$stage.odb
 
 # write_timing_model counts a driving cell on the clock port into every arc, and the constraints leave
 # set_driving_cell out when TIMING_VIEW is set.
+# The constraints are read after the parasitics, so that port budgets count from the extracted tree.
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
-read_constraints
 # The early views come from the placed database, with ideal clocks and estimated wires, and serve only the top's
 # synthesis report, which needs the partition's pins and size.
 if {$stage eq "final"} {
-  set_propagated_clock [all_clocks]
   read_spef $build/final.spef
+  read_constraints
+  set_propagated_clock [all_clocks]
 } else {
+  read_constraints
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }

@@ -69,12 +69,13 @@ foreach entry $sram_clocks {
   utl::info FLW 501 "[$inst getName] clocked from [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
 }
 
-# budgets count from the mean arrival once the tree exists
+# budgets count from the mean arrival once the tree exists, read once its wires are estimated
 set ::clock_tree_built 1
-read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_constraints
+set_propagated_clock [all_clocks]
 report_clock_skew
 
 # timing repair

@@ -34,10 +34,14 @@ if {[llength $table_banks] != 4} {
 proc below_on_track {y} {
   expr {floor($y / 0.048 + 1e-6) * 0.048}
 }
+# The lowest pin of a bank (rd_out[0]) lies 0.048 um above its south edge. With the banks of a stack abutted, the
+# router's wire at that pin of the upper bank came within spacing of the lower bank's M4 obstruction (two M4
+# spacing markers in runs P4 and P5), so the stack keeps a gap of 20 M4 tracks between its banks.
 set table_height 84.0
 set table_width 16.72
+set stack_gap 0.96
 foreach inst $table_banks index {0 1 2 3} {
-  set y [below_on_track [expr {$core_top - ($index % 2 + 1) * $table_height}]]
+  set y [below_on_track [expr {$core_top - ($index % 2 + 1) * $table_height - ($index % 2) * $stack_gap}]]
   if {$index < 2} {
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   } else {

@@ -15,6 +15,9 @@ foreach {layer adjustment} $route_adjustments {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# read again, so that port budgets count from the tree's mean arrival on routed wires
+read_constraints
+set_propagated_clock [all_clocks]
 
 # repair on the routed parasitics, rerouting only what moved
 repair_design

@@ -1,0 +1,145 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+# ECO on the routed database
+# The routed layout is extracted and timed with each corner's own parasitics, and the constraints are read again
+# so that port budgets count from the extracted tree's mean arrival. What still misses setup or hold, and every
+# net of a marker that detailed routing left, is mended here: timing repair with the unchanged cells locked,
+# legalization of the new and resized cells only, and routing of just the nets whose pins changed, moved or
+# carry a marker. A layout without misses or markers passes through unchanged.
+set ::clock_tree_built 1
+load_design routed {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+proc read_extracted {name} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$name.spef
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# nets named in a marker of detailed routing's report
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    utl::error FLW 601 "no report of detailed routing at $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names [string map {\\ {}} $name] 1
+  }
+  return [dict keys $names]
+}
+
+proc slack {side} {
+  expr {[sta::worst_slack_cmd $side] * 1e12}
+}
+
+read_extracted eco_before
+set setup_before [slack max]
+set hold_before [slack min]
+set marked [marker_nets $build/route_drc.rpt]
+utl::info FLW 602 [format "before: setup %.1f ps, hold %.1f ps, %d nets with markers" $setup_before $hold_before \
+  [llength $marked]]
+
+if {$setup_before < 0 || $hold_before < 0 || [llength $marked] > 0} {
+  # placement and masters before the ECO
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $eco_margin -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $eco_margin -allow_setup_violations
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      set name [$inst getName]
+      if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # nets to route again
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  set reroute {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 603 "marker net $name is not in the design"
+    }
+    dict set reroute $name $net
+  }
+  set removed 0
+  foreach inst [dict keys $before] {
+    if {[$block findInst $inst] eq "NULL"} {
+      incr removed
+    }
+  }
+  utl::info FLW 604 "[llength $changed] new, resized or moved cells, $removed removed, [dict size $reroute] nets to route"
+  dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  filler_placement [list FILLER* DECAP*]
+  check_placement -verbose
+  check_supplies
+  read_extracted eco_after
+} else {
+  file copy -force $build/route_drc.rpt $build/eco_drc.rpt
+}
+
+set file [open $build/eco.rpt w]
+puts $file [format "before_setup_wns_ps %.1f" $setup_before]
+puts $file [format "before_hold_wns_ps %.1f" $hold_before]
+puts $file "before_marker_nets [llength $marked]"
+puts $file [format "after_setup_wns_ps %.1f" [slack max]]
+puts $file [format "after_hold_wns_ps %.1f" [slack min]]
+puts $file "after_marker_nets [llength [marker_nets $build/eco_drc.rpt]]"
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded
+save_design eco
