@@ -224,8 +224,8 @@ that group in quad order (beat i holds pairs 4i to 4i+3).
 * irc_req_ready[k] is 1 when carrier k has a complete table, is not isolated, is not in reset, and no request
   was accepted in the previous eight edges. A port therefore accepts at most one request every
   nine edges, and bursts of back-to-back requests follow each other without a gap.
-* The first beat of a request accepted at edge A is loaded into the port's output register at edge A+5 and sampled
-  at edge A+6. Beat i is sampled at edge A+6+i. The read latency is 6 edges; the specification allows 7.
+* The first beat of a request accepted at edge A is loaded into the port's output register at edge A+6 and sampled
+  at edge A+7. Beat i is sampled at edge A+7+i. The read latency is 7 edges, the specification's limit.
 * Every accepted request returns exactly nine beats at that latency.
 * A request for a group at or above the group count of the table that serves it returns nine zero beats with
   status 1.
@@ -236,7 +236,7 @@ that group in quad order (beat i holds pairs 4i to 4i+3).
 * irc_rsp_slot gives the slot count of the table that served the burst. A burst reads one table from its first
   beat to its last, even when a new table completes during the burst.
 * irc_tbl_valid[k] and irc_tbl_slot[k] show the newest complete table. A request accepted at or after the edge at
-  which irc_tbl_slot[k] first shows a new slot count reads that table or a newer one. A request accepted in the four
+  which irc_tbl_slot[k] first shows a new slot count reads that table or a newer one. A request accepted in the five
   edges before may read the new table or the old one, and irc_rsp_slot says which.
 * A request before any table is complete is not accepted, because irc_req_ready[k] is 0.
 
@@ -434,9 +434,10 @@ The cfg_ inputs carry the configuration that the top took with the slot's first 
 cycle in which smp_first is sent until the next slot's first beat is sent. The partition takes them when it pops
 that first beat from its FIFO. The FIFO holds four beats, and the top starts each carrier with four credits.
 
-A request enters the partition's input register at edge A+1 (A is its acceptance at the top), the bank address
-at edge A+2, and beat i leaves the partition's output register at edge A+3+i. The partition is at a fixed
-distance in cycles from the east strip, which adds one capture register and the port's output register.
+A request enters the partition's input register at edge A+2 (A is its acceptance at the top, which adds the east
+input register and a spine register), the bank address at edge A+3, and beat i leaves the partition's output
+register at edge A+4+i. The partition is at a fixed distance in cycles from the east strip, which adds one capture
+register and the port's output register.
 
 A smp_first beat always starts a new slot. A partition that leaves reset discards beats until it sees smp_first,
 and a slot cut short by a new first beat is dropped without a table.

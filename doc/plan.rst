@@ -173,26 +173,32 @@ A request accepted at edge A of the top port follows these registers:
      - east input register (request accepted)
      - east strip
    * - A+1
+     - spine register
+     - between the east strip and the partition
+   * - A+2
      - partition input register
      - partition k, south edge
-   * - A+2
+   * - A+3
      - bank address, latched by the SRAM
      - table bank
-   * - A+3+i
+   * - A+4+i
      - partition output register, beat i
      - partition k, south edge
-   * - A+4+i
+   * - A+5+i
      - east capture register, behind the clamp
      - east strip
-   * - A+5+i
+   * - A+6+i
      - port output register
      - east strip
 
-The combiner samples beat i at edge A+6+i, so the read latency is 6 edges against the specification's 7. The
-spare edge is kept for one spine register. The two spine hops (A to A+1, and A+3+i to A+4+i with the clamp) are
-the longest, about 470 um between the east strip and a partition of the west column. If placed timing shows that
-either cannot be closed in one cycle, a register is added on that leg for every port, and the latency becomes 7
-at every port.
+The combiner samples beat i at edge A+7+i, so the read latency is 7 edges, the specification's limit. The plan
+first kept the seventh edge spare for one spine register, to be added on a spine hop that placed timing could not
+close in one cycle. The request hop from the east input register to the partition input register could not: in
+run T13 (the top placed with the placed partition's views), carrier 0's request, from the north-east corner of
+the east edge to the north-west partition, about 770 um, missed setup by 60 ps, and the whole request leg has
+two port budgets (the input's 326 ps and the partition's 540 ps) for that distance. So every port has a spine
+register on its request leg, and the latency is 7 at every port. The response leg already has two registers in
+the top (the east capture register and the port output register) over the same distance.
 
 The hop from A+2 to A+3 is the one exception to registering an SRAM output before logic. The four table banks
 share the partition output register, with one select in front of it. The path is the SRAM's clock-to-output of
@@ -458,8 +464,10 @@ width.
      - MY, pins facing east
 
 Each macro has a 2 um keep-out, where rows are cut, to leave room for the hold buffers that the SRAM inputs need
-(50 ps of hold in the typical-only view). The stacks are 168 um tall, which leaves about 14 um of rows below them
-along the pin edge. The ingress FIFO, the table reader and the output registers stand along the south pin edge.
+(50 ps of hold in the typical-only view). The two banks of a stack stand 0.96 um apart (20 M4 tracks): a bank's
+lowest pin, rd_out[0], lies 0.048 um above its south edge, and with the banks abutted the router's wire at that pin
+of the upper bank came within M4 spacing of the lower bank's obstruction (two markers in runs P4 and P5). The stacks
+are 168.96 um tall, which leaves about 53 um of rows below them along the pin edge. The ingress FIFO, the table reader and the output registers stand along the south pin edge.
 The MAC takes the lower centre, about 80 um wide between the stacks and 140 um tall below the accumulation banks.
 The fitter and the lanes sit in the two gaps of about 23 um between each accumulation bank and its table stack,
 beside the pins of both.

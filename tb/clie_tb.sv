@@ -27,6 +27,12 @@ module clie_tb;
   // an event this many edges before a burst's last beat must end the burst with status 2
   localparam int TAIL_EDGES = 4;
 
+  // a request accepted this many edges before a new slot count first shows may read either table
+  localparam int SWAP_EDGES = 5;
+
+  // longest read latency allowed
+  localparam int LATENCY_LIMIT = 7;
+
   localparam int TABLE_TIMEOUT = 4000;
   localparam int REG_TIMEOUT = 40;
 
@@ -562,7 +568,7 @@ module clie_tb;
   int ev_planned_offset [CARRIERS];
   int ev_planned_kind [CARRIERS];
   int bursts_since_table [CARRIERS];
-  bit event_hit [2][16];
+  bit event_hit [2][LATENCY_LIMIT + 9];
 
   // groups answered against the served table where the configured count says otherwise
   logic [63:0] served_miss [CARRIERS] = '{default: '0};
@@ -960,7 +966,7 @@ module clie_tb;
       end
       if (b_slot[k][j] < 0) begin
         if (!((b_at_valid[k][j] && int'(slot) == b_at_slot[k][j]) ||
-              (first_edge_of[k][slot] > b_accept[k][j] && first_edge_of[k][slot] <= b_accept[k][j] + 4))) begin
+              (first_edge_of[k][slot] > b_accept[k][j] && first_edge_of[k][slot] <= b_accept[k][j] + SWAP_EDGES))) begin
           fail($sformatf("port %0d burst accepted at edge %0d reads slot count %0d, but irc_tbl_slot showed %0d",
                          k, b_accept[k][j], slot, b_at_valid[k][j] ? b_at_slot[k][j] : -1));
         end
@@ -1998,7 +2004,8 @@ module clie_tb;
       ev_total[k] = 0;
       for (int j = 0; j < 5; j++) begin
         ev_kind[k][j] = kind;
-        ev_offset[k][j] = (k + 3 * j) % 15;
+        // offsets 0 to 15 reach the last beat of a burst at either latency allowed
+        ev_offset[k][j] = (k + 3 * j) % (LATENCY_LIMIT + 9);
       end
       ev_total[k] = 5;
     end

@@ -32,8 +32,10 @@ module irc_port (
 
   reg [2:0]   spacing;
   reg         request_down;
-  reg [3:1]   token;
-  reg [3:1]   token_down;
+  reg [4:1]   token;
+  reg [4:1]   token_down;
+  reg         east_valid;
+  reg [5:0]   east_group;
   reg         beat_valid;
   reg         beat_miss;
   reg [3:0]   beat_slot;
@@ -53,14 +55,14 @@ module irc_port (
   // request spacing and ready
   // req_valid reaches only the east input register and the gate in front of req_ready. The spacing count starts
   // from the registered request, one edge after acceptance, so it loads 6 to keep ready low for eight edges.
-  wire ready_hold = port_up & table_valid & table_ready & ~rd_req_valid & (spacing == 3'd0);
+  wire ready_hold = port_up & table_valid & table_ready & ~east_valid & (spacing == 3'd0);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       spacing <= 3'd0;
       req_ready <= 1'b0;
     end else begin
-      if (rd_req_valid) begin
+      if (east_valid) begin
         spacing <= 3'd6;
       end else if (spacing != 3'd0) begin
         spacing <= spacing - 3'd1;
@@ -72,28 +74,44 @@ module irc_port (
   // east input register
   always @(posedge clk) begin
     if (!rst_n) begin
-      rd_req_valid <= 1'b0;
+      east_valid <= 1'b0;
     end else begin
-      rd_req_valid <= accept;
+      east_valid <= accept;
     end
   end
 
   always @(posedge clk) begin
-    rd_req_group <= req_group;
+    east_group <= req_group;
+  end
+
+  // spine register
+  // The request crosses the die from the east strip to the partition's pin in two hops, which takes the read
+  // path's one spare register: in one hop, carrier 0's request (about 770 um from the north-east corner to the
+  // north-west partition) missed setup by 60 ps at placement (run T13).
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req_valid <= 1'b0;
+    end else begin
+      rd_req_valid <= east_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    rd_req_group <= east_group;
   end
 
   // expected beats
-  // a request travels four edges before its first beat reaches the capture register, and any isolation or
+  // a request travels five edges before its first beat reaches the capture register, and any isolation or
   // reset seen on the way or during the burst turns the rest of the burst into zero beats with status 2
   always @(posedge clk) begin
     if (!rst_n) begin
-      token <= 3'd0;
+      token <= 4'd0;
       request_down <= 1'b0;
-      token_down <= 3'd0;
+      token_down <= 4'd0;
     end else begin
-      token <= {token[2:1], rd_req_valid};
+      token <= {token[3:1], east_valid};
       request_down <= port_down;
-      token_down <= {token_down[2:1], request_down} | {3{port_down}};
+      token_down <= {token_down[3:1], request_down} | {4{port_down}};
     end
   end
 
@@ -134,10 +152,10 @@ module irc_port (
   reg       down_next;
 
   always @(*) begin
-    if (token[3]) begin
+    if (token[4]) begin
       expect_next = 1'b1;
       left_next = 4'd8;
-      down_next = token_down[3] | port_down;
+      down_next = token_down[4] | port_down;
     end else begin
       expect_next = burst_left != 4'd0;
       left_next = (burst_left != 4'd0) ? burst_left - 4'd1 : 4'd0;
