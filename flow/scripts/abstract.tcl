@@ -12,10 +12,12 @@ read_db $build/$stage.odb
 # set_driving_cell out when TIMING_VIEW is set.
 # The constraints are read after the parasitics, so that port budgets count from the extracted tree.
 set ::env(TIMING_VIEW) 1
-set ::clock_tree_built 1
 # The early views come from the placed database, with ideal clocks and estimated wires, and serve only the top's
 # synthesis report, which needs the partition's pins and size.
+# Budgets count from the built tree's mean arrival only in the routed database. In the placed one, the clock nets
+# have no buffers yet, and propagated clocks there gave the views a 10.4 ns hold check at scan_en.
 if {$stage eq "final"} {
+  set ::clock_tree_built 1
   read_spef $build/final.spef
   read_constraints
   set_propagated_clock [all_clocks]

@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 # The routed layout is extracted and timed with each corner's own parasitics, and the constraints are read again
 # so that port budgets count from the extracted tree's mean arrival. What still misses setup or hold, and every
 # net of a marker that detailed routing left, is mended here: timing repair with the unchanged cells locked,
-# legalization of the new and resized cells only, and routing of just the nets whose pins changed, moved or
-# carry a marker. A layout without misses or markers passes through unchanged.
+# legalization of the new and resized cells only, new guides for the nets whose pins changed, moved or carry a
+# marker, and detailed routing again. A layout without misses or markers passes through unchanged.
 set ::clock_tree_built 1
 load_design routed {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -34,7 +34,7 @@ proc marker_nets {report} {
   close $file
   set names {}
   foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set names [string map {\\ {}} $name] 1
+    dict set names $name 1
   }
   return [dict keys $names]
 }
@@ -51,13 +51,13 @@ utl::info FLW 602 [format "before: setup %.1f ps, hold %.1f ps, %d nets with mar
   [llength $marked]]
 
 if {$setup_before < 0 || $hold_before < 0 || [llength $marked] > 0} {
-  # placement and masters before the ECO
+  # placement and masters before the ECO, without the fill
+  remove_fillers
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  remove_fillers
   global_route -start_incremental
   set held {}
   foreach inst [$block getInsts] {
@@ -103,7 +103,11 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $marked] > 0} {
     }
   }
   foreach name $marked {
+    # the report escapes brackets as the database names them; a name without escapes is tried as well
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL"} {
       utl::error FLW 603 "marker net $name is not in the design"
     }
@@ -116,13 +120,19 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $marked] > 0} {
     }
   }
   utl::info FLW 604 "[llength $changed] new, resized or moved cells, $removed removed, [dict size $reroute] nets to route"
-  dict for {name net} $reroute {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  global_route -end_incremental
+
+  # Detailed routing in this session reads the wires already in the database as obstructions, and the first
+  # trial (changed and marked nets alone) met a million markers in its first pass. So every signal net is
+  # routed again from its guide, which costs about what the first detailed route did.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-  global_route -end_incremental
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
   filler_placement [list FILLER* DECAP*]
   check_placement -verbose
