@@ -76,3 +76,18 @@ clamp-trace-bad:
 	cd build/flow/clie_top && ! CLAMP_DB=clamp_bypass.odb CLAMP_REPORT=clamp_bypass.rpt openroad -no_init -no_splash \
 	  -exit $(abspath scripts/clamp_trace.tcl) > clamp_bypass_trace.log 2>&1
 	grep -q '^FAIL  u_part' build/flow/clie_top/clamp_bypass.rpt
+
+# bump feed points for the top's [power] sources, from the top's power grid (scripts/bump_sources.py);
+# bump-sources-check fails when the committed block no longer matches the grid
+.PHONY: bump-sources bump-sources-check
+BUMP_DB ?= build/flow/clie_top/pdn.odb
+build/flow/clie_top/straps.txt: $(BUMP_DB) scripts/bump_straps.tcl
+	BUMP_DB=$(abspath $(BUMP_DB)) BUMP_STRAPS=$(abspath $@) PART_LEF=$(abspath build/flow/clie_part/views/clie_part.lef) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -exit scripts/bump_straps.tcl \
+	  > build/flow/clie_top/straps.log 2>&1 || { tail -n 20 build/flow/clie_top/straps.log; exit 1; }
+
+bump-sources: build/flow/clie_top/straps.txt
+	$(PYTHON) scripts/bump_sources.py $< signoff/clie_top.toml
+
+bump-sources-check: build/flow/clie_top/straps.txt
+	$(PYTHON) scripts/bump_sources.py $< signoff/clie_top.toml --check
