@@ -17,3 +17,9 @@ P5,clie_part,placement,06f31f5,1,71525,9683.3,12236,58,55.9,0.0,-11.7,,,changed 
 P5,clie_part,clock tree,06f31f5,1,71525,9683.3,12236,62,4.3,0.0,8.0,,,spine input budget 540 ps
 T12,clie_top,placement,06f31f5 placed as T4,1,,,,75,-103.6,-21116.2,-2422.5,,,worst paths into u_cfg from the register port; hold miss from the early partition view's folded scan multicycle
 P5,clie_part,global route,06f31f5,1,71525,9683.3,12236,62,-21.0,-63.3,8.7,0,,spine inputs at 540 ps; detailed routing still in its second iteration when recorded
+P5,clie_part,detailed route,06f31f5,1,71525,9683.3,12236,62,-9.7,,1.5,,2,extracted and timed per corner in the ECO trial; the flow's own final report read -62.9 with the SDC read before extraction; two M4 spacing markers between stacked table banks
+T13,clie_top,placement,b90e7d0,1,26646,3683.9,6959,75,-71.6,-2185.1,,,,address copy and write strobes in cfg_regs; worst paths on the IRC legs; hold from stale early views not read
+T14,clie_top,placement,b90e7d0 with stronger timing-driven weights,1,26646,3683.9,6959,75,-71.6,-2185.1,,,,same placement as T13
+T16,clie_top,placement,b90e7d0 with net weights on the east port nets,1,26646,3683.9,6959,75,-71.6,-2185.1,,,,same placement as T13; global placement does not read net weights
+T15,clie_top,placement,3c8b6e8,1,26798,3705.9,7023,75,-130.9,-3804.8,,,,spine register on the IRC request legs; partition inputs met; carrier 0 response leg worse
+T17,clie_top,placement,3c8b6e8 with repair_design -max_wire_length 100,1,26798,3705.9,7023,75,-192.4,-19550.1,,,,more repeaters and every long leg slower; dropped
