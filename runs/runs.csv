@@ -23,3 +23,8 @@ T14,clie_top,placement,b90e7d0 with stronger timing-driven weights,1,26646,3683.
 T16,clie_top,placement,b90e7d0 with net weights on the east port nets,1,26646,3683.9,6959,75,-71.6,-2185.1,,,,same placement as T13; global placement does not read net weights
 T15,clie_top,placement,3c8b6e8,1,26798,3705.9,7023,75,-130.9,-3804.8,,,,spine register on the IRC request legs; partition inputs met; carrier 0 response leg worse
 T17,clie_top,placement,3c8b6e8 with repair_design -max_wire_length 100,1,26798,3705.9,7023,75,-192.4,-19550.1,,,,more repeaters and every long leg slower; dropped
+P6,clie_part,placement,3343bff,1,71525,9683.3,12236,58,71.3,0.0,-12.3,,,table stacks 0.96 um apart; 22 of 22 floorplan checks
+P6,clie_part,clock tree,3343bff,1,71525,9683.3,12236,62,0.7,0.0,6.4,,,10234 hold buffers on scan paths
+P6,clie_part,global route,3343bff,1,71525,9683.3,12236,62,-23.7,-32.1,4.4,0,,two MAC ring paths
+P6,clie_part,detailed route,3343bff,1,71525,9683.3,12236,62,-3.0,,-11.8,,0,extracted per corner
+P6,clie_part,final,3343bff,1,71525,9683.3,12236,62,7.2,0.0,3.1,,0,after the ECO stage (35 cells; all signal nets routed again)

@@ -137,9 +137,12 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $marked] > 0} {
   filler_placement [list FILLER* DECAP*]
   check_placement -verbose
   check_supplies
+  # saved ahead of the extraction, which drops the router's patches from the database
+  save_design eco
   read_extracted eco_after
 } else {
   file copy -force $build/route_drc.rpt $build/eco_drc.rpt
+  file copy -force $build/routed.odb $build/eco.odb
 }
 
 set file [open $build/eco.rpt w]
@@ -152,4 +155,3 @@ puts $file "after_marker_nets [llength [marker_nets $build/eco_drc.rpt]]"
 close $file
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded
-save_design eco

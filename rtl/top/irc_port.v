@@ -47,7 +47,6 @@ module irc_port (
   reg         burst_expect;
   reg [3:0]   burst_left;
   reg         burst_down;
-  reg         beat_keep;
 
   wire accept = req_valid & req_ready;
   wire port_down = ~port_up;
@@ -115,10 +114,6 @@ module irc_port (
     end
   end
 
-  // east capture register
-  always @(posedge clk) begin
-    beat_data <= rd_rsp_data;
-  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -175,15 +170,14 @@ module irc_port (
     end
   end
 
-  // data select
-  // the select of rsp_data is decoded one edge early from the next burst state and the raw beat, so the output
-  // register sees a single flop and one gate per bit
+  // east capture register, masked
+  // The mask is decoded from the next burst state and the raw beat and applied at the capture register, beside the
+  // partition. As a select of the output register, one flop near the partition drove 128 gates by the east edge
+  // (carrier 0 missed setup by 131 to 176 ps there at placement, runs T15 and T18).
+  wire beat_keep = expect_next & ~down_next & rd_rsp_valid & ~rd_rsp_miss;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      beat_keep <= 1'b0;
-    end else begin
-      beat_keep <= expect_next & ~down_next & rd_rsp_valid & ~rd_rsp_miss;
-    end
+    beat_data <= rd_rsp_data & {128{beat_keep}};
   end
 
   // port output register
@@ -208,7 +202,7 @@ module irc_port (
   end
 
   always @(posedge clk) begin
-    rsp_data <= beat_data & {128{beat_keep}};
+    rsp_data <= beat_data;
   end
 
   // table status
