@@ -58,3 +58,35 @@ is judged again at global route, where the long nets take M4 to M7 (M6 and M7 ha
 
 Not done: the IRC registers are not held in the east strip. Fences, held registers and moves after global
 placement all did worse (runs T5 to T11).
+
+T18: the top of commit 6d9d6ad on the routed partition's views
+--------------------------------------------------------------
+
+The top of commit 6d9d6ad (spine register, response mask still at the output register) went through the flow to
+the clock tree on the views of run P6. Placement: setup -175.9 ps, TNS -6,455.7 ps, hold -7.7 ps; 30 of 30
+floorplan checks (after the check's count of flops outside the chains was corrected from 80 to 81). The worst path
+was carrier 0's beat_keep into rsp_data (-175.9 ps), which the response mask at the capture register (commit
+b16b4b5) takes out.
+
+The clock tree stage stopped with RSZ-0060 (hold repair reached its buffer limit). The stock tree put the top's
+7,008 register sinks, spread over the spine, the strips and the channels, on 12 to 13 levels with an average sink
+wire of 496 um: 951 ps of insertion at SS at scan_in_stage[26], against 242 ps at the partitions' clock pins. With
+715 ps of setup skew, the paths from the top's scan stage registers to the partitions' scan_in pins missed setup
+by 432 ps, and the scan_out ports missed hold by 344 ps.
+
+Not done: a clock tree for the top that meets the plan (the top's registers within 40 ps of their mean, and the
+partition pins early by the views' 280 to 412 ps of insertion at SS). The top was not routed in this run.
+
+T19 to T21: the response mask at the capture register
+------------------------------------------------------
+
+T19 placed the top of commit b16b4b5 (response mask at the capture register) as T15, with the placed partition's
+views: setup -80.7 ps, TNS -1,723.4 ps (T15: -130.9 and -3,804.8 ps), 87 failing endpoints. No beat_keep path is
+left among them. The worst are now the output ports themselves, irc_rsp_data (54 endpoints, to -80.7 ps),
+irc_tbl_slot, irc_tbl_valid and irc_req_ready, whose registers placement left between the capture register and
+the port, and six request legs from the east input register to the spine register (east_group, to about -40 ps).
+
+T20 and T21 moved each output register that drives an irc_ port through buffers and inverters alone beside its
+port buffer after global placement (1,080 registers), and removed the 1,039 buffers of their old routes for repair
+to redo. Both gave -445.9 ps: the table status ports (tbl_valid, tbl_slot) were left driven by an inverter over
+about 500 um of unbuffered wire, so the removal took more than the old routes. The code was not kept.

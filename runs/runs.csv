@@ -28,3 +28,7 @@ P6,clie_part,clock tree,3343bff,1,71525,9683.3,12236,62,0.7,0.0,6.4,,,10234 hold
 P6,clie_part,global route,3343bff,1,71525,9683.3,12236,62,-23.7,-32.1,4.4,0,,two MAC ring paths
 P6,clie_part,detailed route,3343bff,1,71525,9683.3,12236,62,-3.0,,-11.8,,0,extracted per corner
 P6,clie_part,final,3343bff,1,71525,9683.3,12236,62,7.2,0.0,3.1,,0,after the ECO stage (35 cells; all signal nets routed again)
+T18,clie_top,placement,6d9d6ad on the views of P6,1,26806,3705.9,7023,75,-175.9,-6455.7,-7.7,,,30 of 30 floorplan checks; worst beat_keep to rsp_data of carrier 0
+T18,clie_top,clock tree,6d9d6ad on the views of P6,1,26806,3705.9,7023,,-384.4,-12865.8,-217.9,,,stopped: RSZ-0060; register tree 951 ps at SS against 242 ps at the partition pins
+T19,clie_top,placement,b16b4b5,1,,,,75,-80.7,-1723.4,-8.0,,,response mask at the capture register; worst are the irc_ output ports
+T20,clie_top,placement,b16b4b5 with output registers moved to their ports,1,,,,75,-445.9,-5609.5,-18.7,,,1080 registers moved and 1039 buffers removed; table status ports left unbuffered; not kept
