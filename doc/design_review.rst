@@ -59,9 +59,10 @@ testbench; the other entries are flow or sign-off runs.
        the read path counts seven hops.
      - serious
      - The partition output register is the one capture register of the four table banks, with one select in
-       front of it, as a stated exception.
-     - ``+test=workload`` (read_latency_cycles of 6); placed timing of the SRAM-to-output path at SS in the
-       partition's placement run
+       front of it, as a stated exception. The spare edge that this kept went to a spine register on the request
+       leg, which missed setup by 60 ps in one hop at the top's placement (run T13).
+     - ``+test=workload`` (read_latency_cycles of 7, the limit); the partition's sign-off timing (run P6, +1.9 ps
+       at SS)
    * - R7
      - The plan set no bound for the port registers, which stand on three edges of the top.
      - serious

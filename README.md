@@ -9,36 +9,37 @@ around the shared logic of `clie_top` on the always-on rail VDD.
 
 ![clie_part after routing](doc/img/clie_part_routed.png)
 
-The routed partition (run P4, cells and macros shown): four 256x128 table banks in two stacks on the west and east
+The routed partition (run P6, cells and macros shown): four 256x128 table banks in two stacks on the west and east
 edges, the two 256x64 accumulation banks at the north end of the centre column, and every pin on the south edge.
 
 ## Status
 
 The design is not signed off, and the RTL is not frozen. RTL, testbench, constraints and the flow to GDS exist for
-both levels. The partition of commit 29b0cfa went through the whole flow and a whole sign-off run (run P4): 23
-checks passed, and slack, IR drop, routing, one electrical item and the run record did not (see
-`runs/P4-partition-first-pass.rst`). The second review's changes (commits 16bb214 and b202164) then changed the
-partition and the top: the fitter frees the accumulation banks early, a register command realigns a carrier's
-beat count, and TABLE[k] reports the table's output shift. The partition of the changed RTL has been synthesised
-(71,531 cells) and taken through global route (setup -21.0 ps, hold +8.7 ps, no overflow, run P5), not yet to
-GDS, and the top has not been routed. The top's placed timing misses its target by 62.6 ps (run T12). Open items stand in `signoff/pending` with their figures.
+both levels. The partition of this RTL went through the whole flow (run P6: setup +7.2 ps and hold +3.1 ps after the
+ECO stage, no routing marker) and through whole sign-off runs; the figures below are from them, and
+`runs/P6-partition-to-gds.rst` says which run gave which. The top has been placed (run T19: -80.7 ps, 39.7 ps short
+of its target) but not routed: its clock tree stage stopped in run T18, because the stock tree put the top's
+registers 951 ps deep at SS against 242 ps at the partitions' clock pins (`runs/T13-top-east-legs.rst`). Open
+items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| guard beats per 1,000 cycles | at least 800 | 877 (slot ends spread over the carriers) | bench workload run, commit b202164 |
-| read latency (cycles) | at most 7 | 6 | bench workload run, commit b202164 |
-| refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b202164 |
-| table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b202164 |
+| guard beats per 1,000 cycles | at least 800 | 877 (slot ends spread over the carriers) | bench workload run, commit b16b4b5 |
+| read latency (cycles) | at most 7 | 7 (a spine register on each request leg) | bench workload run, commit b16b4b5 |
+| refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b16b4b5 |
+| table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,531 | synthesis of commit 16bb214 |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 25,990 | T3 |
-| line and branch coverage | at least 90% each | 99.6% and 97.3% (part), 99.7% and 98.1% (top) | P4, and `--only coverage` on 29b0cfa |
-| `clie_part` setup slack at SS, routed | met at sign-off | -69.7 ps on 11 spine inputs | P4 (RTL of 29b0cfa) |
-| `clie_part` hold slack, routed | met at sign-off | +1.5 ps at FF | P4 |
-| `clie_part` static IR drop | at most 0.6% | 1.06% | P4 |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 56%, 1.600 at placement | P3 |
-| SLVT share | at most 35% | 23.5% (part, routed), 30.0% (top, synthesis) | P4, T3 |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | -103.6 ps (missed), on the register port's paths into u_cfg | T12, commit 06f31f5 |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525 | P6 |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 26,806 | T18 |
+| line and branch coverage | at least 90% each | 99.6% and 97.3% (part), 99.7% and 98.1% (top) | `--only coverage`, commits 29b0cfa and 3c8b6e8 |
+| `clie_part` setup slack at SS, sign-off | met | +1.9 ps | sign-off run of P6 |
+| `clie_part` hold slack, sign-off | met | +3.1 ps | sign-off run of P6 |
+| `clie_part` static IR drop | at most 0.6% | 0.33% (2.3 mV) | sign-off run of P6 |
+| `clie_part` power in the workload's peak window | | 30.1 mW | sign-off run of P6 |
+| `clie_part` port-register skew | within 40 ps of the mean | 11 ps | sign-off run of P6 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.4% routed | P6 |
+| SLVT share | at most 35% | 25.3% (part, placed), 19.5% (top, placed) | P6, T18 |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | -80.7 ps (missed), on the irc_ output ports | T19, commit b16b4b5 |
 | scan shift, four-state power-up, clamp trace, flat timing | see the requirements | partition scan shift and power-up pass on the P4 netlist; the top's not run | P4 |
 
 ## Tools
@@ -55,12 +56,13 @@ library.
 | `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
 | `make cases` | regenerates the test vectors in `tests/cases` from the reference model |
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
-| `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, routing, GDS and its timing views |
+| `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, global and detailed routing, the ECO on the routed database, GDS and its timing views |
 | `make layout` | both levels to GDS, the top on the routed partition's views |
 | `make signoff` | `make layout`, then the whole sign-off run of each level and the project's own checks (`scripts/release.py`) |
 | `make scan-shift-part`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists, with its failure on a broken chain (`scan-shift-part-bad`) |
 | `make power-up-part`, `make power-up-top` | four-state power-up and power-cycle simulation of the final netlists (Icarus), with its failure on an open clamp (`power-up-bad`) |
 | `make clamp-trace` | every partition output of the routed top reaches only its clamp, with its failure on a bypass (`clamp-trace-bad`) |
+| `make bump-sources`, `make bump-sources-check` | writes the top's bump feed points into its sign-off configuration from its power grid, or fails when they no longer match |
 | `make flat-timing` | both levels' final netlists with each copy's parasitics, setup and hold at SS and FF in both modes |
 
 Each flow stage saves a database under `build/flow/LEVEL/` and is redone only when the content of its inputs
