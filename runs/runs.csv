@@ -32,3 +32,4 @@ T18,clie_top,placement,6d9d6ad on the views of P6,1,26806,3705.9,7023,75,-175.9,
 T18,clie_top,clock tree,6d9d6ad on the views of P6,1,26806,3705.9,7023,,-384.4,-12865.8,-217.9,,,stopped: RSZ-0060; register tree 951 ps at SS against 242 ps at the partition pins
 T19,clie_top,placement,b16b4b5,1,,,,75,-80.7,-1723.4,-8.0,,,response mask at the capture register; worst are the irc_ output ports
 T20,clie_top,placement,b16b4b5 with output registers moved to their ports,1,,,,75,-445.9,-5609.5,-18.7,,,1080 registers moved and 1039 buffers removed; table status ports left unbuffered; not kept
+P6,clie_part,sign-off,616d30d,1,71525,9683.3,12236,62,1.9,,3.1,,0,whole run with --record: SIGNOFF PASS (27 checks)

@@ -1,0 +1,20 @@
+name,figure,value
+clie_part,bench_guard_beats_per_kcycle,877
+clie_part,bench_lanes,1
+clie_part,bench_peak_end_ns,7262
+clie_part,bench_peak_start_ns,6930
+clie_part,bench_read_latency_cycles,7
+clie_part,bench_refresh_cycles,1728
+clie_part,bench_table_latency_cycles,1850
+clie_part,cell_area_um2,11813
+clie_part,core_area_um2,30364.7
+clie_part,die_area_um2,31216.8
+clie_part,excepted_endpoints,0
+clie_part,exceptions,2
+clie_part,hold_slack_ns,0.003099
+clie_part,period_ns,0.8138
+clie_part,power_mw,30.0571
+clie_part,setup_slack_ns,0.001901
+clie_part,synth_cells,71525
+clie_part,timed_endpoints,50578
+clie_part,wire_length_um,408095

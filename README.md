@@ -16,8 +16,7 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 The design is not signed off, and the RTL is not frozen. RTL, testbench, constraints and the flow to GDS exist for
 both levels. The partition of this RTL went through the whole flow (run P6: setup +7.2 ps and hold +3.1 ps after the
-ECO stage, no routing marker) and through whole sign-off runs; the figures below are from them, and
-`runs/P6-partition-to-gds.rst` says which run gave which. The top has been placed (run T19: -80.7 ps, 39.7 ps short
+ECO stage, no routing marker), and its whole sign-off run ended SIGNOFF PASS (27 checks, `runs/P6-partition-to-gds.rst`). The top has been placed (run T19: -80.7 ps, 39.7 ps short
 of its target) but not routed: its clock tree stage stopped in run T18, because the stock tree put the top's
 registers 951 ps deep at SS against 242 ps at the partitions' clock pins (`runs/T13-top-east-legs.rst`). Open
 items stand in `signoff/pending` with their figures.
@@ -40,7 +39,7 @@ items stand in `signoff/pending` with their figures.
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.4% routed | P6 |
 | SLVT share | at most 35% | 25.3% (part, placed), 19.5% (top, placed) | P6, T18 |
 | `clie_top` placed setup slack at SS | no worse than -41 ps | -80.7 ps (missed), on the irc_ output ports | T19, commit b16b4b5 |
-| scan shift, four-state power-up, clamp trace, flat timing | see the requirements | partition scan shift and power-up pass on the P4 netlist; the top's not run | P4 |
+| scan shift, four-state power-up, clamp trace, flat timing | see the requirements | partition scan shift (4 chains of 3,059) and power-up pass on the final netlist; the top's not run | P6 |
 
 ## Tools
 
