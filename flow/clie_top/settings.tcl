@@ -25,12 +25,15 @@ set max_routing_layer M7
 # placement
 set place_density 0.60
 set place_repair_setup 1
-# IRC port registers beside the east edge through global placement (flow/scripts/port_registers.tcl)
-set held_ports {irc_*}
+# IRC port registers beside the east edge and the power-control pin registers beside the south edge through
+# global placement (flow/scripts/port_registers.tcl)
+set held_ports {irc_* pwr_*}
 # Repair buffers that placement leaves over a partition, on the straight line between a strip and the spine, are
 # up to 70 um from a free row once the channels are blocked, beyond the detailed placer's default reach (run T26:
 # 77 cells left unplaced). The limit is in um.
 set place_max_displacement {170 110}
+# repair again after the detailed placer (flow/scripts/place.tcl)
+set place_repair_legalized 1
 
 # clock tree and timing repair
 # the partition's tree settings, which shortened its insertion

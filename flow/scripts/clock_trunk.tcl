@@ -11,8 +11,10 @@ proc trunk_master {name} {
   return $master
 }
 
+# a trunk net is named after the buffer that drives it, with a suffix: Verilog gives cells and nets one
+# namespace, so a net named as its driver cannot be read back from the written netlist
 proc trunk_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

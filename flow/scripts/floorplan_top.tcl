@@ -144,8 +144,38 @@ proc channel_start {column names pair_pitch} {
   set span [expr {ceil([llength $names] / 2.0) * $pair_pitch}]
   on_period [expr {$left + ($channel - $span) / 2}] 0.144
 }
-set scan [ports_matching {scan_in* scan_out*}]
-place_edge_pins $scan south [on_period [expr {$core_margin + 2.0}] 0.144] 0.288
+# Scan: the chains of the two partitions of a column enter and leave on the south edge below that column's scan
+# pins, so that each hop runs straight up over the south partition on M7 to the spine. From the south-west corner
+# the far partitions' scan inputs ran over 500 um in one edge (run T29: -34.7 ps into u_part7/scan_in). The top's
+# own chains keep the corner.
+set scan_x_sum 0.0
+set scan_x_count 0
+foreach mterm [$part getMTerms] {
+  if {[string match scan_* [$mterm getName]]} {
+    set box [$mterm getBBox]
+    set scan_x_sum [expr {$scan_x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr scan_x_count
+  }
+}
+if {$scan_x_count == 0} {
+  utl::error FLW 215 "clie_part has no scan pins"
+}
+set scan_offset [ord::dbu_to_microns [expr {round($scan_x_sum / $scan_x_count)}]]
+foreach column {0 1 2 3} {
+  set names {}
+  foreach carrier [list $column [expr {$column + 4}]] {
+    for {set bit [expr {4 * $carrier}]} {$bit < 4 * $carrier + 4} {incr bit} {
+      lappend names scan_in\[$bit\] scan_out\[$bit\]
+    }
+  }
+  set centre [expr {$strip_west + $column * $column_pitch + $scan_offset}]
+  place_edge_pins [ports_named $names] south [on_period [expr {$centre - [llength $names] / 4.0 * 0.288}] 0.144] 0.288
+}
+set scan {}
+for {set bit 32} {$bit < 36} {incr bit} {
+  lappend scan scan_in\[$bit\] scan_out\[$bit\]
+}
+place_edge_pins [ports_named $scan] south [on_period [expr {$core_margin + 2.0}] 0.144] 0.288
 set register [ports_matching {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* rst_reg_n}]
 place_edge_pins $register south [channel_start 0 $register 0.144] 0.144
 set clocks [ports_matching {clk_reg rst_core_n test_mode clk_core scan_en scan_clk}]

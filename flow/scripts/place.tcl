@@ -35,6 +35,15 @@ if {$place_repair_setup} {
 # detailed placement
 # optimize_mirroring is left out because it broke ties differently from run to run.
 legalize
+# A level whose channels are blocked gets a second repair: the detailed placer moves the repair buffers that
+# global placement left over a partition up to 70 um, and the wires that they drive grow with them (run T29:
+# 3 failing endpoints before legalization, 40 groups after). New buffers of this pass go the same way, but few.
+if {[info exists place_repair_legalized] && $place_repair_legalized} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  legalize
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -1,7 +1,9 @@
 # Placement left the IRC port registers half-way between the partitions and the east edge, and the ports'
 # external budgets went on the wire (run T22: irc_rsp_data -90.9 ps, irc_req_valid -66.3 ps). Every register
 # within three gates of such a port, beyond its port buffer, is put beside the east edge at its port's height, FIRM through global
-# placement so that the logic gathers about it, and set free for the detailed placer.
+# placement so that the logic gathers about it, and set free for the detailed placer. A port on the south edge
+# gets its registers in the rows just above it, from its own x eastward (run T29: pwr_rst_n -48.9 ps into
+# u_pwr/part_rst_n, placed at the spine).
 proc near_registers {net toward depth} {
   set found {}
   if {$depth == 0 || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -52,6 +54,7 @@ proc hold_port_registers {patterns} {
     set east_limit [expr {max($east_limit, [[$inst getBBox] xMax] + [ord::microns_to_dbu [expr {$macro_halo + 1.0}]])}]
   }
   set row_fill {}
+  set south_fill {}
   set held {}
   foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     set name [$bterm getName]
@@ -65,12 +68,28 @@ proc hold_port_registers {patterns} {
       continue
     }
     set toward [expr {[$bterm getIoType] eq "INPUT" ? "loads" : "driver"}]
-    set pin_row [expr {([[$bterm getBBox] yMin] - [$core yMin]) / $row_dbu}]
+    set pin_box [$bterm getBBox]
+    set pin_row [expr {([$pin_box yMin] - [$core yMin]) / $row_dbu}]
+    set south [expr {[$pin_box yMin] < [$core yMin]}]
     foreach inst [near_registers [$bterm getNet] $toward 4] {
       if {[dict exists $held [$inst getName]]} {
         continue
       }
       set width [[$inst getMaster] getWidth]
+      if {$south} {
+        set pin_x [expr {(([$pin_box xMin] - [$core xMin]) / $site_dbu) * $site_dbu + [$core xMin]}]
+        for {set candidate 0} {$candidate < 40} {incr candidate} {
+          set x [expr {[dict exists $south_fill $candidate] ? max($pin_x, [dict get $south_fill $candidate]) : $pin_x}]
+          if {$x + $width <= $pin_x + [ord::microns_to_dbu 4.0]} {
+            break
+          }
+        }
+        dict set south_fill $candidate [expr {$x + $width + $site_dbu}]
+        $inst setLocation $x [expr {[$core yMin] + $candidate * $row_dbu}]
+        $inst setPlacementStatus FIRM
+        dict set held [$inst getName] 1
+        continue
+      }
       for {set offset 0} {$offset < 400} {incr offset} {
         set candidate [expr {$pin_row + ($offset % 2 ? ($offset + 1) / 2 : -$offset / 2)}]
         set used [expr {[dict exists $row_fill $candidate] ? [dict get $row_fill $candidate] : 0}]
@@ -85,5 +104,5 @@ proc hold_port_registers {patterns} {
       dict set held [$inst getName] 1
     }
   }
-  utl::info FLW 214 "[dict size $held] port registers held beside the east edge"
+  utl::info FLW 214 "[dict size $held] port registers held beside their ports"
 }

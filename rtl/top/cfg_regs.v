@@ -173,24 +173,59 @@ module cfg_regs (
   end
 
   // read
+  // The read is taken in two steps. The registers that a group's words come from stand where their loads or
+  // sources pull them, up to the east strip, and a one-step select sent the address there and the word back
+  // within one edge (run T29: -177.5 ps from addr_q to rdata after placement). The first step selects the word of
+  // each group by the carrier bits of the address, beside that group; the second selects the group into rdata.
+  // The read word is thus ready two edges after the access pulse in place of one, and the acknowledge waits
+  // for it (reg_port_core).
   wire [31:0] status_word = {in_step_q, in_reset_q, isolated_q, tbl_valid_q};
   wire [31:0] id_word = {ID_NAME, ID_VERSION, ID_LANES};
+
+  reg        read_q2;
+  reg [4:0]  group_q;
+  reg [31:0] cfg0_read;
+  reg [31:0] cfg1_read;
+  reg [31:0] status_read;
+  reg [31:0] table_read;
+  reg [31:0] id_read;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_q2 <= 1'b0;
+    end else begin
+      read_q2 <= read_q;
+    end
+  end
+
+  // no reset, because these only feed rdata, which loads only with read_q2
+  always @(posedge clk) begin
+    if (read_q) begin
+      group_q <= addr_q[7:3];
+      cfg0_read <= cfg0_word[32*addr_q[2:0] +: 32];
+      cfg1_read <= cfg1_word[32*addr_q[2:0] +: 32];
+      status_read <= (addr_q[2:0] == 3'd0) ? status_word : 32'd0;
+      table_read <= table_word[32*addr_q[2:0] +: 32];
+      id_read <= (addr_q[2:0] == 3'd0) ? id_word : 32'd0;
+    end
+  end
+
   reg  [31:0] read_word;
 
   always @(*) begin
-    case (addr_q[7:3])
-      5'd0: read_word = cfg0_word[32*addr_q[2:0] +: 32];
-      5'd1: read_word = cfg1_word[32*addr_q[2:0] +: 32];
-      5'd2: read_word = (addr_q[2:0] == 3'd0) ? status_word : 32'd0;
-      5'd3: read_word = table_word[32*addr_q[2:0] +: 32];
-      5'd4: read_word = (addr_q[2:0] == 3'd0) ? id_word : 32'd0;
+    case (group_q)
+      5'd0: read_word = cfg0_read;
+      5'd1: read_word = cfg1_read;
+      5'd2: read_word = status_read;
+      5'd3: read_word = table_read;
+      5'd4: read_word = id_read;
       default: read_word = 32'd0;
     endcase
   end
 
   // no reset here, because a core reset must not change the word while the clk_reg side samples it
   always @(posedge clk) begin
-    if (read_q) begin
+    if (read_q2) begin
       rdata <= read_word;
     end
   end

@@ -14,6 +14,7 @@ module reg_port_core (
 
   wire req_seen;
   reg  settle;
+  reg  settle_2;
   reg  settled;
 
   sync_2ff #(
@@ -26,7 +27,7 @@ module reg_port_core (
     .q(req_seen)
   );
 
-  wire start = req_seen && !access && !settle && !settled && !ack_level;
+  wire start = req_seen && !access && !settle && !settle_2 && !settled && !ack_level;
 
   // capture the held request
   always @(posedge clk) begin
@@ -39,19 +40,22 @@ module reg_port_core (
 
   // access, then acknowledge
   // The configuration registers take an access one edge after this pulse (their own address copy and write
-  // strobes), so the acknowledge rises three edges after it, when the read word has stood for one edge.
+  // strobes) and load the read word in two steps, so the acknowledge rises four edges after it, when the read
+  // word has stood for one edge.
   // A captured access is performed even if the request falls, and the acknowledge stays up until the request
   // is seen low.
   always @(posedge clk) begin
     if (!rst_n) begin
       access <= 1'b0;
       settle <= 1'b0;
+      settle_2 <= 1'b0;
       settled <= 1'b0;
       ack_level <= 1'b0;
     end else begin
       access <= start;
       settle <= access;
-      settled <= settle;
+      settle_2 <= settle;
+      settled <= settle_2;
       if (settled) begin
         ack_level <= 1'b1;
       end else if (!req_seen) begin
