@@ -572,10 +572,14 @@ pins a port along the east edge, ports 0 to 3 in the north half and ports 4 to 7
 of a half, in M4 and M6 pairs at 0.576 um, span 170.5 um of its 230 um. About 590 wires turn north and as many
 south from the spine into the strip, against about 1,610 vertical tracks on M3, M5 and M7 across its 25 um (37%).
 
-The 170 south pins (clocks, test, scan, register port, power control and resets) stand in M3 and M5 pairs at
-0.288 um and span 24.5 um of the south edge, centred on the middle channel between columns 1 and 2. The three
-clock pins are in the channel's mouth, and the south margin carries the other pins into the channel. The channel
-then holds 170 vertical wires against 740 tracks on M3, M5 and M7 (23%), beside its VDD straps. Signals in the top
+The 170 south pins (clocks, test, scan, register port, power control and resets) stand in M3 and M5 pairs.
+The register port (0.144 um pairs) is in the mouth of the channel between columns 0 and 1, the clocks, core
+reset and test pins (0.576 um pairs) in the middle channel between columns 1 and 2, and power control (0.288 um)
+in the channel between columns 2 and 3; the south margin carries them into their channels. The scan pins of the
+two partitions of a column stand on the south edge below that column's scan pins, in 0.288 um pairs, so that
+each scan hop runs straight up over the south partition on M7 to the spine; the top's own four chains enter and
+leave at the south-west corner. With all scan pins at that corner the far partitions' scan inputs ran over 500
+um in one edge (run T29). Signals in the top
 route on M1 to M7.
 
 Clock tree and port budgets

@@ -58,3 +58,5 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
 
 # scan
 set scan_exempt_flops 81
+# each chain starts at the end of its band nearer its scan_in pin (flow/scripts/stitch.tcl)
+set scan_start_at_input 1

@@ -285,6 +285,10 @@ proc pad_input {inst master} {
   global trunk_pad_count
   set input [$inst findITerm A]
   set net [$input getNet]
+  # a later session starts the count again, so names that the database holds are passed over
+  while {[[ord::get_db_block] findInst clk_trunk_pad$trunk_pad_count] ne "NULL"} {
+    incr trunk_pad_count
+  }
   set name clk_trunk_pad$trunk_pad_count
   incr trunk_pad_count
   set pad_net [trunk_net $name]
@@ -408,4 +412,149 @@ proc view_insertion {liberty pin} {
     lappend paths $value
   }
   return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
+# clock pins of the registers below a net, through the tree's buffers and inverters; partitions are left out
+proc clock_sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend pins {*}[clock_sink_pins [$other getNet]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Another clock's tree (clk_reg) gets pads ahead of its root buffer, so that its registers arrive with the trunk's
+# leaves. In shift both trees carry scan_clk, and a chain that steps from a clk_reg register to a clk_core
+# register, or a clk_reg port, saw the whole difference (run T29: about 600 ps at SS, hold -566 ps in shift).
+proc clock_root_buffer {clock master} {
+  set pin [lindex [all_registers -clock $clock -clock_pins] 0]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  while {1} {
+    set inst [[$net getFirstOutput] getInst]
+    set name [$inst getName]
+    if {![string match clkbuf* $name] && ![string match clk_trunk_* $name]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  # the net that the clock multiplexer drives; its loads get one head buffer that the pads can stand ahead of
+  set head_name clk_trunk_root_[string map {_ {}} $clock]
+  set head [[ord::get_db_block] findInst $head_name]
+  if {$head ne "NULL"} {
+    return $head
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set out [trunk_net $head_name]
+  set head [odb::dbInst_create [ord::get_db_block] [trunk_master $master] $head_name]
+  set first [[lindex $loads 0] getInst]
+  lassign [$first getLocation] x y
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$head findITerm A] connect $net
+  [$head findITerm Y] connect $out
+  return $head
+}
+
+# the delay of one pad, from the pads in the design, or the given figure where there are none
+proc pad_delay {fallback} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_trunk_pad* [$inst getName]]} {
+      set a [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+      set y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      lappend delays [expr {$y - $a}]
+    }
+  }
+  if {[llength $delays] == 0} {
+    return $fallback
+  }
+  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+# pads ahead of a buffer until the mean arrival below it is within the tolerance of the target; returns 1 when it
+# changed something
+proc pad_to_target {inst sinks target master tolerance delay} {
+  set need [expr {$target - [mean_arrival $sinks]}]
+  if {$need > $tolerance} {
+    for {set n 0} {$n < max(1, round($need / $delay))} {incr n} {
+      pad_input $inst $master
+    }
+    return 1
+  }
+  set changed 0
+  if {$need < -$tolerance} {
+    for {set n 0} {$n < max(1, round(-$need / $delay))} {incr n} {
+      if {![unpad_input $inst]} {
+        break
+      }
+      set changed 1
+    }
+  }
+  return $changed
+}
+
+# The trunk's leaves, found by name in the database, with the register clock pins below each.
+proc trunk_leaves_from_db {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_trunk_q[0-9]+_[0-9]+$} [$inst getName]]} {
+      lappend leaves [list $inst [clock_sink_pins [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $leaves
+}
+
+# One round of balancing on the parasitics now estimated (global route): each leaf and each other clock's root is
+# padded or unpadded toward the partition pins' arrival plus the partition's insertion. The caller routes the
+# new pads. Returns the number of trees changed.
+proc rebalance_trunk {insertion master tolerance others} {
+  set partition_pins {}
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] eq "clie_part"} {
+      lappend partition_pins [get_pins [$inst getName]/clk_core]
+    }
+  }
+  set partition_mean [mean_arrival $partition_pins]
+  set target [expr {$partition_mean + $insertion}]
+  set delay [pad_delay 15.0]
+  set leaves [trunk_leaves_from_db]
+  set means [lmap leaf $leaves {mean_arrival [lindex $leaf 1]}]
+  utl::info FLW 708 [format "trunk on routed estimates: leaves %.1f to %.1f ps, partition pins %.1f ps, target %.1f ps, pad %.1f ps" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $partition_mean $target $delay]
+  set changed 0
+  foreach leaf $leaves {
+    incr changed [pad_to_target [lindex $leaf 0] [lindex $leaf 1] $target $master $tolerance $delay]
+  }
+  foreach clock $others {
+    set head [clock_root_buffer $clock $master]
+    set sinks [all_registers -clock $clock -clock_pins]
+    utl::info FLW 709 [format "%s registers at %.1f ps" $clock [mean_arrival $sinks]]
+    incr changed [pad_to_target $head $sinks $target $master $tolerance $delay]
+  }
+  return $changed
 }

@@ -44,7 +44,15 @@ if {[info exists clock_trunk]} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set view [string map {CORNER slow} [lindex $macro_libs 0]]
-  balance_trunk [view_insertion $view $pin] $pad $tolerance
+  set insertion [view_insertion $view $pin]
+  balance_trunk $insertion $pad $tolerance
+  # the other clocks' trees to the same target
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    if {[rebalance_trunk $insertion $pad $tolerance $clock_trunk_others] == 0} {
+      break
+    }
+  }
 } else {
   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$cts_arguments
 }

@@ -171,11 +171,13 @@ foreach column {0 1 2 3} {
   set centre [expr {$strip_west + $column * $column_pitch + $scan_offset}]
   place_edge_pins [ports_named $names] south [on_period [expr {$centre - [llength $names] / 4.0 * 0.288}] 0.144] 0.288
 }
-set scan {}
-for {set bit 32} {$bit < 36} {incr bit} {
-  lappend scan scan_in\[$bit\] scan_out\[$bit\]
+# The top's own four chains take bands of its flops from west to east (flow/scripts/stitch.tcl), so their pins
+# stand at the south-west corner, a third and two thirds of the way along the edge (clear of the partitions'
+# scan pins), and the south-east corner.
+foreach bit {32 33 34 35} at [list [expr {$core_margin + 2.0}] [expr {$die_width / 3.0}] [expr {$die_width * 2.0 / 3.0}] \
+    [expr {$die_width - $core_margin - 3.0}]] {
+  place_edge_pins [ports_named [list scan_in\[$bit\] scan_out\[$bit\]]] south [on_period $at 0.144] 0.288
 }
-place_edge_pins [ports_named $scan] south [on_period [expr {$core_margin + 2.0}] 0.144] 0.288
 set register [ports_matching {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* rst_reg_n}]
 place_edge_pins $register south [channel_start 0 $register 0.144] 0.144
 set clocks [ports_matching {clk_reg rst_core_n test_mode clk_core scan_en scan_clk}]

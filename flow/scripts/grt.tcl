@@ -15,6 +15,27 @@ foreach {layer adjustment} $route_adjustments {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The trunk was balanced on placement estimates, and the routed leaves spread over 540 to 710 ps at SS, where
+# the estimate had them within 717 to 739 (run T29, sign-off on the routed top). Each leaf and the other clocks'
+# roots are padded again on global-route parasitics, and the pads are routed.
+if {[info exists clock_trunk]} {
+  source $::env(FLOW_DIR)/scripts/clock_trunk.tcl
+  lassign $clock_trunk pin buffer pad tolerance
+  set insertion [view_insertion [string map {CORNER slow} [lindex $macro_libs 0]] $pin]
+  for {set round 0} {$round < 2} {incr round} {
+    if {[rebalance_trunk $insertion $pad $tolerance $clock_trunk_others] == 0} {
+      break
+    }
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  # figures only: a tolerance that nothing exceeds
+  rebalance_trunk $insertion $pad 1e9 $clock_trunk_others
+}
+
 # read again, so that port budgets count from the tree's mean arrival on routed wires
 read_constraints
 set_propagated_clock [all_clocks]

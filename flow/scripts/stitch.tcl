@@ -121,7 +121,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set in_pin [$block findBTerm "scan_in\[$port\]"]
   set out_pin [$block findBTerm "scan_out\[$port\]"]
   set out_at [pin_location $out_pin]
-  if {[distance [location [lindex $ordered 0]] $out_at] < [distance [location [lindex $ordered end]] $out_at]} {
+  if {[info exists scan_start_at_input] && $scan_start_at_input} {
+    # A level whose scan pins stand apart from its bands starts each chain at the end of its band that is nearer
+    # the scan_in pin, since that hop has only the port's budget (run T29: -795.5 ps at SS in func from scan_in[35]
+    # to a first flop in the north-east corner). The hop to the flop kept beside scan_out has a whole cycle.
+    set in_at [pin_location $in_pin]
+    if {[distance [location [lindex $ordered 0]] $in_at] > [distance [location [lindex $ordered end]] $in_at]} {
+      set ordered [lreverse $ordered]
+    }
+  } elseif {[distance [location [lindex $ordered 0]] $out_at] < [distance [location [lindex $ordered end]] $out_at]} {
     set ordered [lreverse $ordered]
   }
   lappend ordered [lindex $reserved $chain]
