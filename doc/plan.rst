@@ -629,6 +629,16 @@ trunk puts the partition pins at about 380 ps and the top's registers at about 7
 because a session with several corners gives the fast view the slow corner's clock-to-output, and the
 partition's latency changes with routing.
 
+The balance is made twice. At the tree stage it stands on placement estimates, and on the routed top of run T29
+those left the leaves between 540 and 710 ps at SS (sign-off's extraction) where the estimate had 717 to 739 ps.
+After global routing each leaf is padded or unpadded again on the global route's parasitics, toward the same
+target, and the new pads are routed incrementally (two rounds at most).
+
+The clk_reg tree is padded at its root to the same target. The two trees are separate in func, but in shift both
+carry scan_clk, and a scan chain that steps from a clk_reg register to a clk_core register, or a clk_reg port
+timed against the mean arrival, sees their whole difference: about 600 ps at SS in run T29, where shift-mode hold
+missed by 566 ps on such steps and by 332 ps on the reg_rdata outputs.
+
 Each SRAM is clocked through the clock gate of its wrapper, which is a sink of the register tree, so the SRAMs need
 no tree of their own. An SRAM on the main tree without a gate would be taken out of the tree build and hung on
 the register tree afterwards, because the tree builder otherwise puts macros on a separate tree with a different

@@ -25,9 +25,10 @@ set max_routing_layer M7
 # placement
 set place_density 0.60
 set place_repair_setup 1
-# IRC port registers beside the east edge and the power-control pin registers beside the south edge through
-# global placement (flow/scripts/port_registers.tcl)
-set held_ports {irc_* pwr_*}
+# IRC port registers beside the east edge through global placement (flow/scripts/port_registers.tcl). The
+# power-control pin registers are left free: held beside their south-edge ports they put 500 um between the
+# isolation and reset registers and the IRC registers that they gate (run T31: -105.8 ps after placement).
+set held_ports {irc_*}
 # Repair buffers that placement leaves over a partition, on the straight line between a strip and the spine, are
 # up to 70 um from a free row once the channels are blocked, beyond the detailed placer's default reach (run T26:
 # 77 cells left unplaced). The limit is in um.
@@ -60,3 +61,5 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
 set scan_exempt_flops 81
 # each chain starts at the end of its band nearer its scan_in pin (flow/scripts/stitch.tcl)
 set scan_start_at_input 1
+# registers of these clocks go last in each chain, ahead of the flop beside scan_out (flow/scripts/stitch.tcl)
+set scan_tail_clocks {clk_reg}

@@ -132,6 +132,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   } elseif {[distance [location [lindex $ordered 0]] $out_at] < [distance [location [lindex $ordered end]] $out_at]} {
     set ordered [lreverse $ordered]
   }
+  # Registers of the level's other clocks go last, ahead of the reserved flop: the scan input ports are timed
+  # against clk_core in func, and a chain that began on a clk_reg register made a port path between two clocks
+  # with no common period (run T31 at the tree stage: -601 ps from scan_in[33] to u_reg_side/hold_addr[1]/SI).
+  if {[info exists scan_tail_clocks]} {
+    set tail_names {}
+    foreach clock $scan_tail_clocks {
+      foreach register [all_registers -clock $clock -cells] {
+        dict set tail_names [[sta::sta_to_db_inst $register] getName] 1
+      }
+    }
+    set head {}
+    set tail {}
+    foreach inst $ordered {
+      if {[dict exists $tail_names [$inst getName]]} {
+        lappend tail $inst
+      } else {
+        lappend head $inst
+      }
+    }
+    set ordered [concat $head $tail]
+  }
   lappend ordered [lindex $reserved $chain]
   lappend chains [list $port $in_pin $out_pin $ordered]
 }
