@@ -7,7 +7,10 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set report_path $::env(REPORT)
 
-source $platform/liberty_suppressions.tcl
+# the platform's message suppressions are OpenROAD commands, which sta alone does not have
+if {[info commands suppress_message] ne ""} {
+  source $platform/liberty_suppressions.tcl
+}
 set process [dict get {slow SS fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz

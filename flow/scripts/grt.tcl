@@ -17,9 +17,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build/congestio
 estimate_parasitics -global_routing
 
 # The trunk was balanced on placement estimates, and the routed leaves spread over 540 to 710 ps at SS, where
-# the estimate had them within 717 to 739 (run T29, sign-off on the routed top). Each leaf and the other clocks'
-# roots are padded again on global-route parasitics, and the pads are routed.
-if {[info exists clock_trunk]} {
+# the estimate had them within 717 to 739 (run T29, sign-off on the routed top). A level whose settings ask for it
+# has each leaf and the other clocks' roots padded again on global-route parasitics, and the pads routed. On the
+# top this did not converge (run T33: leaves 806 to 1017 ps on global-route estimates, 784 to 890 after one round,
+# 704 to 1033 after the second), so the top leaves it off.
+if {[info exists clock_trunk] && [info exists clock_rebalance_routed] && $clock_rebalance_routed} {
   source $::env(FLOW_DIR)/scripts/clock_trunk.tcl
   lassign $clock_trunk pin buffer pad tolerance
   set insertion [view_insertion [string map {CORNER slow} [lindex $macro_libs 0]] $pin]
