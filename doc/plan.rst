@@ -629,10 +629,11 @@ trunk puts the partition pins at about 380 ps and the top's registers at about 7
 because a session with several corners gives the fast view the slow corner's clock-to-output, and the
 partition's latency changes with routing.
 
-The balance is made twice. At the tree stage it stands on placement estimates, and on the routed top of run T29
-those left the leaves between 540 and 710 ps at SS (sign-off's extraction) where the estimate had 717 to 739 ps.
-After global routing each leaf is padded or unpadded again on the global route's parasitics, toward the same
-target, and the new pads are routed incrementally (two rounds at most).
+The balance stands on placement estimates. On the routed top of run T29 those left the leaves between 540 and
+710 ps at SS (sign-off's extraction) where the estimate had 717 to 739 ps, and in run T33 509 of 1,826 port
+registers stayed more than 40.7 ps from the mean. A second balance on global-route parasitics
+(flow/scripts/grt.tcl) did not converge there (run T33: 806 to 1,017 ps, then 784 to 890, then 704 to 1,033 ps on
+those estimates) and is off for the top. A balance on the routed database's own extraction is the open step.
 
 The clk_reg tree is padded at its root to the same target. The two trees are separate in func, but in shift both
 carry scan_clk, and a scan chain that steps from a clk_reg register to a clk_core register, or a clk_reg port

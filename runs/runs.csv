@@ -43,3 +43,10 @@ T27,clie_top,placement,40ca913,1,27830,3782.9,7015,,-174.2,,,,,wider displacemen
 T29,clie_top,placement,e0f100d,1,27830,3782.9,7015,75,-177.5,-2867.0,-7.0,,,soft channel blockages; buffers moved out of the partitions drive long wires (u_cfg read word)
 T29,clie_top,clock tree,e0f100d,1,27830,3782.9,7015,75,-100.3,-3767.5,-22.5,,,64 clustered leaves with SLVT pads; leaves 717 to 739 ps
 T29,clie_top,global route,e0f100d,1,27830,3782.9,7015,75,-195.3,-67411.7,-43.5,0,,converged after 19 extra iterations; hold repair on the south scan inputs again
+T31,clie_top,placement,da9867a,1,,,,75,-105.8,-1887.4,,,,power-control pin registers held at their south ports; iso_hold_reg into carrier 0's IRC registers
+T31,clie_top,clock tree,da9867a,1,,,,75,-693.7,-8767.2,-15.1,,,a chain that began on a clk_reg register (scan_in[33] to hold_addr[1]/SI); stopped
+T33,clie_top,placement,97579d5,1,,,,75,-98.0,-426.0,-1.1,,,two endpoints below -22.6 ps (iso_hold_reg[0] into carrier 0's IRC registers)
+T33,clie_top,clock tree,97579d5,1,,,,75,-118.2,-2319.7,3.6,,,clk_reg root padded to the trunk's target (716.0 ps)
+T33,clie_top,global route,c6bf691,1,,,,75,-248.6,-128425.3,-6.1,0,,hold repair put 1708 buffers; core_reset_n into the IRC registers
+T33,clie_top,final,c6bf691,1,,,,75,-262.4,-135488.0,-35.0,,0,detailed route 50.6 min without a marker; flow's extraction
+T33,clie_top,sign-off,c6bf691,1,,,,75,-262.4,,-125.1,,,SIGNOFF FAIL; see runs/T30-top-first-pass.rst

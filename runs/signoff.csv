@@ -18,3 +18,25 @@ clie_part,setup_slack_ns,0.001901
 clie_part,synth_cells,71525
 clie_part,timed_endpoints,50578
 clie_part,wire_length_um,408095
+clie_top,bench_guard_beats_per_kcycle,877
+clie_top,bench_lanes,1
+clie_top,bench_peak_end_ns,7262
+clie_top,bench_peak_start_ns,6930
+clie_top,bench_read_latency_cycles,7
+clie_top,bench_refresh_cycles,1728
+clie_top,bench_table_latency_cycles,1850
+clie_top,cell_area_um2,6089.85
+clie_top,core_area_um2,342088
+clie_top,die_area_um2,344867
+clie_top,excepted_endpoints,155
+clie_top,exceptions,7
+clie_top,hold_slack_ns,-0.125071
+clie_top,max_delays_ns,0.8138
+clie_top,period_ns,0.8138
+clie_top,power_mw,293.873
+clie_top,refresh_lane_cycles,1728
+clie_top,setup_slack_ns,-0.262372
+clie_top,synth_cells,28109
+clie_top,table_latency_overhead_cycles,122
+clie_top,timed_endpoints,35738
+clie_top,wire_length_um,1.00409e+06

@@ -15,15 +15,21 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 ## Status
 
 The design is not signed off, and the RTL is not frozen. RTL, testbench, constraints and the flow to GDS exist for
-both levels. The partition of this RTL went through the whole flow (run P6: setup +7.2 ps and hold +3.1 ps after the
-ECO stage, no routing marker), and its whole sign-off run ended SIGNOFF PASS (27 checks, `runs/P6-partition-to-gds.rst`).
-The top has its own clock trunk (`flow/scripts/clock_trunk.tcl`): the stock tree had put its registers 951 ps deep
-against 242 ps at the partition pins (run T18), and the trunk brings the top's registers to the partition pins'
-arrival plus the partition's insertion. Holding the IRC port registers beside the east edge through global placement
-took the top's placed setup slack to -53.2 ps (run T25, 12.2 ps short of its target). Soft placement blockages in the
-channels then made global routing converge without overflow (run T29), at the cost of placed slack (-177.5 ps, a
-read-word path in u_cfg), and the top has not been detail-routed or signed off yet
-(`runs/T22-top-clock-trunk.rst`). Open items stand in `signoff/pending` with their figures.
+both levels, and both levels have been through it. The partition of this RTL went through the whole flow (run P6:
+setup +7.2 ps and hold +3.1 ps after the ECO stage, no routing marker), and its whole sign-off run ended SIGNOFF
+PASS again at commit c6bf691 (27 checks, `runs/P6-partition-to-gds.rst`). The top went from placement to GDS in
+run T33 (commit c6bf691): its own clock trunk (`flow/scripts/clock_trunk.tcl`), the IRC port registers held beside
+the east edge through global placement, soft blockages over the channels, and a detailed route with no marker.
+Its whole sign-off run ended SIGNOFF FAIL (`runs/T30-top-first-pass.rst`): setup -262.4 ps at SS (the core reset
+into the IRC registers' synchronous resets, carrying hold buffers), hold -125.1 ps at FF (scan steps from clk_reg
+to clk_core registers), 509 of 1,826 port registers outside 40.7 ps of the mean, and one chain that ends on a
+clk_reg register. The top's placed setup slack is -98.0 ps (T33), against -41 ps. Open items stand in
+`signoff/pending` with their figures.
+
+![clie_top after routing](doc/img/clie_top_routed.png)
+
+The routed top (run T33, cells shown): eight partitions in two rows about the spine, the guard ingress in the west
+strip and the IRC ports in the east strip.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,8 +48,14 @@ read-word path in u_cfg), and the top has not been detail-routed or signed off y
 | `clie_part` port-register skew | within 40 ps of the mean | 11 ps | sign-off run of P6 |
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.4% routed | P6 |
 | SLVT share | at most 35% | 25.3% (part, placed), 19.5% (top, placed) | P6, T18 |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | -53.2 ps (missed), south scan stage and pwr_rst_n paths; -177.5 ps with the channel blockages that global routing needs | T25, commit 7dfca96; T29, commit e0f100d |
-| scan shift, four-state power-up, clamp trace, flat timing | see the requirements | partition scan shift (4 chains of 3,059) and power-up pass on the final netlist; the top's not run | P6 |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | -98.0 ps (missed), two endpoints of u_pwr/iso_hold_reg[0] into carrier 0's IRC registers; the rest at -22.6 ps or better | T33, commit c6bf691 |
+| `clie_top` setup and hold slack, sign-off | met | setup -262.4 ps at SS (missed), hold -125.1 ps at FF (missed) | sign-off run of T33 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 509 of 1,826 outside (missed) | sign-off run of T33 |
+| `clie_top` static IR drop | at most 1.8% | VDD 2.40%, VDD_CLI 3.22%, VSS 2.33% (missed) | sign-off run of T33 |
+| `clie_top` power in the workload's peak window | | 293.9 mW (each partition at the 30.06 mW of its own run) | sign-off run of T33 |
+| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS and sampled DRC pass | T33 and its sign-off run |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 and power-up pass (P6); top: 36 of 36 chains pass, clamp trace 1,280 of 1,280 clamp inputs, power-up fails (scan_out[32] unknown from edge 3 to 9: chain 32 ends on a clk_reg register) | T33 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -262.4 ps, hold -47.2 ps; SS shift hold -52.0 ps; FF func setup -46.7 ps, hold -125.1 ps; FF shift hold -124.3 ps | T33: figures written by each session; the path listings that follow did not end within 15 to 27 minutes in three of the four sessions (time-outs, so `make flat-timing` did not complete) |
 
 ## Tools
 
