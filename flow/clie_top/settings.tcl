@@ -28,7 +28,11 @@ set place_repair_setup 1
 # IRC port registers beside the east edge through global placement (flow/scripts/port_registers.tcl). The
 # power-control pin registers are left free: held beside their south-edge ports they put 500 um between the
 # isolation and reset registers and the IRC registers that they gate (run T31: -105.8 ps after placement).
-set held_ports {irc_*}
+# The scan stage registers are held beside their south-edge pins as well: left free, they went toward the
+# partitions, and the pin hops missed (run T33 sign-off: output setup -110.3 ps at scan_out[26], setup -55.8 ps
+# at TT from scan_in[10], a 662 ps slew at scan_in_stage[17]/D). Their other hops, to and from the partitions'
+# scan pins at the spine, have a whole cycle.
+set held_ports {irc_* scan_in* scan_out*}
 # Repair buffers that placement leaves over a partition, on the straight line between a strip and the spine, are
 # up to 70 um from a free row once the channels are blocked, beyond the detailed placer's default reach (run T26:
 # 77 cells left unplaced). The limit is in um.
@@ -47,12 +51,21 @@ set clock_trunk {clk_core BUFx24_ASAP7_75t_SL BUFx2_ASAP7_75t_SL 8.0}
 set clock_trunk_others {clk_reg}
 set setup_margin 0
 set hold_margin 10
+# hold repair on global-route parasitics may not cost setup (flow/scripts/grt.tcl)
+set hold_keeps_setup 1
+# repair_design to 80% of the slew limit and 90% of the capacitance limit: sign-off's extraction found 193 pins
+# over 320 ps at SS, up to 662 ps, on wires that global-route estimates had within the limit (run T33)
+set repair_slew_margin 20
+set repair_cap_margin 10
 # the ECO on the routed database repairs what still misses on extracted parasitics, with 5 ps to spare
 set eco_margin 5
 # The top's first pass is routed once and signed off as it stands. Its worst misses, the scan inputs at the south
 # edge, come from hold repair against a late leaf at FF, which the ECO's timing repair cannot settle, and the ECO's
 # full reroute would take about an hour (run T25).
 set eco_repair 0
+
+# clock nets on the layers whose resistance the tree's estimate assumed (flow/scripts/grt.tcl)
+set clock_routing_layers M4-M7
 
 # global route: M2 half free for pin access
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}

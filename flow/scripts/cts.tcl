@@ -105,7 +105,7 @@ set_propagated_clock [all_clocks]
 report_clock_skew
 
 # timing repair
-repair_design
+repair_design {*}[repair_design_args]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 legalize

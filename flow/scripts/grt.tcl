@@ -3,7 +3,16 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 # port budgets count from the mean clock arrival of the built tree
 set ::clock_tree_built 1
 load_design cts {slow fast}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# The tree was built and balanced with clock wires estimated on M5 (flow/scripts/cts.tcl). A level whose settings
+# name clock_routing_layers has its clock nets routed there; on M2 to M7 the top's clock wires went 89% on M2
+# and M3, whose resistance is 2.4 and 1.9 times M5's (run T33, routed database), and the leaves spread from
+# 716-730 ps on placement estimates to 806-1017 ps on global-route ones.
+if {[info exists clock_routing_layers]} {
+  set clock_layers $clock_routing_layers
+} else {
+  set clock_layers $min_routing_layer-$max_routing_layer
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
@@ -43,13 +52,20 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # repair on the routed parasitics, rerouting only what moved
-repair_design
+repair_design {*}[repair_design_args]
 global_route -start_incremental
 legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold repair may cost setup unless a level's settings set hold_keeps_setup: on the top it put hold buffers on
+# the core reset's path into the IRC registers, against hold misses that came from the leaves' spread on
+# global-route estimates (run T33: setup -137.9 ps before hold repair, -248.6 ps after, 1,708 hold buffers).
+if {[info exists hold_keeps_setup] && $hold_keeps_setup} {
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt

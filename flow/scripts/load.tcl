@@ -115,6 +115,19 @@ proc save_design {stage} {
 }
 
 # detailed placement, with the level's own displacement limit where its settings give one
+# repair_design's margins: a level's settings may give repair_slew_margin and repair_cap_margin in percent
+proc repair_design_args {} {
+  global repair_slew_margin repair_cap_margin
+  set args {}
+  if {[info exists repair_slew_margin]} {
+    lappend args -slew_margin $repair_slew_margin
+  }
+  if {[info exists repair_cap_margin]} {
+    lappend args -cap_margin $repair_cap_margin
+  }
+  return $args
+}
+
 proc legalize {} {
   global place_max_displacement
   if {[info exists place_max_displacement]} {

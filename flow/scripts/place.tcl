@@ -27,7 +27,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 estimate_parasitics -placement
 
 # electrical and timing repair
-repair_design
+# repair_design_args: a level's margins on the slew and capacitance limits (flow/scripts/load.tcl)
+repair_design {*}[repair_design_args]
 if {$place_repair_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
@@ -40,7 +41,7 @@ legalize
 # 3 failing endpoints before legalization, 40 groups after). New buffers of this pass go the same way, but few.
 if {[info exists place_repair_legalized] && $place_repair_legalized} {
   estimate_parasitics -placement
-  repair_design
+  repair_design {*}[repair_design_args]
   repair_timing -setup -setup_margin 0 -repair_tns 100
   legalize
 }

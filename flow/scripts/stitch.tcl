@@ -69,7 +69,20 @@ proc has_reset {inst} {
   string match {*$_SDFF*} [$inst getName]
 }
 
-# The flop with a reset nearest each output pin is kept for the end of its chain. Each chain then takes one band of the core,
+# registers of the level's other clocks, which go last in each chain (below)
+set tail_names {}
+if {[info exists scan_tail_clocks]} {
+  foreach clock $scan_tail_clocks {
+    foreach register [all_registers -clock $clock -cells] {
+      dict set tail_names [[sta::sta_to_db_inst $register] getName] 1
+    }
+  }
+}
+
+# The flop with a reset nearest each output pin is kept for the end of its chain. It is never a register of
+# another clock: the scan output ports are timed against clk_core, and a chain that ended on a clk_reg register
+# made an unlisted crossing and an output that stayed unknown until the first clk_reg edge (run T33: chain 32
+# ended on u_reg_side/reg_rdata[2]). Each chain then takes one band of the core,
 # west to east, and runs up and down columns 4.32 um wide inside it, so neighbours in the chain are neighbours on
 # the die.
 set reserved {}
@@ -79,7 +92,7 @@ foreach port $chain_ports {
   set best_distance 0
   for {set index 0} {$index < [llength $flops]} {incr index} {
     lassign [lindex $flops $index] inst x y
-    if {[first_stage $inst] || ![has_reset $inst]} {
+    if {[first_stage $inst] || ![has_reset $inst] || [dict exists $tail_names [$inst getName]]} {
       continue
     }
     set span [distance [list $x $y] $out_at]
@@ -135,13 +148,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Registers of the level's other clocks go last, ahead of the reserved flop: the scan input ports are timed
   # against clk_core in func, and a chain that began on a clk_reg register made a port path between two clocks
   # with no common period (run T31 at the tree stage: -601 ps from scan_in[33] to u_reg_side/hold_addr[1]/SI).
-  if {[info exists scan_tail_clocks]} {
-    set tail_names {}
-    foreach clock $scan_tail_clocks {
-      foreach register [all_registers -clock $clock -cells] {
-        dict set tail_names [[sta::sta_to_db_inst $register] getName] 1
-      }
-    }
+  if {[dict size $tail_names] > 0} {
     set head {}
     set tail {}
     foreach inst $ordered {
@@ -159,15 +166,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # stitching
 # SDFH has QN only, so every stage inverts the shifted value. The shift simulation accounts for it.
+# Where a chain passes from one clock's registers to another's, a lockup latch clocked by the launching register's
+# clock, open while that clock is low, holds the shifted bit for half a period: in shift both trees carry scan_clk,
+# and the clk_reg tree's root pads match the trunk at SS but not at FF (run T33: hold -125.1 ps at FF from
+# u_reg_side/hold_wdata[23] into u_core_side/settle_2/SI). The latch is not a shift stage.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+if {$lockup_master eq "NULL"} {
+  utl::error FLW 406 "no lockup latch master DLLx1_ASAP7_75t_L"
+}
 set stitched 0
+set lockups 0
 foreach entry $chains {
   lassign $entry port in_pin out_pin ordered
   set previous [port_side_net $in_pin]
+  set previous_inst ""
   foreach inst $ordered {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
       utl::error FLW 402 "[$inst getName]/SI is already connected"
     }
+    if {$previous_inst ne "" &&
+        [dict exists $tail_names [$previous_inst getName]] != [dict exists $tail_names [$inst getName]]} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_[incr lockups]"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_net_$lockups"]
+      [$latch findITerm Q] connect $previous
+      lassign [$previous_inst getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      utl::info FLW 407 "chain $port: lockup latch [$latch getName] from [$previous_inst getName] to [$inst getName]"
+    }
+    set previous_inst $inst
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
