@@ -578,9 +578,12 @@ reset and test pins (0.576 um pairs) in the middle channel between columns 1 and
 in the channel between columns 2 and 3; the south margin carries them into their channels. The scan pins of the
 two partitions of a column stand on the south edge below that column's scan pins, in 0.288 um pairs, so that
 each scan hop runs straight up over the south partition on M7 to the spine; the top's own four chains enter and
-leave at the south-west corner. With all scan pins at that corner the far partitions' scan inputs ran over 500
-um in one edge (run T29). Signals in the top
-route on M1 to M7.
+leave at four points of the south edge (the south-west corner, a third and two thirds of the way east, and the
+south-east corner). With all scan pins at the south-west corner the far partitions' scan inputs ran over 500 um
+in one edge (run T29). The scan stage registers, one behind each partition scan pin of the top, are held beside
+their south pins through global placement like the IRC port registers at the east edge, since their pin hops
+have only the port budget and their hops to the spine a whole cycle (left free in run T33 they missed output
+setup by 110.3 ps at scan_out[26]). Signals in the top route on M1 to M7, its clock nets on M4 to M7.
 
 Clock tree and port budgets
 ---------------------------
@@ -633,7 +636,10 @@ The balance stands on placement estimates. On the routed top of run T29 those le
 710 ps at SS (sign-off's extraction) where the estimate had 717 to 739 ps, and in run T33 509 of 1,826 port
 registers stayed more than 40.7 ps from the mean. A second balance on global-route parasitics
 (flow/scripts/grt.tcl) did not converge there (run T33: 806 to 1,017 ps, then 784 to 890, then 704 to 1,033 ps on
-those estimates) and is off for the top. A balance on the routed database's own extraction is the open step.
+those estimates) and is off for the top. Part of the gap is the layer: the tree is built and balanced with clock
+wires estimated on M5, but global routing on M2 to M7 put 89% of the top's clock wire on M2 and M3 (run T33),
+whose resistance is 2.4 and 1.9 times M5's. From run T34 the top routes its clock nets on M4 to M7. A balance on
+the routed database's own extraction is the open step.
 
 The clk_reg tree is padded at its root to the same target. The two trees are separate in func, but in shift both
 carry scan_clk, and a scan chain that steps from a clk_reg register to a clk_core register, or a clk_reg port
@@ -760,10 +766,15 @@ therefore inverts at every flop of a chain, and a chain's output equals its inpu
      - 35 to 32
      - about 1,600 (estimate from the register list)
 
-The flops are stitched by placement, and each chain ends on a flop beside its scan_out pin, never on the first
-stage of a synchronizer. In shift mode test_mode selects scan_clk at the root of both of the top's trees, and a
-chain can mix clk_core and clk_reg flops without a lockup latch. The clock gates are opened by scan_en in shift,
-and open while their domain's reset is asserted.
+The flops are stitched by placement, and each chain ends on a clk_core flop with a reset beside its scan_out
+pin, never on the first stage of a synchronizer nor on a clk_reg register: the scan outputs are timed against
+clk_core, and a chain that ended on a clk_reg register (chain 32 in run T33) made a crossing and an output that
+stayed unknown until the first clk_reg edge. In shift mode test_mode selects scan_clk at the root of both of the
+top's trees. The clk_reg registers of a top chain go last, ahead of its end flop, and where a chain passes from
+one clock's registers to the other's a lockup latch (DLLx1, open while the launching register's clock is low)
+holds the shifted bit for half a period, since the two trees are matched at SS only (run T33: hold -125.1 ps at FF
+on such a step without a latch). A latch is not a shift stage, so the chain lengths stay as listed. The clock
+gates are opened by scan_en in shift, and open while their domain's reset is asserted.
 
 The eight clamp-enable registers are left out of the chains. Every partition output, scan_out included, passes
 its clamp. A clamp-enable register in a chain would take shifted data and clamp the partitions' scan outputs

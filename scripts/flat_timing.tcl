@@ -49,7 +49,27 @@ foreach {name delay} {setup max hold min} {
   puts $report "${name}_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]]"
 }
 close $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
-report_checks -path_delay max -through [get_pins u_part*/*] -group_path_count 3
-report_checks -path_delay min -through [get_pins u_part*/*] -group_path_count 3
+
+# The worst path of each kind in full, then the worst paths that start or end inside a partition, one line each.
+# Paths through every partition pin (report_checks -through) ran past 27 minutes at SS in func (run T33), so
+# those paths are picked from the 500 worst endpoints of each kind instead.
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
+foreach {name delay} {setup max hold min} {
+  set shown 0
+  puts "$name: worst paths that start or end inside a partition, among the 500 worst endpoints"
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    if {[string match u_part* $from] || [string match u_part* $to]} {
+      # get_property gives the slack in the library unit, ps here
+      puts [format "  %9.1f ps  %s -> %s" [get_property $path slack] $from $to]
+      if {[incr shown] == 10} {
+        break
+      }
+    }
+  }
+  if {$shown == 0} {
+    puts "  none"
+  }
+}

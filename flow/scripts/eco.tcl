@@ -70,6 +70,10 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || [llength $marked] >
       lappend held $inst
     }
   }
+  # a level whose settings set eco_repair_design mends slew and capacitance on the extracted wires first
+  if {[info exists eco_repair_design] && $eco_repair_design} {
+    repair_design {*}[repair_design_args]
+  }
   if {$setup_before < 0} {
     repair_timing -setup -setup_margin $eco_margin -repair_tns 100
   }

@@ -59,8 +59,13 @@ if {[llength $flops] < 2 * $chain_count} {
   utl::error FLW 401 "only [llength $flops] scan flops"
 }
 
+# A synchronizer's first stage is sync_2ff's register meta, which synthesis names meta$_SDFF..., or meta[N]$_SDFF...
+# for a wide one. The pattern once looked for meta_reg, which matched nothing, and run T34's first stitch ended
+# chain 32 on u_core_side/u_req_sync/meta.
 proc first_stage {inst} {
-  string match */meta_reg* [$inst getName]
+  # the database escapes a bus bit's brackets
+  set name [string map {\\ {}} [$inst getName]]
+  expr {[string match {*/meta$*} $name] || [string match {*/meta\[*} $name]}
 }
 
 # Synthesis names a flop with a synchronous reset $_SDFF..., so a chain that ends on one drives a known scan_out
