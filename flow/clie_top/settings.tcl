@@ -59,10 +59,12 @@ set repair_slew_margin 20
 set repair_cap_margin 10
 # the ECO on the routed database repairs what still misses on extracted parasitics, with 5 ps to spare
 set eco_margin 5
-# The top's first pass is routed once and signed off as it stands. Its worst misses, the scan inputs at the south
-# edge, come from hold repair against a late leaf at FF, which the ECO's timing repair cannot settle, and the ECO's
-# full reroute would take about an hour (run T25).
-set eco_repair 0
+# The ECO on the routed database repairs slew, setup and hold on the flow's extraction and routes every signal net
+# again (about an hour on the top). Run T34's global route ended at -209.0 ps on a long wire of carrier 0's IRC data
+# (beat_data into rsp_data, 370 ps of wire and a 132 ps setup time behind its slew), which the global-route stage
+# does not buffer again after its hold repair; run T33's sign-off found the same wires over the slew limit.
+set eco_repair 1
+set eco_repair_design 1
 
 # clock nets on the layers whose resistance the tree's estimate assumed (flow/scripts/grt.tcl)
 set clock_routing_layers M4-M7

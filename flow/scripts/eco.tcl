@@ -77,7 +77,12 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || [llength $marked] >
   if {$setup_before < 0} {
     repair_timing -setup -setup_margin $eco_margin -repair_tns 100
   }
-  repair_timing -hold -hold_margin $eco_margin -allow_setup_violations
+  # as in global routing, hold repair may cost setup unless the level's settings set hold_keeps_setup
+  if {[info exists hold_keeps_setup] && $hold_keeps_setup} {
+    repair_timing -hold -hold_margin $eco_margin
+  } else {
+    repair_timing -hold -hold_margin $eco_margin -allow_setup_violations
+  }
   foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       set name [$inst getName]
