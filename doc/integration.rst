@@ -29,8 +29,9 @@ Supplies and bumps
 The bumps stand on a 50 um grid centred on the die (13 columns by 11 rows, 143 bumps), VSS and supply bumps
 alternating in both directions. A supply bump is VDD_CLI where it lies over a partition and VDD elsewhere, which
 gives 72 VSS, 40 VDD_CLI and 31 VDD bumps. Each is taken as a 16 um pad on the nearest M9 strap of its net, and the
-top's sign-off power run feeds that strap at three points 6 um apart (`make bump-sources` writes them into the
-top's sign-off configuration from its power grid, and `make bump-sources-check` fails when they no longer match).
+top's sign-off power run feeds that strap along the pad, at ten points 1.6 um apart (`make bump-sources` writes
+them into the top's sign-off configuration from its power grid, and `make bump-sources-check` fails when they no
+longer match).
 
 The board regulator switches VDD_CLI for all eight partitions together. The static drop limit is 3% at 1.25 times
 peak power, shared as 0.6% inside a partition and 1.8% in the top grid at peak power (2.4% in total). Peak power is

@@ -8,7 +8,13 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 # marker, and detailed routing again. A layout without misses or markers passes through unchanged.
 set ::clock_tree_built 1
 load_design routed {slow fast}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# clock nets on the layers that global routing gave them (flow/scripts/grt.tcl)
+if {[info exists clock_routing_layers]} {
+  set clock_layers $clock_routing_layers
+} else {
+  set clock_layers $min_routing_layer-$max_routing_layer
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
