@@ -615,6 +615,14 @@ corner. With the stock buffers and RVT ICGx1 gates the insertion at SS was 427 p
 ps before repair (tree experiments on the placed partition of run P4), and the registers spread over about +/-20
 ps about the mean at SS and FF.
 
+A port path of the top gets no reconvergence credit. Its budget counts from the reference register's late
+arrival, and the capturing register's early arrival closes it, so the 5% derates take about a tenth of the whole
+insertion from the cycle: at the tree stage of run T34 the budget of scan_in[24] began at 731 ps and its register
+captured at 630 ps, both at SS. At FF the same spread turns into a hold requirement on every input register, and
+hold buffers then cost setup at SS, since a BUFx2 hold buffer takes 31 ps there against 12 ps at FF, derates
+included (run T34: 2,963 hold buffers at the tree stage, ten of them on scan_in[24]). An input register placed some way from its pin gets part of that delay from the wire, which
+scales less between the corners.
+
 In ``clie_top`` the clock pins enter the middle channel from the south and the tree root sits at the centre of
 the spine, about 260 um from both the west and the east strip. The port registers stand on three edges up to
 530 um apart, and their branches are balanced with the spine's registers. The tree arrives early at each

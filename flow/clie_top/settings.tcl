@@ -59,11 +59,11 @@ set repair_slew_margin 20
 set repair_cap_margin 10
 # the ECO on the routed database repairs what still misses on extracted parasitics, with 5 ps to spare
 set eco_margin 5
-# The ECO on the routed database repairs slew, setup and hold on the flow's extraction and routes every signal net
-# again (about an hour on the top). Run T34's global route ended at -209.0 ps on a long wire of carrier 0's IRC data
-# (beat_data into rsp_data, 370 ps of wire and a 132 ps setup time behind its slew), which the global-route stage
-# does not buffer again after its hold repair; run T33's sign-off found the same wires over the slew limit.
-set eco_repair 1
+# The ECO on the routed database is off for the top. In run T34 it took setup on the flow's extraction from -147.4
+# to -268.1 ps (hold -26.9 to -9.4 ps): the buffers that repair_design put on carrier 0's long IRC data wires, over
+# the partitions, were legalized into the channels, and the wires behind them grew (636 ps of slew at
+# carrier[0].u_irc/rsp_data[104]/D). The routed layout goes through unchanged.
+set eco_repair 0
 set eco_repair_design 1
 
 # clock nets on the layers whose resistance the tree's estimate assumed (flow/scripts/grt.tcl)
