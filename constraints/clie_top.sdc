@@ -111,9 +111,6 @@ if {$mode eq "func"} {
   set reg_data [get_pins -of_objects $reg_side -filter "lib_pin_name == D"]
   set_false_path -hold -from $reg_side -to $core_data
   set_false_path -hold -from $core_side -to $reg_data
-  # A chain that ends on a clk_reg register drives its scan_out port against the clk_core budget in func, where
-  # the port carries no data. Its hold check is dropped there, and shift mode times it on scan_clk.
-  set_false_path -hold -from $reg_side -to [get_ports scan_out*]
 } else {
   # clk_core and clk_reg are deselected at the clock muxes and take the budget of every other input
   set scan [at_mean_arrival scan_clk]

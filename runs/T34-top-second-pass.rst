@@ -94,3 +94,97 @@ setup, hold -27.0 ps left (RSZ-0064). After the last legalization and incrementa
 the last incremental route left 370 ps of wire behind one BUFx16f and a 132 ps setup time at the flop's slew. The
 global-route stage does not buffer again after its hold repair, so the ECO on the routed database was switched on
 for this run before detailed routing ended. The stage took 18.7 minutes (T33: about 60).
+
+Detailed route and the ECO
+--------------------------
+
+Detailed route: 44.8 minutes, no violation after the last iteration. On the flow's extraction the routed layout
+read setup -147.4 ps and hold -26.9 ps, better than the global-route estimate.
+
+The ECO stage (commit 0f9f90b) then ran on that extraction: repair_design found 302 slew misses and put in 284
+buffers, timing repair estimated setup -25.4 ps (six endpoints, from pwr_iso[1] into u_pwr/iso_hold_reg[1]), and
+48 hold buffers left -9.6 ps (rst_core_n into u_pwr/core_reset_n). 450 cells were new, resized or moved and 881
+nets changed; every signal net was routed again (about 50 minutes, no violation). Extracted again, the layout read
+setup -268.1 ps (TNS -7,935.8 ps) and hold -9.4 ps:
+
+.. code-block:: text
+
+   carrier[0].u_irc/beat_data[104] -> rsp_data[104], SS
+     72.31   wire26815/Y (BUFx2, new in the ECO)
+    132.19   place19643/Y
+    111.26   place19642/Y
+     59.16   wire26769/Y (BUFx2, new in the ECO)
+    195.18   rsp_data[104]/D, 636.7 ps of slew against 320
+   -268.06   slack
+
+The new buffers on carrier 0's long IRC data wires were placed over the partitions and legalized into the
+channels, as the placement's repair buffers were before them, and the wires behind them grew. The ECO is
+therefore off again for the top (commit 54a9c7b), and the routed layout goes through the ECO stage unchanged. The
+repair of these wires needs room for repeaters on their way along the spine, not a later pass.
+
+Final stage and GDS
+-------------------
+
+With the ECO passing the routed layout through, the flow's own final report (extracted, SS and FF): setup -147.4
+ps, TNS -7,932.4 ps, hold -26.9 ps (T33: -262.4 / -135,488 / -35.0); 342,624 instances with fill, 75% of the free
+area. The worst setup paths are all carrier 0's beat_data into rsp_data (-147.4 to -113.1 ps), whose D pins also
+carry the worst slews (885 ps at rsp_data[119]). The layout picture is doc/img/clie_top_routed.png.
+
+Checks on the final netlists and layout (commit 54a9c7b)
+--------------------------------------------------------
+
+* make scan-shift-top: 36 of 36 chains pass, the top's four of 1,759 and 1,760 flops through their lockup
+  latches.
+* make power-up-top: PASS, 650 edges checked, no control output unknown (T33: scan_out[32] unknown at edges 3 to
+  9). make power-up-bad fails as it should (96 unknown).
+* make clamp-trace: 1,280 clamp inputs traced, no failure; clamp-trace-bad fails as it should.
+* Flat timing (scripts/flat_timing.tcl on both final netlists, each copy with its own extraction), 6 to 8 minutes
+  a session, every session complete:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner, mode
+       - setup WNS (ps)
+       - hold WNS (ps)
+       - worst path that the levels' own runs do not show
+     * - SS, func
+       - -234.4
+       - -28.9
+       - carrier[1].u_irc/rd_req_group[4] into u_part1/u_table_ctrl/u_reader/request_group[4]: 399 ps on the
+         net from the top's CKINVDCx16 through the partition's pin to its first hold buffer
+     * - SS, shift
+       - +4,258.2
+       - -72.2
+       - none among partition paths; the worst hold is a top path
+     * - FF, func
+       - -5.1
+       - -21.3
+       - carrier[4].u_irc/rd_req_group into u_part4 request_group, hold -17.1 ps
+     * - FF, shift
+       - +4,440.2
+       - -33.1
+       - the same hop, hold -17.1 ps
+
+  The partitions' own paths stay at +3.9 ps and better at SS. The top's own sign-off run times the same read
+  request hop to the partition's pin against its input budget (-92.7 ps at SS); flat, the net from the top's
+  inverter to the first hold buffer inside the partition takes 399 ps. The cause inside the partition was not
+  looked into.
+
+Bump feed points
+----------------
+
+Each bump now feeds its strap along the pad's 16 um (ten points, commit 117a627). ``signoff run --only ir`` on
+T33's layout with the new points (12 minutes): VDD 2.31%, VDD_CLI 2.75%, VSS 2.15%, against 2.40%, 3.22% and
+2.33% with three points. The currents of that run put most of the VDD_CLI drop in the 1.6 um M8 and M9 straps
+(sums of current times length 5,933 and 4,799 mA um, against 2,717 on M7), which carry no signal, so wider
+straps there are the next step.
+
+Run T35: capture registers midway (placement only)
+--------------------------------------------------
+
+In a second work tree (four threads), T34's placement with the setting capture_midway 250: the capture
+registers of carriers 0, 1, 2, 4, 5 and 6, whose read pins lie 296 to 711 um from their rsp_data registers, held
+as blocks of 8 by 16 in the spine half-way to the east edge through global placement. Global placement did not
+converge (overflow between 0.54 and 0.63 after 4,480 iterations; T34 ended at iteration 929 with 0.19) and the run
+was stopped. The procedure stays in flow/scripts/port_registers.tcl, unset.

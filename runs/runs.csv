@@ -50,3 +50,8 @@ T33,clie_top,clock tree,97579d5,1,,,,75,-118.2,-2319.7,3.6,,,clk_reg root padded
 T33,clie_top,global route,c6bf691,1,,,,75,-248.6,-128425.3,-6.1,0,,hold repair put 1708 buffers; core_reset_n into the IRC registers
 T33,clie_top,final,c6bf691,1,,,,75,-262.4,-135488.0,-35.0,,0,detailed route 50.6 min without a marker; flow's extraction
 T33,clie_top,sign-off,c6bf691,1,,,,75,-262.4,,-125.1,,,SIGNOFF FAIL; see runs/T30-top-first-pass.rst
+T34,clie_top,placement,0e1ae05,1,,,,75,-31.5,-133.3,-7.7,,,scan stage registers held at their pins; repair at 80% of the slew limit; beat_data into rsp_data of carrier 0 worst
+T34,clie_top,clock tree,744caba,1,,,,75,-90.1,-8618.6,1.8,,,2963 hold buffers for input-register hold at FF; lockup latches in chains 32 and 33
+T34,clie_top,global route,744caba,1,,,,75,-209.0,-6227.9,-20.2,0,,clock nets on M4-M7; hold repair keeps setup (371 buffers); carrier 0's IRC data wire after the last incremental route
+T34,clie_top,ECO,0f9f90b,1,,,,75,-268.1,-7935.8,-9.4,,0,repair_design and timing repair on extraction made carrier 0's IRC wires longer; discarded
+T34,clie_top,final,54a9c7b,1,,,,75,-147.4,-7932.4,-26.9,,0,detailed route 44.8 min without a marker; ECO off; flow's extraction

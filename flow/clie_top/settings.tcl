@@ -37,6 +37,9 @@ set held_ports {irc_* scan_in* scan_out*}
 # up to 70 um from a free row once the channels are blocked, beyond the detailed placer's default reach (run T26:
 # 77 cells left unplaced). The limit is in um.
 set place_max_displacement {170 110}
+# capture_midway (flow/scripts/port_registers.tcl) holds the western carriers' IRC capture registers in the spine,
+# half-way to the east edge. It is not set: in run T35 global placement did not converge with the six blocks held
+# (overflow 0.54 to 0.63 after 4,480 iterations, where run T34 ended at 929).
 # repair again after the detailed placer (flow/scripts/place.tcl)
 set place_repair_legalized 1
 

@@ -8,10 +8,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports -inputs -outputs
 
-# port registers held at their ports, where the settings name them
-if {[info exists held_ports]} {
+# port registers held at their ports, and capture registers midway, where the settings name them
+if {[info exists held_ports] || [info exists capture_midway]} {
   source $::env(FLOW_DIR)/scripts/port_registers.tcl
+}
+if {[info exists held_ports]} {
   hold_port_registers $held_ports
+}
+if {[info exists capture_midway]} {
+  hold_capture_registers $capture_midway
 }
 
 # global placement

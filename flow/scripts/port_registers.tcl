@@ -106,3 +106,96 @@ proc hold_port_registers {patterns} {
   }
   utl::info FLW 214 "[dict size $held] port registers held beside their ports"
 }
+
+# IRC capture registers midway
+# Each carrier's beat_data register captures the partition's read word beside the partition, and rsp_data, held
+# at the east edge, takes it one edge later. For the western partitions that second hop is 450 to 600 um of wire
+# along the spine, whose repeaters cannot stand over the partitions (run T34: -147.4 ps and 885 ps of slew on
+# carrier 0 after routing). A carrier whose read pins lie more than min_distance um from its held rsp_data
+# registers gets its capture registers held as a block in the spine, half-way between the two, through global
+# placement.
+proc hold_capture_registers {min_distance} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+  set spine_low [$core yMin]
+  set spine_high [$core yMax]
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+      set spine_high [expr {min($spine_high, [$box yMin])}]
+    } else {
+      set spine_low [expr {max($spine_low, [$box yMax])}]
+    }
+  }
+  set margin [ord::microns_to_dbu 3.0]
+  set held 0
+  foreach partition [macros] {
+    if {![regexp {^u_part([0-9]+)$} [$partition getName] -> carrier]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$partition getITerms] {
+      if {[string match rd_rsp_data* [[$iterm getMTerm] getName]]} {
+        lappend pins [$iterm getBBox]
+      }
+    }
+    set captures {}
+    set outputs {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match "carrier\\\[$carrier\\\].u_irc/beat_data\\\[*" $name]} {
+        lappend captures $inst
+      } elseif {[string match "carrier\\\[$carrier\\\].u_irc/rsp_data\\\[*" $name] && [$inst getPlacementStatus] eq "FIRM"} {
+        lappend outputs [$inst getBBox]
+      }
+    }
+    if {[llength $pins] == 0 || [llength $captures] == 0 || [llength $outputs] == 0} {
+      utl::error FLW 215 "carrier $carrier: [llength $pins] read pins, [llength $captures] capture registers, [llength $outputs] held output registers"
+    }
+    lassign [centre $pins] pin_x pin_y
+    lassign [centre $outputs] out_x out_y
+    set span [ord::dbu_to_microns [expr {abs($out_x - $pin_x) + abs($out_y - $pin_y)}]]
+    if {$span < $min_distance} {
+      continue
+    }
+    set columns 8
+    set rows [expr {([llength $captures] + $columns - 1) / $columns}]
+    set column_dbu 0
+    foreach inst $captures {
+      set column_dbu [expr {max($column_dbu, [[$inst getMaster] getWidth] + $site_dbu)}]
+    }
+    set x0 [expr {($pin_x + $out_x) / 2 - $columns * $column_dbu / 2}]
+    set x0 [expr {(($x0 - [$core xMin]) / $site_dbu) * $site_dbu + [$core xMin]}]
+    # a north partition's block above the spine's centre line, a south one's below, so that a column's two never meet
+    set middle [expr {($spine_low + $spine_high) / 2}]
+    if {[[$partition getBBox] yMin] > $middle} {
+      set y0 [expr {$middle + $row_dbu}]
+    } else {
+      set y0 [expr {$middle - ($rows + 1) * $row_dbu}]
+    }
+    set y0 [expr {max($spine_low + $margin, min($y0, $spine_high - $margin - $rows * $row_dbu))}]
+    set y0 [expr {(($y0 - [$core yMin]) / $row_dbu) * $row_dbu + [$core yMin]}]
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $captures] {
+      $inst setLocation [expr {$x0 + ($index % $columns) * $column_dbu}] [expr {$y0 + ($index / $columns) * $row_dbu}]
+      $inst setPlacementStatus FIRM
+      incr index
+      incr held
+    }
+    utl::info FLW 216 [format "carrier %s: %d capture registers held at (%.1f, %.1f), %.0f um from the read pins to rsp_data" \
+      $carrier [llength $captures] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] $span]
+  }
+  utl::info FLW 217 "$held capture registers held midway"
+}
+
+proc centre {boxes} {
+  set x 0
+  set y 0
+  foreach box $boxes {
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]
+}

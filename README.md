@@ -17,18 +17,14 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 The design is not signed off, and the RTL is not frozen. RTL, testbench, constraints and the flow to GDS exist for
 both levels, and both levels have been through it. The partition of this RTL went through the whole flow (run P6:
 setup +7.2 ps and hold +3.1 ps after the ECO stage, no routing marker), and its whole sign-off run ended SIGNOFF
-PASS again at commit c6bf691 (27 checks, `runs/P6-partition-to-gds.rst`). The top went from placement to GDS in
-run T33 (commit c6bf691): its own clock trunk (`flow/scripts/clock_trunk.tcl`), the IRC port registers held beside
-the east edge through global placement, soft blockages over the channels, and a detailed route with no marker.
-Its whole sign-off run ended SIGNOFF FAIL (`runs/T30-top-first-pass.rst`): setup -262.4 ps at SS (the core reset
-into the IRC registers' synchronous resets, carrying hold buffers), hold -125.1 ps at FF (scan steps from clk_reg
-to clk_core registers), 509 of 1,826 port registers outside 40.7 ps of the mean, and one chain that ends on a
-clk_reg register. The top's placed setup slack is -98.0 ps (T33), against -41 ps. Open items stand in
-`signoff/pending` with their figures.
+PASS again at commit c6bf691 (27 checks, `runs/P6-partition-to-gds.rst`). The top's second pass, run T34
+(`runs/T34-top-second-pass.rst`), met the placed target (-31.5 ps against -41 ps) and went to GDS with a detailed
+route without a marker. Its whole sign-off run is SIGNOFF_RESULT. Open items stand in `signoff/pending` with their
+figures.
 
 ![clie_top after routing](doc/img/clie_top_routed.png)
 
-The routed top (run T33, cells shown): eight partitions in two rows about the spine, the guard ingress in the west
+The routed top (run T34, cells shown): eight partitions in two rows about the spine, the guard ingress in the west
 strip and the IRC ports in the east strip.
 
 | target | specification | measured | run |
