@@ -188,3 +188,66 @@ registers of carriers 0, 1, 2, 4, 5 and 6, whose read pins lie 296 to 711 um fro
 as blocks of 8 by 16 in the spine half-way to the east edge through global placement. Global placement did not
 converge (overflow between 0.54 and 0.63 after 4,480 iterations; T34 ended at iteration 929 with 0.19) and the run
 was stopped. The procedure stays in flow/scripts/port_registers.tcl, unset.
+
+Sign-off on T34 (commit 54a9c7b)
+--------------------------------
+
+``signoff run signoff/clie_top.toml -j 10 --record`` on T34's layout (64 minutes, drc 59 of them): SIGNOFF FAIL,
+23 checks passed. crossings failed only on its pending row, which is removed; exceptions failed on the top SDC's
+hold exception for chains that end on a clk_reg register, which no chain does now (removed in commit ffc4537).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T34
+     - T33
+   * - structure
+     - passed, with the four lockup latches listed under [[allow]]
+     - passed
+   * - crossings
+     - no unlisted crossing
+     - chain 32 ended on a clk_reg register
+   * - slack, setup at SS (func)
+     - -216.9 ps, 294 endpoints: a scan step into u_core_side/settle/SI (func times scan inputs in one cycle, the
+       flow in twelve), carrier 0's IRC data -147.4 ps (59), the core reset into synchronous resets -102.1 ps
+       (about 200), u_cfg's table read -80.2 ps (4), the read request into u_part1's pin -92.7 ps (2)
+     - -262.4 ps, 1,056 endpoints (the core reset with hold buffers)
+   * - slack, hold
+     - -27.4 ps at SS (rst_core_n), -21.3 ps at FF (lockup latch into settle_2/SI, 16 endpoints), -72.2 ps in
+       shift at SS (ack_level into the clk_reg synchronizer, 27 endpoints)
+     - -36.0 ps at SS, -125.1 ps at FF, -124.3 ps in shift at FF
+   * - clocks, port skew
+     - 32 of 1,827 port registers outside 40.7 ps at SS (the scan_in stage registers), none at TT and FF
+     - 509 of 1,826
+   * - electrical, slew
+     - 69 pins at SS, worst 885 ps (carrier 0's IRC data)
+     - 193 pins, worst 662 ps
+   * - ir
+     - VDD 2.50%, VDD_CLI 2.75%, VSS 2.24% (ten feed points a bump)
+     - 2.40%, 3.22%, 2.33% (three)
+   * - power
+     - 294.2 mW in the workload's peak window
+     - 293.9 mW
+   * - drc
+     - passed on 702 of the die's 3,510 windows; 331,838 markers in the 20 rules that stock blocks break too are
+       not judged
+     - passed, the same windows
+   * - rtl, equiv, gatesim, bench, coverage, mutants, lvs, routing, grid, macros, placement, size, corners,
+       parasitics, sdc, constrained, design, lock, levels
+     - passed
+     - passed
+
+``signoff run --only exceptions`` with the SDC of commit ffc4537 on the same layout: EXCEPTIONS_RESULT.
+
+What the next pass needs, from these reports:
+
+* carrier 0's (and 1's) IRC data: the hop from beat_data to rsp_data runs 450 to 700 um along the spine with
+  repeaters that are legalized off the partitions; held midway, the capture registers stalled global placement
+  (T35).
+* the core reset: one register, u_pwr/core_reset_n, drives the synchronous resets of the whole spine and east strip.
+* scan inputs in func: sign-off times them in one cycle, the flow in twelve, so the flow never repairs the long
+  chain steps (band ends, the end flops up to 237 um from their pins, the lockup latches).
+* the scan_in stage registers beside the south edge: their leaf arrives 57 ps early at SS, and input hold at FF
+  took ten hold buffers on some (doc/plan.rst, clock tree and port budgets).
+* IR: wider M8 and M9 straps.

@@ -55,3 +55,4 @@ T34,clie_top,clock tree,744caba,1,,,,75,-90.1,-8618.6,1.8,,,2963 hold buffers fo
 T34,clie_top,global route,744caba,1,,,,75,-209.0,-6227.9,-20.2,0,,clock nets on M4-M7; hold repair keeps setup (371 buffers); carrier 0's IRC data wire after the last incremental route
 T34,clie_top,ECO,0f9f90b,1,,,,75,-268.1,-7935.8,-9.4,,0,repair_design and timing repair on extraction made carrier 0's IRC wires longer; discarded
 T34,clie_top,final,54a9c7b,1,,,,75,-147.4,-7932.4,-26.9,,0,detailed route 44.8 min without a marker; ECO off; flow's extraction
+T34,clie_top,sign-off,54a9c7b,1,,,,75,-216.9,,-72.2,,,SIGNOFF FAIL; see runs/T34-top-second-pass.rst

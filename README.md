@@ -19,8 +19,12 @@ both levels, and both levels have been through it. The partition of this RTL wen
 setup +7.2 ps and hold +3.1 ps after the ECO stage, no routing marker), and its whole sign-off run ended SIGNOFF
 PASS again at commit c6bf691 (27 checks, `runs/P6-partition-to-gds.rst`). The top's second pass, run T34
 (`runs/T34-top-second-pass.rst`), met the placed target (-31.5 ps against -41 ps) and went to GDS with a detailed
-route without a marker. Its whole sign-off run is SIGNOFF_RESULT. Open items stand in `signoff/pending` with their
-figures.
+route without a marker. Its whole sign-off run ended SIGNOFF FAIL with 23 checks passed: crossings failed only on a
+pending row that it no longer needed, exceptions on one SDC line that matched nothing and has been removed, and
+slack, clocks, electrical and ir stay open (setup -216.9 ps at SS, 32 of 1,827 port registers off the mean, 69 slew
+pins, 2.75% drop). Open items stand in `signoff/pending` with their figures. `make signoff` has not yet been run
+from a clean checkout: the runs above reused cached stages whose inputs changed only in ways that the run records
+name.
 
 ![clie_top after routing](doc/img/clie_top_routed.png)
 
@@ -44,14 +48,14 @@ strip and the IRC ports in the east strip.
 | `clie_part` port-register skew | within 40 ps of the mean | 11 ps | sign-off run of P6 |
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.4% routed | P6 |
 | SLVT share | at most 35% | 25.3% (part, placed), 19.5% (top, placed) | P6, T18 |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | -98.0 ps (missed), two endpoints of u_pwr/iso_hold_reg[0] into carrier 0's IRC registers; the rest at -22.6 ps or better | T33, commit c6bf691 |
-| `clie_top` setup and hold slack, sign-off | met | setup -262.4 ps at SS (missed), hold -125.1 ps at FF (missed) | sign-off run of T33 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 509 of 1,826 outside (missed) | sign-off run of T33 |
-| `clie_top` static IR drop | at most 1.8% | VDD 2.40%, VDD_CLI 3.22%, VSS 2.33% (missed) | sign-off run of T33 |
-| `clie_top` power in the workload's peak window | | 293.9 mW (each partition at the 30.06 mW of its own run) | sign-off run of T33 |
-| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS and sampled DRC pass | T33 and its sign-off run |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 and power-up pass (P6); top: 36 of 36 chains pass, clamp trace 1,280 of 1,280 clamp inputs, power-up fails (scan_out[32] unknown from edge 3 to 9: chain 32 ends on a clk_reg register) | T33 |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -262.4 ps, hold -47.2 ps; SS shift hold -52.0 ps; FF func setup -46.7 ps, hold -125.1 ps; FF shift hold -124.3 ps | T33: figures written by each session; the path listings that follow did not end within 15 to 27 minutes in three of the four sessions (time-outs, so `make flat-timing` did not complete) |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | -31.5 ps (met); worst carrier 0's IRC data from beat_data into rsp_data | T34, commit 0e1ae05 |
+| `clie_top` setup and hold slack, sign-off | met | setup -216.9 ps at SS (missed; a scan step into u_core_side/settle/SI; carrier 0's IRC data -147.4 ps, the core reset into synchronous resets -102.1 ps), hold -27.4 ps at SS (rst_core_n), -21.3 ps at FF, -72.2 ps in shift at SS (missed) | sign-off run of T34 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 32 of 1,827 outside at SS (missed; the scan_in stage registers, up to 57.1 ps), none at TT and FF | sign-off run of T34 |
+| `clie_top` static IR drop | at most 1.8% | VDD 2.50%, VDD_CLI 2.75%, VSS 2.24% (missed) | sign-off run of T34 |
+| `clie_top` power in the workload's peak window | | 294.2 mW (each partition at the 30.06 mW of its own run) | sign-off run of T34 |
+| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS (traced to the pins) and sampled DRC pass | T34 and its sign-off run |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 and power-up pass (P6); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs | T34, commit 54a9c7b |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -234.4 ps, hold -28.9 ps; SS shift hold -72.2 ps; FF func setup -5.1 ps, hold -21.3 ps; FF shift hold -33.1 ps; beyond the levels' own runs: the read request hops into u_part1 (setup) and u_part4 (hold) | T34: scripts/flat_timing.tcl in the four sessions that `make flat-timing` runs, 6 to 8 minutes each |
 
 ## Tools
 
