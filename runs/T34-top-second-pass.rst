@@ -238,7 +238,8 @@ hold exception for chains that end on a clk_reg register, which no chain does no
      - passed
      - passed
 
-``signoff run --only exceptions`` with the SDC of commit ffc4537 on the same layout: EXCEPTIONS_RESULT.
+``signoff run --only exceptions`` with the SDC of commit ffc4537 on the same layout: PASS, 3 of 3 items (6
+exceptions, 154 excepted endpoints), 5 minutes.
 
 What the next pass needs, from these reports:
 

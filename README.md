@@ -20,11 +20,11 @@ setup +7.2 ps and hold +3.1 ps after the ECO stage, no routing marker), and its 
 PASS again at commit c6bf691 (27 checks, `runs/P6-partition-to-gds.rst`). The top's second pass, run T34
 (`runs/T34-top-second-pass.rst`), met the placed target (-31.5 ps against -41 ps) and went to GDS with a detailed
 route without a marker. Its whole sign-off run ended SIGNOFF FAIL with 23 checks passed: crossings failed only on a
-pending row that it no longer needed, exceptions on one SDC line that matched nothing and has been removed, and
-slack, clocks, electrical and ir stay open (setup -216.9 ps at SS, 32 of 1,827 port registers off the mean, 69 slew
-pins, 2.75% drop). Open items stand in `signoff/pending` with their figures. `make signoff` has not yet been run
-from a clean checkout: the runs above reused cached stages whose inputs changed only in ways that the run records
-name.
+pending row that it no longer needed, exceptions on one SDC line that matched nothing and has been removed (run
+alone on the same layout, exceptions then passes), and slack, clocks, electrical and ir stay open (setup -216.9 ps
+at SS, 32 of 1,827 port registers off the mean, 69 slew pins, 2.75% drop). Open items stand in `signoff/pending`
+with their figures. `make signoff` has not yet been run from a clean checkout: the runs above reused cached stages
+whose inputs changed only in ways that the run records name.
 
 ![clie_top after routing](doc/img/clie_top_routed.png)
 
