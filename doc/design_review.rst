@@ -70,7 +70,8 @@ testbench; the other entries are flow or sign-off runs.
        partition's insertion near 200 ps. The other claim, that insertion delay is charged to a port path, does
        not hold against budgets counted from the mean.
      - sign-off's clocks check: the partition passed in run P4 (port-register skew 13 ps, mean arrival 303 ps at
-       SS); the top has no clock tree yet
+       SS) and again in run P6 (11 ps); the top misses it in run T34 (32 of 1,827 port registers outside 40.7 ps
+       at SS, none at TT and FF), listed as pending
    * - R8
      - The last flush and the fitter's first reads share one bank, which puts the table about four cycles late.
      - minor
@@ -91,13 +92,13 @@ testbench; the other entries are flow or sign-off runs.
      - minor
      - The eight clamp-enable registers stay out of the chains, and pwr_iso is held low in test.
      - ``make scan-shift-part`` and ``make scan-shift-top``: the partition's four chains pass on the netlist of run
-       P4; the top's have not run on a final netlist
+       P6, and all 36 chains of the top on the final netlists of run T34
    * - R12
      - A synchronous reset does not reach flops behind a closed clock gate.
      - minor
      - The clock-gate wrapper is open while its reset is asserted.
      - ``make power-up-part`` and ``make power-up-top`` (Icarus, every flop from X): the partition passes on the
-       netlist of run P4; the top has not run on a final netlist
+       netlist of run P6, and the top on the final netlists of run T34 (650 edges, no control output unknown)
    * - R13
      - A request for a group at or above the configured count reads unwritten or foreign words.
      - minor
@@ -116,7 +117,7 @@ testbench; the other entries are flow or sign-off runs.
        and across the spine cannot be timed in one cycle. Integration rules instead: pwr_iso[k] at least two
        cycles before the rail falls, and rst_core_n low with clk_core running before any partition is powered.
      - the power cycle of ``make power-up-top``, and its failure on a clamp opened while the rail is off
-       (``make power-up-bad``); not yet run on a final top netlist
+       (``make power-up-bad``), both on the final netlists of run T34
    * - R16
      - The unit estimates summed to 26,500 cells, not 27,000.
      - minor
