@@ -151,8 +151,8 @@ Checks on the final netlists and layout (commit 54a9c7b)
      * - SS, func
        - -234.4
        - -28.9
-       - carrier[1].u_irc/rd_req_group[4] into u_part1/u_table_ctrl/u_reader/request_group[4]: 399 ps on the
-         net from the top's CKINVDCx16 through the partition's pin to its first hold buffer
+       - carrier[1].u_irc/rd_req_group[4] into u_part1/u_table_ctrl/u_reader/request_group[4]: 399 ps from the
+         top's CKINVDCx16 through the partition's pin and its first hold buffer
      * - SS, shift
        - +4,258.2
        - -72.2
@@ -168,8 +168,8 @@ Checks on the final netlists and layout (commit 54a9c7b)
 
   The partitions' own paths stay at +3.9 ps and better at SS. The top's own sign-off run times the same read
   request hop to the partition's pin against its input budget (-92.7 ps at SS); flat, the net from the top's
-  inverter to the first hold buffer inside the partition takes 399 ps. The cause inside the partition was not
-  looked into.
+  inverter to the partition's first hold buffer, a BUFx2 0.7 um inside the pin, takes 399 ps with that buffer's
+  delay, so the long wire is the top's. Why the timing view reads 141 ps less on this hop was not looked into.
 
 Bump feed points
 ----------------
