@@ -252,3 +252,35 @@ What the next pass needs, from these reports:
 * the scan_in stage registers beside the south edge: their leaf arrives 57 ps early at SS, and input hold at FF
   took ten hold buffers on some (doc/plan.rst, clock tree and port budgets).
 * IR: wider M8 and M9 straps.
+
+Run T36: IRC output registers at the spine's height (placement and global route)
+--------------------------------------------------------------------------------
+
+In the second work tree (eight threads), T34's settings with spine_ports {irc_rsp_data*}: the 1,024 rsp_data
+registers stand in the east strip at the spine's height, instead of at their pins' height, so that the
+beat_data to rsp_data wires of the western carriers run along the spine, where their repeaters can stand, and
+the pin hop runs up or down the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T34
+     - T36
+   * - placement, setup WNS / TNS (ps)
+     - -31.5 / -133.3
+     - -10.6 / -19.7 (one endpoint, pwr_iso[1] into u_pwr/iso_hold_reg[1])
+   * - placement, endpoints into the second repair
+     - 43, from -100.7 ps
+     - 8
+   * - tree stage, setup / hold (ps)
+     - -90.1 / +1.8
+     - -98.4 / -48.5 (pwr_iso into u_pwr/iso_hold_reg, scan_in into scan_in_stage; 3,279 hold buffers)
+   * - global route
+     - no overflow after its extra iterations, 18.7 minutes
+     - overflow still left after 55 of 100 extra iterations (49 minutes); stopped
+
+The placement gain holds, but global routing could not clear the overflow: all 1,024 rsp_data wires now enter
+the 18 um east strip at the spine's height and turn north or south there. The option stays unset. Holding only
+the western carriers' registers there, or spreading the strip's registers over more of its height, is what the
+next trial can test.

@@ -37,6 +37,9 @@ set held_ports {irc_* scan_in* scan_out*}
 # up to 70 um from a free row once the channels are blocked, beyond the detailed placer's default reach (run T26:
 # 77 cells left unplaced). The limit is in um.
 set place_max_displacement {170 110}
+# spine_ports (flow/scripts/port_registers.tcl) holds the named ports' registers at the spine's height in the east
+# strip. It is not set: with irc_rsp_data* (run T36) placement reached -10.6 ps, but global routing could not clear
+# the overflow where the 1,024 wires turn in the strip.
 # capture_midway (flow/scripts/port_registers.tcl) holds the western carriers' IRC capture registers in the spine,
 # half-way to the east edge. It is not set: in run T35 global placement did not converge with the six blocks held
 # (overflow 0.54 to 0.63 after 4,480 iterations, where run T34 ended at 929).

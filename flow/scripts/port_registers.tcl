@@ -42,7 +42,7 @@ proc near_registers {net toward depth} {
 }
 
 proc hold_port_registers {patterns} {
-  global macro_halo
+  global macro_halo spine_ports
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row [lindex [$block getRows] 0]
@@ -53,6 +53,20 @@ proc hold_port_registers {patterns} {
   foreach inst [macros] {
     set east_limit [expr {max($east_limit, [[$inst getBBox] xMax] + [ord::microns_to_dbu [expr {$macro_halo + 1.0}]])}]
   }
+  # The registers of the ports that the settings name in spine_ports stand at the spine's height in the east strip
+  # instead of at their pins, so that the wires from the partitions reach them along the spine, whose repeaters
+  # can stand anywhere on the way. Their pin hop runs up or down the strip.
+  set spine_low [$core yMin]
+  set spine_high [$core yMax]
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+      set spine_high [expr {min($spine_high, [$box yMin])}]
+    } else {
+      set spine_low [expr {max($spine_low, [$box yMax])}]
+    }
+  }
+  set spine_row [expr {(($spine_low + $spine_high) / 2 - [$core yMin]) / $row_dbu}]
   set row_fill {}
   set south_fill {}
   set held {}
@@ -70,6 +84,13 @@ proc hold_port_registers {patterns} {
     set toward [expr {[$bterm getIoType] eq "INPUT" ? "loads" : "driver"}]
     set pin_box [$bterm getBBox]
     set pin_row [expr {([$pin_box yMin] - [$core yMin]) / $row_dbu}]
+    if {[info exists spine_ports]} {
+      foreach pattern $spine_ports {
+        if {[string match $pattern $name]} {
+          set pin_row $spine_row
+        }
+      }
+    }
     set south [expr {[$pin_box yMin] < [$core yMin]}]
     foreach inst [near_registers [$bterm getNet] $toward 4] {
       if {[dict exists $held [$inst getName]]} {
