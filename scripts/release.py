@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Whole sign-off runs of both levels and the project's own checks, after `make layout`."""
+"""Whole sign-off runs of both levels and the project's own checks, after `make layout`.
+
+The floorplan checks run first, one after the other. The rest run side by side within a budget of cores
+(RELEASE_CORES, default the machine's count less one): each sign-off run counts as its -j, every other check
+as one core. The summary lists the checks in the order below, whatever order they ended in.
+"""
 
 import os
 import subprocess
@@ -8,54 +13,108 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOGS = os.path.join(ROOT, "build", "release")
-JOBS = os.environ.get("SIGNOFF_JOBS", "8")
+TOP_JOBS = int(os.environ.get("SIGNOFF_TOP_JOBS", os.environ.get("SIGNOFF_JOBS", "8")))
+PART_JOBS = int(os.environ.get("SIGNOFF_PART_JOBS", "4"))
+CORES = int(os.environ.get("RELEASE_CORES", str(max(1, (os.cpu_count() or 2) - 1))))
 
-CHECKS = [
-    ("signoff_clie_part", f"signoff run signoff/clie_part.toml -j {JOBS} --record --out build/signoff/clie_part", 14400),
-    ("signoff_clie_top", f"signoff run signoff/clie_top.toml -j {JOBS} --record --out build/signoff/clie_top", 14400),
-    ("floorplan_clie_part", "make --no-print-directory -f flow/flow.mk check-floorplan-part", 900),
-    ("floorplan_clie_top", "make --no-print-directory -f flow/flow.mk check-floorplan-top", 900),
-    ("flat_timing", "make --no-print-directory flat-timing", 3600),
-    ("scan_shift_clie_part", "make --no-print-directory scan-shift-part", 1800),
-    ("scan_shift_clie_top", "make --no-print-directory scan-shift-top", 5400),
-    ("power_up_clie_part", "make --no-print-directory power-up-part", 1800),
-    ("power_up_clie_top", "make --no-print-directory power-up-top", 5400),
-    ("scan_shift_fails_on_broken_chain", "make --no-print-directory scan-shift-part-bad", 1800),
-    ("power_up_fails_on_open_clamp", "make --no-print-directory power-up-bad", 5400),
-    ("clamp_trace", "make --no-print-directory clamp-trace", 1800),
-    ("clamp_trace_fails_on_bypass", "make --no-print-directory clamp-trace-bad", 1800),
+# name, command, time limit in seconds, cores it counts as
+FIRST = [
+    ("floorplan_clie_part", "make --no-print-directory -f flow/flow.mk check-floorplan-part", 900, 1),
+    ("floorplan_clie_top", "make --no-print-directory -f flow/flow.mk check-floorplan-top", 900, 1),
+]
+SIDE_BY_SIDE = [
+    ("signoff_clie_top", f"signoff run signoff/clie_top.toml -j {TOP_JOBS} --record --out build/signoff/clie_top",
+     14400, TOP_JOBS),
+    ("signoff_clie_part", f"signoff run signoff/clie_part.toml -j {PART_JOBS} --record --out build/signoff/clie_part",
+     14400, PART_JOBS),
+    ("scan_shift_clie_top", "make --no-print-directory scan-shift-top", 5400, 1),
+    ("power_up_clie_top", "make --no-print-directory power-up-top", 5400, 1),
+    ("power_up_fails_on_open_clamp", "make --no-print-directory power-up-bad", 5400, 1),
+    ("flat_timing", "make --no-print-directory flat-timing", 3600, 1),
+    ("scan_shift_clie_part", "make --no-print-directory scan-shift-part", 1800, 1),
+    ("power_up_clie_part", "make --no-print-directory power-up-part", 1800, 1),
+    ("scan_shift_fails_on_broken_chain", "make --no-print-directory scan-shift-part-bad", 1800, 1),
+    ("clamp_trace", "make --no-print-directory clamp-trace", 1800, 1),
+    ("clamp_trace_fails_on_bypass", "make --no-print-directory clamp-trace-bad", 1800, 1),
 ]
 
 
-def run(name, command, limit):
-    log = os.path.join(LOGS, name + ".log")
-    start = time.time()
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=limit)
-            status = "PASS" if result.returncode == 0 else "FAIL"
-        except subprocess.TimeoutExpired:
-            status = "FAIL (time-out)"
-    verdict = ""
-    if name.startswith("signoff_"):
-        with open(log) as handle:
+class Check:
+    def __init__(self, name, command, limit, cores):
+        self.name, self.command, self.limit, self.cores = name, command, limit, cores
+        self.process = None
+        self.handle = None
+        self.start = None
+        self.status = None
+        self.seconds = 0.0
+
+    def launch(self):
+        self.handle = open(os.path.join(LOGS, self.name + ".log"), "w")
+        self.start = time.time()
+        # a session of its own, so that a time-out ends the whole group of processes
+        self.process = subprocess.Popen(self.command, shell=True, cwd=ROOT, stdout=self.handle,
+                                        stderr=subprocess.STDOUT, start_new_session=True)
+
+    def poll(self):
+        """True once the check has ended, by itself or by its time limit."""
+        code = self.process.poll()
+        elapsed = time.time() - self.start
+        if code is None and elapsed > self.limit:
+            os.killpg(self.process.pid, 9)
+            self.process.wait()
+            self.finish("FAIL (time-out)")
+            return True
+        if code is None:
+            return False
+        self.finish("PASS" if code == 0 else "FAIL")
+        return True
+
+    def finish(self, status):
+        self.seconds = time.time() - self.start
+        self.handle.close()
+        self.status = status
+
+    def verdict(self):
+        if not self.name.startswith("signoff_"):
+            return ""
+        with open(os.path.join(LOGS, self.name + ".log")) as handle:
             lines = [line.strip() for line in handle if line.startswith("SIGNOFF ")]
-        verdict = lines[-1] if lines else "no SIGNOFF line"
         if not lines or not lines[-1].startswith("SIGNOFF PASS"):
-            status = "FAIL" if status == "PASS" else status
-    return status, time.time() - start, verdict
+            if self.status == "PASS":
+                self.status = "FAIL"
+        return lines[-1] if lines else "no SIGNOFF line"
+
+
+def report(check):
+    verdict = check.verdict()
+    print(f"{check.status:6} {check.name:32} {check.seconds:7.0f} s  {verdict}", flush=True)
 
 
 def main():
     os.makedirs(LOGS, exist_ok=True)
-    failed = 0
-    for name, command, limit in CHECKS:
-        status, seconds, verdict = run(name, command, limit)
-        if status != "PASS":
-            failed += 1
-        print(f"{status:6} {name:24} {seconds:7.0f} s  {verdict}", flush=True)
-    print(f"{len(CHECKS) - failed} passed, {failed} failed; logs in {os.path.relpath(LOGS, ROOT)}")
+    checks = [Check(*entry) for entry in FIRST + SIDE_BY_SIDE]
+    first, rest = checks[:len(FIRST)], checks[len(FIRST):]
+    for check in first:
+        check.launch()
+        check.process.wait()
+        check.poll()
+    waiting, running = list(rest), []
+    while waiting or running:
+        for check in list(running):
+            if check.poll():
+                running.remove(check)
+        used = sum(check.cores for check in running)
+        # start in listed order while the budget allows; a check larger than the budget starts alone
+        while waiting and (used + waiting[0].cores <= CORES or not running):
+            check = waiting.pop(0)
+            check.launch()
+            running.append(check)
+            used += check.cores
+        time.sleep(5)
+    for check in checks:
+        report(check)
+    failed = sum(1 for check in checks if check.status != "PASS")
+    print(f"{len(checks) - failed} passed, {failed} failed; logs in {os.path.relpath(LOGS, ROOT)}")
     return 1 if failed else 0
 
 
