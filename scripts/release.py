@@ -104,12 +104,14 @@ def main():
             if check.poll():
                 running.remove(check)
         used = sum(check.cores for check in running)
-        # start in listed order while the budget allows; a check larger than the budget starts alone
-        while waiting and (used + waiting[0].cores <= CORES or not running):
-            check = waiting.pop(0)
-            check.launch()
-            running.append(check)
-            used += check.cores
+        # start, in listed order, each waiting check that the budget still allows; one larger than the whole
+        # budget starts alone
+        for check in list(waiting):
+            if used + check.cores <= CORES or not running:
+                waiting.remove(check)
+                check.launch()
+                running.append(check)
+                used += check.cores
         time.sleep(5)
     for check in checks:
         report(check)
