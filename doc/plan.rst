@@ -689,15 +689,27 @@ Grid
      - vertical straps 0.544 um wide, VDD_CLI and VSS over the partitions, joining their M6 pins, and VDD and
        VSS elsewhere
    * - clie_top
-     - M8, M9
-     - straps 1.6 um wide, VDD_CLI over the partitions and VDD over the spine, strips and channels, VSS
-       throughout
+     - M8
+     - horizontal straps 1.8 um wide at a 5.4 um pitch, VDD_CLI and VSS over the partitions, VDD and VSS
+       elsewhere
+   * - clie_top
+     - M9
+     - vertical straps 2.4 um wide in groups of three at an eighth of the partition column pitch (18.95 um),
+       VDD_CLI over the partitions and VDD over the spine, strips and channels, VSS throughout
 
 The partition's straps take about 7% of the M5 tracks and 14% of the M6 tracks, which the 56% utilization
 allows for. Each channel has VDD straps of its own, which feed the repeaters and clamps there from the spine and
-from the M9 strap above the channel. M9 is thin (0.4 ohm a square, 0.25 ohm per um of a 1.6 um strap), and
+from the M9 strap above the channel. M9 is thin (0.4 ohm a square, 0.17 ohm per um of a 2.4 um strap), and
 the drop is therefore read with every bump as a source on the straps beneath it. Bumps stand at a 50 um pitch,
 VDD_CLI and VSS over the partitions and VDD and VSS over the spine and strips.
+
+The first grid had M8 and M9 straps 1.6 um wide and M8 at a 21.6 um pitch, and the top's sign-off read 2.50%
+(VDD), 2.75% (VDD_CLI) and 2.24% (VSS) of drop against 1.8% on run T34. The M8 and M9 straps carried about 55% of
+the grid's loss, and the worst points were clock and output buffers in the east strip, 20 um east of the last
+bump column. M8 and M9 carry no signal, so the present grid was put in place of the first on T34's routed
+layout (every other shape unchanged) and read by the same check: VDD 1.76%, VDD_CLI 1.16%, VSS 1.26% (run
+T37). The flow's extraction of that layout gave 0.17% more signal capacitance in all. The other grids read the
+same way are in run T37's record.
 
 Drop budget
 ~~~~~~~~~~~

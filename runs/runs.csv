@@ -56,3 +56,4 @@ T34,clie_top,global route,744caba,1,,,,75,-209.0,-6227.9,-20.2,0,,clock nets on 
 T34,clie_top,ECO,0f9f90b,1,,,,75,-268.1,-7935.8,-9.4,,0,repair_design and timing repair on extraction made carrier 0's IRC wires longer; discarded
 T34,clie_top,final,54a9c7b,1,,,,75,-147.4,-7932.4,-26.9,,0,detailed route 44.8 min without a marker; ECO off; flow's extraction
 T34,clie_top,sign-off,54a9c7b,1,,,,75,-216.9,,-72.2,,,SIGNOFF FAIL; see runs/T34-top-second-pass.rst
+T37,clie_top,power grid on the routed layout of T34,work tree before this commit,1,,,,75,,,,,,"M9 2.4 um, M8 1.8 um at 5.4 um: sign-off ir 1.76% / 1.16% / 1.26% (VDD / VDD_CLI / VSS) against 2.50 / 2.75 / 2.24; see runs/T37-top-grid.rst"

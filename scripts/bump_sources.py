@@ -5,8 +5,8 @@ The top is bumped at a 50 um pitch over the whole die, centred on it, as the int
 supply bumps alternate like a checkerboard, and a supply bump is VDD_CLI over a partition and VDD elsewhere.
 Each bump is a 16 um pad that lands on the nearest M9 strap of its net (its centre at most MAX_REACH_UM away in x,
 the strap spanning the bump's y); it feeds that strap along the pad's 16 um, at ten points 1.6 um apart (signoff
-takes each point as a 1.6 um square, so the squares tile the pad's overlap with the 1.6 um strap), clipped to the
-strap. With three points 6 um apart, a third of that overlap, the top read 2.40% to 3.22% of drop (run T33). A bump with no such strap is reported and feeds nothing.
+takes each point as a 1.6 um square, so the squares cover the pad's length over the strap and 1.6 um of the 2.4 um
+strap's width, which underrates the feed a little), clipped to the strap. With three points 6 um apart, a third of that overlap, the top read 2.40% to 3.22% of drop (run T33). A bump with no such strap is reported and feeds nothing.
 
 usage: bump_sources.py STRAPS TOML [--check]
 STRAPS is written by scripts/bump_straps.tcl from the top's database. The script rewrites the generated block at

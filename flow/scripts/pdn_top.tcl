@@ -13,13 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_CLI
 
 # M9 strap groups
 # One group of VDD, VSS and VDD_CLI straps stands in every channel and seven more over each partition
-# column, so that no strap crosses a partition's side edge.
+# column, so that no strap crosses a partition's side edge. Straps are 2.4 um wide: the group of three (8 um)
+# still fits the 11.952 um channel, and at 2.8 um a group over the east column crosses the partition's edge.
 set partitions [macros_of clie_part]
 set first [ord::dbu_to_microns [lindex [[lindex $partitions 0] getLocation] 0]]
 set column_pitch [expr {[ord::dbu_to_microns [lindex [[lindex $partitions 1] getLocation] 0]] - $first}]
 set part_width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set m9_width 1.6
+set m9_width 2.4
 set m9_spacing 0.4
 set m9_group [expr {3 * $m9_width + 2 * $m9_spacing}]
 set m9_pitch [expr {$column_pitch / 8}]
@@ -32,7 +33,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0 -nets {VDD VSS}
+# M8 carries no signal (the top routes on M2 to M7), so its straps are 1.8 um wide at a 5.4 um pitch, a quarter
+# of run T34's 21.6 um, to carry current sideways from the straps under the bumps. With 2.0 um straps (the
+# layer's widest; the technology asks two cuts from 1.805 um up) or an offset of 2.0 um at this pitch, pdngen
+# left M7 channels that it could not repair.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 0.4 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
   -nets {VDD VSS VDD_CLI}
 add_pdn_connect -grid core -layers {M1 M2}
@@ -47,7 +52,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # over the partitions and its VSS and VDD_CLI straps take vias from the M8 straps below.
 define_pdn_grid -name partition -macro -cells clie_part -voltage_domains CORE -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 1.0 -nets {VDD_CLI VSS}
-add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0 -nets {VDD_CLI VSS}
+add_pdn_stripe -grid partition -layer M8 -width 1.8 -spacing 0.4 -pitch 5.4 -offset 1.0 -nets {VDD_CLI VSS}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partition -layers {M7 M8}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
