@@ -57,3 +57,4 @@ T34,clie_top,ECO,0f9f90b,1,,,,75,-268.1,-7935.8,-9.4,,0,repair_design and timing
 T34,clie_top,final,54a9c7b,1,,,,75,-147.4,-7932.4,-26.9,,0,detailed route 44.8 min without a marker; ECO off; flow's extraction
 T34,clie_top,sign-off,54a9c7b,1,,,,75,-216.9,,-72.2,,,SIGNOFF FAIL; see runs/T34-top-second-pass.rst
 T37,clie_top,power grid on the routed layout of T34,work tree before this commit,1,,,,75,,,,,,"M9 2.4 um, M8 1.8 um at 5.4 um: sign-off ir 1.76% / 1.16% / 1.26% (VDD / VDD_CLI / VSS) against 2.50 / 2.75 / 2.24; see runs/T37-top-grid.rst"
+T38,clie_top,global route from the clock tree of T34,a874bf9 with the chain inputs timed in one cycle in the flow,1,,,,75,-344.8,-9975.5,-20.2,,,"experiment: repair moved the scan step carrier[2].u_irc/beat_data[44] to u_core_side/settle/SI only from -353.3 to -344.8 ps (a 1 ns hop across the spine) and carrier 0 IRC data fell to -315.3 (T34 -209.0); the hop needs another stitch order, not repair; SDC not changed"
