@@ -58,3 +58,8 @@ T34,clie_top,final,54a9c7b,1,,,,75,-147.4,-7932.4,-26.9,,0,detailed route 44.8 m
 T34,clie_top,sign-off,54a9c7b,1,,,,75,-216.9,,-72.2,,,SIGNOFF FAIL; see runs/T34-top-second-pass.rst
 T37,clie_top,power grid on the routed layout of T34,work tree before this commit,1,,,,75,,,,,,"M9 2.4 um, M8 1.8 um at 5.4 um: sign-off ir 1.76% / 1.16% / 1.26% (VDD / VDD_CLI / VSS) against 2.50 / 2.75 / 2.24; see runs/T37-top-grid.rst"
 T38,clie_top,global route from the clock tree of T34,a874bf9 with the chain inputs timed in one cycle in the flow,1,,,,75,-344.8,-9975.5,-20.2,,,"experiment: repair moved the scan step carrier[2].u_irc/beat_data[44] to u_core_side/settle/SI only from -353.3 to -344.8 ps (a 1 ns hop across the spine) and carrier 0 IRC data fell to -315.3 (T34 -209.0); the hop needs another stitch order, not repair; SDC not changed"
+R1,clie_part,final,824a843 (make signoff from a clean clone),1,71525,,12236,62,7.2,0.0,3.1,,0,"release build, twelve threads a stage; synthesis, placement, clock tree and views byte for byte P6's"
+R1,clie_part,sign-off,824a843,1,71525,,12236,62,1.9,,3.1,,0,"SIGNOFF PASS, 26 checks; see runs/R1-release.rst"
+R1,clie_top,global route,824a843,1,,,,75,-104.4,-12939.2,-21.9,0,,"grid of run T37: 3,741 fewer M7 tracks than T34, routed differently"
+R1,clie_top,final,824a843,1,,,,75,-179.0,-19102.3,-35.9,,0,"detailed route 40.6 min without a marker; carrier 0's IRC data worst"
+R1,clie_top,sign-off,824a843,1,,,,75,-201.2,,-70.8,,,"SIGNOFF OPEN, 25 checks; open slack, clocks, electrical; ir passes (1.76 / 1.16 / 1.27%); see runs/R1-release.rst"

@@ -25,18 +25,18 @@ clie_top,bench_peak_start_ns,6930
 clie_top,bench_read_latency_cycles,7
 clie_top,bench_refresh_cycles,1728
 clie_top,bench_table_latency_cycles,1850
-clie_top,cell_area_um2,6209.43
+clie_top,cell_area_um2,6202.94
 clie_top,core_area_um2,342088
 clie_top,die_area_um2,344867
 clie_top,excepted_endpoints,154
-clie_top,exceptions,7
-clie_top,hold_slack_ns,-0.072194
+clie_top,exceptions,6
+clie_top,hold_slack_ns,-0.070842
 clie_top,max_delays_ns,0.8138
 clie_top,period_ns,0.8138
-clie_top,power_mw,294.227
+clie_top,power_mw,294.343
 clie_top,refresh_lane_cycles,1728
-clie_top,setup_slack_ns,-0.216899
+clie_top,setup_slack_ns,-0.201235
 clie_top,synth_cells,28109
 clie_top,table_latency_overhead_cycles,122
 clie_top,timed_endpoints,35746
-clie_top,wire_length_um,1.00131e+06
+clie_top,wire_length_um,1.00132e+06

@@ -14,21 +14,24 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. RTL, testbench, constraints and the flow to GDS exist for
-both levels, and both levels have been through it. The partition of this RTL went through the whole flow (run P6:
-setup +7.2 ps and hold +3.1 ps after the ECO stage, no routing marker), and its whole sign-off run ended SIGNOFF
-PASS again at commit c6bf691 (27 checks, `runs/P6-partition-to-gds.rst`). The top's second pass, run T34
-(`runs/T34-top-second-pass.rst`), met the placed target (-31.5 ps against -41 ps) and went to GDS with a detailed
-route without a marker. Its whole sign-off run ended SIGNOFF FAIL with 23 checks passed: crossings failed only on a
-pending row that it no longer needed, exceptions on one SDC line that matched nothing and has been removed (run
-alone on the same layout, exceptions then passes), and slack, clocks, electrical and ir stay open (setup -216.9 ps
-at SS, 32 of 1,827 port registers off the mean, 69 slew pins, 2.75% drop). Open items stand in `signoff/pending`
-with their figures. `make signoff` has not yet been run from a clean checkout: the runs above reused cached stages
-whose inputs changed only in ways that the run records name.
+The design is not signed off. The RTL is frozen at commit 824a843 (its RTL is that of commit 25e0322,
+unchanged since); from here an RTL change needs a reason from a report, a review or a failing test.
+
+`make signoff` has been run from a clean checkout (run R1, `runs/R1-release.rst`): both levels rebuilt from
+synthesis to GDS, then the whole sign-off run of each level and the project's own checks. The partition's run
+ended SIGNOFF PASS (26 checks passed; its layout repeats run P6 stage for stage). The top's run ended
+SIGNOFF OPEN (25 checks passed, every miss on the pending list): slack, clocks and electrical stay open (setup -201.2 ps at SS on a scan step into
+u_core_side/settle/SI, carrier 0's IRC data -179.0 ps, the core reset -134.9 ps; hold -35.4 ps at SS and -70.8 ps
+in shift; 32 of 1,827 port registers off the mean at SS; 72 slew pins), and ir passes on the wider grid of run
+T37 (VDD 1.76%, VDD_CLI 1.16%, VSS 1.27% against 1.8%). The top's first sign-off run inside `make signoff` was killed by the kernel for want of memory
+after 22 minutes, while its DRC windows ran beside the partition's run, and was run again alone on the same build
+(run R1's record). The project's own checks passed: floorplan checks at both levels, flat timing, scan shift
+through every chain, four-state power-up, the clamp trace, and the failure of each on its bad case. Open items
+stand in `signoff/pending` with their figures.
 
 ![clie_top after routing](doc/img/clie_top_routed.png)
 
-The routed top (run T34, cells shown): eight partitions in two rows about the spine, the guard ingress in the west
+The routed top (run R1, cells shown): eight partitions in two rows about the spine, the guard ingress in the west
 strip and the IRC ports in the east strip.
 
 | target | specification | measured | run |
@@ -40,22 +43,22 @@ strip and the IRC ports in the east strip.
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
 | `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525 | P6 |
 | `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 27,830 | T25 |
-| line and branch coverage | at least 90% each | 99.6% and 97.3% (part), 99.7% and 98.1% (top) | `--only coverage`, commits 29b0cfa and 3c8b6e8 |
-| `clie_part` setup slack at SS, sign-off | met | +1.9 ps | sign-off run of P6 |
-| `clie_part` hold slack, sign-off | met | +3.1 ps | sign-off run of P6 |
-| `clie_part` static IR drop | at most 0.6% | 0.33% (2.3 mV) | sign-off run of P6 |
-| `clie_part` power in the workload's peak window | | 30.1 mW | sign-off run of P6 |
-| `clie_part` port-register skew | within 40 ps of the mean | 11 ps | sign-off run of P6 |
+| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top) | sign-off runs of R1 |
+| `clie_part` setup slack at SS, sign-off | met | +1.9 ps | sign-off run of R1 (as P6) |
+| `clie_part` hold slack, sign-off | met | +3.1 ps | sign-off run of R1 (as P6) |
+| `clie_part` static IR drop | at most 0.6% | 0.33% (2.3 mV) | sign-off run of R1 |
+| `clie_part` power in the workload's peak window | | 30.1 mW | sign-off run of R1 |
+| `clie_part` port-register skew | within 40 ps of the mean | 11 ps | sign-off run of R1 |
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.4% routed | P6 |
 | SLVT share | at most 35% | 25.3% (part, placed), 19.5% (top, placed) | P6, T18 |
 | `clie_top` placed setup slack at SS | no worse than -41 ps | -31.5 ps (met); worst carrier 0's IRC data from beat_data into rsp_data | T34, commit 0e1ae05 |
-| `clie_top` setup and hold slack, sign-off | met | setup -216.9 ps at SS (missed; a scan step into u_core_side/settle/SI; carrier 0's IRC data -147.4 ps, the core reset into synchronous resets -102.1 ps), hold -27.4 ps at SS (rst_core_n), -21.3 ps at FF, -72.2 ps in shift at SS (missed) | sign-off run of T34 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 32 of 1,827 outside at SS (missed; the scan_in stage registers, up to 57.1 ps), none at TT and FF | sign-off run of T34 |
-| `clie_top` static IR drop | at most 1.8% | VDD 2.50%, VDD_CLI 2.75%, VSS 2.24% (missed) | sign-off run of T34 |
-| `clie_top` power in the workload's peak window | | 294.2 mW (each partition at the 30.06 mW of its own run) | sign-off run of T34 |
-| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS (traced to the pins) and sampled DRC pass | T34 and its sign-off run |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 and power-up pass (P6); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs | T34, commit 54a9c7b |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -234.4 ps, hold -28.9 ps; SS shift hold -72.2 ps; FF func setup -5.1 ps, hold -21.3 ps; FF shift hold -33.1 ps; beyond the levels' own runs: the read request hops into u_part1 (setup) and u_part4 (hold) | T34: scripts/flat_timing.tcl in the four sessions that `make flat-timing` runs, 6 to 8 minutes each |
+| `clie_top` setup and hold slack, sign-off | met | setup -201.2 ps at SS (missed; a scan step into u_core_side/settle/SI; carrier 0's IRC data -179.0 ps, the core reset into synchronous resets -134.9 ps), hold -35.4 ps at SS (rst_core_n), -28.0 ps at FF, -70.8 ps in shift at SS (missed) | sign-off run of R1 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 32 of 1,827 outside at SS (missed; the scan_in stage registers, up to 51.4 ps), none at TT and FF | sign-off run of R1 |
+| `clie_top` static IR drop | at most 1.8% | VDD 1.76% (12.3 mV), VDD_CLI 1.16%, VSS 1.27% (met; the grid of run T37; T34 read 2.50%, 2.75%, 2.24%) | sign-off run of R1 |
+| `clie_top` power in the workload's peak window | | 294.3 mW (each partition at the 30.06 mW of its own run) | sign-off run of R1 |
+| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS (traced to the pins) and DRC on 702 of 3,510 windows pass (605,399 markers in the 20 rules that stock blocks break too are not judged; T34 had 331,838) | R1 and its sign-off run |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (200 edges); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, run R1 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -201.2 ps, hold -34.0 ps; SS shift hold -70.8 ps; FF func setup -17.9 ps, hold -25.5 ps; FF shift hold -34.8 ps; beyond the levels' own runs: the read request hops into u_part1 (setup -104.6 ps at SS) and u_part4 (hold -17.1 ps at FF) | `make flat-timing` in run R1, 26 minutes |
 
 ## Tools
 
