@@ -169,3 +169,5 @@ The first attempt's figures for slack, clocks, electrical and ir are those of th
 22 figures to runs/signoff.csv. The unjudged markers nearly doubled with the denser M8 grid; which of the 20
 rules they fall in was not read.
 
+After this run, scripts/release.py starts one sign-off run at a time (the other checks still fill the cores),
+so that the top's run does not meet the partition's for memory again. That schedule has not yet run a release.

@@ -3,7 +3,9 @@
 
 The floorplan checks run first, one after the other. The rest run side by side within a budget of cores
 (RELEASE_CORES, default the machine's count less one): each sign-off run counts as its -j, every other check
-as one core. The summary lists the checks in the order below, whatever order they ended in.
+as one core. Only one sign-off run goes at a time: in run R1 the two levels' runs side by side on a 47 GB
+machine ran out of memory, and the kernel killed the top's. The summary lists the checks in the order below,
+whatever order they ended in.
 """
 
 import os
@@ -107,6 +109,8 @@ def main():
         # start, in listed order, each waiting check that the budget still allows; one larger than the whole
         # budget starts alone
         for check in list(waiting):
+            if check.name.startswith("signoff_") and any(other.name.startswith("signoff_") for other in running):
+                continue
             if used + check.cores <= CORES or not running:
                 waiting.remove(check)
                 check.launch()
