@@ -20,3 +20,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline at RTL freeze: 56% utilization of the frozen netlist's placed cell and macro area (17,490 um2),
+# aspect 1.6, with the 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 32100

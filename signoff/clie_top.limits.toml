@@ -99,3 +99,9 @@ max = 1728
 figure = "table_latency_overhead_cycles"
 value = "bench_max_table_latency_cycles - 1728 / bench_lanes"
 max = 136
+
+# outline at RTL freeze: eight partitions at their 56% outline, channels of 12 um, a 75 um spine and strips of
+# about 30 um
+[[goal]]
+figure = "die_area_um2"
+max = 360000
