@@ -29,6 +29,7 @@ function:
 
 include flow/flow.mk
 include tests/gate/gate.mk
+include scripts/upf.mk
 
 # the chain check must reject a chain report that leaves a flop out
 check-chains-part-bad:
