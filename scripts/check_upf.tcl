@@ -100,8 +100,9 @@ if {[catch {$upf eval $text} message]} {
 puts $report "[file tail $::env(UPF_FILE)]: [llength $commands] commands"
 
 # OpenROAD's own reading
-# read_upf sources the file and knows neither the supply nor the state commands, nor set_isolation's -elements
-# and supply options. The commands that it does know are given to it, and the domains are taken from the database.
+# read_upf sources the file, and OpenROAD has no upf_version, set_design_top, supply or state commands, nor
+# set_isolation's -elements and supply options. It is given the commands that it has, and the domains are taken
+# back from the database.
 foreach entry [commands_of create_power_domain] {
   lassign $entry name options
   create_power_domain $name -elements [value $options -elements]
