@@ -152,8 +152,9 @@ Power-up:
 
 The partition needs no reprogramming after power-up, because its configuration is kept in the top. Its carrier
 starts again at the next slot, and irc_req_ready[k] rises when its first new table is complete. The power cycle of
-``make power-up-top`` runs these steps at the minimum intervals on the final netlists, with the partition's
-outputs unknown while its rail is off.
+``make power-up-top`` runs these steps on the final netlists with the partition's outputs unknown while its rail is
+off: pwr_rst_n[k] and the rail fall two cycles after pwr_iso[k], pwr_rst_n[k] rises 32 cycles after the rail
+returns, and pwr_iso[k] falls one cycle later. It passed in run R1.
 
 Boundary cells
 --------------
