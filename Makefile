@@ -43,6 +43,26 @@ check-floorplan-part-bad:
 	! $(PYTHON) scripts/check_floorplan.py build/flow/clie_part/floorplan_bad.rpt > build/flow/clie_part/floorplan_bad.log
 	grep -q '^FAIL  aspect' build/flow/clie_part/floorplan_bad.log
 
+# SLVT share of the whole chip's final netlists, with the partition's final utilization beside the placed one
+.PHONY: slvt-share slvt-share-bad
+SLVT_SHARE = $(PYTHON) scripts/slvt_share.py --top $(TOP_DIR)/final.v $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+  --placed $(PART_DIR)/floorplan.rpt --final $(PART_DIR)/final_floorplan.rpt
+
+$(PART_DIR)/final_floorplan.rpt: $(PART_DIR)/final.odb
+	cd $(PART_DIR) && FLOORPLAN_DB=$< FLOORPLAN_REPORT=$@ DESIGN=clie_part LEVEL_DIR=$(PART_DIR) FLOW_DIR=$(FLOW_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_DIR=$(PART_VIEWS) $(OPENROAD) -no_init -no_splash -exit \
+	  $(SCRIPTS)/report_floorplan.tcl > $(PART_DIR)/report_final_floorplan.log 2>&1 \
+	  || { tail -n 30 $(PART_DIR)/report_final_floorplan.log; rm -f $@; exit 1; }
+
+slvt-share: $(PART_DIR)/final_floorplan.rpt
+	$(SLVT_SHARE) --part $(PART_DIR)/final.v
+
+# the share check must reject a partition whose BUFx2 buffers were all swapped to SLVT
+slvt-share-bad: $(PART_DIR)/final_floorplan.rpt
+	sed 's/^ BUFx2_ASAP7_75t_R / BUFx2_ASAP7_75t_SL /' $(PART_DIR)/final.v > $(PART_DIR)/final_slvt_bad.v
+	! $(SLVT_SHARE) --part $(PART_DIR)/final_slvt_bad.v > $(PART_DIR)/slvt_share_bad.log
+	grep -q '^FAIL  chip SLVT share' $(PART_DIR)/slvt_share_bad.log
+
 # release build: both levels from a clean checkout to GDS, the whole sign-off run of each level, then the
 # project's own checks. A level that does not pass stops nothing; the summary lists every result.
 SIGNOFF_JOBS ?= 8

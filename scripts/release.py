@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Whole sign-off runs of both levels and the project's own checks, after `make layout`.
 
-The floorplan checks run first, one after the other. The rest run side by side within a budget of cores
+The floorplan checks and the SLVT share run first, one after the other. The SLVT share writes the floorplan
+report of the final partition that its bad case reads as well. The rest run side by side within a budget of cores
 (RELEASE_CORES, default the machine's count less one): each sign-off run counts as its -j, every other check
 as one core. Only one sign-off run goes at a time: in run R1 the two levels' runs side by side on a 47 GB
 machine ran out of memory, and the kernel killed the top's. The summary lists the checks in the order below,
@@ -23,6 +24,7 @@ CORES = int(os.environ.get("RELEASE_CORES", str(max(1, (os.cpu_count() or 2) - 1
 FIRST = [
     ("floorplan_clie_part", "make --no-print-directory -f flow/flow.mk check-floorplan-part", 900, 1),
     ("floorplan_clie_top", "make --no-print-directory -f flow/flow.mk check-floorplan-top", 900, 1),
+    ("slvt_share", "make --no-print-directory slvt-share", 900, 1),
 ]
 SIDE_BY_SIDE = [
     ("signoff_clie_top", f"signoff run signoff/clie_top.toml -j {TOP_JOBS} --record --out build/signoff/clie_top",
@@ -38,6 +40,7 @@ SIDE_BY_SIDE = [
     ("scan_shift_fails_on_broken_chain", "make --no-print-directory scan-shift-part-bad", 1800, 1),
     ("clamp_trace", "make --no-print-directory clamp-trace", 1800, 1),
     ("clamp_trace_fails_on_bypass", "make --no-print-directory clamp-trace-bad", 1800, 1),
+    ("slvt_share_fails_on_slvt_buffers", "make --no-print-directory slvt-share-bad", 900, 1),
 ]
 
 
