@@ -28,6 +28,7 @@ function:
 	done
 
 include flow/flow.mk
+include flow/views.mk
 include tests/gate/gate.mk
 
 # the chain check must reject a chain report that leaves a flop out
