@@ -101,10 +101,124 @@ eight clamp-enable registers and the registered core reset are not in any chain,
 rst_core_n during shift. The kit's scan flop has only an inverted output, so each chain inverts a value once for
 every flop it passes. Each chain's length is in the flow's chains.rpt.
 
-Abstracts
----------
+Hand-off views
+--------------
 
-The hand-off holds, for each level, the GDS, a LEF abstract, a Liberty timing view for the slow and the fast
-corner, the final netlist, SPEF and the SDC for each mode, and the UPF that describes both supply domains. The
-Liberty views are written one corner per session from an SDC without a driving cell, so that the fast view carries
-the fast clock-to-output.
+``make views`` writes the hand-off of each level into ``build/views/clie_part/`` and ``build/views/clie_top/``. It
+depends on the flow's stage targets of both levels, so a stage whose inputs are unchanged is skipped, and it adds
+one keyed stage of its own (``views-top``) for the top's Liberty views and LEF abstract. The copies, the netlists
+and the SDCs are written again on every call. Apart from the UPF, every file is written from the level's final
+database or is a copy of a file that the flow wrote from it. The readers below are those of the flow's own files, of which the hand-off
+files are copies or rewrites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner or mode
+     - read here by
+   * - GDS
+     - ``LEVEL.gds``, a copy of ``final.gds``
+     - none
+     - sign-off of each level, and the partition's also by the top's GDS step and the top's sign-off
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - none
+     - the partition's by the top's flow from floorplan on, the top's GDS step, ``make bump-sources`` and the top's
+       sign-off, the top's by nothing
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS, TT and FF
+     - the partition's by the top's flow (SS and FF) and the top's sign-off (all three), the top's by nothing
+   * - netlist
+     - ``LEVEL.v``, identical to ``final.v``
+     - none
+     - flat timing, the scan shift and power-up simulations and ``make slvt-share``
+   * - netlist with power pins
+     - ``LEVEL_pg.v``
+     - none
+     - nothing
+   * - SPEF
+     - ``LEVEL.spef``, a copy of ``final.spef``
+     - the kit's one extraction corner, used at SS, TT and FF
+     - flat timing, the partition's Liberty views and the SDC sessions of ``make views``
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - func and shift
+     - the read-back in ``make views`` only (the flow and sign-off read the source constraints)
+   * - UPF
+     - ``clie.upf``, a copy of ``constraints/clie.upf``
+     - none
+     - nothing
+
+No tool here has read the top's LEF abstract or Liberty views, either netlist with power pins, or the UPF. The
+written SDCs have been read only by the read-back described below.
+
+The Liberty views are written one corner per session from the level's constraints in the flow's mode, with
+TIMING_VIEW set so that they carry no set_driving_cell. The partition's are the views of the flow's views-part
+stage. The top's are written by the same script and read the partition's view of the same corner. The top's
+constraints hold test_mode at 0 in the flow, so the top's views time the clk_core and clk_reg paths and contain no
+scan_clk arcs. Note that, unlike the partition's, the top's constraints keep the flow's scan_en exceptions when
+TIMING_VIEW is set (the twelve-cycle multicycle toward clk_core and the 9 ns bound toward clk_reg). Whether
+write_timing_model folded them into the scan_en checks of the top's views has not been checked.
+
+The kit's OpenRCX rules (``rcx_patterns.rules`` of the asap7 platform) contain a single extraction model, so
+OpenRCX gives one corner. Each level therefore has one SPEF, the flow's extraction after the ECO, and it serves
+SS, TT and FF alike. There is no RC-best or RC-worst SPEF.
+
+Both netlists leave out the filler, decap and tap cells. The netlist with power pins connects VDD_CLI and VSS at
+every cell of the partition, and VDD, VDD_CLI and VSS in the top, where each partition instance takes VDD_CLI and
+VSS.
+
+``make views`` copies ``constraints/clie.upf`` into both folders and fails when the file is missing.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The SDC of each mode is written by write_sdc, in a session that reads the final database, the SPEF at SS, TT and
+FF, and the source constraints with SIGNOFF_MODE set to the mode. A written SDC is handed off rather than the
+source file with its mode, because the source files are not complete without this project's tools and layout.
+They take their mode from SIGNOFF_MODE and source sign-off's helper sdc.tcl, which is not part of the hand-off.
+Their port budgets count from the register nearest the mean clock arrival, which the helper finds by measuring the
+propagated clock tree of the loaded layout. The written SDC contains the result: the mode's case analysis,
+propagated clocks, and every port budget against its reference pin (in the partition's func SDC,
+``u_smp_fifo/g_entry[3].entry[118]$_DFF_P_/CLK``). It contains none of the flow's own exceptions, which apply
+only when no mode is given. A written SDC belongs to one layout, so ``make views`` writes it again from every
+final database. The source files remain the statement of intent. Times are in ps and capacitances in fF, the units
+of the kit's libraries, because write_sdc writes no set_units.
+
+Each written SDC is read back in a session of its own. It must apply without a warning and give the same figures as
+the source constraints within 0.01 ps at SS, TT and FF: the worst and the total negative slack of setup and of
+hold, and the worst setup and hold slack at the outputs. ``make handoff-sdc-bad`` removes the reference pins from
+the partition's func SDC and passes only when the read-back rejects it.
+
+Test on the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recipes were run on a copy of the final databases, netlists, SPEF, GDS and partition views of run R1, with
+FLOW_BUILD pointing at the copy and a placeholder file in place of ``constraints/clie.upf``, which is not yet
+committed. The stage targets were not run there, because the stage keys of run R1 name another checkout, so
+``do-views-top`` and ``do-handoff`` were called directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``do-views-top`` (top's Liberty views and LEF abstract)
+     - written; a second call through its stage key was skipped
+     - 2.0 min, then 0 s
+   * - ``do-handoff`` without the UPF
+     - stopped at the UPF, nothing written
+     - 0 s
+   * - ``do-handoff`` (``make -j 2``, one thread a session)
+     - both folders written; each of the four SDCs read back with 18 of 18 figures as from the source
+     - 8.4 min
+   * - ``handoff-sdc-bad``
+     - the read-back rejected the SDC without reference pins (18 figures differ)
+     - 2.1 min
+
+The read-back of the top's func SDC gave a setup slack of -201.2 ps at SS and the shift SDC a hold slack of
+-70.8 ps at SS, the same figures as the top's sign-off run of R1.
