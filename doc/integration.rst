@@ -160,8 +160,8 @@ TIMING_VIEW set so that they carry no set_driving_cell. The partition's are the 
 stage. The top's are written by the same script and read the partition's view of the same corner. The top's
 constraints hold test_mode at 0 in the flow, so the top's views time the clk_core and clk_reg paths and contain no
 scan_clk arcs. Note that, unlike the partition's, the top's constraints keep the flow's scan_en exceptions when
-TIMING_VIEW is set (the twelve-cycle multicycle toward clk_core and the 9 ns bound toward clk_reg). They do not
-reach the views: the top's SS view of run R1 written without them is identical to the one written with them.
+TIMING_VIEW is set (the twelve-cycle multicycle toward clk_core and the 9 ns bound toward clk_reg). They make no
+difference to the views. The top's SS view of run R1, written once with them and once without, is the same file.
 
 The kit's OpenRCX rules (``rcx_patterns.rules`` of the asap7 platform) contain a single extraction model, so
 OpenRCX gives one corner. Each level therefore has one SPEF, the flow's extraction after the ECO, and it serves
