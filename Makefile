@@ -51,7 +51,7 @@ SLVT_SHARE = $(PYTHON) scripts/slvt_share.py --top $(TOP_DIR)/final.v $(foreach 
 
 $(PART_DIR)/final_floorplan.rpt: $(PART_DIR)/final.odb
 	cd $(PART_DIR) && FLOORPLAN_DB=$< FLOORPLAN_REPORT=$@ DESIGN=clie_part LEVEL_DIR=$(PART_DIR) FLOW_DIR=$(FLOW_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) PART_DIR=$(PART_VIEWS) $(OPENROAD) -no_init -no_splash -exit \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PART_DIR=$(PART_VIEWS) $(OPENROAD) -no_init -no_splash -threads 1 -exit \
 	  $(SCRIPTS)/report_floorplan.tcl > $(PART_DIR)/report_final_floorplan.log 2>&1 \
 	  || { tail -n 30 $(PART_DIR)/report_final_floorplan.log; rm -f $@; exit 1; }
 

@@ -19,7 +19,7 @@ do-views-top:
 	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/abstract.tcl,views_typical,VIEW_CORNER=typical)
 
 # The SDC of each mode is written from the source constraints on the final database, then read back in a session
-# of its own, which must give the same port slacks at every corner.
+# of its own, which must give the same slacks at every corner.
 # $(call handoff_sdc,level,sdc,mode)
 define handoff_sdc
 $(call openroad,$(1),$(2),$(SCRIPTS)/handoff_sdc.tcl,handoff_sdc_$(3),HANDOFF_MODE=$(3) \
