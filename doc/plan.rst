@@ -298,18 +298,19 @@ to which each unit is designed.
    * - fetch of quad 0's references, four reads in both banks, and the lane pipeline
      - 11
      - G+100
-   * - refresh, first value to last (864 at two lanes)
+   * - refresh, first value to last (1,728 at one lane)
      - 1,728 / LANES
-     - G+964
+     - G+1,828
    * - last write into the table bank
      - 2
-     - G+966
+     - G+1,830
    * - swap, partition status register, east capture and port register
      - 4
-     - G+970
+     - G+1,834
 
-The total is 106 + 1,728 / LANES (970 at two lanes), which leaves 30 cycles of the 136. On an idle bus the FIFO
-wait drops to one cycle and the total is 75 + 1,728 / LANES.
+The total is 106 + 1,728 / LANES (1,834 at one lane), which leaves 30 cycles of the 136. On an idle bus the FIFO
+wait drops to one cycle and the total is 75 + 1,728 / LANES. The workload of run R1 measured 1,850 cycles, an
+overhead of 122 against the limit of 136 (sign-off's goals check), which is 16 cycles more than this budget.
 
 A refresh of N groups takes 36 N / LANES cycles, because each lane computes one pair and group a cycle:
 
@@ -330,8 +331,8 @@ A refresh of N groups takes 36 N / LANES cycles, because each lane computes one 
      - 712
 
 The fitter must finish each quad before the lanes need it. A quad needs at most 24 reads a bank (six PRBs of four
-pairs, both banks read in parallel), and at N = 48 with two lanes the lanes spend 4 N / LANES = 96 cycles on a
-quad.
+pairs, both banks read in parallel), and at N = 48 the lanes spend 4 N / LANES cycles on a quad, 192 at one lane
+and 64 at three.
 
 Slot boundaries
 ~~~~~~~~~~~~~~~
