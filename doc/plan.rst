@@ -406,38 +406,154 @@ Bit widths
      - 2^31 x 2^9 = 2^40
      - 42 bits signed (32 by 10 bits)
 
+Size
+----
+
+The partition is planned at about 71,500 cells with one interpolation lane. The architecture (section Budgets)
+estimated 27,000 cells at two lanes, accepts one to three lanes, and sets LANES after the first synthesis to
+bring the partition nearest its estimate. The first synthesis measured each lane at about 17,000 cells against
+the 2,500 estimated. The partition came to 86,457 cells at two lanes (run S1) and 69,749 at one (run S2), and
+three lanes would give about 103,000 (run S1's record). LANES is therefore 1. The frozen RTL synthesizes to
+71,525 cells (runs P6 and R1, the same netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (cells)
+     - architecture's estimate
+     - run S1, two lanes
+     - runs P6 and R1, one lane
+   * - covariance MAC (u_cov_mac)
+     - 14,000
+     - 39,236
+     - 40,646
+   * - decay fitter (u_cov_interp/u_fit)
+     - 2,500
+     - 7,042
+     - 7,425
+   * - interpolation lanes (u_cov_interp/u_lanes)
+     - 2,500 a lane
+     - 34,421
+     - 17,753
+   * - ingress FIFO, table control, slot sequencer and glue
+     - 5,500
+     - 5,758
+     - 5,701
+   * - ``clie_part``
+     - 27,000
+     - 86,457
+     - 71,525
+
+The run S1 figures are those of its record. The one-lane figures are from the synthesis report of run R1
+(build/flow/clie_part/synth.rpt). Most of the difference lies in the multipliers. Each lane holds four 32 x 10
+products with their shifters, and the MAC's sixteen 16 x 16 products take about 21,600 cells (run S1).
+
+The specification's locked limits give each level a cell ceiling of twice its estimate, and sign-off's size
+check holds the synthesized netlist, buffers and ties aside, to 1.5 times that ceiling. The chip holds eight
+partitions and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - ceiling
+     - 1.5 x ceiling
+     - synthesized (run R1)
+     - size check count (run R1)
+     - left to 1.5 x ceiling
+   * - ``clie_part``
+     - 27,000
+     - 54,000
+     - 81,000
+     - 71,525
+     - 66,947
+     - 14,053 (17%)
+   * - ``clie_top``
+     - 13,000
+     - 26,000
+     - 39,000
+     - 28,109
+     - 26,037
+     - 12,963 (33%)
+   * - chip, 8 x ``clie_part`` and ``clie_top``
+     - 229,000
+     - 458,000
+     - 687,000
+     - 600,309
+     - 561,613
+     - 125,387 (18%)
+
+Both levels pass the size check in run R1, but both are above their ceilings before the factor of 1.5 (the
+top's count by 37 cells). The chip comes to 2.6 times the architecture's 229,000 cells. The top synthesized to
+27,830 cells in run T25, before the configuration read change of commit 25e0322, and to 28,109 in runs T34 and
+R1. At two lanes the partition came to 86,457 cells (run S1), above 81,000 before buffers are set aside. The
+size check's count of that netlist was not recorded.
+
 Floorplan
 ---------
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-``clie_part`` is a rectangle of aspect 1.6 at 56% utilization, where utilization is the SRAM and cell area over
-the core. The outline is set from the first synthesis at one lane (runs S2 and P3), whose cells take about
-10,090 um2 once placed with scan flops and port buffers, against the 4,800 um2 estimated before synthesis.
+``clie_part`` is a rectangle of aspect 1.6 at 56% utilization, where utilization is the SRAM area and the placed
+cell area (taps and fill aside) over the core. The core is inset 1.08 um from the die. The die of width W and
+height H = 1.6 W then follows from the placed area:
+
+.. code-block:: text
+
+   core area = placed area / 0.56
+   (W - 2.16) x (1.6 W - 2.16) = core area
+
+The outline was set in run P3 from the one-lane netlist, and the frozen netlist (runs P6 and R1) is placed on
+the same die.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
+     - run P3
+     - run R1 (as P6)
    * - table banks, 4 x fakeram_256x128 (16.72 x 84 um)
+     - 5,617.9 um2
      - 5,617.9 um2
    * - accumulation banks, 2 x fakeram_256x64 (16.72 x 42 um)
      - 1,404.5 um2
-   * - SRAM total
-     - 7,022.4 um2
-   * - cells, placed with scan flops (run P3)
-     - about 10,090 um2
-   * - outline at 56%, aspect 1.6
-     - 138.2 x 221.1 um
-   * - outline chosen
-     - 139.68 x 223.488 um (31,216.8 um2)
+     - 1,404.5 um2
+   * - cells, placed with scan flops
+     - about 10,030 um2
+     - 10,479.2 um2
+   * - placed area
+     - 17,050 um2
+     - 17,501.6 um2
+   * - core at 56%
+     - 30,446 um2
+     - 31,253 um2
+   * - die at 56%, aspect 1.6
+     - 139.70 x 223.52 um
+     - 141.52 x 226.43 um (32,043 um2)
+   * - die used
+     - 139.680 x 223.488 um (31,216.8 um2)
+     - 139.680 x 223.488 um (31,216.8 um2)
+   * - core on rows and sites
+     - 137.484 x 220.860 um (30,364.7 um2)
+     - 137.484 x 220.860 um (30,364.7 um2)
+   * - utilization at placement
+     - 56%
+     - 57.6%
+
+The die was kept at RTL freeze, because the frozen netlist still places within the target of 56% +/- 2 (the
+floorplan check of run R1). About 110 um2 more of placed cells would reach the 58% bound. Routing and repair
+raise the cell area to 11,813.0 um2, 62.4% of the core (sign-off of run R1), which the target does not bound.
+The die is 883 um2 (2.8%) below the specification's outline goal of at most 32,100 um2, and the 56% die of the
+frozen netlist (32,043 um2) would also meet it. The goal joined the locked limits after run R1, so no sign-off
+run has judged it yet. The architecture (section Floorplan) estimated 4,800 um2 of cells and an outline of about
+115 x 184 um before the first synthesis.
 
 The width is a multiple of 0.144 um, the common period of the vertical tracks that the partition uses (M1 and M3
 at 0.036 um, M5 at 0.048 um), and the height is a multiple of 0.192 um, the common period of M4 (0.048 um) and M6
-(0.064 um). Every copy placed on those periods in the top then stays on the top's tracks, in R0 and in MX. The
-core is inset 1.08 um.
+(0.064 um). Every copy placed on those periods in the top then stays on the top's tracks, in R0 and in MX. Run
+P3's die at 56% was rounded down to these periods.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -549,8 +665,15 @@ face the spine with their pin edges.
 
 The channels are 11.952 um, within the 12 um limit, so that the partitions' x origins (25.056, 176.688, 328.32 and
 479.952 um) lie on the 0.144 um period of the vertical tracks, which the partitions' pins use. Their y origins
-(6.48 and 304.968 um) are off the 0.192 um period of M4 and M6, which no pin uses. The die follows the partition
-outline and is larger than the 550 x 456 um estimated before the first synthesis.
+(6.48 and 304.968 um) are off the 0.192 um period of M4 and M6, which no pin uses. Each strip is set at 25 um and
+rounded to the same period, which gives 25.056 um on both sides.
+
+The die is 644.688 x 534.936 um, 344,866.8 um2 (run R1), which is 15,133 um2 (4.2%) below the specification's
+outline goal of at most 360,000 um2. The goal also holds with each partition at the 56% outline of the frozen
+netlist (141.52 x 226.43 um), 12 um channels and strips of 30 um, which would make the die 662.06 x 540.81 um
+(358,052 um2). Like the partition's, this goal joined the locked limits after run R1 and has not been judged by
+a sign-off run. The architecture (section Floorplan) estimated the die at about 550 x 456 um before the first
+synthesis.
 
 The spine carries the long horizontal wires on M4 and M6, which give 1 / 0.048 + 1 / 0.064 = 36.46 tracks per um
 of height. Beside the easternmost column it carries the read traffic of the other six partitions (6 x 151 wires:
