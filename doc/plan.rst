@@ -905,10 +905,10 @@ therefore inverts at every flop of a chain, and a chain's output equals its inpu
      - flops a chain
    * - partition k, four chains
      - 4k+3 to 4k
-     - about 2,000
+     - 3,059 (run R1)
    * - top, four chains
      - 35 to 32
-     - about 1,600 (estimate from the register list)
+     - 1,759 or 1,760 (run R1)
 
 The flops are stitched by placement, and each chain ends on a clk_core flop with a reset beside its scan_out
 pin, never on the first stage of a synchronizer nor on a clk_reg register: the scan outputs are timed against
