@@ -2,8 +2,10 @@ Rosewood-CLIE design review
 ===========================
 
 The plan was reviewed before design work by readers who had no part in it and were given only the requirements
-and the plan. Each finding below was shown with a failing case. Runs named ``+test=...`` are runs of the top-level
-testbench; the other entries are flow or sign-off runs.
+and the plan. Each finding below was shown with a failing case. Entries named ``+test=...`` are tests of the
+top-level testbench. Sign-off's bench check runs every one of them on the RTL, and its gatesim check on the
+synthesized and final netlists, at both levels. All of them passed in run R1. The other entries are make
+targets, sign-off checks and run records.
 
 .. list-table::
    :header-rows: 1
@@ -21,15 +23,19 @@ testbench; the other entries are flow or sign-off runs.
      - serious
      - irc_req_ready is made in the east strip and falls for the eight edges after each accepted request, so a
        port accepts one request every nine edges and bursts follow each other without a gap.
-     - ``+test=workload`` (every port with valid held high for whole tables; prints read_latency_cycles)
+     - ``+test=workload``: every port holds irc_req_valid high for whole tables, and the bench fails when
+       irc_req_ready is high within nine edges of an accepted request or low when a request is due, and when a
+       beat misses its edge (read_latency_cycles 7 in run R1)
    * - R2
      - A conjugate product reaches 2^31 and 168 of them need 40 bits. At -12 dBFS a diagonal sum wraps the 32-bit
        bank word by the third symbol.
      - serious
      - Products are rounded to 24 bits, the PRB ring holds 28 bits, the bank add saturates and a slot has at most
        14 symbols (15 still fits).
-     - ``+test=r2_fullscale`` (full-scale data, the largest product, shift 0), ``+test=workload`` (-12 dBFS),
-       both against the reference model bit for bit
+     - ``+test=r2_fullscale`` (full-scale data, the largest product, shift 0) and ``+test=r13_r14_edges`` (15
+       symbols at -12 dBFS on carrier 3), both against the reference model bit for bit. Not covered: the
+       saturating branch of the bank add, which no legal input reaches (uncovered in the coverage report of run
+       R1)
    * - R3
      - The bus has no framing bit. Partition 3 released from reset at beat 700 of its slot takes that beat as
        symbol 0, and every later table mixes two slots.
@@ -37,8 +43,8 @@ testbench; the other entries are flow or sign-off runs.
      - The always-on ingress keeps each carrier's beat position, cleared only by rst_core_n, and sends smp_first
        with each slot's first beat. A partition leaving reset and a newly enabled carrier discard beats until
        then.
-     - ``+test=r3_partition`` (power cycle, reset alone, disable and enable, each in mid-slot while the others
-       run; the next full table is checked)
+     - ``+test=r3_partition``: a power cycle, a partition reset alone, a disable and enable on five carriers and an
+       isolation without reset, each in mid-slot while the others run, with every later table read and compared
    * - R4
      - pwr_rst_n[5] falls in beat 2 of a burst, four beats return and five never do, and the combiner takes the
        next burst's beats as the rest of the old one.
@@ -46,14 +52,16 @@ testbench; the other entries are flow or sign-off runs.
      - Burst accounting lives in the always-on east strip. Every accepted request gets nine beats at the fixed
        latency, beats that the partition cannot supply are zero with status 2, and ready falls while the
        carrier is in reset, isolated or has no table.
-     - ``+test=r4_reset`` and ``+test=r4_iso`` (the event at every edge of a burst and while a request sits in
-       the east register)
+     - ``+test=r4_reset`` and ``+test=r4_iso``: the event lands at each of the 16 edges from the acceptance to
+       the burst's last beat, and the bench fails on an offset not reached or a beat of status 2 with data
    * - R5
      - The kit's SRAM models OR each write into the old word, so slot 2's values are ORed into slot 1's.
      - serious
      - The project has a write-replace model of each macro with the same ports and unknown outputs, used in
        every simulation and named in the sign-off configuration.
-     - ``+test=workload`` (two slots with different data on every carrier)
+     - ``+test=workload`` (the second slot, with new data, rewrites both accumulation banks of every carrier)
+       and ``+test=r9_swap`` (six slots a carrier, so each table bank is written three times), with the
+       project's models named in the sign-off configuration of both levels
    * - R6
      - With every SRAM output registered before logic, the four-bank select after the wrapper adds a cycle and
        the read path counts seven hops.
@@ -61,69 +69,83 @@ testbench; the other entries are flow or sign-off runs.
      - The partition output register is the one capture register of the four table banks, with one select in
        front of it, as a stated exception. The spare edge that this kept went to a spine register on the request
        leg, which missed setup by 60 ps in one hop at the top's placement (run T13).
-     - ``+test=workload`` (read_latency_cycles of 7, the limit); the partition's sign-off timing (run P6, +1.9 ps
-       at SS)
+     - ``+test=workload`` (read_latency_cycles 7, and the bench fails on any other latency), and sign-off's
+       slack check of ``clie_part`` in run R1 (setup +1.9 ps at SS, an estimate on the SRAM's typical-only view
+       with the 10% derate)
    * - R7
      - The plan set no bound for the port registers, which stand on three edges of the top.
      - serious
      - The plan's clock budget keeps every port register within 40 ps of its level's mean arrival and the
        partition's insertion near 200 ps. The other claim, that insertion delay is charged to a port path, does
        not hold against budgets counted from the mean.
-     - sign-off's clocks check: the partition passed in run P4 (port-register skew 13 ps, mean arrival 303 ps at
-       SS) and again in run P6 (11 ps); the top misses it in run T34 (32 of 1,827 port registers outside 40.7 ps
-       at SS, none at TT and FF), listed as pending
+     - sign-off's clocks check in run R1. ``clie_part`` passes (10.6 ps at SS, 0 of 1,248 port registers over).
+       ``clie_top`` misses (32 of 1,827 port registers more than 40.7 ps from the mean at SS, none at TT and FF)
+       and is on the pending list. Not covered: the insertion near 200 ps, which no check bounds (run P6's views
+       read 280 to 412 ps at SS)
    * - R8
      - The last flush and the fitter's first reads share one bank, which puts the table about four cycles late.
      - minor
      - The last PRB is flushed in quad order, and after the first quad the fitter's reads take the bank first.
-     - ``+test=workload`` (six guard PRBs, 48 groups; prints table_latency_cycles)
+     - sign-off's goals check of ``clie_top`` on ``+test=workload`` (six guard PRBs, 48 groups): table latency
+       1,850 cycles, an overhead of 122 of at most 136, in run R1
    * - R9
      - A burst that straddles a table swap can report the wrong table.
      - minor
      - The reader latches the served table and its slot count with the burst's first address.
-     - ``+test=r9_swap`` (requests one edge before, at and after a swap)
+     - ``+test=r9_swap``: requests aimed at every edge from six before to one after a swap, and the bench fails
+       on an offset not reached or a burst whose beats name two slot counts
    * - R10
      - The named registers alone come to over 5,600 flops, so the flop count and outline were low.
      - minor
      - The outline is fixed from the first synthesis.
-     - first synthesis of the partition (flop count and area in the run records)
+     - runs S1 and S2 (11,635 and 11,084 flops), the outline of run P3, and
+       ``make -f flow/flow.mk check-floorplan-part`` (utilization 57.6% in run R1), which fails on a wrong
+       outline in ``make check-floorplan-part-bad``
    * - R11
      - Clamp-enable registers in a scan chain clamp the partitions' scan outputs during shift.
      - minor
      - The eight clamp-enable registers stay out of the chains, and pwr_iso is held low in test.
-     - ``make scan-shift-part`` and ``make scan-shift-top``: the partition's four chains pass on the netlist of run
-       P6, and all 36 chains of the top on the final netlists of run T34
+     - ``make scan-shift-part`` and ``make scan-shift-top`` with pwr_iso low: 4 of 4 chains of 3,059 and 36 of 36
+       chains pass on the final netlists of run R1. ``make -f flow/flow.mk check-floorplan-top`` counts the 81
+       flops left out of the chains, the clamp-enable registers among them (run R1)
    * - R12
      - A synchronous reset does not reach flops behind a closed clock gate.
      - minor
      - The clock-gate wrapper is open while its reset is asserted.
-     - ``make power-up-part`` and ``make power-up-top`` (Icarus, every flop from X): the partition passes on the
-       netlist of run P6, and the top on the final netlists of run T34 (650 edges, no control output unknown)
+     - ``make power-up-part`` and ``make power-up-top`` (Icarus, every flop from X) on the final netlists of run
+       R1: 200 edges with every output known from edge 3, and 650 edges with nothing unknown. Sign-off's gatesim
+       check runs every bench test on the synthesized and final netlists from three random start states and from
+       all ones (run R1). Both show only what reaches an output
    * - R13
      - A request for a group at or above the configured count reads unwritten or foreign words.
      - minor
      - It returns nine zero beats with status 1.
-     - ``+test=r13_r14_edges`` (group 47 of 48, groups 48 and 63, the first group past a smaller count)
+     - ``+test=r13_r14_edges``: every table is read in full and past its count (group 47 of 48, groups 48 and 63,
+       the first group past a smaller count), with status 1 and zero data checked
    * - R14
      - One guard PRB gives the least-squares fit no slope.
      - minor
      - The slope is the configured default decay of that edge, and an edge with no guard PRB is left out of the
        sum.
-     - ``+test=r13_r14_edges`` against the reference model
+     - ``+test=r13_r14_edges`` (one guard PRB on an edge of six carrier settings, none on four) and
+       ``+test=registers`` (one guard PRB on both edges with a default decay for each carrier), against the
+       reference model
    * - R15
      - The clamp is registered, so it is not set before the first clock edge.
      - minor
      - Not adopted as proposed (driving the clamp from the pin as well), because that path through 138 clamps
        and across the spine cannot be timed in one cycle. Integration rules instead: pwr_iso[k] at least two
        cycles before the rail falls, and rst_core_n low with clk_core running before any partition is powered.
-     - the power cycle of ``make power-up-top``, and its failure on a clamp opened while the rail is off
-       (``make power-up-bad``), both on the final netlists of run T34
+     - the power cycle of ``make power-up-top`` (pwr_iso two cycles before the rail falls, 32 cycles of
+       pwr_rst_n after it returns, rst_core_n held for the first 40 cycles of clk_core), and its failure on a
+       clamp opened while the rail is off (``make power-up-bad``, 96 unknown), both on the final netlists of run R1
    * - R16
      - The unit estimates summed to 26,500 cells, not 27,000.
      - minor
      - The rest of the partition is counted at 5,500 cells. The first synthesis then measured each lane at about
        17,000 cells, so LANES is 1, the value nearest the planned size.
-     - first synthesis of the partition
+     - runs S1 and S2 (86,457 cells at two lanes, 69,749 at one), sign-off's size check in run R1 (66,947 cells,
+       buffers and ties aside, of at most 81,000), and the workload's lanes figure (1 in run R1)
 
 Second reading of the plan
 --------------------------
@@ -151,8 +173,8 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - serious
      - The CARRIER_ALIGN register restarts a carrier's count at its next accepted beat. The source holds the
        carrier's beats back around the write and resumes with a slot's first beat.
-     - ``+test=core_reset +seed=1`` (a site slot of 840 beats sent before the configuration, then aligned;
-       one carrier realigned mid-slot; one never aligned, against the model's misaligned table), and
+     - ``+test=core_reset +seed=1`` (a site slot of 840 beats sent before the configuration and then aligned,
+       one carrier realigned mid-slot and one never aligned, against the model's misaligned table), and
        ``+test=registers`` (CARRIER_ALIGN reads 0)
    * - R18
      - The fitter kept one quad ahead of the lanes and held the accumulation banks for most of a refresh (about
@@ -162,7 +184,8 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - serious
      - The fitter fits all nine quads at once and frees each bank within about 300 cycles, the references stay
        in the banks' spare words and only the slopes in registers, and the next slot accumulates meanwhile.
-     - ``+test=workload`` (slot ends spread over the carriers; prints guard_beats_per_kcycle)
+     - ``+test=workload`` (slot ends spread over the carriers): the bench fails below 800 beats per 1,000 cycles
+       or when its rate window misses a slot boundary, and sign-off's goals check reads 877 in run R1
    * - R19
      - The output shift of a table was not reported, so after a run-time change of the shift the combiner could
        not tell which scale a table had. (The case as raised assumed no scale factor at all; the configured
