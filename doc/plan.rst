@@ -449,7 +449,7 @@ The run S1 figures are those of its record. The one-lane figures are from the sy
 products with their shifters, and the MAC's sixteen 16 x 16 products take about 21,600 cells (run S1).
 
 The specification's locked limits give each level a cell ceiling of twice its estimate, and sign-off's size
-check holds the synthesized netlist, buffers and ties aside, to 1.5 times that ceiling. The chip holds eight
+check holds the synthesized netlist, buffers and ties aside, to 1.5 times that ceiling. The chip counts eight
 partitions and the top.
 
 .. list-table::
@@ -460,7 +460,7 @@ partitions and the top.
      - ceiling
      - 1.5 x ceiling
      - synthesized (run R1)
-     - size check count (run R1)
+     - size check's count (run R1)
      - left to 1.5 x ceiling
    * - ``clie_part``
      - 27,000
@@ -484,11 +484,11 @@ partitions and the top.
      - 561,613
      - 125,387 (18%)
 
-Both levels pass the size check in run R1, but both are above their ceilings before the factor of 1.5 (the
-top's count by 37 cells). The chip comes to 2.6 times the architecture's 229,000 cells. The top synthesized to
+Both levels pass the size check in run R1, but both counts are above their ceilings before the factor of 1.5,
+the top's by 37 cells. The chip comes to 2.6 times the architecture's 229,000 cells. The top synthesized to
 27,830 cells in run T25, before the configuration read change of commit 25e0322, and to 28,109 in runs T34 and
-R1. At two lanes the partition came to 86,457 cells (run S1), above 81,000 before buffers are set aside. The
-size check's count of that netlist was not recorded.
+R1. The two-lane netlist of run S1 exceeds 81,000 before buffers are set aside, and its size check count was not
+recorded.
 
 Floorplan
 ---------
