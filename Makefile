@@ -31,6 +31,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/gate/gate.mk
 include scripts/upf.mk
+include scripts/ir_maps.mk
 
 # the chain check must reject a chain report that leaves a flop out
 check-chains-part-bad:
