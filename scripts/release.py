@@ -5,8 +5,8 @@ The floorplan checks and the SLVT share run first, one after the other. The SLVT
 report of the final partition that its bad case reads as well. The rest run side by side within a budget of cores
 (RELEASE_CORES, default the machine's count less one): each sign-off run counts as its -j, every other check
 as one core. Only one sign-off run goes at a time: in run R1 the two levels' runs side by side on a 47 GB
-machine ran out of memory, and the kernel killed the top's. The summary lists the checks in the order below,
-whatever order they ended in.
+machine ran out of memory, and the kernel killed the top's. A check with names in its fifth field waits until
+those checks have ended. The summary lists the checks in the order below, whatever order they ended in.
 """
 
 import os
@@ -20,7 +20,7 @@ TOP_JOBS = int(os.environ.get("SIGNOFF_TOP_JOBS", os.environ.get("SIGNOFF_JOBS",
 PART_JOBS = int(os.environ.get("SIGNOFF_PART_JOBS", "4"))
 CORES = int(os.environ.get("RELEASE_CORES", str(max(1, (os.cpu_count() or 2) - 1))))
 
-# name, command, time limit in seconds, cores it counts as
+# name, command, time limit in seconds, cores it counts as, checks it waits for
 FIRST = [
     ("floorplan_clie_part", "make --no-print-directory -f flow/flow.mk check-floorplan-part", 900, 1),
     ("floorplan_clie_top", "make --no-print-directory -f flow/flow.mk check-floorplan-top", 900, 1),
@@ -41,12 +41,14 @@ SIDE_BY_SIDE = [
     ("clamp_trace", "make --no-print-directory clamp-trace", 1800, 1),
     ("clamp_trace_fails_on_bypass", "make --no-print-directory clamp-trace-bad", 1800, 1),
     ("slvt_share_fails_on_slvt_buffers", "make --no-print-directory slvt-share-bad", 900, 1),
+    ("ir_maps", "make --no-print-directory ir-maps", 900, 1, ("signoff_clie_top", "signoff_clie_part")),
+    ("ir_maps_fail_on_bad_input", "make --no-print-directory ir-maps-bad", 900, 1, ("signoff_clie_part",)),
 ]
 
 
 class Check:
-    def __init__(self, name, command, limit, cores):
-        self.name, self.command, self.limit, self.cores = name, command, limit, cores
+    def __init__(self, name, command, limit, cores, after=()):
+        self.name, self.command, self.limit, self.cores, self.after = name, command, limit, cores, after
         self.process = None
         self.handle = None
         self.start = None
@@ -111,7 +113,10 @@ def main():
         used = sum(check.cores for check in running)
         # start, in listed order, each waiting check that the budget still allows; one larger than the whole
         # budget starts alone
+        ended = {check.name for check in checks if check.status is not None}
         for check in list(waiting):
+            if not ended.issuperset(check.after):
+                continue
             if check.name.startswith("signoff_") and any(other.name.startswith("signoff_") for other in running):
                 continue
             if used + check.cores <= CORES or not running:
