@@ -714,8 +714,13 @@ same way are in run T37's record.
 Drop budget
 ~~~~~~~~~~~
 
-The specification allows 3% of static drop at 1.25 times peak power on each of VDD, VDD_CLI and VSS. Static drop
-scales with current, which makes this 2.4% at peak power, shared between the levels because their drops add.
+The specification allows 3% of static drop at 1.25 times peak power on each of VDD, VDD_CLI and VSS
+(*Rosewood-CLIE: partition hand-off sheet*, section Targets). Static drop is proportional to current, and at a
+fixed supply current is proportional to power, so the limit at peak power is 3% / 1.25 = 2.4%. A cell in a
+partition sees the drop of the top's grid at the partition's M6 pins plus the drop of the partition's own grid,
+so the 2.4% is shared between the levels. The top takes 1.8%, because its grid carries the current of all eight
+partitions from the bumps to their pins, and the partition takes 0.6%. VDD feeds the top alone and is held to the
+top's 1.8%. Sign-off holds each level to its share at peak (ir_drop_pct in the locked limits).
 
 .. list-table::
    :header-rows: 1
@@ -733,10 +738,10 @@ scales with current, which makes this 2.4% at peak power, shared between the lev
      - 2.4% (16.8 mV)
      - 3% (21 mV)
 
-Peak power is all partitions refreshing while the IRC reads every port. The SRAMs count at 2.4 mW for each
-active 256x128 and 1.4 mW for each active 256x64. During a refresh one table bank is written, the reader reads
-one bank of the other table, and the fitter reads both accumulation banks. The two other table banks are clock
-gated.
+Peak power is all partitions refreshing while the IRC reads every port. The specification counts the SRAMs at
+2.4 mW for each active 256x128 and 1.4 mW for each active 256x64 (same section). During a refresh one table bank is
+written, the reader reads one bank of the other table, and the fitter reads both accumulation banks. The two other
+table banks are clock gated.
 
 .. list-table::
    :header-rows: 1
@@ -763,9 +768,95 @@ gated.
      -
      - 9.5 mW a partition, 76 mW in all
 
-All of it is drawn from VDD_CLI and VSS. The logic part of the peak is not known before the planned power run,
-which takes its activity from the peak window of the top-level workload. Until then, every drop figure that
-includes the logic is an estimate.
+All of it is drawn from VDD_CLI and VSS.
+
+SRAM power in sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power run does not use the specification's SRAM figures. It counts each SRAM at the power of the
+kit's Liberty model, which exists at the typical corner only (0.7 V, 25 C), with the activity of the workload's
+peak window. Both models, fakeram_256x64 and fakeram_256x128, give 1.345 pJ for each clock edge whatever the
+size, and 0.129 mW of leakage. An SRAM whose clock runs in every cycle at 1.2288 GHz therefore draws 3.31 mW, or
+3.43 mW with leakage, above the specification's 2.4 mW and 1.4 mW. In the peak window the clock gates keep most
+banks idle in most cycles, and in run R1 the six SRAMs of a partition drew less than the specification's count
+for the four active banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM in clie_part
+     - power in sign-off, run R1
+   * - u_table_ctrl/g_bank[0]
+     - 2.00 mW
+   * - u_table_ctrl/g_bank[1]
+     - 1.54 mW
+   * - u_table_ctrl/g_bank[2], g_bank[3]
+     - 0.53 mW, 0.57 mW
+   * - u_cov_mac/u_bank0, u_bank1
+     - 0.16 mW each, 0.13 mW of it leakage
+   * - all six
+     - 4.96 mW (the specification counts 7.6 mW)
+
+The drop figures of sign-off therefore rest on a typical-only SRAM model and are estimates. They are on the high
+side for each clock cycle of an SRAM, but not over the peak window: there the partition's SRAM part is 2.64 mW
+below the specification's count, 8.8% of the partition's 30.06 mW. A drop run with the SRAMs at the
+specification's figures has not been made.
+
+Drop of run R1
+~~~~~~~~~~~~~~
+
+The top's sign-off counts each partition at the 30.06 mW of the partition's own run, and its voltage files give
+one point on each partition's pins for VDD_CLI and for VSS. A cell in a partition sees the drop at that point
+plus the partition's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - clie_part, worst
+     - clie_top, worst partition pin
+     - sum at peak
+     - sum at 1.25 x peak
+   * - VDD_CLI
+     - 0.33%
+     - 1.16% (u_part7)
+     - 1.49%
+     - 1.87%
+   * - VSS
+     - 0.32%
+     - 1.20% (u_part4)
+     - 1.52%
+     - 1.90%
+
+Both sums stay within the specification's 2.4% at peak and 3% at 1.25 times peak. VDD feeds the top's cells
+alone, with 1.76% at peak and 2.20% at 1.25 times peak. The top's worst VSS point (1.27%) is a clock buffer in the
+spine, not a partition pin.
+
+The maps are drawn by ``make ir-maps`` (scripts/ir_map.py) from the voltage files of run R1's sign-off runs, and
+their worst figures agree with those runs' reports. Each pixel shows the worst drop of the pins in it, on a scale
+from 0 to the level's limit at peak. Grey is where the level has no pin of the net (the SRAMs, and in the top the
+partitions), red would be above the limit, and the worst point is ringed. The top's VDD_CLI map has one point for
+each partition.
+
+.. figure:: img/clie_part_ir_VDD_CLI_R1.png
+
+   clie_part, VDD_CLI, run R1: 0.33% at clkbuf_4_15_0_clk_core_regs
+
+.. figure:: img/clie_part_ir_VSS_R1.png
+
+   clie_part, VSS, run R1: 0.32% at the same buffer
+
+.. figure:: img/clie_top_ir_VDD_R1.png
+
+   clie_top, VDD, run R1: 1.76% at a clock buffer in the east strip (clkbuf_4_0__f_clk_trunk_q3_14_net)
+
+.. figure:: img/clie_top_ir_VDD_CLI_R1.png
+
+   clie_top, VDD_CLI, run R1: 1.16% at the pins of u_part7
+
+.. figure:: img/clie_top_ir_VSS_R1.png
+
+   clie_top, VSS, run R1: 1.27% at a clock buffer in the spine (clkbuf_0_clk_trunk_q0_13_net)
 
 Design for test
 ---------------
