@@ -41,6 +41,8 @@ SIDE_BY_SIDE = [
     ("clamp_trace", "make --no-print-directory clamp-trace", 1800, 1),
     ("clamp_trace_fails_on_bypass", "make --no-print-directory clamp-trace-bad", 1800, 1),
     ("slvt_share_fails_on_slvt_buffers", "make --no-print-directory slvt-share-bad", 900, 1),
+    ("upf_check", "make --no-print-directory upf-check", 900, 1),
+    ("upf_check_fails_on_bad_intent", "make --no-print-directory upf-check-bad", 900, 1, ("upf_check",)),
     ("ir_maps", "make --no-print-directory ir-maps", 900, 1, ("signoff_clie_top", "signoff_clie_part")),
     ("ir_maps_fail_on_bad_input", "make --no-print-directory ir-maps-bad", 900, 1, ("signoff_clie_part",)),
 ]
