@@ -43,7 +43,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# M6 to M7 vias fill the width of the M7 strap, 21 cuts to a crossing instead of 6. They win back more than the
+# drop that the sparser M7 to M8 vias add (run T39), at one V6.M7.AUX.2 marker a cut.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # The kit's deck marks every V7 cut on an M8 strap wider than the cut (V7.M8.AUX.2), so M7 to M8 vias are drawn
 # at twice the least cut pitch, 48 cuts to a crossing instead of the 161 that pdngen would fill.
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.156 0.156}
@@ -55,7 +57,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells clie_part -voltage_domains CORE -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 1.0 -nets {VDD_CLI VSS}
 add_pdn_stripe -grid partition -layer M8 -width 1.8 -spacing 0.4 -pitch 5.4 -offset 1.0 -nets {VDD_CLI VSS}
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.156 0.156}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
 
