@@ -205,7 +205,9 @@ The via outlines keep their size, so every strap, via outline and M9 pin of the 
 as in R1's grid. On a copy of R1's scan database the grid script before the change gives a database byte for byte
 equal to R1's pdn.odb. After the change the grid holds 556,704 V7 cuts (R1 1,868,244, T34 452,403) and 254,709
 V6 cuts (R1 73,338). `make bump-sources-check` passes, because M9 is unchanged. None of the 421 V6 cuts of R1's
-signal routing comes within 45 nm of a new V6 cut of the grid.
+signal routing comes within 45 nm of a new V6 cut of the grid. On R1's routed layout with the new via
+definitions, `signoff run signoff/clie_top.toml --only grid -j 1` passes 9 of 9 items (every supply fed, no pin
+or shape cut off, 279 s).
 
 Scaled by the cuts, R1's sign-off counts would become about 108,000 for V7.M8.AUX.2 and 52,900 for V6.M7.AUX.2,
 and the unjudged total about 389,000 (T34 331,838, R1 605,399). These are estimates until a sign-off run reads a
@@ -337,6 +339,9 @@ Not done
 * No sign-off drc run on a layout with the new grid, and no flow run past the grid stage with it. The counts
   after the change come from the two diagnostic windows and from scaling by the cuts, and the drop from R1's
   routed layout with the via definitions replaced.
+* The sign-off routing check on that layout was not run to its end. Alone and with -j 1 it held more than
+  8 GB within 90 s, above this run's memory budget, and was stopped, so the rule check of the signal routing
+  against the new V6 cuts rests on the 45 nm distance above and the two windows.
 * The analysis scripts (lyrdb tally, window location, marker and GDS comparison, via currents, via replacement)
   ran from the build folder with KLayout's Python module and OpenROAD, and are not committed.
 * The M8 and M9 spacing, above, is left as it is.
