@@ -91,3 +91,28 @@ bump-sources: build/flow/clie_top/straps.txt
 
 bump-sources-check: build/flow/clie_top/straps.txt
 	$(PYTHON) scripts/bump_sources.py $< signoff/clie_top.toml --check
+
+# read request paths into every partition copy, flat and against the partition's views (setup at SS, hold at FF),
+# on the final netlists that make layout leaves; boundary-check-bad moves one flat slack by 20 ps and must fail
+.PHONY: boundary-check boundary-check-bad
+BOUNDARY_FLOW ?= build/flow
+BOUNDARY_VIEWS ?= $(BOUNDARY_FLOW)/clie_part/views
+BOUNDARY_DIR ?= build/boundary
+BOUNDARY_REPORTS = $(foreach run,flat.slow flat.fast views.slow views.fast,$(BOUNDARY_DIR)/$(run).rpt)
+
+boundary-check:
+	@mkdir -p $(BOUNDARY_DIR)
+	@for run in flat.slow flat.fast views.slow views.fast; do \
+	  FLOW_BUILD=$(abspath $(BOUNDARY_FLOW)) VIEWS=$(abspath $(BOUNDARY_VIEWS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    TOP_SDC=$(abspath constraints/clie_top.sdc) TIMING=$${run%.*} CORNER=$${run#*.} REPORT=$(BOUNDARY_DIR)/$$run.rpt \
+	    sta -no_init -no_splash -exit scripts/boundary_timing.tcl > $(BOUNDARY_DIR)/$$run.log 2>&1 \
+	    || { tail -n 20 $(BOUNDARY_DIR)/$$run.log; exit 1; }; \
+	done
+	set -o pipefail; $(PYTHON) scripts/check_boundary.py $(BOUNDARY_REPORTS) | tee $(BOUNDARY_DIR)/check.log
+
+boundary-check-bad:
+	awk '$$1 == "u_part1" && $$2 == "rd_req_group[4]" {$$3 = sprintf("%.1f", $$3 - 20)} 1' $(BOUNDARY_DIR)/flat.slow.rpt \
+	  > $(BOUNDARY_DIR)/flat_bad.slow.rpt
+	! $(PYTHON) scripts/check_boundary.py $(BOUNDARY_DIR)/flat_bad.slow.rpt $(wordlist 2,4,$(BOUNDARY_REPORTS)) \
+	  > $(BOUNDARY_DIR)/check_bad.log
+	grep -q '^FAIL  setup u_part1/rd_req_group\[4\]' $(BOUNDARY_DIR)/check_bad.log
