@@ -108,3 +108,11 @@ The hand-off holds, for each level, the GDS, a LEF abstract, a Liberty timing vi
 corner, the final netlist, SPEF and the SDC for each mode, and the UPF that describes both supply domains. The
 Liberty views are written one corner per session from an SDC without a driving cell, so that the fast view carries
 the fast clock-to-output.
+
+The partition's views give each input's setup and hold check as a table over the slew at clk_core (5 to 160 ps)
+and at the input (5 to 640 ps), timed with the partition constraints' derates of 0.95 and 1.05. The top derates the
+views' clock-to-output arcs like any cell delay but leaves check arcs as they are, so the derates must be in the
+tables. A slew beyond 640 ps is extrapolated. The views carry no slew limit on their inputs, although the kit's
+cells behind them allow 320 ps (run V1 found up to 566 ps at u_part1's rd_req pins). The clock net is split at
+the pin, and on the read request paths the views give setup at SS about 2.5 ps more slack than flat timing
+(`make boundary-check`, run V1).
