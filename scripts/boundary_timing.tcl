@@ -1,6 +1,6 @@
-# The read request paths into every partition copy, timed either flat or against the partition's views. Run with
-# sta and FLOW_BUILD, PLATFORM_DIR, TOP_SDC, CORNER (slow or fast), TIMING (flat or views) and REPORT in the
-# environment; VIEWS (default FLOW_BUILD/clie_part/views) and PINS (default rd_req_*) are optional.
+# Paths into the partition pins of every copy, flat or against the partition's views, for scripts/check_boundary.py.
+# Run with sta; the environment gives FLOW_BUILD, PLATFORM_DIR, TOP_SDC, CORNER (slow or fast), TIMING (flat or
+# views) and REPORT, and may give VIEWS and PINS (default rd_req_*).
 set flow $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
