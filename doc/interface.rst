@@ -486,14 +486,19 @@ Resets
 No port accepts a transfer while the logic behind it is in reset: gb_ready is 0 during rst_core_n,
 irc_req_ready[k] is 0 during rst_core_n and pwr_rst_n[k], and reg_ack does not rise for a request until
 rst_core_n is released. The reset and isolation pins are registered at the south edge, and the ready registers
-take only the registered values, so a reset or isolation first sampled at edge n turns the ready outputs to 0
-from edge n+2 on. A transfer accepted at edge n or n+1 belongs to the reset: a guard beat is dropped, and a
+take only the registered values, so a pwr_rst_n[k] or pwr_iso[k] first sampled at edge n turns the ready outputs
+to 0 from edge n+2 on. A transfer accepted at edge n or n+1 belongs to the reset: a guard beat is dropped, and a
 request returns nine zero beats with status 2. A transfer in the second cycle after a reset ends is accepted
 normally, two edges after the first sample with the reset released.
 
+rst_core_n passes one more register in each unit of the top (a reset tree), so the whole clk_core domain sees it
+one edge later than pwr_rst_n and pwr_iso. Every figure above is one edge later for rst_core_n: the ready outputs
+are 0 from edge n+3 on, a transfer accepted at edge n, n+1 or n+2 belongs to the reset, and a transfer in the
+third cycle after rst_core_n ends is accepted normally. Its minimum length stays 32 clk_core cycles.
+
 Isolation alone also restores carrier k's credits to four, because credits that the partition returns behind a
-closed clamp are lost. An isolation or reset first sampled at edge x turns every beat sampled from edge x+3 on
-into a zero beat with status 2.
+closed clamp are lost. An isolation or pwr_rst_n[k] first sampled at edge x turns every beat sampled from edge x+3
+on into a zero beat with status 2, and an rst_core_n first sampled at edge x from edge x+4 on.
 
 Power sequencing
 ----------------

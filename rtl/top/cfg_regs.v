@@ -27,6 +27,13 @@ module cfg_regs (
   output reg  [7:0]  carrier_align
 );
 
+  // reset register
+  reg rst_local_n;
+
+  always @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   `include "clie_lanes.vh"
 
   localparam [23:0] ID_NAME = 24'h434c49;
@@ -50,7 +57,7 @@ module cfg_regs (
   reg        write_align_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       read_q <= 1'b0;
       write_cfg0_q <= 8'd0;
       write_cfg1_q <= 8'd0;
@@ -113,7 +120,7 @@ module cfg_regs (
 
       // CARRIER_CFG0
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
           enable <= 1'b0;
           symbols <= 4'd14;
           prbs0 <= 3'd6;
@@ -136,7 +143,7 @@ module cfg_regs (
 
       // CARRIER_CFG1
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
           decay0 <= 12'h100;
           decay1 <= 12'h100;
         end else if (write_cfg1_q[k]) begin
@@ -165,7 +172,7 @@ module cfg_regs (
   // CARRIER_ALIGN
   // registered at the decode, because the beat positions in the west strip must be driven by a flop
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       carrier_align <= 8'd0;
     end else begin
       carrier_align <= wdata[7:0] & {8{write_align_q}};
@@ -191,7 +198,7 @@ module cfg_regs (
   reg [31:0] id_read;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       read_q2 <= 1'b0;
     end else begin
       read_q2 <= read_q;

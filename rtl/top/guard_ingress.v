@@ -24,6 +24,13 @@ module guard_ingress (
   output reg  [43:0]  bc_cfg
 );
 
+  // reset register
+  reg rst_local_n;
+
+  always @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   reg         head_valid;
   reg [7:0]   head_sel;
   reg [255:0] head_data;
@@ -55,7 +62,7 @@ module guard_ingress (
   wire       spare_next = spare_valid ? ~head_free : (accept & ~head_free);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       head_valid <= 1'b0;
       head_sel <= 8'd0;
       spare_valid <= 1'b0;
@@ -87,7 +94,7 @@ module guard_ingress (
 
   // bus ready
   always @(posedge clk) begin
-    gb_ready <= rst_n & ~spare_next;
+    gb_ready <= rst_local_n & ~spare_next;
   end
 
   // configuration of the head carrier
@@ -129,7 +136,7 @@ module guard_ingress (
 
   // broadcast register
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       bc_target <= 8'd0;
     end else begin
       bc_target <= send;
@@ -169,7 +176,7 @@ module guard_ingress (
       // The mark goes with the first beat accepted after the command rather than to the beat position, because
       // beats accepted before the command can still wait in the skid buffer for a credit and must keep the old count.
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
           pending <= 1'b0;
         end else if (carrier_align[k]) begin
           pending <= 1'b1;
@@ -182,7 +189,7 @@ module guard_ingress (
       // a slot taken with S or P0 + P1 of 0 is one beat long, and every beat is a first beat until the
       // configuration gives the slot a length
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
           first <= 1'b1;
           subcarrier <= 4'd0;
           prb <= 4'd0;
@@ -215,7 +222,7 @@ module guard_ingress (
 
       // step state
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
           step <= 1'b0;
         end else if (take[k]) begin
           step <= carrier_fwd[k];
@@ -226,7 +233,7 @@ module guard_ingress (
 
       // credits
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_local_n) begin
           returned <= 1'b0;
         end else begin
           returned <= credit_return[k];
@@ -236,7 +243,7 @@ module guard_ingress (
       // the count is restored to four while the carrier is held, isolation included, because credits returned
       // behind a closed clamp are lost
       always @(posedge clk) begin
-        if (!rst_n || carrier_hold[k]) begin
+        if (!rst_local_n || carrier_hold[k]) begin
           credit <= 3'd4;
           credit_ok <= 1'b1;
         end else if (send[k]) begin

@@ -26,6 +26,13 @@ module irc_port (
   input  wire [10:0]  sts_refresh
 );
 
+  // reset register
+  reg rst_local_n;
+
+  always @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   localparam [1:0] STATUS_DATA = 2'd0;
   localparam [1:0] STATUS_MISS = 2'd1;
   localparam [1:0] STATUS_DOWN = 2'd2;
@@ -57,7 +64,7 @@ module irc_port (
   wire ready_hold = port_up & table_valid & table_ready & ~east_valid & (spacing == 3'd0);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       spacing <= 3'd0;
       req_ready <= 1'b0;
     end else begin
@@ -72,7 +79,7 @@ module irc_port (
 
   // east input register
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       east_valid <= 1'b0;
     end else begin
       east_valid <= accept;
@@ -88,7 +95,7 @@ module irc_port (
   // path's one spare register: in one hop, carrier 0's request (about 770 um from the north-east corner to the
   // north-west partition) missed setup by 60 ps at placement (run T13).
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       rd_req_valid <= 1'b0;
     end else begin
       rd_req_valid <= east_valid;
@@ -103,7 +110,7 @@ module irc_port (
   // a request travels five edges before its first beat reaches the capture register, and any isolation or
   // reset seen on the way or during the burst turns the rest of the burst into zero beats with status 2
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       token <= 4'd0;
       request_down <= 1'b0;
       token_down <= 4'd0;
@@ -116,7 +123,7 @@ module irc_port (
 
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       beat_valid <= 1'b0;
       beat_miss <= 1'b0;
       beat_slot <= 4'd0;
@@ -159,7 +166,7 @@ module irc_port (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       burst_expect <= 1'b0;
       burst_left <= 4'd0;
       burst_down <= 1'b0;
@@ -182,7 +189,7 @@ module irc_port (
 
   // port output register
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       rsp_valid <= 1'b0;
       rsp_status <= STATUS_DATA;
       rsp_slot <= 4'd0;
@@ -207,7 +214,7 @@ module irc_port (
 
   // table status
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       tbl_valid <= 1'b0;
       tbl_slot <= 4'd0;
       tbl_shift <= 4'd0;

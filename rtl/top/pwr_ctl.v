@@ -25,10 +25,21 @@ module pwr_ctl (
     core_reset_n <= rst_core_n;
   end
 
+  // reset tree
+  // The pin register drives only one reset register in each unit, and each unit's own fan-out starts there, so
+  // the core reset crosses the die on a few wires (run R1: setup -134.9 ps from u_pwr/core_reset_n, which drove
+  // every synchronous reset, into carrier 0's IRC registers). The whole clk_core domain therefore sees rst_core_n
+  // one edge later than the pins' other registers.
+  reg core_reset_local_n;
+
+  always @(posedge clk) begin
+    core_reset_local_n <= core_reset_n;
+  end
+
   // the clamp enables must stay out of the scan chains, because in shift they would load scan data and clamp
   // the partitions' scan outputs
   always @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_local_n) begin
       iso_hold_reg <= 8'hff;
     end else begin
       iso_hold_reg <= pwr_iso;
@@ -36,7 +47,7 @@ module pwr_ctl (
   end
 
   always @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_local_n) begin
       part_rst_n <= 8'h00;
     end else begin
       part_rst_n <= pwr_rst_n;
@@ -47,7 +58,7 @@ module pwr_ctl (
   // a second copy of each clamp enable is placed beside its partition so that the 160 clamp gates are driven
   // locally. It adds one edge to the clamp, which still closes before pwr_rst_n can follow pwr_iso.
   always @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_local_n) begin
       iso_hold_reg_local <= 8'hff;
     end else begin
       iso_hold_reg_local <= iso_hold_reg;
@@ -55,7 +66,7 @@ module pwr_ctl (
   end
 
   // carrier state
-  wire [7:0] down_now = iso_hold_reg | ~part_rst_n | {8{~core_reset_n}};
+  wire [7:0] down_now = iso_hold_reg | ~part_rst_n | {8{~core_reset_local_n}};
 
   // the ingress hold lasts three edges past the event to cover a partition that registers its reset once more
   // and a credit pulse still on its way back

@@ -12,6 +12,13 @@ module reg_port_core (
   output reg  [31:0] wdata
 );
 
+  // reset register
+  reg rst_local_n;
+
+  always @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   wire req_seen;
   reg  settle;
   reg  settle_2;
@@ -22,7 +29,7 @@ module reg_port_core (
     .RESET_VALUE(0)
   ) u_req_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_local_n),
     .d(req_level),
     .q(req_seen)
   );
@@ -45,7 +52,7 @@ module reg_port_core (
   // A captured access is performed even if the request falls, and the acknowledge stays up until the request
   // is seen low.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       access <= 1'b0;
       settle <= 1'b0;
       settle_2 <= 1'b0;

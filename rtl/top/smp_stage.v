@@ -17,8 +17,15 @@ module smp_stage (
   output reg  [3:0]   cfg_shift
 );
 
+  // reset register
+  reg rst_local_n;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    rst_local_n <= rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_local_n) begin
       smp_valid <= 1'b0;
       smp_first <= 1'b0;
     end else begin
@@ -37,7 +44,7 @@ module smp_stage (
 
   // slot configuration, changed only with a slot's first beat
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       cfg_symbols <= 4'd14;
       cfg_prbs0 <= 3'd6;
       cfg_prbs1 <= 3'd6;
