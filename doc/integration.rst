@@ -52,45 +52,175 @@ Reset order at power-up
    CARRIER_ALIGN with its bit set, wait for reg_ack, and resume with a slot's first beat. The same sequence
    realigns a carrier after any change of its slot length that the source does not make at the same slot
    boundary.
-5. Power up the partitions as the next section describes.
+5. Power up the partitions as "Power sequences" describes.
 
-Partition power sequence
-------------------------
+Power domains
+-------------
 
-The power controller drives pwr_iso[k] and pwr_rst_n[k] on clk_core. The clamp enable is registered in the top,
-so it acts on the second clk_core edge after pwr_iso[k] rises, and clk_core must run through every step.
+The power intent of the macro is in ``constraints/clie.upf``. It gives the supply ports and nets VDD, VDD_CLI and
+VSS, each port on the net of its name, and two domains.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - pwr_iso[k]
-     - pwr_rst_n[k]
-     - VDD_CLI
-     - rule
-   * - power-down
-     - 1
-     - 1, then 0
-     - on
-     - pwr_iso[k] at least two cycles before the rail falls; pwr_rst_n[k] may fall with it
-   * - off
-     - 1
+   * - domain
+     - elements
+     - primary supplies
+     - states of the power supply
+   * - PD_TOP
+     - the top scope, ``clie_top``
+     - VDD and VSS
+     - on at 0.7 V
+   * - PD_CLI
+     - the partitions ``u_part0`` to ``u_part7``
+     - VDD_CLI and VSS
+     - on at 0.7 V, or off
+
+The power state table has two states: ``run`` (both rails on) and ``partitions_off`` (VDD_CLI off, VDD on). VDD is
+never off. The design holds no power switch, because the board regulator switches VDD_CLI.
+
+Every partition output is isolated in the parent, clamped to 0 and supplied from VDD and VSS. The kit has no
+isolation cells, so the eight strategies ``iso_part0`` to ``iso_part7`` describe the AND clamps that the top's RTL
+already holds (``iso_clamp``, instance ``carrier[k].u_clamp``, 160 gates each), and nothing is inserted for them.
+The isolation signal of partition k is the clk_core register ``u_pwr/iso_hold_reg_local[k]`` with sense high. It
+follows pwr_iso[k] through the pin register ``u_pwr/iso_hold_reg[k]``, and rst_core_n sets it. Both rails are
+0.7 V, so no signal is level shifted, and the file says so with a ``-no_shift`` strategy.
+
+The switched logic is kept to whole partitions. Each is a hard block with its own VDD_CLI and VSS rails, and no
+switched cell stands in the top's rows, because the top's grid is split between the rails by region (VDD_CLI straps
+over the partitions only, see the plan, section Grid). The references on supply islands treat two supply voltages
+rather than a switched rail, but the layout cost that they describe applies in the same way. Mixing two supplies
+among the rows of one block needs supply nets kept apart and well gaps between rows of different supplies, and
+the placement must then conform to the rail pattern, at a cost in area and wire length (*Floorplanning with
+Aggressive Power Optimization*, sections Background and Objective and Survey on existing literatures; *Power
+Optimization Issues in Dual Voltage Design*, section Introduction). The cells at a supply boundary are an overhead
+of their own that has to be kept small (*Power Optimization of Delay Constrained Circuits*, section Introduction;
+*Floorplanning with Aggressive Power Optimization*, section Background and Objective), so the boundary is held to the partition pins and its cells are counted (see "Boundary cells").
+
+``make upf-check`` holds the file against a routed top (``UPF_DB``, by default ``build/flow/clie_top/final.odb``).
+It runs the clamp trace first and then checks that every ``clie_part`` instance is in the switched domain, that
+the supply ports and nets of the file are the routed top's, that every supply pin is on its domain's primary net
+(partition power pins on VDD_CLI, every other cell on VDD), that the states keep VDD on and let VDD_CLI go off,
+and that each partition's strategy names the register that the trace found gating its clamps, with the polarity,
+clamp value and supply that the gates have. ``make upf-check-bad`` passes only when the check fails on a copy of
+the file without ``u_part5`` in PD_CLI and on a copy with PD_CLI on VDD.
+
+OpenROAD's ``read_upf`` sources the file as Tcl and stops at its first line, because OpenROAD has no
+``upf_version``, ``set_design_top``, supply or state commands. Of the file's other commands it knows
+``create_power_domain``, ``set_isolation`` (without ``-elements``, ``-isolation_power_net`` and
+``-isolation_ground_net``) and ``set_level_shifter``. It keeps domains and strategies in the database, and only a
+later floorplan initialization acts on them: each domain other than the top's becomes an exclusive region, and the
+isolation strategies are applied to the domain's connections. The check therefore reads the file itself and gives
+OpenROAD only the commands that it knows, and the flow never reads the file.
+
+Power sequences
+---------------
+
+The power controller drives pwr_iso[k] and pwr_rst_n[k] on clk_core, and clk_core must run through every step.
+The clamp enable is registered twice in the top, so the clamps of partition k close on the second clk_core edge
+after pwr_iso[k] rises. VDD_CLI is shared by all eight partitions, so the rail is switched only when every
+partition has been taken down. A partition can be held isolated and in reset with its rail on.
+
+Power-down:
+
+1. Assert pwr_iso[k].
+2. At least two cycles later, assert pwr_rst_n[k] = 0.
+3. Switch VDD_CLI off, in the same cycle as pwr_rst_n[k] or later.
+
+While the rail is off, pwr_iso[k] stays 1 and pwr_rst_n[k] 0. The carrier's beats are accepted and discarded,
+and irc_req_ready[k] is 0.
+
+Power-up:
+
+1. Switch VDD_CLI on with pwr_iso[k] = 1 and pwr_rst_n[k] = 0.
+2. Hold pwr_rst_n[k] = 0 for at least 32 cycles after the rail is stable, then release it.
+3. Release pwr_iso[k] in the same cycle as pwr_rst_n[k] or later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval, in clk_core cycles
+     - minimum
+   * - pwr_iso[k] rising to pwr_rst_n[k] falling
+     - 2
+   * - pwr_iso[k] rising to VDD_CLI switched off
+     - 2
+   * - VDD_CLI stable to pwr_rst_n[k] rising
+     - 32
+   * - pwr_rst_n[k] rising to pwr_iso[k] falling
      - 0
-     - off
-     - beats of the carrier are accepted and discarded; irc_req_ready[k] is 0
-   * - power-up
-     - 1
-     - 0
-     - on
-     - hold pwr_rst_n[k] low for at least 32 cycles after the rail is stable
-   * - release
-     - 0
-     - 1
-     - on
-     - release pwr_iso[k] in the same cycle as pwr_rst_n[k] or later
 
 The partition needs no reprogramming after power-up, because its configuration is kept in the top. Its carrier
-starts again at the next slot, and irc_req_ready[k] rises when its first new table is complete.
+starts again at the next slot, and irc_req_ready[k] rises when its first new table is complete. The power cycle of
+``make power-up-top`` runs these steps on the final netlists with the partition's outputs unknown while its rail is
+off: pwr_rst_n[k] and the rail fall two cycles after pwr_iso[k], pwr_rst_n[k] rises 32 cycles after the rail
+returns, and pwr_iso[k] falls one cycle later. It passed in run R1.
+
+Boundary cells
+--------------
+
+The cells at the domain boundary are the clamp gates, one AND gate for each partition output, all on VDD. The
+counts below were printed by ``make upf-check`` on the routed top of run R1 (``UPF_DB`` set to a copy of that
+run's ``build/flow/clie_top/final.odb``). Repeaters are the buffers on each clamp enable between its register and
+its gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - outputs
+     - clamp gates
+     - clamp area (um2)
+     - enable repeaters
+   * - ``u_part0``
+     - 160
+     - 160
+     - 19.89
+     - 15
+   * - ``u_part1``
+     - 160
+     - 160
+     - 19.83
+     - 3
+   * - ``u_part2``
+     - 160
+     - 160
+     - 19.83
+     - 6
+   * - ``u_part3``
+     - 160
+     - 160
+     - 19.83
+     - 3
+   * - ``u_part4``
+     - 160
+     - 160
+     - 19.83
+     - 5
+   * - ``u_part5``
+     - 160
+     - 160
+     - 19.83
+     - 3
+   * - ``u_part6``
+     - 160
+     - 160
+     - 19.89
+     - 3
+   * - ``u_part7``
+     - 160
+     - 160
+     - 19.83
+     - 5
+   * - total
+     - 1,280
+     - 1,280
+     - 158.75
+     - 43
+
+The 1,280 clamp gates take 2.56% of the area of the top's own logic cells in run R1 (40,639 cells, 6,202.94 um2,
+without the partitions, fill, decap and tap cells), and 0.06% of the top's design area of 256,552 um2 with its
+eight partitions.
 
 Scan
 ----
@@ -101,10 +231,124 @@ eight clamp-enable registers and the registered core reset are not in any chain,
 rst_core_n during shift. The kit's scan flop has only an inverted output, so each chain inverts a value once for
 every flop it passes. Each chain's length is in the flow's chains.rpt.
 
-Abstracts
----------
+Hand-off views
+--------------
 
-The hand-off holds, for each level, the GDS, a LEF abstract, a Liberty timing view for the slow and the fast
-corner, the final netlist, SPEF and the SDC for each mode, and the UPF that describes both supply domains. The
-Liberty views are written one corner per session from an SDC without a driving cell, so that the fast view carries
-the fast clock-to-output.
+``make views`` writes the hand-off of each level into ``build/views/clie_part/`` and ``build/views/clie_top/``. It
+depends on the flow's stage targets of both levels, so a stage whose inputs are unchanged is skipped, and it adds
+one keyed stage of its own (``views-top``) for the top's Liberty views and LEF abstract. The copies, the netlists
+and the SDCs are written again on every call. Apart from the UPF, every file is written from the level's final
+database or is a copy of a file that the flow wrote from it. The readers below are those of the flow's own files, of which the hand-off
+files are copies or rewrites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner or mode
+     - read here by
+   * - GDS
+     - ``LEVEL.gds``, a copy of ``final.gds``
+     - none
+     - sign-off of each level, and the partition's also by the top's GDS step and the top's sign-off
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - none
+     - the partition's by the top's flow from floorplan on, the top's GDS step, ``make bump-sources`` and the top's
+       sign-off, the top's by nothing
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS, TT and FF
+     - the partition's by the top's flow (SS and FF) and the top's sign-off (all three), the top's by nothing
+   * - netlist
+     - ``LEVEL.v``, identical to ``final.v``
+     - none
+     - flat timing, the scan shift and power-up simulations and ``make slvt-share``
+   * - netlist with power pins
+     - ``LEVEL_pg.v``
+     - none
+     - nothing
+   * - SPEF
+     - ``LEVEL.spef``, a copy of ``final.spef``
+     - the kit's one extraction corner, used at SS, TT and FF
+     - flat timing, the partition's Liberty views and the SDC sessions of ``make views``
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - func and shift
+     - the read-back in ``make views`` only (the flow and sign-off read the source constraints)
+   * - UPF
+     - ``clie.upf``, a copy of ``constraints/clie.upf``
+     - none
+     - nothing
+
+No tool here has read the top's LEF abstract or Liberty views, either netlist with power pins, or the UPF. The
+written SDCs have been read only by the read-back described below.
+
+The Liberty views are written one corner per session from the level's constraints in the flow's mode, with
+TIMING_VIEW set so that they carry no set_driving_cell. The partition's are the views of the flow's views-part
+stage. The top's are written by the same script and read the partition's view of the same corner. The top's
+constraints hold test_mode at 0 in the flow, so the top's views time the clk_core and clk_reg paths and contain no
+scan_clk arcs. Note that, unlike the partition's, the top's constraints keep the flow's scan_en exceptions when
+TIMING_VIEW is set (the twelve-cycle multicycle toward clk_core and the 9 ns bound toward clk_reg). They make no
+difference to the views. The top's SS view of run R1, written once with them and once without, is the same file.
+
+The kit's OpenRCX rules (``rcx_patterns.rules`` of the asap7 platform) contain a single extraction model, so
+OpenRCX gives one corner. Each level therefore has one SPEF, the flow's extraction after the ECO, and it serves
+SS, TT and FF alike. There is no RC-best or RC-worst SPEF.
+
+Both netlists leave out the filler, decap and tap cells. The netlist with power pins connects VDD_CLI and VSS at
+every cell of the partition, and VDD, VDD_CLI and VSS in the top, where each partition instance takes VDD_CLI and
+VSS.
+
+``make views`` copies ``constraints/clie.upf`` into both folders and fails when the file is missing.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The SDC of each mode is written by write_sdc, in a session that reads the final database, the SPEF at SS, TT and
+FF, and the source constraints with SIGNOFF_MODE set to the mode. A written SDC is handed off rather than the
+source file with its mode, because the source files are not complete without this project's tools and layout.
+They take their mode from SIGNOFF_MODE and source sign-off's helper sdc.tcl, which is not part of the hand-off.
+Their port budgets count from the register nearest the mean clock arrival, which the helper finds by measuring the
+propagated clock tree of the loaded layout. The written SDC contains the result: the mode's case analysis,
+propagated clocks, and every port budget against its reference pin (in the partition's func SDC,
+``u_smp_fifo/g_entry[3].entry[118]$_DFF_P_/CLK``). It contains none of the flow's own exceptions, which apply
+only when no mode is given. A written SDC belongs to one layout, so ``make views`` writes it again from every
+final database. The source files remain the statement of intent. Times are in ps and capacitances in fF, the units
+of the kit's libraries, because write_sdc writes no set_units.
+
+Each written SDC is read back in a session of its own. It must apply without a warning and give the same figures as
+the source constraints within 0.01 ps at SS, TT and FF: the worst and the total negative slack of setup and of
+hold, and the worst setup and hold slack at the outputs. ``make handoff-sdc-bad`` removes the reference pins from
+the partition's func SDC and passes only when the read-back rejects it.
+
+Test on the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recipes were run on a copy of the final databases, netlists, SPEF, GDS and partition views of run R1, with
+FLOW_BUILD pointing at the copy and a placeholder file in place of ``constraints/clie.upf``, which is not yet
+committed. The stage targets were not run there, because the stage keys of run R1 name another checkout, so
+``do-views-top`` and ``do-handoff`` were called directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``do-views-top`` (top's Liberty views and LEF abstract)
+     - written; a second call through its stage key was skipped
+     - 2.0 min, then 0 s
+   * - ``do-handoff`` without the UPF
+     - stopped at the UPF, nothing written
+     - 0 s
+   * - ``do-handoff`` (``make -j 2``, one thread a session)
+     - both folders written; each of the four SDCs read back with 18 of 18 figures as from the source
+     - 8.4 min
+   * - ``handoff-sdc-bad``
+     - the read-back rejected the SDC without reference pins (18 figures differ)
+     - 2.1 min
+
+The read-back of the top's func SDC gave a setup slack of -201.2 ps at SS and the shift SDC a hold slack of
+-70.8 ps at SS, the same figures as the top's sign-off run of R1.
