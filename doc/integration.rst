@@ -231,6 +231,45 @@ eight clamp-enable registers and the registered core reset are not in any chain,
 rst_core_n during shift. The kit's scan flop has only an inverted output, so each chain inverts a value once for
 every flop it passes. Each chain's length is in the flow's chains.rpt.
 
+Pins
+----
+
+Signal pins stand on the west, east and south edges in pairs on two layers of one direction (M4 and M6 on the west
+and east edges, M3 and M5 on the south edge). No pin stands on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - position
+   * - gb_*
+     - west
+     - centred on the spine, 0.384 um pairs
+   * - irc_* of port k
+     - east
+     - one group of 148 pins in 0.576 um pairs; ports 0 to 3 in the north half, port 0 nearest the spine and port 3
+       at the north-east corner; ports 4 to 7 in the south half, port 4 nearest the spine and port 7 at the
+       south-east corner
+   * - reg_*, rst_reg_n
+     - south
+     - in the channel between partition columns 0 and 1, 0.144 um pairs
+   * - scan_in and scan_out 32 to 34
+     - south
+     - just east of that channel, beside the register port's core-side registers
+   * - clk_reg, rst_core_n, test_mode, clk_core, scan_en, scan_clk
+     - south
+     - in the channel between columns 1 and 2, 0.576 um pairs
+   * - pwr_iso, pwr_rst_n
+     - south
+     - in the channel between columns 2 and 3, 0.288 um pairs
+   * - scan_in and scan_out 0 to 31
+     - south
+     - below each partition column's scan pins, the chains of the column's two partitions together, 0.288 um pairs
+   * - scan_in and scan_out 35
+     - south
+     - at the south-east corner
+
 Hand-off views
 --------------
 

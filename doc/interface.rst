@@ -175,6 +175,12 @@ Top-level ports
 Every input except the clocks is sampled synchronously. rst_core_n, pwr_iso and pwr_rst_n are timed against
 clk_core, rst_reg_n and the reg_ signals against clk_reg.
 
+The guard bus pins stand on the west edge beside the spine and the IRC ports on the east edge, ports 0 to 3 in
+the north half and 4 to 7 in the south half. In each half the port of the westmost carrier (0 or 4) is nearest the
+spine and that of the eastmost (3 or 7) farthest from it, and each port's 148 pins form one group. Clocks,
+resets, test and scan, the register port and power control stand on the south edge. The integration notes, section
+Pins, give the positions.
+
 Guard bus
 ---------
 

@@ -692,8 +692,11 @@ straps.
 The west strip holds the skid buffer, the decision, the credit counts and the beat positions. The guard bus pins
 (261) stand on the west edge beside the spine, in M4 and M6 pairs at 0.384 um, and span 50.3 um of the spine's 75
 um. The east strip holds the IRC input, capture and output registers and the burst accounting, and fans out 148
-pins a port along the east edge, ports 0 to 3 in the north half and ports 4 to 7 in the south half. The 592 pins
-of a half, in M4 and M6 pairs at 0.576 um, span 170.5 um of its 230 um. About 590 wires turn north and as many
+pins a port along the east edge, ports 0 to 3 in the north half and ports 4 to 7 in the south half. In each half
+the port of the westmost carrier stands nearest the spine, so that the farther a carrier's column is from the east
+edge, the less of its leg climbs the strip (run R1, with port 0 at the north-east corner: carrier 0's leg was 710
+um and missed by 179.0 ps at sign-off). The 592 pins of a half, in M4 and M6 pairs at 0.576 um, span 170.5 um of
+its 230 um. About 590 wires turn north and as many
 south from the spine into the strip, against about 1,610 vertical tracks on M3, M5 and M7 across its 25 um (37%).
 
 The 170 south pins (clocks, test, scan, register port, power control and resets) stand in M3 and M5 pairs.
@@ -701,9 +704,12 @@ The register port (0.144 um pairs) is in the mouth of the channel between column
 reset and test pins (0.576 um pairs) in the middle channel between columns 1 and 2, and power control (0.288 um)
 in the channel between columns 2 and 3; the south margin carries them into their channels. The scan pins of the
 two partitions of a column stand on the south edge below that column's scan pins, in 0.288 um pairs, so that
-each scan hop runs straight up over the south partition on M7 to the spine; the top's own four chains enter and
-leave at four points of the south edge (the south-west corner, a third and two thirds of the way east, and the
-south-east corner). With all scan pins at the south-west corner the far partitions' scan inputs ran over 500 um
+each scan hop runs straight up over the south partition on M7 to the spine. Three of the top's own chains enter
+and leave just east of the register port, beside its core-side registers, and the fourth at the south-east
+corner. Each chain starts on the flop nearest its scan_in pin and ends on the flop with a reset nearest its
+scan_out pin, and walks its band of the top's flops in between as a short tour, which crosses a partition only
+straight over it (run R1, with the pins a third and two thirds of the way east: a step of about 1 ns into the flop
+kept beside scan_out[34]). With all scan pins at the south-west corner the far partitions' scan inputs ran over 500 um
 in one edge (run T29). The scan stage registers, one behind each partition scan pin of the top, are held beside
 their south pins through global placement like the IRC port registers at the east edge, since their pin hops
 have only the port budget and their hops to the spine a whole cycle (left free in run T33 they missed output

@@ -122,6 +122,9 @@ set guard_span [expr {ceil([llength $guard] / 2.0) * $guard_pitch}]
 place_edge_pins $guard west [on_period [expr {$spine_centre + $guard_span / 2}] 0.192] $guard_pitch
 
 # combiner ports, east edge, ports 0 to 3 in the north half and 4 to 7 in the south half
+# Each half puts the port of the westmost carrier nearest the spine, so that the farther a carrier's column is
+# from the east edge, the less of its leg climbs the strip. With port 0 at the north-east corner, carrier 0 ran
+# about 530 um along the spine and then 200 um up the strip (run R1: -179.0 ps and 704 ps of slew on its data).
 set irc_pitch 0.576
 set north_top [expr {$die_height - $edge_margin}]
 set south_top [expr {$spine_centre - $spine / 2}]
@@ -133,8 +136,12 @@ foreach port {0 1 2 3 4 5 6 7} {
       lappend names $bus\[$bit\]
     }
   }
-  set top [expr {$port < 4 ? $north_top : $south_top}]
-  place_edge_pins [ports_named $names] east [on_period [expr {$top - ($port % 4) * $quarter}] 0.192] $irc_pitch
+  if {$port < 4} {
+    set top [expr {$north_top - (3 - $port) * $quarter}]
+  } else {
+    set top [expr {$south_top - ($port - 4) * $quarter}]
+  }
+  place_edge_pins [ports_named $names] east [on_period $top 0.192] $irc_pitch
 }
 
 # south edge, in the strips and channels between the south row partitions
@@ -171,10 +178,13 @@ foreach column {0 1 2 3} {
   set centre [expr {$strip_west + $column * $column_pitch + $scan_offset}]
   place_edge_pins [ports_named $names] south [on_period [expr {$centre - [llength $names] / 4.0 * 0.288}] 0.144] 0.288
 }
-# The top's own four chains take bands of its flops from west to east (flow/scripts/stitch.tcl), so their pins
-# stand at the south-west corner, a third and two thirds of the way along the edge (clear of the partitions'
-# scan pins), and the south-east corner.
-foreach bit {32 33 34 35} at [list [expr {$core_margin + 2.0}] [expr {$die_width / 3.0}] [expr {$die_width * 2.0 / 3.0}] \
+# The top's own four chains take bands of its flops from west to east (flow/scripts/stitch.tcl). Three of them
+# start and end just east of the register port in channel 0, beside its core-side registers at the south edge,
+# which have a reset, so that each chain's first and last steps are short and the chain walks out to its band and
+# back. With the pins a third and two thirds along the edge, chain 34 ended 237 um from its pin, and its step to
+# that flop missed by 201 ps (run R1). The fourth takes the east strip from the south-east corner.
+set register_east [expr {$strip_west + $part_width + $channel}]
+foreach bit {32 33 34 35} at [list [expr {$register_east + 1.5}] [expr {$register_east + 3.5}] [expr {$register_east + 5.5}] \
     [expr {$die_width - $core_margin - 3.0}]] {
   place_edge_pins [ports_named [list scan_in\[$bit\] scan_out\[$bit\]]] south [on_period $at 0.144] 0.288
 }
