@@ -77,18 +77,14 @@ if {$mode eq "func"} {
   # 10 ns scan_clk, where sign-off times it in shift mode. Its setup check in the flow is moved to twelve clk_core
   # periods (9.77 ns) and its hold check stays at the launch edge. The clk_reg registers see it only in shift,
   # where both trees carry scan_clk, so toward clk_reg the flow bounds it to 9 ns from the pin, without clock
-  # latency, and to no less than 0 for hold.
+  # latency, and to no less than 0 for hold. The chain paths through the scan inputs keep one clk_core cycle, as
+  # sign-off's func mode times them (run R1: a scan step 201 ps short that the flow, with twelve cycles, never
+  # repaired).
   if {$in_flow} {
     set_multicycle_path -setup 12 -from [get_ports scan_en] -to [get_clocks clk_core]
     set_multicycle_path -hold 11 -from [get_ports scan_en] -to [get_clocks clk_core]
     set_max_delay 9000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
     set_min_delay 0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
-    # the chain paths likewise, through the flops' scan inputs
-    set chain_inputs [get_pins -quiet -of_objects [all_registers -clock clk_core] -filter "lib_pin_name == SI"]
-    if {[llength $chain_inputs] > 0} {
-      set_multicycle_path -setup 12 -to $chain_inputs
-      set_multicycle_path -hold 11 -to $chain_inputs
-    }
   }
 
   # register port on clk_reg, south edge
@@ -107,10 +103,17 @@ if {$mode eq "func"} {
   set_max_delay 813.8 -ignore_clock_latency -from $core_side -to [get_clocks clk_reg]
   # The hold exceptions end at the data pins. A scan chain that passes from one clock's registers to the other's
   # goes through scan inputs, which the flow times for hold like any other chain path.
-  set core_data [get_pins -of_objects $core_side -filter "lib_pin_name == D"]
-  set reg_data [get_pins -of_objects $reg_side -filter "lib_pin_name == D"]
-  set_false_path -hold -from $reg_side -to $core_data
-  set_false_path -hold -from $core_side -to $reg_data
+  # The flow keeps these hold checks. In shift both trees carry scan_clk, and the same paths are then held between
+  # the two trees (run R1, shift mode: -70.8 ps at SS from u_core_side/ack_level into u_reg_side/u_ack_sync/meta,
+  # -34.8 ps at FF from u_reg_side/hold_addr[7] into u_core_side/addr[7]). The flow times func alone, and with both
+  # trees balanced to one target a func hold check across the two clocks is the shift check, so its hold repair
+  # covers shift mode too. The max delay above still bounds the added delay.
+  if {!$in_flow} {
+    set core_data [get_pins -of_objects $core_side -filter "lib_pin_name == D"]
+    set reg_data [get_pins -of_objects $reg_side -filter "lib_pin_name == D"]
+    set_false_path -hold -from $reg_side -to $core_data
+    set_false_path -hold -from $core_side -to $reg_data
+  }
 } else {
   # clk_core and clk_reg are deselected at the clock muxes and take the budget of every other input
   set scan [at_mean_arrival scan_clk]

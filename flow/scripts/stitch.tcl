@@ -113,6 +113,74 @@ foreach port $chain_ports {
   set flops [lreplace $flops $best $best]
 }
 
+# A level whose settings set scan_order to tour orders each band as a short tour from the scan_in pin to the
+# kept flop (flow/scripts/scan_tour.py), so that no step crosses a band of the die in one edge. Columns run the
+# full height of the die, and on the top a column walk left a step of about 1 ns from carrier 2's IRC registers
+# to the flop kept beside scan_out[34] (run R1: -201.2 ps in func at SS).
+proc tour_order {port band first kept} {
+  global build tail_names
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set path $build/scan_tour_$port
+  set file [open $path.in w]
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    puts $file [format "block %.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+  lassign [location $first] x y
+  puts $file [format "start %.3f %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set index 0
+  foreach entry $band {
+    lassign $entry inst x y
+    set kind [expr {[dict exists $tail_names [$inst getName]] ? "tail" : "head"}]
+    puts $file [format "%s %d %.3f %.3f" $kind $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr index
+  }
+  lassign [location $kept] x y
+  puts $file [format "kept kept %.3f %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  close $file
+  exec python3 $::env(FLOW_DIR)/scripts/scan_tour.py $path.in $path.out
+  set ordered {}
+  set file [open $path.out]
+  foreach line [split [read $file] "\n"] {
+    lassign $line kind value
+    if {$kind eq "flop" && $value ne "kept"} {
+      lappend ordered [lindex $band $value 0]
+    } elseif {$kind eq "step"} {
+      utl::info FLW 408 "chain $port: step of [lindex $line 1] um to [expr {[lindex $line 2] eq "kept" ? [$kept getName] : [[lindex $band [lindex $line 2] 0] getName]}]"
+    }
+  }
+  close $file
+  if {[llength $ordered] != [llength $band]} {
+    utl::error FLW 409 "chain $port: the tour holds [llength $ordered] of [llength $band] flops"
+  }
+  return $ordered
+}
+
+# In a tour each chain also starts on the flop nearest its scan_in pin, since that hop has only the port's budget
+# (run R1: -26.1 ps at TT from scan_in[33] to a first flop at the spine, 230 um away).
+set starts {}
+if {[info exists scan_order] && $scan_order eq "tour"} {
+  foreach port $chain_ports {
+    set in_at [pin_location [$block findBTerm "scan_in\[$port\]"]]
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      lassign [lindex $flops $index] inst x y
+      if {[first_stage $inst] || [dict exists $tail_names [$inst getName]]} {
+        continue
+      }
+      set span [distance [list $x $y] $in_at]
+      if {$best < 0 || $span < $best_distance} {
+        set best $index
+        set best_distance $span
+      }
+    }
+    lappend starts [lindex $flops $best 0]
+    set flops [lreplace $flops $best $best]
+  }
+}
+
 set by_x [lsort -integer -index 1 $flops]
 set pool [llength $flops]
 set column [ord::microns_to_dbu 4.32]
@@ -139,6 +207,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set in_pin [$block findBTerm "scan_in\[$port\]"]
   set out_pin [$block findBTerm "scan_out\[$port\]"]
   set out_at [pin_location $out_pin]
+  if {[info exists scan_order] && $scan_order eq "tour"} {
+    set first [lindex $starts $chain]
+    set ordered [list $first {*}[tour_order $port $band $first [lindex $reserved $chain]] [lindex $reserved $chain]]
+    lappend chains [list $port $in_pin $out_pin $ordered]
+    continue
+  }
   if {[info exists scan_start_at_input] && $scan_start_at_input} {
     # A level whose scan pins stand apart from its bands starts each chain at the end of its band that is nearer
     # the scan_in pin, since that hop has only the port's budget (run T29: -795.5 ps at SS in func from scan_in[35]
