@@ -558,3 +558,97 @@ proc rebalance_trunk {insertion master tolerance others} {
   }
   return $changed
 }
+
+# registers on port paths
+# Sign-off holds every register on a port path to within 5% of the period of its clock's mean arrival there. The
+# scan_in stage registers, held at the south edge on short leaves, arrived up to 51.4 ps early at SS (run R1).
+# Such registers that arrive early by more than the tolerance are taken off their leaf net onto pads of their own.
+proc port_register_pins {clock skipped} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni $skipped} {
+      lappend inputs $port
+    }
+  }
+  set names {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set names [get_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set names [get_name [get_cells -of_objects $pin]] 1
+  }
+  set pins {}
+  foreach register [all_registers -clock $clock -cells] {
+    if {[dict exists $names [get_name $register]]} {
+      set pin [get_pins -quiet [get_name $register]/CLK]
+      if {[llength $pin] == 1} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# estimate is the command that gives the parasitics; open runs before each round's pads and settle after them
+proc pad_port_registers {clock master tolerance skipped {estimate {estimate_parasitics -placement}} {open {}} {settle {}}} {
+  set pins [port_register_pins $clock $skipped]
+  if {[llength $pins] == 0} {
+    utl::error FLW 711 "no port registers on $clock"
+  }
+  set block [ord::get_db_block]
+  # the target is the mean before any pad, since the pads raise the mean and would chase it
+  uplevel #0 $estimate
+  set target [mean_arrival $pins]
+  for {set round 0} {$round < 4} {incr round} {
+    if {$round > 0} {
+      uplevel #0 $estimate
+    }
+    set mean [mean_arrival $pins]
+    set groups {}
+    set earliest 0.0
+    foreach pin $pins {
+      set early [expr {$target - [get_property $pin arrival_max_rise]}]
+      set earliest [expr {max($earliest, $early)}]
+      if {$early > $tolerance} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+    }
+    utl::info FLW 712 [format "%s port registers, round %d: %d pins, mean %.1f ps, target %.1f ps, earliest %.1f ps before it, %d leaf nets to pad" \
+      $clock $round [llength $pins] $mean $target $earliest [dict size $groups]]
+    if {[dict size $groups] == 0} {
+      return
+    }
+    uplevel #0 $open
+    # insert_buffer keeps the estimated parasitics consistent, where odb edits here stopped the next repair
+    # with EST-0104
+    dict for {net_name iterms} $groups {
+      set sx 0
+      set sy 0
+      set loads {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      while {[$block findInst clk_port_pad$::trunk_pad_count] ne "NULL"} {
+        incr ::trunk_pad_count
+      }
+      set name clk_port_pad$::trunk_pad_count
+      incr ::trunk_pad_count
+      lassign [legal_point [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]] x y
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+    }
+    uplevel #0 $settle
+  }
+  utl::warn FLW 713 "$clock port registers not within $tolerance ps of their mean after $round rounds"
+}

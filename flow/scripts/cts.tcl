@@ -106,6 +106,13 @@ report_clock_skew
 
 # timing repair
 repair_design {*}[repair_design_args]
+# Repair buffers long clock nets of the trunk, and the leaves behind them arrive earlier, so port registers are
+# padded after it (flow/scripts/clock_trunk.tcl).
+if {[info exists clock_trunk] && [info exists port_register_tolerance]} {
+  foreach clock [list [lindex $clock_trunk 0] {*}$clock_trunk_others] {
+    pad_port_registers $clock [lindex $clock_trunk 2] $port_register_tolerance $port_register_skipped
+  }
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 legalize

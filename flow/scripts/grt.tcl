@@ -57,6 +57,21 @@ global_route -start_incremental
 legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# registers on port paths, again on global-route parasitics, where the south edge's scan_in stage registers came
+# out 47 ps early that the placement estimate had within 10 (run R1, flow extraction after routing)
+if {[info exists clock_trunk] && [info exists port_register_tolerance]} {
+  source $::env(FLOW_DIR)/scripts/clock_trunk.tcl
+  set pad [lindex $clock_trunk 2]
+  foreach clock [list [lindex $clock_trunk 0] {*}$clock_trunk_others] {
+    # the incremental router is opened ahead of the pads, so that it knows their nets when legalizing moves them
+    # (opened after, the legalizer's move stopped it with a segmentation fault in addDirtyNet)
+    pad_port_registers $clock $pad $port_register_tolerance $port_register_skipped {estimate_parasitics -global_routing} \
+      {global_route -start_incremental} {legalize; global_route -end_incremental}
+  }
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold repair may cost setup unless a level's settings set hold_keeps_setup: on the top it put hold buffers on
 # the core reset's path into the IRC registers, against hold misses that came from the leaves' spread on
