@@ -32,7 +32,10 @@ set place_repair_setup 1
 # partitions, and the pin hops missed (run T33 sign-off: output setup -110.3 ps at scan_out[26], setup -55.8 ps
 # at TT from scan_in[10], a 662 ps slew at scan_in_stage[17]/D). Their other hops, to and from the partitions'
 # scan pins at the spine, have a whole cycle.
-set held_ports {irc_* scan_in* scan_out*}
+# The core reset's pin register is held at its pin too, since its loads are now the reset registers of the units
+# (rtl/top/pwr_ctl.v); left free it stood among its thousands of loads, its clock leaf arrived 31 ps after the mean,
+# and the pin's hold missed (run R1: -35.4 ps at SS from rst_core_n).
+set held_ports {irc_* scan_in* scan_out* rst_core_n}
 # Repair buffers that placement leaves over a partition, on the straight line between a strip and the spine, are
 # up to 70 um from a free row once the channels are blocked, beyond the detailed placer's default reach (run T26:
 # 77 cells left unplaced). The limit is in um.
@@ -55,6 +58,11 @@ set cts_arguments {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_A
 # together at FF, where LVT pads ran 9.5 ps against 21 ps at SS (run T25).
 set clock_trunk {clk_core BUFx24_ASAP7_75t_SL BUFx2_ASAP7_75t_SL 8.0}
 set clock_trunk_others {clk_reg}
+# registers on port paths arriving more than this before their clock's mean get pads of their own
+# (flow/scripts/clock_trunk.tcl); the test controls are held constant in every sign-off mode, so they make no port
+# path
+set port_register_tolerance 10.0
+set port_register_skipped {scan_en test_mode scan_clk}
 set setup_margin 0
 set hold_margin 10
 # hold repair on global-route parasitics may not cost setup (flow/scripts/grt.tcl)
@@ -79,8 +87,9 @@ set clock_routing_layers M4-M7
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
 
 # scan
-set scan_exempt_flops 81
-# each chain starts at the end of its band nearer its scan_in pin (flow/scripts/stitch.tcl)
-set scan_start_at_input 1
+set scan_exempt_flops 82
+# each chain walks its band as a short tour from its scan_in pin to the flop kept beside scan_out
+# (flow/scripts/stitch.tcl)
+set scan_order tour
 # registers of these clocks go last in each chain, ahead of the flop beside scan_out (flow/scripts/stitch.tcl)
 set scan_tail_clocks {clk_reg}

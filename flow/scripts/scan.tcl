@@ -6,10 +6,11 @@ read_db $build/floorplan.odb
 # The top's clamp-enable registers (one at the south pins and a copy beside each partition) stay out of the
 # chains. Shifting through them would clamp the partitions' scan outputs, so the test program holds pwr_iso low
 # with every partition powered instead. The registered core reset stays out as well, because it resets the
-# clamp-enable registers: in a chain it would take shifted values and close the clamps. The scan_in and scan_out
+# clamp-enable registers: in a chain it would take shifted values and close the clamps. So does its copy in the
+# reset tree, which now resets them (u_pwr/core_reset_local_n). The scan_in and scan_out
 # stage registers of the partitions' chains are chain stages already, through their D pins, so they stay plain
 # flops.
-set scan_exempt [dict get {clie_part {} clie_top {u_pwr/iso_hold_reg* u_pwr/core_reset_n* scan_in_stage*
+set scan_exempt [dict get {clie_part {} clie_top {u_pwr/iso_hold_reg* u_pwr/core_reset_n* u_pwr/core_reset_local_n* scan_in_stage*
   scan_out_stage*}} $design]
 
 # The kit's scan flops have only QN and no reset pin, and every reset in the design is synchronous, so each
