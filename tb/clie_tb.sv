@@ -40,7 +40,8 @@ module clie_tb;
   // read latency in edges from acceptance to the first beat, exact
   localparam int LATENCY_LIMIT = 7;
 
-  // the clamp closes at the third edge of an isolation or rst_core_n, and scan_out is registered once more
+  // the clamp closes at the third edge of an isolation and the fourth of rst_core_n, and scan_out is registered
+  // once more
   localparam int CLAMP_EDGES = 4;
 
   localparam int TABLE_TIMEOUT = 4000;
@@ -574,11 +575,12 @@ module clie_tb;
   bit watch_table_register = 1'b0;
   int table_register_seen [CARRIERS] = '{default: 0};
 
-  // pins as sampled at this edge and the two before
+  // pins as sampled at this edge and the two before, three for rst_core_n
 
   bit s_core = 1'b0;
   bit p_core = 1'b0;
   bit p2_core = 1'b0;
+  bit p3_core = 1'b0;
   logic [7:0] s_iso = '1;
   logic [7:0] p_iso = '1;
   logic [7:0] p2_iso = '1;
@@ -594,6 +596,8 @@ module clie_tb;
   int core_on_at = -1;
   int core_off_at = -1;
   int core_releases = 0;
+  int core_fall_edge = -100;
+  int core_low_edges = 0;
   int clamped_edges [CARRIERS] = '{default: 0};
 
   // combiner
@@ -855,7 +859,7 @@ module clie_tb;
 
   function automatic void watch_pins(input int e);
     for (int k = 0; k < CARRIERS; k++) begin
-      if (clamped_edges[k] >= CLAMP_EDGES && s_scan_out[4 * k +: 4] !== 4'd0) begin
+      if ((clamped_edges[k] >= CLAMP_EDGES || core_low_edges > CLAMP_EDGES) && s_scan_out[4 * k +: 4] !== 4'd0) begin
         fail($sformatf("scan_out[%0d:%0d] is %b behind a closed clamp", 4 * k + 3, 4 * k, s_scan_out[4 * k +: 4]));
       end
       if (s_iso[k] && !p_iso[k]) isolations++;
@@ -887,6 +891,7 @@ module clie_tb;
         target_pending[k] = 1'b0;
       end
     end
+    if (!s_core && p_core) core_fall_edge = e;
     if (s_core && !p_core) begin
       core_releases++;
       if (gb_valid) release_edge = e;
@@ -919,13 +924,13 @@ module clie_tb;
   function automatic void watch_guard(input int e);
     int k;
     if (s_gb_ready !== 1'b0 && s_gb_ready !== 1'b1) fail("gb_ready is unknown");
-    // the ready register sees rst_core_n two edges late, in both directions
-    if (s_gb_ready && !p2_core) fail("gb_ready is high while rst_core_n is asserted");
+    // the ready register sees rst_core_n three edges late, in both directions
+    if (s_gb_ready && !p3_core) fail("gb_ready is high while rst_core_n is asserted");
     if (release_edge >= 0) begin
-      if (gb_valid && s_gb_ready && e > release_edge + 2) late_first_beat++;
+      if (gb_valid && s_gb_ready && e > release_edge + 3) late_first_beat++;
       if (gb_valid && s_gb_ready) release_edge = -1;
-      else if (e > release_edge + 1) begin
-        fail("a beat waiting at the end of rst_core_n is not taken in the second cycle after it");
+      else if (e > release_edge + 2) begin
+        fail("a beat waiting at the end of rst_core_n is not taken in the third cycle after it");
         release_edge = -1;
       end
     end
@@ -951,7 +956,7 @@ module clie_tb;
   // a table shown for two edges, no reset or isolation near, nine edges since the last request
   function automatic bit ready_expected(input int k, input int e);
     return current_table[k] >= 0 && shown_valid[k] && e - tbl_edge[current_table[k]] >= 2 && e > quiet_until[k] + 2 &&
-           s_core && p2_core && s_rst[k] && p2_rst[k] && !s_iso[k] && !p2_iso[k] && e - last_accept[k] >= 9;
+           s_core && p3_core && s_rst[k] && p2_rst[k] && !s_iso[k] && !p2_iso[k] && e - last_accept[k] >= 9;
   endfunction
 
   function automatic void accept_request(input int k, input int e);
@@ -1057,6 +1062,9 @@ module clie_tb;
       return;
     end
     if (status == 2'd3) fail($sformatf("port %0d beat %0d has status 3", k, i));
+    if (b_cut[k][j] && e >= core_fall_edge + 4 && status != 2'd2) begin
+      fail($sformatf("port %0d beat %0d has status %0d %0d edges after rst_core_n", k, i, status, e - core_fall_edge));
+    end
     // a request accepted while a reset or isolation is already sampled belongs to it
     if (i == 0 && status != 2'd2 && !b_cut[k][j] && b_event[k][j] == b_accept[k][j]) begin
       fail($sformatf("port %0d burst accepted at edge %0d during a reset or isolation has status %0d", k, b_accept[k][j], status));
@@ -1126,12 +1134,12 @@ module clie_tb;
           s_irc_rsp_status[2 * k +: 2] !== 2'd0 || s_irc_rsp_slot[4 * k +: 4] !== 4'd0)) begin
         fail($sformatf("port %0d drives data, status or slot count between beats", k));
       end
-      // ready reaches the reset and isolation pins through two registers, so it may still be high at their first
-      // two edges and stays low for two edges after they end
-      if (ready && ((!s_core && p2_core) || (!s_rst[k] && p2_rst[k]) || (s_iso[k] && !p2_iso[k]))) ready_first_edge++;
+      // Ready reaches pwr_rst_n and pwr_iso through two registers and rst_core_n through three, so it may still
+      // be high at their first two (three) edges and stays low for as many edges after they end.
+      if (ready && ((!s_core && p3_core) || (!s_rst[k] && p2_rst[k]) || (s_iso[k] && !p2_iso[k]))) ready_first_edge++;
       if (ready) begin
         if (e - last_accept[k] < 9) fail($sformatf("irc_req_ready[%0d] is high %0d edges after an accepted request", k, e - last_accept[k]));
-        if (!p2_core) fail($sformatf("irc_req_ready[%0d] is high during rst_core_n", k));
+        if (!p3_core) fail($sformatf("irc_req_ready[%0d] is high during rst_core_n", k));
         if (!p2_rst[k]) fail($sformatf("irc_req_ready[%0d] is high during pwr_rst_n[%0d]", k, k));
         if (p2_iso[k]) fail($sformatf("irc_req_ready[%0d] is high while pwr_iso[%0d] is set", k, k));
       end else if (irc_req_valid[k] && ready_expected(k, e)) begin
@@ -1259,7 +1267,8 @@ module clie_tb;
     s_core = rst_core_n;
     s_iso = pwr_iso;
     s_rst = pwr_rst_n;
-    for (int k = 0; k < CARRIERS; k++) clamped_edges[k] = (s_iso[k] || !s_core) ? clamped_edges[k] + 1 : 0;
+    for (int k = 0; k < CARRIERS; k++) clamped_edges[k] = s_iso[k] ? clamped_edges[k] + 1 : 0;
+    core_low_edges = s_core ? 0 : core_low_edges + 1;
     accepted = gb_valid && s_gb_ready === 1'b1;
     if (checks_on) begin
       watch_pins(e);
@@ -1270,6 +1279,7 @@ module clie_tb;
     drive_guard(accepted);
     drive_ports(e);
     drive_power(e);
+    p3_core = p2_core;
     p2_core = p_core;
     p2_iso = p_iso;
     p2_rst = p_rst;
@@ -2445,6 +2455,7 @@ module clie_tb;
     if (data !== CFG1_RESET && data !== 32'h0345_0678) fail($sformatf("CFG1[1] reads %h after the resets", data));
     cfg1_now[1] = data;
     for (int k = 0; k < CARRIERS; k++) reg_expect(8'(k), CFG0_RESET, '1, "configuration after the resets");
+
 
     stream_hold = 1'b1;
     stream_repeat = 1'b0;
