@@ -1419,14 +1419,16 @@ module clie_tb;
   task automatic power_up();
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
+    // Every reset is held for exactly its minimum length, because gate-level runs start here from random
+    // flop values.
     for (int k = 0; k < CARRIERS; k++) begin
-      rst_off_at[k] = 41;
-      iso_off_at[k] = 41;
+      rst_off_at[k] = 33;
+      iso_off_at[k] = 33;
     end
-    core_off_at = 41;
+    core_off_at = 33;
     wait_edges(4);
     checks_on = 1'b1;
-    wait_reg_edges(5);
+    wait_reg_edges(4);
     rst_reg_n <= #(REG_DELAY) 1'b1;
     while (edge_count < 48) @(core_step);
   endtask
@@ -2434,6 +2436,7 @@ module clie_tb;
   task automatic test_resets();
     bit acked;
     logic [31:0] data;
+    logic [31:0] value;
     load_case(case_or("reset"));
     edge_limit = 40000;
     start_tables(0);
@@ -2456,6 +2459,18 @@ module clie_tb;
     cfg1_now[1] = data;
     for (int k = 0; k < CARRIERS; k++) reg_expect(8'(k), CFG0_RESET, '1, "configuration after the resets");
 
+    // all three resets again at every clk_reg edge of a write and of a read
+    for (int cut = 0; cut <= 11; cut++) begin
+      for (int write = 1; write >= 0; write--) begin
+        value = 32'h0345_0678 ^ 32'(cut);
+        reg_cut_transfer(write[0], 8'h09, value, cut, 1'b1, acked, data);
+        reg_read_word(8'h09, data);
+        if (data !== CFG1_RESET && !(write && data === value)) begin
+          fail($sformatf("%s cut by the resets at %0d leaves CFG1[1] at %h", write ? "write" : "read", cut, data));
+        end
+        cfg1_now[1] = data;
+      end
+    end
 
     stream_hold = 1'b1;
     stream_repeat = 1'b0;
