@@ -173,7 +173,8 @@ module power_top_tb;
     $display("START %0d output bits unknown before the first edge", count);
   end
 
-  // rst_core_n is first sampled at edge 1 and registered, so the outputs are checked from edge 3
+  // rst_core_n is first sampled at edge 1 and passes the pin register and each unit's reset register, so the
+  // outputs are checked from the fall after edge 3, which holds the values that edge 4 samples
   initial begin
     wait (core_edges == 3);
     @(negedge clk_core);
