@@ -227,8 +227,9 @@ Scan
 
 In test, test_mode and scan_en are 1 and scan_clk clocks every flop of both levels. pwr_iso must be held at 0,
 rst_core_n at 1, and every partition powered, because the partitions' scan outputs pass through the clamps. The
-eight clamp-enable registers and the registered core reset are not in any chain, so they follow pwr_iso and
-rst_core_n during shift. The kit's scan flop has only an inverted output, so each chain inverts a value once for
+clamp-enable registers (one for each partition at the south pins and a copy beside each partition) and the
+registered core reset with its copy in the reset tree are not in any chain, so they follow pwr_iso and rst_core_n
+during shift. The kit's scan flop has only an inverted output, so each chain inverts a value once for
 every flop it passes. Each chain's length is in the flow's chains.rpt.
 
 Pins
