@@ -1,6 +1,10 @@
 # views
 set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib]
+# The timing views give each data input the kit's slew limit of 320 ps (default_max_transition at every corner),
+# so that the top repairs the wires into them; without it the read request reached u_part1's rd_req pins with up
+# to 566 ps (run V1).
+set view_input_max_transition 320
 
 # floorplan
 # The outline follows the one-lane synthesis: about 10,000 um2 of cells once placed with scan flops, plus

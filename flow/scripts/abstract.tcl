@@ -154,6 +154,9 @@ if {$stage eq "final"} {
       lappend written {*}$template
     }
     if {[regexp {^    pin\("(.+)"\) \{} $line -> pin]} {
+    } elseif {[info exists view_input_max_transition] && $line eq "      direction : input;" && $pin ni $clock_ports} {
+      lappend written $line "      max_transition : $view_input_max_transition;"
+      continue
     } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
     } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
       set rows {}
