@@ -91,3 +91,17 @@ bump-sources: build/flow/clie_top/straps.txt
 
 bump-sources-check: build/flow/clie_top/straps.txt
 	$(PYTHON) scripts/bump_sources.py $< signoff/clie_top.toml --check
+
+# the ECO's placement checks on a buffer 10 um inside a partition's edge: off the rows before legalization, and
+# moved more than 5 um by it
+.PHONY: eco-checks-bad
+ECO_DB ?= build/flow/clie_top/routed.odb
+eco-checks-bad:
+	@for case in rows moves; do \
+	  ! DESIGN=clie_top LEVEL_DIR=$(abspath $(dir $(ECO_DB))) FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    PART_DIR=$(abspath $(dir $(ECO_DB))/../clie_part/views) ECO_DB=$(abspath $(ECO_DB)) ECO_BAD_CASE=$$case \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/eco_checks_bad.tcl > $(dir $(ECO_DB))/eco_bad_$$case.log 2>&1 \
+	    || { tail -n 5 $(dir $(ECO_DB))/eco_bad_$$case.log; exit 1; }; \
+	done
+	grep -h 'FLW-0607\|FLW-0608' $(dir $(ECO_DB))/eco_bad_rows.log $(dir $(ECO_DB))/eco_bad_moves.log
+	grep -q 'FLW-0607' $(dir $(ECO_DB))/eco_bad_rows.log && grep -q 'FLW-0608' $(dir $(ECO_DB))/eco_bad_moves.log

@@ -253,7 +253,7 @@ route-top: grt-top
 	@$(call stage,clie_top,routed.odb,$(TOP_DIR)/grouted.odb.key $(SCRIPTS)/drt.tcl,do-route-top)
 
 eco-top: route-top
-	@$(call stage,clie_top,eco.odb,$(TOP_DIR)/routed.odb.key $(SCRIPTS)/eco.tcl,do-eco-top)
+	@$(call stage,clie_top,eco.odb,$(TOP_DIR)/routed.odb.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl,do-eco-top)
 
 final-top: eco-top
 	@$(call stage,clie_top,final.odb,$(TOP_DIR)/eco.odb.key $(SCRIPTS)/finish.tcl $(SCRIPTS)/image.tcl,do-final-top)

@@ -65,12 +65,18 @@ set repair_slew_margin 20
 set repair_cap_margin 10
 # the ECO on the routed database repairs what still misses on extracted parasitics, with 5 ps to spare
 set eco_margin 5
-# The ECO on the routed database is off for the top. In run T34 it took setup on the flow's extraction from -147.4
-# to -268.1 ps (hold -26.9 to -9.4 ps): the buffers that repair_design put on carrier 0's long IRC data wires, over
-# the partitions, were legalized into the channels, and the wires behind them grew (636 ps of slew at
-# carrier[0].u_irc/rsp_data[104]/D). The routed layout goes through unchanged.
-set eco_repair 0
-set eco_repair_design 1
+# The ECO buffers slew and capacitance misses along each net's own route (flow/scripts/eco_route.tcl), on free
+# rows within eco_row_reach um of the wire, and puts hold buffers beside their endpoints. In run T34 the old ECO
+# took setup on the flow's extraction from -147.4 to -268.1 ps: repair_design put its buffers on carrier 0's
+# long IRC data wires over the partitions, the legalizer moved them into the channels, and the wires behind
+# them grew. The resizer's longest wire for a buffer is 173 um on the average wire resistance, and these routes
+# run partly on M2 and M3, so a stage is at most 100 um of route. No new cell may move more than
+# eco_max_displacement um in legalization.
+set eco_buffer_cell BUFx6f_ASAP7_75t_SL
+set eco_buffer_spacing 100
+set eco_row_reach 3.0
+set eco_hold_cell BUFx2_ASAP7_75t_L
+set eco_max_displacement 5
 
 # clock nets on the layers whose resistance the tree's estimate assumed (flow/scripts/grt.tcl)
 set clock_routing_layers M4-M7

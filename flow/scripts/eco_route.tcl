@@ -1,0 +1,441 @@
+# rows
+# Rows over which no hard placement blockage lies, by row index from the lowest row.
+proc free_rows {} {
+  global row_base row_height rows_at hard_blockages
+  set block [ord::get_db_block]
+  set rows_at {}
+  set row_base {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$row_base eq "" || [$box yMin] < $row_base} {
+      set row_base [$box yMin]
+    }
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [expr {([$box yMin] - $row_base) / $row_height}] [list [$box xMin] [$box xMax]]
+  }
+  set hard_blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend hard_blockages [$blockage getBBox]
+    }
+  }
+}
+
+proc blocked {x y} {
+  global hard_blockages
+  foreach box $hard_blockages {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Origin {x y} of a cell of the given width on the free row nearest a point, no farther than reach in x and
+# in y (dbu), or an empty list.
+proc row_point {x y reach width} {
+  global row_base row_height rows_at
+  set best {}
+  set best_distance [expr {$reach + 1}]
+  set low [expr {int(floor(($y - $reach - $row_base) / double($row_height)))}]
+  set high [expr {int(floor(($y + $reach - $row_base) / double($row_height)))}]
+  for {set index $low} {$index <= $high} {incr index} {
+    if {![dict exists $rows_at $index]} {
+      continue
+    }
+    set row_y [expr {$row_base + $index * $row_height}]
+    set dy [expr {abs($row_y + $row_height / 2 - $y)}]
+    foreach interval [dict get $rows_at $index] {
+      lassign $interval x_low x_high
+      if {$x < $x_low - $reach || $x > $x_high + $reach || $x_high - $x_low < $width} {
+        continue
+      }
+      set row_x [expr {min(max($x, $x_low), $x_high - $width)}]
+      set distance [expr {max(abs($row_x - $x), $dy)}]
+      if {$distance < $best_distance && ![blocked $row_x $row_y]} {
+        set best_distance $distance
+        set best [list $row_x $row_y]
+      }
+    }
+  }
+  return $best
+}
+
+# a cell stands on a free row when its centre lies inside one
+proc on_rows {inst} {
+  global row_base row_height rows_at
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set index [expr {int(floor(($y - $row_base) / double($row_height)))}]
+  if {![dict exists $rows_at $index] || [blocked $x $y]} {
+    return 0
+  }
+  foreach interval [dict get $rows_at $index] {
+    lassign $interval x_low x_high
+    if {$x >= $x_low && $x <= $x_high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# routes
+# routed segments of a net as {x1 y1 x2 y2}, vias left out
+proc wire_segments {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set previous {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $point ne $previous} {
+        lappend segments [list {*}$previous {*}$point]
+      }
+      set previous $point
+    }
+  }
+  return $segments
+}
+
+proc box_distance {box x y} {
+  expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}
+}
+
+proc nearest_vertex {vertices box} {
+  set best {}
+  set best_distance {}
+  foreach vertex $vertices {
+    set distance [box_distance $box {*}$vertex]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best $vertex
+    }
+  }
+  return $best
+}
+
+# driver box and {pin box ...} of the loads of a net
+proc net_ends {net} {
+  set driver {}
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $box
+    } else {
+      lappend loads [get_full_name $pin] $box
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    set box [[sta::sta_to_db_port $port] getBBox]
+    if {[get_property $port direction] eq "input"} {
+      set driver $box
+    } else {
+      lappend loads [get_full_name $port] $box
+    }
+  }
+  return [list $driver $loads]
+}
+
+# Cut points on the routed tree of a net, so that no stage (from its driver to the next cut or a load) runs
+# longer than spacing along the route where a free row lies within reach of it. A cut nearer its stage's
+# driver than a quarter of the spacing is not taken, and where the route crosses a partition the cut waits
+# for the first row beyond it. Returns {x y loads} for every cut, farthest from the driver first.
+proc route_cuts {net spacing reach width} {
+  set step 1000
+  lassign [net_ends $net] driver loads
+  set adjacent {}
+  foreach segment [wire_segments [sta::sta_to_db_net $net]] {
+    lassign $segment x1 y1 x2 y2
+    dict lappend adjacent [list $x1 $y1] [list $x2 $y2]
+    dict lappend adjacent [list $x2 $y2] [list $x1 $y1]
+  }
+  if {$driver eq "" || [dict size $adjacent] == 0} {
+    return {}
+  }
+  set vertices [dict keys $adjacent]
+  set root [nearest_vertex $vertices $driver]
+  set loads_at {}
+  foreach {pin box} $loads {
+    dict lappend loads_at [nearest_vertex $vertices $box] $pin
+  }
+
+  # tree from the driver
+  set distance [dict create $root 0]
+  set children {}
+  set order [list $root]
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set vertex [lindex $order $i]
+    lassign $vertex x1 y1
+    foreach next [dict get $adjacent $vertex] {
+      if {[dict exists $distance $next]} {
+        continue
+      }
+      lassign $next x2 y2
+      dict set distance $next [expr {[dict get $distance $vertex] + abs($x2 - $x1) + abs($y2 - $y1)}]
+      dict lappend children $vertex $next
+      lappend order $next
+    }
+  }
+  set below {}
+  foreach vertex [lreverse $order] {
+    set pins {}
+    if {[dict exists $loads_at $vertex]} {
+      set pins [dict get $loads_at $vertex]
+    }
+    if {[dict exists $children $vertex]} {
+      foreach child [dict get $children $vertex] {
+        lappend pins {*}[dict get $below $child]
+      }
+    }
+    dict set below $vertex $pins
+  }
+
+  # walk down the tree with each stage's start and the row points seen since
+  set cuts {}
+  set stack [list [list $root 0 {}]]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] vertex stage candidates
+    set stack [lrange $stack 0 end-1]
+    if {![dict exists $children $vertex]} {
+      continue
+    }
+    lassign $vertex x1 y1
+    foreach child [dict get $children $vertex] {
+      if {[llength [dict get $below $child]] == 0} {
+        continue
+      }
+      set child_stage $stage
+      set seen $candidates
+      lassign $child x2 y2
+      set start [dict get $distance $vertex]
+      set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      set waiting 0
+      for {set offset 0} {$offset <= $length} {incr offset $step} {
+        set at [expr {$start + $offset}]
+        set x [expr {$length > 0 ? $x1 + ($x2 - $x1) * $offset / $length : $x1}]
+        set y [expr {$length > 0 ? $y1 + ($y2 - $y1) * $offset / $length : $y1}]
+        set point [row_point $x $y $reach $width]
+        if {$point ne ""} {
+          if {$waiting} {
+            lappend cuts [list $at {*}$point $child]
+            set child_stage $at
+            set seen {}
+            set waiting 0
+            continue
+          }
+          lappend seen [list $at {*}$point $child]
+        }
+        if {$at - $child_stage > $spacing && !$waiting} {
+          set chosen {}
+          foreach candidate $seen {
+            if {[lindex $candidate 0] > $child_stage + $spacing / 4} {
+              set chosen $candidate
+            }
+          }
+          if {$chosen eq ""} {
+            set waiting 1
+          } else {
+            lappend cuts $chosen
+            set child_stage [lindex $chosen 0]
+            set seen [lrange $seen [lsearch -exact $seen $chosen]+1 end]
+          }
+        }
+      }
+      lappend stack [list $child $child_stage $seen]
+    }
+  }
+  set result {}
+  foreach cut [lsort -real -decreasing -index 0 [lsort -unique $cuts]] {
+    lassign $cut at x y vertex
+    lappend result [list $x $y [dict get $below $vertex]]
+  }
+  return $result
+}
+
+# repair
+# Buffers at the cuts of a net, the farthest first: each takes the loads below its cut, with the buffers
+# already placed farther down in place of their own loads.
+proc buffer_route {name cell spacing reach} {
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  set made {}
+  set owner {}
+  foreach cut [route_cuts [get_nets $name] $spacing $reach $width] {
+    lassign $cut x y pins
+    set loads {}
+    foreach pin $pins {
+      lappend loads [expr {[dict exists $owner $pin] ? [dict get $owner $pin] : $pin}]
+    }
+    set loads [lsort -unique $loads]
+    set net_argument {}
+    if {[llength $loads] > 1} {
+      set net_argument [list -net $name]
+    }
+    set inst [insert_buffer -buffer_cell $cell {*}$net_argument -load_pins $loads -buffer_name eco_route \
+      -net_name eco_route_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+    foreach pin $pins {
+      dict set owner $pin [get_full_name $inst]/A
+    }
+    lappend made [sta::sta_to_db_inst $inst]
+  }
+  return $made
+}
+
+# nets with a pin over its slew or capacitance limit at the slow corner
+proc limit_nets {} {
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators -scenes slow}
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports $name]
+      }
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc pin_slack {pin side} {
+  set worst {}
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -to $pin] {
+      set slack [expr {[$path slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Hold buffers stand beside the endpoint, where a row always is, and are added one by one while the endpoint
+# misses hold by the margin. A buffer that takes the endpoint's setup slack below the margin is removed again.
+proc hold_at_loads {margin cell reach} {
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  set endpoints {}
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -sort_by_slack -group_path_count 10000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      dict set endpoints [get_full_name [$path pin]] 1
+    }
+  }
+  set made {}
+  foreach name [dict keys $endpoints] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+      set box [[sta::sta_to_db_port $pin] getBBox]
+    } else {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+    }
+    set point [row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      $reach $width]
+    if {$point eq ""} {
+      utl::warn FLW 605 "no row within reach of hold endpoint $name"
+      continue
+    }
+    set count 0
+    while {[pin_slack $pin min] < $margin && $count < 10} {
+      set inst [insert_buffer -buffer_cell $cell -load_pins [list $name] -buffer_name eco_hold -net_name eco_hold_net \
+        -location [list [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]]]
+      if {[pin_slack $pin max] < $margin} {
+        remove_buffers [list $inst]
+        break
+      }
+      lappend made [sta::sta_to_db_inst $inst]
+      incr count
+    }
+    utl::info FLW 606 [format "hold at %s: %d buffers, %.1f ps" $name $count [pin_slack $pin min]]
+  }
+  return $made
+}
+
+# checks
+proc check_on_rows {cells} {
+  set off {}
+  foreach inst $cells {
+    if {![on_rows $inst]} {
+      lappend off [$inst getName]
+    }
+  }
+  if {[llength $off] > 0} {
+    utl::error FLW 607 "[llength $off] new cells off the rows before legalization: [lrange $off 0 4]"
+  }
+}
+
+# places is a dict of cell name to its location before legalization
+proc check_displacement {places limit} {
+  set block [ord::get_db_block]
+  set worst 0
+  set far {}
+  dict for {name place} $places {
+    lassign $place x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    set worst [expr {max($worst, $moved)}]
+    if {$moved > $limit} {
+      lappend far $name
+    }
+  }
+  if {[llength $far] > 0} {
+    utl::error FLW 608 "[llength $far] cells moved more than $limit um in legalization: [lrange $far 0 4]"
+  }
+  return $worst
+}
+
+# where a cell stands against the partitions: west, east, spine, north, south, channel or partition
+proc cell_region {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set west {}
+  set east {}
+  set lows {}
+  set highs {}
+  foreach macro [macros] {
+    set outline [$macro getBBox]
+    if {$x >= [$outline xMin] && $x <= [$outline xMax] && $y >= [$outline yMin] && $y <= [$outline yMax]} {
+      return partition
+    }
+    lappend west [$outline xMin]
+    lappend east [$outline xMax]
+    lappend lows [$outline yMin]
+    lappend highs [$outline yMax]
+  }
+  set lows [lsort -integer -unique $lows]
+  set highs [lsort -integer -unique $highs]
+  if {$x < [tcl::mathfunc::min {*}$west]} {
+    return west
+  }
+  if {$x > [tcl::mathfunc::max {*}$east]} {
+    return east
+  }
+  if {$y > [lindex $highs end]} {
+    return north
+  }
+  if {$y < [lindex $lows 0]} {
+    return south
+  }
+  if {$y > [lindex $highs 0] && $y < [lindex $lows end]} {
+    return spine
+  }
+  return channel
+}
