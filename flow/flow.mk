@@ -253,7 +253,8 @@ route-top: grt-top
 	@$(call stage,clie_top,routed.odb,$(TOP_DIR)/grouted.odb.key $(SCRIPTS)/drt.tcl,do-route-top)
 
 eco-top: route-top
-	@$(call stage,clie_top,eco.odb,$(TOP_DIR)/routed.odb.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl,do-eco-top)
+	@$(call stage,clie_top,eco.odb,$(TOP_DIR)/routed.odb.key $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl \
+	  $(SCRIPTS)/extract.tcl,do-eco-top)
 
 final-top: eco-top
 	@$(call stage,clie_top,final.odb,$(TOP_DIR)/eco.odb.key $(SCRIPTS)/finish.tcl $(SCRIPTS)/image.tcl,do-final-top)
@@ -274,6 +275,7 @@ do-route-top:
 	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/drt.tcl,route)
 
 do-eco-top:
+	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/extract.tcl,eco_extract,EXTRACT_STAGE=routed EXTRACT_SPEF=eco_before)
 	$(call openroad,clie_top,$(TOP_SDC),$(SCRIPTS)/eco.tcl,eco)
 
 do-final-top:

@@ -18,10 +18,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-proc read_extracted {name} {
+# parasitics extracted in this session, or read from a session of their own (flow/scripts/extract.tcl)
+proc read_extracted {name {extract 1}} {
   global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
+  if {$extract} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$name.spef
+  } elseif {![file exists $build/$name.spef]} {
+    utl::error FLW 615 "no extraction of the routed layout at $build/$name.spef"
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$name.spef
   }
@@ -74,7 +79,13 @@ proc figures {when} {
   return $lines
 }
 
-read_extracted eco_before
+# a level whose settings give eco_buffer_spacing buffers along the routes and routes only the changed nets again
+set along_routes [info exists eco_buffer_spacing]
+if {$along_routes} {
+  source $::env(FLOW_DIR)/scripts/eco_route.tcl
+}
+
+read_extracted eco_before [expr {!$along_routes}]
 set setup_before [slack max]
 set hold_before [slack min]
 set limits_before [limit_violations]
@@ -87,11 +98,6 @@ set start [clock seconds]
 # a level whose settings set eco_repair to 0 passes through with its misses
 if {![info exists eco_repair]} {
   set eco_repair 1
-}
-# a level whose settings give eco_buffer_spacing buffers along the routes and routes only the changed nets again
-set along_routes [info exists eco_buffer_spacing]
-if {$along_routes} {
-  source $::env(FLOW_DIR)/scripts/eco_route.tcl
 }
 set new_cells {}
 set moved 0
