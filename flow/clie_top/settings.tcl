@@ -65,13 +65,16 @@ set repair_slew_margin 20
 set repair_cap_margin 10
 # the ECO on the routed database repairs what still misses on extracted parasitics, with 5 ps to spare
 set eco_margin 5
-# The ECO buffers slew and capacitance misses along each net's own route (flow/scripts/eco_route.tcl), on free
-# rows within eco_row_reach um of the wire, and puts hold buffers beside their endpoints. In run T34 the old ECO
-# took setup on the flow's extraction from -147.4 to -268.1 ps: repair_design put its buffers on carrier 0's
-# long IRC data wires over the partitions, the legalizer moved them into the channels, and the wires behind
-# them grew. The resizer's longest wire for a buffer is 173 um on the average wire resistance, and these routes
-# run partly on M2 and M3, so a stage is at most 100 um of route. No new cell may move more than
-# eco_max_displacement um in legalization.
+# The ECO is on again: the routed top misses hold on rst_core_n into u_pwr/core_reset_n (-35.9 ps at SS) and
+# leaves 72 pins over the slew limit (carrier 0's IRC data, up to 704 ps), and nothing after detailed routing
+# mends them (run R1). It buffers slew and capacitance misses along each net's own route
+# (flow/scripts/eco_route.tcl), on free rows within eco_row_reach um of the wire, and puts hold buffers beside
+# their endpoints. In run T34 the old ECO took setup on the flow's extraction from -147.4 to -268.1 ps, because
+# repair_design put its buffers over the partitions and the legalizer moved them into the channels, onto longer
+# wires. The resizer's longest wire for a buffer is 173 um on the average wire resistance, and these routes run
+# partly on M2 and M3, so a stage is at most 100 um of route. No new cell may move more than eco_max_displacement
+# um in legalization (run T40: at most 1.02 um on the routed layouts of T34 and R1).
+set eco_repair 1
 set eco_buffer_cell BUFx6f_ASAP7_75t_SL
 set eco_buffer_spacing 100
 set eco_row_reach 3.0
