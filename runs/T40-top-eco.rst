@@ -11,8 +11,8 @@ Cause
 
 In run T34 the ECO's repair_design and repair_timing placed their buffers on straight-line estimates of the
 nets. For carrier 0's IRC data these lines cross the partitions, where the top has no rows, so the legalizer moved
-the buffers into the channels, and the wires behind them grew: setup on the flow's extraction went from -147.4 to
--268.1 ps. The real routes of these nets avoid the partitions. They run along the north edge strip above the
+the buffers into the channels, and the wires behind them grew. Setup on the flow's extraction went from -147.4
+to -268.1 ps. The real routes of these nets avoid the partitions. They run along the north edge strip above the
 upper partitions (on M4 and M6 at y = 528.7 to 529.0 um, 1.5 um below the first row) and turn down the
 channels and the east strip, so rows lie beside almost all of their length.
 
@@ -37,8 +37,8 @@ flow/scripts/eco_route.tcl) works as follows:
 6. The layout is extracted again. The stage fails (FLW-614) when setup ends worse than before.
 
 The partition, whose settings give no spacing, keeps the former ECO unchanged. `make eco-checks-bad` puts one
-buffer over a partition, 10 um inside its upper edge: FLW-607 stops it where it stands, and after legalization
-(12.1 um) FLW-608 stops it.
+buffer over a partition, 10 um inside its upper edge. FLW-607 stops it where it stands, and after legalization
+(a move of 12.1 um) FLW-608 stops it.
 
 Results
 -------
