@@ -11,6 +11,7 @@ module clie_tb;
   localparam int MAX_TABLES = 1024;
   localparam int MAX_EVENTS = 8;
   localparam int MAX_ALIGNS = 4;
+  localparam int MAX_RAW_SLOTS = 16;
 
   localparam logic [31:0] CFG0_RESET = 32'h0C30_66E0;
   localparam logic [31:0] CFG1_RESET = 32'h0100_0100;
@@ -117,6 +118,8 @@ module clie_tb;
   int sweep_step = 1;
   bit keep_going = 1'b0;
   bit trace = 1'b0;
+  int edge_limit = 60000;
+  int lanes = 2;
   real period_ns = 0.8138;
   real drive_delay = 0.2;
   real sample_delay = 0.7;
@@ -217,6 +220,33 @@ module clie_tb;
   logic [31:0] align_file [1 + MAX_ALIGNS];
   string path_list [3] = '{"info.hex", "cfg.hex", "beats.hex"};
 
+  // Beat indices listed per carrier, for the tasks that reorder loaded beats. Icarus, which runs this bench on
+  // the netlists, has no unpacked arrays of queues.
+  int carrier_list [CARRIERS][MAX_BEATS];
+  int list_head [CARRIERS];
+  int list_fill [CARRIERS];
+
+  function automatic void lists_clear();
+    for (int k = 0; k < CARRIERS; k++) begin
+      list_head[k] = 0;
+      list_fill[k] = 0;
+    end
+  endfunction
+
+  function automatic void list_push(input int k, input int value);
+    carrier_list[k][list_fill[k]] = value;
+    list_fill[k] = list_fill[k] + 1;
+  endfunction
+
+  function automatic int list_size(input int k);
+    return list_fill[k] - list_head[k];
+  endfunction
+
+  function automatic int list_pop(input int k);
+    list_head[k] = list_head[k] + 1;
+    return carrier_list[k][list_head[k] - 1];
+  endfunction
+
   function automatic int prbs(input logic [2:0] field);
     return field == 3'd7 ? 6 : int'(field);
   endfunction
@@ -256,18 +286,18 @@ module clie_tb;
 
   // same beats per carrier, other interleaving
   task automatic regroup(input int base, input int length, input int group);
-    int queue [CARRIERS][$];
     logic [259:0] copy [$];
     int next;
     int k;
+    lists_clear();
     for (int i = base; i < base + length; i++) begin
-      queue[int'(beat_mem[i][258:256])].push_back(i - base);
+      list_push(int'(beat_mem[i][258:256]), i - base);
       copy.push_back(beat_mem[i]);
     end
     next = base;
     while (next < base + length) begin
       for (k = 0; k < CARRIERS; k++) begin
-        for (int n = 0; n < group && queue[k].size() > 0; n++) beat_mem[next++] = copy[queue[k].pop_front()];
+        for (int n = 0; n < group && list_size(k) > 0; n++) beat_mem[next++] = copy[list_pop(k)];
       end
     end
   endtask
@@ -292,7 +322,7 @@ module clie_tb;
     int raw_slot [CARRIERS];
     int slot_length_of [CARRIERS];
     int tables_framed [CARRIERS];
-    int slot_table [CARRIERS][$];
+    int slot_table [CARRIERS][MAX_RAW_SLOTS];
 
     dir = {case_root, "/", name};
     foreach (count[i]) count[i] = 0;
@@ -355,7 +385,6 @@ module clie_tb;
     for (k = 0; k < CARRIERS; k++) begin
       slot_open[k] = 1'b0;
       raw_slot[k] = -1;
-      slot_table[k].delete();
     end
     next_align = 0;
     for (int i = base; i < base + case_beats[c]; i++) begin
@@ -371,9 +400,10 @@ module clie_tb;
         if (length == 0) fail($sformatf("case %s has beats for carrier %0d, which frames no slot", name, k));
         slot_open[k] = 1'b1;
         raw_slot[k]++;
+        if (raw_slot[k] == MAX_RAW_SLOTS) fail($sformatf("case %s frames more than %0d slots on carrier %0d", name, MAX_RAW_SLOTS, k));
         count[k] = 0;
         slot_length_of[k] = length;
-        slot_table[k].push_back(-1);
+        slot_table[k][raw_slot[k]] = -1;
         enabled_of[k] = cfg0[0];
       end
       beat_slot[i] = raw_slot[k];
@@ -381,7 +411,10 @@ module clie_tb;
       count[k]++;
       if (count[k] == slot_length_of[k]) begin
         slot_open[k] = 1'b0;
-        if (enabled_of[k]) slot_table[k][raw_slot[k]] = tables_framed[k]++;
+        if (enabled_of[k]) begin
+          slot_table[k][raw_slot[k]] = tables_framed[k];
+          tables_framed[k]++;
+        end
       end
     end
     if (next_align != case_aligns[c]) fail($sformatf("case %s has a CARRIER_ALIGN write past its last beat", name));
@@ -398,7 +431,6 @@ module clie_tb;
   // One slot of the given setting on each carrier named, made of the first beats of case source. Its tables have
   // no reference, so their data is not checked and their reads are not required.
   task automatic make_blind_case(input int source, input logic [31:0] cfg0, input logic [7:0] carriers = '1);
-    int queue [CARRIERS][$];
     int c;
     int k;
     int next;
@@ -414,27 +446,27 @@ module clie_tb;
       case_cfg1[c][k] = case_cfg1[source][k];
       case_slots[c][k] = carriers[k];
     end
+    lists_clear();
     for (int i = case_base[source]; i < case_base[source] + case_beats[source]; i++) begin
       k = int'(beat_mem[i][258:256]);
-      if (carriers[k] && queue[k].size() < slot_beats(cfg0)) queue[k].push_back(i);
+      if (carriers[k] && list_size(k) < slot_beats(cfg0)) list_push(k, i);
     end
     for (k = 0; k < CARRIERS; k++) begin
-      if (carriers[k] && queue[k].size() != slot_beats(cfg0)) fail($sformatf("case %s has too few beats for a blind slot", case_names[source]));
+      if (carriers[k] && list_size(k) != slot_beats(cfg0)) fail($sformatf("case %s has too few beats for a blind slot", case_names[source]));
     end
     next = beats_loaded;
     do begin
       left = 1'b0;
       for (k = 0; k < CARRIERS; k++) begin
-        if (queue[k].size() == 0) continue;
+        if (list_size(k) == 0) continue;
         if (next == MAX_BEATS) begin
           fail("too many beats for one run");
           return;
         end
-        beat_mem[next] = beat_mem[queue[k][0]];
+        beat_pos[next] = slot_beats(cfg0) - list_size(k);
+        beat_mem[next] = beat_mem[list_pop(k)];
         beat_slot[next] = 0;
-        beat_pos[next] = slot_beats(cfg0) - queue[k].size();
         beat_case[next] = c;
-        void'(queue[k].pop_front());
         next++;
         left = 1'b1;
       end
@@ -448,7 +480,6 @@ module clie_tb;
   // as soon as its beats of one case run out. Every beat keeps its own case, so the stream carries no setting
   // of its own.
   task automatic make_merged_case(input int first, input int count);
-    int queue [CARRIERS][$];
     int c;
     int next;
     int index;
@@ -464,20 +495,21 @@ module clie_tb;
       case_cfg1[c][k] = case_cfg1[first + count - 1][k];
       case_slots[c][k] = 0;
     end
+    lists_clear();
     for (int m = first; m < first + count; m++) begin
-      for (int i = case_base[m]; i < case_base[m] + case_beats[m]; i++) queue[int'(beat_mem[i][258:256])].push_back(i);
+      for (int i = case_base[m]; i < case_base[m] + case_beats[m]; i++) list_push(int'(beat_mem[i][258:256]), i);
       for (int k = 0; k < CARRIERS; k++) case_slots[c][k] += case_slots[m][k];
     end
     next = beats_loaded;
     do begin
       left = 1'b0;
       for (int k = 0; k < CARRIERS; k++) begin
-        if (queue[k].size() == 0) continue;
+        if (list_size(k) == 0) continue;
         if (next == MAX_BEATS) begin
           fail("too many beats for one run");
           return;
         end
-        index = queue[k].pop_front();
+        index = list_pop(k);
         beat_mem[next] = beat_mem[index];
         beat_slot[next] = beat_slot[index];
         beat_pos[next] = beat_pos[index];
@@ -572,7 +604,7 @@ module clie_tb;
   int late_first_beat = 0;
   int burst_watch = 0;
   bit watch_table_register = 1'b0;
-  int table_register_seen [CARRIERS] = '{default: 0};
+  int table_register_seen [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
   // pins as sampled at this edge and the two before
 
@@ -594,7 +626,16 @@ module clie_tb;
   int core_on_at = -1;
   int core_off_at = -1;
   int core_releases = 0;
-  int clamped_edges [CARRIERS] = '{default: 0};
+  int clamped_edges [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  // power cycle: edges of traffic before pwr_iso, from pwr_iso to the rail falling, off, and of reset after it
+  localparam int TRAFFIC_EDGES = 300;
+  localparam int RAIL_DELAY = 24;
+  localparam int RAIL_OFF_EDGES = 16;
+  localparam int RAIL_RESET_EDGES = 40;
+  bit vdd_cli = 1'b1;
+  bit clamp_watch = 1'b0;
+  int clamp_edges = 0;
 
   // combiner
 
@@ -653,8 +694,8 @@ module clie_tb;
   int event_hit [2][LATENCY_LIMIT + 9];
 
   // groups answered against the served table where the configured count says otherwise
-  logic [63:0] served_miss [CARRIERS] = '{default: '0};
-  logic [63:0] served_data [CARRIERS] = '{default: '0};
+  logic [63:0] served_miss [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  logic [63:0] served_data [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
   // figures
   int table_latency_max = 0;
@@ -912,6 +953,22 @@ module clie_tb;
         end
       end
     end
+  endfunction
+
+  // VDD_CLI off: every output at its clamp value, the guard bus free and the register port known
+  function automatic void watch_clamps();
+    clamp_edges++;
+    if (s_irc_req_ready !== '0 || s_irc_rsp_valid !== '0 || s_irc_tbl_valid !== '0) begin
+      fail($sformatf("ready %b, valid %b, table valid %b with VDD_CLI off", s_irc_req_ready, s_irc_rsp_valid, s_irc_tbl_valid));
+    end
+    if (s_irc_rsp_data !== '0 || s_irc_rsp_status !== '0 || s_irc_rsp_slot !== '0 || s_irc_tbl_slot !== '0) begin
+      fail($sformatf("IRC data, status %h, slot %h or table slot %h is not 0 with VDD_CLI off", s_irc_rsp_status, s_irc_rsp_slot,
+                     s_irc_tbl_slot));
+    end
+    if (s_scan_out[31:0] !== '0) fail($sformatf("scan_out[31:0] is %h with VDD_CLI off", s_scan_out[31:0]));
+    if ($isunknown(s_scan_out[35:32])) fail($sformatf("scan_out[35:32] is %b with VDD_CLI off", s_scan_out[35:32]));
+    if (s_gb_ready !== 1'b1) fail($sformatf("gb_ready is %b with VDD_CLI off", s_gb_ready));
+    if ($isunknown(s_reg_ack) || $isunknown(s_reg_rdata)) fail("reg_ack or reg_rdata is unknown with VDD_CLI off");
   endfunction
 
   // guard bus
@@ -1266,6 +1323,7 @@ module clie_tb;
       watch_tables(e);
       watch_guard(e);
       watch_ports(e);
+      if (clamp_watch) watch_clamps();
     end
     drive_guard(accepted);
     drive_ports(e);
@@ -1544,7 +1602,7 @@ module clie_tb;
   // path may lag irc_tbl_slot by a few edges, so the table before is accepted just after a swap.
   bit poll_tables = 1'b0;
   int poll_next = 0;
-  int polls_old_shift [CARRIERS] = '{default: 0};
+  int polls_old_shift [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
   task automatic poll_table_register();
     logic [31:0] word;
@@ -1654,9 +1712,6 @@ module clie_tb;
 
   // tests
 
-  int edge_limit = 60000;
-  int lanes = 2;
-
   initial begin : watchdog
     forever begin
       @(core_step);
@@ -1740,24 +1795,13 @@ module clie_tb;
     program_case(c);
   endtask
 
-  task automatic test_workload();
-    logic [31:0] word;
-    int rate;
-    int t_first;
-    int t_last;
-    int start_edge;
-    int end_edge;
-    realtime period_measured;
+  // The rate is taken while all eight carriers are in rotation, from the first beat of the last carrier to join
+  // to the last beat of the first to leave. Their slot phases differ, so every slot boundary falls inside.
+  task automatic workload_window();
     int first_beat [CARRIERS];
     int last_beat [CARRIERS];
     int boundary [CARRIERS];
     int k;
-
-    load_case(case_or("workload"));
-    edge_limit = 30000;
-
-    // The rate is taken while all eight carriers are in rotation, from the first beat of the last carrier to join
-    // to the last beat of the first to leave. Their slot phases differ, so every slot boundary falls inside.
     foreach (first_beat[i]) begin
       first_beat[i] = -1;
       boundary[i] = -1;
@@ -1779,12 +1823,17 @@ module clie_tb;
         fail($sformatf("bench: the rate window misses the slot boundary of carrier %0d", k));
       end
     end
+  endtask
 
-    // the combiner holds every request valid from reset on
-    req_mode = REQ_STREAM;
-    start_tables(0);
-    start_stream(0, -1, 1);
-
+  // the workload's stream from its first beat on, its tables and reads, and its figures
+  task automatic workload_figures();
+    logic [31:0] word;
+    int rate;
+    int t_first;
+    int t_last;
+    int start_edge;
+    int end_edge;
+    realtime period_measured;
     wait_first_tables();
     for (int k = 0; k < CARRIERS; k++) begin
       reg_read_word(ADDR_TABLE + 8'(k), word);
@@ -1823,6 +1872,74 @@ module clie_tb;
     $display("FIGURE peak_end_ns %0d", $rtoi(edge_one_time + (end_edge - 1) * period_measured));
     if (rate < 800) fail($sformatf("the guard bus takes %0d beats per 1,000 cycles", rate));
     if (end_edge <= start_edge) fail("the refreshes of the second slot do not overlap");
+  endtask
+
+  task automatic test_workload();
+    load_case(case_or("workload"));
+    edge_limit = 30000;
+    workload_window();
+
+    // the combiner holds every request valid from reset on
+    req_mode = REQ_STREAM;
+    start_tables(0);
+    start_stream(0, -1, 1);
+    workload_figures();
+  endtask
+
+  // Traffic, then VDD_CLI off and on under isolation and partition reset, then the whole workload with the
+  // configuration written before. The bench only sequences vdd_cli; a gate-level run models the rail from it.
+  task automatic test_power_cycle();
+    int down;
+    int up;
+    load_case(case_or("workload"));
+    edge_limit = 20000;
+    workload_window();
+    req_mode = REQ_STREAM;
+    start_tables(0);
+    start_stream(0, -1, 1);
+    wait_edges(TRAFFIC_EDGES);
+
+    // power-down
+    down = edge_count + 2;
+    for (int k = 0; k < CARRIERS; k++) begin
+      iso_on_at[k] = down;
+      rst_on_at[k] = down + 2;
+    end
+    while (edge_count < down + RAIL_DELAY) @(core_step);
+    vdd_cli = 1'b0;
+    clamp_watch = 1'b1;
+    $display("POWER VDD_CLI off at edge %0d, %0d edges after pwr_iso, %0d beats accepted", edge_count, edge_count - down,
+             beats_accepted);
+
+    // off, with beats and requests still offered
+    wait_edges(8);
+    reg_expect(ADDR_STATUS, 32'h00FF_FF00, '1, "STATUS with VDD_CLI off");
+    stream_hold = 1'b1;
+    wait_edges(RAIL_OFF_EDGES);
+
+    // power-up: reset and isolation held, then released together
+    vdd_cli = 1'b1;
+    up = edge_count;
+    $display("POWER VDD_CLI on at edge %0d after %0d edges off, %0d beats accepted", up, up - (down + RAIL_DELAY),
+             beats_accepted);
+    for (int k = 0; k < CARRIERS; k++) begin
+      rst_off_at[k] = up + RAIL_RESET_EDGES;
+      iso_off_at[k] = up + RAIL_RESET_EDGES;
+    end
+    while (edge_count < up + RAIL_RESET_EDGES - 1) @(core_step);
+    clamp_watch = 1'b0;
+    $display("POWER pwr_rst_n and pwr_iso released at edge %0d, top outputs at their clamp values on %0d edges",
+             edge_count + 1, clamp_edges);
+    if (clamp_edges < up - (down + RAIL_DELAY) + RAIL_RESET_EDGES - 1) fail("the clamp values were not checked on every edge");
+
+    // the beat counts were kept, so every carrier is aligned before the workload starts again
+    while (gb_valid) @(core_step);
+    wait_edges(SETTLE_EDGES);
+    align_carriers(8'hFF);
+    round_first_edge = -1;
+    round_last_edge = -1;
+    start_stream(0, -1, 1);
+    workload_figures();
   endtask
 
   // runs of four beats, then turned carriers with limited fields, then weak samples at shift 0 and a shift change
@@ -2466,20 +2583,19 @@ module clie_tb;
     keep_going = $test$plusargs("keep_going");
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    case (test_name)
-      "workload": test_workload();
-      "r2_fullscale": test_fullscale();
-      "r13_r14_edges": test_edges();
-      "registers": test_registers();
-      "r9_swap": test_swap();
-      "r3_partition": test_partition();
-      "r4_reset": test_burst_events(EVENT_RESET);
-      "r4_iso": test_burst_events(EVENT_ISO);
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "resets": test_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "workload") test_workload();
+    else if (test_name == "r2_fullscale") test_fullscale();
+    else if (test_name == "r13_r14_edges") test_edges();
+    else if (test_name == "registers") test_registers();
+    else if (test_name == "r9_swap") test_swap();
+    else if (test_name == "r3_partition") test_partition();
+    else if (test_name == "r4_reset") test_burst_events(EVENT_RESET);
+    else if (test_name == "r4_iso") test_burst_events(EVENT_ISO);
+    else if (test_name == "core_reset") test_core_reset();
+    else if (test_name == "reg_reset") test_reg_reset();
+    else if (test_name == "resets") test_resets();
+    else if (test_name == "power_cycle") test_power_cycle();
+    else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
 
