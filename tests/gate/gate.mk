@@ -10,8 +10,10 @@ GATE_PART_CHAINS ?= $(GATE_FLOW)/clie_part/chains.rpt
 GATE_TOP_CHAINS ?= $(GATE_FLOW)/clie_top/chains.rpt
 GATE_PART_TIMEOUT ?= 1200
 GATE_TOP_TIMEOUT ?= 5400
+GATE_CYCLE_TIMEOUT ?= 14400
 
 .PHONY: scan-shift-part scan-shift-top scan-shift-part-bad power-up-part power-up-top power-up-bad
+.PHONY: power-cycle-top power-cycle-bad-clamp power-cycle-bad-output
 
 # scan shift, test_mode and scan_en high, at 100 MHz
 scan-shift-part:
@@ -53,3 +55,32 @@ power-up-bad:
 	cat $(GATE_BUILD)/power_bad.log
 	grep -q '^BAD [1-9][0-9]* outputs first unknown after the clamp opened' $(GATE_BUILD)/power_bad.log
 	grep -q '^FAIL  power-up clie_top: [0-9]* edges checked, [1-9][0-9]* unknown' $(GATE_BUILD)/power_bad.log
+
+# VDD_CLI off and on under traffic, then the bench's workload, on the top with its eight partitions
+power-cycle-top:
+	$(GATE_PYTHON) $(GATE_DIR)/power_cycle.py --netlist $(GATE_TOP_NETLIST) --part-netlist $(GATE_PART_NETLIST) \
+	  --out $(GATE_BUILD)/cycle_top --timeout $(GATE_CYCLE_TIMEOUT)
+
+# the power cycle must reject a clamp that opens while the rail is off
+power-cycle-bad-clamp:
+	mkdir -p $(GATE_BUILD)
+	! $(GATE_PYTHON) $(GATE_DIR)/power_cycle.py --netlist $(GATE_TOP_NETLIST) --part-netlist $(GATE_PART_NETLIST) \
+	  --out $(GATE_BUILD)/cycle_bad_clamp --timeout $(GATE_CYCLE_TIMEOUT) --open-clamp --keep-going \
+	  > $(GATE_BUILD)/cycle_bad_clamp.log
+	cat $(GATE_BUILD)/cycle_bad_clamp.log
+	grep -q '^BAD pwr_iso\[5\] released at the pin' $(GATE_BUILD)/cycle_bad_clamp.log
+	grep -q '^BENCH FAIL .* with VDD_CLI off' $(GATE_BUILD)/cycle_bad_clamp.log
+	grep -q '^FAIL  power cycle clie_top: ' $(GATE_BUILD)/cycle_bad_clamp.log
+
+# and a partition netlist whose rd_rsp_data[37] is held at 0, which only the workload's table reads can see
+power-cycle-bad-output:
+	mkdir -p $(GATE_BUILD)/cycle_bad_output
+	$(GATE_PYTHON) $(GATE_DIR)/break_output.py $(GATE_PART_NETLIST) $(GATE_BUILD)/cycle_bad_output/clie_part_broken.v \
+	  --port rd_rsp_data --bit 37
+	! $(GATE_PYTHON) $(GATE_DIR)/power_cycle.py --netlist $(GATE_TOP_NETLIST) \
+	  --part-netlist $(GATE_BUILD)/cycle_bad_output/clie_part_broken.v --out $(GATE_BUILD)/cycle_bad_output \
+	  --timeout $(GATE_CYCLE_TIMEOUT) > $(GATE_BUILD)/cycle_bad_output.log
+	cat $(GATE_BUILD)/cycle_bad_output.log
+	grep -q '^POWER pwr_rst_n and pwr_iso released' $(GATE_BUILD)/cycle_bad_output.log
+	grep -q '^FAIL  power cycle clie_top: .*port [0-7] case workload slot [0-9]* group [0-9]* quad [0-9]*: read ' \
+	  $(GATE_BUILD)/cycle_bad_output.log
