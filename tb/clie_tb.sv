@@ -339,7 +339,9 @@ module clie_tb;
     base = beats_loaded;
     if (info_file[0] == 0 || base + int'(info_file[0]) > MAX_BEATS) fail($sformatf("case %s holds %0d beats", name, info_file[0]));
     $readmemh({dir, "/beats.hex"}, beat_mem, base, base + int'(info_file[0]) - 1);
-    case_names[c] = rotation == 0 ? name : $sformatf("%s+%0d", name, rotation);
+    // Icarus loses a string variable chosen by ?:
+    if (rotation == 0) case_names[c] = name;
+    else case_names[c] = $sformatf("%s+%0d", name, rotation);
     case_blind[c] = 1'b0;
     case_base[c] = base;
     case_beats[c] = int'(info_file[0]);

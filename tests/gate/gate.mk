@@ -72,15 +72,15 @@ power-cycle-bad-clamp:
 	grep -q '^BENCH FAIL .* with VDD_CLI off' $(GATE_BUILD)/cycle_bad_clamp.log
 	grep -q '^FAIL  power cycle clie_top: ' $(GATE_BUILD)/cycle_bad_clamp.log
 
-# and a partition netlist whose rd_rsp_data[37] is held at 0, which only the workload's table reads can see
+# and a partition netlist whose sts_slot[0] is held at 0, which shows only when the first table after the
+# power-up completes
 power-cycle-bad-output:
 	mkdir -p $(GATE_BUILD)/cycle_bad_output
 	$(GATE_PYTHON) $(GATE_DIR)/break_output.py $(GATE_PART_NETLIST) $(GATE_BUILD)/cycle_bad_output/clie_part_broken.v \
-	  --port rd_rsp_data --bit 37
+	  --port sts_slot --bit 0
 	! $(GATE_PYTHON) $(GATE_DIR)/power_cycle.py --netlist $(GATE_TOP_NETLIST) \
 	  --part-netlist $(GATE_BUILD)/cycle_bad_output/clie_part_broken.v --out $(GATE_BUILD)/cycle_bad_output \
 	  --timeout $(GATE_CYCLE_TIMEOUT) > $(GATE_BUILD)/cycle_bad_output.log
 	cat $(GATE_BUILD)/cycle_bad_output.log
 	grep -q '^POWER pwr_rst_n and pwr_iso released' $(GATE_BUILD)/cycle_bad_output.log
-	grep -q '^FAIL  power cycle clie_top: .*port [0-7] case workload slot [0-9]* group [0-9]* quad [0-9]*: read ' \
-	  $(GATE_BUILD)/cycle_bad_output.log
+	grep -q '^BENCH FAIL carrier [0-7] shows slot count 0, expected 1 ' $(GATE_BUILD)/cycle_bad_output.log
