@@ -117,7 +117,9 @@ testbench; the other entries are flow or sign-off runs.
        and across the spine cannot be timed in one cycle. Integration rules instead: pwr_iso[k] at least two
        cycles before the rail falls, and rst_core_n low with clk_core running before any partition is powered.
      - the power cycle of ``make power-up-top``, and its failure on a clamp opened while the rail is off
-       (``make power-up-bad``), both on the final netlists of run T34
+       (``make power-up-bad``), both on the final netlists of run T34, and the clamp values of ``make
+       power-cycle-top`` with all eight partitions off under traffic, on the final netlists of run R1 (see the
+       integration notes, section Power-cycle simulation)
    * - R16
      - The unit estimates summed to 26,500 cells, not 27,000.
      - minor

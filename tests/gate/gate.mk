@@ -10,7 +10,7 @@ GATE_PART_CHAINS ?= $(GATE_FLOW)/clie_part/chains.rpt
 GATE_TOP_CHAINS ?= $(GATE_FLOW)/clie_top/chains.rpt
 GATE_PART_TIMEOUT ?= 1200
 GATE_TOP_TIMEOUT ?= 5400
-GATE_CYCLE_TIMEOUT ?= 14400
+GATE_CYCLE_TIMEOUT ?= 9000
 
 .PHONY: scan-shift-part scan-shift-top scan-shift-part-bad power-up-part power-up-top power-up-bad
 .PHONY: power-cycle-top power-cycle-bad-clamp power-cycle-bad-output

@@ -203,7 +203,7 @@ def main():
     parser.add_argument("--open-clamp", action="store_true",
                         help=f"drop pwr_iso[{OPEN_CLAMP}] at the top's pin while the rail is off")
     parser.add_argument("--keep-going", action="store_true", help="let the bench go on after a failure, up to 20")
-    parser.add_argument("--timeout", type=int, default=14400)
+    parser.add_argument("--timeout", type=int, default=9000)
     args = parser.parse_args()
     args.out = os.path.abspath(args.out)
 
