@@ -144,7 +144,8 @@ the failure is not caused by the power cycle:
      - 98,632 of 98,632 (12,329 in each partition)
    * - workload after the release
      - fails at the first read, edge 6,924: port 0, group 0, quad 0 returns X in pair 0 (bits 31 to 0), the
-       other three pairs as the reference model's table
+       other three pairs as the reference model's table. With --keep-going every group read from that table
+       (0 to 18 before the bench's limit of 20 failures) has X in pair 0 of quad 0 and nothing else wrong
    * - the same netlists and rail model in ``+test=workload``, four states, no power cycle
      - fails in the same way at its first read (edge 6,322)
    * - run time
