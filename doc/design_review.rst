@@ -138,7 +138,9 @@ targets, sign-off checks and run records.
        cycles before the rail falls, and rst_core_n low with clk_core running before any partition is powered.
      - the power cycle of ``make power-up-top`` (pwr_iso two cycles before the rail falls, 32 cycles of
        pwr_rst_n after it returns, rst_core_n held for the first 40 cycles of clk_core), and its failure on a
-       clamp opened while the rail is off (``make power-up-bad``, 96 unknown), both on the final netlists of run R1
+       clamp opened while the rail is off (``make power-up-bad``, 96 unknown), both on the final netlists of run R1,
+       and the clamp values of ``make power-cycle-top`` with all eight partitions off under traffic, on the final
+       netlists of run R1 (see the integration notes, section Power-cycle simulation)
    * - R16
      - The unit estimates summed to 26,500 cells, not 27,000.
      - minor
