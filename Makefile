@@ -27,6 +27,51 @@ function:
 	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$$level.function || exit 1; \
 	done
 
+# the top-level testbench on RTL, built apart from sign-off for its bad cases
+BENCH_DIR := build/bench
+BENCH_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/clie_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH := $(BENCH_DIR)/obj/clie_tb
+BENCH_JOBS ?= 4
+BENCH_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/icg_asap7.v
+
+.PHONY: bench bench-bad
+
+$(BENCH): $(BENCH_SOURCES) $(BENCH_MODELS) designs/clie_top.json
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module clie_tb -Irtl/part --Mdir $(BENCH_DIR)/obj -o clie_tb -j $(BENCH_JOBS) \
+	  --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH)
+
+# each bad case must fail the bench with its own check's message: case, run plusargs, message (~ for a space)
+BENCH_BAD := \
+  no_table:+test=workload:completes~a~slot~for~which~case~workload~has~no~table \
+  align_count:+test=core_reset~+seed=1~+sweep_step=40:3~of~2~CARRIER_ALIGN~writes~made \
+  first_slot:+test=core_reset~+seed=1~+sweep_step=40:carrier~0~is~not~in~its~first~slot \
+  peak_window:+test=workload:peak~window~.*~refreshes~only~at
+
+bench-bad: $(BENCH)
+	@for entry in $(BENCH_BAD); do \
+	  bad=$${entry%%:*}; rest=$${entry#*:}; args=$${rest%%:*}; message=$${rest#*:}; \
+	  log=$(BENCH_DIR)/bad_$$bad.log; \
+	  if timeout 300 $(BENCH) $${args//\~/ } +bad=$$bad +period_ns=0.8138 > $$log 2>&1; then \
+	    echo "FAIL  $$bad: the bench passed"; exit 1; fi; \
+	  first=$$(grep -m1 '^BENCH FAIL' $$log); \
+	  if ! echo "$$first" | grep -q -- "$${message//\~/ }"; then \
+	    echo "FAIL  $$bad: $${first:-no BENCH FAIL line}"; exit 1; fi; \
+	  echo "PASS  $$bad: $$first"; \
+	done
+
+# isolations alone that end just before a slot boundary; a known miss, listed in signoff/pending
+.PHONY: bench-iso-release
+bench-iso-release: $(BENCH)
+	timeout 300 $(BENCH) +test=iso_release +period_ns=0.8138 > $(BENCH_DIR)/iso_release.log 2>&1 \
+	  || { grep -m1 '^BENCH FAIL' $(BENCH_DIR)/iso_release.log; exit 1; }
+	tail -n 1 $(BENCH_DIR)/iso_release.log
+
 include flow/flow.mk
 include tests/gate/gate.mk
 

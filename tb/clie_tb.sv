@@ -116,6 +116,7 @@ module clie_tb;
   int seed = 1;
   int sweep_step = 1;
   bit keep_going = 1'b0;
+  string bad_case = "";
   bit trace = 1'b0;
   real period_ns = 0.8138;
   real drive_delay = 0.2;
@@ -539,6 +540,7 @@ module clie_tb;
   int pend_case [CARRIERS][8];
   int pend_slot [CARRIERS][8];
   int pend_edge [CARRIERS][8];
+  bit pend_optional [CARRIERS][8];
   int pend_head [CARRIERS];
   int pend_count [CARRIERS];
 
@@ -665,6 +667,11 @@ module clie_tb;
   realtime edge_one_time = 0.0;
   realtime edge_thousand_time = 0.0;
 
+  // per edge of the run: its time, and the ports with a request held and a burst in flight
+  localparam int RECORD_EDGES = 32768;
+  realtime edge_time [RECORD_EDGES];
+  logic [7:0] ports_reading [RECORD_EDGES];
+
   initial begin
     for (int k = 0; k < CARRIERS; k++) begin
       cfg0_now[k] = CFG0_RESET;
@@ -753,6 +760,13 @@ module clie_tb;
     if (slot != (tables_seen[k] + 1) % 16) begin
       fail($sformatf("carrier %0d shows slot count %0d, expected %0d", k, slot, (tables_seen[k] + 1) % 16));
     end
+    // a table can show no sooner than a refresh after its slot ended, which tells an optional slot's table from
+    // the next one's
+    while (pend_count[k] > 1 && pend_optional[k][pend_head[k]] &&
+           e - pend_edge[k][(pend_head[k] + 1) % 8] >= refresh_cycles(group_count(case_cfg0[pend_case[k][(pend_head[k] + 1) % 8]][k]))) begin
+      pend_head[k] = (pend_head[k] + 1) % 8;
+      pend_count[k]--;
+    end
     if (pend_count[k] == 0) begin
       fail($sformatf("carrier %0d shows a table (slot count %0d) with no complete slot behind it", k, slot));
       return;
@@ -839,11 +853,12 @@ module clie_tb;
     if (pos[k] == slot_length[k]) begin
       if (tracked[k] && slot_index[k] < 0) begin
         fail($sformatf("bench: carrier %0d completes a slot for which case %s has no table", k, case_names[slot_case[k]]));
-      end else if (tracked[k]) begin
+      end else if (tracked[k] || (iso_first_edge[k] && slot_index[k] >= 0)) begin
         if (pend_count[k] == 8) fail($sformatf("carrier %0d has eight slots waiting for their tables", k));
         pend_case[k][(pend_head[k] + pend_count[k]) % 8] = slot_case[k];
         pend_slot[k][(pend_head[k] + pend_count[k]) % 8] = slot_index[k];
         pend_edge[k][(pend_head[k] + pend_count[k]) % 8] = e;
+        pend_optional[k][(pend_head[k] + pend_count[k]) % 8] = !tracked[k];
         pend_count[k]++;
       end
       pos[k] = 0;
@@ -852,6 +867,8 @@ module clie_tb;
   endfunction
 
   // pins: resets, isolation and what they clear
+
+  bit iso_first_edge [CARRIERS] = '{default: 0};
 
   function automatic void watch_pins(input int e);
     for (int k = 0; k < CARRIERS; k++) begin
@@ -866,6 +883,9 @@ module clie_tb;
           fail($sformatf("bench: a reset or isolation of carrier %0d ends %0d edges after a slot start", k, e - last_first[k]));
         end
       end
+      // a beat accepted at the first edge of an isolation alone may still reach the partition, so a slot that
+      // it ends may give its table
+      iso_first_edge[k] = tracked[k] && s_core && s_rst[k] && s_iso[k] && !p_iso[k];
       if (!s_core || !s_rst[k] || s_iso[k]) begin
         tracked[k] = 1'b0;
         quiet_until[k] = e + 4;
@@ -897,6 +917,10 @@ module clie_tb;
     logic [3:0] slot;
     for (int k = 0; k < CARRIERS; k++) begin
       slot = s_irc_tbl_slot[4 * k +: 4];
+      if (pend_count[k] > 0 && pend_optional[k][pend_head[k]] && e - pend_edge[k][pend_head[k]] > TABLE_TIMEOUT) begin
+        pend_head[k] = (pend_head[k] + 1) % 8;
+        pend_count[k]--;
+      end
       if (pend_count[k] > 0 && e - pend_edge[k][pend_head[k]] > TABLE_TIMEOUT) begin
         fail($sformatf("carrier %0d shows no table %0d edges after a complete slot", k, TABLE_TIMEOUT));
         pend_count[k] = 0;
@@ -944,6 +968,7 @@ module clie_tb;
       if (presented_index == round_end_index && round_last_edge < 0) round_last_edge = e;
       if (s_core) track_beat(k, presented_index, e);
     end
+    foreach (iso_first_edge[j]) iso_first_edge[j] = 1'b0;
   endfunction
 
   // read ports
@@ -1256,6 +1281,7 @@ module clie_tb;
     e = edge_count;
     if (e == 1) edge_one_time = $realtime;
     if (e == 1001) edge_thousand_time = $realtime;
+    if (e < RECORD_EDGES) edge_time[e] = $realtime;
     s_core = rst_core_n;
     s_iso = pwr_iso;
     s_rst = pwr_rst_n;
@@ -1266,6 +1292,7 @@ module clie_tb;
       watch_tables(e);
       watch_guard(e);
       watch_ports(e);
+      if (e < RECORD_EDGES) for (int k = 0; k < CARRIERS; k++) ports_reading[e][k] = irc_req_valid[k] && b_count[k] > 0;
     end
     drive_guard(accepted);
     drive_ports(e);
@@ -1598,6 +1625,10 @@ module clie_tb;
   task automatic serve_align();
     if (!align_due) return;
     align_carriers(case_align_mask[segment_case[segment_now]][align_next]);
+    if (bad_case == "align_count" && aligns_made == 0) begin
+      align_carriers(case_align_mask[segment_case[segment_now]][align_next]);
+      aligns_made++;
+    end
     align_next++;
     aligns_made++;
     align_due = 1'b0;
@@ -1752,6 +1783,8 @@ module clie_tb;
     int last_beat [CARRIERS];
     int boundary [CARRIERS];
     int k;
+    int peak_start_ns;
+    int peak_end_ns;
 
     load_case(case_or("workload"));
     edge_limit = 30000;
@@ -1778,6 +1811,10 @@ module clie_tb;
       if (boundary[k] <= round_start_index || boundary[k] > round_end_index) begin
         fail($sformatf("bench: the rate window misses the slot boundary of carrier %0d", k));
       end
+    end
+
+    if (bad_case == "no_table") begin
+      for (int i = 0; i < case_beats[0]; i++) if (beat_mem[i][258:256] == 3'd0 && beat_slot[i] == 1) beat_slot[i] = -1;
     end
 
     // the combiner holds every request valid from reset on
@@ -1810,6 +1847,10 @@ module clie_tb;
     end
     start_edge = t_last - refresh_cycles(48) + 16;
     end_edge = t_first - 16;
+    if (bad_case == "peak_window") begin
+      start_edge += 500;
+      end_edge += 500;
+    end
     period_measured = (edge_thousand_time - edge_one_time) / 1000.0;
     $display("rate window: beats %0d to %0d at edges %0d to %0d, peak window: edges %0d to %0d", round_start_index, round_end_index,
              round_first_edge, round_last_edge, start_edge, end_edge);
@@ -1819,10 +1860,66 @@ module clie_tb;
     $display("FIGURE table_latency_cycles %0d", table_latency_max);
     $display("FIGURE refresh_cycles %0d", refresh_cycles(48));
     $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE peak_start_ns %0d", $rtoi(edge_one_time + (start_edge - 1) * period_measured));
-    $display("FIGURE peak_end_ns %0d", $rtoi(edge_one_time + (end_edge - 1) * period_measured));
+    peak_start_ns = $rtoi(edge_one_time + (start_edge - 1) * period_measured);
+    peak_end_ns = $rtoi(edge_one_time + (end_edge - 1) * period_measured);
+    $display("FIGURE peak_start_ns %0d", peak_start_ns);
+    $display("FIGURE peak_end_ns %0d", peak_end_ns);
     if (rate < 800) fail($sformatf("the guard bus takes %0d beats per 1,000 cycles", rate));
     if (end_edge <= start_edge) fail("the refreshes of the second slot do not overlap");
+    check_peak_window(peak_start_ns, peak_end_ns);
+  endtask
+
+  // The power run takes its activity from the window that the workload prints, so every edge in it must see all
+  // eight partitions refreshing their second table and every port reading. A refresh is taken to end 6 edges
+  // before its table shows (last write into the bank, then swap, status register, east capture and port
+  // register), and its length is read from TABLE[k].
+  localparam int SHOW_EDGES = 6;
+
+  task automatic check_peak_window(input int start_ns, input int end_ns);
+    logic [31:0] word;
+    int first;
+    int last;
+    int refresh_first [CARRIERS];
+    int refresh_last [CARRIERS];
+    int missing;
+    for (int k = 0; k < CARRIERS; k++) begin
+      refresh_first[k] = -1;
+      refresh_last[k] = -1;
+      reg_read_word(ADDR_TABLE + 8'(k), word);
+      for (int t = 0; t < tables_total; t++) begin
+        if (tbl_carrier[t] == k && tbl_slot[t] == 1) begin
+          refresh_last[k] = tbl_edge[t] - SHOW_EDGES;
+          refresh_first[k] = refresh_last[k] - int'(word[26:16]) + 1;
+        end
+      end
+      if (refresh_first[k] < 0) fail($sformatf("peak window: carrier %0d shows no table of its second slot", k));
+    end
+
+    first = -1;
+    last = -1;
+    for (int e = 1; e < RECORD_EDGES && e <= edge_count; e++) begin
+      if (edge_time[e] >= start_ns && edge_time[e] <= end_ns) begin
+        if (first < 0) first = e;
+        last = e;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("peak window %0d to %0d ns holds no edge", start_ns, end_ns));
+      return;
+    end
+
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (first < refresh_first[k] || last > refresh_last[k]) begin
+        fail($sformatf("peak window %0d to %0d ns (edges %0d to %0d): carrier %0d refreshes only at edges %0d to %0d",
+                       start_ns, end_ns, first, last, k, refresh_first[k], refresh_last[k]));
+      end
+      missing = 0;
+      for (int e = first; e <= last; e++) if (!ports_reading[e][k]) missing++;
+      if (missing != 0) fail($sformatf("peak window %0d to %0d ns: port %0d reads in only %0d of %0d edges", start_ns, end_ns, k,
+                                       last - first + 1 - missing, last - first + 1));
+    end
+    $display("peak window %0d to %0d ns: edges %0d to %0d, all partitions refreshing and all ports reading", start_ns, end_ns,
+             first, last);
   endtask
 
   // runs of four beats, then turned carriers with limited fields, then weak samples at shift 0 and a shift change
@@ -2183,6 +2280,75 @@ module clie_tb;
     for (int k = 0; k < CARRIERS; k++) begin
       if (tables_seen[k] == 0) fail($sformatf("carrier %0d has no table at the end", k));
     end
+
+    core_reset(edge_count + 2, 32);
+    isolate_near_boundaries(1'b0);
+  endtask
+
+  // isolations alone that end just before a slot boundary
+  task automatic test_iso_release();
+    load_case(case_or("reset"));
+    req_mode = REQ_STREAM;
+    start_tables(0);
+    isolate_near_boundaries(1'b1);
+  endtask
+
+  // Slots of one edge with six guard PRBs, longer than a refresh. The first flush of each slot then waits for the
+  // fitter of the slot before, and the MAC holds the next PRB's last beat until about 380 edges after the slot
+  // boundary, with the FIFO full. Isolations alone are placed over that hold in the second slot and around the
+  // last beat of the third, and every carrier must then give exactly the tables that its undisturbed slots
+  // frame. With back_early set, the isolations at the third slot end before the fourth slot's first beat.
+  localparam logic [31:0] HOLD_CFG0 = 32'h0C30_6031;
+
+  task automatic isolate_near_boundaries(input bit back_early);
+    int first;
+    int placed;
+    int length;
+    bit due [CARRIERS][2];
+    int slots_before [CARRIERS];
+    int start;
+    load_case("workload");
+    first = cases;
+    repeat (4) make_blind_case(first - 1, HOLD_CFG0);
+    edge_limit = edge_count + 30000;
+    program_case(first);
+    req_mode = REQ_STREAM;
+    for (int i = 0; i < 4; i++) segment_case[i] = first + i;
+    segments = 4;
+    play_segments();
+
+    // the second slot isolated 20 to 370 edges after its first beat, the third one 2 to 9 edges after its
+    // last beat but one
+    foreach (due[k, j]) due[k][j] = 1'b1;
+    foreach (slots_before[k]) slots_before[k] = slots_started[k];
+    placed = 0;
+    start = edge_count;
+    while (placed < 2 * CARRIERS) begin
+      @(core_step);
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (due[k][0] && slots_started[k] - slots_before[k] == 2 && edge_count == last_first[k] + 18 + 50 * k) begin
+          length = k % 2 == 0 ? 40 : 2;
+          iso_on_at[k] = edge_count + 2;
+          iso_off_at[k] = edge_count + 2 + length;
+          due[k][0] = 1'b0;
+          placed++;
+          if (trace) $display("edge %0d: carrier %0d isolated for %0d edges in its second slot", iso_on_at[k], k, length);
+        end
+        if (due[k][1] && slots_started[k] - slots_before[k] == 3 && pos[k] == slot_length[k] - 1) begin
+          length = back_early ? 2 : 40;
+          iso_on_at[k] = edge_count + 2 + k;
+          iso_off_at[k] = edge_count + 2 + k + length;
+          due[k][1] = 1'b0;
+          placed++;
+          if (trace) $display("edge %0d: carrier %0d isolated for %0d edges at the end of its third slot", iso_on_at[k], k, length);
+        end
+      end
+      if (edge_count - start > 20000) begin
+        fail("bench: isolations not all placed near slot boundaries");
+        break;
+      end
+    end
+    drain(30000);
   endtask
 
   task automatic test_burst_events(input int kind);
@@ -2329,7 +2495,7 @@ module clie_tb;
     foreach (started[k]) started[k] = slots_started[k];
     start_stream(c, -1, 1);
     for (int k = 0; k < CARRIERS; k++) begin
-      while (sends[k] && slots_started[k] == started[k]) @(core_step);
+      while (sends[k] && slots_started[k] == started[k] && bad_case != "first_slot") @(core_step);
     end
     for (int k = 0; k < CARRIERS; k++) begin
       if (!sends[k]) continue;
@@ -2464,6 +2630,7 @@ module clie_tb;
     void'($value$plusargs("sweep_step=%d", sweep_step));
     void'($value$plusargs("case_root=%s", case_root));
     keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("bad=%s", bad_case));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     case (test_name)
@@ -2478,6 +2645,7 @@ module clie_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "resets": test_resets();
+      "iso_release": test_iso_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
