@@ -487,13 +487,18 @@ No port accepts a transfer while the logic behind it is in reset: gb_ready is 0 
 irc_req_ready[k] is 0 during rst_core_n and pwr_rst_n[k], and reg_ack does not rise for a request until
 rst_core_n is released. The reset and isolation pins are registered at the south edge, and the ready registers
 take only the registered values, so a reset or isolation first sampled at edge n turns the ready outputs to 0
-from edge n+2 on. A transfer accepted at edge n or n+1 belongs to the reset: a guard beat is dropped, and a
-request returns nine zero beats with status 2. A transfer in the second cycle after a reset ends is accepted
+from edge n+2 on. A transfer accepted at edge n or n+1 belongs to the reset: a guard beat is dropped (for an
+isolation alone, see below), and a request returns nine zero beats with status 2. A transfer in the second cycle after a reset ends is accepted
 normally, two edges after the first sample with the reset released.
 
 Isolation alone also restores carrier k's credits to four, because credits that the partition returns behind a
 closed clamp are lost. An isolation or reset first sampled at edge x turns every beat sampled from edge x+3 on
 into a zero beat with status 2.
+
+Isolation alone does not reset the partition, and a guard beat accepted at the first edge n of the isolation can
+still reach it, because the ingress takes the registered pin. A beat accepted from edge n+1 on is discarded. A
+slot whose last beat is accepted at edge n may therefore give its table or not, and that table, if it appears,
+is the slot's own.
 
 Power sequencing
 ----------------

@@ -22,6 +22,12 @@ FUNCTION = [
      "--out build/signoff/clie_part.function", 5400),
 ]
 
+# the bench on its own build must fail with each bad case's message; it needs no flow, so it runs beside the
+# checks after the flow whatever the flow's result
+BENCH_BAD = [
+    ("bench_checks_fail_on_bad_input", "make --no-print-directory bench-bad", 900),
+]
+
 # the top's synthesis reads the placed partition's abstract, so the two run in turn
 FLOW = [
     ("place_and_stitch_clie_part_then_synth_clie_top", "make --no-print-directory -f flow/flow.mk stitch-part NUM_CORES=6 && "
@@ -82,11 +88,12 @@ def main():
     results += flow_results
 
     if all(flow_results):
-        results += run_group(AFTER_FLOW)
+        results += run_group(AFTER_FLOW + BENCH_BAD)
     else:
         for name, _, _ in AFTER_FLOW:
             print(f"FAIL  {name}  not run, the flow failed", flush=True)
             results.append(False)
+        results += run_group(BENCH_BAD)
 
     passed = sum(results)
     failed = len(results) - passed
