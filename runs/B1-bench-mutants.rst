@@ -39,10 +39,18 @@ Still surviving
 * clie_part: sram_256x64.v:35, read_q stuck at 1 in u_bank1. rdata then loads every cycle, but every consumer
   (the flush, the fitter's read pipe and the reference registers) samples bank 1 exactly two cycles after a read
   with we at 0, where the original's read_q is also 1. The mutant is taken as equivalent by this argument.
-* clie_part: cov_flush.v:123, fit_hold stuck at 0. A flush may then stage up to four words a few cycles early.
-  No data changes in any state that was found reachable: r13_r14_edges ends 24 edges earlier with the same tables.
-  Only a cycle-exact timing check could catch it, and the specification gives no such timing, so it stands as a
-  survivor without a test.
+* clie_part: cov_flush.v:123, the term fit_hold[begin_edge] stuck at 0. A PRB flush may then begin while the
+  fitter still streams that edge's bank, which is the read that fit_hold protects. The fitter's reads win every
+  bank cycle, and once the closing flush of its own slot has ended the stream reads without a gap. It could only
+  stop for a quad buffer that the lanes still hold from the table before, and a slot's first beat is held while
+  that table is unfinished, so no flush of the next slot is due then. The early flush therefore takes up to four
+  words into its queue and writes them once the stream has issued its last read, a few cycles sooner than the
+  design as written, which changes when the guard bus is held but no table. Only a cycle-exact hold on the guard
+  bus could catch it, and the specification gives none, so it stands as a survivor without a test. Run B2 checked
+  this in simulation with the mutant applied by hand to a copy of the RTL: the 23 flushes that began while
+  fit_hold was set (in r2_fullscale, r13_r14_edges, r3_partition and iso_release, up to 162 edges early in
+  r3_partition) wrote nothing until the stream had issued its last read, and every run gave the same verdict as
+  without the mutant.
 
 Neither equivalence was proved by a formal tool. Both rest on the reasoning above.
 

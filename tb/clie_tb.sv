@@ -116,6 +116,7 @@ module clie_tb;
   int seed = 1;
   int sweep_step = 1;
   bit keep_going = 1'b0;
+  // +bad=NAME spoils the stimulus or the expectation of one self-check, for make bench-bad
   string bad_case = "";
   bit trace = 1'b0;
   real period_ns = 0.8138;
