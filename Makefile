@@ -36,6 +36,7 @@ BENCH_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models
 
 .PHONY: bench bench-bad
 
+# built at -O0, because the bench's largest generated C++ file took 30 minutes to compile at -O1
 $(BENCH): $(BENCH_SOURCES) $(BENCH_MODELS) designs/clie_top.json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
