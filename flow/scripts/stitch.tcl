@@ -210,6 +210,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[info exists scan_order] && $scan_order eq "tour"} {
     set first [lindex $starts $chain]
     set ordered [list $first {*}[tour_order $port $band $first [lindex $reserved $chain]] [lindex $reserved $chain]]
+    # A lockup latch's D is a data pin, so a synchronizer's first stage may not launch into one: sign-off's
+    # crossings check then finds the stage feeding a second load (run T41: u_core_side/u_req_sync/meta into
+    # scan_lockup_1). Such a flop trades places with the one before it.
+    for {set index 1} {$index < [llength $ordered] - 1} {incr index} {
+      set here [lindex $ordered $index]
+      set next [lindex $ordered [expr {$index + 1}]]
+      if {[dict exists $tail_names [$here getName]] != [dict exists $tail_names [$next getName]] && [first_stage $here]} {
+        set before [lindex $ordered [expr {$index - 1}]]
+        set ordered [lreplace $ordered [expr {$index - 1}] $index $here $before]
+      }
+    }
     lappend chains [list $port $in_pin $out_pin $ordered]
     continue
   }
