@@ -602,6 +602,7 @@ proc pad_port_registers {clock master tolerance skipped {estimate {estimate_para
     utl::error FLW 711 "no port registers on $clock"
   }
   set block [ord::get_db_block]
+  set span [ord::microns_to_dbu 10.0]
   # the target is the mean before any pad, since the pads raise the mean and would chase it
   uplevel #0 $estimate
   set target [mean_arrival $pins]
@@ -617,18 +618,20 @@ proc pad_port_registers {clock master tolerance skipped {estimate {estimate_para
       set earliest [expr {max($earliest, $early)}]
       if {$early > $tolerance} {
         set iterm [sta::sta_to_db_pin $pin]
-        dict lappend groups [[$iterm getNet] getName] $iterm
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups [list [[$iterm getNet] getName] [expr {$x / $span}] [expr {$y / $span}]] $iterm
       }
     }
-    utl::info FLW 712 [format "%s port registers, round %d: %d pins, mean %.1f ps, target %.1f ps, earliest %.1f ps before it, %d leaf nets to pad" \
+    utl::info FLW 712 [format "%s port registers, round %d: %d pins, mean %.1f ps, target %.1f ps, earliest %.1f ps before it, %d to pad" \
       $clock $round [llength $pins] $mean $target $earliest [dict size $groups]]
     if {[dict size $groups] == 0} {
       return
     }
     uplevel #0 $open
+    # Registers of one leaf net share a pad only within a 10 um square, so that no pad drives a long wire.
     # insert_buffer keeps the estimated parasitics consistent, where odb edits here stopped the next repair
-    # with EST-0104
-    dict for {net_name iterms} $groups {
+    # with EST-0104.
+    dict for {group iterms} $groups {
       set sx 0
       set sy 0
       set loads {}
