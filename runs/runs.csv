@@ -63,3 +63,6 @@ R1,clie_part,sign-off,824a843,1,71525,,12236,62,1.9,,3.1,,0,"SIGNOFF PASS, 26 ch
 R1,clie_top,global route,824a843,1,,,,75,-104.4,-12939.2,-21.9,0,,"grid of run T37: 3,741 fewer M7 tracks than T34, routed differently"
 R1,clie_top,final,824a843,1,,,,75,-179.0,-19102.3,-35.9,,0,"detailed route 40.6 min without a marker; carrier 0's IRC data worst"
 R1,clie_top,sign-off,824a843,1,,,,75,-201.2,,-70.8,,,"SIGNOFF OPEN, 25 checks; open slack, clocks, electrical; ir passes (1.76 / 1.16 / 1.27%); see runs/R1-release.rst"
+T41,clie_top,placement,work tree of d6b6648 less its scan exemption (see runs/T41-top-closure.rst),1,28131,3806.4,7140,75,0.4,0.0,-7.7,,,"IRC ports in each half from the spine westmost first: carrier 0's placed leg 543 um (R1 710), its IRC data +175.7 ps (R1 -31.5); core reset tree; rst_core_n register held at its pin"
+T41,clie_top,clock tree,work tree of d6b6648 less its scan exemption,1,,,,75,-90.1,-4000.6,-28.7,,,"chains as tours (longest steps 230 to 346 um, straight over a partition or through a channel); pads on two leaf nets; scan_in to scan_in_stage hold buffers"
+T41,clie_top,global route,work tree of d6b6648 less its scan exemption,1,,,,75,-17.6,-112.6,-46.2,0,,"chain inputs timed in one cycle; port-register pads: earliest 25.4 to 10.0 ps before the mean; hold worst pwr_iso into u_pwr/iso_hold_reg at FF (repair may not cost setup)"
