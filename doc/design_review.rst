@@ -196,3 +196,32 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - TABLE[k] returns the served table's output shift in bits 11 to 8, switched with the table.
      - ``+test=r2_fullscale`` (the weak case, samples of about 200 of 32,768 at shift 0, and a shift change while
        TABLE[k] is read all along), and the TABLE[k] checks of every run that reads it
+   * - C1
+     - The north half of the east edge put port 0, whose partition is farthest west, at the north-east corner, so
+       carrier 0's IRC leg ran 530 um along the spine and 200 um up the strip (run R1: setup -179.0 ps, 704 ps of
+       slew).
+     - serious
+     - Each half puts the westmost carrier's port nearest the spine.
+     - run T41: carrier 0's leg 542.8 um and its IRC data +82.2 ps on the flow's extraction of the routed top
+   * - C3
+     - The flow timed the scan inputs in twelve cycles and sign-off's func mode in one, and the column walk of the
+       top's chains left a step of about 1 ns into the flop kept beside scan_out[34] (run R1: -201.2 ps).
+     - serious
+     - The flow times chain inputs in one cycle, and each chain walks its band as a short tour between a first
+       flop beside scan_in and a last flop beside scan_out.
+     - run T41: no scan path among the sign-off misses; longest chain steps 230 to 346 um. Shift-mode hold is not
+       covered (-49.3 ps in T41)
+   * - C4
+     - One register, u_pwr/core_reset_n, drove every synchronous reset of the top (run R1: setup -134.9 ps into
+       carrier 0's IRC registers, hold -35.4 ps from rst_core_n).
+     - serious
+     - A reset register in each unit, the pin register held at its pin; rst_core_n takes one more edge, as the
+       interface states.
+     - run T41 (no reset path among the sign-off misses) and the bench's reset tests at the minimum length
+       (function run of commit 15c1e59)
+   * - C6
+     - The partition's views were optimistic on rd_req: check values without derate and at no slew (run R1:
+       flat setup -104.6 ps into u_part1, hold -17.1 ps into u_part4, unseen by the top's run).
+     - serious
+     - The views give derated check tables over clock and data slew, and a 320 ps input slew limit.
+     - ``make boundary-check`` on R1's netlists, run V1 (within 2.7 ps of flat on every rd_req pin)

@@ -158,3 +158,7 @@ What is still wrong
   other gate-level checks were not run on T41.
 * The partition views of run V1 carry no input slew limit; the committed views now give 320 ps (commit
   886d2a1), which the top's repair will see from the next build on.
+
+.. image:: ../doc/img/clie_top_routed_T41.png
+
+The routed top of run T41 (cells shown), written by the flow's final stage.

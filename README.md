@@ -14,20 +14,38 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 824a843 (its RTL is that of commit 25e0322,
-unchanged since); from here an RTL change needs a reason from a report, a review or a failing test.
+The design is not signed off, and no release has been named.
 
-`make signoff` has been run from a clean checkout (run R1, `runs/R1-release.rst`): both levels rebuilt from
-synthesis to GDS, then the whole sign-off run of each level and the project's own checks. The partition's run
-ended SIGNOFF PASS (26 checks passed; its layout repeats run P6 stage for stage). The top's run ended
-SIGNOFF OPEN (25 checks passed, every miss on the pending list): slack, clocks and electrical stay open (setup -201.2 ps at SS on a scan step into
-u_core_side/settle/SI, carrier 0's IRC data -179.0 ps, the core reset -134.9 ps; hold -35.4 ps at SS and -70.8 ps
-in shift; 32 of 1,827 port registers off the mean at SS; 72 slew pins), and ir passes on the wider grid of run
-T37 (VDD 1.76%, VDD_CLI 1.16%, VSS 1.27% against 1.8%). The top's first sign-off run inside `make signoff` was killed by the kernel for want of memory
-after 22 minutes, while its DRC windows ran beside the partition's run, and was run again alone on the same build
-(run R1's record). The project's own checks passed: floorplan checks at both levels, flat timing, scan shift
-through every chain, four-state power-up, the clamp trace, and the failure of each on its bad case. Open items
-stand in `signoff/pending` with their figures.
+The RTL was frozen at commit 824a843. One change has gone in since, for a report line: the top's sign-off run of
+R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n, the one register that drove every synchronous reset of
+the top, into carrier 0's IRC registers (and hold -35.4 ps on its pin), so commit a8a1af6 drives the resets
+through one register in each unit (a reset tree). The clk_core domain therefore sees rst_core_n one edge later,
+as the interface now states, and the bench follows it.
+
+The last `make signoff` from a clean checkout is run R1 (`runs/R1-release.rst`, commit 824a843): the partition
+ended SIGNOFF PASS (26 checks), the top SIGNOFF OPEN. Since then the top has been laid out again with the changes
+of run T41 (`runs/T41-top-closure.rst`): the IRC ports of each half ordered from the spine westmost first, scan
+chains walked as short tours and timed in one cycle in the flow, the reset tree, and pads for early port
+registers. Its whole sign-off run (on R1's partition layout with run V1's views) ended SIGNOFF FAIL on
+crossings, with slack, clocks and electrical open: setup -60.4 ps at SS (R1 -201.2 ps, 655 endpoints down to
+24), carrier 0's IRC data +82.2 ps on the flow's extraction (R1 -179.0 ps), hold -51.8 ps at SS and -49.3 ps in
+shift, 20 port registers late by up to 71.9 ps, 42 slew pins up to 513 ps. The crossings miss, a synchronizer's
+first stage ahead of a scan lockup latch, is mended in the stitch since (not yet through a layout), as is the
+scan exemption of the reset tree's register, which T41's scan stage did not yet have. Flat timing, scan shift,
+power-up and the clamp trace were not run on T41 (flat timing at SS: func -60.4 / -51.8 ps, shift hold -49.3 ps).
+
+Since R1 the flow and checks have also gained: the power intent (`constraints/clie.upf`) with its check; the
+partition views' check tables derated and over pin slew, with a 320 ps input slew limit (run V1: R1's views
+were up to 111 ps optimistic on rd_req), held to flat timing by `make boundary-check`; the top grid's via
+arrays thinned (run T39: the unjudged DRC growth of R1 was one marker per grid V7 cut); a post-route ECO that
+buffers along each net's route on rows only (run T40), left off for the top because its detailed route has not
+yet completed; the chip-wide SLVT share; IR maps; the hand-off views; a four-state power cycle of the final
+netlists with the workload after power-up; and bench cases for isolation near slot boundaries. Two of those
+checks fail and stay listed in `signoff/pending`: the power cycle's workload meets an unknown from the decay
+fitter's accumulator on R1's netlists (a plain four-state workload does too), and an isolation alone that ends
+just before a slot boundary overflows the partition's FIFO (run B2, a fault of the credit restore in the frozen
+RTL). The next release build reruns the partition from its stitch stage, since scripts that it shares with the
+top changed.
 
 ![clie_top after routing](doc/img/clie_top_routed.png)
 
@@ -42,23 +60,29 @@ strip and the IRC ports in the east strip.
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
 | `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525 | P6 |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 27,830 | T25 |
-| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top) | sign-off runs of R1 |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,109 at the frozen RTL, 28,131 with the reset tree | R1, T41 |
+| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59) |
 | `clie_part` setup slack at SS, sign-off | met | +1.9 ps | sign-off run of R1 (as P6) |
 | `clie_part` hold slack, sign-off | met | +3.1 ps | sign-off run of R1 (as P6) |
 | `clie_part` static IR drop | at most 0.6% | 0.33% (2.3 mV) | sign-off run of R1 |
 | `clie_part` power in the workload's peak window | | 30.1 mW | sign-off run of R1 |
 | `clie_part` port-register skew | within 40 ps of the mean | 11 ps | sign-off run of R1 |
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.4% routed | P6 |
-| SLVT share | at most 35% | 25.3% (part, placed), 19.5% (top, placed) | P6, T18 |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | -31.5 ps (met); worst carrier 0's IRC data from beat_data into rsp_data | T34, commit 0e1ae05 |
-| `clie_top` setup and hold slack, sign-off | met | setup -201.2 ps at SS (missed; a scan step into u_core_side/settle/SI; carrier 0's IRC data -179.0 ps, the core reset into synchronous resets -134.9 ps), hold -35.4 ps at SS (rst_core_n), -28.0 ps at FF, -70.8 ps in shift at SS (missed) | sign-off run of R1 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 32 of 1,827 outside at SS (missed; the scan_in stage registers, up to 51.4 ps), none at TT and FF | sign-off run of R1 |
+| SLVT share | at most 35% of cells | 22.3% of cells, 21.8% of area (chip: eight partitions and the top, final netlists); 25.3% (part, placed), 19.5% (top, placed) | `make slvt-share` on R1's netlists; P6, T18 |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | +0.4 ps (met; R1 -31.5 ps on carrier 0's IRC data) | T41 |
+| `clie_top` setup and hold slack, sign-off | met | setup -60.4 ps at SS, 24 endpoints (missed; the clamp enable of carrier 1 through the clamps into scan_out_stage[5]; R1 -201.2 ps, 655 endpoints); hold -51.8 ps at SS, -47.6 ps at FF, -49.3 ps in shift at SS (missed; R1 -35.4, -28.0, -70.8 ps) | sign-off run of T41 (R1) |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 20 of 1,826 outside at every corner, late by up to 71.9 ps at SS (missed; a leaf 70 um from scan_out_stage[28]); R1: 32 early by up to 51.4 ps at SS | sign-off run of T41 (R1) |
 | `clie_top` static IR drop | at most 1.8% | VDD 1.76% (12.3 mV), VDD_CLI 1.16%, VSS 1.27% (met; the grid of run T37; T34 read 2.50%, 2.75%, 2.24%) | sign-off run of R1 |
 | `clie_top` power in the workload's peak window | | 294.3 mW (each partition at the 30.06 mW of its own run) | sign-off run of R1 |
 | `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS (traced to the pins) and DRC on 702 of 3,510 windows pass (605,399 markers in the 20 rules that stock blocks break too are not judged; T34 had 331,838) | R1 and its sign-off run |
 | scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (200 edges); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, run R1 |
 | flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -201.2 ps, hold -34.0 ps; SS shift hold -70.8 ps; FF func setup -17.9 ps, hold -25.5 ps; FF shift hold -34.8 ps; beyond the levels' own runs: the read request hops into u_part1 (setup -104.6 ps at SS) and u_part4 (hold -17.1 ps at FF) | `make flat-timing` in run R1, 26 minutes |
+| `clie_top` slew, sign-off | at most 320 ps | 42 pins over at SS, worst 513 ps at u_cfg/tbl_valid_q[3]/D (missed; R1 72 pins, worst 704 ps on carrier 0's IRC data) | sign-off run of T41 (R1) |
+| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) | R1 and T41 (same outlines); not judged by a whole sign-off run of the partition since the goals joined the limits |
+| partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
+| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.75 um2, 2.56% of the top's logic cell area | `make upf-check` on R1's routed top |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; an unknown from the decay fitter, as in a plain four-state workload) | `make power-cycle-top` on R1's netlists |
+| isolation alone just before a slot boundary | no beat lost | the partition's FIFO overflows and the slot gives no table (missed; the credit restore in the frozen RTL) | `make bench-iso-release`, run B2 |
 
 ## Tools
 
@@ -71,7 +95,7 @@ library.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
+| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
 | `make cases` | regenerates the test vectors in `tests/cases` from the reference model |
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
 | `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, global and detailed routing, the ECO on the routed database, GDS and its timing views |
@@ -82,6 +106,14 @@ library.
 | `make clamp-trace` | every partition output of the routed top reaches only its clamp, with its failure on a bypass (`clamp-trace-bad`) |
 | `make bump-sources`, `make bump-sources-check` | writes the top's bump feed points into its sign-off configuration from its power grid, or fails when they no longer match |
 | `make flat-timing` | both levels' final netlists with each copy's parasitics, setup and hold at SS and FF in both modes |
+| `make boundary-check`, `make boundary-check-bad` | the rd_req paths of every partition copy, flat and against the partition's views (setup at SS, hold at FF), on the final netlists of `make layout`; fails on any pin more than 5 ps apart, and its bad case on a moved slack |
+| `make upf-check`, `make upf-check-bad` | the power intent `constraints/clie.upf` against the routed top (domain members, supply pins, power states, each partition's clamp enable and polarity after the clamp trace), with the boundary-cell count; the bad case fails on a partition left out and on a wrong domain supply |
+| `make power-cycle-top`, `power-cycle-bad-clamp`, `power-cycle-bad-output` | four-state power cycle of VDD_CLI on the final netlists (Icarus): traffic, isolation, the rail off with every partition output and state unknown, every top output checked at its clamp value, power-up under isolation and reset, then the workload; bad cases with an open clamp and a partition netlist with one broken output |
+| `make slvt-share`, `make slvt-share-bad` | SLVT share of the chip's final netlists (eight partitions and the top) against the specification's 35%, by count and area, with the partition's final utilization beside the placed one; the bad case swaps buffers to SLVT |
+| `make ir-maps`, `make ir-maps-bad` | pictures of the static drop of each net of both levels from their sign-off runs (`IR_SIGNOFF`, default `build/signoff`) into `doc/img`, named after `IR_RUN`; the bad case fails on a missing, unreadable, empty or cut voltage file |
+| `make views` | the hand-off of both levels from their final databases into `build/views/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF, the written func and shift SDCs read back against the source (`handoff-sdc-bad` shows the read-back failing), and the UPF |
+| `make bench-bad`, `make bench-iso-release` | the bench's four bad cases, each of which must fail with its own check's message; isolations alone that end just before a slot boundary (fails at present, see `signoff/pending`) |
+| `make eco-checks-bad` | the top ECO's placement checks on a buffer 10 um inside a partition's edge: off the rows before legalization, moved more than 5 um by it |
 
 Each flow stage saves a database under `build/flow/LEVEL/` and is redone only when the content of its inputs
 changes. `build/` is a scratch folder (a link to a cache folder is fine) and is never committed.
