@@ -217,8 +217,9 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - serious
      - A reset register in each unit, the pin register held at its pin; rst_core_n takes one more edge, as the
        interface states.
-     - run T41 (no reset path among the sign-off misses) and the bench's reset tests at the minimum length
-       (function run of commit 15c1e59)
+     - run T41: the -134.9 ps path and the pin's hold miss are gone, but carrier 5's IRC reset register misses by
+       45.7 ps into east_valid, because the IRC unit spans the spine and the east strip (still open); the bench's
+       reset tests at the minimum length (function run of commit 15c1e59)
    * - C6
      - The partition's views were optimistic on rd_req: check values without derate and at no slew (run R1:
        flat setup -104.6 ps into u_part1, hold -17.1 ps into u_part4, unseen by the top's run).

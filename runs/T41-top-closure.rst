@@ -141,7 +141,9 @@ What is still wrong
   drives the latch's D as well as its second stage. The stitch now trades such a flop with the one before it
   (commit d499235); on T41's placement that puts u_core_side/settle there. Not yet through a layout.
 * Setup -60.4 ps at SS from u_pwr/iso_hold_reg_local[1] through the clamps into scan_out_stage[5]: the clamp
-  enable of carrier 1 beside its partition reaches the scan_out stage registers at the south edge.
+  enable of carrier 1 beside its partition reaches the scan_out stage registers at the south edge. Next,
+  -45.7 ps from carrier[5].u_irc/rst_local_n into carrier[5].u_irc/east_valid: the IRC port is one unit of the
+  reset tree but spans the spine, where its capture registers stand, and the east strip.
 * Hold: scan_lockup_3 into u_reg_side/reg_rdata[24]/SI (-51.8 ps at SS), pwr_iso[6] into u_pwr/iso_hold_reg[6]
   (-47.6 ps at FF; the power-control pin registers stand free, and repair at global route may not cost setup),
   and in shift u_core_side/ack_level into u_reg_side/u_ack_sync/meta (-49.3 ps at SS): in shift the reg tree
