@@ -130,9 +130,15 @@ tours are 230 to 346 um, each straight over a partition or through a channel; R1
 u_core_side/settle passed 22 repeaters (0.81 ns of wire). The port-register pads at global route took the earliest
 register from 25.4 to 10.0 ps before the mean.
 
-Sign-off (signoff 1.6d, whole run): crossings FAIL; slack, clocks and electrical open; every other check passes,
-among them ir, power, lvs, gatesim, bench, coverage and mutants. Flat timing at SS: func setup -60.4 ps, hold
--51.8 ps; shift hold -49.3 ps.
+Sign-off (signoff 1.6d, whole run, 56 minutes with DRC at 3,332 s): SIGNOFF FAIL, 24 checks passed; failed
+crossings, levels and record; open slack, clocks and electrical. levels fails because no run of the partition
+has judged it with run V1's views ("no run of its own has judged this GDS"), and with that the run counts no
+power in the partitions: power 52.8 mW (R1 294.3 mW) and a VDD_CLI drop of 0.00%, which therefore say nothing;
+VDD reads 1.65% and VSS 1.35%, both without the partitions' current. record fails because the run was not
+recorded and its figures differ from R1's record (setup, hold, power, cell area). DRC passes on 702 of 3,510
+windows with 606,683 markers in the unjudged stock rules (R1 605,399; T41's grid is run T37's, before run T39's
+via change). lvs, routing, ir, goals, gatesim, bench, coverage and mutants pass. Flat timing: SS func setup
+-60.4 ps, hold -51.8 ps; SS shift hold -49.3 ps; FF func setup +52.8 ps, hold -24.7 ps.
 
 What is still wrong
 -------------------

@@ -27,7 +27,8 @@ ended SIGNOFF PASS (26 checks), the top SIGNOFF OPEN. Since then the top has bee
 of run T41 (`runs/T41-top-closure.rst`): the IRC ports of each half ordered from the spine westmost first, scan
 chains walked as short tours and timed in one cycle in the flow, the reset tree, and pads for early port
 registers. Its whole sign-off run (on R1's partition layout with run V1's views) ended SIGNOFF FAIL on
-crossings, with slack, clocks and electrical open: setup -60.4 ps at SS (R1 -201.2 ps, 655 endpoints down to
+crossings and on levels (no partition run has judged V1's views, so the partitions' power was not counted
+either), with slack, clocks and electrical open: setup -60.4 ps at SS (R1 -201.2 ps, 655 endpoints down to
 24), carrier 0's IRC data +82.2 ps on the flow's extraction (R1 -179.0 ps), hold -51.8 ps at SS and -49.3 ps in
 shift, 20 port registers late by up to 71.9 ps, 42 slew pins up to 513 ps. The crossings miss, a synchronizer's
 first stage ahead of a scan lockup latch, is mended in the stitch since (not yet through a layout), as is the
