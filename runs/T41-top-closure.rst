@@ -138,7 +138,7 @@ VDD reads 1.65% and VSS 1.35%, both without the partitions' current. record fail
 recorded and its figures differ from R1's record (setup, hold, power, cell area). DRC passes on 702 of 3,510
 windows with 606,683 markers in the unjudged stock rules (R1 605,399; T41's grid is run T37's, before run T39's
 via change). lvs, routing, ir, goals, gatesim, bench, coverage and mutants pass. Flat timing: SS func setup
--60.4 ps, hold -51.8 ps; SS shift hold -49.3 ps; FF func setup +52.8 ps, hold -24.7 ps.
+-60.4 ps, hold -51.8 ps; SS shift hold -49.3 ps; FF func setup +52.8 ps, hold -24.7 ps; FF shift hold -31.6 ps.
 
 What is still wrong
 -------------------

@@ -66,3 +66,9 @@ R1,clie_top,sign-off,824a843,1,,,,75,-201.2,,-70.8,,,"SIGNOFF OPEN, 25 checks; o
 T41,clie_top,placement,work tree of d6b6648 less its scan exemption (see runs/T41-top-closure.rst),1,28131,3806.4,7140,75,0.4,0.0,-7.7,,,"IRC ports in each half from the spine westmost first: carrier 0's placed leg 543 um (R1 710), its IRC data +175.7 ps (R1 -31.5); core reset tree; rst_core_n register held at its pin"
 T41,clie_top,clock tree,work tree of d6b6648 less its scan exemption,1,,,,75,-90.1,-4000.6,-28.7,,,"chains as tours (longest steps 230 to 346 um, straight over a partition or through a channel); pads on two leaf nets; scan_in to scan_in_stage hold buffers"
 T41,clie_top,global route,work tree of d6b6648 less its scan exemption,1,,,,75,-17.6,-112.6,-46.2,0,,"chain inputs timed in one cycle; port-register pads: earliest 25.4 to 10.0 ps before the mean; hold worst pwr_iso into u_pwr/iso_hold_reg at FF (repair may not cost setup)"
+T41,clie_top,final,work tree of d6b6648 less its scan exemption,1,,,,75,-60.4,-290.0,-51.8,,0,"detailed route 36.8 min without a marker (12 threads); ECO off; flow's extraction; carrier 0's IRC data +82.2 ps (R1 -179.0)"
+T41,clie_top,sign-off,work tree of d6b6648 less its scan exemption,1,,,,75,-60.4,,-51.8,,0,"SIGNOFF FAIL (crossings, levels on run V1's views, record); open slack, clocks, electrical; 24 of 16,715 setup endpoints miss (R1 655); see runs/T41-top-closure.rst"
+V1,clie_part,views,beb510a on R1's final database,1,,,,,,,,,,"check tables derated and over pin slew; on the rd_req pins of R1's top against flat: SS setup within 2.7 ps (R1's views 111.3), FF hold within 1.0 ps; see runs/V1-partition-views.rst"
+T39,clie_top,grid,cde4c6f,1,,,,,,,,,,"M7-M8 vias at 0.156 um cut pitch (V7 cuts 1,868,244 to 556,704), M6-M7 at 0.08 um; sign-off ir on R1's layout 1.7574 / 1.1244 / 1.2616%; V7.M8.AUX.2 872 to 252 in a sign-off window (diagnostic); see runs/T39-top-drc-rules.rst"
+T40,clie_top,ECO placement side on R1's and T34's routed layouts,b1eb613,1,,,,75,,,,,,"176 and 180 new cells on rows, none over a partition, largest move 1.02 um; global-route estimate 61 and 60 pins over a limit to 0; R1's detailed route stopped on DRT-1231 in pass 3; nothing after routing measured; see runs/T40-top-eco.rst"
+B2,clie_top,function,e0e6e3a,1,,,,,,,,,,"bench bad cases fail as required (make bench-bad); peak window asserted; isolation alone just before a slot boundary overflows the partition FIFO (make bench-iso-release fails); see runs/B2-bench-checks.rst"
