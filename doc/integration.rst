@@ -429,8 +429,8 @@ Hand-off SDC
 The SDC of each mode is written by write_sdc, in a session that reads the final database, the SPEF at SS, TT and
 FF, and the source constraints with SIGNOFF_MODE set to the mode. A written SDC is handed off rather than the
 source file with its mode, because the source files are not complete without this project's tools and layout.
-They take their mode from SIGNOFF_MODE and source sign-off's helper sdc.tcl, which is not part of the hand-off.
-Their port budgets count from the register nearest the mean clock arrival, which the helper finds by measuring the
+They take their mode from SIGNOFF_MODE and source sign-off's sdc.tcl, which is not part of the hand-off.
+Their port budgets count from the register nearest the mean clock arrival, which sdc.tcl finds by measuring the
 propagated clock tree of the loaded layout. The written SDC contains the result: the mode's case analysis,
 propagated clocks, and every port budget against its reference pin (in the partition's func SDC,
 ``u_smp_fifo/g_entry[3].entry[118]$_DFF_P_/CLK``). It contains none of the flow's own exceptions, which apply
