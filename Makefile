@@ -112,13 +112,16 @@ slvt-share-bad: $(PART_DIR)/final_floorplan.rpt
 	! $(SLVT_SHARE) --part $(PART_DIR)/final_slvt_bad.v > $(PART_DIR)/slvt_share_bad.log
 	grep -q '^FAIL  chip SLVT share' $(PART_DIR)/slvt_share_bad.log
 
-# release build: both levels from a clean checkout to GDS, the whole sign-off run of each level, then the
-# project's own checks. A level that does not pass stops nothing; the summary lists every result.
+# release build: the partition from a clean checkout to its views, then the top's layout with the partition's
+# checks beside it, then the top's checks. A level that does not pass stops nothing; the summary lists every result.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff layout flat-timing
+.PHONY: signoff layout layout-part flat-timing
 
 layout:
 	$(MAKE) --no-print-directory -f flow/flow.mk gds-top views-part NUM_CORES=$(SIGNOFF_JOBS)
+
+layout-part:
+	$(MAKE) --no-print-directory -f flow/flow.mk views-part NUM_CORES=$(SIGNOFF_JOBS)
 
 flat-timing: layout
 	@mkdir -p build/flat
@@ -130,8 +133,9 @@ flat-timing: layout
 	  echo "$$corner $$mode: $$(tr '\n' ' ' < build/flat/$$corner.$$mode.rpt)"; \
 	done; done
 
-signoff: layout
-	$(PYTHON) scripts/release.py
+# the top's layout runs inside release.py, beside the partition's checks
+signoff: layout-part
+	LAYOUT_JOBS=$(SIGNOFF_JOBS) $(PYTHON) scripts/release.py
 
 # clamp trace on the routed top, and its failure when one partition output bypasses its clamp
 .PHONY: clamp-trace clamp-trace-bad

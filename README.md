@@ -101,7 +101,7 @@ library.
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
 | `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, global and detailed routing, the ECO on the routed database, GDS and its timing views |
 | `make layout` | both levels to GDS, the top on the routed partition's views |
-| `make signoff` | `make layout`, then the whole sign-off run of each level and the project's own checks (`scripts/release.py`), side by side within `RELEASE_CORES` (default: the machine's cores less one), one sign-off run at a time; `SIGNOFF_JOBS` sets the flow's threads and the top's `-j`, `SIGNOFF_PART_JOBS` (default 4) the partition's |
+| `make signoff` | the partition to its views (`make layout-part`), then `scripts/release.py`: the top's layout with the partition's whole sign-off run and its own checks beside it, then the top's whole sign-off run and the project's own checks, side by side within `RELEASE_CORES` (default: the machine's cores less one), one sign-off run at a time; `SIGNOFF_JOBS` sets the flow's threads and the top's `-j`, `SIGNOFF_PART_JOBS` (default 4) the partition's |
 | `make scan-shift-part`, `make scan-shift-top` | scan shift simulation through every chain of the final netlists, with its failure on a broken chain (`scan-shift-part-bad`) |
 | `make power-up-part`, `make power-up-top` | four-state power-up and power-cycle simulation of the final netlists (Icarus), with its failure on an open clamp (`power-up-bad`) |
 | `make clamp-trace` | every partition output of the routed top reaches only its clamp, with its failure on a bypass (`clamp-trace-bad`) |
