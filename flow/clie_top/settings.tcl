@@ -36,6 +36,8 @@ set place_repair_setup 1
 # (rtl/top/pwr_ctl.v); left free it stood among its thousands of loads, its clock leaf arrived 31 ps after the mean,
 # and the pin's hold missed (run R1: -35.4 ps at SS from rst_core_n).
 set held_ports {irc_* scan_in* scan_out* rst_core_n}
+# each clock mux's gates beside its own clock pin (flow/scripts/port_registers.tcl), pattern and pin
+set clock_mux_cells {u_core_clk_mux/* clk_core u_reg_clk_mux/* clk_reg}
 # Repair buffers that placement leaves over a partition, on the straight line between a strip and the spine, are
 # up to 70 um from a free row once the channels are blocked, beyond the detailed placer's default reach (run T26:
 # 77 cells left unplaced). The limit is in um.

@@ -9,7 +9,7 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # port registers held at their ports, and capture registers midway, where the settings name them
-if {[info exists held_ports] || [info exists capture_midway]} {
+if {[info exists held_ports] || [info exists capture_midway] || [info exists clock_mux_cells]} {
   source $::env(FLOW_DIR)/scripts/port_registers.tcl
 }
 if {[info exists held_ports]} {
@@ -17,6 +17,9 @@ if {[info exists held_ports]} {
 }
 if {[info exists capture_midway]} {
   hold_capture_registers $capture_midway
+}
+if {[info exists clock_mux_cells]} {
+  hold_clock_muxes $clock_mux_cells
 }
 
 # global placement

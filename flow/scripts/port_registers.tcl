@@ -220,3 +220,49 @@ proc centre {boxes} {
   }
   list [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]
 }
+
+# clock muxes beside the clock pins
+# Left free, the clk_reg mux's output gate went 132 um west of its inputs, toward the register port's tree, so
+# the scan_clk branch crossed that distance on the mux's small AND2 and reached the clk_reg tree 62 ps later
+# than clk_reg does, against 31 ps for the clk_core tree (run T41: shift hold -49.3 ps at SS from
+# u_core_side/ack_level into u_reg_side/u_ack_sync/meta, -20.7 ps in func). The gates of each mux are held in
+# the rows just above its own clock pin, FIRM through global placement, so that func and shift share every wire
+# after the mux.
+proc hold_clock_muxes {entries} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set row_dbu [[$row getSite] getHeight]
+  set site_dbu [[$row getSite] getWidth]
+  set first_row 4
+  set reach [ord::microns_to_dbu 4.0]
+  set row_fill {}
+  set held 0
+  foreach {pattern port} $entries {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 218 "no clock pin $port for $pattern"
+    }
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {(([$pin_box xMin] - [$core xMin]) / $site_dbu) * $site_dbu + [$core xMin]}]
+    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+      [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]]
+    if {[llength $cells] == 0} {
+      utl::error FLW 219 "no cell matches $pattern"
+    }
+    foreach inst $cells {
+      set width [[$inst getMaster] getWidth]
+      for {set candidate $first_row} {$candidate < $first_row + 20} {incr candidate} {
+        set x [expr {[dict exists $row_fill $candidate] ? max($pin_x, [dict get $row_fill $candidate]) : $pin_x}]
+        if {$x + $width <= $pin_x + $reach} {
+          break
+        }
+      }
+      dict set row_fill $candidate [expr {$x + $width + $site_dbu}]
+      $inst setLocation $x [expr {[$core yMin] + $candidate * $row_dbu}]
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  utl::info FLW 220 "$held clock mux cells held beside their clock pins"
+}
