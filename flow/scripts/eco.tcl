@@ -196,6 +196,17 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || [llength $marked] >
     }
     dict set reroute $name $net
   }
+  if {$along_routes} {
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set crowded 0
+    foreach net [crowded_nets $new_cells [expr {2 * $site}]] {
+      if {![dict exists $reroute [$net getName]]} {
+        dict set reroute [$net getName] $net
+        incr crowded
+      }
+    }
+    utl::info FLW 616 "$crowded untouched nets beside or over the new cells are routed again as well"
+  }
   set removed 0
   foreach inst [dict keys $before] {
     if {[$block findInst $inst] eq "NULL"} {
@@ -216,7 +227,8 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || [llength $marked] >
     # A pin of an untouched net can lose its access point beside a new cell, and detailed routing then stops
     # (DRT-1231). That net's wire is removed as well and routing starts again.
     for {set attempt 1} {1} {incr attempt} {
-      if {![catch {tee -variable routing [list detailed_route -output_drc $build/eco_drc.rpt -verbose 1]}]} {
+      if {![catch {tee -variable routing [list detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 \
+                                              -verbose 1]}]} {
         break
       }
       if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $routing -> pin]} {
