@@ -72,3 +72,4 @@ V1,clie_part,views,beb510a on R1's final database,1,,,,,,,,,,"check tables derat
 T39,clie_top,grid,cde4c6f,1,,,,,,,,,,"M7-M8 vias at 0.156 um cut pitch (V7 cuts 1,868,244 to 556,704), M6-M7 at 0.08 um; sign-off ir on R1's layout 1.7574 / 1.1244 / 1.2616%; V7.M8.AUX.2 872 to 252 in a sign-off window (diagnostic); see runs/T39-top-drc-rules.rst"
 T40,clie_top,ECO placement side on R1's and T34's routed layouts,b1eb613,1,,,,75,,,,,,"176 and 180 new cells on rows, none over a partition, largest move 1.02 um; global-route estimate 61 and 60 pins over a limit to 0; R1's detailed route stopped on DRT-1231 in pass 3; nothing after routing measured; see runs/T40-top-eco.rst"
 B2,clie_top,function,e0e6e3a,1,,,,,,,,,,"bench bad cases fail as required (make bench-bad); peak window asserted; isolation alone just before a slot boundary overflows the partition FIFO (make bench-iso-release fails); see runs/B2-bench-checks.rst"
+T42,clie_top,ECO detailed route on T41's routed layout,ce98d1f with eco_repair 1,1,,,,75,,,,,,"97 new cells (41 route, 56 hold buffers); 420 nets routed again, 240 of them untouched neighbours of the new cells; first pass 2,468 markers in 32 min at 4 threads (T40 on R1 5,883); both attempts ended by the out-of-memory killer in the second pass; nothing after routing measured; see runs/T42-top-eco-route.rst"

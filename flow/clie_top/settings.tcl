@@ -83,7 +83,9 @@ set eco_margin 5
 # partly on M2 and M3, so a stage is at most 100 um of route. No new cell may move more than eco_max_displacement
 # um in legalization (run T40: at most 1.02 um on the routed layouts of T34 and R1).
 # It stays off until its detailed route has completed on a routed top: on R1's layout the incremental route
-# stopped in its third pass with DRT-1231, after 72 minutes (run T40), and no figure after routing exists.
+# stopped in its third pass with DRT-1231, after 72 minutes (run T40). With the neighbours' wires removed as well,
+# the first pass on T41's layout ended with 2,468 markers against 5,883, but both attempts were ended by the
+# machine's out-of-memory killer in the second pass (run T42), so no figure after routing exists.
 set eco_repair 0
 set eco_buffer_cell BUFx6f_ASAP7_75t_SL
 set eco_buffer_spacing 100

@@ -40,7 +40,8 @@ partition views' check tables derated and over pin slew, with a 320 ps input sle
 were up to 111 ps optimistic on rd_req), held to flat timing by `make boundary-check`; the top grid's via
 arrays thinned (run T39: the unjudged DRC growth of R1 was one marker per grid V7 cut); a post-route ECO that
 buffers along each net's route on rows only (run T40), left off for the top because its detailed route has not
-yet completed; the chip-wide SLVT share; IR maps; the hand-off views; a four-state power cycle of the final
+yet completed (run T42 removes the wires beside the new cells as well, which took the first pass from 5,883
+markers to 2,468, but both of its attempts were ended by the out-of-memory killer in the second pass); the chip-wide SLVT share; IR maps; the hand-off views; a four-state power cycle of the final
 netlists with the workload after power-up; and bench cases for isolation near slot boundaries. Two of those
 checks fail and stay listed in `signoff/pending`: the power cycle's workload meets an unknown from the decay
 fitter's accumulator on R1's netlists (a plain four-state workload does too), and an isolation alone that ends
