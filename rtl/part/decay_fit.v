@@ -546,8 +546,12 @@ module decay_fit #(
 
       reg  signed [18:0] acc_s6;
 
+      // Cleared at reset only for four-state netlist simulation. Synthesis folds the first term's zero into the
+      // adder, and that logic lets an unknown sum through to bit 1 although first_pipe[4] is 1.
       always @(posedge clk) begin
-        if (valid_pipe[4]) begin
+        if (!rst_n) begin
+          acc_s6 <= 19'sd0;
+        end else if (valid_pipe[4]) begin
           acc_s6 <= (first_pipe[4] ? 19'sd0 : acc_s6) + term;
         end
       end
