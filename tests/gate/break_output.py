@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of the partition netlist in which one output bit is held at 0, its driver left on a spare net."""
+"""Write a copy of the partition netlist with one output bit held at 0 or X, its driver and readers on a spare net."""
 
 import argparse
 import re
@@ -14,6 +14,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--port", default="rd_rsp_data")
     parser.add_argument("--bit", type=int, default=37)
+    parser.add_argument("--value", choices=["0", "x"], default="0")
     args = parser.parse_args()
 
     try:
@@ -34,15 +35,17 @@ def main():
         if len(drivers) != 1:
             raise GateError(f"{len(drivers)} cell outputs drive {args.port}[{args.bit}], expected one")
         spare = f"broken_{args.port}_{args.bit}"
-        driver = drivers[0]
-        body = (body[:declaration.end()] + f" wire {spare};\n" + body[declaration.end():driver.start()]
-                + f".{driver.group(1)}({spare})" + body[driver.end():] + f" assign {args.port}[{args.bit}] = 1'b0;\n")
+
+        # a synthesized netlist also reads the port's net inside, and those readers keep the driver's value
+        body = (body[:declaration.end()] + f" wire {spare};\n"
+                + re.sub(rf"\.(\w+)\(\s*{bit}\s*\)", rf".\1({spare})", body[declaration.end():])
+                + f" assign {args.port}[{args.bit}] = 1'b{args.value};\n")
         with open(args.out, "w") as out:
             out.write(text[:header.end()] + body + text[end:])
     except (GateError, OSError) as error:
         print(f"FAIL  {error}")
         return 1
-    print(f"{args.port}[{args.bit}] held at 0 in {args.out}; its driver now feeds {spare}")
+    print(f"{args.port}[{args.bit}] held at {args.value} in {args.out}; its driver and readers are now on {spare}")
     return 0
 
 

@@ -13,7 +13,7 @@ GATE_TOP_TIMEOUT ?= 5400
 GATE_CYCLE_TIMEOUT ?= 9000
 
 .PHONY: scan-shift-part scan-shift-top scan-shift-part-bad power-up-part power-up-top power-up-bad
-.PHONY: power-cycle-top power-cycle-bad-clamp power-cycle-bad-output
+.PHONY: power-cycle-top power-cycle-bad-clamp power-cycle-bad-output four-state-part four-state-part-bad
 
 # scan shift, test_mode and scan_en high, at 100 MHz
 scan-shift-part:
@@ -84,3 +84,18 @@ power-cycle-bad-output:
 	cat $(GATE_BUILD)/cycle_bad_output.log
 	grep -q '^POWER pwr_rst_n and pwr_iso released' $(GATE_BUILD)/cycle_bad_output.log
 	grep -q '^BENCH FAIL carrier [0-7] shows slot count 0, expected 1 ' $(GATE_BUILD)/cycle_bad_output.log
+
+# the RTL workload's ports of partition 0, replayed on the partition netlist alone in four states
+four-state-part:
+	$(GATE_PYTHON) $(GATE_DIR)/four_state_part.py --netlist $(GATE_PART_NETLIST) --out $(GATE_BUILD)/four_state_part \
+	  --timeout $(GATE_PART_TIMEOUT)
+
+# the replay must reject a netlist whose sts_slot[0] is held at X, and list that bit alone
+four-state-part-bad:
+	mkdir -p $(GATE_BUILD)
+	! $(GATE_PYTHON) $(GATE_DIR)/four_state_part.py --netlist $(GATE_PART_NETLIST) --out $(GATE_BUILD)/four_state_part_bad \
+	  --timeout $(GATE_PART_TIMEOUT) --unknown-output 'sts_slot[0]' > $(GATE_BUILD)/four_state_part_bad.log
+	cat $(GATE_BUILD)/four_state_part_bad.log
+	grep -q '^OUTPUT edge [0-9]*  sts_slot\[0\]  x, RTL ' $(GATE_BUILD)/four_state_part_bad.log
+	test `grep -c '^OUTPUT ' $(GATE_BUILD)/four_state_part_bad.log` -eq `grep -c '^OUTPUT edge [0-9]*  sts_slot\[0\] ' $(GATE_BUILD)/four_state_part_bad.log`
+	grep -q '^FAIL  four-state workload clie_part: [1-9][0-9]* output bits unknown and 0 wrong' $(GATE_BUILD)/four_state_part_bad.log
