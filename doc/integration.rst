@@ -285,10 +285,15 @@ The X enters through the decay fitter. In the plain workload, partition 0's fit 
 (u_cov_interp/u_fit/g_edge[0].acc_s6) turns from known to X at edge 3,960, before the first table, and the slope
 register of entry 0 of the interpolation lanes (quad 0, pair 0) follows at edge 3,967. In partition 0 no SRAM
 word is written with X during the run, and no read of the accumulation banks up to edge 4,100 returns a word
-that holds X, so the X comes from state in the fitter's pipeline and not from the SRAMs. Sign-off's two-state
-simulation of the same netlists passes from random starts (gatesim in run R1), so X pessimism of the netlist is the
-likelier cause, but that has not been shown. The RTL passes the same power_cycle test in Icarus with the figures
-of the workload run (877 beats per 1,000 cycles, read latency 7, table latency 1,850).
+that holds X, so the X comes from state in the fitter's pipeline and not from the SRAMs. The RTL passes the same
+power_cycle test in Icarus with the figures of the workload run (877 beats per 1,000 cycles, read latency 7, table
+latency 1,850).
+
+The X is pessimism of the netlist (run X1). acc_s6 has no reset in R1's RTL, and first_pipe[4] zeroes it at the
+first term of each sum. Synthesis merges that zero into the adder, and at the stream's first sum, with the term,
+valid_pipe[4] and first_pipe[4] all known, the logic of acc_s6[1] gives X for the unknown old sum although every 0
+or 1 value of it gives 0. The X rises through the carries until the next sum begins, so only the first sum of the
+stream (quad 0, pair 0) is lost. acc_s6 is cleared at reset since commit 4a5c753, and R1's netlists predate that.
 
 The check must fail on two bad inputs, and each target passes only when it fails with the expected message.
 ``make power-cycle-bad-clamp`` drops pwr_iso[5] at the top's pin eight cycles into the off time, which opens that
@@ -301,6 +306,29 @@ read that fails on the good netlists (43 min). Both targets pass on run R1's net
 No read burst is in flight when the isolation is asserted, because the first table needs a whole slot and a
 refresh of 1,728 cycles, which the 300 cycles of traffic do not reach. Bursts cut by an isolation are checked at
 RTL by ``+test=r4_iso``. The three targets run in ``make signoff``, each with a time limit, and not in CI.
+
+``make four-state-part`` looks for unknowns of this kind in the partition alone, in about 7 minutes on one core. It
+runs the RTL workload in Icarus with partition 0's ports recorded at every falling edge of its clock, then drives
+the partition netlist (``GATE_PART_NETLIST``, the final netlist by default, flattened first when it keeps its
+hierarchy) with those inputs from a start with every flop and SRAM word unknown. It fails on any output bit that is
+unknown or differs from the RTL where the RTL is known (scan_out aside, which carries the chains in a stitched
+netlist), and on any state cell that turns unknown after it was known, from edge 45 on. ``make four-state-part-bad``
+holds sts_slot[0] at X and passes only when the check fails on that bit alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition netlist
+     - output bits unknown, wrong
+     - state cells unknown again
+   * - R1's final netlist
+     - 8,430 from edge 6,307 (read data of pair 0), 0
+     - 792, the first acc_s6[3:2] at edge 3,948
+   * - synthesized at commit 4a5c753
+     - 0, 0 on 11,593 edges
+     - 0
+
+Both targets run in ``make signoff`` too, beside the partition's own checks, and not in CI.
 
 Scan
 ----

@@ -16,11 +16,17 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 The design is not signed off, and no release has been named.
 
-The RTL was frozen at commit 824a843. One change has gone in since, for a report line: the top's sign-off run of
-R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n, the one register that drove every synchronous reset of
-the top, into carrier 0's IRC registers (and hold -35.4 ps on its pin), so commit a8a1af6 drives the resets
+The RTL was frozen at commit 824a843. Two changes have gone in since, each for a report line. The top's sign-off
+run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n, the one register that drove every synchronous reset
+of the top, into carrier 0's IRC registers (and hold -35.4 ps on its pin), so commit a8a1af6 drives the resets
 through one register in each unit (a reset tree). The clk_core domain therefore sees rst_core_n one edge later,
-as the interface now states, and the bench follows it.
+as the interface now states, and the bench follows it. `make power-cycle-top` on run R1's final netlists met an
+unknown from the decay fitter's accumulator (u_fit/g_edge[0].acc_s6 unknown at cycle 3,960). Run X1
+(`runs/X1-fitter-unknown.rst`) found four-state pessimism of the netlist, not a register that the design reads
+before setting it: at the first term of a sum the synthesized logic of acc_s6[1] gives X for an unknown
+acc_s6[1:0], although every 0 or 1 value of those bits gives 0, as the RTL does. Commit 4a5c753 therefore clears
+acc_s6 at reset. No port of the RTL sees the change (the function groups of both levels pass with the coverage
+and mutant scores of before), and the synthesized partition gains 222 cells.
 
 The last `make signoff` from a clean checkout is run R1 (`runs/R1-release.rst`, commit 824a843): the partition
 ended SIGNOFF PASS (26 checks), the top SIGNOFF OPEN. Since then the top has been laid out again with the changes
@@ -41,12 +47,14 @@ were up to 111 ps optimistic on rd_req), held to flat timing by `make boundary-c
 arrays thinned (run T39: the unjudged DRC growth of R1 was one marker per grid V7 cut); a post-route ECO that
 buffers along each net's route on rows only (run T40), left off for the top because its detailed route has not
 yet completed; the chip-wide SLVT share; IR maps; the hand-off views; a four-state power cycle of the final
-netlists with the workload after power-up; and bench cases for isolation near slot boundaries. Two of those
-checks fail and stay listed in `signoff/pending`: the power cycle's workload meets an unknown from the decay
-fitter's accumulator on R1's netlists (a plain four-state workload does too), and an isolation alone that ends
-just before a slot boundary overflows the partition's FIFO (run B2, a fault of the credit restore in the frozen
-RTL). The next release build reruns the partition from its stitch stage, since scripts that it shares with the
-top changed.
+netlists with the workload after power-up; a four-state workload of the partition netlist alone, driven with
+the port values of partition 0 in the RTL bench; and bench cases for isolation near slot boundaries. Two of those
+checks fail and stay listed in `signoff/pending`. The power cycle's workload meets the decay fitter's unknown on
+R1's netlists, which predate the accumulator's reset, and it passes on the top and partition synthesized with the
+reset (run X1).
+An isolation alone that ends just before a slot boundary overflows the partition's FIFO (run B2, a fault of the
+credit restore in the frozen RTL). The next release build reruns the partition from synthesis, since its RTL
+changed.
 
 ![clie_top after routing](doc/img/clie_top_routed.png)
 
@@ -82,7 +90,8 @@ strip and the IRC ports in the east strip.
 | die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) | R1 and T41 (same outlines); not judged by a whole sign-off run of the partition since the goals joined the limits |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
 | boundary cells (clamp gates) | | 1,280 (160 a partition), 158.75 um2, 2.56% of the top's logic cell area | `make upf-check` on R1's routed top |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; an unknown from the decay fitter, as in a plain four-state workload) | `make power-cycle-top` on R1's netlists |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; the decay fitter's unknown, as in a plain four-state workload). With the bench since the reset tree, R1's top, which predates the tree, stops at edge 35. Top and partition synthesized at commit 4a5c753: clamps hold on 184 cycles, 98,616 of 98,616 unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met at synthesis) | `make power-cycle-top` on R1's netlists; on the synthesized netlists, run X1 |
+| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | R1's final netlist: 8,430 output bits unknown from edge 6,307 (read data of pair 0), 0 wrong; synthesized at commit 4a5c753: 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met) | `make four-state-part`, run X1 |
 | isolation alone just before a slot boundary | no beat lost | the partition's FIFO overflows and the slot gives no table (missed; the credit restore in the frozen RTL) | `make bench-iso-release`, run B2 |
 
 ## Tools
@@ -110,6 +119,7 @@ library.
 | `make boundary-check`, `make boundary-check-bad` | the rd_req paths of every partition copy, flat and against the partition's views (setup at SS, hold at FF), on the final netlists of `make layout`; fails on any pin more than 5 ps apart, and its bad case on a moved slack |
 | `make upf-check`, `make upf-check-bad` | the power intent `constraints/clie.upf` against the routed top (domain members, supply pins, power states, each partition's clamp enable and polarity after the clamp trace), with the boundary-cell count; the bad case fails on a partition left out and on a wrong domain supply |
 | `make power-cycle-top`, `power-cycle-bad-clamp`, `power-cycle-bad-output` | four-state power cycle of VDD_CLI on the final netlists (Icarus): traffic, isolation, the rail off with every partition output and state unknown, every top output checked at its clamp value, power-up under isolation and reset, then the workload; bad cases with an open clamp and a partition netlist with one broken output |
+| `make four-state-part`, `four-state-part-bad` | the RTL workload in Icarus with partition 0's ports recorded at every edge, then the partition netlist alone (`GATE_PART_NETLIST`, flat or hierarchical) driven with them in four states; fails on any output bit unknown or unlike the RTL and on any state cell that turns unknown after it was known; the bad case holds sts_slot[0] at X |
 | `make slvt-share`, `make slvt-share-bad` | SLVT share of the chip's final netlists (eight partitions and the top) against the specification's 35%, by count and area, with the partition's final utilization beside the placed one; the bad case swaps buffers to SLVT |
 | `make ir-maps`, `make ir-maps-bad` | pictures of the static drop of each net of both levels from their sign-off runs (`IR_SIGNOFF`, default `build/signoff`) into `doc/img`, named after `IR_RUN`; the bad case fails on a missing, unreadable, empty or cut voltage file |
 | `make views` | the hand-off of both levels from their final databases into `build/views/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF, the written func and shift SDCs read back against the source (`handoff-sdc-bad` shows the read-back failing), and the UPF |
