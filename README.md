@@ -68,9 +68,9 @@ strip and the IRC ports in the east strip.
 | refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b16b4b5 |
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525 | P6 |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525; 71,747 with the accumulator's reset | P6; X1 |
 | `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,109 at the frozen RTL, 28,131 with the reset tree | R1, T41 |
-| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59) |
+| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree); with the accumulator's reset 99.42% and 98.27% (part), 99.58% and 98.68% (top) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59); function runs of X1 |
 | `clie_part` setup slack at SS, sign-off | met | +1.9 ps | sign-off run of R1 (as P6) |
 | `clie_part` hold slack, sign-off | met | +3.1 ps | sign-off run of R1 (as P6) |
 | `clie_part` static IR drop | at most 0.6% | 0.33% (2.3 mV) | sign-off run of R1 |
