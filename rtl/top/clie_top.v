@@ -60,6 +60,7 @@ module clie_top (
   wire [7:0] isolated;
   wire [7:0] in_reset;
   wire [7:0] carrier_hold;
+  wire [7:0] carrier_reset;
   wire [7:0] carrier_up;
 
   pwr_ctl u_pwr (
@@ -73,6 +74,7 @@ module clie_top (
     .isolated(isolated),
     .in_reset(in_reset),
     .carrier_hold(carrier_hold),
+    .carrier_reset(carrier_reset),
     .carrier_up(carrier_up)
   );
 
@@ -176,6 +178,7 @@ module clie_top (
     .gb_data(gb_data),
     .gb_tag(gb_tag),
     .carrier_hold(carrier_hold),
+    .carrier_reset(carrier_reset),
     .cfg_usable(cfg_usable),
     .cfg_framed(cfg_framed),
     .cfg_symbols(cfg_symbols),

@@ -6,6 +6,7 @@ module guard_ingress (
   input  wire [255:0] gb_data,
   input  wire [2:0]   gb_tag,
   input  wire [7:0]   carrier_hold,
+  input  wire [7:0]   carrier_reset,
   input  wire [7:0]   cfg_usable,
   input  wire [7:0]   cfg_framed,
   input  wire [31:0]  cfg_symbols,
@@ -240,20 +241,39 @@ module guard_ingress (
         end
       end
 
-      // the count is restored to four while the carrier is held, isolation included, because credits returned
-      // behind a closed clamp are lost
+      // A reset empties the partition's FIFO, so the count is restored to four. An isolation alone leaves the
+      // beats in the FIFO and the count keeps them, but a credit that the partition returns behind the closed
+      // clamp is lost. A count left below four by an isolation is therefore restored once no beat has been sent
+      // for 4,096 edges, longer than the partition can hold a beat in its FIFO.
+      reg        uncertain;
+      reg [11:0] quiet;
+      wire       restore = uncertain & (&quiet) & ~send[k];
+
       always @(posedge clk) begin
-        if (!rst_local_n || carrier_hold[k]) begin
+        if (!rst_local_n || carrier_reset[k]) begin
           credit <= 3'd4;
           credit_ok <= 1'b1;
         end else if (send[k]) begin
           credit <= credit - {2'd0, ~returned};
           credit_ok <= returned | credit[2] | credit[1];
+        end else if (restore) begin
+          credit <= 3'd4;
+          credit_ok <= 1'b1;
         end else begin
           if (returned && credit != 3'd4) begin
             credit <= credit + 3'd1;
           end
           credit_ok <= credit_ok | returned;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_local_n || carrier_reset[k]) begin
+          uncertain <= 1'b0;
+          quiet <= 12'd0;
+        end else begin
+          uncertain <= (uncertain | carrier_hold[k]) & (credit != 3'd4) & ~restore;
+          quiet <= (send[k] || !uncertain) ? 12'd0 : quiet + {11'd0, ~&quiet};
         end
       end
 

@@ -9,6 +9,7 @@ module pwr_ctl (
   output wire [7:0] isolated,
   output wire [7:0] in_reset,
   output reg  [7:0] carrier_hold,
+  output reg  [7:0] carrier_reset,
   output wire [7:0] carrier_up
 );
 
@@ -17,6 +18,9 @@ module pwr_ctl (
   reg [7:0] down_1;
   reg [7:0] down_2;
   reg [7:0] down_3;
+  reg [7:0] reset_1;
+  reg [7:0] reset_2;
+  reg [7:0] reset_3;
 
   // pin registers
   // each of rst_core_n, pwr_iso and pwr_rst_n drives exactly one flop here, and every other use in the top
@@ -66,7 +70,8 @@ module pwr_ctl (
   end
 
   // carrier state
-  wire [7:0] down_now = iso_hold_reg | ~part_rst_n | {8{~core_reset_local_n}};
+  wire [7:0] reset_now = ~part_rst_n | {8{~core_reset_local_n}};
+  wire [7:0] down_now = iso_hold_reg | reset_now;
 
   // the ingress hold lasts three edges past the event to cover a partition that registers its reset once more
   // and a credit pulse still on its way back
@@ -75,6 +80,14 @@ module pwr_ctl (
     down_2 <= down_1;
     down_3 <= down_2;
     carrier_hold <= down_now | down_1 | down_2 | down_3;
+  end
+
+  // the same hold for a reset only, which empties the partition's FIFO
+  always @(posedge clk) begin
+    reset_1 <= reset_now;
+    reset_2 <= reset_1;
+    reset_3 <= reset_2;
+    carrier_reset <= reset_now | reset_1 | reset_2 | reset_3;
   end
 
   assign clamp_pass = ~iso_hold_reg_local;
