@@ -2423,6 +2423,7 @@ module clie_tb;
     req_mode = REQ_STREAM;
     start_tables(0);
     isolate_near_boundaries(1'b1);
+    isolate_before_boundaries();
   endtask
 
   // Slots of one edge with six guard PRBs, longer than a refresh. The first flush of each slot then waits for the
@@ -2481,6 +2482,91 @@ module clie_tb;
       end
     end
     drain(30000);
+  endtask
+
+  // Isolations alone of 1 to 400 edges that end a few beats before a slot's first beat, at the end of every other
+  // slot of each carrier, on the four blind slots that isolate_near_boundaries made. Over six rounds every length
+  // meets every lead once. The slot after each isolation is undisturbed and must give its table, and a beat that
+  // waits for a credit lost behind the clamp may hold the bus for at most RESTORE_EDGES.
+  localparam int SWEEP_ROUNDS = 6;
+  localparam int RESTORE_EDGES = 4096;
+
+  task automatic isolate_before_boundaries();
+    int lengths [8] = '{1, 2, 3, 6, 12, 40, 150, 400};
+    int leads [SWEEP_ROUNDS] = '{1, 2, 3, 5, 9, 17};
+    int first;
+    int round [CARRIERS];
+    int length [CARRIERS];
+    bit open [CARRIERS];
+    int left [CARRIERS];
+    int slots_before [CARRIERS];
+    int distance;
+    int nearest;
+    int farthest;
+    int fewest;
+    int most;
+    int measured;
+    int wait_run;
+    int wait_longest;
+    first = cases - 4;
+    for (int c = first; c < cases; c++) begin
+      if (c < 0 || !case_blind[c] || case_cfg0[c][0] != HOLD_CFG0) fail("bench: the sweep needs the four blind slots of isolate_near_boundaries");
+    end
+    edge_limit = edge_count + 120000;
+    segments = 0;
+    for (int i = 0; i < 2 * SWEEP_ROUNDS; i++) segment_case[segments++] = first + i % 4;
+    foreach (round[k]) begin
+      round[k] = 0;
+      open[k] = 1'b0;
+      slots_before[k] = slots_started[k];
+    end
+    nearest = -1;
+    farthest = -1;
+    fewest = -1;
+    most = -1;
+    measured = 0;
+    wait_run = 0;
+    wait_longest = 0;
+    play_segments();
+
+    while (!stream_done()) begin
+      @(core_step);
+      wait_run = gb_valid && !s_gb_ready ? wait_run + 1 : 0;
+      if (wait_run > wait_longest) wait_longest = wait_run;
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (open[k] && last_release[k] == edge_count) left[k] = slot_length[k] - pos[k];
+
+        // the next slot's first beat
+        if (open[k] && slots_started[k] - slots_before[k] == 2 * round[k]) begin
+          open[k] = 1'b0;
+          distance = last_first[k] - last_release[k];
+          if (last_release[k] < iso_off_at[k]) begin
+            fail($sformatf("bench: the isolation of carrier %0d for %0d edges does not end before its slot boundary", k, length[k]));
+          end
+          if (nearest < 0 || distance < nearest) nearest = distance;
+          if (distance > farthest) farthest = distance;
+          if (fewest < 0 || left[k] < fewest) fewest = left[k];
+          if (left[k] > most) most = left[k];
+          measured++;
+          if (trace) $display("edge %0d: carrier %0d starts a slot %0d edges and %0d beats after an isolation of %0d edges",
+                              edge_count, k, distance, left[k], length[k]);
+        end
+        if (round[k] < SWEEP_ROUNDS && slots_started[k] - slots_before[k] == 2 * round[k] + 1 &&
+            pos[k] == slot_length[k] - leads[round[k]] - (lengths[(k + round[k]) % 8] + 9) / 8) begin
+          length[k] = lengths[(k + round[k]) % 8];
+          iso_on_at[k] = edge_count + 2;
+          iso_off_at[k] = edge_count + 2 + length[k];
+          open[k] = 1'b1;
+          round[k]++;
+        end
+      end
+    end
+    drain(30000);
+
+    if (measured != CARRIERS * SWEEP_ROUNDS) fail($sformatf("bench: %0d of %0d sweep isolations measured", measured, CARRIERS * SWEEP_ROUNDS));
+    $display("sweep: %0d isolations alone of 1 to 400 edges, each ending %0d to %0d beats (%0d to %0d edges) before a slot's first beat; bus held at most %0d edges",
+             measured, fewest, most, nearest, farthest, wait_longest);
+    if (wait_longest > RESTORE_EDGES) fail($sformatf("the guard bus waits %0d edges, more than %0d", wait_longest, RESTORE_EDGES));
   endtask
 
   task automatic test_burst_events(input int kind);
