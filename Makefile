@@ -52,7 +52,8 @@ BENCH_BAD := \
   no_table:+test=workload:completes~a~slot~for~which~case~workload~has~no~table \
   align_count:+test=core_reset~+seed=1~+sweep_step=40:3~of~2~CARRIER_ALIGN~writes~made \
   first_slot:+test=core_reset~+seed=1~+sweep_step=40:carrier~0~is~not~in~its~first~slot \
-  peak_window:+test=workload:peak~window~.*~refreshes~only~at
+  peak_window:+test=workload:peak~window~.*~refreshes~only~at \
+  bus_wait:+test=iso_release:the~guard~bus~waits~.*~edges,~more~than~1000
 
 bench-bad: $(BENCH)
 	@for entry in $(BENCH_BAD); do \
@@ -66,7 +67,7 @@ bench-bad: $(BENCH)
 	  echo "PASS  $$bad: $$first"; \
 	done
 
-# isolations alone that end just before a slot boundary; a known miss, listed in signoff/pending
+# isolations alone that end just before a slot boundary, then a sweep of their lengths and of the beats left
 .PHONY: bench-iso-release
 bench-iso-release: $(BENCH)
 	timeout 300 $(BENCH) +test=iso_release +period_ns=0.8138 > $(BENCH_DIR)/iso_release.log 2>&1 \

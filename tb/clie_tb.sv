@@ -2508,6 +2508,7 @@ module clie_tb;
     int measured;
     int wait_run;
     int wait_longest;
+    int allowed;
     first = cases - 4;
     for (int c = first; c < cases; c++) begin
       if (c < 0 || !case_blind[c] || case_cfg0[c][0] != HOLD_CFG0) fail("bench: the sweep needs the four blind slots of isolate_near_boundaries");
@@ -2564,9 +2565,10 @@ module clie_tb;
     drain(30000);
 
     if (measured != CARRIERS * SWEEP_ROUNDS) fail($sformatf("bench: %0d of %0d sweep isolations measured", measured, CARRIERS * SWEEP_ROUNDS));
-    $display("sweep: %0d isolations alone of 1 to 400 edges, each ending %0d to %0d beats (%0d to %0d edges) before a slot's first beat; bus held at most %0d edges",
+    $display("sweep: %0d isolations alone of 1 to 400 edges, released with %0d to %0d beats of the slot to come and %0d to %0d edges before the next first beat; bus held at most %0d edges",
              measured, fewest, most, nearest, farthest, wait_longest);
-    if (wait_longest > RESTORE_EDGES) fail($sformatf("the guard bus waits %0d edges, more than %0d", wait_longest, RESTORE_EDGES));
+    allowed = bad_case == "bus_wait" ? 1000 : RESTORE_EDGES;
+    if (wait_longest > allowed) fail($sformatf("the guard bus waits %0d edges, more than %0d", wait_longest, allowed));
   endtask
 
   task automatic test_burst_events(input int kind);
