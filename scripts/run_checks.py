@@ -28,6 +28,11 @@ BENCH_BAD = [
     ("bench_checks_fail_on_bad_input", "make --no-print-directory bench-bad", 900),
 ]
 
+# isolations alone before slot boundaries, on the build that the bad cases made
+BENCH_ISO = [
+    ("bench_iso_release", "make --no-print-directory bench-iso-release", 900),
+]
+
 # the top's synthesis reads the placed partition's abstract, so the two run in turn
 FLOW = [
     ("place_and_stitch_clie_part_then_synth_clie_top", "make --no-print-directory -f flow/flow.mk stitch-part NUM_CORES=6 && "
@@ -94,6 +99,7 @@ def main():
             print(f"FAIL  {name}  not run, the flow failed", flush=True)
             results.append(False)
         results += run_group(BENCH_BAD)
+    results += run_group(BENCH_ISO)
 
     passed = sum(results)
     failed = len(results) - passed
