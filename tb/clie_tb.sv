@@ -609,6 +609,8 @@ module clie_tb;
   int partition_resets = 0;
   int late_first_beat = 0;
   int burst_watch = 0;
+  int bus_wait = 0;
+  int bus_wait_longest = 0;
   bit watch_table_register = 1'b0;
   int table_register_seen [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
@@ -1018,6 +1020,8 @@ module clie_tb;
         release_edge = -1;
       end
     end
+    bus_wait = gb_valid && !s_gb_ready ? bus_wait + 1 : 0;
+    if (bus_wait > bus_wait_longest) bus_wait_longest = bus_wait;
     // four credits per carrier at the start
     if (burst_watch > 0 && gb_valid) begin
       if (s_gb_ready) burst_watch--;
@@ -2487,7 +2491,8 @@ module clie_tb;
   // Isolations alone of 1 to 400 edges that end a few beats before a slot's first beat, at the end of every other
   // slot of each carrier, on the four blind slots that isolate_near_boundaries made. Over six rounds every length
   // meets every lead once. The slot after each isolation is undisturbed and must give its table, and a beat that
-  // waits for a credit lost behind the clamp may hold the bus for at most RESTORE_EDGES.
+  // waits for a credit lost behind the clamp may hold the bus for at most RESTORE_EDGES, here or in the isolations
+  // before.
   localparam int SWEEP_ROUNDS = 6;
   localparam int RESTORE_EDGES = 4096;
 
@@ -2506,8 +2511,6 @@ module clie_tb;
     int fewest;
     int most;
     int measured;
-    int wait_run;
-    int wait_longest;
     int allowed;
     first = cases - 4;
     for (int c = first; c < cases; c++) begin
@@ -2526,14 +2529,10 @@ module clie_tb;
     fewest = -1;
     most = -1;
     measured = 0;
-    wait_run = 0;
-    wait_longest = 0;
     play_segments();
 
     while (!stream_done()) begin
       @(core_step);
-      wait_run = gb_valid && !s_gb_ready ? wait_run + 1 : 0;
-      if (wait_run > wait_longest) wait_longest = wait_run;
       for (int k = 0; k < CARRIERS; k++) begin
         if (open[k] && last_release[k] == edge_count) left[k] = slot_length[k] - pos[k];
 
@@ -2565,10 +2564,10 @@ module clie_tb;
     drain(30000);
 
     if (measured != CARRIERS * SWEEP_ROUNDS) fail($sformatf("bench: %0d of %0d sweep isolations measured", measured, CARRIERS * SWEEP_ROUNDS));
-    $display("sweep: %0d isolations alone of 1 to 400 edges, released with %0d to %0d beats of the slot to come and %0d to %0d edges before the next first beat; bus held at most %0d edges",
-             measured, fewest, most, nearest, farthest, wait_longest);
+    $display("sweep: %0d isolations alone of 1 to 400 edges, released with %0d to %0d beats of the slot to come and %0d to %0d edges before the next first beat; bus held at most %0d edges in the run",
+             measured, fewest, most, nearest, farthest, bus_wait_longest);
     allowed = bad_case == "bus_wait" ? 1000 : RESTORE_EDGES;
-    if (wait_longest > allowed) fail($sformatf("the guard bus waits %0d edges, more than %0d", wait_longest, allowed));
+    if (bus_wait_longest > allowed) fail($sformatf("the guard bus waits %0d edges, more than %0d", bus_wait_longest, allowed));
   endtask
 
   task automatic test_burst_events(input int kind);
