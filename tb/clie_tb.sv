@@ -433,9 +433,10 @@ module clie_tb;
     cases++;
   endtask
 
-  // One slot of the given setting on each carrier named, made of the first beats of case source. Its tables have
-  // no reference, so their data is not checked and their reads are not required.
-  task automatic make_blind_case(input int source, input logic [31:0] cfg0, input logic [7:0] carriers = '1);
+  // One slot of the given setting on each carrier named, made of the first beats of case source, in runs of group
+  // beats a carrier. Its tables have no reference, so their data is not checked and their reads are not required.
+  task automatic make_blind_case(input int source, input logic [31:0] cfg0, input logic [7:0] carriers = '1,
+                                 input int group = 1);
     int c;
     int k;
     int next;
@@ -463,17 +464,18 @@ module clie_tb;
     do begin
       left = 1'b0;
       for (k = 0; k < CARRIERS; k++) begin
-        if (list_size(k) == 0) continue;
-        if (next == MAX_BEATS) begin
-          fail("too many beats for one run");
-          return;
+        for (int g = 0; g < group && list_size(k) > 0; g++) begin
+          if (next == MAX_BEATS) begin
+            fail("too many beats for one run");
+            return;
+          end
+          beat_pos[next] = slot_beats(cfg0) - list_size(k);
+          beat_mem[next] = beat_mem[list_pop(k)];
+          beat_slot[next] = 0;
+          beat_case[next] = c;
+          next++;
+          left = 1'b1;
         end
-        beat_pos[next] = slot_beats(cfg0) - list_size(k);
-        beat_mem[next] = beat_mem[list_pop(k)];
-        beat_slot[next] = 0;
-        beat_case[next] = c;
-        next++;
-        left = 1'b1;
       end
     end while (left);
     case_beats[c] = next - beats_loaded;
@@ -2419,6 +2421,7 @@ module clie_tb;
 
     core_reset(edge_count + 2, 32);
     isolate_near_boundaries(1'b0);
+    credits_back();
   endtask
 
   // isolations alone that end just before a slot boundary
@@ -2428,6 +2431,7 @@ module clie_tb;
     start_tables(0);
     isolate_near_boundaries(1'b1);
     isolate_before_boundaries();
+    credits_back();
   endtask
 
   // Slots of one edge with six guard PRBs, longer than a refresh. The first flush of each slot then waits for the
@@ -2568,6 +2572,43 @@ module clie_tb;
              measured, fewest, most, nearest, farthest, bus_wait_longest);
     allowed = bad_case == "bus_wait" ? 1000 : RESTORE_EDGES;
     if (bus_wait_longest > allowed) fail($sformatf("the guard bus waits %0d edges, more than %0d", bus_wait_longest, allowed));
+  endtask
+
+  // Every carrier holds four credits again after RESTORE_EDGES without a beat, and right after a partition reset.
+  // A blind slot sent in runs of four beats a carrier must then start without the bus waiting, once after an idle
+  // wait and once after every partition was reset in the middle of the slot before.
+  task automatic credits_back();
+    int source;
+    int runs;
+    bit done [CARRIERS];
+    source = -1;
+    for (int c = 0; c < cases; c++) if (case_names[c] == "workload") source = c;
+    if (source < 0) fail("bench: no workload case to take blind beats from");
+    make_blind_case(source, HOLD_CFG0, '1, 4);
+    runs = cases - 1;
+    edge_limit = edge_count + RESTORE_EDGES + 20000;
+    wait_edges(bad_case == "restore_wait" ? 100 : RESTORE_EDGES);
+    segment_case[0] = runs;
+    segments = 1;
+    burst_watch = 4 * CARRIERS;
+    play_segments();
+
+    foreach (done[k]) done[k] = 1'b0;
+    while (!stream_done()) begin
+      @(core_step);
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (!done[k] && pos[k] == 100 + 8 * k) begin
+          partition_reset(k, edge_count + 2, 32);
+          done[k] = 1'b1;
+        end
+      end
+    end
+    foreach (done[k]) if (!done[k]) fail($sformatf("bench: carrier %0d was not reset in the slot before the last", k));
+    drain(20000);
+
+    burst_watch = 4 * CARRIERS;
+    play_segments();
+    drain(20000);
   endtask
 
   task automatic test_burst_events(input int kind);
