@@ -502,14 +502,44 @@ one edge later than pwr_rst_n and pwr_iso. Every figure above is one edge later 
 are 0 from edge n+3 on, a transfer accepted at edge n, n+1 or n+2 belongs to the reset, and a transfer in the
 third cycle after rst_core_n ends is accepted normally. Its minimum length stays 32 clk_core cycles.
 
-Isolation alone also restores carrier k's credits to four, because credits that the partition returns behind a
-closed clamp are lost. An isolation or pwr_rst_n[k] first sampled at edge x turns every beat sampled from edge x+3
-on into a zero beat with status 2, and an rst_core_n first sampled at edge x from edge x+4 on.
+An isolation or pwr_rst_n[k] first sampled at edge x turns every beat sampled from edge x+3 on into a zero beat
+with status 2, and an rst_core_n first sampled at edge x from edge x+4 on.
 
-Isolation alone does not reset the partition, and a guard beat accepted at the first edge n of the isolation can
-still reach it, because the ingress takes the registered pin. A beat accepted from edge n+1 on is discarded. A
-slot whose last beat is accepted at edge n may therefore give its table or not, and that table, if it appears,
-is the slot's own.
+Isolation
+---------
+
+An isolation alone (pwr_iso[k] = 1 with pwr_rst_n[k] = 1) clamps the outputs of partition k and takes carrier k
+out of step, but does not reset the partition. The partition keeps its tables, its slot count and the beats in
+its FIFO, and goes on taking those beats while it is isolated.
+
+A guard beat accepted at the first edge n of the isolation can still reach the partition, because the ingress
+takes the registered pin. A beat accepted from edge n+1 on is discarded. A slot whose last beat is accepted at
+edge n may therefore give its table or not, and that table, if it appears, is the slot's own.
+
+The top keeps one credit count for each carrier. The count falls by one for every beat sent to the partition
+and rises by one, up to four, for every credit that the partition returns through its clamp. A credit that the
+partition returns while the clamp is closed is lost, because the clamp holds smp_credit at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - credit count of carrier k
+   * - rst_core_n or pwr_rst_n[k], a power cycle included
+     - four while the reset lasts and for three edges after it, because the reset empties the partition's FIFO
+   * - isolation alone
+     - kept, so every beat still in the FIFO stays counted until its credit returns after the isolation
+   * - 4,096 edges without a beat sent to partition k, after an isolation that found the count below four
+     - four
+
+After an isolation alone the count can therefore be short by the credits lost behind the clamp, and the carrier
+runs on fewer credits until the count is restored. A beat of the carrier that finds no credit waits and holds
+the bus, as any beat without a credit does. The restore waits for 4,096 edges without a beat sent, more than
+twice the longest time for which the partition holds a beat in its FIFO (a slot's first beat waits at most for
+one table to complete, 1,864 edges at one lane), so that the FIFO is empty when the count returns to four. A
+wait for lost credits therefore ends at most 4,096 edges after the last beat sent before the isolation. An
+isolation of 4,096 edges or more, and one followed by a partition reset as in power sequencing, leave the count
+at four. No beat is sent to a full FIFO.
 
 Power sequencing
 ----------------
@@ -556,6 +586,8 @@ Requests that meet
      - takes effect at the next slot
    * - beats for a carrier that is disabled, isolated or in reset
      - accepted, counted and discarded
+   * - an isolation alone that ends just before a slot boundary
+     - the next slot is sent whole, its beats waiting for credits where needed (see "Isolation")
    * - pwr_iso[k] or pwr_rst_n[k] during a burst
      - the burst completes with nine beats, the later ones zero with status 2
    * - register transfers and guard beats
