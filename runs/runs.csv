@@ -72,3 +72,4 @@ V1,clie_part,views,beb510a on R1's final database,1,,,,,,,,,,"check tables derat
 T39,clie_top,grid,cde4c6f,1,,,,,,,,,,"M7-M8 vias at 0.156 um cut pitch (V7 cuts 1,868,244 to 556,704), M6-M7 at 0.08 um; sign-off ir on R1's layout 1.7574 / 1.1244 / 1.2616%; V7.M8.AUX.2 872 to 252 in a sign-off window (diagnostic); see runs/T39-top-drc-rules.rst"
 T40,clie_top,ECO placement side on R1's and T34's routed layouts,b1eb613,1,,,,75,,,,,,"176 and 180 new cells on rows, none over a partition, largest move 1.02 um; global-route estimate 61 and 60 pins over a limit to 0; R1's detailed route stopped on DRT-1231 in pass 3; nothing after routing measured; see runs/T40-top-eco.rst"
 B2,clie_top,function,e0e6e3a,1,,,,,,,,,,"bench bad cases fail as required (make bench-bad); peak window asserted; isolation alone just before a slot boundary overflows the partition FIFO (make bench-iso-release fails); see runs/B2-bench-checks.rst"
+B3,clie_top,function,ed5dd46,1,,,,,,,,,,"ingress credit count kept across an isolation alone and restored after 4,096 edges without a beat sent (commit 6757c8c); make bench-iso-release passes with a sweep of 48 isolations alone of 1 to 400 edges, bus held at most 4,081 edges; see runs/B3-credit-restore.rst"

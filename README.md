@@ -16,11 +16,18 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 The design is not signed off, and no release has been named.
 
-The RTL was frozen at commit 824a843. One change has gone in since, for a report line: the top's sign-off run of
-R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n, the one register that drove every synchronous reset of
-the top, into carrier 0's IRC registers (and hold -35.4 ps on its pin), so commit a8a1af6 drives the resets
-through one register in each unit (a reset tree). The clk_core domain therefore sees rst_core_n one edge later,
-as the interface now states, and the bench follows it.
+The RTL was frozen at commit 824a843. Two changes have gone in since, each for a report line:
+
+- Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
+  the one register that drove every synchronous reset of the top, into carrier 0's IRC registers (and hold
+  -35.4 ps on its pin), so the resets now pass one register in each unit. The clk_core domain therefore sees
+  rst_core_n one edge later, as the interface states, and the bench follows it.
+- Commit 6757c8c, the ingress credit restore, for the line "make bench-iso-release on commit 38346e8: an
+  isolation alone of 2 edges that ends just before a slot boundary restores the ingress credits to four while
+  the partition's FIFO still holds beats of the slot before". Only a reset now restores the count. Across an
+  isolation alone the count keeps the beats sent, and a count left short by credits lost behind the clamp is
+  restored after 4,096 edges without a beat sent (the interface, section Isolation; run B3). The top's layouts
+  of run T41 and before predate this change.
 
 The last `make signoff` from a clean checkout is run R1 (`runs/R1-release.rst`, commit 824a843): the partition
 ended SIGNOFF PASS (26 checks), the top SIGNOFF OPEN. Since then the top has been laid out again with the changes
@@ -42,10 +49,10 @@ arrays thinned (run T39: the unjudged DRC growth of R1 was one marker per grid V
 buffers along each net's route on rows only (run T40), left off for the top because its detailed route has not
 yet completed; the chip-wide SLVT share; IR maps; the hand-off views; a four-state power cycle of the final
 netlists with the workload after power-up; and bench cases for isolation near slot boundaries. Two of those
-checks fail and stay listed in `signoff/pending`: the power cycle's workload meets an unknown from the decay
-fitter's accumulator on R1's netlists (a plain four-state workload does too), and an isolation alone that ends
-just before a slot boundary overflows the partition's FIFO (run B2, a fault of the credit restore in the frozen
-RTL). The next release build reruns the partition from its stitch stage, since scripts that it shares with the
+checks failed. The power cycle's workload meets an unknown from the decay fitter's accumulator on R1's netlists
+(a plain four-state workload does too), and stays listed in `signoff/pending`. An isolation alone that ends just
+before a slot boundary overflowed the partition's FIFO (run B2), and passes since the credit restore changed
+(run B3). The next release build reruns the partition from its stitch stage, since scripts that it shares with the
 top changed.
 
 ![clie_top after routing](doc/img/clie_top_routed.png)
@@ -61,8 +68,8 @@ strip and the IRC ports in the east strip.
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
 | `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525 | P6 |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,109 at the frozen RTL, 28,131 with the reset tree | R1, T41 |
-| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59) |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,109 at the frozen RTL, 28,131 with the reset tree; the credit restore adds 136 flops, not yet synthesized | R1, T41; run B3 |
+| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree, 99.58% and 98.69% with the credit restore) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59); run B3 (commit 11b7143) |
 | `clie_part` setup slack at SS, sign-off | met | +1.9 ps | sign-off run of R1 (as P6) |
 | `clie_part` hold slack, sign-off | met | +3.1 ps | sign-off run of R1 (as P6) |
 | `clie_part` static IR drop | at most 0.6% | 0.33% (2.3 mV) | sign-off run of R1 |
@@ -83,7 +90,7 @@ strip and the IRC ports in the east strip.
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
 | boundary cells (clamp gates) | | 1,280 (160 a partition), 158.75 um2, 2.56% of the top's logic cell area | `make upf-check` on R1's routed top |
 | four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; an unknown from the decay fitter, as in a plain four-state workload) | `make power-cycle-top` on R1's netlists |
-| isolation alone just before a slot boundary | no beat lost | the partition's FIFO overflows and the slot gives no table (missed; the credit restore in the frozen RTL) | `make bench-iso-release`, run B2 |
+| isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 4,081 edges for lost credits (the interface allows 4,096) | `make bench-iso-release`, run B3 (B2 missed) |
 
 ## Tools
 
@@ -96,7 +103,7 @@ library.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
+| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`) and isolation sweep (`make bench-iso-release`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
 | `make cases` | regenerates the test vectors in `tests/cases` from the reference model |
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
 | `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, global and detailed routing, the ECO on the routed database, GDS and its timing views |
@@ -113,7 +120,7 @@ library.
 | `make slvt-share`, `make slvt-share-bad` | SLVT share of the chip's final netlists (eight partitions and the top) against the specification's 35%, by count and area, with the partition's final utilization beside the placed one; the bad case swaps buffers to SLVT |
 | `make ir-maps`, `make ir-maps-bad` | pictures of the static drop of each net of both levels from their sign-off runs (`IR_SIGNOFF`, default `build/signoff`) into `doc/img`, named after `IR_RUN`; the bad case fails on a missing, unreadable, empty or cut voltage file |
 | `make views` | the hand-off of both levels from their final databases into `build/views/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF, the written func and shift SDCs read back against the source (`handoff-sdc-bad` shows the read-back failing), and the UPF |
-| `make bench-bad`, `make bench-iso-release` | the bench's four bad cases, each of which must fail with its own check's message; isolations alone that end just before a slot boundary (fails at present, see `signoff/pending`) |
+| `make bench-bad`, `make bench-iso-release` | the bench's six bad cases, each of which must fail with its own check's message (`bus_wait` and `restore_wait` since run B3); isolations alone that end just before a slot boundary, then a sweep of 48 isolations alone of 1 to 400 edges released with 1 to 24 beats of their slot to come, the slot after each of which must give its table, then four credits on every carrier after 4,096 idle edges and after a partition reset (in CI since run B3) |
 | `make eco-checks-bad` | the top ECO's placement checks on a buffer 10 um inside a partition's edge: off the rows before legalization, moved more than 5 um by it |
 
 Each flow stage saves a database under `build/flow/LEVEL/` and is redone only when the content of its inputs
