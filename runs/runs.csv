@@ -74,3 +74,4 @@ T40,clie_top,ECO placement side on R1's and T34's routed layouts,b1eb613,1,,,,75
 B2,clie_top,function,e0e6e3a,1,,,,,,,,,,"bench bad cases fail as required (make bench-bad); peak window asserted; isolation alone just before a slot boundary overflows the partition FIFO (make bench-iso-release fails); see runs/B2-bench-checks.rst"
 T42,clie_top,ECO detailed route on T41's routed layout,ce98d1f with eco_repair 1,1,,,,75,,,,,,"97 new cells (41 route, 56 hold buffers); 420 nets routed again, 240 of them untouched neighbours of the new cells; first pass 2,468 markers in 32 min at 4 threads (T40 on R1 5,883); both attempts ended by the out-of-memory killer in the second pass; nothing after routing measured; see runs/T42-top-eco-route.rst"
 X1,clie_part,synthesis and four-state replay,4a5c753,1,71747,9709.9,12236,,,,,,,"acc_s6 cleared at reset; make four-state-part on the synthesis: no output or state cell unknown on 11,593 edges (synthesis of d89a724 and R1's final netlist: 8,430 unknown output bits from edge 6,307, pessimism of acc_s6[1] at the first sum); see runs/X1-fitter-unknown.rst"
+B3,clie_top,function,ed5dd46,1,,,,,,,,,,"ingress credit count kept across an isolation alone and restored after 4,096 edges without a beat sent (commit 6757c8c); make bench-iso-release passes with a sweep of 48 isolations alone of 1 to 400 edges, bus held at most 4,081 edges; see runs/B3-credit-restore.rst"

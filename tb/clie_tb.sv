@@ -433,9 +433,10 @@ module clie_tb;
     cases++;
   endtask
 
-  // One slot of the given setting on each carrier named, made of the first beats of case source. Its tables have
-  // no reference, so their data is not checked and their reads are not required.
-  task automatic make_blind_case(input int source, input logic [31:0] cfg0, input logic [7:0] carriers = '1);
+  // One slot of the given setting on each carrier named, made of the first beats of case source, in runs of group
+  // beats a carrier. Its tables have no reference, so their data is not checked and their reads are not required.
+  task automatic make_blind_case(input int source, input logic [31:0] cfg0, input logic [7:0] carriers = '1,
+                                 input int group = 1);
     int c;
     int k;
     int next;
@@ -463,17 +464,18 @@ module clie_tb;
     do begin
       left = 1'b0;
       for (k = 0; k < CARRIERS; k++) begin
-        if (list_size(k) == 0) continue;
-        if (next == MAX_BEATS) begin
-          fail("too many beats for one run");
-          return;
+        for (int g = 0; g < group && list_size(k) > 0; g++) begin
+          if (next == MAX_BEATS) begin
+            fail("too many beats for one run");
+            return;
+          end
+          beat_pos[next] = slot_beats(cfg0) - list_size(k);
+          beat_mem[next] = beat_mem[list_pop(k)];
+          beat_slot[next] = 0;
+          beat_case[next] = c;
+          next++;
+          left = 1'b1;
         end
-        beat_pos[next] = slot_beats(cfg0) - list_size(k);
-        beat_mem[next] = beat_mem[list_pop(k)];
-        beat_slot[next] = 0;
-        beat_case[next] = c;
-        next++;
-        left = 1'b1;
       end
     end while (left);
     case_beats[c] = next - beats_loaded;
@@ -609,6 +611,8 @@ module clie_tb;
   int partition_resets = 0;
   int late_first_beat = 0;
   int burst_watch = 0;
+  int bus_wait = 0;
+  int bus_wait_longest = 0;
   bit watch_table_register = 1'b0;
   int table_register_seen [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
@@ -1019,6 +1023,8 @@ module clie_tb;
         release_edge = -1;
       end
     end
+    bus_wait = gb_valid && !s_gb_ready ? bus_wait + 1 : 0;
+    if (bus_wait > bus_wait_longest) bus_wait_longest = bus_wait;
     // four credits per carrier at the start
     if (burst_watch > 0 && gb_valid) begin
       if (s_gb_ready) burst_watch--;
@@ -2416,6 +2422,7 @@ module clie_tb;
 
     core_reset(edge_count + 2, 32);
     isolate_near_boundaries(1'b0);
+    credits_back();
   endtask
 
   // isolations alone that end just before a slot boundary
@@ -2424,6 +2431,8 @@ module clie_tb;
     req_mode = REQ_STREAM;
     start_tables(0);
     isolate_near_boundaries(1'b1);
+    isolate_before_boundaries();
+    credits_back();
   endtask
 
   // Slots of one edge with six guard PRBs, longer than a refresh. The first flush of each slot then waits for the
@@ -2482,6 +2491,125 @@ module clie_tb;
       end
     end
     drain(30000);
+  endtask
+
+  // Isolations alone of 1 to 400 edges that end a few beats before a slot's first beat, at the end of every other
+  // slot of each carrier, on the four blind slots that isolate_near_boundaries made. Over six rounds every length
+  // meets every lead once. The slot after each isolation is undisturbed and must give its table, and a beat that
+  // waits for a credit lost behind the clamp may hold the bus for at most RESTORE_EDGES, here or in the isolations
+  // before.
+  localparam int SWEEP_ROUNDS = 6;
+  localparam int RESTORE_EDGES = 4096;
+
+  task automatic isolate_before_boundaries();
+    int lengths [8] = '{1, 2, 3, 6, 12, 40, 150, 400};
+    int leads [SWEEP_ROUNDS] = '{1, 2, 3, 5, 9, 17};
+    int first;
+    int round [CARRIERS];
+    int length [CARRIERS];
+    bit open [CARRIERS];
+    int left [CARRIERS];
+    int slots_before [CARRIERS];
+    int distance;
+    int nearest;
+    int farthest;
+    int fewest;
+    int most;
+    int measured;
+    int allowed;
+    first = cases - 4;
+    for (int c = first; c < cases; c++) begin
+      if (c < 0 || !case_blind[c] || case_cfg0[c][0] != HOLD_CFG0) fail("bench: the sweep needs the four blind slots of isolate_near_boundaries");
+    end
+    edge_limit = edge_count + 120000;
+    segments = 0;
+    for (int i = 0; i < 2 * SWEEP_ROUNDS; i++) segment_case[segments++] = first + i % 4;
+    foreach (round[k]) begin
+      round[k] = 0;
+      open[k] = 1'b0;
+      slots_before[k] = slots_started[k];
+    end
+    nearest = -1;
+    farthest = -1;
+    fewest = -1;
+    most = -1;
+    measured = 0;
+    play_segments();
+
+    while (!stream_done()) begin
+      @(core_step);
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (open[k] && last_release[k] == edge_count) left[k] = slot_length[k] - pos[k];
+
+        // the next slot's first beat
+        if (open[k] && slots_started[k] - slots_before[k] == 2 * round[k]) begin
+          open[k] = 1'b0;
+          distance = last_first[k] - last_release[k];
+          if (last_release[k] < iso_off_at[k]) begin
+            fail($sformatf("bench: the isolation of carrier %0d for %0d edges does not end before its slot boundary", k, length[k]));
+          end
+          if (nearest < 0 || distance < nearest) nearest = distance;
+          if (distance > farthest) farthest = distance;
+          if (fewest < 0 || left[k] < fewest) fewest = left[k];
+          if (left[k] > most) most = left[k];
+          measured++;
+          if (trace) $display("edge %0d: carrier %0d starts a slot %0d edges and %0d beats after an isolation of %0d edges",
+                              edge_count, k, distance, left[k], length[k]);
+        end
+        if (round[k] < SWEEP_ROUNDS && slots_started[k] - slots_before[k] == 2 * round[k] + 1 &&
+            pos[k] == slot_length[k] - leads[round[k]] - (lengths[(k + round[k]) % 8] + 9) / 8) begin
+          length[k] = lengths[(k + round[k]) % 8];
+          iso_on_at[k] = edge_count + 2;
+          iso_off_at[k] = edge_count + 2 + length[k];
+          open[k] = 1'b1;
+          round[k]++;
+        end
+      end
+    end
+    drain(30000);
+
+    if (measured != CARRIERS * SWEEP_ROUNDS) fail($sformatf("bench: %0d of %0d sweep isolations measured", measured, CARRIERS * SWEEP_ROUNDS));
+    $display("sweep: %0d isolations alone of 1 to 400 edges, released with %0d to %0d beats of the slot to come and %0d to %0d edges before the next first beat; bus held at most %0d edges in the run",
+             measured, fewest, most, nearest, farthest, bus_wait_longest);
+    allowed = bad_case == "bus_wait" ? 1000 : RESTORE_EDGES;
+    if (bus_wait_longest > allowed) fail($sformatf("the guard bus waits %0d edges, more than %0d", bus_wait_longest, allowed));
+  endtask
+
+  // Every carrier holds four credits again after RESTORE_EDGES without a beat, and right after a partition reset.
+  // A blind slot sent in runs of four beats a carrier must then start without the bus waiting, once after an idle
+  // wait and once after every partition was reset in the middle of the slot before.
+  task automatic credits_back();
+    int source;
+    int runs;
+    bit done [CARRIERS];
+    source = -1;
+    for (int c = 0; c < cases; c++) if (case_names[c] == "workload") source = c;
+    if (source < 0) fail("bench: no workload case to take blind beats from");
+    make_blind_case(source, HOLD_CFG0, '1, 4);
+    runs = cases - 1;
+    edge_limit = edge_count + RESTORE_EDGES + 20000;
+    wait_edges(bad_case == "restore_wait" ? 100 : RESTORE_EDGES);
+    segment_case[0] = runs;
+    segments = 1;
+    burst_watch = 4 * CARRIERS;
+    play_segments();
+
+    foreach (done[k]) done[k] = 1'b0;
+    while (!stream_done()) begin
+      @(core_step);
+      for (int k = 0; k < CARRIERS; k++) begin
+        if (!done[k] && pos[k] == 100 + 8 * k) begin
+          partition_reset(k, edge_count + 2, 32);
+          done[k] = 1'b1;
+        end
+      end
+    end
+    foreach (done[k]) if (!done[k]) fail($sformatf("bench: carrier %0d was not reset in the slot before the last", k));
+    drain(20000);
+
+    burst_watch = 4 * CARRIERS;
+    play_segments();
+    drain(20000);
   endtask
 
   task automatic test_burst_events(input int kind);
