@@ -16,32 +16,25 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 The design is not signed off, and no release has been named.
 
-<<<<<<< HEAD
-The RTL was frozen at commit 824a843. Two changes have gone in since, each for a report line. The top's sign-off
-run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n, the one register that drove every synchronous reset
-of the top, into carrier 0's IRC registers (and hold -35.4 ps on its pin), so commit a8a1af6 drives the resets
-through one register in each unit (a reset tree). The clk_core domain therefore sees rst_core_n one edge later,
-as the interface now states, and the bench follows it. `make power-cycle-top` on run R1's final netlists met an
-unknown from the decay fitter's accumulator (u_fit/g_edge[0].acc_s6 unknown at cycle 3,960). Run X1
-(`runs/X1-fitter-unknown.rst`) found four-state pessimism of the netlist, not a register that the design reads
-before setting it: at the first term of a sum the synthesized logic of acc_s6[1] gives X for an unknown
-acc_s6[1:0], although every 0 or 1 value of those bits gives 0, as the RTL does. Commit 4a5c753 therefore clears
-acc_s6 at reset. No port of the RTL sees the change (the function groups of both levels pass with the coverage
-and mutant scores of before), and the synthesized partition gains 222 cells.
-=======
-The RTL was frozen at commit 824a843. Two changes have gone in since, each for a report line:
+The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line:
 
 - Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
   the one register that drove every synchronous reset of the top, into carrier 0's IRC registers (and hold
   -35.4 ps on its pin), so the resets now pass one register in each unit. The clk_core domain therefore sees
   rst_core_n one edge later, as the interface states, and the bench follows it.
+- Commit 4a5c753, the decay fitter's accumulator cleared at reset, for the line "make power-cycle-top on run R1's
+  final netlists ... unknown from the decay fitter's accumulator (u_fit/g_edge[0].acc_s6 unknown at cycle
+  3,960)". Run X1 (`runs/X1-fitter-unknown.rst`) found four-state pessimism of the netlist, not a register that
+  the design reads before setting it: at the first term of a sum the synthesized logic of acc_s6[1] gives X for
+  an unknown acc_s6[1:0], although every 0 or 1 value of those bits gives 0, as the RTL does. No port of the RTL
+  sees the change, and the synthesized partition gains 222 cells.
 - Commit 6757c8c, the ingress credit restore, for the line "make bench-iso-release on commit 38346e8: an
   isolation alone of 2 edges that ends just before a slot boundary restores the ingress credits to four while
   the partition's FIFO still holds beats of the slot before". Only a reset now restores the count. Across an
   isolation alone the count keeps the beats sent, and a count left short by credits lost behind the clamp is
-  restored after 4,096 edges without a beat sent (the interface, section Isolation; run B3). The top's layouts
-  of run T41 and before predate this change.
->>>>>>> h-credit
+  restored after 4,096 edges without a beat sent (the interface, section Isolation; run B3). The cost is a guard
+  bus held for up to about 4,000 edges when the carrier's next slot starts before the restore (4,081 edges in
+  the bench's iso_release test).
 
 The last `make signoff` from a clean checkout is run R1 (`runs/R1-release.rst`, commit 824a843): the partition
 ended SIGNOFF PASS (26 checks), the top SIGNOFF OPEN. Since then the top has been laid out again with the changes
@@ -61,26 +54,15 @@ partition views' check tables derated and over pin slew, with a 320 ps input sle
 were up to 111 ps optimistic on rd_req), held to flat timing by `make boundary-check`; the top grid's via
 arrays thinned (run T39: the unjudged DRC growth of R1 was one marker per grid V7 cut); a post-route ECO that
 buffers along each net's route on rows only (run T40), left off for the top because its detailed route has not
-<<<<<<< HEAD
 yet completed (run T42 removes the wires beside the new cells as well, which took the first pass from 5,883
 markers to 2,468, but both of its attempts were ended by the out-of-memory killer in the second pass); the
 chip-wide SLVT share; IR maps; the hand-off views; a four-state power cycle of the final netlists with the
 workload after power-up; a four-state workload of the partition netlist alone, driven with the port values of
-partition 0 in the RTL bench; and bench cases for isolation near slot boundaries. Two of those checks fail and
-stay listed in `signoff/pending`. The power cycle's workload meets the decay fitter's unknown on R1's netlists,
-which predate the accumulator's reset, and it passes on the top and partition synthesized with the reset (run
-X1). An isolation alone that ends just before a slot boundary overflows the partition's FIFO (run B2, a fault of
-the credit restore in the frozen RTL). The next release build reruns the partition from synthesis, since its RTL
-changed.
-=======
-yet completed; the chip-wide SLVT share; IR maps; the hand-off views; a four-state power cycle of the final
-netlists with the workload after power-up; and bench cases for isolation near slot boundaries. Two of those
-checks failed. The power cycle's workload meets an unknown from the decay fitter's accumulator on R1's netlists
-(a plain four-state workload does too), and stays listed in `signoff/pending`. An isolation alone that ends just
-before a slot boundary overflowed the partition's FIFO (run B2), and passes since the credit restore changed
-(run B3). The next release build reruns the partition from its stitch stage, since scripts that it shares with the
-top changed.
->>>>>>> h-credit
+partition 0 in the RTL bench; and bench cases for isolation near slot boundaries. The power cycle's workload
+meets the decay fitter's unknown on R1's netlists, which predate the accumulator's reset, and stays listed in
+`signoff/pending`; it passes on the top and partition synthesized with the reset (run X1). An isolation alone
+that ends just before a slot boundary overflowed the partition's FIFO (run B2), and passes since the credit
+restore changed (run B3). The next release build reruns both levels from synthesis, since their RTL changed.
 
 ![clie_top after routing](doc/img/clie_top_routed.png)
 
@@ -94,15 +76,9 @@ strip and the IRC ports in the east strip.
 | refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b16b4b5 |
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-<<<<<<< HEAD
 | `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525; 71,747 with the accumulator's reset | P6; X1 |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,109 at the frozen RTL, 28,131 with the reset tree | R1, T41 |
-| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree); with the accumulator's reset 99.42% and 98.27% (part), 99.58% and 98.68% (top) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59); function runs of X1 |
-=======
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525 | P6 |
 | `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,109 at the frozen RTL, 28,131 with the reset tree; the credit restore adds 136 flops, not yet synthesized | R1, T41; run B3 |
-| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree, 99.58% and 98.69% with the credit restore) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59); run B3 (commit 11b7143) |
->>>>>>> h-credit
+| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree); with the accumulator's reset 99.42% and 98.27% (part); with the credit restore 99.58% and 98.69% (top) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59); function runs of X1 and B3 |
 | `clie_part` setup slack at SS, sign-off | met | +1.9 ps | sign-off run of R1 (as P6) |
 | `clie_part` hold slack, sign-off | met | +3.1 ps | sign-off run of R1 (as P6) |
 | `clie_part` static IR drop | at most 0.6% | 0.33% (2.3 mV) | sign-off run of R1 |
@@ -122,14 +98,9 @@ strip and the IRC ports in the east strip.
 | die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) | R1 and T41 (same outlines); not judged by a whole sign-off run of the partition since the goals joined the limits |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
 | boundary cells (clamp gates) | | 1,280 (160 a partition), 158.75 um2, 2.56% of the top's logic cell area | `make upf-check` on R1's routed top |
-<<<<<<< HEAD
 | four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; the decay fitter's unknown, as in a plain four-state workload). With the bench since the reset tree, R1's top, which predates the tree, stops at edge 35. Top and partition synthesized at commit 4a5c753: clamps hold on 184 cycles, 98,616 of 98,616 unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met at synthesis) | `make power-cycle-top` on R1's netlists; on the synthesized netlists, run X1 |
 | four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | R1's final netlist: 8,430 output bits unknown from edge 6,307 (read data of pair 0), 0 wrong; synthesized at commit 4a5c753: 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met) | `make four-state-part`, run X1 |
-| isolation alone just before a slot boundary | no beat lost | the partition's FIFO overflows and the slot gives no table (missed; the credit restore in the frozen RTL) | `make bench-iso-release`, run B2 |
-=======
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; an unknown from the decay fitter, as in a plain four-state workload) | `make power-cycle-top` on R1's netlists |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 4,081 edges for lost credits (the interface allows 4,096) | `make bench-iso-release`, run B3 (B2 missed) |
->>>>>>> h-credit
 
 ## Tools
 
