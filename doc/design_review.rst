@@ -209,8 +209,10 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - serious
      - The flow times chain inputs in one cycle, and each chain walks its band as a short tour between a first
        flop beside scan_in and a last flop beside scan_out.
-     - run T41: no scan path among the sign-off misses; longest chain steps 230 to 346 um. Shift-mode hold is not
-       covered (-49.3 ps in T41)
+     - run T41: no scan path among the sign-off misses; longest chain steps 230 to 346 um. Run R2: sign-off's
+       crossings check finds no synchronizer's first stage ahead of a lockup latch, since the stitch trades
+       such a flop with the one before it. Shift-mode hold is not covered (-49.3 ps at SS in T41; R2 -10.1 ps at
+       SS and -47.5 ps at FF, see run T43)
    * - C4
      - One register, u_pwr/core_reset_n, drove every synchronous reset of the top (run R1: setup -134.9 ps into
        carrier 0's IRC registers, hold -35.4 ps from rst_core_n).
