@@ -75,3 +75,8 @@ B2,clie_top,function,e0e6e3a,1,,,,,,,,,,"bench bad cases fail as required (make 
 T42,clie_top,ECO detailed route on T41's routed layout,ce98d1f with eco_repair 1,1,,,,75,,,,,,"97 new cells (41 route, 56 hold buffers); 420 nets routed again, 240 of them untouched neighbours of the new cells; first pass 2,468 markers in 32 min at 4 threads (T40 on R1 5,883); both attempts ended by the out-of-memory killer in the second pass; nothing after routing measured; see runs/T42-top-eco-route.rst"
 X1,clie_part,synthesis and four-state replay,4a5c753,1,71747,9709.9,12236,,,,,,,"acc_s6 cleared at reset; make four-state-part on the synthesis: no output or state cell unknown on 11,593 edges (synthesis of d89a724 and R1's final netlist: 8,430 unknown output bits from edge 6,307, pessimism of acc_s6[1] at the first sum); see runs/X1-fitter-unknown.rst"
 B3,clie_top,function,ed5dd46,1,,,,,,,,,,"ingress credit count kept across an isolation alone and restored after 4,096 edges without a beat sent (commit 6757c8c); make bench-iso-release passes with a sweep of 48 isolations alone of 1 to 400 edges, bus held at most 4,081 edges; see runs/B3-credit-restore.rst"
+R2,clie_part,final,c291c11 (release 1.0: make signoff from a clean clone),1,71525,,12236,62,7.2,0.0,3.1,,0,"ten threads a stage; figures as R1; the first detailed route was killed by the out-of-memory handler and the stage was run again"
+R2,clie_part,sign-off,c291c11,1,71525,,12236,62,1.9,,3.1,,0,"SIGNOFF PASS, 27 checks; see runs/R2-release.rst"
+R2,clie_top,global route,c291c11,1,28131,,7140,75,-91.3,-3046.9,-58.3,0,,"clock tree -124.8 / -5,860.3 / -54.3"
+R2,clie_top,final,c291c11,1,28131,,7140,75,-101.4,-371.7,-44.3,,0,"detailed route 36.1 min without a marker; pwr_rst_n[4] into u_pwr/part_rst_n[4] worst"
+R2,clie_top,sign-off,c291c11,1,28131,,7140,75,-100.7,,-47.5,,,"SIGNOFF FAIL, 24 checks; crossings on a stale pending row; open slack, clocks, electrical (test_mode pins 2.26 to 2.59 ns); ir 1.58 / 1.13 / 1.58%; stock DRC markers 388,016; see runs/R2-release.rst"

@@ -14,9 +14,35 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-The design is not signed off, and no release has been named.
+Release 1.0 is commit c291c11 (branch `release-1.0`, tag `v1.0`). One `make signoff` from a clean checkout of it
+is run R2 (`runs/R2-release.rst`): `clie_part` SIGNOFF PASS (27 checks), `clie_top` SIGNOFF FAIL (24 checks
+passed, crossings failed, slack, clocks and electrical open). The figures in the table below come from R2 unless
+another run is named. The design is not signed off. The top's slack, clock and slew checks stay open, with the
+figures in `signoff/pending`, and its crossings check failed only because the pending row that it was given for
+run T41's miss had nothing left under it (the row is removed since). The power cycle's workload fails on R2's
+netlists, which predate the decay fitter's reset.
 
-The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line:
+R2's top misses setup by 100.7 ps at SS (T41, the best layout so far of nearly the same flow, by 60.4 ps), on a
+power-control pin register that placement put away from its pin; hold by 44.5 ps at FF on the scan_in stage
+registers; the port-register skew by up to 69 ps at FF; and the slew limit on the test_mode pins of all eight
+partitions (2.26 to 2.59 ns), which the flow leaves unbuffered because it holds test_mode at 0 and which R2
+is the first sign-off run to judge (the partition views carry a 320 ps input limit since run V1). The causes found
+and the fixes since R2 are below; none has been through a layout.
+
+After release 1.0, main has gained:
+
+- the clock muxes' gates held beside their clock pins (run T43: the clk_reg mux's output gate stood 132 um from
+  its inputs, so scan_clk reached the clk_reg tree 62 ps later than clk_reg, the cause of the shift hold miss
+  into u_ack_sync/meta);
+- the top ECO's detailed route with the neighbours of new cells rerouted as well (run T42: the first pass went
+  from 5,883 markers to 2,468, but both attempts were ended by the out-of-memory killer, so the ECO stays off);
+- the decay fitter's accumulator cleared at reset (run X1) and the four-state check of the partition alone;
+- the ingress credit restore after an isolation alone (run B3).
+
+The next release build reruns both levels from synthesis, since their RTL changed.
+
+The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line. Release 1.0
+holds the first, and main the other two:
 
 - Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
   the one register that drove every synchronous reset of the top, into carrier 0's IRC registers (and hold
@@ -36,38 +62,10 @@ The RTL was frozen at commit 824a843. Three changes have gone in since, each for
   bus held for up to about 4,000 edges when the carrier's next slot starts before the restore (4,081 edges in
   the bench's iso_release test).
 
-The last `make signoff` from a clean checkout is run R1 (`runs/R1-release.rst`, commit 824a843): the partition
-ended SIGNOFF PASS (26 checks), the top SIGNOFF OPEN. Since then the top has been laid out again with the changes
-of run T41 (`runs/T41-top-closure.rst`): the IRC ports of each half ordered from the spine westmost first, scan
-chains walked as short tours and timed in one cycle in the flow, the reset tree, and pads for early port
-registers. Its whole sign-off run (on R1's partition layout with run V1's views) ended SIGNOFF FAIL on
-crossings and on levels (no partition run has judged V1's views, so the partitions' power was not counted
-either), with slack, clocks and electrical open: setup -60.4 ps at SS (R1 -201.2 ps, 655 endpoints down to
-24), carrier 0's IRC data +82.2 ps on the flow's extraction (R1 -179.0 ps), hold -51.8 ps at SS and -49.3 ps in
-shift, 20 port registers late by up to 71.9 ps, 42 slew pins up to 513 ps. The crossings miss, a synchronizer's
-first stage ahead of a scan lockup latch, is mended in the stitch since (not yet through a layout), as is the
-scan exemption of the reset tree's register, which T41's scan stage did not yet have. Flat timing, scan shift,
-power-up and the clamp trace were not run on T41 (flat timing at SS: func -60.4 / -51.8 ps, shift hold -49.3 ps).
+![clie_top after routing](doc/img/clie_top_routed_R2.png)
 
-Since R1 the flow and checks have also gained: the power intent (`constraints/clie.upf`) with its check; the
-partition views' check tables derated and over pin slew, with a 320 ps input slew limit (run V1: R1's views
-were up to 111 ps optimistic on rd_req), held to flat timing by `make boundary-check`; the top grid's via
-arrays thinned (run T39: the unjudged DRC growth of R1 was one marker per grid V7 cut); a post-route ECO that
-buffers along each net's route on rows only (run T40), left off for the top because its detailed route has not
-yet completed (run T42 removes the wires beside the new cells as well, which took the first pass from 5,883
-markers to 2,468, but both of its attempts were ended by the out-of-memory killer in the second pass); the
-chip-wide SLVT share; IR maps; the hand-off views; a four-state power cycle of the final netlists with the
-workload after power-up; a four-state workload of the partition netlist alone, driven with the port values of
-partition 0 in the RTL bench; and bench cases for isolation near slot boundaries. The power cycle's workload
-meets the decay fitter's unknown on R1's netlists, which predate the accumulator's reset, and stays listed in
-`signoff/pending`; it passes on the top and partition synthesized with the reset (run X1). An isolation alone
-that ends just before a slot boundary overflowed the partition's FIFO (run B2), and passes since the credit
-restore changed (run B3). The next release build reruns both levels from synthesis, since their RTL changed.
-
-![clie_top after routing](doc/img/clie_top_routed.png)
-
-The routed top (run R1, cells shown): eight partitions in two rows about the spine, the guard ingress in the west
-strip and the IRC ports in the east strip.
+The routed top of release 1.0 (run R2, cells shown): eight partitions in two rows about the spine, the guard
+ingress in the west strip and the IRC ports in the east strip.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,29 +74,29 @@ strip and the IRC ports in the east strip.
 | refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b16b4b5 |
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525; 71,747 with the accumulator's reset | P6; X1 |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,109 at the frozen RTL, 28,131 with the reset tree; the credit restore adds 136 flops, not yet synthesized | R1, T41; run B3 |
-| line and branch coverage | at least 90% each | 99.4% and 98.3% (part), 99.6% and 98.7% (top; 99.58% and 98.68% with the reset tree); with the accumulator's reset 99.42% and 98.27% (part); with the credit restore 99.58% and 98.69% (top) | sign-off runs of R1; function run of the reset tree's bench (commit 15c1e59); function runs of X1 and B3 |
-| `clie_part` setup slack at SS, sign-off | met | +1.9 ps | sign-off run of R1 (as P6) |
-| `clie_part` hold slack, sign-off | met | +3.1 ps | sign-off run of R1 (as P6) |
-| `clie_part` static IR drop | at most 0.6% | 0.33% (2.3 mV) | sign-off run of R1 |
-| `clie_part` power in the workload's peak window | | 30.1 mW | sign-off run of R1 |
-| `clie_part` port-register skew | within 40 ps of the mean | 11 ps | sign-off run of R1 |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.4% routed | P6 |
-| SLVT share | at most 35% of cells | 22.3% of cells, 21.8% of area (chip: eight partitions and the top, final netlists); 25.3% (part, placed), 19.5% (top, placed) | `make slvt-share` on R1's netlists; P6, T18 |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | +0.4 ps (met; R1 -31.5 ps on carrier 0's IRC data) | T41 |
-| `clie_top` setup and hold slack, sign-off | met | setup -60.4 ps at SS, 24 endpoints (missed; the clamp enable of carrier 1 through the clamps into scan_out_stage[5]; R1 -201.2 ps, 655 endpoints); hold -51.8 ps at SS, -47.6 ps at FF, -49.3 ps in shift at SS (missed; R1 -35.4, -28.0, -70.8 ps) | sign-off run of T41 (R1) |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 20 of 1,826 outside at every corner, late by up to 71.9 ps at SS (missed; a leaf 70 um from scan_out_stage[28]); R1: 32 early by up to 51.4 ps at SS | sign-off run of T41 (R1) |
-| `clie_top` static IR drop | at most 1.8% | VDD 1.76% (12.3 mV), VDD_CLI 1.16%, VSS 1.27% (met; the grid of run T37; T34 read 2.50%, 2.75%, 2.24%) | sign-off run of R1 |
-| `clie_top` power in the workload's peak window | | 294.3 mW (each partition at the 30.06 mW of its own run) | sign-off run of R1 |
-| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS (traced to the pins) and DRC on 702 of 3,510 windows pass (605,399 markers in the 20 rules that stock blocks break too are not judged; T34 had 331,838) | R1 and its sign-off run |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (200 edges); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, run R1 |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -201.2 ps, hold -34.0 ps; SS shift hold -70.8 ps; FF func setup -17.9 ps, hold -25.5 ps; FF shift hold -34.8 ps; beyond the levels' own runs: the read request hops into u_part1 (setup -104.6 ps at SS) and u_part4 (hold -17.1 ps at FF) | `make flat-timing` in run R1, 26 minutes |
-| `clie_top` slew, sign-off | at most 320 ps | 42 pins over at SS, worst 513 ps at u_cfg/tbl_valid_q[3]/D (missed; R1 72 pins, worst 704 ps on carrier 0's IRC data) | sign-off run of T41 (R1) |
-| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) | R1 and T41 (same outlines); not judged by a whole sign-off run of the partition since the goals joined the limits |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525 (as P6); 71,747 with the accumulator's reset | R2; X1 |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,131 with the reset tree (28,109 at the frozen RTL); the credit restore adds 136 flops, not yet synthesized | R2 (R1); run B3 |
+| line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.68% (top); with the accumulator's reset 99.42% and 98.27% (part); with the credit restore 99.58% and 98.69% (top) | R2; function runs of X1 and B3 |
+| `clie_part` setup slack at SS, sign-off | met | +1.9 ps | R2 (as R1) |
+| `clie_part` hold slack, sign-off | met | +3.1 ps | R2 (as R1) |
+| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.33% (2.3 mV), VSS 0.32% (`doc/img/clie_part_ir_*_c291c11.png`) | R2 |
+| `clie_part` power in the workload's peak window | | 30.1 mW | R2 |
+| `clie_part` port-register skew | within 40 ps of the mean | 11 ps | R2 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.0% final | R2 (`make slvt-share`) |
+| SLVT share | at most 35% of cells | 22.2% of cells, 21.7% of cell area (chip: eight partitions and the top, final netlists); 23.4% of the top's cells; 25.3% of the partition's cells as placed | R2 (`make slvt-share`, floorplan checks) |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | +0.1 ps (met; T41 +0.4 ps, R1 -31.5 ps) | R2 |
+| `clie_top` setup and hold slack, sign-off | met | setup -100.7 ps at SS, 18 endpoints (missed; pwr_rst_n[4] into u_pwr/part_rst_n[4], a pin register placed away from its pin), -28.2 ps at TT; hold -44.5 ps at FF (282 endpoints, the scan_in stage registers), -23.1 ps at TT; shift hold -10.1 ps at SS, -47.5 ps at FF (missed; T41 -60.4, -51.8 and -49.3 ps; R1 -201.2, -35.4 and -70.8 ps) | R2 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 25, 41 and 77 of 1,826 outside at SS, TT and FF, worst u_core_side/wdata[30] 54.4 ps late at SS and 69.1 ps at FF (missed; T41 20 of 1,826 up to 71.9 ps) | R2 |
+| `clie_top` static IR drop | at most 1.8% | VDD 1.58% (11.1 mV), VDD_CLI 1.13%, VSS 1.58% (met, with the thinned grid vias of run T39; `doc/img/clie_top_ir_*_c291c11.png`) | R2 |
+| `clie_top` power in the workload's peak window | | 294.7 mW (each partition at the 30.1 mW of its own run) | R2 |
+| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS (traced to the pins) and DRC on 702 of 3,510 windows pass (388,016 markers in the 19 rules that stock blocks break too are not judged; T41 606,683, R1 605,399) | R2 |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (200 edges); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, R2 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -116.0 ps, hold +13.0 ps; SS shift hold +0.7 ps; FF func setup -28.2 ps, hold -15.4 ps; FF shift hold -18.3 ps (missed; R1 -201.2, -34.0, -70.8, -17.9, -25.5 and -34.8 ps) | `make flat-timing` in R2, 24 minutes |
+| `clie_top` slew, sign-off | at most 320 ps | 51 pins over at SS: the test_mode pins of the eight partitions at 2.26 to 2.59 ns (the net is held constant in the flow and left unbuffered), and 43 others up to 408 ps (missed; T41 42 pins up to 513 ps) | R2 |
+| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R2 |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
-| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.75 um2, 2.56% of the top's logic cell area | `make upf-check` on R1's routed top |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; the decay fitter's unknown, as in a plain four-state workload). With the bench since the reset tree, R1's top, which predates the tree, stops at edge 35. Top and partition synthesized at commit 4a5c753: clamps hold on 184 cycles, 98,616 of 98,616 unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met at synthesis) | `make power-cycle-top` on R1's netlists; on the synthesized netlists, run X1 |
+| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.59% of the top's logic cell area | `make upf-check` in R2 |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; the decay fitter's unknown, as in a plain four-state workload). With the bench since the reset tree, R1's top, which predates the tree, stops at edge 35. Top and partition synthesized at commit 4a5c753: clamps hold on 184 cycles, 98,616 of 98,616 unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met at synthesis) | `make power-cycle-top` on R1's netlists; on R2's (the same fail at edge 6,912); on the synthesized netlists, run X1 |
 | four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | R1's final netlist: 8,430 output bits unknown from edge 6,307 (read data of pair 0), 0 wrong; synthesized at commit 4a5c753: 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met) | `make four-state-part`, run X1 |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 4,081 edges for lost credits (the interface allows 4,096) | `make bench-iso-release`, run B3 (B2 missed) |
 
