@@ -869,6 +869,9 @@ module clie_tb;
                         target_edge[k], target_offset[k]);
   endfunction
 
+  // set by watch_pins and read by track_beat, declared ahead of both because Icarus binds names in order
+  bit iso_first_edge [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
   // every beat of a slot, as the ingress counts it
   function automatic void track_beat(input int k, input int index, input int e);
     int c;
@@ -915,8 +918,6 @@ module clie_tb;
   endfunction
 
   // pins: resets, isolation and what they clear
-
-  bit iso_first_edge [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
   function automatic void watch_pins(input int e);
     for (int k = 0; k < CARRIERS; k++) begin
