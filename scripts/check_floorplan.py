@@ -31,8 +31,9 @@ TOP_TARGETS = {
     ],
     "macro_halo_um": 2.0,
     "channel_max_um": 12.0,
-    # 32 scan_in and 32 scan_out stage registers, 16 clamp-enable registers and the registered core reset
-    "scan_exempt_flops": 81,
+    # 32 scan_in and 32 scan_out stage registers, 16 clamp-enable registers, the registered core reset and the
+    # power controller's own copy of it
+    "scan_exempt_flops": 82,
     "slvt_share_pct": 35.0,
 }
 
