@@ -228,3 +228,9 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - serious
      - The views give derated check tables over clock and data slew, and a 320 ps input slew limit.
      - ``make boundary-check`` on R1's netlists, run V1 (within 2.7 ps of flat on every rd_req pin)
+   * - C7
+     - The denser M8 grid nearly doubled the DRC markers in the stock rules that sign-off does not judge (run R1:
+       605,399 against T34's 331,838), one V7.M8.AUX.2 marker for each grid V7 cut.
+     - minor
+     - The grid's M7 to M8 vias stand at a 0.156 um cut pitch and its M6 to M7 vias at 0.08 um (run T39).
+     - run R2: 388,016 unjudged markers, DRC passes on 702 windows, and ir stays within its limit (VDD 1.58%)
