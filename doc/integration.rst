@@ -441,6 +441,14 @@ scan_clk arcs. Note that, unlike the partition's, the top's constraints keep the
 TIMING_VIEW is set (the twelve-cycle multicycle toward clk_core and the 9 ns bound toward clk_reg). They make no
 difference to the views. The top's SS view of run R1, written once with them and once without, is the same file.
 
+The partition's views replace write_timing_model's setup and hold values by tables over clock and data pin slew,
+timed with the constraints' derates (run V1). The top's views keep the scalar values, because scan_en is checked
+against both clk_core and clk_reg and the tables are written for a pin with one related clock only (message
+FLW-138). The top's setup and hold values are therefore nominal, without derate and at no pin slew, and an
+integrator should add margin to them. On run R2's top, ``make views`` first stopped at the check tables
+(FLW-133, one clock expected); with the change the SS view of R2's top is written, with FLW-138. The TT and FF
+views and the rest of ``make views`` were not run on R2.
+
 The kit's OpenRCX rules (``rcx_patterns.rules`` of the asap7 platform) contain a single extraction model, so
 OpenRCX gives one corner. Each level therefore has one SPEF, the flow's extraction after the ECO, and it serves
 SS, TT and FF alike. There is no RC-best or RC-worst SPEF.

@@ -45,6 +45,8 @@ if {$stage eq "final"} {
   # scalar checks of the written view
   set scalars {}
   set clock_ports {}
+  set pin_clocks {}
+  set shared_pins {}
   foreach line $lines {
     if {[regexp {time_unit\s*:\s*"(\S+)"} $line -> unit] && $unit ne "1ps"} {
       utl::error FLW 131 "[file tail $view] is in $unit, the check tables are written in ps"
@@ -53,6 +55,7 @@ if {$stage eq "final"} {
       if {$related ni $clock_ports} {
         lappend clock_ports $related
       }
+      set related_port $related
     } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
     } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
       if {$type ni {setup_rising hold_rising}} {
@@ -61,96 +64,124 @@ if {$stage eq "final"} {
       set scalar_pin $pin
     } elseif {[regexp {values\("(\S+)"\)} $line -> value] && [info exists scalar_pin]} {
       dict set scalars $scalar_pin $type $edge $value
+      if {[dict exists $pin_clocks $scalar_pin] && [dict get $pin_clocks $scalar_pin] ne $related_port} {
+        lappend shared_pins $scalar_pin
+      }
+      dict set pin_clocks $scalar_pin $related_port
       unset scalar_pin
     }
   }
-  if {[llength $clock_ports] != 1 || [llength [all_clocks]] != 1} {
-    utl::error FLW 133 "check tables need one clock, found [llength [all_clocks]] on [join $clock_ports {, }]"
+  # A pin checked against two clocks (scan_en at the top) would need a table for each, and the required times
+  # below do not tell the two apart, so such a view keeps write_timing_model's scalar checks.
+  set derate_checks [expr {[llength $shared_pins] == 0}]
+  if {!$derate_checks} {
+    utl::warn FLW 138 "check tables not written: [lsort -unique $shared_pins] checked against [join $clock_ports { and }]"
   }
-  set clock_port [get_ports $clock_ports]
-  set data_ports [get_ports [dict keys $scalars]]
-  if {[llength $data_ports] != [dict size $scalars]} {
-    utl::error FLW 137 "[dict size $scalars] pins have checks, but [llength $data_ports] ports match them"
-  }
-  set period [get_property [lindex [all_clocks] 0] period]
+  if {$derate_checks} {
+    # the period of the clock at each clock port, for the setup checks of the pins related to it
+    set periods {}
+    foreach port $clock_ports {
+      set found {}
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          if {[get_full_name $source] eq $port} {
+            lappend found $clock
+          }
+        }
+      }
+      if {[llength $found] != 1} {
+        utl::error FLW 133 "check tables need one clock at $port, found [llength $found]"
+      }
+      dict set periods $port [get_property [lindex $found 0] period]
+    }
+    set clock_port [get_ports $clock_ports]
+    set data_ports [get_ports [dict keys $scalars]]
+    if {[llength $data_ports] != [dict size $scalars]} {
+      utl::error FLW 137 "[dict size $scalars] pins have checks, but [llength $data_ports] ports match them"
+    }
 
-  # Hold needs the latest required time at the pin and setup the period less the earliest, with the input
-  # launched at the rising edge. Uncertainty and the outputs' loads stay out, as in write_timing_model.
-  proc port_checks {pins period} {
-    sta::find_requireds
-    set checks {}
-    foreach pin $pins {
-      set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-      foreach edge {rise fall} {
-        foreach {side type} {max setup_rising min hold_rising} {
-          set required {}
-          set paths [$vertex path_iterator $edge $side]
-          while {[$paths has_next]} {
-            set path [$paths next]
-            set time [sta::time_sta_ui [$path required]]
-            if {abs($time) < 1e9} {
-              lappend required $time
+    # Hold needs the latest required time at the pin and setup the period less the earliest, with the input
+    # launched at the rising edge. Uncertainty and the outputs' loads stay out, as in write_timing_model.
+    proc port_checks {pins periods pin_clocks} {
+      sta::find_requireds
+      set checks {}
+      foreach pin $pins {
+        set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+        foreach edge {rise fall} {
+          foreach {side type} {max setup_rising min hold_rising} {
+            set required {}
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+              set path [$paths next]
+              set time [sta::time_sta_ui [$path required]]
+              if {abs($time) < 1e9} {
+                lappend required $time
+              }
+            }
+            $paths finish
+            if {[llength $required] == 0} {
+              continue
+            }
+            if {$side eq "max"} {
+              set period [dict get $periods [dict get $pin_clocks $pin]]
+              dict set checks $pin $type $edge [expr {$period - [tcl::mathfunc::min {*}$required]}]
+            } else {
+              dict set checks $pin $type $edge [tcl::mathfunc::max {*}$required]
             }
           }
-          $paths finish
-          if {[llength $required] == 0} {
-            continue
+        }
+      }
+      return $checks
+    }
+
+    set_clock_uncertainty 0 [all_clocks]
+    set_load 0 [all_outputs]
+
+    # derated grid
+    set clock_slews {5 40 80 160}
+    set data_slews {5 40 80 160 320 640}
+    set grid {}
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $clock_port
+      foreach data_slew $data_slews {
+        set_input_transition $data_slew $data_ports
+        lappend grid [port_checks [dict keys $scalars] $periods $pin_clocks]
+      }
+    }
+
+    # Without derates or slew the timing above must give write_timing_model's values back.
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set_input_transition 0 $clock_port
+    set_input_transition 0 $data_ports
+    set nominal [port_checks [dict keys $scalars] $periods $pin_clocks]
+    set worst 0.0
+    dict for {pin types} $scalars {
+      dict for {type edges} $types {
+        dict for {edge value} $edges {
+          if {![dict exists $nominal $pin $type $edge]} {
+            utl::error FLW 134 "$pin has a $type $edge check in the view but no constrained path"
           }
-          if {$side eq "max"} {
-            dict set checks $pin $type $edge [expr {$period - [tcl::mathfunc::min {*}$required]}]
-          } else {
-            dict set checks $pin $type $edge [tcl::mathfunc::max {*}$required]
-          }
+          set worst [expr {max($worst, abs([dict get $nominal $pin $type $edge] - $value))}]
         }
       }
     }
-    return $checks
-  }
-
-  set_clock_uncertainty 0 [all_clocks]
-  set_load 0 [all_outputs]
-
-  # derated grid
-  set clock_slews {5 40 80 160}
-  set data_slews {5 40 80 160 320 640}
-  set grid {}
-  foreach clock_slew $clock_slews {
-    set_input_transition $clock_slew $clock_port
-    foreach data_slew $data_slews {
-      set_input_transition $data_slew $data_ports
-      lappend grid [port_checks [dict keys $scalars] $period]
+    if {$worst > 0.01} {
+      utl::error FLW 135 "nominal checks differ from write_timing_model's by up to [format %.3f $worst] ps"
     }
+    utl::info FLW 136 "[dict size $scalars] pins: nominal checks within [format %.4f $worst] ps of write_timing_model"
+
   }
 
-  # Without derates or slew the timing above must give write_timing_model's values back.
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
-  set_input_transition 0 $clock_port
-  set_input_transition 0 $data_ports
-  set nominal [port_checks [dict keys $scalars] $period]
-  set worst 0.0
-  dict for {pin types} $scalars {
-    dict for {type edges} $types {
-      dict for {edge value} $edges {
-        if {![dict exists $nominal $pin $type $edge]} {
-          utl::error FLW 134 "$pin has a $type $edge check in the view but no constrained path"
-        }
-        set worst [expr {max($worst, abs([dict get $nominal $pin $type $edge] - $value))}]
-      }
-    }
+  if {$derate_checks} {
+    # tables in place of the scalars, rows by clock slew
+    set template [list "  lu_table_template(check_slews) \{" \
+      "    variable_1 : related_pin_transition;" "    variable_2 : constrained_pin_transition;" \
+      "    index_1(\"[join $clock_slews {, }]\");" "    index_2(\"[join $data_slews {, }]\");" "  \}"]
   }
-  if {$worst > 0.01} {
-    utl::error FLW 135 "nominal checks differ from write_timing_model's by up to [format %.3f $worst] ps"
-  }
-  utl::info FLW 136 "[dict size $scalars] pins: nominal checks within [format %.4f $worst] ps of write_timing_model"
-
-  # tables in place of the scalars, rows by clock slew
-  set template [list "  lu_table_template(check_slews) \{" \
-    "    variable_1 : related_pin_transition;" "    variable_2 : constrained_pin_transition;" \
-    "    index_1(\"[join $clock_slews {, }]\");" "    index_2(\"[join $data_slews {, }]\");" "  \}"]
   set written {}
   foreach line $lines {
-    if {[regexp {^  lu_table_template\(template_1\)} $line]} {
+    if {$derate_checks && [regexp {^  lu_table_template\(template_1\)} $line]} {
       lappend written {*}$template
     }
     if {[regexp {^    pin\("(.+)"\) \{} $line -> pin]} {
@@ -158,7 +189,7 @@ if {$stage eq "final"} {
       lappend written $line "      max_transition : $view_input_max_transition;"
       continue
     } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
-    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
+    } elseif {$derate_checks && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
       set rows {}
       set index 0
       foreach clock_slew $clock_slews {
