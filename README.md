@@ -37,7 +37,10 @@ After release 1.0, main has gained:
 - the top ECO's detailed route with the neighbours of new cells rerouted as well (run T42: the first pass went
   from 5,883 markers to 2,468, but both attempts were ended by the out-of-memory killer, so the ECO stays off);
 - the decay fitter's accumulator cleared at reset (run X1) and the four-state check of the partition alone;
-- the ingress credit restore after an isolation alone (run B3).
+- the ingress credit restore after an isolation alone (run B3);
+- `make views` on the top, which stopped at the partition-style check tables on release 1.0 (FLW-133, since
+  scan_en is checked against both clocks); the top's Liberty views now keep nominal scalar checks (FLW-138, see
+  the integration notes, section Hand-off views).
 
 The next release build reruns both levels from synthesis, since their RTL changed.
 
