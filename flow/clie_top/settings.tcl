@@ -25,9 +25,14 @@ set max_routing_layer M7
 # placement
 set place_density 0.60
 set place_repair_setup 1
-# IRC port registers beside the east edge through global placement (flow/scripts/port_registers.tcl). The
-# power-control pin registers are left free: held beside their south-edge ports they put 500 um between the
-# isolation and reset registers and the IRC registers that they gate (run T31: -105.8 ps after placement).
+# IRC port registers beside the east edge through global placement (flow/scripts/port_registers.tcl).
+# The power-control pin registers were left free from run T31 on: held beside their south-edge ports they put
+# 500 um between the isolation and reset registers and the IRC registers that they gate (-105.8 ps after
+# placement). Left free in run R2 they stood at the spine, 240 um above their pins, and the pin paths missed
+# (setup -100.7 ps at SS from pwr_rst_n[4] into u_pwr/part_rst_n[4], -75.7 ps from pwr_rst_n[0]); iso_hold_reg[0]
+# stood 213 um west of its pin and its path into carrier 0's IRC missed (-44.1 ps), while four clamp registers
+# that stood at their pins met on their paths to the IRC registers. Since T31 the clamps take a second, local
+# register, and the east ports' order puts carrier 0 nearest the spine, so they are held at their pins again.
 # The scan stage registers are held beside their south-edge pins as well: left free, they went toward the
 # partitions, and the pin hops missed (run T33 sign-off: output setup -110.3 ps at scan_out[26], setup -55.8 ps
 # at TT from scan_in[10], a 662 ps slew at scan_in_stage[17]/D). Their other hops, to and from the partitions'
@@ -35,7 +40,7 @@ set place_repair_setup 1
 # The core reset's pin register is held at its pin too, since its loads are now the reset registers of the units
 # (rtl/top/pwr_ctl.v); left free it stood among its thousands of loads, its clock leaf arrived 31 ps after the mean,
 # and the pin's hold missed (run R1: -35.4 ps at SS from rst_core_n).
-set held_ports {irc_* scan_in* scan_out* rst_core_n}
+set held_ports {irc_* scan_in* scan_out* rst_core_n pwr_iso* pwr_rst_n*}
 # each clock mux's gates beside its own clock pin (flow/scripts/port_registers.tcl), pattern and pin
 set clock_mux_cells {u_core_clk_mux/* clk_core u_reg_clk_mux/* clk_reg}
 # Repair buffers that placement leaves over a partition, on the straight line between a strip and the spine, are
@@ -69,9 +74,10 @@ set setup_margin 0
 set hold_margin 10
 # hold repair on global-route parasitics may not cost setup (flow/scripts/grt.tcl)
 set hold_keeps_setup 1
-# repair_design to 80% of the slew limit and 90% of the capacitance limit: sign-off's extraction found 193 pins
-# over 320 ps at SS, up to 662 ps, on wires that global-route estimates had within the limit (run T33)
-set repair_slew_margin 20
+# repair_design to 70% of the slew limit and 90% of the capacitance limit: sign-off's extraction found 193 pins
+# over 320 ps at SS, up to 662 ps, on wires that global-route estimates had within the limit (run T33); at 80% it
+# still found 43 such pins, up to 408 ps, on the IRC and configuration wires (run R2)
+set repair_slew_margin 30
 set repair_cap_margin 10
 # the ECO on the routed database repairs what still misses on extracted parasitics, with 5 ps to spare
 set eco_margin 5
@@ -108,3 +114,30 @@ set scan_exempt_flops 82
 set scan_order tour
 # registers of these clocks go last in each chain, ahead of the flop beside scan_out (flow/scripts/stitch.tcl)
 set scan_tail_clocks {clk_reg}
+
+# Inputs held constant by case analysis in the flow get no slew or capacitance repair, and buffer_ports skips
+# them, so their nets stay as synthesis left them: in run R2 test_mode reached the eight partitions and both clock
+# muxes on one unbuffered net, 2.26 to 2.59 ns of slew at the partitions' pins at SS against the 320 ps limit.
+# Each pair names a port and its value in the flow's SDC. Wherever this level's stages call buffer_ports or
+# repair_design, the ports' case analysis is lifted for the call and set again after. The wrappers stand here
+# rather than in the shared scripts so that the partition's stages keep their inputs.
+set buffered_case_ports {test_mode 0}
+proc without_case_analysis {body} {
+  global buffered_case_ports
+  foreach {port value} $buffered_case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set failed [catch {uplevel 1 $body} message options]
+  foreach {port value} $buffered_case_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+foreach command {repair_design buffer_ports} {
+  if {[info commands ::$command] ne "" && [info commands ::flow_$command] eq ""} {
+    rename ::$command ::flow_$command
+    proc ::$command {args} [string map [list COMMAND $command] {without_case_analysis [list ::flow_COMMAND {*}$args]}]
+  }
+}
