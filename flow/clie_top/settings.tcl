@@ -65,6 +65,8 @@ set cts_arguments {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_A
 # together at FF, where LVT pads ran 9.5 ps against 21 ps at SS (run T25).
 set clock_trunk {clk_core BUFx24_ASAP7_75t_SL BUFx2_ASAP7_75t_SL 8.0}
 set clock_trunk_others {clk_reg}
+# each quarter's leaves in four clusters, each with a buffer of its own (flow/scripts/clock_trunk.tcl)
+set clock_trunk_split 4
 # registers on port paths arriving more than this before their clock's mean get pads of their own
 # (flow/scripts/clock_trunk.tcl); the test controls are held constant in every sign-off mode, so they make no port
 # path

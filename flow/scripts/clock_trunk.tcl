@@ -1,6 +1,6 @@
 # The tree builder's one H-tree over the whole top put its registers 12 to 13 buffers deep (run T18), so the
 # trunk is built here: repeaters from the clock mux to the centre of the sinks, a branch to the partition clock
-# pins, a register branch of four quarters and 64 leaves. The tree builder makes only the local trees
+# pins, a register branch of four quarters, optionally four clusters in each, and 64 leaves. The tree builder makes only the local trees
 # under the leaves, which are then padded to a common arrival.
 
 proc trunk_master {name} {
@@ -235,6 +235,13 @@ proc build_clock_trunk {root_net buffer} {
     set index [expr {($x < $x1 ? 0 : 2) + ($y < $y1 ? 0 : 1)}]
     lset quarters $index [concat [lindex $quarters $index] [list $leaf]]
   }
+  # A quarter's buffer drove its sixteen or so leaves on one net, which repair_design then cut with buffers along
+  # the Steiner tree, so that a far leaf sat behind three or four stages of long wire with branch loads. Wire delay
+  # shrinks less from SS to FF than a buffer's, so such leaves, padded to the target at SS, came out late at FF
+  # (run R2: scan_in_stage[24]'s leaf behind stages of 47, 94 and 81 ps at SS, 112 ps after the level's mean
+  # at FF, hold -44.5 ps from scan_in[24]). Where the settings give clock_trunk_split, each quarter's leaves are
+  # grouped into that many clusters by their centres, and a buffer at each cluster's centre drives its leaves.
+  global clock_trunk_split
   set trunk_leaves {}
   set quarter 0
   foreach group $quarters {
@@ -243,11 +250,38 @@ proc build_clock_trunk {root_net buffer} {
     }
     set net [trunk_net clk_trunk_q$quarter]
     trunk_buffer $buffer clk_trunk_q$quarter [sink_centre [concat {*}$group]] $everything $head $net
+    set leaf_nets {}
+    if {[info exists clock_trunk_split] && [llength $group] > $clock_trunk_split} {
+      set entries {}
+      set leaf_index 0
+      foreach leaf $group {
+        lappend entries [list $leaf_index [sink_centre $leaf]]
+        incr leaf_index
+      }
+      if {$clock_trunk_split != 4} {
+        utl::error FLW 703 "clock_trunk_split is $clock_trunk_split; only 4 is built"
+      }
+      set clusters [cluster_sinks [split_four $entries] 12]
+      set cluster_index 0
+      foreach cluster $clusters {
+        set name clk_trunk_s${quarter}_$cluster_index
+        set cluster_net [trunk_net $name]
+        trunk_buffer $buffer $name [sink_centre $cluster] $everything $net $cluster_net
+        foreach entry $cluster {
+          dict set leaf_nets [lindex $entry 0] $cluster_net
+        }
+        incr cluster_index
+      }
+    }
     set leaf_index 0
     foreach leaf $group {
       set name clk_trunk_q${quarter}_$leaf_index
       set leaf_net [trunk_net $name]
-      set inst [trunk_buffer $buffer $name [sink_centre $leaf] $everything $net $leaf_net]
+      set in_net $net
+      if {[dict exists $leaf_nets $leaf_index]} {
+        set in_net [dict get $leaf_nets $leaf_index]
+      }
+      set inst [trunk_buffer $buffer $name [sink_centre $leaf] $everything $in_net $leaf_net]
       set members {}
       foreach entry $leaf {
         [lindex $entry 0] connect $leaf_net
