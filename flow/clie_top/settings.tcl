@@ -65,8 +65,10 @@ set cts_arguments {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_A
 # together at FF, where LVT pads ran 9.5 ps against 21 ps at SS (run T25).
 set clock_trunk {clk_core BUFx24_ASAP7_75t_SL BUFx2_ASAP7_75t_SL 8.0}
 set clock_trunk_others {clk_reg}
-# each quarter's leaves in four clusters, each with a buffer of its own (flow/scripts/clock_trunk.tcl)
-set clock_trunk_split 4
+# clock_trunk_split (flow/scripts/clock_trunk.tcl) puts each quarter's leaves in four clusters, each with a buffer
+# of its own. It is not set: on one placement (run T44's), the clock tree stage reached -64.3 ps with it against
+# -116.6 ps without, but at global route the leaves' mean arrivals at SS spread over 746.8 to 819.7 ps with it and
+# 749.6 to 783.9 ps without, and hold was -46.0 ps against -33.4 ps (run T45).
 # registers on port paths arriving more than this before their clock's mean get pads of their own
 # (flow/scripts/clock_trunk.tcl); the test controls are held constant in every sign-off mode, so they make no port
 # path
@@ -108,6 +110,12 @@ set clock_routing_layers M4-M7
 
 # global route: M2 half free for pin access
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+# Global route assigns layers by resistance for the critical nets. On run T44's global-routed database, routed
+# again at SS alone and timed on its estimates, setup was -105.3 ps (TNS -7,224 ps) without the option and -40.0 ps
+# (TNS -938 ps) with it: the guard bus's wires into the ingress, 250 um from the west pins to the spine, had two
+# stages of about 105 ps each (run T44, probe of the global route stage). The wrapper below adds these arguments
+# to every global_route call of this level that is not incremental.
+set global_route_arguments {-resistance_aware}
 
 # scan
 set scan_exempt_flops 82
@@ -121,8 +129,9 @@ set scan_tail_clocks {clk_reg}
 # them, so their nets stay as synthesis left them: in run R2 test_mode reached the eight partitions and both clock
 # muxes on one unbuffered net, 2.26 to 2.59 ns of slew at the partitions' pins at SS against the 320 ps limit.
 # Each pair names a port and its value in the flow's SDC. Wherever this level's stages call buffer_ports or
-# repair_design, the ports' case analysis is lifted for the call and set again after. The wrappers stand here
-# rather than in the shared scripts so that the partition's stages keep their inputs.
+# repair_design, the ports' case analysis is lifted for the call and set again after. The wrappers here (this one
+# and global_route's) stand in the level's settings rather than in the shared scripts, so that the partition's
+# stages keep their inputs.
 set buffered_case_ports {test_mode 0}
 proc without_case_analysis {body} {
   global buffered_case_ports
@@ -135,6 +144,16 @@ proc without_case_analysis {body} {
   }
   if {$failed} {
     return -options $options $message
+  }
+}
+if {[info commands ::global_route] ne "" && [info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    global global_route_arguments
+    if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+      lappend args {*}$global_route_arguments
+    }
+    ::flow_global_route {*}$args
   }
 }
 foreach command {repair_design buffer_ports} {
