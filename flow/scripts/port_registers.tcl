@@ -226,8 +226,11 @@ proc centre {boxes} {
 # the scan_clk branch crossed that distance on the mux's small AND2 and reached the clk_reg tree 62 ps later
 # than clk_reg does, against 31 ps for the clk_core tree (run T41: shift hold -49.3 ps at SS from
 # u_core_side/ack_level into u_reg_side/u_ack_sync/meta, -20.7 ps in func). The gates of each mux are held in
-# the rows just above its own clock pin, FIRM through global placement, so that func and shift share every wire
-# after the mux.
+# the rows just above its own clock pin, so that func and shift share every wire after the mux. They are LOCKED,
+# not FIRM, for the rest of the flow: held through global placement alone, the output gate stayed beside its pin
+# until the clock tree builder moved it 143 um west to the clk_reg tree's root buffer (run T44: shift hold
+# -77.5 ps at SS on the same path); a probe of the clock tree stage on T44's stitched database with the gates
+# LOCKED left them where they were.
 proc hold_clock_muxes {entries} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -260,7 +263,7 @@ proc hold_clock_muxes {entries} {
       }
       dict set row_fill $candidate [expr {$x + $width + $site_dbu}]
       $inst setLocation $x [expr {[$core yMin] + $candidate * $row_dbu}]
-      $inst setPlacementStatus FIRM
+      $inst setPlacementStatus LOCKED
       incr held
     }
   }
