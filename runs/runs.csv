@@ -80,3 +80,11 @@ R2,clie_part,sign-off,c291c11,1,71525,,12236,62,1.9,,3.1,,0,"SIGNOFF PASS, 27 ch
 R2,clie_top,global route,c291c11,1,28131,,7140,75,-91.3,-3046.9,-58.3,0,,"clock tree -124.8 / -5,860.3 / -54.3"
 R2,clie_top,final,c291c11,1,28131,,7140,75,-101.4,-371.7,-44.3,,0,"detailed route 36.1 min without a marker; pwr_rst_n[4] into u_pwr/part_rst_n[4] worst"
 R2,clie_top,sign-off,c291c11,1,28131,,7140,75,-100.7,,-47.5,,,"SIGNOFF FAIL, 24 checks; crossings on a stale pending row; open slack, clocks, electrical (test_mode pins 2.26 to 2.59 ns); ir 1.58 / 1.13 / 1.58%; stock DRC markers 388,016; see runs/R2-release.rst"
+T44,clie_top,placement,b8484e8 on R2's partition,1,28617,3879.2,7276,75,-6.3,-6.3,-7.7,,,"power-control pin registers held at their pins; test_mode buffered (input buffer and seven BUFx16f to the partitions); worst u_pwr/part_rst_n[1] into carrier 1's IRC req_ready"
+T44,clie_top,clock tree,b8484e8 on R2's partition,1,,,,75,-116.6,-4556.4,-25.0,,,"port registers at the clock tree estimate: 0 of 1,826 outside 40.7 ps at SS and FF (R2: 41)"
+T44,clie_top,global route,b8484e8 on R2's partition,1,,,,75,-80.9,-2036.4,-33.4,0,,"guard bus into the ingress's head registers worst (two 105 ps wire stages); hold window closed on the south pins' registers; leaves 749.6 to 783.9 ps at SS"
+T44,clie_top,final,b8484e8 on R2's partition,1,,,,75,-42.7,-372.0,-37.3,,0,"detailed route 52.9 min without a marker (6 threads); ECO off; 21 pins over a limit"
+T44,clie_top,"sign-off: slack, clocks, electrical",b8484e8 on R2's partition,1,,,,75,-42.7,,-36.9,,,"setup 24 endpoints (part_rst_n[1] into carrier 1's IRC); shift hold -77.5 ps at SS (the tree builder moved the clk_reg mux's output gate); port skew 9 / 0 / 7 outside; slew 21 / 12 / 8 pins, test_mode fixed; see runs/T44-top-pin-registers-and-layers.rst"
+T45,clie_top,clock tree,229c25c from T44's stitched database,1,,,,75,-64.3,-5851.9,-31.4,,,"clock_trunk_split 4; 32 port registers outside at the clock tree estimate"
+T45,clie_top,global route,229c25c from T44's stitched database,1,,,,75,-82.0,-2097.4,-46.0,0,,"leaves 746.8 to 819.7 ps at SS (T44 749.6 to 783.9); clusters left off"
+T46,clie_top,global route,2471a8c with clock_rebalance_routed from T44's stitched database,1,,,,75,,,,,,"resistance-aware global route: leaves 644.4 to 719.6 ps, 675.3 to 693.0 after two rounds of pads; then EST-0104 in repair_design (the pads are database edits); stopped"
