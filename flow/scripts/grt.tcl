@@ -34,14 +34,19 @@ if {[info exists clock_trunk] && [info exists clock_rebalance_routed] && $clock_
   source $::env(FLOW_DIR)/scripts/clock_trunk.tcl
   lassign $clock_trunk pin buffer pad tolerance
   set insertion [view_insertion [string map {CORNER slow} [lindex $macro_libs 0]] $pin]
+  # The incremental router is opened ahead of the pads, as for the port registers' pads below, and the placement
+  # estimate is made before the global-route one: with the router opened after the pads and only the global-route
+  # estimate, the next repair_design stopped with EST-0104, inconsistent parasitics state (run T46).
   for {set round 0} {$round < 2} {incr round} {
-    if {[rebalance_trunk $insertion $pad $tolerance $clock_trunk_others] == 0} {
-      break
-    }
     global_route -start_incremental
+    set changed [rebalance_trunk $insertion $pad $tolerance $clock_trunk_others]
     legalize
     global_route -end_incremental
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
+    if {$changed == 0} {
+      break
+    }
   }
   # figures only: a tolerance that nothing exceeds
   rebalance_trunk $insertion $pad 1e9 $clock_trunk_others
