@@ -139,8 +139,15 @@ T44's figures to the digit (six threads there, three here). At global route, the
 719.6 ps at SS on the new estimates, and two rounds of pads brought them to 673.0 to 690.7 and 675.3 to
 693.0 ps. The stage then stopped in its next repair_design with EST-0104 (inconsistent parasitics state): the
 rebalance adds its pads by database edits, which the estimator does not follow, as pad_port_registers found
-before it moved to insert_buffer. Fixing it means changing grt.tcl or clock_trunk.tcl's pad_input, which the
-partition's stages read too (grt.tcl) or not (clock_trunk.tcl); not done in this session.
+before it moved to insert_buffer.
+
+Commit 8e2c7df opens the incremental router ahead of the rebalance's pads and makes the placement estimate
+before the global-route one, as the port registers' pads do. T46 was run again from its clock tree database with
+that change (T46b, two threads): two rounds of pads took the leaves from 644.4 to 719.6 ps to 674.4 to 690.7 and
+676.1 to 693.0 ps, and the stage ended with setup -9.2 ps (TNS -62.0 ps) and hold -15.7 ps (TNS -251.7 ps), worst
+scan_in_stage[20]. On R2's partition and T44's placement, so not directly comparable with run R3's global route
+(-23.2 ps, hold -4.3 ps) on the new partition: the pads gain setup and cost hold there. clock_rebalance_routed
+stays off in the top's settings.
 
 Not run or not done
 -------------------

@@ -88,3 +88,4 @@ T44,clie_top,"sign-off: slack, clocks, electrical",b8484e8 on R2's partition,1,,
 T45,clie_top,clock tree,229c25c from T44's stitched database,1,,,,75,-64.3,-5851.9,-31.4,,,"clock_trunk_split 4; 32 port registers outside at the clock tree estimate"
 T45,clie_top,global route,229c25c from T44's stitched database,1,,,,75,-82.0,-2097.4,-46.0,0,,"leaves 746.8 to 819.7 ps at SS (T44 749.6 to 783.9); clusters left off"
 T46,clie_top,global route,2471a8c with clock_rebalance_routed from T44's stitched database,1,,,,75,,,,,,"resistance-aware global route: leaves 644.4 to 719.6 ps, 675.3 to 693.0 after two rounds of pads; then EST-0104 in repair_design (the pads are database edits); stopped"
+T46b,clie_top,global route,8e2c7df's global route with clock_rebalance_routed from T46's clock tree,1,,,,75,-9.2,-62.0,-15.7,0,,"rebalance without EST-0104: leaves 676.1 to 693.0 ps after two rounds; on R2's partition; rebalance left off"
