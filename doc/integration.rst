@@ -295,6 +295,12 @@ valid_pipe[4] and first_pipe[4] all known, the logic of acc_s6[1] gives X for th
 or 1 value of it gives 0. The X rises through the carries until the next sum begins, so only the first sum of the
 stream (quad 0, pair 0) is lost. acc_s6 is cleared at reset since commit 4a5c753, and R1's netlists predate that.
 
+On run R3's final netlists, the first layout of both levels with acc_s6 cleared at reset, the check passes in
+``make signoff`` (51 min on one core beside other jobs): VDD_CLI off at edge 2,239, 24 edges after pwr_iso, and
+back at edge 2,384; 98,632 of 98,632 flops and latches unknown at power-up; every top output at its clamp value on
+184 edges; then the whole workload with 877 beats per 1,000 cycles, read latency 7 and table latency 1,850 (limit
+1,864). Both bad cases fail on R3's netlists as they should.
+
 The check must fail on two bad inputs, and each target passes only when it fails with the expected message.
 ``make power-cycle-bad-clamp`` drops pwr_iso[5] at the top's pin eight cycles into the off time, which opens that
 partition's clamps on its unknown outputs. On run R1's netlists the bench reports unknown bits in scan_out[23:20]

@@ -89,3 +89,8 @@ T45,clie_top,clock tree,229c25c from T44's stitched database,1,,,,75,-64.3,-5851
 T45,clie_top,global route,229c25c from T44's stitched database,1,,,,75,-82.0,-2097.4,-46.0,0,,"leaves 746.8 to 819.7 ps at SS (T44 749.6 to 783.9); clusters left off"
 T46,clie_top,global route,2471a8c with clock_rebalance_routed from T44's stitched database,1,,,,75,,,,,,"resistance-aware global route: leaves 644.4 to 719.6 ps, 675.3 to 693.0 after two rounds of pads; then EST-0104 in repair_design (the pads are database edits); stopped"
 T46b,clie_top,global route,8e2c7df's global route with clock_rebalance_routed from T46's clock tree,1,,,,75,-9.2,-62.0,-15.7,0,,"rebalance without EST-0104: leaves 676.1 to 693.0 ps after two rounds; on R2's partition; rebalance left off"
+R3,clie_part,final,2471a8c (make signoff of main from a clean clone; partition stages from f92c35d with the same inputs),1,71747,,12236,63,7.1,0.0,3.1,,0,"eight threads a stage; global route -16.9 / -24.4 / +8.0; detailed route 53.1 min without a marker; ECO changed nothing"
+R3,clie_part,sign-off,2471a8c,1,71747,,12236,63,7.1,,3.1,,0,"SIGNOFF FAIL, 26 checks passed; electrical: 8 pins over 320 ps at TT and 49 at FF (up to 342.6 ps), one 138-load net; ir 0.36%; 30.19 mW; see runs/R3-main-signoff.rst"
+R3,clie_top,global route,2471a8c,1,28617,3879.2,7276,75,-23.2,-132.0,-4.3,0,,"resistance-aware global route; placement -5.2 / -5.8 / -7.7; clock tree -100.0 / -4,801.6 / -27.3"
+R3,clie_top,final,2471a8c,1,28617,3879.2,7276,75,-41.6,-308.2,-16.9,,0,"detailed route 47.2 min without a marker (8 threads); carrier 0's IRC reset register into rsp_slot[2] worst; 6 pins over a limit"
+R3,clie_top,sign-off,2471a8c,1,28617,3879.2,7276,75,-41.6,,-20.5,,,"SIGNOFF FAIL, 24 checks passed; levels on the partition's fail; open slack (hold -17.0 ps FF func, -20.5 ps FF shift), clocks (8 at SS), electrical (6 pins); power cycle with the workload passes; see runs/R3-main-signoff.rst"

@@ -14,38 +14,34 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-Release 1.0 is commit c291c11 (branch `release-1.0`, tag `v1.0`). One `make signoff` from a clean checkout of it
-is run R2 (`runs/R2-release.rst`): `clie_part` SIGNOFF PASS (27 checks), `clie_top` SIGNOFF FAIL (24 checks
-passed, crossings failed, slack, clocks and electrical open). The figures in the table below come from R2 unless
-another run is named. The design is not signed off. The top's slack, clock and slew checks stay open, with the
-figures in `signoff/pending`, and its crossings check failed only because the pending row that it was given for
-run T41's miss had nothing left under it (the row is removed since). The power cycle's workload fails on R2's
-netlists, which predate the decay fitter's reset.
+Release 1.0 is commit c291c11 (branch `release-1.0`, tag `v1.0`); one `make signoff` from a clean checkout of it
+is run R2 (`runs/R2-release.rst`): `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL. The latest whole build is
+run R3 (`runs/R3-main-signoff.rst`), `make signoff` of main at commit 2471a8c from a clean clone, which is not a
+release: `clie_part` SIGNOFF FAIL (26 checks passed; electrical failed, 8 pins over the slew limit at TT and 49 at
+FF, up to 342.6 ps, on one 138-load net), `clie_top` SIGNOFF FAIL (24 checks passed; levels failed on the
+partition's run; slack, clocks and electrical open). The design is not signed off. The figures in the table below
+come from R3 unless another run is named; each open item stands in `signoff/pending` with its figure and cause.
 
-R2's top misses setup by 100.7 ps at SS (T41, the best layout so far of nearly the same flow, by 60.4 ps), on a
-power-control pin register that placement put away from its pin; hold by 44.5 ps at FF on the scan_in stage
-registers; the port-register skew by up to 69 ps at FF; and the slew limit on the test_mode pins of all eight
-partitions (2.26 to 2.59 ns), which the flow leaves unbuffered because it holds test_mode at 0 and which R2
-is the first sign-off run to judge (the partition views carry a 320 ps input limit since run V1). The causes found
-and the fixes since R2 are below; none has been through a layout.
+R3 against release 1.0, for the top: setup -41.6 ps at SS (R2 -100.7 ps), on carrier 0's IRC reset register,
+the per-unit reset register of the reset tree, which still spans its unit from the spine to the east edge; hold
+-17.0 ps at FF (R2 -44.5 ps) on the scan_in stage registers, whose leaves trail the budget's reference at FF;
+shift hold -7.6 ps at SS and -20.5 ps at FF; 8 of 1,826 port registers outside 40.7 ps of the mean at SS, none at
+TT and FF (R2 25, 41 and 77); 6 pins over the slew limit (R2 51, the test_mode pins among them). The power cycle of
+VDD_CLI with the whole workload after it passes on R3's netlists, the first layout with the decay fitter's reset.
+What moved the figures (runs T44 to T46, `runs/T44-top-pin-registers-and-layers.rst`): the power-control pin
+registers held at their pins, test_mode's net buffered with its case analysis lifted for repair, repair to 70% of
+the slew limit, and global routing with resistance-aware layer assignment (T44's global route at SS: -105.3 ps
+without, -40.0 ps with).
 
-After release 1.0, main has gained:
+Main has gained since R3, none of it through a layout yet:
 
-- the clock muxes' gates held beside their clock pins (run T43: the clk_reg mux's output gate stood 132 um from
-  its inputs, so scan_clk reached the clk_reg tree 62 ps later than clk_reg, the cause of the shift hold miss
-  into u_ack_sync/meta);
-- the top ECO's detailed route with the neighbours of new cells rerouted as well (run T42: the first pass went
-  from 5,883 markers to 2,468, but both attempts were ended by the out-of-memory killer, so the ECO stays off);
-- the decay fitter's accumulator cleared at reset (run X1) and the four-state check of the partition alone;
-- the ingress credit restore after an isolation alone (run B3);
-- `make views` on the top, which stopped at the partition-style check tables on release 1.0 (FLW-133, since
-  scan_en is checked against both clocks); the top's Liberty views now keep nominal scalar checks (FLW-138, see
-  the integration notes, section Hand-off views).
-
-The next release build reruns both levels from synthesis, since their RTL changed.
+- the partition's repair to 85% of the slew limit (commit 96f1d03), for R3's partition electrical miss;
+- the clock muxes' gates LOCKED beside their clock pins for the whole flow (commit 0d5d110): in T44 the clock tree
+  builder moved the clk_reg mux's output gate 143 um to the clk_reg tree's root, and shift hold missed by 77.5 ps;
+- the trunk's rebalance at global route made to run (commit 8e2c7df, run T46b), left off in the top's settings.
 
 The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line. Release 1.0
-holds the first, and main the other two:
+holds the first, and main (with R3) the other two:
 
 - Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
   the one register that drove every synchronous reset of the top, into carrier 0's IRC registers (and hold
@@ -65,10 +61,10 @@ holds the first, and main the other two:
   bus held for up to about 4,000 edges when the carrier's next slot starts before the restore (4,081 edges in
   the bench's iso_release test).
 
-![clie_top after routing](doc/img/clie_top_routed_R2.png)
+![clie_top after routing](doc/img/clie_top_routed_R3.png)
 
-The routed top of release 1.0 (run R2, cells shown): eight partitions in two rows about the spine, the guard
-ingress in the west strip and the IRC ports in the east strip.
+The routed top of run R3 (cells shown): eight partitions in two rows about the spine, the guard ingress in the
+west strip and the IRC ports in the east strip.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -77,30 +73,30 @@ ingress in the west strip and the IRC ports in the east strip.
 | refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b16b4b5 |
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,525 (as P6); 71,747 with the accumulator's reset | R2; X1 |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,131 with the reset tree (28,109 at the frozen RTL); the credit restore adds 136 flops, not yet synthesized | R2 (R1); run B3 |
-| line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.68% (top); with the accumulator's reset 99.42% and 98.27% (part); with the credit restore 99.58% and 98.69% (top) | R2; function runs of X1 and B3 |
-| `clie_part` setup slack at SS, sign-off | met | +1.9 ps | R2 (as R1) |
-| `clie_part` hold slack, sign-off | met | +3.1 ps | R2 (as R1) |
-| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.33% (2.3 mV), VSS 0.32% (`doc/img/clie_part_ir_*_c291c11.png`) | R2 |
-| `clie_part` power in the workload's peak window | | 30.1 mW | R2 |
-| `clie_part` port-register skew | within 40 ps of the mean | 11 ps | R2 |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.6%, 1.600 at placement; 62.0% final | R2 (`make slvt-share`) |
-| SLVT share | at most 35% of cells | 22.2% of cells, 21.7% of cell area (chip: eight partitions and the top, final netlists); 23.4% of the top's cells; 25.3% of the partition's cells as placed | R2 (`make slvt-share`, floorplan checks) |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | +0.1 ps (met; T41 +0.4 ps, R1 -31.5 ps) | R2 |
-| `clie_top` setup and hold slack, sign-off | met | setup -100.7 ps at SS, 18 endpoints (missed; pwr_rst_n[4] into u_pwr/part_rst_n[4], a pin register placed away from its pin), -28.2 ps at TT; hold -44.5 ps at FF (282 endpoints, the scan_in stage registers), -23.1 ps at TT; shift hold -10.1 ps at SS, -47.5 ps at FF (missed; T41 -60.4, -51.8 and -49.3 ps; R1 -201.2, -35.4 and -70.8 ps) | R2 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 25, 41 and 77 of 1,826 outside at SS, TT and FF, worst u_core_side/wdata[30] 54.4 ps late at SS and 69.1 ps at FF (missed; T41 20 of 1,826 up to 71.9 ps) | R2 |
-| `clie_top` static IR drop | at most 1.8% | VDD 1.58% (11.1 mV), VDD_CLI 1.13%, VSS 1.58% (met, with the thinned grid vias of run T39; `doc/img/clie_top_ir_*_c291c11.png`) | R2 |
-| `clie_top` power in the workload's peak window | | 294.7 mW (each partition at the 30.1 mW of its own run) | R2 |
-| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS (traced to the pins) and DRC on 702 of 3,510 windows pass (388,016 markers in the 19 rules that stock blocks break too are not judged; T41 606,683, R1 605,399) | R2 |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (200 edges); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, R2 |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -116.0 ps, hold +13.0 ps; SS shift hold +0.7 ps; FF func setup -28.2 ps, hold -15.4 ps; FF shift hold -18.3 ps (missed; R1 -201.2, -34.0, -70.8, -17.9, -25.5 and -34.8 ps) | `make flat-timing` in R2, 24 minutes |
-| `clie_top` slew, sign-off | at most 320 ps | 51 pins over at SS: the test_mode pins of the eight partitions at 2.26 to 2.59 ns (the net is held constant in the flow and left unbuffered), and 43 others up to 408 ps (missed; T41 42 pins up to 513 ps) | R2 |
-| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R2 |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,747 (with the accumulator's reset; 71,525 in R2) | R3 |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,617 (with the reset tree and the credit restore; 28,131 in R2) | R3 |
+| line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.69% (top) | R3 |
+| `clie_part` setup slack at SS, sign-off | met | +7.1 ps (R2 +1.9 ps) | R3 |
+| `clie_part` hold slack, sign-off | met | +3.1 ps | R3 |
+| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.5 mV), VSS 0.33% (`doc/img/clie_part_ir_*_2471a8c.png`) | R3 |
+| `clie_part` power in the workload's peak window | | 30.19 mW | R3 |
+| `clie_part` port-register skew | within 40 ps of the mean | 19.5 ps | R3 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.3% final | R3 (`make slvt-share`) |
+| SLVT share | at most 35% of cells | 21.9% of cells, 21.4% of cell area (chip: eight partitions and the top, final netlists); 22.5% of the top's cells; 21.9% of the partition's | R3 (`make slvt-share`) |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | -5.2 ps (met; R2 +0.1 ps; the power-control pin registers now stand at their pins, and their paths to the east strip are the worst) | R3 |
+| `clie_top` setup and hold slack, sign-off | met | setup -41.6 ps at SS, 43 endpoints (missed; carrier[0].u_irc/rst_local_n into rsp_slot[2]), met at TT and FF; hold -17.0 ps at FF (82 endpoints, the scan_in stage registers), -5.3 ps at TT, met at SS; shift hold -7.6 ps at SS, -20.5 ps at FF (missed; R2 -100.7, -44.5, -10.1 and -47.5 ps) | R3 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 8 of 1,826 outside at SS, worst scan_out_stage[22] 41.45 ps early; none at TT and FF (missed; R2 25, 41 and 77) | R3 |
+| `clie_top` static IR drop | at most 1.8% | VDD 1.51% (10.6 mV), VDD_CLI 1.13%, VSS 1.58% (met; `doc/img/clie_top_ir_*_2471a8c.png`) | R3 |
+| `clie_top` power in the workload's peak window | | 296.6 mW (each partition at the 30.19 mW of its own run) | R3 |
+| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS and DRC pass (397,368 markers in the stock rules that stock blocks break too are not judged; R2 388,016) | R3 |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (200 edges); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, R3 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -41.6 ps, hold +5.2 ps; SS shift hold -3.7 ps; FF func setup +84.5 ps, hold -16.0 ps; FF shift hold -16.0 ps (missed; R2 -116.0, +13.0, +0.7, -28.2, -15.4 and -18.3 ps) | `make flat-timing` in R3, 23 minutes |
+| slew, sign-off | at most 320 ps | top: 6 pins over at SS (4 at TT, 1 at FF), worst 380.4 ps on the IRC reset path's last wire (missed; R2 51 pins, the test_mode pins at up to 2.59 ns); partition: 8 pins over at TT and 49 at FF, up to 342.6 ps, within at SS (missed; R2 within) | R3 |
+| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R3 (as R2) |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
-| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.59% of the top's logic cell area | `make upf-check` in R2 |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up; the workload fails at its first read (missed; the decay fitter's unknown, as in a plain four-state workload). With the bench since the reset tree, R1's top, which predates the tree, stops at edge 35. Top and partition synthesized at commit 4a5c753: clamps hold on 184 cycles, 98,616 of 98,616 unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met at synthesis) | `make power-cycle-top` on R1's netlists; on R2's (the same fail at edge 6,912); on the synthesized netlists, run X1 |
-| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | R1's final netlist: 8,430 output bits unknown from edge 6,307 (read data of pair 0), 0 wrong; synthesized at commit 4a5c753: 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met) | `make four-state-part`, run X1 |
+| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.50% of the top's logic cell area | `make upf-check` in R3 |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met; R2 failed at the workload's first read, on netlists without the decay fitter's reset) | `make power-cycle-top` in R3, 51 minutes |
+| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R3 |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 4,081 edges for lost credits (the interface allows 4,096) | `make bench-iso-release`, run B3 (B2 missed) |
 
 ## Tools
