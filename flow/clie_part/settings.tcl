@@ -40,11 +40,13 @@ set cts_arguments {-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_A
   -sink_clustering_size 30 -sink_clustering_max_diameter 60}
 set setup_margin 0
 set hold_margin 10
-# repair_design to 85% of the slew limit: with no margin, the partition of run R3 (the first built with the decay
-# fitter's reset) passed sign-off's slew limit at SS but missed it on 8 pins at TT and 49 at FF, up to 342.6 ps,
-# on the 138 loads of one BUFx24 in the interpolation lanes (u_cov_interp/u_lanes/net6829: 313.0 ps at SS), where
-# the routed wire's slew grows from SS to FF. The flow's extraction and its ECO look at SS alone.
-set repair_slew_margin 15
+# repair_design to 70% of the slew limit, as on the top: with no margin, the partition of run R3 (the first built
+# with the decay fitter's reset) passed sign-off's slew limit at SS but missed it on 8 pins at TT and 49 at FF, up
+# to 342.6 ps, on the 138 loads of one BUFx24 in the interpolation lanes (u_cov_interp/u_lanes/net6829: 313.0 ps
+# at SS), where the routed wire's slew grows from SS to FF. The flow's extraction and its ECO look at SS alone.
+# On global-route estimates the same pin read 258 ps at SS and 276 ps at FF, and a 15% margin (272 ps) left the
+# net as it was (a probe of the partition's global route with that margin).
+set repair_slew_margin 30
 # the ECO on the routed database repairs what still misses on extracted parasitics, with 5 ps to spare
 set eco_margin 5
 
