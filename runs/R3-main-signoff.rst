@@ -179,8 +179,11 @@ What R3 shows
 * The power cycle of VDD_CLI with the workload after it passes on a layout's netlists for the first time (the
   decay fitter's reset, commit 4a5c753).
 * The partition, reproducible in R1 and R2, misses the slew limit at TT and FF once its RTL gained 222 cells,
-  because its flow repairs slew to the limit with no margin. Commit 96f1d03 sets a 15% margin; its partition is
-  not yet built through sign-off.
+  because its flow repairs slew to the limit with no margin. A 15% margin (commit 96f1d03) was built to global
+  route at six threads beside R3's checks: on its estimates the pin read 258 ps at SS and 276 ps at FF, the net
+  kept its 138 loads, and the detailed route was ended by the out-of-memory killer (the guard made that build the
+  first to go). Commit ed68b42 sets a 30% margin, as on the top; its partition is not yet built through
+  sign-off.
 * The shift hold miss at SS is small (-7.6 ps) but remains: the clock tree builder moves the clk_reg mux's output
   gate to the tree's root (run T44); commit 0d5d110 locks the gates, not yet through a layout.
 

@@ -35,7 +35,8 @@ without, -40.0 ps with).
 
 Main has gained since R3, none of it through a layout yet:
 
-- the partition's repair to 85% of the slew limit (commit 96f1d03), for R3's partition electrical miss;
+- the partition's repair to 70% of the slew limit (commit ed68b42), for R3's partition electrical miss (85%,
+  commit 96f1d03, left the net as it was on global-route estimates);
 - the clock muxes' gates LOCKED beside their clock pins for the whole flow (commit 0d5d110): in T44 the clock tree
   builder moved the clk_reg mux's output gate 143 um to the clk_reg tree's root, and shift hold missed by 77.5 ps;
 - the trunk's rebalance at global route made to run (commit 8e2c7df, run T46b), left off in the top's settings.
