@@ -149,7 +149,46 @@ scan_in_stage[20]. On R2's partition and T44's placement, so not directly compar
 (-23.2 ps, hold -4.3 ps) on the new partition: the pads gain setup and cost hold there. clock_rebalance_routed
 stays off in the top's settings.
 
+Run T47: the clock muxes LOCKED, through the flow
+-------------------------------------------------
+
+T47 is commit 0a41682's top (the clock mux gates LOCKED by commit 0d5d110) on run R3's partition, from synthesis
+to global route at six threads. Placement gave R3's figures (-5.2 / -5.8 / -7.7 ps), the clock tree stage
+-100.0 / -4,801.4 / -28.1 ps (R3 -100.0 / -4,801.6 / -27.3) and global route -23.5 / -136.4 / -2.0 ps (R3 -23.2
+/ -132.0 / -4.3). The clk_reg mux's output gate stands at x = 323.8 um beside its pin after the clock tree, where
+T44 and R3 had it at 179.6 and 180.4 um; the clk_reg tree's root buffer is at 182.9 um, so the long wire now
+follows the mux and is shared by func and shift.
+
+A probe in sign-off's shift mode at SS on each global-routed database (openroad, one corner, the flow's SDC with
+SIGNOFF_MODE shift, global-route estimates; not sign-off's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - scan_clk at the clk_core / clk_reg mux outputs
+     - hold into u_ack_sync/meta
+     - worst other hold (reg_req into u_reg_side/req_level)
+   * - T44 (gate moved)
+     - 62.3 / 164.2 ps
+     - -3.4 ps
+     - -15.4 ps
+   * - R3 (gate moved)
+     - 62.0 / 141.4 ps
+     - +2.2 ps
+     - -38.9 ps
+   * - T47 (gate LOCKED)
+     - 62.0 / 106.5 ps
+     - -0.7 ps
+     - -40.2 ps
+
+With the gate held, scan_clk reaches the clk_reg mux's output 35 ps earlier than in R3, but the shift hold on
+these estimates does not improve: the clk_reg tree is padded to the same target in func, and the register port's
+input paths (reg_* into u_reg_side, -40.2 ps here, -7.6 ps in R3's sign-off) miss by the clk_reg registers'
+arrival against the mean of all registers, not by the mux. So the lock removes the cause that run T43 found but
+is not shown to close shift hold; R3's sign-off figure stands until a routed run with the lock.
+
 Not run or not done
 -------------------
 
-* T45 was not routed, and neither T45 nor T46 was signed off.
+* T45 was not routed, and neither T45 nor T46 was signed off. T47 was not routed.

@@ -94,3 +94,4 @@ R3,clie_part,sign-off,2471a8c,1,71747,,12236,63,7.1,,3.1,,0,"SIGNOFF FAIL, 26 ch
 R3,clie_top,global route,2471a8c,1,28617,3879.2,7276,75,-23.2,-132.0,-4.3,0,,"resistance-aware global route; placement -5.2 / -5.8 / -7.7; clock tree -100.0 / -4,801.6 / -27.3"
 R3,clie_top,final,2471a8c,1,28617,3879.2,7276,75,-41.6,-308.2,-16.9,,0,"detailed route 47.2 min without a marker (8 threads); carrier 0's IRC reset register into rsp_slot[2] worst; 6 pins over a limit"
 R3,clie_top,sign-off,2471a8c,1,28617,3879.2,7276,75,-41.6,,-20.5,,,"SIGNOFF FAIL, 24 checks passed; levels on the partition's fail; open slack (hold -17.0 ps FF func, -20.5 ps FF shift), clocks (8 at SS), electrical (6 pins); power cycle with the workload passes; see runs/R3-main-signoff.rst"
+T47,clie_top,global route,0a41682 on R3's partition,1,28617,3879.2,7276,75,-23.5,-136.4,-2.0,0,,"clock mux gates LOCKED: the clk_reg mux's output gate stays beside its pin through the clock tree (R3: moved 141 um); placement and clock tree as R3; shift hold on global-route estimates not better (reg_req into req_level -40.2 ps, R3 -38.9)"
