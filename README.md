@@ -33,12 +33,13 @@ registers held at their pins, test_mode's net buffered with its case analysis li
 the slew limit, and global routing with resistance-aware layer assignment (T44's global route at SS: -105.3 ps
 without, -40.0 ps with).
 
-Main has gained since R3, none of it through a layout yet:
+Main has gained since R3, none of it through a detailed route yet:
 
 - the partition's repair to 70% of the slew limit (commit ed68b42), for R3's partition electrical miss (85%,
   commit 96f1d03, left the net as it was on global-route estimates);
 - the clock muxes' gates LOCKED beside their clock pins for the whole flow (commit 0d5d110): in T44 the clock tree
-  builder moved the clk_reg mux's output gate 143 um to the clk_reg tree's root, and shift hold missed by 77.5 ps;
+  builder moved the clk_reg mux's output gate 143 um to the clk_reg tree's root, and shift hold missed by 77.5 ps
+  (run T47 through global route: the gate stays, but shift hold on that stage's estimates is no better than R3's);
 - the trunk's rebalance at global route made to run (commit 8e2c7df, run T46b), left off in the top's settings.
 
 The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line. Release 1.0
