@@ -74,7 +74,12 @@ set clock_trunk_others {clk_reg}
 # path
 set port_register_tolerance 10.0
 set port_register_skipped {scan_en test_mode scan_clk}
-set setup_margin 0
+# Setup repair at the clock tree and global route stages works to 40 ps of slack. In run R3 the worst routed
+# path, carrier 0's IRC reset register into rsp_slot[2] (-41.6 ps at SS on sign-off's extraction), was not among
+# the global route stage's three worst paths (worst -23.2 ps there): its last wires ran 280 um of route for 171 um
+# of bounding box (net15976, M4 to M7), and an OR4x1 on it drove five loads at 220 ps of slew. With the margin,
+# paths that the estimates pass by less than 40 ps are sized and buffered as if they missed.
+set setup_margin 40
 set hold_margin 10
 # hold repair on global-route parasitics may not cost setup (flow/scripts/grt.tcl)
 set hold_keeps_setup 1
