@@ -213,7 +213,8 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
        crossings check finds no synchronizer's first stage ahead of a lockup latch, since the stitch trades
        such a flop with the one before it; run R3: crossings passes again. Shift-mode hold is not covered (-49.3 ps
        at SS in T41; R2 -10.1 ps at SS and -47.5 ps at FF; R3 -7.6 ps at SS and -20.5 ps at FF; the clock tree
-       builder moves the clk_reg mux's output gate, runs T43 and T44)
+       builder moves the clk_reg mux's output gate, runs T43 and T44; run R4, with the gates LOCKED: -9.6 ps at SS
+       from reg_req and -13.3 ps at FF from pwr_rst_n[1])
    * - C4
      - One register, u_pwr/core_reset_n, drove every synchronous reset of the top (run R1: setup -134.9 ps into
        carrier 0's IRC registers, hold -35.4 ps from rst_core_n).
@@ -222,7 +223,9 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
        interface states.
      - run T41: the -134.9 ps path and the pin's hold miss are gone, but carrier 5's IRC reset register misses by
        45.7 ps into east_valid, because the IRC unit spans the spine and the east strip (still open; run R3:
-       carrier 0's IRC reset register into rsp_slot[2], -41.6 ps, the worst setup path of the top); the bench's
+       carrier 0's IRC reset register into rsp_slot[2], -41.6 ps, the worst setup path of the top; run R4, with setup
+       repair to 40 ps of slack at the clock tree and global route: no IRC reset path among the worst setup paths,
+       worst -14.6 ps from carrier 3's IRC tbl_valid into the configuration block); the bench's
        reset tests at the minimum length (function run of commit 15c1e59)
    * - C6
      - The partition's views were optimistic on rd_req: check values without derate and at no slew (run R1:
@@ -236,4 +239,5 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - minor
      - The grid's M7 to M8 vias stand at a 0.156 um cut pitch and its M6 to M7 vias at 0.08 um (run T39).
      - run R2: 388,016 unjudged markers, DRC passes on 702 windows, and ir stays within its limit (VDD 1.58%);
-       run R3: 397,368 markers, DRC and ir (VDD 1.51%) pass
+       run R3: 397,368 markers, DRC and ir (VDD 1.51%) pass; run R4: 397,869 markers, DRC and ir pass (VDD 1.59%,
+       VSS 1.78% against 1.8%)

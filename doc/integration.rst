@@ -299,7 +299,8 @@ On run R3's final netlists, the first layout of both levels with acc_s6 cleared 
 ``make signoff`` (51 min on one core beside other jobs): VDD_CLI off at edge 2,239, 24 edges after pwr_iso, and
 back at edge 2,384; 98,632 of 98,632 flops and latches unknown at power-up; every top output at its clamp value on
 184 edges; then the whole workload with 877 beats per 1,000 cycles, read latency 7 and table latency 1,850 (limit
-1,864). Both bad cases fail on R3's netlists as they should.
+1,864). Both bad cases fail on R3's netlists as they should. Run R4's final netlists give the same figures (56 min
+on one core beside the top's sign-off run), and both bad cases fail on them too.
 
 The check must fail on two bad inputs, and each target passes only when it fails with the expected message.
 ``make power-cycle-bad-clamp`` drops pwr_iso[5] at the top's pin eight cycles into the off time, which opens that

@@ -95,3 +95,8 @@ R3,clie_top,global route,2471a8c,1,28617,3879.2,7276,75,-23.2,-132.0,-4.3,0,,"re
 R3,clie_top,final,2471a8c,1,28617,3879.2,7276,75,-41.6,-308.2,-16.9,,0,"detailed route 47.2 min without a marker (8 threads); carrier 0's IRC reset register into rsp_slot[2] worst; 6 pins over a limit"
 R3,clie_top,sign-off,2471a8c,1,28617,3879.2,7276,75,-41.6,,-20.5,,,"SIGNOFF FAIL, 24 checks passed; levels on the partition's fail; open slack (hold -17.0 ps FF func, -20.5 ps FF shift), clocks (8 at SS), electrical (6 pins); power cycle with the workload passes; see runs/R3-main-signoff.rst"
 T47,clie_top,global route,0a41682 on R3's partition,1,28617,3879.2,7276,75,-23.5,-136.4,-2.0,0,,"clock mux gates LOCKED: the clk_reg mux's output gate stays beside its pin through the clock tree (R3: moved 141 um); placement and clock tree as R3; shift hold on global-route estimates not better (reg_req into req_level -40.2 ps, R3 -38.9)"
+R4,clie_part,final,fa10063 (make signoff of main from a clean clone; partition stages from ed68b42 with the same inputs),1,71747,,12236,63,8.6,0.0,3.7,,0,"repair to 70% of the slew limit; eight threads a stage; global route -16.7 / -24.0 / +7.4; detailed route 55.2 min without a marker; ECO: 7 cells, every signal net routed again (56.3 min)"
+R4,clie_part,sign-off,25f2f94 (same build; the stale pending row removed),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks; worst slew 294.1 ps at FF; ir 0.36%; 30.18 mW; release.py's run at fa10063 failed only on the stale pending row; see runs/R4-main-signoff.rst"
+R4,clie_top,global route,fa10063,1,28617,,7276,75,-5.0,-7.3,-1.3,0,,"setup margin 40 ps at the clock tree and global route; placement +0.3 / 0.0 / -7.7; clock tree -120.2 / -3,839.3 / -47.0"
+R4,clie_top,final,fa10063,1,28617,,7276,75,-14.6,-142.8,-10.0,,0,"detailed route 46.9 min without a marker (8 threads); carrier 3's IRC tbl_valid into u_cfg worst; 6 pins over a limit"
+R4,clie_top,sign-off,25f2f94 (same build),1,28617,,7276,75,-14.6,,-13.3,,,"SIGNOFF FAIL, 25 checks passed; clocks on the stale pending row (every port register within); open slack (hold -10.1 ps FF func, -13.3 ps FF shift, -9.6 ps SS shift), electrical (6 pins); ir VSS 1.78%; power cycle with the workload passes; see runs/R4-main-signoff.rst"

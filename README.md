@@ -16,34 +16,28 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 Release 1.0 is commit c291c11 (branch `release-1.0`, tag `v1.0`); one `make signoff` from a clean checkout of it
 is run R2 (`runs/R2-release.rst`): `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL. The latest whole build is
-run R3 (`runs/R3-main-signoff.rst`), `make signoff` of main at commit 2471a8c from a clean clone, which is not a
-release: `clie_part` SIGNOFF FAIL (26 checks passed; electrical failed, 8 pins over the slew limit at TT and 49 at
-FF, up to 342.6 ps, on one 138-load net), `clie_top` SIGNOFF FAIL (24 checks passed; levels failed on the
-partition's run; slack, clocks and electrical open). The design is not signed off. The figures in the table below
-come from R3 unless another run is named; each open item stands in `signoff/pending` with its figure and cause.
+run R4 (`runs/R4-main-signoff.rst`), `make signoff` of main at commit fa10063 from a clean clone, which is not a
+release. Both levels' runs in release.py failed on a pending row with nothing left under it (the partition's
+electrical row, the top's clocks row); the rows were removed (commits 25f2f94 and db4464a) and, on the same
+build, the partition's whole sign-off run was made again: `clie_part` SIGNOFF PASS (27 checks). The top's run,
+which read the repeated partition run: `clie_top` SIGNOFF FAIL (25 checks passed; clocks failed on its stale
+row alone, every port register being within the limit; slack and electrical open). The design is not signed off.
+The figures in the table below come from R4 unless another run is named; each open item stands in
+`signoff/pending` with its figure and cause.
 
-R3 against release 1.0, for the top: setup -41.6 ps at SS (R2 -100.7 ps), on carrier 0's IRC reset register,
-the per-unit reset register of the reset tree, which still spans its unit from the spine to the east edge; hold
--17.0 ps at FF (R2 -44.5 ps) on the scan_in stage registers, whose leaves trail the budget's reference at FF;
-shift hold -7.6 ps at SS and -20.5 ps at FF; 8 of 1,826 port registers outside 40.7 ps of the mean at SS, none at
-TT and FF (R2 25, 41 and 77); 6 pins over the slew limit (R2 51, the test_mode pins among them). The power cycle of
-VDD_CLI with the whole workload after it passes on R3's netlists, the first layout with the decay fitter's reset.
-What moved the figures (runs T44 to T46, `runs/T44-top-pin-registers-and-layers.rst`): the power-control pin
-registers held at their pins, test_mode's net buffered with its case analysis lifted for repair, repair to 70% of
-the slew limit, and global routing with resistance-aware layer assignment (T44's global route at SS: -105.3 ps
-without, -40.0 ps with).
-
-Main has gained since R3, none of it through a detailed route yet:
-
-- the partition's repair to 70% of the slew limit (commit ed68b42), for R3's partition electrical miss (85%,
-  commit 96f1d03, left the net as it was on global-route estimates);
-- the clock muxes' gates LOCKED beside their clock pins for the whole flow (commit 0d5d110): in T44 the clock tree
-  builder moved the clk_reg mux's output gate 143 um to the clk_reg tree's root, and shift hold missed by 77.5 ps
-  (run T47 through global route: the gate stays, but shift hold on that stage's estimates is no better than R3's);
-- the trunk's rebalance at global route made to run (commit 8e2c7df, run T46b), left off in the top's settings.
+R4 against R3, for the top: setup -14.6 ps at SS (R3 -41.6 ps, R2 -100.7 ps), from carrier 3's IRC tbl_valid
+into the configuration block, over one long wire that is also the top's worst slew pin (376.9 ps); hold -10.1 ps
+at FF on the power-control pin registers (R3 -17.0 ps on the scan_in stage registers); shift hold -9.6 ps at SS
+and -13.3 ps at FF (R3 -7.6 and -20.5 ps); every port register within 40.69 ps of the mean at every corner (R3 8
+over at SS); 6 pins over the slew limit (as R3). What moved the figures: the top's setup repair at the clock tree
+and global route stages works to 40 ps of slack (commit fa10063), which took the global route stage from -23.2 to
+-5.0 ps; and the clock muxes' gates LOCKED beside their clock pins for the whole flow (commit 0d5d110), through a
+layout for the first time. The partition, rebuilt with repair to 70% of the slew limit (commit ed68b42), passes
+the slew limit at every corner (worst 294.1 ps at FF; R3 342.6 ps). The top's VSS drop reads 1.78% against the
+limit of 1.8% (R3 1.58%). The power cycle of VDD_CLI with the whole workload after it passes on R4's netlists.
 
 The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line. Release 1.0
-holds the first, and main (with R3) the other two:
+holds the first, and main (with R3 and R4) the other two:
 
 - Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
   the one register that drove every synchronous reset of the top, into carrier 0's IRC registers (and hold
@@ -63,9 +57,9 @@ holds the first, and main (with R3) the other two:
   bus held for up to about 4,000 edges when the carrier's next slot starts before the restore (4,081 edges in
   the bench's iso_release test).
 
-![clie_top after routing](doc/img/clie_top_routed_R3.png)
+![clie_top after routing](doc/img/clie_top_routed_R4.png)
 
-The routed top of run R3 (cells shown): eight partitions in two rows about the spine, the guard ingress in the
+The routed top of run R4 (cells shown): eight partitions in two rows about the spine, the guard ingress in the
 west strip and the IRC ports in the east strip.
 
 | target | specification | measured | run |
@@ -75,30 +69,30 @@ west strip and the IRC ports in the east strip.
 | refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b16b4b5 |
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,747 (with the accumulator's reset; 71,525 in R2) | R3 |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,617 (with the reset tree and the credit restore; 28,131 in R2) | R3 |
-| line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.69% (top) | R3 |
-| `clie_part` setup slack at SS, sign-off | met | +7.1 ps (R2 +1.9 ps) | R3 |
-| `clie_part` hold slack, sign-off | met | +3.1 ps | R3 |
-| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.5 mV), VSS 0.33% (`doc/img/clie_part_ir_*_2471a8c.png`) | R3 |
-| `clie_part` power in the workload's peak window | | 30.19 mW | R3 |
-| `clie_part` port-register skew | within 40 ps of the mean | 19.5 ps | R3 |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.3% final | R3 (`make slvt-share`) |
-| SLVT share | at most 35% of cells | 21.9% of cells, 21.4% of cell area (chip: eight partitions and the top, final netlists); 22.5% of the top's cells; 21.9% of the partition's | R3 (`make slvt-share`) |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | -5.2 ps (met; R2 +0.1 ps; the power-control pin registers now stand at their pins, and their paths to the east strip are the worst) | R3 |
-| `clie_top` setup and hold slack, sign-off | met | setup -41.6 ps at SS, 43 endpoints (missed; carrier[0].u_irc/rst_local_n into rsp_slot[2]), met at TT and FF; hold -17.0 ps at FF (82 endpoints, the scan_in stage registers), -5.3 ps at TT, met at SS; shift hold -7.6 ps at SS, -20.5 ps at FF (missed; R2 -100.7, -44.5, -10.1 and -47.5 ps) | R3 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 8 of 1,826 outside at SS, worst scan_out_stage[22] 41.45 ps early; none at TT and FF (missed; R2 25, 41 and 77) | R3 |
-| `clie_top` static IR drop | at most 1.8% | VDD 1.51% (10.6 mV), VDD_CLI 1.13%, VSS 1.58% (met; `doc/img/clie_top_ir_*_2471a8c.png`) | R3 |
-| `clie_top` power in the workload's peak window | | 296.6 mW (each partition at the 30.19 mW of its own run) | R3 |
-| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS and DRC pass (397,368 markers in the stock rules that stock blocks break too are not judged; R2 388,016) | R3 |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (200 edges); top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, R3 |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -41.6 ps, hold +5.2 ps; SS shift hold -3.7 ps; FF func setup +84.5 ps, hold -16.0 ps; FF shift hold -16.0 ps (missed; R2 -116.0, +13.0, +0.7, -28.2, -15.4 and -18.3 ps) | `make flat-timing` in R3, 23 minutes |
-| slew, sign-off | at most 320 ps | top: 6 pins over at SS (4 at TT, 1 at FF), worst 380.4 ps on the IRC reset path's last wire (missed; R2 51 pins, the test_mode pins at up to 2.59 ns); partition: 8 pins over at TT and 49 at FF, up to 342.6 ps, within at SS (missed; R2 within) | R3 |
-| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R3 (as R2) |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,747 (with the accumulator's reset; 71,525 in R2) | R4 (as R3) |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,617 (with the reset tree and the credit restore; 28,131 in R2) | R4 (as R3) |
+| line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.69% (top) | R4 |
+| `clie_part` setup slack at SS, sign-off | met | +8.6 ps (R3 +7.1 ps, R2 +1.9 ps) | R4, the partition's repeated run |
+| `clie_part` hold slack, sign-off | met | +2.7 ps at FF | R4, the partition's repeated run |
+| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.49 mV), VSS 0.33% (`doc/img/clie_part_ir_*_25f2f94.png`) | R4 |
+| `clie_part` power in the workload's peak window | | 30.18 mW | R4 |
+| `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R4 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R4 (`make slvt-share`) |
+| SLVT share | at most 35% of cells | 22.1% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.7% of the top's cells (R3 22.5%, the setup margin's swaps); 21.8% of the partition's | R4 (`make slvt-share`) |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | +0.3 ps (met; R3 -5.2 ps) | R4 |
+| `clie_top` setup and hold slack, sign-off | met | setup -14.6 ps at SS, 21 endpoints (missed; carrier[3].u_irc/tbl_valid into u_cfg/tbl_valid_q[3]), met at TT and FF; hold -10.1 ps at FF (10 endpoints, pwr_rst_n[1] into u_pwr/part_rst_n[1]), met at TT and SS; shift hold -9.6 ps at SS, -13.3 ps at FF (missed; R3 -41.6, -17.0, -7.6 and -20.5 ps) | R4 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 23.1 ps at SS, 31.1 ps at TT, 38.5 ps at FF, none outside (met; R3 8 of 1,826 outside at SS) | R4 |
+| `clie_top` static IR drop | at most 1.8% | VDD 1.59% (11.1 mV), VDD_CLI 1.13%, VSS 1.78% (12.5 mV, at an output buffer on the east edge) (met, with 0.02 points to spare on VSS; `doc/img/clie_top_ir_*_25f2f94.png`) | R4 |
+| `clie_top` power in the workload's peak window | | 297.0 mW (each partition at the 30.18 mW of its own run) | R4 |
+| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS and DRC pass (397,869 markers in the stock rules that stock blocks break too are not judged; R3 397,368) | R4 |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes; top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, R4 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -26.1 ps (scan_in[34] into u_core_side/wdata[15]), hold +4.7 ps; SS shift hold +2.3 ps; FF func setup +111.9 ps, hold +0.3 ps; FF shift hold -4.6 ps (missed; R3 -41.6, +5.2, -3.7, +84.5, -16.0 and -16.0 ps) | `make flat-timing` in R4, 24 minutes |
+| slew, sign-off | at most 320 ps | top: 6 pins over at SS (3 at TT, 1 at FF), worst 376.9 ps at wire22181/A on the worst setup path's long wire (missed; R3 6 pins); partition: within at every corner, worst 294.1 ps at FF (met; R3 49 pins over at FF) | R4 |
+| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R4 (as R2) |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
-| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.50% of the top's logic cell area | `make upf-check` in R3 |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met; R2 failed at the workload's first read, on netlists without the decay fitter's reset) | `make power-cycle-top` in R3, 51 minutes |
-| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R3 |
+| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.48% of the top's logic cell area | `make upf-check` in R4 |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R3) | `make power-cycle-top` in R4, 56 minutes |
+| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R4 |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 4,081 edges for lost credits (the interface allows 4,096) | `make bench-iso-release`, run B3 (B2 missed) |
 
 ## Tools
