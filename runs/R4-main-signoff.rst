@@ -23,7 +23,7 @@ What ran
 * The top's sign-off run failed its clocks check the same way: every port register is within the limit, and
   the row clie_top:clocks had nothing under it. Commit db4464a removes that row; the top's clocks check alone
   was then run again on the same build (``signoff run signoff/clie_top.toml --only clocks -j 4 --out
-  build/signoff/clie_top_clocks``; result below). The whole top run was not repeated.
+  build/signoff/clie_top_clocks``: PASS, 13 of 13 items). The whole top run was not repeated.
 * ``make views NUM_CORES=3`` ran on the same build after the top's layout (every layout stage skipped).
 * R4 is not a release: the top still misses slack and the slew limit, so release 1.0 stays the named release.
 
@@ -185,7 +185,8 @@ on slack and electrical as well).
      - maps named after 25f2f94 (doc/img/\*_25f2f94.png), the clone's commit when they ran; the bad inputs fail
      - 5 s each
 
-The top's clocks check alone, again at db4464a (without the row): see the closing lines below.
+The top's clocks check alone, again at db4464a (without the row), on the same build: PASS, 13 of 13 items
+(415 s).
 
 ``make views``: both levels' GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF,
 the func and shift SDCs and the UPF in build/views/; each written SDC read back gives its 18 figures as from the
