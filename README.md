@@ -21,7 +21,8 @@ release. Both levels' runs in release.py failed on a pending row with nothing le
 electrical row, the top's clocks row); the rows were removed (commits 25f2f94 and db4464a) and, on the same
 build, the partition's whole sign-off run was made again: `clie_part` SIGNOFF PASS (27 checks). The top's run,
 which read the repeated partition run: `clie_top` SIGNOFF FAIL (25 checks passed; clocks failed on its stale
-row alone, every port register being within the limit; slack and electrical open). The design is not signed off.
+row alone, every port register being within the limit, and the clocks check alone, run again without the row,
+passes; slack and electrical open). The design is not signed off.
 The figures in the table below come from R4 unless another run is named; each open item stands in
 `signoff/pending` with its figure and cause.
 
