@@ -98,17 +98,21 @@ set eco_margin 5
 # repair_design put its buffers over the partitions and the legalizer moved them into the channels, onto longer
 # wires. The resizer's longest wire for a buffer is 173 um on the average wire resistance, and these routes run
 # partly on M2 and M3, so a stage is at most 100 um of route. No new cell may move more than eco_max_displacement
-# um in legalization (run T40: at most 1.02 um on the routed layouts of T34 and R1).
-# It stays off until its detailed route has completed on a routed top: on R1's layout the incremental route
-# stopped in its third pass with DRT-1231, after 72 minutes (run T40). With the neighbours' wires removed as well,
-# the first pass on T41's layout ended with 2,468 markers against 5,883, but both attempts were ended by the
-# machine's out-of-memory killer in the second pass (run T42), so no figure after routing exists.
-set eco_repair 0
+# um in legalization (run T40: at most 1.02 um on the routed layouts of T34 and R1; run T50: 5.41 um for a hold
+# buffer among the power-control pin registers, u_pwr/eco_hold28383, which stopped the first attempt at 5 um).
+# On R1's layout the incremental route stopped in its third pass with DRT-1231, after 72 minutes (run T40). With
+# the neighbours' wires removed as well, the first pass on T41's layout ended with 2,468 markers against 5,883,
+# but both attempts were ended by the machine's out-of-memory killer in the second pass (run T42). On run R4's
+# routed top (run T50, six threads, nothing else routing) the ECO put 54 cells (7 along 6 slew nets, 47 hold
+# buffers), routed 227 nets in five passes (854, 436, 435, 3, then no marker) in 53 minutes at 14.3 GB, and left setup
+# -12.4 ps at SS (-14.6 before), hold +3.5 ps at FF (-10.0 before) and no pin over a limit on the flow's
+# extraction.
+set eco_repair 1
 set eco_buffer_cell BUFx6f_ASAP7_75t_SL
 set eco_buffer_spacing 100
 set eco_row_reach 3.0
 set eco_hold_cell BUFx2_ASAP7_75t_L
-set eco_max_displacement 5
+set eco_max_displacement 10
 
 # clock nets on the layers whose resistance the tree's estimate assumed (flow/scripts/grt.tcl)
 set clock_routing_layers M4-M7
