@@ -92,11 +92,27 @@ Follow-up
 ---------
 
 eco_repair is set to 1 and eco_max_displacement to 10 in the top's settings (the commit that adds this record), so
-the next whole build runs the ECO. Sign-off's slack, electrical and clocks checks on T50's final database: see
-the figures added below when they ran.
+the next whole build runs the ECO.
+
+Sign-off on T50's database
+--------------------------
+
+The final stage and GDS were run on T50's ECO database (``make -f flow/flow.mk do-final-top do-gds-top
+NUM_CORES=8``), then ``signoff run signoff/clie_top.toml --only slack,electrical,clocks -j 8`` with its own
+output folder, in the worktree at 25f2f94, whose pending rows are R3's (so each check that passes in full fails
+on its row, "nothing fails under the pending row ... remove the row"):
+
+* slack (open, 28 of 30 items): setup -12.6 ps at SS from scan_in[34] into u_core_side/wdata[15]/SI, a chain
+  input that func mode times in one cycle (19 of 16,984 endpoints, TNS -135.2 ps); shift hold -9.6 ps at SS
+  from reg_req into u_reg_side/req_level (1 endpoint, as in R4). Hold at FF in func and shift mode, which R4
+  missed by 10.1 and 13.3 ps, is met, as is every other corner and mode.
+* electrical: every slew and capacitance item passes (R4: 6 pins over at SS); the only failure is the stale row.
+* clocks: every port register within the limit; the only failure is the stale row.
 
 What was not run
 ----------------
 
-* The top's whole sign-off run on T50's database (DRC, LVS, IR drop, power and the rest) was not run.
-* The ECO does not touch setup; a setup miss of about 12 ps at SS remains on the flow's extraction.
+* The top's whole sign-off run on T50's database (DRC, LVS, IR drop, power, the gate-level checks and the rest)
+  was not run, nor flat timing.
+* The ECO does not repair setup; the setup miss of 12.6 ps at SS and the shift hold miss of 9.6 ps at SS
+  remain.

@@ -37,6 +37,14 @@ layout for the first time. The partition, rebuilt with repair to 70% of the slew
 the slew limit at every corner (worst 294.1 ps at FF; R3 342.6 ps). The top's VSS drop reads 1.78% against the
 limit of 1.8% (R3 1.58%). The power cycle of VDD_CLI with the whole workload after it passes on R4's netlists.
 
+Since R4, the top's ECO on the routed database is on (commit 543712e). Run T50 (`runs/T50-top-eco-on-R4.rst`)
+ran it on R4's routed top: 54 cells (hold buffers at the endpoints, buffers along six long routes), 227 nets
+routed again without a marker in 53 minutes. Sign-off's slack, electrical and clocks checks alone on T50's
+database: every pin within the slew limit, every port register within its limit, hold met at FF in func and
+shift mode; setup -12.6 ps at SS (scan_in[34] into u_core_side/wdata[15]'s scan input) and shift hold -9.6 ps at
+SS (reg_req into u_reg_side/req_level) remain. T50 is not a whole build and the rest of sign-off did not run on
+it.
+
 The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line. Release 1.0
 holds the first, and main (with R3 and R4) the other two:
 
@@ -126,7 +134,7 @@ library.
 | `make ir-maps`, `make ir-maps-bad` | pictures of the static drop of each net of both levels from their sign-off runs (`IR_SIGNOFF`, default `build/signoff`) into `doc/img`, named after `IR_RUN`; the bad case fails on a missing, unreadable, empty or cut voltage file |
 | `make views` | the hand-off of both levels from their final databases into `build/views/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF, the written func and shift SDCs read back against the source (`handoff-sdc-bad` shows the read-back failing), and the UPF |
 | `make bench-bad`, `make bench-iso-release` | the bench's six bad cases, each of which must fail with its own check's message (`bus_wait` and `restore_wait` since run B3); isolations alone that end just before a slot boundary, then a sweep of 48 isolations alone of 1 to 400 edges released with 1 to 24 beats of their slot to come, the slot after each of which must give its table, then four credits on every carrier after 4,096 idle edges and after a partition reset (in CI since run B3) |
-| `make eco-checks-bad` | the top ECO's placement checks on a buffer 10 um inside a partition's edge: off the rows before legalization, moved more than 5 um by it |
+| `make eco-checks-bad` | the top ECO's placement checks on a buffer 10 um inside a partition's edge: off the rows before legalization, moved more than the settings' 10 um by it (both fail, as they should, on run R4's routed top with the settings of commit 543712e) |
 
 Each flow stage saves a database under `build/flow/LEVEL/` and is redone only when the content of its inputs
 changes. `build/` is a scratch folder (a link to a cache folder is fine) and is never committed.
