@@ -16,7 +16,7 @@ What ran
 * The partition's sign-off run failed on one item alone: its electrical check passed on every pin, and the
   pending row clie_part:electrical then had nothing under it ("remove the row"). Commit 25f2f94 removes the row;
   the clone was fast-forwarded to it while the top was in detailed routing (the commit changes no stage input),
-  and the partition's sign-off run was made again by hand, as release.py runs it
+  and the partition's sign-off run was made again outside release.py, with release.py's command
   (``signoff run signoff/clie_part.toml -j 4 --record --out build/signoff/clie_part``), before the top's
   sign-off run started. The top's run therefore read 25f2f94's pending rows and the repeated partition run.
   release.py's own table still shows the first partition run's FAIL.
