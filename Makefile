@@ -128,10 +128,13 @@ layout-part:
 flat-timing: layout
 	@mkdir -p build/flat
 	@for corner in slow fast; do for mode in func shift; do \
+	  for pass in reference flat; do \
 	  FLOW_BUILD=$(abspath build/flow) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CORNER=$$corner MODE=$$mode \
-	    TOP_SDC=$(abspath constraints/clie_top.sdc) REPORT=build/flat/$$corner.$$mode.rpt \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/flat/$$corner.$$mode.log 2>&1 \
-	    || { tail -n 20 build/flat/$$corner.$$mode.log; exit 1; }; \
+	    TOP_SDC=$(abspath constraints/clie_top.sdc) REPORT=build/flat/$$corner.$$mode.rpt PASS=$$pass \
+	    REFERENCES=build/flat/$$corner.$$mode.references.tcl \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/flat/$$corner.$$mode.$$pass.log 2>&1 \
+	    || { tail -n 20 build/flat/$$corner.$$mode.$$pass.log; exit 1; }; \
+	  done; \
 	  echo "$$corner $$mode: $$(tr '\n' ' ' < build/flat/$$corner.$$mode.rpt)"; \
 	done; done
 

@@ -45,10 +45,27 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from the mean clock arrival at this level's registers; the partitions stand outside it, as
+# blocks. Flat timing reads the partitions' netlists into this one, so it names this level's own reference
+# registers in flat_reference(CLOCK), as a session with the partition's views chose them (scripts/flat_timing.tcl).
+# The register taken is kept in port_reference_pins(CLOCK).
+proc port_reference {clock} {
+  if {[info exists ::flat_reference($clock)]} {
+    set words [list -clock $clock -reference_pin [get_pins $::flat_reference($clock)]]
+  } else {
+    set words [at_mean_arrival $clock]
+  }
+  set at [lsearch -exact $words -reference_pin]
+  if {$at >= 0} {
+    set ::port_reference_pins($clock) [get_full_name [lindex $words [expr {$at + 1}]]]
+  }
+  return $words
+}
+
 # port budgets from the mean clock arrival
 if {$mode eq "func"} {
-  set core [at_mean_arrival clk_core]
-  set reg [at_mean_arrival clk_reg]
+  set core [port_reference clk_core]
+  set reg [port_reference clk_reg]
 
   # guard bus, west edge
   set_input_delay {*}$core -max 366 [get_ports -filter "direction == input" gb_*]
@@ -92,6 +109,15 @@ if {$mode eq "func"} {
   set_input_delay {*}$reg -min 0 [get_ports -filter "direction == input" {reg_* rst_reg_n}]
   set_output_delay {*}$reg -max 4000 [get_ports -filter "direction == output" reg_*]
   set_output_delay {*}$reg -min 0 [get_ports -filter "direction == output" reg_*]
+  # In shift both trees carry scan_clk, and every port is timed from the mean arrival of all the level's
+  # registers, most of them on the clk_core tree, where func times the register port from clk_reg's own mean
+  # (run R4, shift mode: hold -9.6 ps at SS from reg_req into u_reg_side/req_level, which func meets by 40.6 ps).
+  # The flow times func alone, so its hold repair also holds the register port's pins from clk_core's mean. These
+  # delays have no max, so they add no setup check.
+  if {$in_flow} {
+    set_input_delay {*}$core -min 0 -add_delay [get_ports -filter "direction == input" {reg_* rst_reg_n}]
+    set_output_delay {*}$core -min 0 -add_delay [get_ports -filter "direction == output" reg_*]
+  }
 
   # register port crossing
   set reg_side [all_registers -clock clk_reg]
@@ -116,7 +142,7 @@ if {$mode eq "func"} {
   }
 } else {
   # clk_core and clk_reg are deselected at the clock muxes and take the budget of every other input
-  set scan [at_mean_arrival scan_clk]
+  set scan [port_reference scan_clk]
   set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
   set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
   set_output_delay {*}$scan -max 4000 [all_outputs]

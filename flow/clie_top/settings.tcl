@@ -113,6 +113,12 @@ set eco_buffer_spacing 100
 set eco_row_reach 3.0
 set eco_hold_cell BUFx2_ASAP7_75t_L
 set eco_max_displacement 10
+# Surplus hold buffers come off paths whose setup slack at SS is below eco_setup_target ps where hold keeps
+# hold_margin at both corners (flow/scripts/eco_route.tcl); run T50's worst setup path, a chain input, passes
+# eleven of them. The target is the ECO's margin and the offset at which flat timing counts the port budgets
+# (its mean arrival takes in the partitions' registers: scan_in[34] into u_core_side/wdata[15] read -26.1 ps flat
+# and -12.6 ps in the top's own run of R4's layout after T50's ECO).
+set eco_setup_target 20
 
 # clock nets on the layers whose resistance the tree's estimate assumed (flow/scripts/grt.tcl)
 set clock_routing_layers M4-M7

@@ -326,9 +326,175 @@ proc pin_slack {pin side} {
   return $worst
 }
 
+# Hold buffers on paths that miss setup
+# The clock tree and global route stages repair hold on estimates and on the clock arrivals of their time, and a
+# hold buffer stays when the tree and the wires change after it. Run T50's worst setup path, scan_in[34] into
+# u_core_side/wdata[15]/SI (-12.6 ps at SS in func), passes eleven hold buffers (234 ps at SS) and holds by 27.8
+# ps at FF in shift mode and 31.1 ps in func. Such a buffer comes out while its endpoint's setup slack at the
+# slow corner is below the target, where the buffer feeds that endpoint alone, through single loads, and the
+# endpoint keeps, at both corners, a hold slack of at least the margin after the buffer's own delay there. The net
+# that takes the buffer's loads loses its wire, so that it is routed again; the removed cells are reported as
+# removed.
+
+# {instance {wire_ps cell_ps}}: the hold buffers on the path of a report made with input pins, each with the
+# delay of the wire into it and its own
+proc path_hold_buffers {text} {
+  set found {}
+  set wire {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+)/(A|Y) \((BUF\S+)\)} $line -> delay inst pin master]
+        || ![regexp {^(eco_)?hold[0-9]+$} [lindex [split $inst /] end]]} {
+      continue
+    }
+    set delay [expr {[sta::time_ui_sta $delay] * 1e12}]
+    if {$pin eq "A"} {
+      set wire $delay
+    } elseif {$wire ne ""} {
+      dict set found $inst [list $wire $delay]
+      set wire {}
+    }
+  }
+  return $found
+}
+
+# one scene's worst slack in ps at a pin
+proc scene_pin_slack {pin side scene} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -to $pin] {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# whether every net from the instance's output to the endpoint drives one load, so that the endpoint alone sees
+# the instance's delay
+proc feeds_alone {inst endpoint} {
+  set net [get_nets -of_objects [get_pins $inst/Y]]
+  for {set step 0} {$step < 100} {incr step} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    if {[get_full_name [lindex $loads 0]] eq $endpoint} {
+      return 1
+    }
+    set cell [get_cells -of_objects [lindex $loads 0]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1} {
+      return 0
+    }
+    set net [get_nets -quiet -of_objects [lindex $outputs 0]]
+    if {$net eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc setup_from_hold_buffers {target margin} {
+  global setup_trim_nets
+  set setup_trim_nets {}
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 10000 \
+                  -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$target * 1e-12}]]] {
+    lappend ends [get_full_name [$path pin]]
+  }
+  set removed 0
+  # buffers that remove_buffers keeps, such as one that drives from a port
+  set refused {}
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    set count 0
+    # After a removal the merged net has no extracted wire until it is routed again, so the slack read then is
+    # too high. The setup slack is predicted instead, from the extracted slack and the cell delays taken out; the
+    # wires stay. A removal costs hold its cell and its input wire.
+    set before [pin_slack $pin max]
+    set predicted $before
+    while {$predicted < $target && $count < 20} {
+      tee -variable text -quiet [list report_checks -path_delay max -scenes slow -to $pin -format full -digits 4 \
+                                  -fields {input_pin}]
+      set taken ""
+      # Reports only to the endpoint: a report through a pin leaves a constraint on it, and remove_buffers then
+      # keeps the buffer.
+      set costs {}
+      set holds {}
+      foreach scene {slow fast} {
+        tee -variable held -quiet [list report_checks -path_delay min -scenes $scene -to $pin -format full -digits 4 \
+                                    -fields {input_pin}]
+        dict set costs $scene [path_hold_buffers $held]
+        dict set holds $scene [scene_pin_slack $pin min $scene]
+      }
+      dict for {inst delays} [path_hold_buffers $text] {
+        if {[dict exists $refused $inst] || ![feeds_alone $inst $name]} {
+          continue
+        }
+        set keeps 1
+        foreach scene {slow fast} {
+          set cost [dict get $costs $scene]
+          set hold [dict get $holds $scene]
+          if {![dict exists $cost $inst] || $hold eq ""
+              || $hold - [tcl::mathop::+ {*}[dict get $cost $inst]] < $margin} {
+            set keeps 0
+            break
+          }
+        }
+        if {$keeps} {
+          set taken $inst
+          set gain [lindex $delays 1]
+          break
+        }
+      }
+      if {$taken eq ""} {
+        break
+      }
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $taken/Y]]] {
+        if {[get_full_name $load] ne "$taken/Y"} {
+          lappend loads $load
+        }
+      }
+      # remove_buffers without an instance removes every buffer of the design
+      if {[llength [get_cells -quiet $taken]] != 1} {
+        utl::error FLW 621 "hold buffer $taken is not in the design"
+      }
+      remove_buffers [list [get_cells $taken]]
+      if {[$block findInst $taken] ne "NULL"} {
+        dict set refused $taken 1
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set setup_trim_nets [$net getName] $net
+      set predicted [expr {$predicted + $gain}]
+      incr count
+      incr removed
+    }
+    if {$count} {
+      utl::info FLW 619 [format "setup at %s: %d hold buffers removed, %.1f ps, %.1f ps predicted, hold %.1f ps" \
+        $name $count $before $predicted [pin_slack $pin min]]
+    }
+  }
+  utl::info FLW 620 "$removed hold buffers removed on paths below $target ps of setup slack"
+  return $removed
+}
+
 # Hold buffers stand beside the endpoint, where a row always is, and are added one by one while the endpoint
 # misses hold by the margin. A buffer that takes the endpoint's setup slack below the margin is removed again.
 proc hold_at_loads {margin cell reach} {
+  global eco_setup_target hold_margin
+  # a level whose settings give eco_setup_target first takes surplus hold buffers off the paths that miss setup
+  if {[info exists eco_setup_target]} {
+    setup_from_hold_buffers $eco_setup_target $hold_margin
+  }
   set width [[[ord::get_db] findMaster $cell] getWidth]
   set endpoints {}
   foreach scene {slow fast} {
