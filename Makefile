@@ -125,6 +125,9 @@ layout:
 layout-part:
 	$(MAKE) --no-print-directory -f flow/flow.mk views-part NUM_CORES=$(SIGNOFF_JOBS)
 
+FLAT_REPORTS = $(foreach run,slow.func slow.shift fast.func fast.shift,build/flat/$(run).rpt)
+.PHONY: flat-timing-bad
+
 flat-timing: layout
 	@mkdir -p build/flat
 	@for corner in slow fast; do for mode in func shift; do \
@@ -137,6 +140,14 @@ flat-timing: layout
 	  done; \
 	  echo "$$corner $$mode: $$(tr '\n' ' ' < build/flat/$$corner.$$mode.rpt)"; \
 	done; done
+	set -o pipefail; $(PYTHON) scripts/check_flat.py $(FLAT_REPORTS) | tee build/flat/check.log
+
+# the judgement of flat timing on one report whose worst setup slack is set to -0.1 ps: must fail
+flat-timing-bad:
+	sed 's/^setup_wns_ps .*/setup_wns_ps -0.1/' build/flat/slow.func.rpt > build/flat/bad.slow.func.rpt
+	! $(PYTHON) scripts/check_flat.py build/flat/bad.slow.func.rpt $(filter-out build/flat/slow.func.rpt,$(FLAT_REPORTS)) \
+	  > build/flat/check_bad.log
+	grep -q '^FAIL  build/flat/bad.slow.func.rpt: setup_wns_ps -0.1 ps' build/flat/check_bad.log
 
 # the top's layout runs inside release.py, beside the partition's checks
 signoff: layout-part

@@ -52,6 +52,7 @@ CHECKS = [
     ("power_cycle_fails_on_open_clamp", "make --no-print-directory power-cycle-bad-clamp", 1800, 1, TOP),
     ("power_cycle_fails_on_broken_output", "make --no-print-directory power-cycle-bad-output", 7200, 1, TOP),
     ("flat_timing", "make --no-print-directory flat-timing", 3600, 1, TOP),
+    ("flat_timing_fails_on_negative_slack", "make --no-print-directory flat-timing-bad", 300, 1, ("flat_timing",)),
     ("clamp_trace", "make --no-print-directory clamp-trace", 1800, 1, TOP),
     ("clamp_trace_fails_on_bypass", "make --no-print-directory clamp-trace-bad", 1800, 1, TOP),
     ("slvt_share_fails_on_slvt_buffers", "make --no-print-directory slvt-share-bad", 900, 1, ("slvt_share",)),
