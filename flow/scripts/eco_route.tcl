@@ -394,6 +394,32 @@ proc feeds_alone {inst endpoint} {
   return 0
 }
 
+# Takes a buffer out by network edits: its loads move to its input net, and the buffer and its output net go. The
+# resizer's remove_buffers merges the two nets, and global routing's incremental merge then stops with GRT-0703
+# on routes read back from the routed database (run T51's first attempt, on u_core_side/wdata[15]'s first hold
+# buffer). Returns 0 and changes nothing for a buffer whose output net holds a port or whose input is undriven.
+proc unbuffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"
+      || [llength [[$output getNet] getBTerms]] > 0} {
+    return 0
+  }
+  set in_net [get_nets -of_objects [get_pins $name/A]]
+  set out_net [get_nets -of_objects [get_pins $name/Y]]
+  foreach load [get_pins -of_objects $out_net -filter "direction == input"] {
+    disconnect_pin $out_net $load
+    connect_pin $in_net $load
+  }
+  disconnect_pin $in_net [get_pins $name/A]
+  disconnect_pin $out_net [get_pins $name/Y]
+  delete_instance [get_cells $name]
+  delete_net $out_net
+  return 1
+}
+
 proc setup_from_hold_buffers {target margin} {
   global setup_trim_nets
   set setup_trim_nets {}
@@ -404,7 +430,7 @@ proc setup_from_hold_buffers {target margin} {
     lappend ends [get_full_name [$path pin]]
   }
   set removed 0
-  # buffers that remove_buffers keeps, such as one that drives from a port
+  # buffers that unbuffer keeps, such as one that drives a port
   set refused {}
   foreach name $ends {
     set pin [get_pins -quiet $name]
@@ -421,8 +447,8 @@ proc setup_from_hold_buffers {target margin} {
       tee -variable text -quiet [list report_checks -path_delay max -scenes slow -to $pin -format full -digits 4 \
                                   -fields {input_pin}]
       set taken ""
-      # Reports only to the endpoint: a report through a pin leaves a constraint on it, and remove_buffers then
-      # keeps the buffer.
+      # Reports only to the endpoint: a report through a pin leaves a path filter on that pin (the resizer's
+      # remove_buffers then took the pin for constrained and kept the buffer), and the buffer's pins go here.
       set costs {}
       set holds {}
       foreach scene {slow fast} {
@@ -454,22 +480,11 @@ proc setup_from_hold_buffers {target margin} {
       if {$taken eq ""} {
         break
       }
-      set loads {}
-      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $taken/Y]]] {
-        if {[get_full_name $load] ne "$taken/Y"} {
-          lappend loads $load
-        }
-      }
-      # remove_buffers without an instance removes every buffer of the design
-      if {[llength [get_cells -quiet $taken]] != 1} {
-        utl::error FLW 621 "hold buffer $taken is not in the design"
-      }
-      remove_buffers [list [get_cells $taken]]
-      if {[$block findInst $taken] ne "NULL"} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $taken/A]]]
+      if {![unbuffer $taken]} {
         dict set refused $taken 1
         continue
       }
-      set net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
