@@ -784,6 +784,28 @@ carry scan_clk, and a scan chain that steps from a clk_reg register to a clk_cor
 timed against the mean arrival, sees their whole difference: about 600 ps at SS in run T29, where shift-mode hold
 missed by 566 ps on such steps and by 332 ps on the reg_rdata outputs.
 
+The flow times func alone. A register-port pin is timed in func from the mean arrival of clk_reg's registers,
+and in shift, where every port counts from the mean of all the top's registers, from one that stands mostly on
+the clk_core tree. In run R4 the shift check missed hold by 9.6 ps at SS from reg_req into u_reg_side/req_level,
+which func met by 40.6 ps. The flow's constraints therefore also give the register port's pins a minimum delay
+from clk_core's mean, with no maximum, so that the flow's hold repair sees that check (on R4's routed top it
+reads -5.9 ps there).
+
+Hold buffers that the tree and global route stages put on a path can outlast the arrivals that called for them.
+On R4's routed top with run T50's ECO the worst setup path, the chain input scan_in[34] into
+u_core_side/wdata[15]/SI, missed by 12.6 ps at SS through eleven hold buffers (234 ps at SS) and held by 27.8 ps
+at FF. The ECO on the routed database takes such buffers off an endpoint that misses setup by less than 20 ps
+of slack, while the buffer feeds that endpoint alone and the endpoint keeps 10 ps of hold at both corners after
+the buffer's own delay (flow/scripts/eco_route.tcl).
+
+Flat timing reads the top's constraints with the partitions' netlists inside the top's, where a port budget's
+reference register would be chosen among the partitions' registers as well; sign-off's own run leaves the
+partitions out as blocks. A first session with the partition's timing views therefore chooses the reference
+registers as the top's run does, and the flat session uses them. With the whole netlist's mean, R4's flat timing
+read scan_in[34] into wdata[15] 11.5 ps worse at SS than the top's own run, and the reg_rdata outputs at FF in
+shift against a register inside u_part4; with the top's reference it reads the top's own -14.6 ps at SS and
+-13.9 ps of shift hold at FF, the top's misses of that run (run T51's record).
+
 Each SRAM is clocked through the clock gate of its wrapper, which is a sink of the register tree, so the SRAMs need
 no tree of their own. An SRAM on the main tree without a gate would be taken out of the tree build and hung on
 the register tree afterwards, because the tree builder otherwise puts macros on a separate tree with a different
