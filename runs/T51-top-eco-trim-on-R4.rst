@@ -90,6 +90,11 @@ FF shift): setup -14.6 ps at SS, the top's own R4 figure; shift hold -13.9 ps at
 power-control pin registers (-13.3 ps in its own run). ``make flat-timing`` now fails on a negative worst slack
 (scripts/check_flat.py), and ``make flat-timing-bad`` must fail on a report whose setup is set to -0.1 ps.
 
+Flat timing on T51's final netlist with R4's partition (each copy's parasitics, the flow's extraction), with the
+reference registers above, every figure met: SS func setup +2.9 ps, hold +23.8 ps; SS shift hold +6.2 ps; FF func
+setup +155.1 ps, hold +1.8 ps; FF shift hold +0.2 ps (a probe that ran scripts/flat_timing.tcl's two passes on
+T51's build).
+
 Not done here
 -------------
 
