@@ -102,3 +102,6 @@ R4,clie_top,final,fa10063,1,28617,,7276,75,-14.6,-142.8,-10.0,,0,"detailed route
 R4,clie_top,sign-off,25f2f94 (same build),1,28617,,7276,75,-14.6,,-13.3,,,"SIGNOFF FAIL, 25 checks passed; clocks on the stale pending row (every port register within); open slack (hold -10.1 ps FF func, -13.3 ps FF shift, -9.6 ps SS shift), electrical (6 pins); ir VSS 1.78%; power cycle with the workload passes; see runs/R4-main-signoff.rst"
 T50,clie_top,ECO,25f2f94 on R4's routed top (eco_repair 1 and eco_max_displacement 10 in a copy of the settings),1,28617,,7276,75,-12.4,,3.5,,0,"ECO along the routes and hold buffers: 54 cells, 227 nets routed again in five passes (854, 436, 435, 3, 0 markers), 53 min at six threads, 14.3 GB; before -14.6 / -10.0 ps and 6 pins over a limit, after 0 pins; see runs/T50-top-eco-on-R4.rst"
 T51,clie_top,ECO,8b4007c on R4's routed top,1,28617,,7276,75,3.6,,3.5,,0,"ECO with the hold-buffer trim (20 removed) and the register port's shift hold in the flow's constraints: 55 new cells, 234 nets routed again in five passes (870, 429, 435, 3, 0), 56 min at six threads; sign-off's slack, electrical and clocks alone: setup +2.6 ps SS, hold +1.1 ps FF shift, no pin over a limit, each failing only on its stale pending row; see runs/T51-top-eco-trim-on-R4.rst"
+R5,clie_part,sign-off,988ab48 (partition stages skipped as in R4),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks, as R4's repeated run; see runs/R5-main-signoff.rst"
+R5,clie_top,global route,988ab48,1,28617,,7276,75,-4.0,-6.8,-7.2,0,,"the register port's shift hold in the flow's constraints; placement +0.3 / 0.0 / -7.7, clock tree -120.2 / -3,828.4 / -47.0; detailed route 50.2 min, no marker; flow extraction -15.2 / hold -13.8 ps, 4 pins over a limit"
+R5,clie_top,ECO,8b4007c (fast-forwarded before the stage),1,28617,,7276,75,,,,,,"15 hold buffers removed, 63 new cells, 273 nets; detailed route met DRT-1231 twice (730, 419; 1,150, 838; 1,561 markers), each retry on the previous attempt's wires; stopped after 95 min, no top check ran"

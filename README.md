@@ -125,7 +125,7 @@ library.
 | `make power-up-part`, `make power-up-top` | four-state power-up and power-cycle simulation of the final netlists (Icarus), with its failure on an open clamp (`power-up-bad`) |
 | `make clamp-trace` | every partition output of the routed top reaches only its clamp, with its failure on a bypass (`clamp-trace-bad`) |
 | `make bump-sources`, `make bump-sources-check` | writes the top's bump feed points into its sign-off configuration from its power grid, or fails when they no longer match |
-| `make flat-timing` | both levels' final netlists with each copy's parasitics, setup and hold at SS and FF in both modes |
+| `make flat-timing`, `make flat-timing-bad` | both levels' final netlists with each copy's parasitics, setup and hold at SS and FF in both modes, the port budgets counted from the reference registers that a session with the partition's timing views chooses, as the top's own run does; fails on a negative worst slack or an unreadable report (`scripts/check_flat.py`), and its bad case on a report whose setup is set to -0.1 ps |
 | `make boundary-check`, `make boundary-check-bad` | the rd_req paths of every partition copy, flat and against the partition's views (setup at SS, hold at FF), on the final netlists of `make layout`; fails on any pin more than 5 ps apart, and its bad case on a moved slack |
 | `make upf-check`, `make upf-check-bad` | the power intent `constraints/clie.upf` against the routed top (domain members, supply pins, power states, each partition's clamp enable and polarity after the clamp trace), with the boundary-cell count; the bad case fails on a partition left out and on a wrong domain supply |
 | `make power-cycle-top`, `power-cycle-bad-clamp`, `power-cycle-bad-output` | four-state power cycle of VDD_CLI on the final netlists (Icarus): traffic, isolation, the rail off with every partition output and state unknown, every top output checked at its clamp value, power-up under isolation and reset, then the workload; bad cases with an open clamp and a partition netlist with one broken output |
