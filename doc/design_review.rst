@@ -214,7 +214,11 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
        such a flop with the one before it; run R3: crossings passes again. Shift-mode hold is not covered (-49.3 ps
        at SS in T41; R2 -10.1 ps at SS and -47.5 ps at FF; R3 -7.6 ps at SS and -20.5 ps at FF; the clock tree
        builder moves the clk_reg mux's output gate, runs T43 and T44; run R4, with the gates LOCKED: -9.6 ps at SS
-       from reg_req and -13.3 ps at FF from pwr_rst_n[1])
+       from reg_req and -13.3 ps at FF from pwr_rst_n[1]). Run T51, the ECO of commit 8b4007c on R4's routed top,
+       with the register port's pins held from clk_core's mean in the flow's constraints: shift hold met in
+       sign-off, +6.0 ps at SS and +1.1 ps at FF, and the chain input scan_in[34] meets setup at SS with one of
+       its eleven hold buffers taken off; run R5's global route stage met reg_req's shift hold without the ECO
+       (R5's ECO did not complete)
    * - C4
      - One register, u_pwr/core_reset_n, drove every synchronous reset of the top (run R1: setup -134.9 ps into
        carrier 0's IRC registers, hold -35.4 ps from rst_core_n).

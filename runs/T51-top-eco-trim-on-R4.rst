@@ -95,7 +95,36 @@ reference registers above, every figure met: SS func setup +2.9 ps, hold +23.8 p
 setup +155.1 ps, hold +1.8 ps; FF shift hold +0.2 ps (a probe that ran scripts/flat_timing.tcl's two passes on
 T51's build).
 
+The whole sign-off run
+----------------------
+
+After run R5 stopped, the clone was fast-forwarded to b7c1b9a (no pending row), R4's synthesis netlist and chain
+report were linked into the build folder, and R5's partition run (SIGNOFF PASS) stood as the partition's; then
+``signoff run signoff/clie_top.toml -j 8`` (68 minutes, DRC 4,083 s):
+
+.. code-block:: text
+
+   SIGNOFF FAIL clie_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  record       23 of 24 items passed, 0 s
+           fail setup_slack_ns: 0.002591, recorded as -0.014578 (within 0.0163)
+
+Every check of the design passes: slack, electrical (no pin over, worst slew 317.3 ps at SS on place18641/A),
+clocks (22.8 / 31.0 / 38.3 ps against 40.7 ps), ir (VDD 1.59%, VDD_CLI 1.13%, VSS 1.78%), power (297.0 mW),
+routing, DRC (397,796 stock-rule markers not judged), LVS, equivalence, gatesim, bench, coverage (99.59% lines,
+98.70% branches), mutants (96.7%, control 100%), levels and goals. The record check compares the figures with
+those that run R4 recorded in runs/signoff.csv; T51's setup figure differs by more than its tolerance. T51 is
+not a build that main makes from a clean checkout, so its figures were not recorded.
+
+The project's checks on T51's netlists, one by one with ``make`` (each skipped no stage, since none depends on
+the layout target): power-cycle-top PASS (52 minutes: 184 edges at the clamp values, 98,632 of 98,632 state cells
+unknown at power-up, then the workload with 877 beats per 1,000 cycles, read latency 7, table latency 1,850),
+power-cycle-bad-clamp and power-cycle-bad-output PASS (each fails as it should; 5 and 34 minutes); scan-shift-top PASS (36 of 36 chains,
+32 minutes; a first attempt failed at once for the chain report missing from the build folder); power-up-top and
+power-up-bad, clamp-trace and clamp-trace-bad, upf-check and upf-check-bad, slvt-share and slvt-share-bad PASS
+(chip SLVT 22.1% of cells, the top's 25.6%).
+
 Not done here
 -------------
 
-T51 ran the three checks alone, not a whole sign-off run; run R5 is the whole build of main with this ECO.
+T51's layout is R4's through detailed routing with the ECO run by hand; run R5, the whole build of main with this
+ECO, stopped in the ECO's detailed route. ``make views`` was not run on T51.

@@ -105,3 +105,4 @@ T51,clie_top,ECO,8b4007c on R4's routed top,1,28617,,7276,75,3.6,,3.5,,0,"ECO wi
 R5,clie_part,sign-off,988ab48 (partition stages skipped as in R4),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks, as R4's repeated run; see runs/R5-main-signoff.rst"
 R5,clie_top,global route,988ab48,1,28617,,7276,75,-4.0,-6.8,-7.2,0,,"the register port's shift hold in the flow's constraints; placement +0.3 / 0.0 / -7.7, clock tree -120.2 / -3,828.4 / -47.0; detailed route 50.2 min, no marker; flow extraction -15.2 / hold -13.8 ps, 4 pins over a limit"
 R5,clie_top,ECO,8b4007c (fast-forwarded before the stage),1,28617,,7276,75,,,,,,"15 hold buffers removed, 63 new cells, 273 nets; detailed route met DRT-1231 twice (730, 419; 1,150, 838; 1,561 markers), each retry on the previous attempt's wires; stopped after 95 min, no top check ran"
+T51,clie_top,sign-off,b7c1b9a on T51's final database (R5's partition run),1,28617,,7276,75,2.6,,1.1,,0,"SIGNOFF FAIL, 29 checks passed; only record failed (setup +2.6 ps against R4's recorded -14.6 ps); ir VSS 1.78%; worst slew 317.3 ps; power cycle, scan shift, power-up, clamp trace, UPF, SLVT pass on its netlists; flat timing met; see runs/T51-top-eco-trim-on-R4.rst"

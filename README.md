@@ -15,35 +15,29 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 ## Status
 
 Release 1.0 is commit c291c11 (branch `release-1.0`, tag `v1.0`); one `make signoff` from a clean checkout of it
-is run R2 (`runs/R2-release.rst`): `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL. The latest whole build is
-run R4 (`runs/R4-main-signoff.rst`), `make signoff` of main at commit fa10063 from a clean clone, which is not a
-release. Both levels' runs in release.py failed on a pending row with nothing left under it (the partition's
-electrical row, the top's clocks row); the rows were removed (commits 25f2f94 and db4464a) and, on the same
-build, the partition's whole sign-off run was made again: `clie_part` SIGNOFF PASS (27 checks). The top's run,
-which read the repeated partition run: `clie_top` SIGNOFF FAIL (25 checks passed; clocks failed on its stale
-row alone, every port register being within the limit, and the clocks check alone, run again without the row,
-passes; slack and electrical open). The design is not signed off.
-The figures in the table below come from R4 unless another run is named; each open item stands in
-`signoff/pending` with its figure and cause.
+is run R2 (`runs/R2-release.rst`): `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL. The design is not signed
+off by a whole build.
 
-R4 against R3, for the top: setup -14.6 ps at SS (R3 -41.6 ps, R2 -100.7 ps), from carrier 3's IRC tbl_valid
-into the configuration block, over one long wire that is also the top's worst slew pin (376.9 ps); hold -10.1 ps
-at FF on the power-control pin registers (R3 -17.0 ps on the scan_in stage registers); shift hold -9.6 ps at SS
-and -13.3 ps at FF (R3 -7.6 and -20.5 ps); every port register within 40.69 ps of the mean at every corner (R3 8
-over at SS); 6 pins over the slew limit (as R3). What moved the figures: the top's setup repair at the clock tree
-and global route stages works to 40 ps of slack (commit fa10063), which took the global route stage from -23.2 to
--5.0 ps; and the clock muxes' gates LOCKED beside their clock pins for the whole flow (commit 0d5d110), through a
-layout for the first time. The partition, rebuilt with repair to 70% of the slew limit (commit ed68b42), passes
-the slew limit at every corner (worst 294.1 ps at FF; R3 342.6 ps). The top's VSS drop reads 1.78% against the
-limit of 1.8% (R3 1.58%). The power cycle of VDD_CLI with the whole workload after it passes on R4's netlists.
+The latest whole build is run R5 (`runs/R5-main-signoff.rst`), `make signoff` of main at commit 988ab48 in R4's
+clone (the partition's stages skipped as unchanged), with the ECO script of commit 8b4007c and the pending list
+of 3c652ff taken in before the stages that read them. `clie_part` SIGNOFF PASS (27 checks, as R4). The top's
+layout did not complete: the ECO's detailed route met DRT-1231 ("does not have access point") twice, and each
+retry routed again on the previous attempt's wires (730, 1,150 and 1,561 markers after the first pass of each
+attempt), so the run was stopped after 95 minutes of ECO and no check of the top ran.
 
-Since R4, the top's ECO on the routed database is on (commit 543712e). Run T50 (`runs/T50-top-eco-on-R4.rst`)
-ran it on R4's routed top: 54 cells (hold buffers at the endpoints, buffers along six long routes), 227 nets
-routed again without a marker in 53 minutes. Sign-off's slack, electrical and clocks checks alone on T50's
-database: every pin within the slew limit, every port register within its limit, hold met at FF in func and
-shift mode; setup -12.6 ps at SS (scan_in[34] into u_core_side/wdata[15]'s scan input) and shift hold -9.6 ps at
-SS (reg_req into u_reg_side/req_level) remain. T50 is not a whole build and the rest of sign-off did not run on
-it.
+Run T51 (`runs/T51-top-eco-trim-on-R4.rst`) is the same ECO on run R4's routed top, run by hand: it takes 20
+surplus hold buffers off setup misses, puts 48 hold buffers and 7 along long routes, and routes 234 nets again
+without a marker. The top's whole sign-off run on T51's final database, with R5's partition run beside it:
+SIGNOFF FAIL, 29 checks passed and one failed: record, whose only miss is the setup figure against the one recorded from R4 (+2.6 ps against -14.6 ps, beyond its 16.3 ps tolerance; runs/signoff.csv keeps R4's recorded figures, since T51 is not a build that main makes). Slack, electrical, clocks, ir, power, routing, DRC, LVS, levels, goals, coverage, mutants and the rest pass, with no pending row. Flat timing on T51's netlists meets every figure, and the project's gate-level checks on them
+pass: the power cycle of VDD_CLI with the workload after it, scan shift through all 36 chains, power-up, the clamp trace and the UPF check, with each one's bad case failing as it should. T51 is not a whole build: its layout is R4's through detailed routing, and it is not a
+release. The figures in the table below come from T51 where it is named, and from R4 otherwise.
+
+What moved the figures since R4: the flow's constraints hold the register port's pins from clk_core's mean as
+well, so that the flow's hold repair sees the shift-mode check (R4: -9.6 ps at SS from reg_req); the ECO takes
+hold buffers that outlasted the arrivals that called for them off paths that miss setup (R4 after T50's ECO:
+setup -12.6 ps at SS on scan_in[34] through eleven hold buffers); and flat timing counts the top's port budgets
+from the reference registers that the top's own run chooses (R4's flat run took them among the partitions'
+registers and read scan_in[34] 11.5 ps worse). `make flat-timing` now fails on a negative slack.
 
 The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line. Release 1.0
 holds the first, and main (with R3 and R4) the other two:
@@ -66,10 +60,10 @@ holds the first, and main (with R3 and R4) the other two:
   bus held for up to about 4,000 edges when the carrier's next slot starts before the restore (4,081 edges in
   the bench's iso_release test).
 
-![clie_top after routing](doc/img/clie_top_routed_R4.png)
+![clie_top after routing](doc/img/clie_top_routed_T51.png)
 
-The routed top of run R4 (cells shown): eight partitions in two rows about the spine, the guard ingress in the
-west strip and the IRC ports in the east strip.
+The routed top of run T51, R4's layout after the ECO (cells shown): eight partitions in two rows about the spine,
+the guard ingress in the west strip and the IRC ports in the east strip.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -87,20 +81,20 @@ west strip and the IRC ports in the east strip.
 | `clie_part` power in the workload's peak window | | 30.18 mW | R4 |
 | `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R4 |
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R4 (`make slvt-share`) |
-| SLVT share | at most 35% of cells | 22.1% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.7% of the top's cells (R3 22.5%, the setup margin's swaps); 21.8% of the partition's | R4 (`make slvt-share`) |
+| SLVT share | at most 35% of cells | 22.1% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.6% of the top's cells; 21.8% of the partition's | T51 (`make slvt-share`) |
 | `clie_top` placed setup slack at SS | no worse than -41 ps | +0.3 ps (met; R3 -5.2 ps) | R4 |
-| `clie_top` setup and hold slack, sign-off | met | setup -14.6 ps at SS, 21 endpoints (missed; carrier[3].u_irc/tbl_valid into u_cfg/tbl_valid_q[3]), met at TT and FF; hold -10.1 ps at FF (10 endpoints, pwr_rst_n[1] into u_pwr/part_rst_n[1]), met at TT and SS; shift hold -9.6 ps at SS, -13.3 ps at FF (missed; R3 -41.6, -17.0, -7.6 and -20.5 ps) | R4 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 23.1 ps at SS, 31.1 ps at TT, 38.5 ps at FF, none outside (met; R3 8 of 1,826 outside at SS) | R4 |
-| `clie_top` static IR drop | at most 1.8% | VDD 1.59% (11.1 mV), VDD_CLI 1.13%, VSS 1.78% (12.5 mV, at an output buffer on the east edge) (met, with 0.02 points to spare on VSS; `doc/img/clie_top_ir_*_25f2f94.png`) | R4 |
-| `clie_top` power in the workload's peak window | | 297.0 mW (each partition at the 30.18 mW of its own run) | R4 |
-| `clie_top` routing and DRC | clean | detailed route without a marker; routing, LVS and DRC pass (397,869 markers in the stock rules that stock blocks break too are not judged; R3 397,368) | R4 |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes; top: 36 of 36 chains pass, power-up passes (650 edges, nothing unknown), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | `make signoff`, R4 |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -26.1 ps (scan_in[34] into u_core_side/wdata[15]), hold +4.7 ps; SS shift hold +2.3 ps; FF func setup +111.9 ps, hold +0.3 ps; FF shift hold -4.6 ps (missed; R3 -41.6, +5.2, -3.7, +84.5, -16.0 and -16.0 ps) | `make flat-timing` in R4, 24 minutes |
-| slew, sign-off | at most 320 ps | top: 6 pins over at SS (3 at TT, 1 at FF), worst 376.9 ps at wire22181/A on the worst setup path's long wire (missed; R3 6 pins); partition: within at every corner, worst 294.1 ps at FF (met; R3 49 pins over at FF) | R4 |
+| `clie_top` setup and hold slack, sign-off | met | setup +2.6 ps at SS, +111.3 ps at TT, +154.3 ps at FF; hold +23.8, +14.3 and +3.5 ps; shift hold +6.0, +14.3 and +1.1 ps (met; R4 -14.6 ps setup, -10.1 ps hold at FF, -9.6 and -13.3 ps shift hold) | T51 (R4's layout after the ECO) |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 22.8 ps at SS, 31.0 ps at TT, 38.3 ps at FF, none outside (met; R4 23.1, 31.1, 38.5 ps) | T51 |
+| `clie_top` static IR drop | at most 1.8% | VDD 1.59% (11.1 mV), VDD_CLI 1.13%, VSS 1.78% (12.5 mV, at an output buffer on the east edge) (met, with 0.02 points to spare on VSS; as R4; the maps `doc/img/clie_top_ir_*_25f2f94.png` are R4's) | T51 |
+| `clie_top` power in the workload's peak window | | 297.0 mW (each partition at the 30.18 mW of its own run) | T51 (as R4) |
+| `clie_top` routing and DRC | clean | the ECO's route without a marker; routing, LVS and DRC pass (397,796 markers in the stock rules that stock blocks break too are not judged; R4 397,869) | T51 |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (R5); top: 36 of 36 chains pass, power-up passes, clamp trace 1,280 of 1,280 clamp inputs (T51's netlists); each check's bad case fails | R5 for the partition, T51 for the top |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup +2.9 ps, hold +23.8 ps; SS shift hold +6.2 ps; FF func setup +155.1 ps, hold +1.8 ps; FF shift hold +0.2 ps (met; port budgets from the top's own reference registers; R4 with the whole netlist's: -26.1, +4.7, +2.3, +111.9, +0.3 and -4.6 ps) | `scripts/flat_timing.tcl`'s two passes on T51's netlists |
+| slew, sign-off | at most 320 ps | top: none over at any corner, worst 317.3 ps at SS (place18641/A; R4 6 pins over); partition: within at every corner, worst 294.1 ps at FF | T51 for the top, R5 for the partition |
 | die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R4 (as R2) |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
 | boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.48% of the top's logic cell area | `make upf-check` in R4 |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R3) | `make power-cycle-top` in R4, 56 minutes |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R4); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` on T51's netlists, 52 minutes |
 | four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R4 |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 4,081 edges for lost credits (the interface allows 4,096) | `make bench-iso-release`, run B3 (B2 missed) |
 
