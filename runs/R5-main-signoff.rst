@@ -82,7 +82,7 @@ Its detailed route:
        again
    * - third
      - 1,561
-     - stopped by hand at 17:54
+     - stopped at 17:54, not converging
 
 Each attempt starts from the wires that the one before left, with their markers, so the count at its first pass
 grew from attempt to attempt (730, 1,150, 1,561). Run T51, the same ECO on R4's routed top, met no DRT-1231 and

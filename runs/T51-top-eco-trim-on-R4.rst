@@ -126,5 +126,5 @@ power-up-bad, clamp-trace and clamp-trace-bad, upf-check and upf-check-bad, slvt
 Not done here
 -------------
 
-T51's layout is R4's through detailed routing with the ECO run by hand; run R5, the whole build of main with this
+T51's layout is R4's through detailed routing with the ECO run as a stage of its own; run R5, the whole build of main with this
 ECO, stopped in the ECO's detailed route. ``make views`` was not run on T51.

@@ -25,19 +25,20 @@ layout did not complete: the ECO's detailed route met DRT-1231 ("does not have a
 retry routed again on the previous attempt's wires (730, 1,150 and 1,561 markers after the first pass of each
 attempt), so the run was stopped after 95 minutes of ECO and no check of the top ran.
 
-Run T51 (`runs/T51-top-eco-trim-on-R4.rst`) is the same ECO on run R4's routed top, run by hand: it takes 20
-surplus hold buffers off setup misses, puts 48 hold buffers and 7 along long routes, and routes 234 nets again
-without a marker. The top's whole sign-off run on T51's final database, with R5's partition run beside it: SIGNOFF
-FAIL, 29 checks passed and one failed: record, whose only miss is the setup figure against the one recorded from R4
-(+2.6 ps against -14.6 ps, beyond its 16.3 ps tolerance; runs/signoff.csv keeps R4's recorded figures, since T51 is
-not a build that main makes). Slack, electrical, clocks, ir, power, routing, DRC, LVS, levels, goals, coverage,
-mutants and the rest pass, with no pending row. Flat timing on T51's netlists meets every figure, and the project's
-gate-level checks on them pass: the power cycle of VDD_CLI with the workload after it, scan shift through all 36
-chains, power-up, the clamp trace and the UPF check, with each one's bad case failing as it should. T51 is not a
-whole build: its layout is R4's through detailed routing, and it is not a release. The figures in the table below
-come from T51 where it is named, and from R4 otherwise. T51's margins are thin: setup +2.6 ps at SS, shift hold +1.1
-ps at FF (u_pwr/part_rst_n[5]), the worst slew 317.3 ps against 320 ps, and the VSS drop 1.78% against 1.8%. The
-pending list is empty; what keeps the design from sign-off is a whole build that completes, since R5's ECO did not.
+Run T51 (`runs/T51-top-eco-trim-on-R4.rst`) is the same ECO on run R4's routed top, run as a stage of its own: it
+takes 20 surplus hold buffers off setup misses, puts 48 hold buffers and 7 along long routes, and routes 234 nets
+again without a marker. The top's whole sign-off run on T51's final database, with R5's partition run beside it:
+SIGNOFF FAIL, 29 checks passed and one failed: record, whose only miss is the setup figure against the one recorded
+from R4 (+2.6 ps against -14.6 ps, beyond its 16.3 ps tolerance; runs/signoff.csv keeps R4's recorded figures,
+since T51 is not a build that main makes). Slack, electrical, clocks, ir, power, routing, DRC, LVS, levels, goals,
+coverage, mutants and the rest pass, with no pending row. Flat timing on T51's netlists meets every figure, and the
+project's gate-level checks on them pass: the power cycle of VDD_CLI with the workload after it, scan shift through
+all 36 chains, power-up, the clamp trace and the UPF check, with each one's bad case failing as it should. T51 is
+not a whole build: its layout is R4's through detailed routing, and it is not a release. The figures in the table
+below come from T51 where it is named, and from R4 otherwise. T51's margins are thin: setup +2.6 ps at SS, shift
+hold +1.1 ps at FF (u_pwr/part_rst_n[5]), the worst slew 317.3 ps against 320 ps, and the VSS drop 1.78% against
+1.8%. The pending list is empty; what keeps the design from sign-off is a whole build that completes, since R5's
+ECO did not.
 
 What moved the figures since R4: the flow's constraints hold the register port's pins from clk_core's mean as
 well, so that the flow's hold repair sees the shift-mode check (R4: -9.6 ps at SS from reg_req); the ECO takes
