@@ -549,112 +549,45 @@ proc hold_at_loads {margin cell reach} {
   return $made
 }
 
-# neighbours
-# Signal nets, other than clock nets, with a pin within reach (dbu) of a new cell or with an M1 or M2 wire or a V1
-# via over one. Detailed routing keeps the wires that it reads through its first three passes, so such a wire
-# stands fixed beside or over the new pins. Clock nets keep their wires to leave the tree as it was timed.
-proc crowded_nets {cells reach} {
-  set block [ord::get_db_block]
-  set bucket 5000
-  set new {}
-  set near {}
-  foreach inst $cells {
-    dict set new [$inst getName] 1
-    set box [$inst getBBox]
-    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    for {set i [expr {([$box xMin] - $reach) / $bucket}]} {$i <= ([$box xMax] + $reach) / $bucket} {incr i} {
-      for {set j [expr {([$box yMin] - $reach) / $bucket}]} {$j <= ([$box yMax] + $reach) / $bucket} {incr j} {
-        dict lappend near [list $i $j] $outline
-      }
+# detailed routing
+# A second detailed_route in one session does not read the database again: it starts from the router's own copy
+# of the attempt before, with that attempt's wires and markers (run R5). The ECO stops instead of routing again.
+if {[info commands ::eco_first_detailed_route] eq ""} {
+  rename ::detailed_route ::eco_first_detailed_route
+  proc ::detailed_route {args} {
+    global eco_route_calls
+    if {[incr eco_route_calls] > 1} {
+      utl::error FLW 621 "detailed routing ran once in this session already; a second run would start from the\
+        router's copy of the first"
     }
+    uplevel 1 [list ::eco_first_detailed_route {*}$args]
   }
-
-  set nets {}
-  set kept_clocks {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $new [$inst getName]] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {![box_near $near $bucket [$box xMin] [$box yMin] [$box xMax] [$box yMax] $reach]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      if {[box_near $near $bucket [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax] $reach]} {
-        if {[$net getSigType] eq "CLOCK"} {
-          dict set kept_clocks [$net getName] 1
-        } else {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
-        || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set previous {}
-    while 1 {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} {
-        break
-      }
-      set over 0
-      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-        set previous {}
-      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {$previous ne "" && [[$decoder getLayer] getName] in {M1 M2}} {
-          lassign $previous x1 y1
-          lassign $point x2 y2
-          set over [box_near $near $bucket [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] \
-            [expr {max($y1, $y2)}] 0]
-        }
-        set previous $point
-      } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA] && $previous ne ""} {
-        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-        if {[[$via getBottomLayer] getName] eq "M1"} {
-          set over [box_near $near $bucket {*}$previous {*}$previous 0]
-        }
-      }
-      if {$over} {
-        dict set nets [$net getName] $net
-        break
-      }
-    }
-  }
-  if {[dict size $kept_clocks] > 0} {
-    utl::info FLW 617 "[dict size $kept_clocks] clock nets beside the new cells keep their wires"
-  }
-  return [dict values $nets]
 }
 
-# a box no farther than reach from a new cell's outline
-proc box_near {near bucket x1 y1 x2 y2 reach} {
-  for {set i [expr {($x1 - $reach) / $bucket}]} {$i <= ($x2 + $reach) / $bucket} {incr i} {
-    for {set j [expr {($y1 - $reach) / $bucket}]} {$j <= ($y2 + $reach) / $bucket} {incr j} {
-      if {![dict exists $near [list $i $j]]} {
-        continue
-      }
-      foreach outline [dict get $near [list $i $j]] {
-        lassign $outline x_low y_low x_high y_high
-        if {$x1 <= $x_high + $reach && $x2 >= $x_low - $reach && $y1 <= $y_high + $reach && $y2 >= $y_low - $reach} {
-          return 1
-        }
-      }
+# neighbours
+# Every signal and clock net that still has a wire, so that detailed routing starts from the guides alone.
+# Run R5 routed again only the nets beside or over the new cells and met DRT-1231 (a pin without an access
+# point) in its third pass on two untouched nets (scan inputs next to new hold buffers): the router computes
+# access points only for the pins of nets that it routes, and its later passes rip up marked nets that kept their
+# wires. A retry in the same session does not read the database again, so it carried the failed attempt's wires
+# (markers at the first pass 730, 1,150, 1,561). With no wire kept, every pin gets its access point. The first two
+# passes sweep the whole die in either case (17 and 16 minutes in R5, 18 and 22 in R5's own detailed route), so
+# routing every net costs about what the neighbours alone did. Clock nets are routed again too, from the guides
+# that the tree was timed with. The arguments are those of the former selection and are not read.
+proc crowded_nets {cells reach} {
+  set nets {}
+  set clocks 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks
+    }
+    lappend nets $net
   }
-  return 0
+  utl::info FLW 618 "every net is routed again from its guide: [llength $nets] nets with wires, $clocks of them clock nets"
+  return $nets
 }
 
 # checks
