@@ -798,6 +798,14 @@ at FF. The ECO on the routed database takes such buffers off an endpoint that mi
 of slack, while the buffer feeds that endpoint alone and the endpoint keeps 10 ps of hold at both corners after
 the buffer's own delay (flow/scripts/eco_route.tcl).
 
+The top's ECO then routes every signal and clock net again from its guide. Run R5's ECO routed again only the
+nets beside or over its new cells, and in the third pass the router stopped twice on a scan input of an untouched
+net next to a new hold buffer (DRT-1231, a pin without an access point): the router computes access points only for
+the pins of the nets that it routes, and its later passes rip up marked nets that kept their wires. A retry in the
+same session does not read the database again and started from the failed attempt's wires, so the ECO now stops at
+a second detailed route in one session. The first two passes sweep the whole die either way (17 and 16 minutes in
+R5's ECO, 18 and 22 in R5's own detailed route), so routing every net costs about what routing the neighbours did.
+
 Flat timing reads the top's constraints with the partitions' netlists inside the top's, where a port budget's
 reference register would be chosen among the partitions' registers as well; sign-off's own run leaves the
 partitions out as blocks. A first session with the partition's timing views therefore chooses the reference
