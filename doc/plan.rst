@@ -799,12 +799,14 @@ of slack, while the buffer feeds that endpoint alone and the endpoint keeps 10 p
 the buffer's own delay (flow/scripts/eco_route.tcl).
 
 The top's ECO then routes every signal and clock net again from its guide. Run R5's ECO routed again only the
-nets beside or over its new cells, and in the third pass the router stopped twice on a scan input of an untouched
-net next to a new hold buffer (DRT-1231, a pin without an access point): the router computes access points only for
-the pins of the nets that it routes, and its later passes rip up marked nets that kept their wires. A retry in the
-same session does not read the database again and started from the failed attempt's wires, so the ECO now stops at
-a second detailed route in one session. The first two passes sweep the whole die either way (17 and 16 minutes in
-R5's ECO, 18 and 22 in R5's own detailed route), so routing every net costs about what routing the neighbours did.
+nets beside or over its new cells, and at the start of the third pass (the first short one: in R5's own detailed
+route the passes took 18, 22, 5 and 2 minutes), the router stopped twice on the scan input of a flop whose net had kept its wire (DRT-1231, a pin
+without an access point). Why such a pin had no access point there was not traced (the router's source is not on
+this machine); with no wire kept, every net is routed from pin access as in the route stage, which met no
+DRT-1231. A retry in the same session does not read the database again ("Reading design" is not logged a second
+time) and started from the failed attempt's wires, so the ECO now stops at a second detailed route in one session.
+The first two passes take about as long either way (17 and 16 minutes in R5's ECO, 18 and 22 in R5's own detailed
+route), so routing every net costs about what routing the neighbours did.
 
 Flat timing reads the top's constraints with the partitions' netlists inside the top's, where a port budget's
 reference register would be chosen among the partitions' registers as well; sign-off's own run leaves the
