@@ -566,14 +566,13 @@ if {[info commands ::eco_first_detailed_route] eq ""} {
 
 # neighbours
 # Every signal and clock net that still has a wire, so that detailed routing starts from the guides alone.
-# Run R5 routed again only the nets beside or over the new cells and met DRT-1231 (a pin without an access
-# point) in its third pass on two untouched nets (scan inputs next to new hold buffers): the router computes
-# access points only for the pins of nets that it routes, and its later passes rip up marked nets that kept their
-# wires. A retry in the same session does not read the database again, so it carried the failed attempt's wires
-# (markers at the first pass 730, 1,150, 1,561). With no wire kept, every pin gets its access point. The first two
-# passes sweep the whole die in either case (17 and 16 minutes in R5, 18 and 22 in R5's own detailed route), so
-# routing every net costs about what the neighbours alone did. Clock nets are routed again too, from the guides
-# that the tree was timed with. The arguments are those of the former selection and are not read.
+# Run R5 routed again only the nets beside or over the new cells, and at the start of its third pass the router
+# stopped twice with DRT-1231 (a pin without an access point) on the scan input of a flop whose net had kept its
+# wire. Why that pin had no access point was not traced; with no wire kept, every net is routed as in the route
+# stage, which met no DRT-1231. The first two passes took about as long in R5's ECO as in its route stage (17 and
+# 16 minutes, 18 and 22), so routing every net costs about what the neighbours alone did. Clock nets are routed
+# again too, from the guides that the tree was timed with. The arguments are those of the former selection and
+# are not read.
 proc crowded_nets {cells reach} {
   set nets {}
   set clocks 0
