@@ -502,6 +502,184 @@ proc setup_from_hold_buffers {target margin} {
   return $removed
 }
 
+# setup by sizing
+# Endpoints still below the target at SS after the trim and the hold buffers: on each one's worst path, the cell
+# whose swap gains most takes a stronger drive of the same function or the SLVT flavour, where the endpoints below
+# the target at SS then miss it by less in sum, and the hold slack at every pin of the cell but its clock stays
+# above the margin (or, below it, loses nothing). A swap keeps every net and its extracted wires, so the slack
+# read after it is the layout's, less what the legalization of a wider cell adds. Clock gates, latches, hold
+# buffers and dont_touch cells keep their masters, and a flop changes only its flavour (the hold check covers its
+# data pins). Run R6's ECO ended at -13.2 ps at SS on u_pwr/part_rst_n[1] into carrier[1].u_irc/req_ready, a
+# path without a hold buffer.
+proc setup_by_sizing {target margin {limit 60}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swaps 0
+  set cost [setup_cost $target]
+  set refused {}
+  while {$swaps < $limit} {
+    set name ""
+    foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$target * 1e-12}]]] {
+      set end [get_full_name [$path pin]]
+      if {![dict exists $refused $end]} {
+        set name $end
+        break
+      }
+    }
+    if {$name eq ""} {
+      break
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    set before [scene_pin_slack $pin max slow]
+    tee -variable text -quiet [list report_checks -path_delay max -scenes slow -to $pin -format full -digits 4]
+    set best {}
+    foreach {inst delay} [path_cells $text] {
+      set dbinst [$block findInst $inst]
+      if {$dbinst eq "NULL" || [$dbinst isDoNotTouch]} {
+        continue
+      }
+      set cell [get_cells $inst]
+      set master [[$dbinst getMaster] getName]
+      set hold_before [cell_hold $cell]
+      foreach candidate [stronger_masters $master] {
+        replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+        set trial [setup_cost $target]
+        set hold [cell_hold $cell]
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        set gain [expr {$cost - $trial}]
+        if {$gain > 0.5 && ($hold >= $margin || $hold >= $hold_before)
+            && ($best eq "" || $gain > [lindex $best 2])} {
+          set best [list $inst $candidate $gain $master]
+        }
+      }
+    }
+    if {$best eq ""} {
+      dict set refused $name 1
+      continue
+    }
+    lassign $best inst candidate gain master
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$candidate] 0]
+    # legalized with the new cells
+    [$block findInst $inst] setPlacementStatus PLACED
+    set cost [setup_cost $target]
+    incr swaps
+    utl::info FLW 622 [format "setup at %s: %s from %s to %s, %.1f to %.1f ps" $name $inst $master $candidate \
+      $before [scene_pin_slack $pin max slow]]
+  }
+  utl::info FLW 623 [format "%d cells swapped for setup, %.1f ps below %.1f ps in sum at SS after them" $swaps \
+    $cost $target]
+  return $swaps
+}
+
+# the sum of what the endpoints below the setup target at SS miss it by (ps)
+proc setup_cost {target} {
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$target * 1e-12}]]] {
+    set sum [expr {$sum + $target - [$path slack] * 1e12}]
+  }
+  return $sum
+}
+
+# The worst hold slack at either corner through a cell's pins other than its clock (ps). For a flop, the pins of
+# every flop on its clock net count as well: its clock pin's load moves the leaf's arrival (run R6's ECO state,
+# where two flops changed to SLVT took u_pwr/part_rst_n[1]/SE on the same leaf from 5 to 0 ps).
+proc cell_hold {cell} {
+  set cells [list $cell]
+  set clock [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {$clock ne ""} {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction == input"] {
+      lappend cells [get_cells -of_objects $load]
+    }
+  }
+  set worst 1e9
+  foreach member $cells {
+    foreach pin [get_pins -of_objects $member] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Cells of a reported data path with their delays (ps), largest first: the flops at either end and the
+# combinational cells, no clock gate, latch or hold buffer
+proc path_cells {text} {
+  set cells {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+)/(\w+) \((\S+_ASAP7_75t_\w+)\)} $line -> delay inst pin \
+            master]} {
+      continue
+    }
+    if {[regexp {^(ICG|DHL|DLL|ASYNC)} $master] || [regexp {^(eco_)?hold[0-9]+$} [lindex [split $inst /] end]]} {
+      continue
+    }
+    # the report prints names without the database's escapes, as in carrier[1].u_irc/_1084_
+    set block [ord::get_db_block]
+    if {[$block findInst $inst] eq "NULL"} {
+      set inst [string map {[ \\[ ] \\]} $inst]
+      if {[$block findInst $inst] eq "NULL"} {
+        utl::error FLW 624 "path cell $inst is not in the design"
+      }
+    }
+    set delay [expr {[sta::time_ui_sta $delay] * 1e12}]
+    if {![dict exists $cells $inst] || [dict get $cells $inst] < $delay} {
+      dict set cells $inst $delay
+    }
+  }
+  set ordered {}
+  foreach item [lsort -real -decreasing -index 1 [lmap {inst delay} $cells {list $inst $delay}]] {
+    lappend ordered {*}$item
+  }
+  return $ordered
+}
+
+# The next drive of the same function, in its own flavour and in SLVT, and the SLVT flavour of its own drive; a
+# flop takes only the SLVT flavour of itself. The dont_use families (x1p*, xp*) are never named.
+proc stronger_masters {master} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> base drive suffix flavour]} {
+    return {}
+  }
+  set names {}
+  if {![regexp {^(DFF|SDF)} $base]} {
+    # BUFx16f's next drive is BUFx24, without the f
+    set next_drive ""
+    foreach next {2 3 4 5 6 8 10 12 16 20 24} {
+      foreach end [list $suffix [expr {$suffix eq "f" ? "" : "f"}]] {
+        if {$next > $drive && $next_drive eq ""
+            && [[ord::get_db] findMaster ${base}x$next${end}_ASAP7_75t_$flavour] ne "NULL"} {
+          set next_drive ${base}x$next$end
+        }
+      }
+    }
+    if {$next_drive ne ""} {
+      lappend names ${next_drive}_ASAP7_75t_$flavour
+      if {$flavour ne "SL"} {
+        lappend names ${next_drive}_ASAP7_75t_SL
+      }
+    }
+  }
+  if {$flavour ne "SL"} {
+    lappend names ${base}x$drive${suffix}_ASAP7_75t_SL
+  }
+  set found {}
+  foreach name $names {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
 # Hold buffers stand beside the endpoint, where a row always is, and are added one by one while the endpoint
 # misses hold by the margin. A buffer that takes the endpoint's setup slack below the margin is removed again.
 proc hold_at_loads {margin cell reach} {
@@ -546,6 +724,10 @@ proc hold_at_loads {margin cell reach} {
     }
     utl::info FLW 606 [format "hold at %s: %d buffers, %.1f ps" $name $count [pin_slack $pin min]]
   }
+  # after the hold buffers, so that a flop whose data pins needed them can still change its flavour
+  if {[info exists eco_setup_target]} {
+    setup_by_sizing [expr {$eco_setup_target / 2.0}] $margin
+  }
   return $made
 }
 
@@ -585,7 +767,8 @@ proc crowded_nets {cells reach} {
     }
     lappend nets $net
   }
-  utl::info FLW 618 "every net is routed again from its guide: [llength $nets] nets with wires, $clocks of them clock nets"
+  utl::info FLW 618 "every net is routed again from its guide: [llength $nets] nets with wires, $clocks of them\
+    clock nets"
   return $nets
 }
 
