@@ -106,3 +106,6 @@ R5,clie_part,sign-off,988ab48 (partition stages skipped as in R4),1,71747,,12236
 R5,clie_top,global route,988ab48,1,28617,,7276,75,-4.0,-6.8,-7.2,0,,"the register port's shift hold in the flow's constraints; placement +0.3 / 0.0 / -7.7, clock tree -120.2 / -3,828.4 / -47.0; detailed route 50.2 min, no marker; flow extraction -15.2 / hold -13.8 ps, 4 pins over a limit"
 R5,clie_top,ECO,8b4007c (fast-forwarded before the stage),1,28617,,7276,75,,,,,,"15 hold buffers removed, 63 new cells, 273 nets; detailed route met DRT-1231 twice (730, 419; 1,150, 838; 1,561 markers), each retry on the previous attempt's wires; stopped after 95 min, no top check ran"
 T51,clie_top,sign-off,b7c1b9a on T51's final database (R5's partition run),1,28617,,7276,75,2.6,,1.1,,0,"SIGNOFF FAIL, 29 checks passed; only record failed (setup +2.6 ps against R4's recorded -14.6 ps); ir VSS 1.78%; worst slew 317.3 ps; power cycle, scan shift, power-up, clamp trace, UPF, SLVT pass on its netlists; flat timing met; see runs/T51-top-eco-trim-on-R4.rst"
+R6,clie_part,sign-off,2c4d44f (partition stages skipped as in R4),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks, as R4 and R5; see runs/R6-main-signoff.rst"
+R6,clie_top,ECO,2c4d44f (stages up to detailed route skipped: R5's),1,28617,,7276,75,-13.2,,4.6,,0,"every net routed again from its guide: 63 new cells, 15 hold buffers removed, 44277 nets, passes 14332/996/398/6/0 markers, 42.4 min at eight threads, no DRT-1231; one setup miss left (u_pwr/part_rst_n[1] into carrier[1].u_irc/req_ready)"
+R6,clie_top,sign-off,2c4d44f,1,28617,,7276,75,-13.2,,1.7,,0,"SIGNOFF FAIL, 27 passed, failed: slack (setup -13.2 ps SS, 1 of 16984 endpoints); hold +4.8 ps FF func, +1.7 ps FF shift; slew 319.9 ps; ir VSS 1.78%; power cycle, scan shift 36/36, power-up, clamp trace, UPF, SLVT 22.0% pass; flat timing fails on the same endpoint; see runs/R6-main-signoff.rst"
