@@ -808,6 +808,16 @@ time) and started from the failed attempt's wires, so the ECO now stops at a sec
 The first two passes take about as long either way (17 and 16 minutes in R5's ECO, 18 and 22 in R5's own detailed
 route), so routing every net costs about what routing the neighbours did.
 
+A setup miss that carries no hold buffer is mended by master swaps. Run R6 routed the ECO completely and left one
+miss, -13.2 ps at SS from u_pwr/part_rst_n[1] into carrier[1].u_irc/req_ready. After the hold buffers the ECO takes
+each endpoint below half of eco_setup_target (10 ps) at SS, worst first, and swaps the one cell on its worst path
+whose stronger drive or SLVT flavour lowers most the sum of what the endpoints below that target miss it by, while
+the hold slack at the cell's pins (a flop's whole clock net, whose leaf arrival its clock pin moves) stays above the
+ECO's hold margin or loses nothing. A swap keeps the nets and their extracted wires, so the slack read after it is
+the layout's until legalization. On R5's routed top, a session of the ECO's steps up to this point read
+req_ready from -15.2 to -2.0 ps after the BUFx16f on the route took SLVT, and to +2.6 ps after the endpoint flop did;
+the drive steps on the path (AND4x1 to AND4x2, BUFx12f to BUFx16f) lost more on their inputs than they gained.
+
 Flat timing reads the top's constraints with the partitions' netlists inside the top's, where a port budget's
 reference register would be chosen among the partitions' registers as well; sign-off's own run leaves the
 partitions out as blocks. A first session with the partition's timing views therefore chooses the reference
