@@ -817,7 +817,7 @@ ECO's hold margin or loses nothing. A swap keeps the nets and their extracted wi
 the layout's until legalization. On R5's routed top, a session of the ECO's steps up to this point read
 req_ready from -15.2 to -2.0 ps after the BUFx16f on the route took SLVT, and to +2.6 ps after the endpoint flop did;
 on R6's final layout, the drive steps on the path (AND4x1 to AND4x2, BUFx12f to BUFx16f) lost more than they
-gained, the larger input loading the long wire ahead of them.
+gained.
 
 Flat timing reads the top's constraints with the partitions' netlists inside the top's, where a port budget's
 reference register would be chosen among the partitions' registers as well; sign-off's own run leaves the
