@@ -109,3 +109,6 @@ T51,clie_top,sign-off,b7c1b9a on T51's final database (R5's partition run),1,286
 R6,clie_part,sign-off,2c4d44f (partition stages skipped as in R4),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks, as R4 and R5; see runs/R6-main-signoff.rst"
 R6,clie_top,ECO,2c4d44f (stages up to detailed route skipped: R5's),1,28617,,7276,75,-13.2,,4.6,,0,"every net routed again from its guide: 63 new cells, 15 hold buffers removed, 44277 nets, passes 14332/996/398/6/0 markers, 42.4 min at eight threads, no DRT-1231; one setup miss left (u_pwr/part_rst_n[1] into carrier[1].u_irc/req_ready)"
 R6,clie_top,sign-off,2c4d44f,1,28617,,7276,75,-13.2,,1.7,,0,"SIGNOFF FAIL, 27 passed, failed: slack (setup -13.2 ps SS, 1 of 16984 endpoints); hold +4.8 ps FF func, +1.7 ps FF shift; slew 319.9 ps; ir VSS 1.78%; power cycle, scan shift 36/36, power-up, clamp trace, UPF, SLVT 22.0% pass; flat timing fails on the same endpoint; see runs/R6-main-signoff.rst"
+R7,clie_part,sign-off,5d8d9b4 (partition stages skipped: R4's),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks; see runs/R7-main-signoff.rst"
+R7,clie_top,ECO,5d8d9b4 (stages up to detailed route skipped: R5's),1,28617,,7276,75,1.7,,4.4,,0,"setup by master swaps after the hold buffers (5 swaps: req_ready -15.2 to +2.6 ps predicted); every net routed again, passes 14413/1074/465/2/0 markers, 47.9 min at eight threads; ECO 52 min"
+R7,clie_top,sign-off,5d8d9b4,1,28617,,7276,75,1.8,,2.3,,0,"SIGNOFF PASS, 28 checks: setup +1.8 ps SS, hold +5.1 ps FF func, +2.3 ps FF shift; port skew 37.5 ps FF; slew 319.9 ps; ir VSS 1.78%; 297.0 mW; release.py 26 of 26 (power cycle, scan shift 36/36, flat timing, power-up, clamp trace, UPF, SLVT 22.0%); make views with the SDC read-back; see runs/R7-main-signoff.rst"
