@@ -203,6 +203,16 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - serious
      - Each half puts the westmost carrier's port nearest the spine.
      - run T41: carrier 0's leg 542.8 um and its IRC data +82.2 ps on the flow's extraction of the routed top
+   * - C2
+     - The top's post-route ECO was off: buffers put over the partitions were legalized into the channels (run
+       T34: setup -147.4 to -268.1 ps), and later its detailed route met DRT-1231 on nets that kept their wires,
+       with retries in one session that started from the failed attempt's wires (run R5).
+     - serious
+     - Every ECO buffer stands on a free row along its net's route and none is legalized off a partition; surplus
+       hold buffers come off setup misses; every net is routed again from its guide; the worst setup paths get
+       master swaps after the hold buffers; a second detailed route in one session stops the stage.
+     - run R6: the ECO's route completes in five passes without a marker; run R7: the ECO takes the top from
+       -15.2 ps setup and -13.8 ps hold to sign-off's +1.8 ps and +2.3 ps, SIGNOFF PASS
    * - C3
      - The flow timed the scan inputs in twelve cycles and sign-off's func mode in one, and the column walk of the
        top's chains left a step of about 1 ns into the flop kept beside scan_out[34] (run R1: -201.2 ps).
@@ -218,7 +228,8 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
        with the register port's pins held from clk_core's mean in the flow's constraints: shift hold met in
        sign-off, +6.0 ps at SS and +1.1 ps at FF, and the chain input scan_in[34] meets setup at SS with one of
        its eleven hold buffers taken off; run R5's global route stage met reg_req's shift hold without the ECO
-       (R5's ECO did not complete)
+       (R5's ECO did not complete). Run R7, release 1.1's whole build: the top signs off with shift hold
+       +23.7 ps at SS and +2.3 ps at FF, and the chain inputs meet setup at SS
    * - C4
      - One register, u_pwr/core_reset_n, drove every synchronous reset of the top (run R1: setup -134.9 ps into
        carrier 0's IRC registers, hold -35.4 ps from rst_core_n).
@@ -229,8 +240,14 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
        45.7 ps into east_valid, because the IRC unit spans the spine and the east strip (still open; run R3:
        carrier 0's IRC reset register into rsp_slot[2], -41.6 ps, the worst setup path of the top; run R4, with setup
        repair to 40 ps of slack at the clock tree and global route: no IRC reset path among the worst setup paths,
-       worst -14.6 ps from carrier 3's IRC tbl_valid into the configuration block); the bench's
-       reset tests at the minimum length (function run of commit 15c1e59)
+       worst -14.6 ps from carrier 3's IRC tbl_valid into the configuration block; run R7: the top signs off, setup
+       +1.8 ps at SS); the bench's reset tests at the minimum length (function run of commit 15c1e59)
+   * - C5
+     - 32 of 1,827 port registers stood outside 40.7 ps of the level's mean clock arrival at SS (run R1, the scan_in
+       stage registers at the south edge up to 51.4 ps early).
+     - serious
+     - The port registers' leaves are padded to the level's mean arrival after the tree.
+     - run R7: 22.3 ps at SS, 30.0 ps at TT and 37.5 ps at FF, no port register outside
    * - C6
      - The partition's views were optimistic on rd_req: check values without derate and at no slew (run R1:
        flat setup -104.6 ps into u_part1, hold -17.1 ps into u_part4, unseen by the top's run).
@@ -244,4 +261,4 @@ count and shift all change, with the next slot's first beat 9 cycles after the l
      - The grid's M7 to M8 vias stand at a 0.156 um cut pitch and its M6 to M7 vias at 0.08 um (run T39).
      - run R2: 388,016 unjudged markers, DRC passes on 702 windows, and ir stays within its limit (VDD 1.58%);
        run R3: 397,368 markers, DRC and ir (VDD 1.51%) pass; run R4: 397,869 markers, DRC and ir pass (VDD 1.59%,
-       VSS 1.78% against 1.8%)
+       VSS 1.78% against 1.8%); run R7: 397,310 markers, DRC and ir pass (VSS 1.78%)

@@ -14,41 +14,35 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-Release 1.0 is commit c291c11 (branch `release-1.0`, tag `v1.0`); one `make signoff` from a clean checkout of it
-is run R2 (`runs/R2-release.rst`): `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL. The design is not signed
-off by a whole build.
+Release 1.1 is commit 5d8d9b4 (branch `release-1.1`, tag `v1.1`). Its `make signoff` is run R7
+(`runs/R7-main-signoff.rst`): `clie_part` SIGNOFF PASS (27 checks), `clie_top` SIGNOFF PASS (28 checks), and
+every one of release.py's 26 checks passes: the power cycle of VDD_CLI with the workload after it, scan shift
+through all 36 chains of the top and the partition's four, flat timing, power-up, the clamp trace, the UPF check,
+the SLVT share and the IR maps, each bad case failing as it should. `make views` ran on the same build. R7 ran in
+the build folder of runs R4 to R6, where every stage whose inputs had not changed was skipped by its content key:
+the partition's stages are run R4's (from a clean clone of ed68b42), the top's through detailed routing are run
+R5's, and the top's ECO, final database, GDS and every check ran in R7. A `make signoff` of a fresh clone of
+5d8d9b4 with nothing built has not been run (the partition alone took two sessions in R4). The commits on main
+after 5d8d9b4 change records and documents only.
 
-The latest whole build is run R5 (`runs/R5-main-signoff.rst`), `make signoff` of main at commit 988ab48 in R4's
-clone (the partition's stages skipped as unchanged), with the ECO script of commit 8b4007c and the pending list
-of 3c652ff taken in before the stages that read them. `clie_part` SIGNOFF PASS (27 checks, as R4). The top's
-layout did not complete: the ECO's detailed route met DRT-1231 ("does not have access point") twice, and each
-retry routed again on the previous attempt's wires (730, 1,150 and 1,561 markers after the first pass of each
-attempt), so the run was stopped after 95 minutes of ECO and no check of the top ran.
+The margins are thin: the top's setup +1.8 ps at SS (pwr_iso[1] into u_pwr/iso_hold_reg[1]), its hold +2.3 ps
+at FF in shift and +5.1 ps in func (pwr_rst_n[5] into u_pwr/part_rst_n[5]), the worst slew 319.9 ps against
+320 ps, the VSS drop 1.78% against 1.8% and the port skew at FF 37.5 ps against 40.7 ps. The pending list is
+empty. Release 1.0 (commit c291c11, run R2: `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL) stays on its
+branch and tag.
 
-Run T51 (`runs/T51-top-eco-trim-on-R4.rst`) is the same ECO on run R4's routed top, run as a stage of its own: it
-takes 20 surplus hold buffers off setup misses, puts 48 hold buffers and 7 along long routes, and routes 234 nets
-again without a marker. The top's whole sign-off run on T51's final database, with R5's partition run beside it:
-SIGNOFF FAIL, 29 checks passed and one failed: record, whose only miss is the setup figure against the one recorded
-from R4 (+2.6 ps against -14.6 ps, beyond its 16.3 ps tolerance; runs/signoff.csv keeps R4's recorded figures,
-since T51 is not a build that main makes). Slack, electrical, clocks, ir, power, routing, DRC, LVS, levels, goals,
-coverage, mutants and the rest pass, with no pending row. Flat timing on T51's netlists meets every figure, and the
-project's gate-level checks on them pass: the power cycle of VDD_CLI with the workload after it, scan shift through
-all 36 chains, power-up, the clamp trace and the UPF check, with each one's bad case failing as it should. T51 is
-not a whole build: its layout is R4's through detailed routing, and it is not a release. The figures in the table
-below come from T51 where it is named, and from R4 otherwise. T51's margins are thin: setup +2.6 ps at SS, shift
-hold +1.1 ps at FF (u_pwr/part_rst_n[5]), the worst slew 317.3 ps against 320 ps, and the VSS drop 1.78% against
-1.8%. The pending list is empty; what keeps the design from sign-off is a whole build that completes, since R5's
-ECO did not.
-
-What moved the figures since R4: the flow's constraints hold the register port's pins from clk_core's mean as
-well, so that the flow's hold repair sees the shift-mode check (R4: -9.6 ps at SS from reg_req); the ECO takes
-hold buffers that outlasted the arrivals that called for them off paths that miss setup (R4 after T50's ECO:
-setup -12.6 ps at SS on scan_in[34] through eleven hold buffers); and flat timing counts the top's port budgets
-from the reference registers that the top's own run chooses (R4's flat run took them among the partitions'
-registers and read scan_in[34] 11.5 ps worse). `make flat-timing` now fails on a negative slack.
+What closed the top since R4: the flow's constraints hold the register port's pins from clk_core's mean as well,
+so that the flow's hold repair sees the shift-mode check (R4: -9.6 ps at SS from reg_req); the ECO takes hold
+buffers that outlasted the arrivals that called for them off paths that miss setup (run T51); it routes every net
+again from its guide, since routing only the new cells' neighbours met DRT-1231 and its retries in one session
+started from the failed attempt's wires (run R5, fixed in R6); and it swaps masters on the worst paths below
+10 ps at SS after the hold buffers (run R6 left u_pwr/part_rst_n[1] into carrier[1].u_irc/req_ready at -13.2 ps,
+a path without a hold buffer; R7's swaps of a BUFx16f and the endpoint flop to SLVT took it to +2.6 ps on the
+flow's reading before routing). Flat timing counts the top's port budgets from the reference registers that the
+top's own run chooses, and `make flat-timing` fails on a negative slack.
 
 The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line. Release 1.0
-holds the first, and main (with R3 and R4) the other two:
+holds the first, and release 1.1 all three:
 
 - Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
   the one register that drove every synchronous reset of the top, into carrier 0's IRC registers (and hold
@@ -68,10 +62,10 @@ holds the first, and main (with R3 and R4) the other two:
   bus held for up to about 4,000 edges when the carrier's next slot starts before the restore (4,081 edges in
   the bench's iso_release test).
 
-![clie_top after routing](doc/img/clie_top_routed_T51.png)
+![clie_top after routing](doc/img/clie_top_routed_R7.png)
 
-The routed top of run T51, R4's layout after the ECO (cells shown): eight partitions in two rows about the spine,
-the guard ingress in the west strip and the IRC ports in the east strip.
+The routed top of run R7, release 1.1 (cells shown): eight partitions in two rows about the spine, the guard
+ingress in the west strip and the IRC ports in the east strip.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -80,30 +74,30 @@ the guard ingress in the west strip and the IRC ports in the east strip.
 | refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b16b4b5 |
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,747 (with the accumulator's reset; 71,525 in R2) | R4 (as R3) |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,617 (with the reset tree and the credit restore; 28,131 in R2) | R4 (as R3) |
-| line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.69% (top) | R4 |
-| `clie_part` setup slack at SS, sign-off | met | +8.6 ps (R3 +7.1 ps, R2 +1.9 ps) | R4, the partition's repeated run |
-| `clie_part` hold slack, sign-off | met | +2.7 ps at FF | R4, the partition's repeated run |
-| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.49 mV), VSS 0.33% (`doc/img/clie_part_ir_*_25f2f94.png`) | R4 |
-| `clie_part` power in the workload's peak window | | 30.18 mW | R4 |
-| `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R4 |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R4 (`make slvt-share`) |
-| SLVT share | at most 35% of cells | 22.1% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.6% of the top's cells; 21.8% of the partition's | T51 (`make slvt-share`) |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | +0.3 ps (met; R3 -5.2 ps) | R4 |
-| `clie_top` setup and hold slack, sign-off | met | setup +2.6 ps at SS, +111.3 ps at TT, +154.3 ps at FF; hold +23.8, +14.3 and +3.5 ps; shift hold +6.0, +14.3 and +1.1 ps (met; R4 -14.6 ps setup, -10.1 ps hold at FF, -9.6 and -13.3 ps shift hold) | T51 (R4's layout after the ECO) |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 22.8 ps at SS, 31.0 ps at TT, 38.3 ps at FF, none outside (met; R4 23.1, 31.1, 38.5 ps) | T51 |
-| `clie_top` static IR drop | at most 1.8% | VDD 1.59% (11.1 mV), VDD_CLI 1.13%, VSS 1.78% (12.5 mV, at an output buffer on the east edge) (met, with 0.02 points to spare on VSS; as R4; the maps `doc/img/clie_top_ir_*_25f2f94.png` are R4's) | T51 |
-| `clie_top` power in the workload's peak window | | 297.0 mW (each partition at the 30.18 mW of its own run) | T51 (as R4) |
-| `clie_top` routing and DRC | clean | the ECO's route without a marker; routing, LVS and DRC pass (397,796 markers in the stock rules that stock blocks break too are not judged; R4 397,869) | T51 |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 chains of 3,059 pass, power-up passes (R5); top: 36 of 36 chains pass, power-up passes, clamp trace 1,280 of 1,280 clamp inputs (T51's netlists); each check's bad case fails | R5 for the partition, T51 for the top |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup +2.9 ps, hold +23.8 ps; SS shift hold +6.2 ps; FF func setup +155.1 ps, hold +1.8 ps; FF shift hold +0.2 ps (met; port budgets from the top's own reference registers; R4 with the whole netlist's: -26.1, +4.7, +2.3, +111.9, +0.3 and -4.6 ps) | `scripts/flat_timing.tcl`'s two passes on T51's netlists |
-| slew, sign-off | at most 320 ps | top: none over at any corner, worst 317.3 ps at SS (place18641/A; R4 6 pins over); partition: within at every corner, worst 294.1 ps at FF | T51 for the top, R5 for the partition |
-| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R4 (as R2) |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,747 (with the accumulator's reset; 71,525 in R2) | R7 (the synthesis of R4) |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,617 (with the reset tree and the credit restore; 28,131 in R2) | R7 (the synthesis of R5) |
+| line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.69% (top) | R7 |
+| `clie_part` setup slack at SS, sign-off | met | +8.6 ps (R3 +7.1 ps, R2 +1.9 ps) | R7 (as R4 to R6) |
+| `clie_part` hold slack, sign-off | met | +2.7 ps at FF | R7 (as R4 to R6) |
+| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.49 mV), VSS 0.33% (`doc/img/clie_part_ir_*_5d8d9b4.png`) | R7 |
+| `clie_part` power in the workload's peak window | | 30.18 mW | R7 |
+| `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R7 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R7 (`make slvt-share`) |
+| SLVT share | at most 35% of cells | 22.0% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.1% of the top's cells; 21.8% of the partition's | R7 (`make slvt-share`) |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | +0.3 ps (met; R3 -5.2 ps) | R5's placement, in R7 (R4 +0.3 ps) |
+| `clie_top` setup and hold slack, sign-off | met | setup +1.8 ps at SS, +110.2 ps at TT, +158.6 ps at FF; hold +10.0, +14.4 and +5.1 ps; shift hold +23.7, +14.4 and +2.3 ps (met; R6 -13.2 ps setup at SS; R4 -14.6 ps setup, -10.1 ps hold at FF, -9.6 and -13.3 ps shift hold) | R7 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 22.3 ps at SS, 30.0 ps at TT, 37.5 ps at FF, none outside (met; R4 23.1, 31.1, 38.5 ps) | R7 |
+| `clie_top` static IR drop | at most 1.8% | VDD 1.59% (11.1 mV), VDD_CLI 1.13%, VSS 1.78% (12.5 mV, at an output buffer on the east edge) (met, with 0.02 points to spare on VSS; as R4; `doc/img/clie_top_ir_*_5d8d9b4.png`) | R7 |
+| `clie_top` power in the workload's peak window | | 297.0 mW (each partition at the 30.18 mW of its own run) | R7 (as R4) |
+| `clie_top` routing and DRC | clean | the ECO's route without a marker; routing, LVS and DRC pass (the deck on 702 of the die's 3,510 windows; 397,310 markers in the stock rules that stock blocks break too are not judged; R4 397,869) | R7 |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes, clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | R7 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup +1.8 ps, hold +10.0 ps; SS shift hold +23.7 ps; FF func setup +158.3 ps, hold +1.8 ps; FF shift hold +1.4 ps (met; port budgets from the top's own reference registers; R6 -13.2 ps setup at SS; R4 with the whole netlist's: -26.1, +4.7, +2.3, +111.9, +0.3 and -4.6 ps) | `make flat-timing` in R7 |
+| slew, sign-off | at most 320 ps | top: none over at any corner, worst 319.9 ps at SS (carrier[2].u_irc/_0663_/A; R4 6 pins over); partition: within at every corner, worst 294.1 ps at FF | R7 |
+| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R7 (as R2) |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
-| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.48% of the top's logic cell area | `make upf-check` in R4 |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R4); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` on T51's netlists, 52 minutes |
-| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R4 |
+| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.47% of the top's logic cell area | `make upf-check` in R7 |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R4); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R7, 54 minutes |
+| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R7 |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 4,081 edges for lost credits (the interface allows 4,096) | `make bench-iso-release`, run B3 (B2 missed) |
 
 ## Tools
