@@ -516,6 +516,12 @@ committed. The stage targets were not run there, because the stage keys of run R
 The read-back of the top's func SDC gave a setup slack of -201.2 ps at SS and the shift SDC a hold slack of
 -70.8 ps at SS, the same figures as the top's sign-off run of R1.
 
+On the build of release 1.1 (run R7) ``make views NUM_CORES=2`` ran through its stage targets: every layout stage
+was skipped by its key, views-top wrote the top's three Liberty views and its LEF abstract (the LEF step 97 s),
+and both folders were written in 13 minutes. Each of the four SDCs read back with 18 figures as from the source;
+the top's func SDC gives setup +1.66 ps at SS and hold +4.40 ps at FF, the figures of the flow's extraction of
+R7's final top. ``handoff-sdc-bad`` was not run on R7's build.
+
 The partition's views give each input's setup and hold check as a table over the slew at clk_core (5 to 160 ps)
 and at the input (5 to 640 ps), timed with the partition constraints' derates of 0.95 and 1.05. The top derates the
 views' clock-to-output arcs like any cell delay but leaves check arcs as they are, so the derates must be in the
