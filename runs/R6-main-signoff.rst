@@ -8,8 +8,8 @@ What ran
   and ``make signoff`` (SIGNOFF_JOBS 8) from 19:51 to 21:46. Commit 2c4d44f changes flow/scripts/eco_route.tcl
   alone, an input of the top's ECO stage and of no earlier stage, so every stage up to the top's detailed route
   was skipped by its content key (R5's databases), and the top's layout ran from the ECO on.
-* The commits after 2c4d44f on main that touch eco_route.tcl (3ef85bf, comments only) change the ECO stage's key:
-  a ``make signoff`` of those commits runs the ECO again.
+* The commits after 2c4d44f on main that touch eco_route.tcl (3ef85bf, comments only; 5d8d9b4, the setup swaps of
+  run R7) change the ECO stage's key: a ``make signoff`` of those commits runs the ECO again.
 
 The top's ECO
 -------------

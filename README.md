@@ -31,6 +31,11 @@ at FF in shift and +5.1 ps in func (pwr_rst_n[5] into u_pwr/part_rst_n[5]), the 
 empty. Release 1.0 (commit c291c11, run R2: `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL) stays on its
 branch and tag.
 
+Still open or listed: a `make signoff` of a fresh clone of release 1.1; the thin margins above; sign-off's DRC
+judges 702 of the top's 3,510 windows; the top's own Liberty views keep nominal scalar checks (the integration
+notes, section Hand-off views); three mutants survive without a test, with their reasons (runs B1 and B2); and the
+top's SRAM and partition power rests on typical-only models (the plan, section SRAM power in sign-off).
+
 What closed the top since R4: the flow's constraints hold the register port's pins from clk_core's mean as well,
 so that the flow's hold repair sees the shift-mode check (R4: -9.6 ps at SS from reg_req); the ECO takes hold
 buffers that outlasted the arrivals that called for them off paths that miss setup (run T51); it routes every net
