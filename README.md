@@ -34,7 +34,7 @@ branch and tag.
 Still open or listed: a `make signoff` of a fresh clone of release 1.1; the thin margins above; sign-off's DRC
 judges 702 of the top's 3,510 windows; the top's own Liberty views keep nominal scalar checks (the integration
 notes, section Hand-off views); three mutants survive without a test, with their reasons (runs B1 and B2); and the
-top's SRAM and partition power rests on typical-only models (the plan, section SRAM power in sign-off).
+SRAMs' timing and power rest on typical-only models (the plan, section SRAM power in sign-off).
 
 What closed the top since R4: the flow's constraints hold the register port's pins from clk_core's mean as well,
 so that the flow's hold repair sees the shift-mode check (R4: -9.6 ps at SS from reg_req); the ECO takes hold
