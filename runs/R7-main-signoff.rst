@@ -82,7 +82,9 @@ release.py: 26 passed, 0 failed.
      - SIGNOFF PASS, 27 checks, 2,710 s: setup +8.6 ps SS, hold +2.7 ps FF, port skew 20.4 ps, ir VDD_CLI 0.36%,
        VSS 0.33%, 30.18 mW, worst slew 294.1 ps (as R4 to R6)
    * - clie_top sign-off
-     - SIGNOFF PASS, 28 checks, 4,160 s (record N/A: the figures were written to runs/signoff.csv)
+     - SIGNOFF PASS, 28 checks, 4,160 s (record N/A: the figures were written to runs/signoff.csv; lock N/A at
+       both levels, since the clone's folder has no specification lock beside it: ``signoff lock`` in the
+       repository's own checkout gave LOCK PASS, 0 of 2 locked files missing or changed)
    * - power cycle of VDD_CLI with the workload
      - PASS, 3,215 s: 184 edges at the clamp values, 98,632 of 98,632 state cells unknown at power-up, 877 beats
        per 1,000 cycles, read latency 7, table latency 1,850 (limit 1,864); its open-clamp and broken-output cases
