@@ -12,6 +12,12 @@ What ran
   R5's (inputs of 988ab48 and 8b4007c, unchanged since). The top's ECO, final database, GDS and every check ran in
   R7. A ``make signoff`` of a fresh clone of 5d8d9b4, with nothing built, has not been run: the partition alone
   took two sessions in R4.
+* A ``make signoff`` of a fresh clone of v1.1 with an empty build folder (run R8, /var/cache/clie-rel8, from
+  00:00) had reached the partition's detailed route when this record was last written, and ends with the
+  session. Its partition databases equal run R4's byte for byte through the clock tree (SHA-256 of synth.v,
+  scan.odb, pdn.odb, placed.odb, stitched.odb and cts.odb, and of the placement, clock tree and global route
+  reports); its grouted.odb differs from R4's in its bytes, with the same global route figures (setup -16.7 ps,
+  TNS -24.0 ps, hold +7.4 ps, 88,689 instances).
 * ``make views NUM_CORES=2`` ran on the same build while the checks ran (22:53 to 23:06): every layout stage was
   skipped, and views-top, the hand-off copies, the netlists and the SDC read-back ran.
 * The commits after 5d8d9b4 on main change records and documents only, none of them a stage input.

@@ -22,8 +22,9 @@ the SLVT share and the IR maps, each bad case failing as it should. `make views`
 the build folder of runs R4 to R6, where every stage whose inputs had not changed was skipped by its content key:
 the partition's stages are run R4's (from a clean clone of ed68b42), the top's through detailed routing are run
 R5's, and the top's ECO, final database, GDS and every check ran in R7. A `make signoff` of a fresh clone of
-5d8d9b4 with nothing built has not been run (the partition alone took two sessions in R4). The commits on main
-after 5d8d9b4 change records and documents only.
+5d8d9b4 with nothing built has not been completed: run R8, started after R7, rebuilt the partition's databases
+byte for byte equal to R4's through the clock tree before the session ended (`runs/R7-main-signoff.rst`). The
+commits on main after 5d8d9b4 change records and documents only.
 
 The margins are thin: the top's setup +1.8 ps at SS (pwr_iso[1] into u_pwr/iso_hold_reg[1]), its hold +2.3 ps
 at FF in shift and +5.1 ps in func (pwr_rst_n[5] into u_pwr/part_rst_n[5]), the worst slew 319.9 ps against
