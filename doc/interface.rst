@@ -184,9 +184,9 @@ Pins, give the positions.
 Guard bus
 ---------
 
-A beat is transferred at each edge with gb_valid and gb_ready both 1. gb_ready is 0 while rst_core_n is
-asserted and while the beat ahead of the skid buffer waits for a credit. It is otherwise 1, and with gb_valid held
-high and tags in rotation over eight enabled carriers the bus accepts at least 800 beats per 1,000 cycles.
+A beat is transferred at each edge with gb_valid and gb_ready both 1. A beat that is not yet accepted may be
+withdrawn or changed. gb_ready is 0 while rst_core_n is asserted and while the beat ahead of the skid buffer waits
+for a credit. It is otherwise 1.
 
 The bus has no framing signal. For each carrier the top counts beats into slots from the carrier's configuration.
 A slot holds S symbols; in each symbol edge 0's P0 guard PRBs come first and then edge 1's P1, and each PRB has 12
@@ -200,10 +200,24 @@ subcarriers, so a slot is 12 x S x (P0 + P1) beats:
          for subcarrier in 0 .. 11
            one beat
 
+Each slot of a carrier lasts at least 136 + 1,728 / LANES cycles from its first beat to the next slot's first
+beat, where LANES is the lane count in ID[3:0]. A shorter slot is not supported, because its first beat can hold
+the guard bus for every carrier. With such slots, gb_valid held high and tags in rotation over eight enabled
+carriers, each table is complete at its IRC port within 136 + 1,728 / LANES cycles of the acceptance of its slot's
+last beat.
+
+A carrier's slot boundary can still hold the bus while its partition empties the flush buffer (see "Partition
+ports"). With six guard PRBs on each edge, 48 groups and one beat per carrier in 10 cycles, no boundary holds the
+bus at one or two lanes, and a boundary holds it for up to 16 edges at three lanes. With six guard PRBs on each
+edge, 48 groups, gb_valid held high and tags in rotation over eight enabled carriers, the bus accepts at least 800
+beats per 1,000 cycles. With fewer than 10 groups a lane, or with guard PRBs on one edge only, a boundary holds the bus longer,
+and the bus can accept fewer than 800 beats per 1,000 cycles.
+
 The count of carrier k advances on every beat tagged k, including beats that are discarded. rst_core_n
-clears it, and a write of CARRIER_ALIGN with bit k set restarts it. The configuration of a slot (S, P0, P1, group count, decays and output shift) is taken from
-the registers when the slot's first beat is accepted and holds for the whole slot and its table, so a
-configuration write during a slot takes effect at the next slot.
+clears it, and a write of CARRIER_ALIGN with bit k set restarts it. The configuration of a slot (S, P0, P1, group
+count, decays and output shift) is taken from the registers when the slot's first beat is accepted and holds for
+the whole slot and its table, so a write of these fields during a slot takes effect at the next slot unless it
+sets S or P0 + P1 to 0.
 
 Carrier k is in step once a slot's first beat is accepted while the carrier is enabled, not isolated and not in
 reset. It leaves step when it is disabled, isolated or reset. Beats of a carrier that is out of step are
@@ -211,7 +225,12 @@ accepted and discarded, so they never stall the bus. A partition that leaves res
 enabled, therefore starts at the next slot. A beat of a carrier in step is forwarded to its partition when the
 carrier has a credit, and otherwise waits, holding the bus.
 
-A carrier whose configuration has S = 0 or P0 + P1 = 0 is treated as disabled.
+The enable bit acts at once. The slot in progress when a carrier is disabled gives no table, even if the carrier
+is enabled again before the slot ends.
+
+A carrier whose configuration has S = 0 or P0 + P1 = 0 is treated as disabled. A write that sets either to 0
+takes the carrier out of step at once, as clearing the enable bit does. Its beat count runs to the end of the slot
+in progress, and while S or P0 + P1 stays 0 every beat of the carrier counts as a slot's first beat.
 
 The count starts at rst_core_n's release with the reset configuration, before software can write the site's
 own. Software therefore aligns each carrier once it is configured: the source holds back carrier k's beats,
@@ -225,7 +244,8 @@ IRC read ports
 --------------
 
 Each carrier has its own port. A request names an uplink group and returns nine beats, the nine table words of
-that group in quad order (beat i holds pairs 4i to 4i+3).
+that group in quad order (beat i holds pairs 4i to 4i+3). A request that is not yet accepted may be withdrawn or
+changed.
 
 * irc_req_ready[k] is 1 when carrier k has a complete table, is not isolated, is not in reset, and no request
   was accepted in the previous eight edges. A port therefore accepts at most one request every
@@ -241,10 +261,11 @@ that group in quad order (beat i holds pairs 4i to 4i+3).
   nine beats.
 * irc_rsp_slot gives the slot count of the table that served the burst. A burst reads one table from its first
   beat to its last, even when a new table completes during the burst.
-* irc_tbl_valid[k] and irc_tbl_slot[k] show the newest complete table. A request accepted at or after the edge at
-  which irc_tbl_slot[k] first shows a new slot count reads that table or a newer one. A request accepted in the five
-  edges before may read the new table or the old one, and irc_rsp_slot says which.
-* A request before any table is complete is not accepted, because irc_req_ready[k] is 0.
+* irc_tbl_valid[k] and irc_tbl_slot[k] show the newest complete table. A request accepted at or after the first
+  edge that samples a new slot count on irc_tbl_slot[k] reads that table or a newer one. A request accepted in the
+  five edges before may read the new table or the old one, and irc_rsp_slot says which.
+* A request before any table is complete is not accepted, because irc_req_ready[k] is 0. At a carrier's first
+  table, irc_req_ready[k] rises one edge after irc_tbl_valid[k].
 
 irc_req_ready[k] does not depend on the carrier's enable bit: a disabled carrier keeps serving its last table.
 
@@ -312,7 +333,8 @@ Writes to read-only or unused addresses are ignored, and reads of unused address
      - TABLE[k]
      - ro
      - [0] table valid, [7:4] slot count, [11:8] output shift of the served table, [26:16] cycles of the last
-       refresh
+       refresh. The refresh field changes one edge before the slot and shift fields, and one edge before the
+       valid field rises.
      - 0
    * - 0x20
      - ID
@@ -322,10 +344,9 @@ Writes to read-only or unused addresses are ignored, and reads of unused address
 
 Unused bits read 0. A field written outside its range is limited when a slot takes it: S of 15 is used as
 written, P0 or P1 of 7 is used as 6, and N of 0 or above 48 is used as 48. Even at S = 15 an accumulated sum
-stays below 2^31. The refresh cycle count is the number of cycles from a refresh's first interpolated value to its last, inclusive.
-It is 36 N / LANES once the fitter's results and references for the first quad are ready, because the fitter
-fits all nine quads before the lanes need them, except at the smallest group counts, where the lanes can wait for
-the fitter or for a reference fetch between quads.
+stays below 2^31. The refresh cycle count is the number of cycles from a refresh's first interpolated value to
+its last, inclusive. It is 1,728 / LANES at N = 48. With fewer groups it is 36 N / LANES or more, because the lanes
+can wait between quads for the fitter or for a reference fetch.
 
 Partition ports
 ---------------
@@ -451,12 +472,13 @@ and a slot cut short by a new first beat is dropped without a table.
 After a slot's last beat the decay fitter reads the accumulation banks once for all nine quads and then lets
 them go, before the interpolation lanes have used its results. The next slot's beats are popped and
 accumulated meanwhile. Only a PRB flush waits for the banks, in the flush buffer, and a beat is held in the FIFO
-only when it would end a PRB while the previous PRB's sums are still waiting there. With six guard PRBs on each
-edge the banks are free about 300 cycles after the closing flush starts, which is less than the two PRBs (24
-beats) that the ring and the flush buffer hold at the source's rate of one beat per carrier in 10 cycles, so a
-slot boundary does not hold the bus. A slot shorter than a refresh can hold its first beat until the lanes have
-finished one of the two tables in progress. Each table keeps the group count and output shift of its own slot, and each fit the PRB
-counts and decays of its own slot, whatever the configuration pins carry by then.
+only when it would end a PRB while the previous PRB's sums are still waiting there. At a slot boundary the
+closing flush shares its bank with the fitter. With six guard PRBs on each edge, 48 groups and the source's rate
+of one beat per carrier in 10 cycles, the next slot's first PRB in the ring and four beats in the FIFO cover the
+first 140 cycles or so of that flush, which empties the buffer in about 130 cycles at one or two lanes and about
+160 at three. The hold that results at three lanes is given in "Guard bus" and derived in the plan, section "Slot
+boundaries". Each table keeps the group count and output shift of its own slot, and each fit the PRB counts and
+decays of its own slot, whatever the configuration pins carry by then.
 
 Resets
 ------
@@ -495,7 +517,11 @@ rst_core_n is released. The reset and isolation pins are registered at the south
 take only the registered values, so a pwr_rst_n[k] or pwr_iso[k] first sampled at edge n turns the ready outputs
 to 0 from edge n+2 on. A transfer accepted at edge n or n+1 belongs to the reset: a guard beat is dropped (for an
 isolation alone, see below), and a request returns nine zero beats with status 2. A transfer in the second cycle
-after a reset ends is accepted normally, two edges after the first sample with the reset released.
+after a reset ends is accepted normally, two edges after the first sample with the reset released. Two figures
+of carrier k are later, counted from that sample r. For the guard bus, a beat of carrier k accepted up to r+3
+after its isolation or partition reset is released is still discarded, so the carrier starts at a slot whose first
+beat is accepted from r+4 on. After an isolation alone, irc_req_ready[k] returns at edge r+4, when the carrier has
+a table.
 
 rst_core_n passes one more register in each unit of the top (a reset tree), so the whole clk_core domain sees it
 one edge later than pwr_rst_n and pwr_iso. Every figure above is one edge later for rst_core_n: the ready outputs
@@ -505,12 +531,17 @@ third cycle after rst_core_n ends is accepted normally. Its minimum length stays
 An isolation or pwr_rst_n[k] first sampled at edge x turns every beat sampled from edge x+3 on into a zero beat
 with status 2, and an rst_core_n first sampled at edge x from edge x+4 on.
 
+After pwr_iso[k] is first sampled at x, irc_tbl_valid[k] is 0 from edge x+2 and irc_tbl_slot[k] from edge x+4.
+When pwr_rst_n[k] is first sampled low at x, irc_tbl_valid[k] is 0 from edge x+2 and irc_tbl_slot[k] from edge
+x+5, and TABLE[k] can meanwhile read valid 0 with the old slot, shift and refresh.
+
 Isolation
 ---------
 
 An isolation alone (pwr_iso[k] = 1 with pwr_rst_n[k] = 1) clamps the outputs of partition k and takes carrier k
 out of step, but does not reset the partition. The partition keeps its tables, its slot count and the beats in
-its FIFO, and goes on taking those beats while it is isolated.
+its FIFO, and goes on taking those beats while it is isolated. While carrier k is isolated, irc_tbl_valid[k],
+irc_tbl_slot[k], TABLE[k] and bit k of STATUS[7:0] read 0. Its tables show again after the isolation.
 
 A guard beat accepted at the first edge n of the isolation can still reach the partition, because the ingress
 takes the registered pin. A beat accepted from edge n+1 on is discarded. A slot whose last beat is accepted at
@@ -576,14 +607,15 @@ Requests that meet
    * - a new slot's beats while the fitter reads the accumulation banks
      - accumulated; the first PRB's flush waits for the banks (see "Partition ports")
    * - a configuration write while a refresh of the previous slot runs
-     - the refresh uses its own slot's configuration; the write takes effect at the next slot
+     - the refresh uses its own slot's configuration
    * - a request for a group between the served table's group count and a newly configured one
      - answered against the served table's count, so nine zero beats with status 1 until the new table is
        served
    * - CARRIER_ALIGN during a slot
      - the slot is dropped without a table, and the next beat of the carrier is a slot's first
    * - a configuration write during a slot
-     - takes effect at the next slot
+     - S, P0, P1, N, decays and shift take effect at the next slot, the enable bit and S or P0 + P1 of 0 at once
+       (see "Guard bus")
    * - beats for a carrier that is disabled, isolated or in reset
      - accepted, counted and discarded
    * - an isolation alone that ends just before a slot boundary

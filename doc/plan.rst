@@ -272,7 +272,10 @@ Table latency
 The specification bounds the time from the acceptance of a slot's last guard beat to the edge at which the new
 table shows complete at the IRC port by 136 + 1,728 / LANES cycles. The budget below covers the worst case of six
 guard PRBs on each edge, 48 groups and a saturated bus. Only the total is a limit, and the split is the budget
-to which each unit is designed.
+to which each unit is designed. The budget presumes that the lanes are free when the slot's fits are ready, which
+holds when each slot's last beat comes at least 136 + 1,728 / LANES cycles after the previous slot's last beat,
+as in the bus's rotation. A slot whose beats all follow within a refresh of the previous slot's last beat waits
+for the lanes, and its table can show up to about a refresh late.
 
 .. list-table::
    :header-rows: 1
@@ -344,19 +347,34 @@ The slopes of all nine quads (72 of 13 bits) are kept in registers beside the la
 banks' spare words, and the lanes fetch each quad's eight references, four words from each bank, into a buffer of
 two quads before they need them. A fetch takes the bank ahead of the fitter and of a flush, and at four words a
 quad it takes at most about 12 of the 108 cycles in which a flush must end. A closing flush waits until the
-previous table's references on its bank have all been fetched, which matters only when a slot is shorter than a
-refresh.
+previous table's references on its bank have all been fetched, which matters only when a slot ends within a
+refresh of the slot before.
 
 The next slot's beats are accumulated in the PRB ring while the fitter reads. A PRB's sums then wait in the flush
 buffer for the bank, and the MAC holds a beat only when it would end the next PRB while the flush buffer still
-waits. The ring and the flush buffer thus hold two PRBs, 24 beats, which take 240 cycles at the source's rate of
-one beat per carrier in 10 cycles. From 10 groups a lane, the fitter also gives way on its bank while the closing
-flush still runs and the lanes have two of its quads left to take, so the flush buffer empties early without
-lengthening the refresh. So no carrier's slot boundary holds the bus, whatever the phase of the other carriers'
-slots.
+waits. At a slot boundary the closing PRB is already in the flush buffer, so the ring takes the next slot's first
+PRB and the FIFO four more beats, and the 16th beat after the slot's last is the first to wait for a credit. At
+the source's rate of one beat per carrier in 10 cycles that beat comes 160 cycles after the slot's last. Less the
+13 cycles from the last beat to the start of the closing flush and the credit loop, the closing flush must empty
+the buffer within about 140 cycles of its start, or the carrier's beat holds the bus.
 
-A slot's first beat is also held while two tables are unfinished, which only slots shorter than a refresh reach,
-and after a cut slot until the edge 0 results of the cut slot are dropped.
+The closing flush needs 72 bank cycles, and the fitter reads each quad, 24 words, as soon as the flush has written
+it. From 10 groups a lane, the fitter gives way on its bank while the closing flush still runs and the lanes have
+two of its quads left to take. The lanes start about 48 cycles after the flush and spend 4 N / LANES cycles on a
+quad, so at N = 48 they release quad 0 about 240 cycles after the flush starts at one lane, 146 at two and 114 at
+three. At one and two lanes the flush thus runs behind two quads of fitter reads and empties the buffer at about
+130 cycles, and the carrier keeps at least one credit. At three lanes the fitter also reads quad 2 before the
+flush ends, the buffer empties at about 160 cycles, and the boundary holds the bus for up to 16 edges. The next
+slot reaches edge 1's bank only after its P0 PRBs of edge 0, when the fitter has let that bank go.
+
+Below 10 groups a lane the fitter never gives way, so the closing flush runs behind all nine quads of fitter
+reads and empties the buffer only about 300 cycles after it starts. With guard PRBs on one edge only, the next
+slot's first PRB needs the bank that the fitter is still reading. Both hold the bus at every boundary for far
+longer than the 16 edges above.
+
+A slot's first beat is also held while two tables are unfinished, and after a cut slot until the edge 0 results
+of the cut slot are dropped. Slots of the length that the interface requires (section "Guard bus") never meet the
+first, because each table is then complete before the slot after next begins.
 
 Accumulation flush
 ~~~~~~~~~~~~~~~~~~
