@@ -222,11 +222,13 @@ sets S or P0 + P1 to 0.
 Carrier k is in step once a slot's first beat is accepted while the carrier is enabled, not isolated and not in
 reset. It leaves step when it is disabled, isolated or reset. Beats of a carrier that is out of step are
 accepted and discarded, so they never stall the bus. A partition that leaves reset, or a carrier that is
-enabled, therefore starts at the next slot. A beat of a carrier in step is forwarded to its partition when the
-carrier has a credit, and otherwise waits, holding the bus.
+enabled, therefore starts at the next slot. Whether a beat is forwarded or discarded, and a first beat's
+configuration, are settled from the carrier's state when the beat is accepted, and a beat that waits in the skid
+buffer keeps them. A forwarded beat goes to its partition when the carrier has a credit, and otherwise waits,
+holding the bus.
 
 The enable bit acts at once. The slot in progress when a carrier is disabled gives no table, even if the carrier
-is enabled again before the slot ends.
+is enabled again before the slot ends. A slot whose last beat was accepted before the write gives its table.
 
 A carrier whose configuration has S = 0 or P0 + P1 = 0 is treated as disabled. A write that sets either to 0
 takes the carrier out of step at once, as clearing the enable bit does. Its beat count runs to the end of the slot
@@ -493,7 +495,7 @@ Resets
    * - rst_core_n
      - 32 clk_core cycles, clk_core running
      - every clk_core register of the top, every partition, the beat counts, the configuration (to its reset
-       values), all credits, all IRC ports; clamps are set
+       values), all credits, all IRC ports once their bursts in flight have ended; clamps are set
      - the register port's clk_reg side is not reset. A transfer in progress completes its handshake; a write in
        progress may take effect or be lost, and a read returns either the old or the reset value. Transfers
        that start while rst_core_n is asserted are not acknowledged until it is released.
@@ -529,7 +531,10 @@ are 0 from edge n+3 on, a transfer accepted at edge n, n+1 or n+2 belongs to the
 third cycle after rst_core_n ends is accepted normally. Its minimum length stays 32 clk_core cycles.
 
 An isolation or pwr_rst_n[k] first sampled at edge x turns every beat sampled from edge x+3 on into a zero beat
-with status 2, and an rst_core_n first sampled at edge x from edge x+4 on.
+with status 2, and an rst_core_n first sampled at edge x from edge x+4 on. Each burst still returns its nine beats.
+After an rst_core_n first sampled at x, the IRC ports clear their burst state once the last burst has ended, and
+irc_rsp_valid, irc_rsp_status, irc_rsp_slot and irc_rsp_data are 0 from edge x+20 until the reset ends. At
+power-up they are unknown until that edge.
 
 After pwr_iso[k] is first sampled at x, irc_tbl_valid[k] is 0 from edge x+2 and irc_tbl_slot[k] from edge x+4.
 When pwr_rst_n[k] is first sampled low at x, irc_tbl_valid[k] is 0 from edge x+2 and irc_tbl_slot[k] from edge
@@ -544,8 +549,9 @@ its FIFO, and goes on taking those beats while it is isolated. While carrier k i
 irc_tbl_slot[k], TABLE[k] and bit k of STATUS[7:0] read 0. Its tables show again after the isolation.
 
 A guard beat accepted at the first edge n of the isolation can still reach the partition, because the ingress
-takes the registered pin. A beat accepted from edge n+1 on is discarded. A slot whose last beat is accepted at
-edge n may therefore give its table or not, and that table, if it appears, is the slot's own.
+takes the registered pin. A beat accepted from edge n+1 on is discarded. A beat accepted up to edge n is
+forwarded even if it still waits for a credit when the isolation begins, so a slot whose last beat is accepted
+at edge n or earlier gives its table.
 
 The top keeps one credit count for each carrier. The count falls by one for every beat sent to the partition
 and rises by one, up to four, for every credit that the partition returns through its clamp. A credit that the
@@ -560,17 +566,18 @@ partition returns while the clamp is closed is lost, because the clamp holds smp
      - four while the reset lasts and for three edges after it, because the reset empties the partition's FIFO
    * - isolation alone
      - kept, so every beat still in the FIFO stays counted until its credit returns after the isolation
-   * - 4,096 edges without a beat sent to partition k, after an isolation that found the count below four
+   * - 512 edges without a beat sent to partition k, after an isolation that found the count below four
      - four
 
 After an isolation alone the count can therefore be short by the credits lost behind the clamp, and the carrier
 runs on fewer credits until the count is restored. A beat of the carrier that finds no credit waits and holds
-the bus, as any beat without a credit does. The restore waits for 4,096 edges without a beat sent, more than
-twice the longest time for which the partition holds a beat in its FIFO (a slot's first beat waits at most for
-one table to complete, 1,864 edges at one lane), so that the FIFO is empty when the count returns to four. A
-wait for lost credits therefore ends at most 4,096 edges after the last beat sent before the isolation. An
-isolation of 4,096 edges or more, and one followed by a partition reset as in power sequencing, leave the count
-at four. No beat is sent to a full FIFO.
+the bus, as any beat without a credit does. The restore waits for 512 edges without a beat sent, longer than
+the partition holds a beat in its FIFO when every slot has the length that "Guard bus" requires, so that the FIFO
+is empty when the count returns to four (see the plan, section Credit restore). A wait for lost credits
+therefore ends at most 512 edges after the last beat sent before the isolation. A slot whose last beat is accepted
+behind such a wait can give its table up to that much later than 136 + 1,728 / LANES cycles. An isolation of 512
+edges or more, and one followed by a partition reset as in power sequencing, leave the count at four. No beat is
+sent to a full FIFO.
 
 Power sequencing
 ----------------

@@ -208,9 +208,11 @@ share the partition output register, with one select in front of it. The path is
 Guard path and credits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A guard beat accepted at edge G reaches its partition in three hops. The decision between the skid buffer and
-the broadcast register uses only per-carrier flags that are already registered (in step, credit available), and
-adds no stage.
+A guard beat accepted at edge G reaches its partition in three hops. The beat is forwarded or discarded by
+registered per-carrier flags (beat position, in step, enable, isolation and reset) at the edge after its
+acceptance, and a first beat takes its slot's configuration there. A beat that then waits for a credit keeps
+both, so an isolation, a disable or a configuration write that comes while it waits does not change its fate.
+The decision adds no stage.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +267,24 @@ cycles) against the goal of 800. The FFT itself sends at most 0.8 beats a cycle.
 When the bus is saturated every FIFO stays full. A beat then uses the credit of the pop at P, reaches the FIFO at
 P+5 behind three beats and is popped at P+36. In the steady rotation it is accepted at P+1 at the earliest, so
 acceptance to pop takes at most 35 edges, against 4 on an idle bus.
+
+Credit restore
+~~~~~~~~~~~~~~
+
+A credit that the partition returns while its clamp is closed is lost, so an isolation alone can leave the
+carrier's count below the FIFO's free entries. The top then restores the count to four after 512 edges in which
+no beat was sent to the partition, which must be longer than any beat can stay in the FIFO. With slots of the
+supported length a first beat is never held for tables, and the longest hold is a PRB's last beat that waits for
+the flush buffer. The buffer waits for edge 1's bank, which is free 303 to 316 cycles after the closing flush
+starts, and then takes the 72 bank cycles of its own flush. With three beats ahead at 9 cycles each, a beat
+leaves the FIFO at most about 415 cycles after it was sent. Run B4 measured at most 136 edges at one lane and 120
+at three over the bench's isolation sweep, and 1,142 edges at one lane (246 at three) only in the opening slots
+of the bench's cases, which are shorter than a refresh and not supported. The restore takes 512, the next power
+of two above 415, because a count restored too early sends a beat to a full FIFO, which drops it.
+
+A beat that finds no credit holds the bus, so a wait for credits lost behind the clamp ends at most 512 edges
+after the last beat sent to the carrier. The isolation sweep held the bus for at most 447 edges (run B4), against
+4,081 with the earlier restore after 4,096 edges.
 
 Table latency
 ~~~~~~~~~~~~~

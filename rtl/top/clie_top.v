@@ -61,6 +61,7 @@ module clie_top (
   wire [7:0] in_reset;
   wire [7:0] carrier_hold;
   wire [7:0] carrier_reset;
+  wire       irc_clear_n;
   wire [7:0] carrier_up;
 
   pwr_ctl u_pwr (
@@ -75,7 +76,8 @@ module clie_top (
     .in_reset(in_reset),
     .carrier_hold(carrier_hold),
     .carrier_reset(carrier_reset),
-    .carrier_up(carrier_up)
+    .carrier_up(carrier_up),
+    .irc_clear_n(irc_clear_n)
   );
 
   // register port
@@ -286,6 +288,7 @@ module clie_top (
       irc_port u_irc (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .clear_n(irc_clear_n),
         .port_up(carrier_up[k]),
         .req_valid(irc_req_valid[k]),
         .req_group(irc_req_group[6*k +: 6]),

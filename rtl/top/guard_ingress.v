@@ -32,29 +32,90 @@ module guard_ingress (
     rst_local_n <= rst_n;
   end
 
+  // skid buffer entries
+  // A beat is decided at the edge after its acceptance, from the carrier's state as of its acceptance, and keeps
+  // its decision, first flag and slot configuration while it waits for a credit.
   reg         head_valid;
   reg [7:0]   head_sel;
   reg [255:0] head_data;
+  reg         head_align;
+  reg         head_fresh;
+  reg         head_fwd;
+  reg         head_first;
+  reg [43:0]  head_cfg;
   reg         spare_valid;
   reg [7:0]   spare_sel;
   reg [255:0] spare_data;
-  reg [7:0]   head_align;
-  reg [7:0]   spare_align;
+  reg         spare_align;
+  reg         spare_fresh;
+  reg         spare_fwd;
+  reg         spare_first;
+  reg [43:0]  spare_cfg;
 
   wire [7:0] next_first;
   wire [7:0] align_pending;
   wire [7:0] stepping;
   wire [7:0] has_credit;
 
-  // decision on the head beat
-  // every term is a registered per-carrier flag, which keeps the decision to a one-hot select and a few gates
+  // configuration of the fresh beat's carrier
+  wire [7:0] fresh_sel = head_fresh ? head_sel : spare_sel;
+  wire       fresh_valid = head_fresh | spare_fresh;
+  wire       fresh_align = head_fresh ? head_align : spare_align;
+  wire [7:0] decide = fresh_sel & {8{fresh_valid}};
+
+  reg [3:0]  fresh_symbols;
+  reg [2:0]  fresh_prbs0;
+  reg [2:0]  fresh_prbs1;
+  reg [5:0]  fresh_groups;
+  reg [11:0] fresh_decay0;
+  reg [11:0] fresh_decay1;
+  reg [3:0]  fresh_shift;
+  integer i;
+
+  always @(*) begin
+    fresh_symbols = 4'd0;
+    fresh_prbs0 = 3'd0;
+    fresh_prbs1 = 3'd0;
+    fresh_groups = 6'd0;
+    fresh_decay0 = 12'd0;
+    fresh_decay1 = 12'd0;
+    fresh_shift = 4'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      fresh_symbols = fresh_symbols | (cfg_symbols[4*i +: 4] & {4{fresh_sel[i]}});
+      fresh_prbs0 = fresh_prbs0 | (cfg_prbs0[3*i +: 3] & {3{fresh_sel[i]}});
+      fresh_prbs1 = fresh_prbs1 | (cfg_prbs1[3*i +: 3] & {3{fresh_sel[i]}});
+      fresh_groups = fresh_groups | (cfg_groups[6*i +: 6] & {6{fresh_sel[i]}});
+      fresh_decay0 = fresh_decay0 | (cfg_decay0[12*i +: 12] & {12{fresh_sel[i]}});
+      fresh_decay1 = fresh_decay1 | (cfg_decay1[12*i +: 12] & {12{fresh_sel[i]}});
+      fresh_shift = fresh_shift | (cfg_shift[4*i +: 4] & {4{fresh_sel[i]}});
+    end
+  end
+
+  // field limits
+  wire [2:0]  fresh_prbs0_used = (fresh_prbs0 == 3'd7) ? 3'd6 : fresh_prbs0;
+  wire [2:0]  fresh_prbs1_used = (fresh_prbs1 == 3'd7) ? 3'd6 : fresh_prbs1;
+  wire [5:0]  fresh_groups_used = (fresh_groups == 6'd0 || fresh_groups > 6'd48) ? 6'd48 : fresh_groups;
+  wire [3:0]  fresh_prb_last = {1'b0, fresh_prbs0_used} + {1'b0, fresh_prbs1_used} - 4'd1;
+  wire [3:0]  fresh_symbol_last = fresh_symbols - 4'd1;
+  wire [43:0] fresh_cfg = {fresh_shift, fresh_decay1, fresh_decay0, fresh_groups_used, fresh_prbs1_used,
+                           fresh_prbs0_used, fresh_symbols};
+
+  // decision on the fresh beat
   wire [7:0] carrier_ok = cfg_usable & ~carrier_hold;
-  wire [7:0] carrier_fwd = (next_first | stepping | head_align) & carrier_ok;
-  wire [7:0] carrier_wait = carrier_fwd & ~has_credit;
-  wire       stall = |(head_sel & carrier_wait);
-  wire       pop = head_valid & ~stall;
-  wire [7:0] take = head_sel & {8{pop}};
-  wire [7:0] send = take & carrier_fwd;
+  wire       fresh_first = |(fresh_sel & next_first) | fresh_align;
+  wire       fresh_fwd = |(fresh_sel & carrier_ok & (next_first | stepping)) | (fresh_align & |(fresh_sel & carrier_ok));
+
+  // head beat
+  wire        now_fwd = head_fresh ? fresh_fwd : head_fwd;
+  wire        now_first = head_fresh ? fresh_first : head_first;
+  wire [43:0] now_cfg = head_fresh ? fresh_cfg : head_cfg;
+
+  // a beat decided before a reset of its carrier is dropped, since the reset empties the partition's FIFO
+  wire head_reset = |(head_sel & carrier_reset);
+  wire head_live = now_fwd & ~head_reset;
+  wire stall = head_valid & head_live & ~|(head_sel & has_credit);
+  wire pop = head_valid & ~stall;
+  wire [7:0] send = head_sel & {8{pop & head_live}};
 
   // skid buffer
   wire [7:0] tag_sel = 8'd1 << gb_tag;
@@ -66,30 +127,45 @@ module guard_ingress (
     if (!rst_local_n) begin
       head_valid <= 1'b0;
       head_sel <= 8'd0;
+      head_fresh <= 1'b0;
       spare_valid <= 1'b0;
       spare_sel <= 8'd0;
-      head_align <= 8'd0;
-      spare_align <= 8'd0;
+      spare_fresh <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= spare_valid | accept;
         head_sel <= spare_valid ? spare_sel : (tag_sel & {8{accept}});
-        head_align <= spare_valid ? spare_align : (tag_sel & align_pending & {8{accept}});
+        head_fresh <= ~spare_valid & accept;
+      end else begin
+        head_fresh <= 1'b0;
       end
       if (!spare_valid) begin
         spare_sel <= tag_sel;
-        spare_align <= tag_sel & align_pending;
       end
       spare_valid <= spare_next;
+      spare_fresh <= ~spare_valid & accept & ~head_free;
     end
   end
 
   always @(posedge clk) begin
     if (head_free) begin
       head_data <= spare_valid ? spare_data : gb_data;
+      head_align <= spare_valid ? spare_align : |(tag_sel & align_pending);
+      head_fwd <= spare_fresh ? fresh_fwd : spare_fwd;
+      head_first <= spare_fresh ? fresh_first : spare_first;
+      head_cfg <= spare_fresh ? fresh_cfg : spare_cfg;
+    end else if (head_fresh) begin
+      head_fwd <= fresh_fwd;
+      head_first <= fresh_first;
+      head_cfg <= fresh_cfg;
     end
     if (!spare_valid) begin
       spare_data <= gb_data;
+      spare_align <= |(tag_sel & align_pending);
+    end else if (spare_fresh) begin
+      spare_fwd <= fresh_fwd;
+      spare_first <= fresh_first;
+      spare_cfg <= fresh_cfg;
     end
   end
 
@@ -97,43 +173,6 @@ module guard_ingress (
   always @(posedge clk) begin
     gb_ready <= rst_local_n & ~spare_next;
   end
-
-  // configuration of the head carrier
-  reg [3:0]  head_symbols;
-  reg [2:0]  head_prbs0;
-  reg [2:0]  head_prbs1;
-  reg [5:0]  head_groups;
-  reg [11:0] head_decay0;
-  reg [11:0] head_decay1;
-  reg [3:0]  head_shift;
-  integer i;
-
-  always @(*) begin
-    head_symbols = 4'd0;
-    head_prbs0 = 3'd0;
-    head_prbs1 = 3'd0;
-    head_groups = 6'd0;
-    head_decay0 = 12'd0;
-    head_decay1 = 12'd0;
-    head_shift = 4'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-      head_symbols = head_symbols | (cfg_symbols[4*i +: 4] & {4{head_sel[i]}});
-      head_prbs0 = head_prbs0 | (cfg_prbs0[3*i +: 3] & {3{head_sel[i]}});
-      head_prbs1 = head_prbs1 | (cfg_prbs1[3*i +: 3] & {3{head_sel[i]}});
-      head_groups = head_groups | (cfg_groups[6*i +: 6] & {6{head_sel[i]}});
-      head_decay0 = head_decay0 | (cfg_decay0[12*i +: 12] & {12{head_sel[i]}});
-      head_decay1 = head_decay1 | (cfg_decay1[12*i +: 12] & {12{head_sel[i]}});
-      head_shift = head_shift | (cfg_shift[4*i +: 4] & {4{head_sel[i]}});
-    end
-  end
-
-  // field limits
-  wire [2:0] head_prbs0_used = (head_prbs0 == 3'd7) ? 3'd6 : head_prbs0;
-  wire [2:0] head_prbs1_used = (head_prbs1 == 3'd7) ? 3'd6 : head_prbs1;
-  wire [5:0] head_groups_used = (head_groups == 6'd0 || head_groups > 6'd48) ? 6'd48 : head_groups;
-  wire [3:0] head_prb_last = {1'b0, head_prbs0_used} + {1'b0, head_prbs1_used} - 4'd1;
-  wire [3:0] head_symbol_last = head_symbols - 4'd1;
-  wire       head_first = |((head_sel & next_first) | head_align);
 
   // broadcast register
   always @(posedge clk) begin
@@ -145,11 +184,10 @@ module guard_ingress (
   end
 
   always @(posedge clk) begin
-    bc_first <= head_first;
+    bc_first <= now_first;
     bc_data <= head_data;
-    if (head_first) begin
-      bc_cfg <= {head_shift, head_decay1, head_decay0, head_groups_used, head_prbs1_used, head_prbs0_used,
-                 head_symbols};
+    if (now_first) begin
+      bc_cfg <= now_cfg;
     end
   end
 
@@ -174,8 +212,7 @@ module guard_ingress (
       wire slot_done = symbol_done && symbol == symbol_last;
 
       // align command
-      // The mark goes with the first beat accepted after the command rather than to the beat position, because
-      // beats accepted before the command can still wait in the skid buffer for a credit and must keep the old count.
+      // The mark goes with the first beat accepted after the command, and beats accepted before it keep the old count.
       always @(posedge clk) begin
         if (!rst_local_n) begin
           pending <= 1'b0;
@@ -195,8 +232,8 @@ module guard_ingress (
           subcarrier <= 4'd0;
           prb <= 4'd0;
           symbol <= 4'd0;
-        end else if (take[k]) begin
-          if (first || head_align[k]) begin
+        end else if (decide[k]) begin
+          if (first || fresh_align) begin
             first <= ~cfg_framed[k];
             subcarrier <= 4'd1;
             prb <= 4'd0;
@@ -215,9 +252,9 @@ module guard_ingress (
       end
 
       always @(posedge clk) begin
-        if (take[k] && (first || head_align[k])) begin
-          prb_last <= head_prb_last;
-          symbol_last <= head_symbol_last;
+        if (decide[k] && (first || fresh_align)) begin
+          prb_last <= fresh_prb_last;
+          symbol_last <= fresh_symbol_last;
         end
       end
 
@@ -225,8 +262,8 @@ module guard_ingress (
       always @(posedge clk) begin
         if (!rst_local_n) begin
           step <= 1'b0;
-        end else if (take[k]) begin
-          step <= carrier_fwd[k];
+        end else if (decide[k]) begin
+          step <= fresh_fwd;
         end else begin
           step <= step & carrier_ok[k];
         end
@@ -246,7 +283,7 @@ module guard_ingress (
       // clamp is lost. A count left below four by an isolation is therefore restored once no beat has been sent
       // for 4,096 edges, longer than the partition can hold a beat in its FIFO.
       reg        uncertain;
-      reg [11:0] quiet;
+      reg [8:0]  quiet;
       wire       restore = uncertain & (&quiet) & ~send[k];
 
       always @(posedge clk) begin
@@ -270,10 +307,10 @@ module guard_ingress (
       always @(posedge clk) begin
         if (!rst_local_n || carrier_reset[k]) begin
           uncertain <= 1'b0;
-          quiet <= 12'd0;
+          quiet <= 9'd0;
         end else begin
           uncertain <= (uncertain | carrier_hold[k]) & (credit != 3'd4) & ~restore;
-          quiet <= (send[k] || !uncertain) ? 12'd0 : quiet + {11'd0, ~&quiet};
+          quiet <= (send[k] || !uncertain) ? 9'd0 : quiet + {8'd0, ~&quiet};
         end
       end
 

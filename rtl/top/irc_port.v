@@ -1,6 +1,7 @@
 module irc_port (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         clear_n,
   input  wire         port_up,
   input  wire         req_valid,
   input  wire [5:0]   req_group,
@@ -26,11 +27,15 @@ module irc_port (
   input  wire [10:0]  sts_refresh
 );
 
-  // reset register
+  // reset registers
+  // A core reset ends the port's requests at once but lets the bursts in flight finish with status 2. Their
+  // registers clear only on the later clear_n, once the last burst has ended.
   reg rst_local_n;
+  reg clear_local_n;
 
   always @(posedge clk) begin
     rst_local_n <= rst_n;
+    clear_local_n <= clear_n;
   end
 
   localparam [1:0] STATUS_DATA = 2'd0;
@@ -56,7 +61,7 @@ module irc_port (
   reg         burst_down;
 
   wire accept = req_valid & req_ready;
-  wire port_down = ~port_up;
+  wire port_down = ~port_up | ~rst_local_n;
 
   // request spacing and ready
   // req_valid reaches only the east input register and the gate in front of req_ready. The spacing count starts
@@ -79,7 +84,7 @@ module irc_port (
 
   // east input register
   always @(posedge clk) begin
-    if (!rst_local_n) begin
+    if (!clear_local_n) begin
       east_valid <= 1'b0;
     end else begin
       east_valid <= accept;
@@ -110,7 +115,7 @@ module irc_port (
   // a request travels five edges before its first beat reaches the capture register, and any isolation or
   // reset seen on the way or during the burst turns the rest of the burst into zero beats with status 2
   always @(posedge clk) begin
-    if (!rst_local_n) begin
+    if (!clear_local_n) begin
       token <= 4'd0;
       request_down <= 1'b0;
       token_down <= 4'd0;
@@ -166,7 +171,7 @@ module irc_port (
   end
 
   always @(posedge clk) begin
-    if (!rst_local_n) begin
+    if (!clear_local_n) begin
       burst_expect <= 1'b0;
       burst_left <= 4'd0;
       burst_down <= 1'b0;
@@ -189,7 +194,7 @@ module irc_port (
 
   // port output register
   always @(posedge clk) begin
-    if (!rst_local_n) begin
+    if (!clear_local_n) begin
       rsp_valid <= 1'b0;
       rsp_status <= STATUS_DATA;
       rsp_slot <= 4'd0;

@@ -10,7 +10,8 @@ module pwr_ctl (
   output wire [7:0] in_reset,
   output reg  [7:0] carrier_hold,
   output reg  [7:0] carrier_reset,
-  output wire [7:0] carrier_up
+  output wire [7:0] carrier_up,
+  output wire       irc_clear_n
 );
 
   reg [7:0] iso_hold_reg;
@@ -39,6 +40,21 @@ module pwr_ctl (
   always @(posedge clk) begin
     core_reset_local_n <= core_reset_n;
   end
+
+  // IRC clear
+  // The IRC ports finish their bursts in flight during a core reset and clear their burst state 16 edges into it.
+  // A shift of ones rather than a count, so that the clear is known in a power-up reset that starts unknown.
+  reg [15:0] core_reset_age;
+
+  always @(posedge clk) begin
+    if (core_reset_local_n) begin
+      core_reset_age <= 16'd0;
+    end else begin
+      core_reset_age <= {core_reset_age[14:0], 1'b1};
+    end
+  end
+
+  assign irc_clear_n = ~core_reset_age[15];
 
   // the clamp enables must stay out of the scan chains, because in shift they would load scan data and clamp
   // the partitions' scan outputs

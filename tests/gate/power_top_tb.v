@@ -83,6 +83,7 @@ module power_top_tb;
   integer errors = 0;
   integer checked = 0;
   reg     checking = 1'b0;
+  reg     burst_checking = 1'b0;
   reg     reg_checking = 1'b0;
 
   // unknown outputs, one entry a signal
@@ -149,14 +150,16 @@ module power_top_tb;
       checked = checked + 1;
       note(0, gb_ready, 1);
       note(1, irc_req_ready, 8);
-      note(2, irc_rsp_valid, 8);
       note(3, irc_tbl_valid, 8);
-      note(4, irc_rsp_status, 16);
-      note(6, irc_rsp_data, 1024);
-      note(7, irc_rsp_slot, 32);
       note(8, irc_tbl_slot, 32);
       note(10, scan_out[31:0], 32);
       note(11, scan_out[35:32], 4);
+    end
+    if (burst_checking) begin
+      note(2, irc_rsp_valid, 8);
+      note(4, irc_rsp_status, 16);
+      note(6, irc_rsp_data, 1024);
+      note(7, irc_rsp_slot, 32);
     end
     if (reg_checking) begin
       note(5, reg_ack, 1);
@@ -179,6 +182,14 @@ module power_top_tb;
     wait (core_edges == 3);
     @(negedge clk_core);
     checking = 1'b1;
+  end
+
+  // The IRC ports let bursts in flight finish during a core reset and clear their burst registers 19 edges
+  // after its first sample, so the burst outputs are checked from the values that edge 21 samples.
+  initial begin
+    wait (core_edges == 20);
+    @(negedge clk_core);
+    burst_checking = 1'b1;
   end
 
   // The register port's flops reset at the first clk_reg edge. rst_reg_n is held for five clk_reg cycles, longer
