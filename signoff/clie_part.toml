@@ -67,3 +67,6 @@ reason = "the partition keeps the top's test pins; nothing inside it changes wit
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+# each SRAM at the specification's figure for an active bank, on top of the model's own power
+macro_mw.fakeram_256x128 = 2.4
+macro_mw.fakeram_256x64 = 1.4
