@@ -112,3 +112,4 @@ R6,clie_top,sign-off,2c4d44f,1,28617,,7276,75,-13.2,,1.7,,0,"SIGNOFF FAIL, 27 pa
 R7,clie_part,sign-off,5d8d9b4 (partition stages skipped: R4's),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks; see runs/R7-main-signoff.rst"
 R7,clie_top,ECO,5d8d9b4 (stages up to detailed route skipped: R5's),1,28617,,7276,75,1.7,,4.4,,0,"setup by master swaps after the hold buffers (5 swaps: req_ready -15.2 to +2.6 ps predicted); every net routed again, passes 14413/1074/465/2/0 markers, 47.9 min at eight threads; ECO 52 min"
 R7,clie_top,sign-off,5d8d9b4,1,28617,,7276,75,1.8,,2.3,,0,"SIGNOFF PASS, 28 checks: setup +1.8 ps SS, hold +5.1 ps FF func, +2.3 ps FF shift; port skew 37.5 ps FF; slew 319.9 ps; ir VSS 1.78%; 297.0 mW; release.py 26 of 26 (power cycle, scan shift 36/36, flat timing, power-up, clamp trace, UPF, SLVT 22.0%); make views with the SDC read-back; see runs/R7-main-signoff.rst"
+B4,clie_top,function,70bca3f,1 and 3,,,,,,,,,,"guard beats decided at acceptance and credits restored after 512 quiet edges: every sign-off bench case and iso_release pass at one lane, bus held at most 447 edges (4,081 with the 4,096-edge restore); a beat stays at most 136 edges in a partition FIFO with supported slots, no FIFO drop; at three lanes workload, registers and r3_partition fail on one-lane expectations; see runs/B4-ingress-decision-and-restore.rst"
