@@ -53,7 +53,7 @@ BENCH_BAD := \
   align_count:+test=core_reset~+seed=1~+sweep_step=40:3~of~2~CARRIER_ALIGN~writes~made \
   first_slot:+test=core_reset~+seed=1~+sweep_step=40:carrier~0~is~not~in~its~first~slot \
   peak_window:+test=workload:peak~window~.*~refreshes~only~at \
-  bus_wait:+test=iso_release:the~guard~bus~waits~.*~edges,~more~than~1000 \
+  bus_wait:+test=iso_release:the~guard~bus~waits~.*~edges,~more~than~100 \
   restore_wait:+test=r3_partition:gb_ready~falls~while~every~carrier~still~holds~a~credit
 
 bench-bad: $(BENCH)

@@ -2499,7 +2499,7 @@ module clie_tb;
   // waits for a credit lost behind the clamp may hold the bus for at most RESTORE_EDGES, here or in the isolations
   // before.
   localparam int SWEEP_ROUNDS = 6;
-  localparam int RESTORE_EDGES = 4096;
+  localparam int RESTORE_EDGES = 512;
 
   task automatic isolate_before_boundaries();
     int lengths [8] = '{1, 2, 3, 6, 12, 40, 150, 400};
@@ -2571,13 +2571,15 @@ module clie_tb;
     if (measured != CARRIERS * SWEEP_ROUNDS) fail($sformatf("bench: %0d of %0d sweep isolations measured", measured, CARRIERS * SWEEP_ROUNDS));
     $display("sweep: %0d isolations alone of 1 to 400 edges, released with %0d to %0d beats of the slot to come and %0d to %0d edges before the next first beat; bus held at most %0d edges in the run",
              measured, fewest, most, nearest, farthest, bus_wait_longest);
-    allowed = bad_case == "bus_wait" ? 1000 : RESTORE_EDGES;
+    allowed = bad_case == "bus_wait" ? 100 : RESTORE_EDGES;
     if (bus_wait_longest > allowed) fail($sformatf("the guard bus waits %0d edges, more than %0d", bus_wait_longest, allowed));
   endtask
 
   // Every carrier holds four credits again after RESTORE_EDGES without a beat, and right after a partition reset.
   // A blind slot sent in runs of four beats a carrier must then start without the bus waiting, once after an idle
-  // wait and once after every partition was reset in the middle of the slot before.
+  // wait and once after every partition was reset in the middle of the slot before. Ahead of the idle wait every
+  // carrier is isolated alone for 60 edges as the slot before ends, while its FIFO still holds beats, so that
+  // its count is short by the credits lost behind the clamp.
   task automatic credits_back();
     int source;
     int runs;
@@ -2587,7 +2589,16 @@ module clie_tb;
     if (source < 0) fail("bench: no workload case to take blind beats from");
     make_blind_case(source, HOLD_CFG0, '1, 4);
     runs = cases - 1;
-    edge_limit = edge_count + RESTORE_EDGES + 20000;
+    edge_limit = edge_count + RESTORE_EDGES + 40000;
+    segment_case[0] = runs;
+    segments = 1;
+    play_segments();
+    while (!stream_done()) @(core_step);
+    for (int k = 0; k < CARRIERS; k++) begin
+      iso_on_at[k] = edge_count + 2;
+      iso_off_at[k] = edge_count + 62;
+    end
+    wait_edges(66);
     wait_edges(bad_case == "restore_wait" ? 100 : RESTORE_EDGES);
     segment_case[0] = runs;
     segments = 1;
