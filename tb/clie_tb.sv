@@ -2620,6 +2620,18 @@ module clie_tb;
 
     burst_watch = 4 * CARRIERS;
     play_segments();
+    while (!stream_done()) @(core_step);
+
+    // a reset right after credits were lost behind the clamp, well within RESTORE_EDGES of the last beat
+    for (int k = 0; k < CARRIERS; k++) begin
+      iso_on_at[k] = edge_count + 2;
+      iso_off_at[k] = edge_count + 62;
+    end
+    wait_edges(66);
+    for (int k = 0; k < CARRIERS; k++) partition_reset(k, edge_count + 2, 32);
+    wait_edges(40);
+    burst_watch = 4 * CARRIERS;
+    play_segments();
     drain(20000);
   endtask
 
