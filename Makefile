@@ -37,15 +37,54 @@ BENCH_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models
 .PHONY: bench bench-bad
 
 # built at -O0, because the bench's largest generated C++ file took 30 minutes to compile at -O1
-$(BENCH): $(BENCH_SOURCES) $(BENCH_MODELS) designs/clie_top.json
+VERILATE_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  --top-module clie_tb -o clie_tb -j $(BENCH_JOBS) --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $(BENCH_MODELS) $(BENCH_SOURCES)
+
+$(BENCH): $(BENCH_SOURCES) $(BENCH_MODELS) designs/clie_top.json rtl/part/clie_lanes.vh
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --top-module clie_tb -Irtl/part --Mdir $(BENCH_DIR)/obj -o clie_tb -j $(BENCH_JOBS) \
-	  --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-	  $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	$(VERILATE_BENCH) -Irtl/part --Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH)
+
+# the same bench at three lanes: a lanes header generated into the build comes first on the include path
+BENCH3_DIR := build/bench3
+BENCH3 := $(BENCH3_DIR)/obj/clie_tb
+
+$(BENCH3_DIR)/include/clie_lanes.vh: rtl/part/clie_lanes.vh
+	mkdir -p $(dir $@)
+	sed 's/^localparam LANES = [0-9]*;$$/localparam LANES = 3;/' $< > $@.tmp
+	grep -qx 'localparam LANES = 3;' $@.tmp
+	mv $@.tmp $@
+
+$(BENCH3): $(BENCH_SOURCES) $(BENCH_MODELS) designs/clie_top.json $(BENCH3_DIR)/include/clie_lanes.vh
+	$(VERILATE_BENCH) -I$(BENCH3_DIR)/include -Irtl/part --Mdir $(BENCH3_DIR)/obj > $(BENCH3_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH3_DIR)/build.log; exit 1; }
+
+# rst_core_n across IRC bursts, beats waiting in the skid buffer across isolations and writes, and credits lost
+# behind a clamp; each test runs even when one before it fails, and must end with BENCH PASS at the lane count given
+LANE_TESTS := core_reset_bursts guard_skid iso_credits
+
+define run_lane_tests
+failed=0; \
+for test in $(LANE_TESTS); do \
+  log=$(2)/$$test.log; \
+  if timeout 300 $(1) +test=$$test +lanes=$(3) +period_ns=0.8138 > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+    echo "PASS  $$test at $(3) lanes: $$(grep -B 2 -m 1 '^BENCH PASS' $$log | head -n 1)"; \
+  else \
+    echo "FAIL  $$test at $(3) lanes: $$(grep -m 1 '^BENCH FAIL' $$log || echo no BENCH FAIL line, see $$log)"; failed=1; \
+  fi; \
+done; \
+test $$failed = 0
+endef
+
+.PHONY: bench-lanes1 bench-lanes3
+bench-lanes1: $(BENCH)
+	@$(call run_lane_tests,$(BENCH),$(BENCH_DIR),1)
+
+bench-lanes3: $(BENCH3)
+	@$(call run_lane_tests,$(BENCH3),$(BENCH3_DIR),3)
 
 # each bad case must fail the bench with its own check's message: case, run plusargs, message (~ for a space)
 BENCH_BAD := \
@@ -54,7 +93,9 @@ BENCH_BAD := \
   first_slot:+test=core_reset~+seed=1~+sweep_step=40:carrier~0~is~not~in~its~first~slot \
   peak_window:+test=workload:peak~window~.*~refreshes~only~at \
   bus_wait:+test=iso_release:the~guard~bus~waits~.*~edges,~more~than~100 \
-  restore_wait:+test=r3_partition:gb_ready~falls~while~every~carrier~still~holds~a~credit
+  restore_wait:+test=r3_partition:gb_ready~falls~while~every~carrier~still~holds~a~credit \
+  core_idle:+test=core_reset_bursts:port~[0-3]~is~not~idle~0~edges~after~rst_core_n \
+  table_latency:+test=iso_credits:beyond~the~table~latency~of~136,
 
 bench-bad: $(BENCH)
 	@for entry in $(BENCH_BAD); do \

@@ -28,9 +28,11 @@ BENCH_BAD = [
     ("bench_checks_fail_on_bad_input", "make --no-print-directory bench-bad", 900),
 ]
 
-# isolations alone before slot boundaries, on the build that the bad cases made
+# isolations alone before slot boundaries, on the build that the bad cases made, and beside them the reset,
+# skid-buffer and credit tests on a bench of their own built at three lanes
 BENCH_ISO = [
     ("bench_iso_release", "make --no-print-directory bench-iso-release", 900),
+    ("bench_lanes3", "make --no-print-directory bench-lanes3", 1800),
 ]
 
 # the top's synthesis reads the placed partition's abstract, so the two run in turn

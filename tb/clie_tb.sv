@@ -45,6 +45,13 @@ module clie_tb;
   // once more
   localparam int CLAMP_EDGES = 4;
 
+  // Every IRC output is idle from this many edges after the first sample of rst_core_n while it lasts. Before that
+  // a port may still return the bursts in flight, and at power-up its registers may be unknown.
+  localparam int CORE_IDLE_EDGES = 20;
+
+  // table latency limit over a refresh of 48 groups, from the acceptance of a slot's last beat
+  localparam int TABLE_MARGIN = 136;
+
   localparam int TABLE_TIMEOUT = 4000;
   localparam int REG_TIMEOUT = 40;
 
@@ -530,6 +537,72 @@ module clie_tb;
     cases++;
   endtask
 
+  // A blind case of runs: run i sends run_count[i] beats of carrier run_carrier[i], taken in turn from that
+  // carrier's beats in case source, and each carrier counts its slots with run_cfg0. run_start[i] is the index of
+  // the run's first beat in the case.
+  localparam int MAX_RUNS = 64;
+  int run_carrier [MAX_RUNS];
+  int run_count [MAX_RUNS];
+  int run_start [MAX_RUNS];
+  int runs = 0;
+  logic [31:0] run_cfg0 [CARRIERS];
+
+  function automatic void add_run(input int k, input int count);
+    if (runs == MAX_RUNS) begin
+      fail("bench: too many runs for one case");
+      return;
+    end
+    run_carrier[runs] = k;
+    run_count[runs] = count;
+    runs++;
+  endfunction
+
+  task automatic make_run_case(input int source);
+    int c;
+    int k;
+    int next;
+    int taken [CARRIERS];
+    int position [CARRIERS];
+    if (cases == MAX_CASES) fail("too many cases for one run");
+    c = cases;
+    case_names[c] = "runs";
+    case_blind[c] = 1'b1;
+    case_aligns[c] = 0;
+    case_base[c] = beats_loaded;
+    lists_clear();
+    for (int i = case_base[source]; i < case_base[source] + case_beats[source]; i++) list_push(int'(beat_mem[i][258:256]), i);
+    for (k = 0; k < CARRIERS; k++) begin
+      case_cfg0[c][k] = run_cfg0[k];
+      case_cfg1[c][k] = case_cfg1[source][k];
+      case_slots[c][k] = 0;
+      taken[k] = 0;
+      position[k] = 0;
+    end
+    next = beats_loaded;
+    for (int r = 0; r < runs; r++) begin
+      k = run_carrier[r];
+      run_start[r] = next - beats_loaded;
+      if (list_fill[k] == 0 || slot_beats(run_cfg0[k]) == 0) fail($sformatf("bench: no beats or slots of carrier %0d for a run", k));
+      for (int n = 0; n < run_count[r]; n++) begin
+        if (next == MAX_BEATS) begin
+          fail("too many beats for one run");
+          return;
+        end
+        beat_mem[next] = beat_mem[carrier_list[k][taken[k] % list_fill[k]]];
+        beat_pos[next] = position[k];
+        beat_slot[next] = 0;
+        beat_case[next] = c;
+        taken[k]++;
+        position[k] = (position[k] + 1) % slot_beats(run_cfg0[k]);
+        if (position[k] == 0) case_slots[c][k]++;
+        next++;
+      end
+    end
+    case_beats[c] = next - beats_loaded;
+    beats_loaded = next;
+    cases++;
+  endtask
+
   // stream of guard beats: cases played back to back
 
   int segment_case [MAX_SEGMENTS];
@@ -541,6 +614,7 @@ module clie_tb;
   bit stream_repeat = 1'b0;
   bit stream_rewind = 1'b0;
   int stall_percent = 0;
+  int stream_stop_beat = -1;
   int presented_index = 0;
   int beats_accepted = 0;
   int align_next = 0;
@@ -615,6 +689,17 @@ module clie_tb;
   int bus_wait_longest = 0;
   bit watch_table_register = 1'b0;
   int table_register_seen [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  // IRC ports across rst_core_n
+  bit bursts_whole = 1'b0;
+  int core_idle_edges = CORE_IDLE_EDGES;
+  int bursts_cut = 0;
+  int core_accepts [3] = '{0, 0, 0};
+
+  // tables due within the table latency limit
+  bit latency_watch [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int latency_reported [CARRIERS] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  string latency_note [CARRIERS];
 
   // pins as sampled at this edge and the two before, three for rst_core_n
 
@@ -876,6 +961,13 @@ module clie_tb;
   // set by watch_pins and read by track_beat, declared ahead of both because Icarus binds names in order
   bit iso_first_edge [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
+  // pwr_iso of iso_after_carrier alone, first sampled iso_after_delay edges after the carrier's next slot in step
+  // ends. track_beat places it, so the delay can be a single edge.
+  int iso_after_carrier = 0;
+  int iso_after_delay = 0;
+  int iso_after_length = 60;
+  int iso_after_slot_edge = -1;
+
   // every beat of a slot, as the ingress counts it
   function automatic void track_beat(input int k, input int index, input int e);
     int c;
@@ -915,6 +1007,12 @@ module clie_tb;
         pend_edge[k][(pend_head[k] + pend_count[k]) % 8] = e;
         pend_optional[k][(pend_head[k] + pend_count[k]) % 8] = !tracked[k];
         pend_count[k]++;
+        if (tracked[k] && k == iso_after_carrier && iso_after_delay > 0) begin
+          iso_on_at[k] = e + iso_after_delay;
+          iso_off_at[k] = e + iso_after_delay + iso_after_length;
+          iso_after_slot_edge = e;
+          iso_after_delay = 0;
+        end
       end
       pos[k] = 0;
       tracked[k] = 1'b0;
@@ -969,8 +1067,21 @@ module clie_tb;
 
   function automatic void watch_tables(input int e);
     logic [3:0] slot;
+    int head;
+    int limit;
+    string waiting;
+    limit = bad_case == "table_latency" ? TABLE_MARGIN : table_limit();
     for (int k = 0; k < CARRIERS; k++) begin
       slot = s_irc_tbl_slot[4 * k +: 4];
+      head = pend_head[k];
+      if (latency_watch[k] && pend_count[k] > 0 && !pend_optional[k][head] && e - pend_edge[k][head] > limit &&
+          latency_reported[k] != pend_edge[k][head]) begin
+        latency_reported[k] = pend_edge[k][head];
+        waiting = "";
+        if (bus_wait > 0) waiting = $sformatf(", the guard bus waiting for %0d edges", bus_wait);
+        fail($sformatf("carrier %0d shows no table %0d edges after its slot's last beat at edge %0d, beyond the table latency of %0d%s%s",
+                       k, e - pend_edge[k][head], pend_edge[k][head], limit, latency_note[k], waiting));
+      end
       if (pend_count[k] > 0 && pend_optional[k][pend_head[k]] && e - pend_edge[k][pend_head[k]] > TABLE_TIMEOUT) begin
         pend_head[k] = (pend_head[k] + 1) % 8;
         pend_count[k]--;
@@ -1067,6 +1178,7 @@ module clie_tb;
     b_slot[k][j] = -1;
     b_tail[k][j] = 1'b0;
     b_cut[k][j] = !s_core;
+    if (!s_core && core_low_edges <= 3) core_accepts[core_low_edges - 1]++;
     b_count[k]++;
     bursts_total++;
     if (target_pending[k] && e >= target_edge[k]) begin
@@ -1131,6 +1243,7 @@ module clie_tb;
       end
     end
     if (b_tail[k][j]) bursts_status2++;
+    if (b_cut[k][j]) bursts_cut++;
     b_head[k] = (j + 1) % 4;
     b_count[k]--;
   endfunction
@@ -1218,9 +1331,18 @@ module clie_tb;
     int j;
     int due;
     bit ready;
+    bit early;
     for (int k = 0; k < CARRIERS; k++) begin
       ready = s_irc_req_ready[k];
-      if ($isunknown(s_irc_req_ready[k]) || $isunknown(s_irc_rsp_valid[k])) fail($sformatf("port %0d ready or valid is unknown", k));
+      early = !s_core && core_low_edges <= core_idle_edges;
+      if (!early && ($isunknown(s_irc_req_ready[k]) || $isunknown(s_irc_rsp_valid[k]))) fail($sformatf("port %0d ready or valid is unknown", k));
+      if (!s_core && core_low_edges > core_idle_edges && (s_irc_req_ready[k] !== 1'b0 || s_irc_rsp_valid[k] !== 1'b0 ||
+          s_irc_rsp_data[128 * k +: 128] !== '0 || s_irc_rsp_status[2 * k +: 2] !== 2'd0 || s_irc_rsp_slot[4 * k +: 4] !== 4'd0 ||
+          s_irc_tbl_valid[k] !== 1'b0 || s_irc_tbl_slot[4 * k +: 4] !== 4'd0)) begin
+        fail($sformatf("port %0d is not idle %0d edges after rst_core_n was first sampled: ready %b, valid %b, status %b, slot %h, table %b %h",
+                       k, core_low_edges - 1, s_irc_req_ready[k], s_irc_rsp_valid[k], s_irc_rsp_status[2 * k +: 2],
+                       s_irc_rsp_slot[4 * k +: 4], s_irc_tbl_valid[k], s_irc_tbl_slot[4 * k +: 4]));
+      end
       // between beats the port drives zeros, except while a reset flushes data registers that have none
       if (e > quiet_until[k] && s_irc_rsp_valid[k] !== 1'b1 && (s_irc_rsp_data[128 * k +: 128] !== '0 ||
           s_irc_rsp_status[2 * k +: 2] !== 2'd0 || s_irc_rsp_slot[4 * k +: 4] !== 4'd0)) begin
@@ -1251,11 +1373,15 @@ module clie_tb;
           end
           check_beat(k, e);
         end else if (e >= due) begin
-          if (b_cut[k][j]) retire_burst(k);
+          if (b_cut[k][j] && bursts_whole) begin
+            fail($sformatf("port %0d returns %0d of nine beats for the request accepted at edge %0d, rst_core_n first sampled at edge %0d",
+                           k, b_beats[k][j], b_accept[k][j], core_fall_edge));
+            retire_burst(k);
+          end else if (b_cut[k][j]) retire_burst(k);
           else if (b_beats[k][j] == 0) fail($sformatf("port %0d returns no beat within %0d edges", k, LATENCY_LIMIT));
           else fail($sformatf("port %0d beat %0d of the burst accepted at edge %0d is missing", k, b_beats[k][j], b_accept[k][j]));
         end
-      end else if (s_irc_rsp_valid[k]) begin
+      end else if (s_irc_rsp_valid[k] && !early) begin
         fail($sformatf("irc_rsp_valid[%0d] is high with no request in flight", k));
       end
     end
@@ -1288,7 +1414,7 @@ module clie_tb;
       stream_hold = 1'b1;
       align_due = 1'b1;
     end
-    if (stream_on && !stream_hold && !stream_done() && $urandom_range(99) >= stall_percent) begin
+    if (stream_on && !stream_hold && !stream_done() && segment_beat != stream_stop_beat && $urandom_range(99) >= stall_percent) begin
       index = stream_index();
       presented_index = index;
       gb_data <= #(drive_delay) beat_mem[index][255:0];
@@ -1782,8 +1908,13 @@ module clie_tb;
     return (36 * groups + lanes - 1) / lanes;
   endfunction
 
+  function automatic int table_limit();
+    return TABLE_MARGIN + refresh_cycles(48);
+  endfunction
+
   task automatic read_identity();
     logic [31:0] id;
+    int built;
     reg_read_word(ADDR_ID, id);
     if (id[31:4] != 28'h434_C491) fail($sformatf("ID reads %h", id));
     lanes = int'(id[3:0]);
@@ -1791,6 +1922,7 @@ module clie_tb;
       fail($sformatf("ID gives %0d lanes", lanes));
       lanes = 2;
     end
+    if ($value$plusargs("lanes=%d", built) && built != lanes) fail($sformatf("ID gives %0d lanes, the bench was built for %0d", lanes, built));
   endtask
 
   task automatic wait_first_tables();
@@ -2635,6 +2767,336 @@ module clie_tb;
     drain(20000);
   endtask
 
+  // every beat of the current segment before index accepted, or the stream done
+  task automatic wait_stream_at(input int index, input int limit);
+    int start;
+    start = edge_count;
+    while (!stream_done() && segment_beat < index) begin
+      @(core_step);
+      if (edge_count - start > limit) begin
+        fail($sformatf("bench: the stream does not reach beat %0d within %0d edges", index, limit));
+        break;
+      end
+    end
+  endtask
+
+  // S = 1, P0 = P1 = 2, N = 8: short slots and refreshes, so the ports read soon after each reset
+  localparam logic [31:0] BURST_CFG0 = 32'h0708_2211;
+
+  // rst_core_n for 33 edges, 20 to 40 edges after ports 0 to 3 start their back-to-back bursts, one offset a round
+  task automatic test_core_reset_bursts();
+    int slot_case;
+    int start;
+    int resets;
+    bit running;
+    load_case(case_or("reset"));
+    make_blind_case(0, BURST_CFG0, 8'h0F);
+    slot_case = cases - 1;
+    edge_limit = 80000;
+    power_up();
+    read_identity();
+    bursts_whole = 1'b1;
+    req_mode = REQ_STREAM;
+    resets = 0;
+    for (int offset = 20; offset <= 40; offset += sweep_step) begin
+      for (int k = 0; k < 4; k++) reg_write_word(8'(k), BURST_CFG0);
+      segment_case[0] = slot_case;
+      segments = 1;
+      play_segments();
+
+      start = edge_count;
+      do begin
+        @(core_step);
+        running = 1'b1;
+        for (int k = 0; k < 4; k++) running &= b_count[k] > 0;
+        if (edge_count - start > 8000) begin
+          fail("bench: ports 0 to 3 never read at once");
+          running = 1'b1;
+        end
+      end while (!running);
+      if (trace) $display("edge %0d: ports 0 to 3 read, rst_core_n from edge %0d", edge_count, edge_count + offset);
+      core_reset(edge_count + offset, 33);
+      resets++;
+    end
+    drain(4000);
+
+    $display("%0d resets of rst_core_n 20 to 40 edges into the bursts of ports 0 to 3: %0d bursts cut, %0d, %0d and %0d requests accepted at its first three edges",
+             resets, bursts_cut, core_accepts[0], core_accepts[1], core_accepts[2]);
+    for (int i = 0; i < 3; i++) begin
+      if (core_accepts[i] == 0) fail($sformatf("bench: no request was accepted %0d edges after the first sample of rst_core_n", i));
+    end
+  endtask
+
+  // carrier 0 alone and carrier 1 in the skid-buffer cases
+  localparam logic [31:0] SKID_LONG_CFG0 = 32'h0801_6621;
+  localparam logic [31:0] SKID_SHORT_CFG0 = 32'h0801_2211;
+  localparam logic [31:0] SKID_CFG0 = 32'h0804_2211;
+  localparam logic [31:0] SKID_NEXT_CFG0 = 32'h0804_0111;
+  localparam logic [31:0] SKID_GROUPS_CFG0 = 32'h082C_0111;
+  localparam logic [31:0] SKID_HELD_CFG0 = 32'h0830_0111;
+  localparam int SKID_DELAYS = 12;
+  localparam int ISO_EDGES = 60;
+  localparam int SKID_SEND_EDGES = 600;
+  localparam int SKID_HOLD_EDGES = 100;
+
+  int skid_tables = 0;
+  int skid_late_writes = 0;
+
+  // The source stops at a slot boundary of carrier 0 and rst_core_n clears the bench's view of the carriers.
+  task automatic skid_restart();
+    stream_hold = 1'b1;
+    while (gb_valid) @(core_step);
+    stream_repeat = 1'b0;
+    core_reset(edge_count + 2, 32);
+    foreach (latency_note[k]) latency_note[k] = "";
+  endtask
+
+  // Carrier 0 alone with gb_valid high, so that every beat waits in the skid buffer for a credit. pwr_iso[0] alone
+  // is first sampled 1 to 12 edges after a slot's last beat is accepted, and that slot must give its table within
+  // the table latency. The next slot's first beat is held back until the isolation is sampled, so that it falls
+  // out of step, and no slot starts near the end of the isolation.
+  task automatic skid_sweep(input int source, input logic [31:0] cfg0);
+    int c;
+    int needed;
+    int start;
+    make_blind_case(source, cfg0, 8'h01);
+    c = cases - 1;
+    skid_restart();
+    reg_write_word(8'h00, cfg0);
+    latency_watch[0] = 1'b1;
+    iso_after_carrier = 0;
+    iso_after_length = ISO_EDGES;
+    segment_case[0] = c;
+    segments = 1;
+    stream_repeat = 1'b1;
+    play_segments();
+    for (int d = 1; d <= SKID_DELAYS; d++) begin
+      iso_after_delay = d;
+      start = edge_count;
+      while (iso_after_delay != 0) begin
+        stream_hold = tracked[0] && pos[0] == slot_length[0] - 1;
+        @(core_step);
+        if (edge_count - start > 12000) begin
+          fail("bench: carrier 0 completes no slot in step");
+          iso_after_delay = 0;
+        end
+      end
+      needed = tables_seen[0] + pend_count[0];
+      latency_note[0] = $sformatf(", pwr_iso[0] first sampled at edge %0d", iso_on_at[0]);
+      while (edge_count < iso_on_at[0]) @(core_step);
+
+      stream_hold = 1'b0;
+      while (edge_count < iso_off_at[0] + 2 * SETTLE_EDGES) begin
+        if (pos[0] == slot_length[0] - 1) stream_hold = 1'b1;
+        @(core_step);
+      end
+      stream_hold = 1'b0;
+      while (tables_seen[0] < needed && edge_count <= iso_after_slot_edge + table_limit()) @(core_step);
+      if (tables_seen[0] >= needed) skid_tables++;
+      if (trace) $display("edge %0d: slot ended at edge %0d, pwr_iso[0] from edge %0d, %0d tables shown", edge_count,
+                          iso_after_slot_edge, iso_on_at[0], tables_seen[0]);
+    end
+
+    // the stream ends at the next slot boundary
+    stream_repeat = 1'b0;
+    wait_stream_at(slot_beats(cfg0), 12000);
+    latency_watch[0] = 1'b0;
+  endtask
+
+  // A beat of carrier 1 is accepted behind a beat of carrier 0 that waits for a credit, and CARRIER_CFG0[1] is
+  // written while it may still wait. The beat must keep what its acceptance decided: in the first kind of case it
+  // is the first beat of a slot of four groups, whose table must answer group 4 and above with status 1 after a
+  // write of 44 groups, and in the second it is the last beat of a slot, whose table must show after a write that
+  // disables the carrier. Carrier 0's beat waits either for the credits lost behind its clamp, after 600 edges
+  // alone, 60 isolated and 100 held at its slot boundary, or, with held set, because its partition holds the first
+  // beat of a third slot shorter than a refresh until the lanes finish the first table.
+  task automatic skid_write(input int source, input bit whole_slot, input bit held);
+    int alone;
+    int c;
+    int first;
+    int write_at;
+    int stopped;
+    int start;
+    make_blind_case(source, SKID_CFG0, 8'h01);
+    alone = cases - 1;
+    foreach (run_cfg0[k]) run_cfg0[k] = CFG0_RESET;
+    run_cfg0[0] = held ? SKID_HELD_CFG0 : SKID_CFG0;
+    run_cfg0[1] = SKID_NEXT_CFG0;
+    runs = 0;
+    if (held) add_run(0, 2 * slot_beats(SKID_HELD_CFG0));
+    if (whole_slot) add_run(1, slot_beats(SKID_NEXT_CFG0) - 1);
+    add_run(0, held ? 5 : 1);
+    add_run(1, 1);
+    if (!whole_slot) add_run(1, slot_beats(SKID_NEXT_CFG0) - 1);
+    add_run(0, held ? slot_beats(SKID_HELD_CFG0) - 5 : slot_beats(SKID_CFG0) - 1);
+    make_run_case(source);
+    c = cases - 1;
+    first = (held ? 1 : 0) + (whole_slot ? 1 : 0);
+
+    skid_restart();
+    reg_write_word(8'h00, run_cfg0[0]);
+    reg_write_word(8'h01, SKID_NEXT_CFG0);
+
+    // slots shorter than a refresh queue their tables, so only the generic time-out applies to them
+    latency_watch[0] = !held;
+    latency_watch[1] = !held;
+    if (held) begin
+      segment_case[0] = c;
+      segments = 1;
+      stream_stop_beat = run_start[1];
+      play_segments();
+      wait_stream_at(run_start[1], 12000);
+    end else begin
+      segment_case[0] = alone;
+      segments = 1;
+      stream_repeat = 1'b1;
+      play_segments();
+      iso_on_at[0] = edge_count + 2 + SKID_SEND_EDGES;
+      iso_off_at[0] = iso_on_at[0] + ISO_EDGES;
+      while (edge_count < iso_on_at[0]) @(core_step);
+      start = edge_count;
+      while (!(stream_hold && pos[0] == 0) || edge_count < iso_off_at[0]) begin
+        if (pos[0] == slot_length[0] - 1) stream_hold = 1'b1;
+        @(core_step);
+        if (edge_count - start > 12000) begin
+          fail("bench: carrier 0 reaches no slot boundary after the isolation");
+          break;
+        end
+      end
+      stream_repeat = 1'b0;
+      segment_case[0] = c;
+      stream_stop_beat = run_start[0];
+      play_segments();
+    end
+    stopped = edge_count;
+
+    // with whole_slot, carrier 1's slot up to its last beat while carrier 0 pauses
+    if (whole_slot) begin
+      stream_stop_beat = run_start[first];
+      wait_stream_at(run_start[first], 12000);
+    end
+    while (edge_count < stopped + SKID_HOLD_EDGES) @(core_step);
+
+    // carrier 0's beats up to the one that waits, then carrier 1's beat right behind it
+    stream_stop_beat = run_start[first + 2];
+    wait_stream_at(run_start[first + 2], 12000);
+    write_at = edge_count;
+    if (whole_slot) begin
+      latency_note[1] = ", CARRIER_CFG0[1] written with the enable bit cleared after it";
+      reg_write_word(8'h01, SKID_NEXT_CFG0 & ~32'h1);
+    end else begin
+      reg_write_word(8'h01, SKID_GROUPS_CFG0);
+    end
+    if (s_gb_ready === 1'b0) skid_late_writes++;
+    if (trace) $display("edge %0d: CARRIER_CFG0[1] written from edge %0d, gb_ready %b", edge_count, write_at, s_gb_ready);
+
+    // the rest, then carrier 1's table and its reads
+    stream_stop_beat = -1;
+    start = edge_count;
+    while (!stream_done() || tables_seen[1] == 0 || !table_complete(current_table[1])) begin
+      @(core_step);
+      if (edge_count - start > 12000) begin
+        fail("bench: carrier 1's table is not read in full");
+        break;
+      end
+    end
+    latency_watch[0] = 1'b0;
+    latency_watch[1] = 1'b0;
+  endtask
+
+  // +skid_cases= picks some of the cases: a, the sweep; b and c, the group count and the disable behind lost
+  // credits; d and e, the same behind a first beat that the lanes hold
+  task automatic test_guard_skid();
+    string picked;
+    bit pick [5];
+    picked = "abcde";
+    void'($value$plusargs("skid_cases=%s", picked));
+    foreach (pick[i]) pick[i] = 1'b0;
+    for (int i = 0; i < picked.len(); i++) begin
+      if (picked[i] >= "a" && picked[i] <= "e") pick[picked[i] - "a"] = 1'b1;
+      else fail($sformatf("bench: +skid_cases=%s names a case other than a to e", picked));
+    end
+    load_case(case_or("workload"));
+    edge_limit = 150000;
+    power_up();
+    read_identity();
+    req_mode = REQ_STREAM;
+    if (pick[0]) begin
+      skid_sweep(0, SKID_LONG_CFG0);
+      skid_sweep(0, SKID_SHORT_CFG0);
+    end
+    if (pick[1]) skid_write(0, 1'b0, 1'b0);
+    if (pick[2]) skid_write(0, 1'b1, 1'b0);
+    if (pick[3]) skid_write(0, 1'b0, 1'b1);
+    if (pick[4]) skid_write(0, 1'b1, 1'b1);
+    drain(8000);
+    $display("%0d of %0d slots ended before pwr_iso[0] gave their tables; CARRIER_CFG0[1] was written while carrier 1's beat still waited in %0d of %0d cases",
+             skid_tables, pick[0] ? 2 * SKID_DELAYS : 0, skid_late_writes, int'(pick[1]) + int'(pick[2]) + int'(pick[3]) + int'(pick[4]));
+  endtask
+
+  // S = 2, P0 = P1 = 6, N = 4 on carriers 0 and 1: every slot outlasts a table latency
+  localparam logic [31:0] CREDIT_CFG0 = 32'h0804_6621;
+  localparam int CREDIT_ROUNDS = 9;
+  localparam int CREDIT_SEND_EDGES = 300;
+
+  // Carrier 1 sends its slot up to its last beat. Carrier 0 then sends alone for 300 to 308 edges, which fills its
+  // FIFO, is isolated alone for 60 edges, and finishes the cut slot out of step. Its next first beat follows no
+  // sooner than a table latency and 50 edges after the cut slot's first beat, so that no table of its own holds
+  // it, and carrier 1's last beat is offered right behind it. Carrier 1's table must show within the table latency
+  // of that beat, whatever credits carrier 0 lost behind its clamp.
+  task automatic test_iso_credits();
+    int c;
+    int r;
+    int resume;
+    int first;
+    load_case(case_or("workload"));
+    foreach (run_cfg0[k]) run_cfg0[k] = CFG0_RESET;
+    run_cfg0[0] = CREDIT_CFG0;
+    run_cfg0[1] = CREDIT_CFG0;
+    runs = 0;
+    for (int i = 0; i < CREDIT_ROUNDS; i++) begin
+      add_run(1, slot_beats(CREDIT_CFG0) - 1);
+      add_run(0, i == 0 ? slot_beats(CREDIT_CFG0) : slot_beats(CREDIT_CFG0) - 1);
+      add_run(0, 1);
+      add_run(1, 1);
+    end
+    make_run_case(0);
+    c = cases - 1;
+    edge_limit = 80000;
+    power_up();
+    read_identity();
+    reg_write_word(8'h00, CREDIT_CFG0);
+    reg_write_word(8'h01, CREDIT_CFG0);
+    latency_watch[1] = 1'b1;
+    req_mode = REQ_STREAM;
+    segment_case[0] = c;
+    segments = 1;
+    stream_stop_beat = run_start[1];
+    play_segments();
+    for (int i = 0; i < CREDIT_ROUNDS; i++) begin
+      r = 4 * i;
+      stream_stop_beat = run_start[r + 1];
+      wait_stream_at(run_start[r + 1], 12000);
+
+      resume = edge_count;
+      stream_stop_beat = run_start[r + 2];
+      iso_on_at[0] = resume + 2 + CREDIT_SEND_EDGES + i;
+      iso_off_at[0] = iso_on_at[0] + ISO_EDGES;
+      wait_stream_at(run_start[r + 2], 12000);
+      first = last_first[0];
+      while (edge_count < first + table_limit() + 50 || edge_count < iso_off_at[0] + 2 * SETTLE_EDGES) @(core_step);
+
+      latency_note[1] = $sformatf(", behind carrier 0 after pwr_iso[0] from edge %0d to %0d", iso_on_at[0], iso_off_at[0] - 1);
+      stream_stop_beat = i + 1 < CREDIT_ROUNDS ? run_start[r + 4] : -1;
+      wait_stream_at(i + 1 < CREDIT_ROUNDS ? run_start[r + 4] : case_beats[c], 12000);
+      if (trace) $display("edge %0d: carrier 1's last beat accepted at edge %0d, pwr_iso[0] from edge %0d", edge_count,
+                          last_beat_edge[1], iso_on_at[0]);
+    end
+    drain(8000);
+    $display("%0d isolations alone of carrier 0 after %0d to %0d edges of its beats: carrier 1's tables at most %0d edges after their last beats, against %0d; guard bus held at most %0d edges",
+             CREDIT_ROUNDS, CREDIT_SEND_EDGES, CREDIT_SEND_EDGES + CREDIT_ROUNDS - 1, table_latency_max, table_limit(), bus_wait_longest);
+  endtask
+
   task automatic test_burst_events(input int kind);
     bit busy;
     string pin;
@@ -2930,6 +3392,7 @@ module clie_tb;
     keep_going = $test$plusargs("keep_going");
     void'($value$plusargs("bad=%s", bad_case));
     trace = $test$plusargs("trace");
+    if (bad_case == "core_idle") core_idle_edges = 0;
     void'($urandom(seed));
     if (test_name == "workload") test_workload();
     else if (test_name == "r2_fullscale") test_fullscale();
@@ -2944,6 +3407,9 @@ module clie_tb;
     else if (test_name == "resets") test_resets();
     else if (test_name == "power_cycle") test_power_cycle();
     else if (test_name == "iso_release") test_iso_release();
+    else if (test_name == "core_reset_bursts") test_core_reset_bursts();
+    else if (test_name == "guard_skid") test_guard_skid();
+    else if (test_name == "iso_credits") test_iso_credits();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
