@@ -53,7 +53,10 @@ targets, sign-off checks and run records.
        latency, beats that the partition cannot supply are zero with status 2, and ready falls while the
        carrier is in reset, isolated or has no table.
      - ``+test=r4_reset`` and ``+test=r4_iso``: the event lands at each of the 16 edges from the acceptance to
-       the burst's last beat, and the bench fails on an offset not reached or a beat of status 2 with data
+       the burst's last beat, and the bench fails on an offset not reached or a beat of status 2 with data.
+       ``+test=core_reset_bursts``: rst_core_n lands 20 to 40 edges into back-to-back bursts on four ports, and
+       every request, those accepted at the reset's first three edges included, must return nine beats (a core
+       reset cut them short up to release 1.1)
    * - R5
      - The kit's SRAM models OR each write into the old word, so slot 2's values are ORed into slot 1's.
      - serious

@@ -282,9 +282,10 @@ at three over the bench's isolation sweep, and 1,142 edges at one lane (246 at t
 of the bench's cases, which are shorter than a refresh and not supported. The restore takes 512, the next power
 of two above 415, because a count restored too early sends a beat to a full FIFO, which drops it.
 
-A beat that finds no credit holds the bus, so a wait for credits lost behind the clamp ends at most 512 edges
-after the last beat sent to the carrier. The isolation sweep held the bus for at most 447 edges (run B4), against
-4,081 with the earlier restore after 4,096 edges.
+The 512 edges count from the last beat sent or from the third edge of the isolation, whichever is later, and a
+beat that finds no credit holds the bus until the edge after the last of them. A wait for credits lost behind the clamp
+therefore ends at most 515 edges after the isolation's first sample or the last beat sent. The isolation sweep
+held the bus for at most 447 edges (run B4), against 4,081 with the earlier restore after 4,096 edges.
 
 Table latency
 ~~~~~~~~~~~~~

@@ -47,8 +47,8 @@ a path without a hold buffer; R7's swaps of a BUFx16f and the endpoint flop to S
 flow's reading before routing). Flat timing counts the top's port budgets from the reference registers that the
 top's own run chooses, and `make flat-timing` fails on a negative slack.
 
-The RTL was frozen at commit 824a843. Three changes have gone in since, each for a report line. Release 1.0
-holds the first, and release 1.1 all three:
+The RTL was frozen at commit 824a843. Four changes have gone in since, each for a report line. Release 1.0
+holds the first, release 1.1 the first three:
 
 - Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
   the one register that drove every synchronous reset of the top, into carrier 0's IRC registers (and hold
@@ -64,9 +64,17 @@ holds the first, and release 1.1 all three:
   isolation alone of 2 edges that ends just before a slot boundary restores the ingress credits to four while
   the partition's FIFO still holds beats of the slot before". Only a reset now restores the count. Across an
   isolation alone the count keeps the beats sent, and a count left short by credits lost behind the clamp is
-  restored after 4,096 edges without a beat sent (the interface, section Isolation; run B3). The cost is a guard
-  bus held for up to about 4,000 edges when the carrier's next slot starts before the restore (4,081 edges in
-  the bench's iso_release test).
+  restored after 4,096 edges without a beat sent (run B3), which commit 70bca3f shortened to 512.
+- Commit 70bca3f, three mends in the top. An IRC port let a core reset clear its burst registers two edges after
+  the pin, so bursts in flight and requests accepted at edges x to x+2 returned fewer than nine beats; the port
+  now finishes them with status 2 and clears its burst state 19 edges into the reset. The guard ingress decided
+  a beat's fate and took a first beat's configuration when the beat left the skid buffer, so a beat that waited
+  there for a credit was lost to an isolation that began after its acceptance, or framed with a configuration
+  written after it; each beat is now decided at the edge after its acceptance and keeps that decision. Credits
+  lost behind a closed clamp held the shared bus until 4,096 edges without a beat sent (4,081 edges in the
+  bench's isolation sweep), longer than another carrier's table latency allows; the count is now restored after
+  512 edges, longer than a beat stays in the partition's FIFO with slots of the supported length (447 edges in
+  the sweep; run B4). The interface, sections Guard bus, Resets and Isolation, states the behaviour.
 
 ![clie_top after routing](doc/img/clie_top_routed_R7.png)
 
@@ -104,7 +112,7 @@ ingress in the west strip and the IRC ports in the east strip.
 | boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.47% of the top's logic cell area | `make upf-check` in R7 |
 | four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R4); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R7, 54 minutes |
 | four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R7 |
-| isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 4,081 edges for lost credits (the interface allows 4,096) | `make bench-iso-release`, run B3 (B2 missed) |
+| isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 447 edges for lost credits (the interface allows 512; 4,081 with the restore of release 1.1) | `make bench-iso-release`, runs B3 and B4 (B2 missed) |
 
 ## Tools
 
@@ -135,7 +143,7 @@ library.
 | `make slvt-share`, `make slvt-share-bad` | SLVT share of the chip's final netlists (eight partitions and the top) against the specification's 35%, by count and area, with the partition's final utilization beside the placed one; the bad case swaps buffers to SLVT |
 | `make ir-maps`, `make ir-maps-bad` | pictures of the static drop of each net of both levels from their sign-off runs (`IR_SIGNOFF`, default `build/signoff`) into `doc/img`, named after `IR_RUN`; the bad case fails on a missing, unreadable, empty or cut voltage file |
 | `make views` | the hand-off of both levels from their final databases into `build/views/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF, the written func and shift SDCs read back against the source (`handoff-sdc-bad` shows the read-back failing), and the UPF |
-| `make bench-bad`, `make bench-iso-release` | the bench's six bad cases, each of which must fail with its own check's message (`bus_wait` and `restore_wait` since run B3); isolations alone that end just before a slot boundary, then a sweep of 48 isolations alone of 1 to 400 edges released with 1 to 24 beats of their slot to come, the slot after each of which must give its table, then four credits on every carrier after 4,096 idle edges and after a partition reset (in CI since run B3) |
+| `make bench-bad`, `make bench-iso-release` | the bench's six bad cases, each of which must fail with its own check's message (`bus_wait` and `restore_wait` since run B3); isolations alone that end just before a slot boundary, then a sweep of 48 isolations alone of 1 to 400 edges released with 1 to 24 beats of their slot to come, the slot after each of which must give its table, then four credits on every carrier after 512 idle edges that follow credits lost behind the clamp, after a partition reset in mid-slot, and right after a reset that follows lost credits (in CI since run B3) |
 | `make eco-checks-bad` | the top ECO's placement checks on a buffer 10 um inside a partition's edge: off the rows before legalization, moved more than the settings' 10 um by it (both fail, as they should, on run R4's routed top with the settings of commit 543712e) |
 
 Each flow stage saves a database under `build/flow/LEVEL/` and is redone only when the content of its inputs
