@@ -90,10 +90,7 @@
       "+test=core_reset +seed=1",
       "+test=reg_reset +seed=2",
       "+test=resets +seed=3",
-      "+test=resets +seed=4",
-      "+test=core_reset_bursts",
-      "+test=guard_skid",
-      "+test=iso_credits"
+      "+test=resets +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,10 +28,12 @@ BENCH_BAD = [
     ("bench_checks_fail_on_bad_input", "make --no-print-directory bench-bad", 900),
 ]
 
-# isolations alone before slot boundaries, on the build that the bad cases made, and beside them the reset,
-# skid-buffer and credit tests on a bench of their own built at three lanes
+# isolations alone before slot boundaries and the reset, skid-buffer and credit tests, on the build that the bad
+# cases made, and beside them the same tests on a bench of their own built at three lanes. Sign-off's bench takes
+# at most 12 runs, so these tests run here rather than in its list.
 BENCH_ISO = [
     ("bench_iso_release", "make --no-print-directory bench-iso-release", 900),
+    ("bench_lanes1", "make --no-print-directory bench-lanes1", 900),
     ("bench_lanes3", "make --no-print-directory bench-lanes3", 1800),
 ]
 
