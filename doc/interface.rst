@@ -570,16 +570,16 @@ partition returns while the clamp is closed is lost, because the clamp holds smp
      - four
 
 After an isolation alone the count can therefore be short by the credits lost behind the clamp, and the carrier
-runs on fewer credits until the count is restored. A beat of the carrier that finds no credit waits and holds
-the bus, as any beat without a credit does. The restore waits for 512 edges without a beat sent, longer than
-the partition holds a beat in its FIFO when every slot has the length that "Guard bus" requires, so that the FIFO
-is empty when the count returns to four (see the plan, section Credit restore). The 512 edges count from the
-last beat sent or from edge n+3 of an isolation first sampled at n, whichever is later, and a beat that waits for
-the count leaves the skid buffer at the edge after the last of them. A wait for lost credits therefore ends at most 515
-edges after the isolation's first sample or the last beat sent. A slot whose last beat is accepted behind such a
-wait can give its table up to that much later than 136 + 1,728 / LANES cycles. An isolation of 515 edges or more,
-and one followed by a partition reset as in power sequencing, leave the count at four. No beat is sent to a full
-FIFO.
+runs on fewer credits until the count is restored. A beat of the carrier that finds no credit waits and holds the
+bus, as any beat without a credit does. The restore waits for 512 edges without a beat sent, longer than the
+partition holds a beat in its FIFO when every slot has the length that "Guard bus" requires, so that the FIFO is
+empty when the count returns to four (see the plan, section Credit restore). The 512 edges count from the last
+beat sent or from edge n+3 of an isolation first sampled at n, whichever is later, and a beat that waits for the
+count leaves the skid buffer at the edge after the last of them. A wait for lost credits therefore ends at most
+515 edges after the isolation's first sample or the last beat sent. A slot whose last beat is accepted behind such
+a wait can give its table up to that much later than 136 + 1,728 / LANES cycles. An isolation of 515 edges or
+more, and one followed by a partition reset as in power sequencing, leave the count at four. No beat is sent to a
+full FIFO.
 
 Power sequencing
 ----------------

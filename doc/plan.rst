@@ -283,9 +283,9 @@ of the bench's cases, which are shorter than a refresh and not supported. The re
 of two above 415, because a count restored too early sends a beat to a full FIFO, which drops it.
 
 The 512 edges count from the last beat sent or from the third edge of the isolation, whichever is later, and a
-beat that finds no credit holds the bus until the edge after the last of them. A wait for credits lost behind the clamp
-therefore ends at most 515 edges after the isolation's first sample or the last beat sent. The isolation sweep
-held the bus for at most 447 edges (run B4), against 4,081 with the earlier restore after 4,096 edges.
+beat that finds no credit holds the bus until the edge after the last of them. A wait for credits lost behind the
+clamp therefore ends at most 515 edges after the isolation's first sample or the last beat sent. The isolation
+sweep held the bus for at most 447 edges (run B4), against 4,081 with the earlier restore after 4,096 edges.
 
 Table latency
 ~~~~~~~~~~~~~
@@ -985,90 +985,71 @@ All of it is drawn from VDD_CLI and VSS.
 SRAM power in sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off power run does not use the specification's SRAM figures. It counts each SRAM at the power of the
-kit's Liberty model, which exists at the typical corner only (0.7 V, 25 C), with the activity of the workload's
-peak window. Both models, fakeram_256x64 and fakeram_256x128, give 1.345 pJ for each clock edge whatever the
-size, and 0.129 mW of leakage. An SRAM whose clock runs in every cycle at 1.2288 GHz therefore draws 3.31 mW, or
-3.43 mW with leakage, above the specification's 2.4 mW and 1.4 mW. In the peak window the clock gates keep most
-banks idle in most cycles, and in run R1 the six SRAMs of a partition drew less than the specification's count
-for the four active banks:
+The kit's SRAM models exist at the typical corner only (0.7 V, 25 C). Both, fakeram_256x64 and fakeram_256x128,
+give 1.345 pJ for each clock edge whatever the size, and 0.129 mW of leakage, and the clock gates keep most banks
+idle in most cycles of the peak window: in run R1 the six SRAMs of a partition drew 4.96 mW there, less than the
+specification's 7.6 mW for the four active banks. The partition's sign-off therefore adds the specification's
+figure for an active bank to every SRAM instance (power.macro_mw: 2.4 mW a 256x128 and 1.4 mW a 256x64) on top of
+the model's own power. Each active bank is then counted at least at its figure, and the two idle table banks are
+counted at it as well. The top counts each partition at the power of the partition's own run.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM in clie_part
-     - power in sign-off, run R1
-   * - u_table_ctrl/g_bank[0]
-     - 2.00 mW
-   * - u_table_ctrl/g_bank[1]
-     - 1.54 mW
-   * - u_table_ctrl/g_bank[2], g_bank[3]
-     - 0.53 mW, 0.57 mW
-   * - u_cov_mac/u_bank0, u_bank1
-     - 0.16 mW each, 0.13 mW of it leakage
-   * - all six
-     - 4.96 mW (the specification counts 7.6 mW)
+   * - power in the peak window
+     - run R7 (models only)
+     - run R9 (models and the added figures)
+   * - six SRAMs of clie_part
+     - about 4.96 mW (run R1's count)
+     - 17.36 mW (12.4 mW of it added)
+   * - clie_part
+     - 30.18 mW
+     - 42.58 mW
+   * - clie_top, with eight partitions
+     - 297.0 mW
+     - about 396 mW (the top's own cells 55.9 mW, 55.6 mW in R7)
 
-The drop figures of sign-off therefore rest on a typical-only SRAM model and are estimates. They are on the high
-side for each clock cycle of an SRAM, but not over the peak window: there the partition's SRAM part is 2.64 mW
-below the specification's count, 8.8% of the partition's 30.06 mW. A drop run with the SRAMs at the
-specification's figures has not been made.
-
-Drop of run R1
+Drop of run R9
 ~~~~~~~~~~~~~~
 
-The top's sign-off counts each partition at the 30.06 mW of the partition's own run, and its voltage files give
-one point on each partition's pins for VDD_CLI and for VSS. A cell in a partition sees the drop at that point
-plus the partition's own:
+The top's sign-off gives one point on each partition's pins for VDD_CLI and for VSS. A cell in a partition sees
+the drop at that point plus the partition's own:
 
 .. list-table::
    :header-rows: 1
 
    * - net
      - clie_part, worst
-     - clie_top, worst partition pin
+     - clie_top, worst
      - sum at peak
      - sum at 1.25 x peak
+   * - VDD
+     - (no VDD in the partition)
+     - 2.01% (14.0 mV) at clkbuf_4_7_0_clk_trunk_q2_13_net, east edge
+     - 2.01%
+     - 2.51%
    * - VDD_CLI
-     - 0.33%
-     - 1.16% (u_part7)
-     - 1.49%
-     - 1.87%
+     - 0.36% (2.49 mV) at clkload8
+     - 1.59% (11.1 mV) at the pins of u_part7
+     - 1.95%
+     - 2.43%
    * - VSS
-     - 0.32%
-     - 1.20% (u_part4)
-     - 1.52%
-     - 1.90%
+     - 0.33% (2.31 mV) at clkbuf_4_12_0_clk_core_regs
+     - 1.70% (11.9 mV) at the pins of u_part4
+     - 2.03%
+     - 2.54%
 
-Both sums stay within the specification's 2.4% at peak and 3% at 1.25 times peak. VDD feeds the top's cells
-alone, with 1.76% at peak and 2.20% at 1.25 times peak. The top's worst VSS point (1.27%) is a clock buffer in the
-spine, not a partition pin.
+Every sum stays within the specification's 3% at 1.25 times peak. The partition meets its 0.6%. The top meets
+its 1.8% on VDD_CLI and VSS and misses it on VDD, 2.01% at a clock buffer of the east strip 21 um east of the last
+VDD bump column (the top's own power is that of run R7, whose VDD read 1.59%). VDD feeds the top alone, so the
+specification's budget leaves it 2.4% at peak; the miss stands in the pending list until a grid or a placement
+that keeps the east strip's clock buffers nearer a VDD column brings it under 1.8%. The SRAMs' added power does
+not move the partition's worst points, which are clock buffers away from the SRAMs.
 
-The maps are drawn by ``make ir-maps`` (scripts/ir_map.py) from the voltage files of run R1's sign-off runs, and
-their worst figures agree with those runs' reports. Each pixel shows the worst drop of the pins in it, on a scale
-from 0 to the level's limit at peak. Grey is where the level has no pin of the net (the SRAMs, and in the top the
-partitions), red would be above the limit, and the worst point is ringed. The top's VDD_CLI map has one point for
-each partition.
-
-.. figure:: img/clie_part_ir_VDD_CLI_R1.png
-
-   clie_part, VDD_CLI, run R1: 0.33% at clkbuf_4_15_0_clk_core_regs
-
-.. figure:: img/clie_part_ir_VSS_R1.png
-
-   clie_part, VSS, run R1: 0.32% at the same buffer
-
-.. figure:: img/clie_top_ir_VDD_R1.png
-
-   clie_top, VDD, run R1: 1.76% at a clock buffer in the east strip (clkbuf_4_0__f_clk_trunk_q3_14_net)
-
-.. figure:: img/clie_top_ir_VDD_CLI_R1.png
-
-   clie_top, VDD_CLI, run R1: 1.16% at the pins of u_part7
-
-.. figure:: img/clie_top_ir_VSS_R1.png
-
-   clie_top, VSS, run R1: 1.27% at a clock buffer in the spine (clkbuf_0_clk_trunk_q0_13_net)
+The maps drawn by ``make ir-maps`` (scripts/ir_map.py) from a pair of sign-off runs show the worst drop of the
+pins in each pixel, on a scale from 0 to the level's limit at peak. Grey is where the level has no pin of the net
+(the SRAMs, and in the top the partitions), red is above the limit, and the worst point is ringed. The maps in
+doc/img are named after the commit of the run that made them.
 
 Design for test
 ---------------
