@@ -14,28 +14,30 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-Release 1.1 is commit 5d8d9b4 (branch `release-1.1`, tag `v1.1`). Its `make signoff` is run R7
-(`runs/R7-main-signoff.rst`): `clie_part` SIGNOFF PASS (27 checks), `clie_top` SIGNOFF PASS (28 checks), and
-every one of release.py's 26 checks passes: the power cycle of VDD_CLI with the workload after it, scan shift
-through all 36 chains of the top and the partition's four, flat timing, power-up, the clamp trace, the UPF check,
-the SLVT share and the IR maps, each bad case failing as it should. `make views` ran on the same build. R7 ran in
-the build folder of runs R4 to R6, where every stage whose inputs had not changed was skipped by its content key:
-the partition's stages are run R4's (from a clean clone of ed68b42), the top's through detailed routing are run
-R5's, and the top's ECO, final database, GDS and every check ran in R7. A `make signoff` of a fresh clone of
-5d8d9b4 with nothing built has not been completed: run R8, started after R7, rebuilt the partition's databases
-byte for byte equal to R4's through the clock tree before the session ended (`runs/R7-main-signoff.rst`). The
-commits on main after 5d8d9b4 change records and documents only.
+Main is not signed off. Run R9 (`runs/R9-main-signoff.rst`) is a `make signoff` of main from a fresh clone with
+an empty build, the partition built at 9e71295 and the top and every check at 8a83997 (the partition's stage
+inputs are the same at both): `clie_part` SIGNOFF PASS (27 checks), `clie_top` SIGNOFF FAIL. The top misses setup
+by 15.2 ps at SS (u_pwr/part_rst_n[4] into u_part4/rst_n, and carrier 6's IRC capture mask from
+u_pwr/part_rst_n[6]), hold by 1.0 ps at FF and 4.5 ps at FF in shift (pwr_rst_n[1] into u_pwr/part_rst_n[1]),
+and its VDD drop is 2.01% against the level's 1.8%; flat timing fails on the same paths. Both misses stand in
+`signoff/pending`. Main carries three RTL mends and the partition's sign-off counts every SRAM at the
+specification's power (commits 70bca3f and fd54f0b, below); the top's new layout with them has not closed.
 
-The margins are thin: the top's setup +1.8 ps at SS (pwr_iso[1] into u_pwr/iso_hold_reg[1]), its hold +2.3 ps
-at FF in shift and +5.1 ps in func (pwr_rst_n[5] into u_pwr/part_rst_n[5]), the worst slew 319.9 ps against
-320 ps, the VSS drop 1.78% against 1.8% and the port skew at FF 37.5 ps against 40.7 ps. The pending list is
-empty. Release 1.0 (commit c291c11, run R2: `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL) stays on its
-branch and tag.
+Release 1.1 is commit 5d8d9b4 (branch `release-1.1`, tag `v1.1`), signed off at both levels in run R7
+(`runs/R7-main-signoff.rst`), in the build folder of runs R4 to R6 rather than from a fresh clone. It has the
+three faults that main mends: a core reset cuts the IRC bursts in flight, a guard beat that waits in the skid
+buffer is judged by the state at which it leaves it, and credits lost behind a clamp hold the shared guard bus
+for up to 4,096 edges. Its drop check counts the SRAMs at their models' power alone (VSS 1.78% against 1.8%).
+Release 1.0 (commit c291c11, run R2: `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL) stays on its branch and
+tag.
 
-Still open or listed: a `make signoff` of a fresh clone of release 1.1; the thin margins above; sign-off's DRC
-judges 702 of the top's 3,510 windows; the top's own Liberty views keep nominal scalar checks (the integration
-notes, section Hand-off views); three mutants survive without a test, with their reasons (runs B1 and B2); and the
-SRAMs' timing and power rest on typical-only models (the plan, section SRAM power in sign-off).
+Still open or listed: the top's setup, hold and VDD drop above; sign-off's DRC judges a sample of the top's
+windows (R7: 702 of 3,510); the top's own Liberty views keep nominal scalar checks (the integration notes,
+section Hand-off views); three mutants survive without a test, with their reasons (runs B1 and B2; run R9: decay_fit.v:308 at the top, sram_256x64.v:35 and cov_flush.v:123 in the partition); the
+SRAMs' timing rests on typical-only models (the plan, section SRAM power in sign-off); a slot whose last beat
+waits for credits lost behind a clamp can give its table up to 515 edges after the table latency (the interface,
+section Isolation; 893 edges against 712 at three lanes in the bench's guard_skid); and at three lanes the bench's
+workload, registers and r3_partition cases fail on checks written for one lane (run B4).
 
 What closed the top since R4: the flow's constraints hold the register port's pins from clk_core's mean as well,
 so that the flow's hold repair sees the shift-mode check (R4: -9.6 ps at SS from reg_req); the ECO takes hold
@@ -76,10 +78,11 @@ holds the first, release 1.1 the first three:
   512 edges, longer than a beat stays in the partition's FIFO with slots of the supported length (447 edges in
   the sweep; run B4). The interface, sections Guard bus, Resets and Isolation, states the behaviour.
 
-![clie_top after routing](doc/img/clie_top_routed_R7.png)
+![clie_top after routing](doc/img/clie_top_routed_R9.png)
 
-The routed top of run R7, release 1.1 (cells shown): eight partitions in two rows about the spine, the guard
-ingress in the west strip and the IRC ports in the east strip.
+The routed top of run R9, main at 8a83997 (cells shown): eight partitions in two rows about the spine, the guard
+ingress in the west strip and the IRC ports in the east strip. The picture of release 1.1's top (run R7) is
+doc/img/clie_top_routed_R7.png.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,20 +92,20 @@ ingress in the west strip and the IRC ports in the east strip.
 | table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
 | `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,747 (with the accumulator's reset; 71,525 in R2) | R7 (the synthesis of R4) |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,617 (with the reset tree and the credit restore; 28,131 in R2) | R7 (the synthesis of R5) |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,929 with 7,364 flops (28,617 and 7,276 in release 1.1, run R7) | R9 |
 | line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.69% (top) | R7 |
-| `clie_part` setup slack at SS, sign-off | met | +8.6 ps (R3 +7.1 ps, R2 +1.9 ps) | R7 (as R4 to R6) |
-| `clie_part` hold slack, sign-off | met | +2.7 ps at FF | R7 (as R4 to R6) |
-| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.49 mV), VSS 0.33% (`doc/img/clie_part_ir_*_5d8d9b4.png`) | R7 |
-| `clie_part` power in the workload's peak window | | 30.18 mW | R7 |
-| `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R7 |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R7 (`make slvt-share`) |
-| SLVT share | at most 35% of cells | 22.0% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.1% of the top's cells; 21.8% of the partition's | R7 (`make slvt-share`) |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | +0.3 ps (met; R3 -5.2 ps) | R5's placement, in R7 (R4 +0.3 ps) |
-| `clie_top` setup and hold slack, sign-off | met | setup +1.8 ps at SS, +110.2 ps at TT, +158.6 ps at FF; hold +10.0, +14.4 and +5.1 ps; shift hold +23.7, +14.4 and +2.3 ps (met; R6 -13.2 ps setup at SS; R4 -14.6 ps setup, -10.1 ps hold at FF, -9.6 and -13.3 ps shift hold) | R7 |
+| `clie_part` setup slack at SS, sign-off | met | +8.6 ps (R3 +7.1 ps, R2 +1.9 ps) | R9 (as R4 to R7) |
+| `clie_part` hold slack, sign-off | met | +2.7 ps at FF | R9 (as R4 to R7) |
+| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.49 mV), VSS 0.33% (2.31 mV), every SRAM with the specification's figure added to its model's power (the same figures as R7 without it) | R9 |
+| `clie_part` power in the workload's peak window | | 42.58 mW, of it 17.36 mW in the SRAMs (12.4 mW added by sign-off's macro_mw; 30.18 mW in R7) | R9 |
+| `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R9 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R9 (`make slvt-share`) |
+| SLVT share | at most 35% of cells | 22.0% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.2% of the top's cells | R9 (`make slvt-share`) |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | -85.6 ps (missed; carrier 6's IRC capture mask from u_pwr's pin registers; R5's placement, used by R7, +0.3 ps) | R9 |
+| `clie_top` setup and hold slack, sign-off | met | setup -15.2 ps at SS (60 of 17,160 endpoints); hold -1.0 ps at FF, shift hold -4.5 ps at FF (missed; listed in `signoff/pending`; release 1.1, run R7: setup +1.8 ps, hold +5.1 ps, shift hold +2.3 ps) | R9 |
 | `clie_top` port-register skew | within 40.7 ps of the mean | 22.3 ps at SS, 30.0 ps at TT, 37.5 ps at FF, none outside (met; R4 23.1, 31.1, 38.5 ps) | R7 |
-| `clie_top` static IR drop | at most 1.8% | VDD 1.59% (11.1 mV), VDD_CLI 1.13%, VSS 1.78% (12.5 mV, at an output buffer on the east edge) (met, with 0.02 points to spare on VSS; as R4; `doc/img/clie_top_ir_*_5d8d9b4.png`) | R7 |
-| `clie_top` power in the workload's peak window | | 297.0 mW (each partition at the 30.18 mW of its own run) | R7 (as R4) |
+| `clie_top` static IR drop | at most 1.8% | VDD 2.01% (14.0 mV, a clock buffer on the east edge; missed, listed in `signoff/pending`), VDD_CLI 1.59% (11.1 mV), VSS 1.70% (11.9 mV), each partition at the 42.58 mW of its own run; with the partition's own drop every net stays within the specification's 3% at 1.25 x peak (the plan, section Drop of run R9) | R9 |
+| `clie_top` power in the workload's peak window | | about 396 mW: the top's own cells 55.9 mW and each partition at the 42.58 mW of its own run (R7: 297.0 mW) | R9 |
 | `clie_top` routing and DRC | clean | the ECO's route without a marker; routing, LVS and DRC pass (the deck on 702 of the die's 3,510 windows; 397,310 markers in the stock rules that stock blocks break too are not judged; R4 397,869) | R7 |
 | scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes, clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | R7 |
 | flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup +1.8 ps, hold +10.0 ps; SS shift hold +23.7 ps; FF func setup +158.3 ps, hold +1.8 ps; FF shift hold +1.4 ps (met; port budgets from the top's own reference registers; R6 -13.2 ps setup at SS; R4 with the whole netlist's: -26.1, +4.7, +2.3, +111.9, +0.3 and -4.6 ps) | `make flat-timing` in R7 |
