@@ -1007,7 +1007,7 @@ counted at it as well. The top counts each partition at the power of the partiti
      - 42.58 mW
    * - clie_top, with eight partitions
      - 297.0 mW
-     - about 396 mW (the top's own cells 55.9 mW, 55.6 mW in R7)
+     - 396.5 mW (the top's own cells 55.9 mW, 55.6 mW in R7)
 
 Drop of run R9
 ~~~~~~~~~~~~~~
@@ -1050,6 +1050,26 @@ The maps drawn by ``make ir-maps`` (scripts/ir_map.py) from a pair of sign-off r
 pins in each pixel, on a scale from 0 to the level's limit at peak. Grey is where the level has no pin of the net
 (the SRAMs, and in the top the partitions), red is above the limit, and the worst point is ringed. The maps in
 doc/img are named after the commit of the run that made them.
+
+.. figure:: img/clie_part_ir_VDD_CLI_8a83997.png
+
+   clie_part, VDD_CLI, run R9: 0.36% at clkload8
+
+.. figure:: img/clie_part_ir_VSS_8a83997.png
+
+   clie_part, VSS, run R9: 0.33% at clkbuf_4_12_0_clk_core_regs
+
+.. figure:: img/clie_top_ir_VDD_8a83997.png
+
+   clie_top, VDD, run R9: 2.01% at a clock buffer on the east edge (clkbuf_4_7_0_clk_trunk_q2_13_net)
+
+.. figure:: img/clie_top_ir_VDD_CLI_8a83997.png
+
+   clie_top, VDD_CLI, run R9: 1.59% at the pins of u_part7
+
+.. figure:: img/clie_top_ir_VSS_8a83997.png
+
+   clie_top, VSS, run R9: 1.70% at the pins of u_part4
 
 Design for test
 ---------------

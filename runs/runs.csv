@@ -113,3 +113,7 @@ R7,clie_part,sign-off,5d8d9b4 (partition stages skipped: R4's),1,71747,,12236,63
 R7,clie_top,ECO,5d8d9b4 (stages up to detailed route skipped: R5's),1,28617,,7276,75,1.7,,4.4,,0,"setup by master swaps after the hold buffers (5 swaps: req_ready -15.2 to +2.6 ps predicted); every net routed again, passes 14413/1074/465/2/0 markers, 47.9 min at eight threads; ECO 52 min"
 R7,clie_top,sign-off,5d8d9b4,1,28617,,7276,75,1.8,,2.3,,0,"SIGNOFF PASS, 28 checks: setup +1.8 ps SS, hold +5.1 ps FF func, +2.3 ps FF shift; port skew 37.5 ps FF; slew 319.9 ps; ir VSS 1.78%; 297.0 mW; release.py 26 of 26 (power cycle, scan shift 36/36, flat timing, power-up, clamp trace, UPF, SLVT 22.0%); make views with the SDC read-back; see runs/R7-main-signoff.rst"
 B4,clie_top,function,70bca3f,1 and 3,,,,,,,,,,"guard beats decided at acceptance and credits restored after 512 quiet edges: every sign-off bench case and iso_release pass at one lane, bus held at most 447 edges (4,081 with the 4,096-edge restore); a beat stays at most 136 edges in a partition FIFO with supported slots, no FIFO drop; at three lanes workload, registers and r3_partition fail on one-lane expectations; see runs/B4-ingress-decision-and-restore.rst"
+R9,clie_part,layout,9e71295 (fresh clone; stage inputs as at 8a83997),1,71747,,12236,63,8.6,0.0,3.7,0,0,"make layout-part at 12 threads from an empty build: placement 411 s, global route 1,499 s, detailed route 3,388 s, ECO 3,554 s (setup +6.4 to +8.6 ps, hold -5.7 to +3.7 ps FF); figures as run R4's"
+R9,clie_part,sign-off,8a83997 (partition built at 9e71295),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks; power 42.58 mW with every SRAM at the specification's figure added (17.36 mW in the SRAMs); ir VDD_CLI 0.36%, VSS 0.33%; see runs/R9-main-signoff.rst"
+R9,clie_top,layout,2084b6a and 8a83997 (same stage inputs),1,28929,,7364,75,-15.2,-453.3,-1.1,0,0,"placement -85.6 ps (carrier 6's IRC capture mask), clock tree -144.5 ps, global route -50.5 ps (gb_tag into the skid buffer), detailed route -22.4 ps; ECO 46 min with 60 master swaps, every net routed again, no marker"
+R9,clie_top,sign-off,8a83997,1,28929,,7364,75,-15.2,,-4.5,,0,"SIGNOFF FAIL: slack (setup -15.2 ps SS, hold -1.0 ps FF, shift hold -4.5 ps FF) and ir (VDD 2.01% against 1.8%; VDD_CLI 1.59%, VSS 1.70%); flat timing fails on the same paths; scan 36/36, power-up, clamp trace, UPF, SLVT 22.0% pass; see runs/R9-main-signoff.rst"

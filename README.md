@@ -93,28 +93,28 @@ doc/img/clie_top_routed_R7.png.
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
 | `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,747 (with the accumulator's reset; 71,525 in R2) | R7 (the synthesis of R4) |
 | `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,929 with 7,364 flops (28,617 and 7,276 in release 1.1, run R7) | R9 |
-| line and branch coverage | at least 90% each | 99.42% and 98.26% (part), 99.58% and 98.69% (top) | R7 |
+| line and branch coverage | at least 90% each | 99.42% and 98.27% (part), 99.59% and 98.74% (top) | R9 |
 | `clie_part` setup slack at SS, sign-off | met | +8.6 ps (R3 +7.1 ps, R2 +1.9 ps) | R9 (as R4 to R7) |
 | `clie_part` hold slack, sign-off | met | +2.7 ps at FF | R9 (as R4 to R7) |
-| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.49 mV), VSS 0.33% (2.31 mV), every SRAM with the specification's figure added to its model's power (the same figures as R7 without it) | R9 |
+| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.49 mV), VSS 0.33% (2.31 mV), every SRAM with the specification's figure added to its model's power (the same figures as R7 without it; `doc/img/clie_part_ir_*_8a83997.png`) | R9 |
 | `clie_part` power in the workload's peak window | | 42.58 mW, of it 17.36 mW in the SRAMs (12.4 mW added by sign-off's macro_mw; 30.18 mW in R7) | R9 |
 | `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R9 |
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R9 (`make slvt-share`) |
 | SLVT share | at most 35% of cells | 22.0% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.2% of the top's cells | R9 (`make slvt-share`) |
 | `clie_top` placed setup slack at SS | no worse than -41 ps | -85.6 ps (missed; carrier 6's IRC capture mask from u_pwr's pin registers; R5's placement, used by R7, +0.3 ps) | R9 |
 | `clie_top` setup and hold slack, sign-off | met | setup -15.2 ps at SS (60 of 17,160 endpoints); hold -1.0 ps at FF, shift hold -4.5 ps at FF (missed; listed in `signoff/pending`; release 1.1, run R7: setup +1.8 ps, hold +5.1 ps, shift hold +2.3 ps) | R9 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 22.3 ps at SS, 30.0 ps at TT, 37.5 ps at FF, none outside (met; R4 23.1, 31.1, 38.5 ps) | R7 |
-| `clie_top` static IR drop | at most 1.8% | VDD 2.01% (14.0 mV, a clock buffer on the east edge; missed, listed in `signoff/pending`), VDD_CLI 1.59% (11.1 mV), VSS 1.70% (11.9 mV), each partition at the 42.58 mW of its own run; with the partition's own drop every net stays within the specification's 3% at 1.25 x peak (the plan, section Drop of run R9) | R9 |
-| `clie_top` power in the workload's peak window | | about 396 mW: the top's own cells 55.9 mW and each partition at the 42.58 mW of its own run (R7: 297.0 mW) | R9 |
-| `clie_top` routing and DRC | clean | the ECO's route without a marker; routing, LVS and DRC pass (the deck on 702 of the die's 3,510 windows; 397,310 markers in the stock rules that stock blocks break too are not judged; R4 397,869) | R7 |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes, clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | R7 |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup +1.8 ps, hold +10.0 ps; SS shift hold +23.7 ps; FF func setup +158.3 ps, hold +1.8 ps; FF shift hold +1.4 ps (met; port budgets from the top's own reference registers; R6 -13.2 ps setup at SS; R4 with the whole netlist's: -26.1, +4.7, +2.3, +111.9, +0.3 and -4.6 ps) | `make flat-timing` in R7 |
-| slew, sign-off | at most 320 ps | top: none over at any corner, worst 319.9 ps at SS (carrier[2].u_irc/_0663_/A; R4 6 pins over); partition: within at every corner, worst 294.1 ps at FF | R7 |
-| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R7 (as R2) |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 27.2 ps at SS, 28.5 ps at TT, 37.1 ps at FF, none outside (R7 22.3, 30.0, 37.5 ps) | R9 |
+| `clie_top` static IR drop | at most 1.8% | VDD 2.01% (14.0 mV, a clock buffer on the east edge; missed, listed in `signoff/pending`), VDD_CLI 1.59% (11.1 mV), VSS 1.70% (11.9 mV), each partition at the 42.58 mW of its own run; with the partition's own drop every net stays within the specification's 3% at 1.25 x peak (the plan, section Drop of run R9; `doc/img/clie_top_ir_*_8a83997.png`) | R9 |
+| `clie_top` power in the workload's peak window | | 396.5 mW: the top's own cells 55.9 mW and each partition at the 42.58 mW of its own run (R7: 297.0 mW) | R9 |
+| `clie_top` routing and DRC | clean | the ECO's route without a marker; routing, LVS and DRC pass (the deck on 702 of the die's 3,510 windows; 395,393 markers in the stock rules that stock blocks break too are not judged) | R9 |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes (650 edges, none unknown, the IRC responses read from edge 21 as the interface allows), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | R9 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -18.2 ps, hold +23.6 ps; SS shift hold +23.6 ps; FF func setup +126.5 ps, hold -1.7 ps; FF shift hold -4.5 ps (missed on the paths that the top's sign-off names; release 1.1, run R7: +1.8, +10.0, +23.7, +158.3, +1.8 and +1.4 ps) | `make flat-timing` in R9 |
+| slew, sign-off | at most 320 ps | top: none over at any corner, worst 306.9 ps at SS (place19841/A); partition: within at every corner, worst 294.1 ps at FF | R9 |
+| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R9 (as R2) |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
-| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.63 um2, 2.47% of the top's logic cell area | `make upf-check` in R7 |
+| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.66 um2, 2.45% of the top's logic cell area | `make upf-check` in R9 |
 | four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R4); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R7, 54 minutes |
-| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R7 |
+| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R9 |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 447 edges for lost credits (the interface allows 512; 4,081 with the restore of release 1.1) | `make bench-iso-release`, runs B3 and B4 (B2 missed) |
 
 ## Tools
