@@ -82,7 +82,7 @@ The ECO's swaps brought them to within 5 ps, and the route left:
 Checks
 ------
 
-scripts/release.py's checks:
+scripts/release.py: 24 passed, 2 failed (the top's sign-off run and flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,8 @@ scripts/release.py's checks:
        others: size, structure, crossings, placement, design, equiv, parasitics, electrical, corners, grid, rtl,
        exceptions, clocks, constrained, sdc, power (each partition at the 42.58 mW of its own run; the top's own
        cells 55.9 mW), bench, macros, coverage, gatesim, lvs, routing, mutants (survivor decay_fit.v:308, runs
-       B1 and B2). DRC
-     - DRC_TIME
+       B1 and B2) and drc (the deck on 702 of the die's 3,510 windows; 395,393 markers in 20 stock rules not judged)
+     - 3,465 s (DRC 3,459 s)
    * - scan shift, clie_top and clie_part
      - 36 of 36 chains; 4 of 4 chains of 3,059
      - 2,335 s; 340 s
@@ -128,8 +128,9 @@ scripts/release.py's checks:
      - 11,593 edges, 0 output bits unknown, 0 wrong, no state cell unknown again after edge 45; the bad case fails
      - 700 s; 755 s
    * - power cycle of VDD_CLI, then the workload
-     - POWER_CYCLE
-     - POWER_TIME
+     - PASS: 184 edges at the clamp values, 98,632 of 98,632 state cells unknown at power-up, then the workload
+       with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (limit 1,864)
+     - 3,905 s
    * - power cycle with an open clamp, and with a broken partition output
      - the open clamp fails as it should (scan_out unknown with VDD_CLI off); the broken output fails as it should (carrier 0 shows slot count 0, expected 1)
      - 330 s; 2,620 s
@@ -148,8 +149,8 @@ scripts/release.py's checks:
        the bad case fails
      - 10 s; 5 s
    * - IR maps, and on a bad input
-     - IR_MAPS; the bad inputs fail
-     - IR_TIME; 5 s
+     - maps named after 8a83997 (doc/img/\*_8a83997.png); the bad inputs fail
+     - 5 s; 5 s
 
 What R9 shows
 -------------

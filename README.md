@@ -113,7 +113,7 @@ doc/img/clie_top_routed_R7.png.
 | die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R9 (as R2) |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
 | boundary cells (clamp gates) | | 1,280 (160 a partition), 158.66 um2, 2.45% of the top's logic cell area | `make upf-check` in R9 |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R4); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R7, 54 minutes |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R7); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R9, 65 minutes |
 | four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R9 |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 447 edges for lost credits (the interface allows 512; 4,081 with the restore of release 1.1) | `make bench-iso-release`, runs B3 and B4 (B2 missed) |
 
@@ -128,7 +128,7 @@ library.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`) and isolation sweep (`make bench-iso-release`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
+| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`), isolation sweep (`make bench-iso-release`) and reset, skid-buffer and credit tests at one and three lanes (`make bench-lanes1`, `make bench-lanes3`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
 | `make cases` | regenerates the test vectors in `tests/cases` from the reference model |
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
 | `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, global and detailed routing, the ECO on the routed database, GDS and its timing views |
