@@ -680,10 +680,395 @@ proc stronger_masters {master} {
   return $found
 }
 
-# Hold buffers stand beside the endpoint, where a row always is, and are added one by one while the endpoint
-# misses hold by the margin. A buffer that takes the endpoint's setup slack below the margin is removed again.
+# Late port registers
+# Registers on port paths that arrive more than port_register_tolerance before their clock's mean at the clock tree
+# stage get pads of their own (flow/scripts/clock_trunk.tcl), on the tree's estimated wires. On the routed layout
+# a padded leaf can arrive after the mean instead: in run R9 the leaf of u_pwr/part_rst_n and the isolation pin
+# registers, behind two pads, arrived 11.6 ps after the mean at SS and 35.5 ps after it at FF, and the clocks check
+# read scan_in_stage[8] 37.1 ps after it at FF against its bound of 40.7 ps (5% of the period). Arrivals here are
+# sign-off's, midway between early and late. A pad that clocks registers alone comes out where, without its delay,
+# its registers' largest distance from the mean at either corner shrinks by 5 ps or more, none of them arrives more
+# than the tolerance (eco_pad_tolerance, half of that bound) before the mean at either corner, and the setup slack
+# at SS of each of their data pins, less the pad's delay there, stays at or above the margin. Hold at the pads'
+# registers and downstream is then repaired at the loads as for any other endpoint. Returns the number of pads
+# removed.
+proc late_port_pads {clock tolerance margin} {
+  lassign [::clock_arrival::measure $clock] name - means
+  if {[dict size $means] == 0} {
+    utl::error FLW 625 "no propagated arrival of $clock at any register"
+  }
+  set removed 0
+  set refused {}
+  while 1 {
+    set taken ""
+    foreach cell [get_cells -quiet clk_port_pad*] {
+      set pad [get_full_name $cell]
+      if {[dict exists $refused $pad]} {
+        continue
+      }
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pad/Y]] -filter "direction == input"]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set registers 1
+      foreach load $loads {
+        set master [get_property [get_cells -of_objects $load] ref_name]
+        if {[get_property $load lib_pin_name] ne "CLK" || ![regexp {^S?DF} $master]} {
+          set registers 0
+          break
+        }
+      }
+      if {!$registers} {
+        continue
+      }
+      set at_input [::clock_arrival::at_vertex [lindex [[get_pins $pad/A] vertices] 0] rise]
+      set at_output [::clock_arrival::at_vertex [lindex [[get_pins $pad/Y] vertices] 0] rise]
+      if {![dict exists $at_input $name] || ![dict exists $at_output $name]} {
+        utl::error FLW 626 "no arrival of $name at the pad $pad"
+      }
+      set delay {}
+      dict for {corner time} [dict get $at_output $name] {
+        dict set delay $corner [expr {$time - [dict get $at_input $name $corner]}]
+      }
+      set keeps 1
+      set worst_early {}
+      set distance_with 0.0
+      set distance_without 0.0
+      foreach load $loads {
+        set at_load [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise]
+        dict for {corner mean} $means {
+          set offset [expr {([dict get $at_load $name $corner] - $mean) * 1e12}]
+          set early [expr {$offset - [dict get $delay $corner] * 1e12}]
+          set distance_with [expr {max($distance_with, abs($offset))}]
+          set distance_without [expr {max($distance_without, abs($early))}]
+          if {$worst_early eq "" || $early < $worst_early} {
+            set worst_early $early
+          }
+          if {$early < -$tolerance} {
+            set keeps 0
+          }
+        }
+        foreach pin [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == input"] {
+          if {[get_property $pin lib_pin_name] eq "CLK"} {
+            continue
+          }
+          set slack [scene_pin_slack $pin max slow]
+          if {$slack ne "" && $slack - [dict get $delay slow] * 1e12 < $margin} {
+            set keeps 0
+          }
+        }
+      }
+      if {$keeps && $distance_without < $distance_with - 5.0} {
+        set taken [list $pad [llength $loads] $worst_early [expr {[dict get $delay slow] * 1e12}] \
+                     [expr {[dict get $delay fast] * 1e12}] $distance_with $distance_without]
+        break
+      }
+      dict set refused $pad 1
+    }
+    if {$taken eq ""} {
+      break
+    }
+    lassign $taken pad count early slow_delay fast_delay distance_with distance_without
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pad/A]]]
+    if {![unbuffer $pad]} {
+      utl::error FLW 627 "the pad $pad could not be taken out"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr removed
+    utl::info FLW 628 [format "pad %s out: %d registers, %.1f ps at SS and %.1f ps at FF earlier, within %.1f ps\
+      of the mean (%.1f ps with it), at most %.1f ps before it" $pad $count $slow_delay $fast_delay $distance_without \
+      $distance_with [expr {-$early}]]
+  }
+  utl::info FLW 629 "$removed pads removed from port registers that arrived after the mean"
+  return $removed
+}
+
+# Port registers ahead of their pad
+# A register behind a pad that launches a path below the setup target at SS, or whose data pins hold less than the
+# hold target at FF, moves from the pad's output to its input, where it is clocked earlier by the pad's delay. In
+# run R9 the pads' leaf of u_pwr/part_rst_n and the isolation pin registers launched the worst setup paths of the
+# sign-off (u_part4/rst_n -15.2 ps, carrier 6's IRC capture mask -13.7 ps at SS, 125 ps of that in one wire across
+# a channel that cutting it did not shorten: a repeater there read 6 ps worse after routing), and its inputs held
+# too little at FF (pwr_rst_n[1] -1.0 ps in func, -4.5 ps in shift), while most of those registers' data pins had
+# 44 to 53 ps of setup slack. A register moves where each of its data pins keeps the margin of setup at SS after
+# the pad's delay (below, with one hold buffer fewer), each path it launches keeps the margin of hold at FF after
+# it, and it arrives no earlier than the tolerance before the mean at either corner. A pad left without a load is
+# removed. Returns the registers moved.
+proc early_port_registers {clock tolerance margin hold_target setup_target} {
+  lassign [::clock_arrival::measure $clock] name - means
+  if {[dict size $means] == 0} {
+    utl::error FLW 635 "no propagated arrival of $clock at any register"
+  }
+  set moved 0
+  foreach cell [get_cells -quiet clk_port_pad*] {
+    set pad [get_full_name $cell]
+    set out_net [get_nets -of_objects [get_pins $pad/Y]]
+    set in_net [get_nets -of_objects [get_pins $pad/A]]
+    set loads [get_pins -of_objects $out_net -filter "direction == input"]
+    set registers [llength $loads]
+    foreach load $loads {
+      set master [get_property [get_cells -of_objects $load] ref_name]
+      if {[get_property $load lib_pin_name] ne "CLK" || ![regexp {^S?DF} $master]} {
+        set registers 0
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set at_input [::clock_arrival::at_vertex [lindex [[get_pins $pad/A] vertices] 0] rise]
+    set at_output [::clock_arrival::at_vertex [lindex [[get_pins $pad/Y] vertices] 0] rise]
+    set delay {}
+    dict for {corner time} [dict get $at_output $name] {
+      dict set delay $corner [expr {($time - [dict get $at_input $name $corner]) * 1e12}]
+    }
+    foreach load $loads {
+      set register [get_cells -of_objects $load]
+      set launch_setup [launch_slack $load max slow]
+      set launch_hold [launch_slack $load min fast]
+      set data_setup {}
+      set data_hold {}
+      foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          continue
+        }
+        foreach {side scene variable} {max slow data_setup min fast data_hold} {
+          set slack [scene_pin_slack $pin $side $scene]
+          if {$slack ne "" && ([set $variable] eq "" || $slack < [set $variable])} {
+            set $variable $slack
+          }
+        }
+      }
+      set late [expr {$launch_setup ne "" && $launch_setup < $setup_target}]
+      set short [expr {$data_hold ne "" && $data_hold < $hold_target}]
+      if {!$late && !$short} {
+        continue
+      }
+      set keeps [expr {$launch_hold eq "" || $launch_hold - [dict get $delay fast] >= $margin}]
+      set at_load [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise]
+      dict for {corner mean} $means {
+        if {[dict get $at_load $name $corner] * 1e12 - [dict get $delay $corner] - $mean * 1e12 < -$tolerance} {
+          set keeps 0
+        }
+      }
+      if {!$keeps} {
+        continue
+      }
+      # Where a data pin would keep less than the margin of setup, one hold buffer that feeds that pin alone comes
+      # off its path, if the pad's delay at SS and the buffer's own then leave the pin the margin of setup at SS
+      # and of hold at FF. The pad's delay costs SS 1.7 times what it gives FF, a BUFx2 hold buffer 2.2 times (R9:
+      # 25.8 and 14.8 ps against about 18 and 8 ps), so the trade widens the pin's window.
+      set trim {}
+      foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          continue
+        }
+        set setup [scene_pin_slack $pin max slow]
+        if {$setup eq "" || $setup - [dict get $delay slow] >= $margin} {
+          continue
+        }
+        set hold [scene_pin_slack $pin min fast]
+        set pin_name [get_full_name $pin]
+        tee -variable text -quiet [list report_checks -path_delay max -scenes slow -to $pin -format full -digits 4 \
+                                    -fields {input_pin}]
+        tee -variable held -quiet [list report_checks -path_delay min -scenes fast -to $pin -format full -digits 4 \
+                                    -fields {input_pin}]
+        set costs [path_hold_buffers $held]
+        set chosen {}
+        dict for {inst delays} [path_hold_buffers $text] {
+          if {$chosen ne "" || ![dict exists $costs $inst] || ![feeds_alone $inst $pin_name]} {
+            continue
+          }
+          set gain [lindex $delays 1]
+          set cost [tcl::mathop::+ {*}[dict get $costs $inst]]
+          if {$setup - [dict get $delay slow] + $gain >= $margin
+              && ($hold eq "" || $hold + [dict get $delay fast] - $cost >= $margin)} {
+            set chosen $inst
+          }
+        }
+        if {$chosen eq ""} {
+          set keeps 0
+          break
+        }
+        lappend trim $chosen
+      }
+      if {!$keeps} {
+        continue
+      }
+      set load_name [get_full_name $load]
+      foreach inst $trim {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $inst/A]]]
+        if {![unbuffer $inst]} {
+          utl::error FLW 639 "hold buffer $inst could not be taken out"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 640 "hold buffer $inst off the data path of $load_name, which moves ahead of its pad"
+      }
+      disconnect_pin $out_net [get_pins $load_name]
+      connect_pin $in_net [get_pins $load_name]
+      incr moved
+      utl::info FLW 636 [format "%s from %s's output to its input: %.1f ps at SS and %.1f ps at FF earlier; launch\
+        setup %.1f ps, data setup %.1f ps, data hold %.1f ps, launch hold %.1f ps before" $load_name $pad \
+        [dict get $delay slow] [dict get $delay fast] [expr {$launch_setup eq "" ? 0.0 : $launch_setup}] \
+        [expr {$data_setup eq "" ? 0.0 : $data_setup}] [expr {$data_hold eq "" ? 0.0 : $data_hold}] \
+        [expr {$launch_hold eq "" ? 0.0 : $launch_hold}]]
+    }
+    foreach net [list $in_net $out_net] {
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$db_net getWire]
+      }
+    }
+    if {[llength [get_pins -quiet -of_objects $out_net -filter "direction == input"]] == 0} {
+      disconnect_pin $in_net [get_pins $pad/A]
+      disconnect_pin $out_net [get_pins $pad/Y]
+      delete_instance [get_cells $pad]
+      delete_net $out_net
+      utl::info FLW 637 "pad $pad removed, its registers all moved"
+    }
+  }
+  utl::info FLW 638 "$moved port registers moved ahead of their pads"
+  return $moved
+}
+
+# the worst slack of the paths that a register's clock pin launches, at one scene (ps), or an empty string
+proc launch_slack {pin side scene} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -from $pin] {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Clock buffers at the east end of the rows
+# The core's M5 straps repeat every 5.4 um from its west edge, so the last VDD strap stands up to 5.4 um short of
+# the east edge, and a cell east of it is fed along the M1 and M2 rails from one side only. In run R9 the worst
+# VDD drop of the top, 2.01% against 1.8% (the next worst in the east strip 1.41%), was at two BUFx24 clock
+# buffers of the east port registers' tree there, 4 um east of that strap, and in each 50 um of the east strip's
+# height the cells east of the strap dropped 0.3 to 0.45 points more than those west of it. A clock buffer of
+# drive 12 or more that lies wholly east of the last VDD M5 strap moves west until its centre is over that strap.
+# Buffers that reach over the strap stay: a moved cell's nets keep their extracted wires in this session's timing
+# only until the resizer estimates them again, and with every clock buffer east of the strap's centre moved (161 on
+# R9's layout) the port registers' hold at FF read up to 5 ps worse before routing. Returns the instances moved.
+proc east_clock_buffers {} {
+  set block [ord::get_db_block]
+  set last {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        if {$last eq "" || [$box xMax] > $last} {
+          set last [$box xMax]
+        }
+      }
+    }
+  }
+  if {$last eq ""} {
+    utl::error FLW 630 "no VDD strap on M5"
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx(12|16|20|24)} $master]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box xMin] <= $last} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set shift [expr {int(ceil(($centre - $last) / double($site))) * $site}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - $shift}] $y
+    lappend moved $inst
+    utl::info FLW 631 [format "clock buffer %s (%s) %.2f um west, off the rails' east end" [$inst getName] $master \
+      [ord::dbu_to_microns $shift]]
+  }
+  utl::info FLW 632 "[llength $moved] clock buffers moved off the rows' east end (last VDD M5 strap at\
+    [format %.2f [ord::dbu_to_microns $last]] um)"
+  return $moved
+}
+
+# the worst slack at either corner of the paths through a pin (ps), or an empty string
+proc through_slack {pin side} {
+  set worst {}
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -through $pin] {
+      set slack [expr {[$path slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# {pin delay_ps} for the input pins of the data path of a report in the full format (the clock network in one
+# line) made with input pins, in the path's order; the delay on an input pin's line is that of the wire into it
+proc path_input_pins {text} {
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {data arrival time} $line]} {
+      break
+    }
+    if {![regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+)/(\w+) \((\S+)\)} $line -> delay inst pin master]} {
+      continue
+    }
+    set sta_pin [get_pins -quiet $inst/$pin]
+    if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} {
+      continue
+    }
+    lappend found [list [get_full_name $sta_pin] [expr {[sta::time_ui_sta $delay] * 1e12}]]
+  }
+  return $found
+}
+
+# {pin ...}: the input pins of the worst hold path at FF into an endpoint, the endpoint left out, the nearest to
+# it first
+proc hold_path_pins {pin} {
+  tee -variable text -quiet [list report_checks -path_delay min -scenes fast -to $pin -format full -digits 4 \
+                              -fields {input_pin}]
+  set end [get_full_name $pin]
+  set pins {}
+  foreach item [path_input_pins $text] {
+    if {[lindex $item 0] ne $end} {
+      lappend pins [lindex $item 0]
+    }
+  }
+  return [lreverse $pins]
+}
+
+# whether the worst hold path at FF into an endpoint starts at an input port
+proc hold_from_port {pin} {
+  tee -variable text -quiet [list report_checks -path_delay min -scenes fast -to $pin -format full]
+  return [regexp {Startpoint: \S+ \(input port} $text]
+}
+
+# Hold buffers stand beside a load pin of the hold path, where a row always is, and are added one by one while the
+# endpoint misses hold by the margin. A buffer that takes the setup slack through its load pin or at the endpoint
+# below the margin is removed again.
 proc hold_at_loads {margin cell reach} {
-  global eco_setup_target hold_margin
+  global eco_setup_target hold_margin eco_pad_tolerance
+  # the clock first: pads of late port registers come out and clock buffers leave the rows' east end
+  if {![info exists eco_pad_tolerance]} {
+    set eco_pad_tolerance 20.0
+  }
+  late_port_pads clk_core $eco_pad_tolerance $margin
+  set setup_target [expr {[info exists eco_setup_target] ? $eco_setup_target : $margin}]
+  early_port_registers clk_core $eco_pad_tolerance $margin [expr {$margin + 4.0}] $setup_target
+  east_clock_buffers
+  set made {}
   # a level whose settings give eco_setup_target first takes surplus hold buffers off the paths that miss setup
   if {[info exists eco_setup_target]} {
     setup_from_hold_buffers $eco_setup_target $hold_margin
@@ -696,33 +1081,61 @@ proc hold_at_loads {margin cell reach} {
       dict set endpoints [get_full_name [$path pin]] 1
     }
   }
-  set made {}
+  # A buffer that would take setup through its load pin below the margin is tried at the next load pin back on
+  # the hold path instead, where the other paths into the endpoint do not pass. In run R9, u_pwr/part_rst_n[1]'s
+  # D took one buffer and kept -2.2 ps of hold at FF, since a second one cost setup on the path from
+  # u_pwr/core_reset_local_n, while the path from pwr_rst_n[1] had 44 ps of setup slack ahead of the gate that
+  # joins the two. A hold path from an input port is repaired to 4 ps more than the margin where setup allows: this
+  # session times func alone, and in R9's sign-off the same paths held 3.3 to 3.6 ps less in shift than in func at
+  # FF (pwr_rst_n[0], [1] and [3], scan_in[26]).
+  set shift_allowance 4.0
   foreach name [dict keys $endpoints] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       set pin [get_ports $name]
-      set box [[sta::sta_to_db_port $pin] getBBox]
-    } else {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
     }
-    set point [row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-      $reach $width]
-    if {$point eq ""} {
-      utl::warn FLW 605 "no row within reach of hold endpoint $name"
-      continue
-    }
+    set upstream [hold_path_pins $pin]
+    set from_port [hold_from_port $pin]
+    set target [expr {$from_port ? $margin + $shift_allowance : $margin}]
+    set candidates [list $name {*}$upstream]
+    set index 0
     set count 0
-    while {[pin_slack $pin min] < $margin && $count < 10} {
-      set inst [insert_buffer -buffer_cell $cell -load_pins [list $name] -buffer_name eco_hold -net_name eco_hold_net \
+    set placed_at {}
+    while {[pin_slack $pin min] < $target && $count < 10 && $index < [llength $candidates]} {
+      set at [lindex $candidates $index]
+      set at_pin [get_pins -quiet $at]
+      if {$at_pin eq ""} {
+        set box [[sta::sta_to_db_port [get_ports $at]] getBBox]
+      } else {
+        set box [[sta::sta_to_db_pin $at_pin] getBBox]
+      }
+      set point [row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        $reach $width]
+      if {$point eq ""} {
+        utl::warn FLW 605 "no row within reach of hold load $at"
+        incr index
+        continue
+      }
+      set inst [insert_buffer -buffer_cell $cell -load_pins [list $at] -buffer_name eco_hold -net_name eco_hold_net \
         -location [list [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]]]
-      if {[pin_slack $pin max] < $margin} {
+      set through [expr {$at eq $name ? [pin_slack $pin max] : [through_slack [get_pins $at] max]}]
+      if {($through ne "" && $through < $margin) || [pin_slack $pin max] < $margin} {
         remove_buffers [list $inst]
-        break
+        incr index
+        continue
       }
       lappend made [sta::sta_to_db_inst $inst]
+      dict incr placed_at $at
       incr count
     }
-    utl::info FLW 606 [format "hold at %s: %d buffers, %.1f ps" $name $count [pin_slack $pin min]]
+    set where {}
+    dict for {load number} $placed_at {
+      if {$load ne $name} {
+        lappend where "$number at $load"
+      }
+    }
+    utl::info FLW 606 [format "hold at %s: %d buffers%s, %.1f ps" $name $count \
+      [expr {[llength $where] ? " ([join $where {, }])" : ""}] [pin_slack $pin min]]
   }
   # after the hold buffers, so that a flop whose data pins needed them can still change its flavour
   if {[info exists eco_setup_target]} {
