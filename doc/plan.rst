@@ -858,6 +858,28 @@ req_ready from -15.2 to -2.0 ps after the BUFx16f on the route took SLVT, and to
 on R6's final layout, the drive steps on the path (AND4x1 to AND4x2, BUFx12f to BUFx16f) lost more than they
 gained.
 
+The pads that the tree stage gives early port registers are set on estimated wires, and on the routed layout some
+padded leaves arrive after the mean instead. In run R9 the leaf of u_pwr/part_rst_n and the isolation pin
+registers, behind two BUFx2 pads, arrived 11.6 ps after the mean at SS and 35.5 ps after it at FF (midway between
+early and late, as sign-off measures), and the reference register of the port budgets arrived 97 ps before it at
+FF. Those registers launched the worst setup paths (u_part4/rst_n -15.2 ps at SS) and their inputs, behind up to
+eleven hold buffers, held too little at FF (pwr_rst_n[1] -1.0 ps in func, -4.5 ps in shift). The ECO therefore
+corrects the clock first: a padded port register that launches a path below 20 ps of setup slack at SS, or whose
+data pins hold less than 9 ps at FF, moves to its pad's input, 25.8 ps earlier at SS and 14.8 ps at FF, where its
+data pins keep 5 ps of setup (one hold buffer off the data path pays for the move where that leaves 5 ps of hold;
+the pad trades SS for FF at 1.7 to 1, a BUFx2 hold buffer at 2.2 to 1), its launched paths keep 5 ps of hold and
+it stands at most 20 ps before the mean. A pad whose registers would stand 5 ps or more nearer the mean without
+it comes out. A hold buffer refused at an endpoint for its setup cost is tried at the load pins further back on
+the hold path, where the other paths into the endpoint do not pass, and a hold path from an input port is
+repaired to 9 ps where setup allows, since the ECO times func alone (flow/scripts/eco_route.tcl). On R9's routed
+database these steps read u_part4/rst_n at +6.1 ps before routing, against -19.3 ps, and run R10's sign-off of
+the result read setup -3.1 ps at SS on five input-port paths that the clock steps do not reach, and hold +0.3 ps
+at FF in func and in shift. Repeaters halfway along the longest wire of each failing path were tried and dropped:
+routed and extracted, they read u_part4/rst_n 6 ps worse and carrier 6's capture mask 12 ps worse than without
+them. A hold buffer for a pin further back stands two of its widths east of that pin: in R10 one stood on the row
+above its gate, its output 54 nm from the gate's input, and detailed routing left that net without a wire and
+without a marker. The ECO now stops when a signal net with two pins or more has no wire after detailed routing.
+
 Flat timing reads the top's constraints with the partitions' netlists inside the top's, where a port budget's
 reference register would be chosen among the partitions' registers as well; sign-off's own run leaves the
 partitions out as blocks. A first session with the partition's timing views therefore chooses the reference
@@ -1009,8 +1031,8 @@ counted at it as well. The top counts each partition at the power of the partiti
      - 297.0 mW
      - 396.5 mW (the top's own cells 55.9 mW, 55.6 mW in R7)
 
-Drop of run R9
-~~~~~~~~~~~~~~
+Drop of runs R9 and R10
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's sign-off gives one point on each partition's pins for VDD_CLI and for VSS. A cell in a partition sees
 the drop at that point plus the partition's own:
@@ -1025,9 +1047,10 @@ the drop at that point plus the partition's own:
      - sum at 1.25 x peak
    * - VDD
      - (no VDD in the partition)
-     - 2.01% (14.0 mV) at clkbuf_4_7_0_clk_trunk_q2_13_net, east edge
-     - 2.01%
-     - 2.51%
+     - R9 2.01% (14.0 mV) at clkbuf_4_7_0_clk_trunk_q2_13_net, east edge; R10 1.78% (12.4 mV) at
+       carrier[6].u_irc/beat_data[123], south edge row
+     - R9 2.01%, R10 1.78%
+     - R9 2.51%, R10 2.23%
    * - VDD_CLI
      - 0.36% (2.49 mV) at clkload8
      - 1.59% (11.1 mV) at the pins of u_part7
@@ -1039,12 +1062,16 @@ the drop at that point plus the partition's own:
      - 2.03%
      - 2.54%
 
-Every sum stays within the specification's 3% at 1.25 times peak. The partition meets its 0.6%. The top meets
-its 1.8% on VDD_CLI and VSS and misses it on VDD, 2.01% at a clock buffer of the east strip 21 um east of the last
-VDD bump column (the top's own power is that of run R7, whose VDD read 1.59%). VDD feeds the top alone, so the
-specification's budget leaves it 2.4% at peak; the miss stands in the pending list until a grid or a placement
-that keeps the east strip's clock buffers nearer a VDD column brings it under 1.8%. The SRAMs' added power does
-not move the partition's worst points, which are clock buffers away from the SRAMs.
+Every sum stays within the specification's 3% at 1.25 times peak. The partition meets its 0.6%. In R9 the top
+met its 1.8% on VDD_CLI and VSS and missed it on VDD, 2.01% at two BUFx24 clock buffers at the east end of a row,
+4 um east of the last VDD M5 strap (638.83 um), where the M1 and M2 rails are fed from one side; in each 50 um of
+the east strip's height the cells east of that strap dropped 0.3 to 0.45 points more than those west of it. Run
+R10's ECO moved the 111 clock buffers of drive 12 or more that lay wholly east of the strap over it. With the
+same grid, placement and power (the top's own cells 55.9 mW), R10 reads VDD 1.78% (12.4 mV) at carrier 6's IRC
+registers in the south edge row under u_part7, 60 to 76 um from the nearest channel's VDD straps (R9's second
+worst region, 1.80% there), and VDD_CLI 1.59% and VSS 1.70% as in R9: all three within 1.8%, VDD by 0.02
+points. The SRAMs' added power does not move the partition's worst points, which are clock buffers away from the
+SRAMs.
 
 The maps drawn by ``make ir-maps`` (scripts/ir_map.py) from a pair of sign-off runs show the worst drop of the
 pins in each pixel, on a scale from 0 to the level's limit at peak. Grey is where the level has no pin of the net

@@ -117,3 +117,6 @@ R9,clie_part,layout,9e71295 (fresh clone; stage inputs as at 8a83997),1,71747,,1
 R9,clie_part,sign-off,8a83997 (partition built at 9e71295),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks; power 42.58 mW with every SRAM at the specification's figure added (17.36 mW in the SRAMs); ir VDD_CLI 0.36%, VSS 0.33%; see runs/R9-main-signoff.rst"
 R9,clie_top,layout,2084b6a and 8a83997 (same stage inputs),1,28929,,7364,75,-15.2,-453.3,-1.1,0,0,"placement -85.6 ps (carrier 6's IRC capture mask), clock tree -144.5 ps, global route -50.5 ps (gb_tag into the skid buffer), detailed route -22.4 ps; ECO 46 min with 60 master swaps, every net routed again, no marker"
 R9,clie_top,sign-off,8a83997,1,28929,,7364,75,-15.2,,-4.5,,0,"SIGNOFF FAIL: slack (setup -15.2 ps SS, hold -1.0 ps FF, shift hold -4.5 ps FF) and ir (VDD 2.01% against 1.8%; VDD_CLI 1.59%, VSS 1.70%); flat timing fails on the same paths; scan 36/36, power-up, clamp trace, UPF, SLVT 22.0% pass; see runs/R9-main-signoff.rst"
+R10,clie_part,sign-off,8c3d567 (layout of run R9 by its stage keys),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks; the figures of R9; see runs/R10-main-signoff.rst"
+R10,clie_top,layout,8c3d567 (run R9's routed top by its stage keys; ECO new),1,28929,,7364,75,-3.9,,0.3,0,0,"ECO 60 min on R9's routed top: 14 port registers ahead of their pads, 2 pads out, 111 clock buffers off the rows' east end, 196 new cells, every net routed again, no marker; flow extraction setup -22.4 to -3.9 ps SS, hold -13.3 to +0.3 ps FF"
+R10,clie_top,sign-off,8c3d567,1,28929,,7364,75,-3.1,,0.3,,0,"SIGNOFF FAIL: routing, lvs, parasitics (one ECO net without a wire), ir (only R9's stale pending row; VDD 1.78%, VDD_CLI 1.59%, VSS 1.70%); slack open (setup -3.1 ps SS on 5 input-port endpoints; hold +0.3 ps FF func and shift); flat timing SS setup -3.3 ps; see runs/R10-main-signoff.rst"

@@ -25,18 +25,18 @@ clie_top,bench_peak_start_ns,6921
 clie_top,bench_read_latency_cycles,7
 clie_top,bench_refresh_cycles,1728
 clie_top,bench_table_latency_cycles,1850
-clie_top,cell_area_um2,6471.3
+clie_top,cell_area_um2,6468.01
 clie_top,core_area_um2,342088
 clie_top,die_area_um2,344867
 clie_top,excepted_endpoints,152
 clie_top,exceptions,6
-clie_top,hold_slack_ns,-0.004536
+clie_top,hold_slack_ns,0.000311
 clie_top,max_delays_ns,0.8138
 clie_top,period_ns,0.8138
-clie_top,power_mw,396.478
+clie_top,power_mw,396.475
 clie_top,refresh_lane_cycles,1728
-clie_top,setup_slack_ns,-0.01519
+clie_top,setup_slack_ns,-0.003081
 clie_top,synth_cells,28929
 clie_top,table_latency_overhead_cycles,122
 clie_top,timed_endpoints,36716
-clie_top,wire_length_um,1.00138e+06
+clie_top,wire_length_um,1.00125e+06

@@ -14,14 +14,17 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-Main is not signed off. Run R9 (`runs/R9-main-signoff.rst`) is a `make signoff` of main from a fresh clone with
-an empty build, the partition built at 9e71295 and the top and every check at 8a83997 (the partition's stage
-inputs are the same at both): `clie_part` SIGNOFF PASS (27 checks), `clie_top` SIGNOFF FAIL. The top misses setup
-by 15.2 ps at SS (u_pwr/part_rst_n[4] into u_part4/rst_n, and carrier 6's IRC capture mask from
-u_pwr/part_rst_n[6]), hold by 1.0 ps at FF and 4.5 ps at FF in shift (pwr_rst_n[1] into u_pwr/part_rst_n[1]),
-and its VDD drop is 2.01% against the level's 1.8%; flat timing fails on the same paths. Both misses stand in
-`signoff/pending`. Main carries three RTL mends and the partition's sign-off counts every SRAM at the
-specification's power (commits 70bca3f and fd54f0b, below); the top's new layout with them has not closed.
+Main is not signed off. Run R10 (`runs/R10-main-signoff.rst`) is a `make signoff` of main at 8c3d567 from a
+fresh clone whose build held run R9's stage outputs; only the top's ECO stage had new inputs, so the routed
+partition and top are R9's, built from an empty build (`runs/R9-main-signoff.rst`). `clie_part` SIGNOFF PASS
+(27 checks). `clie_top` SIGNOFF FAIL: setup misses by 3.1 ps at SS on five input-port paths (gb_tag[1] into the
+guard ingress's skid buffer, scan_in[18], [3], [4] and [0] into their stage registers), and one net of the ECO,
+u_pwr/eco_hold_net29039, was left without a wire, which the routing, LVS and parasitics checks fail. Hold is met
+in func and shift (+0.3 ps at FF) and every rail's drop is within the level's 1.8% (VDD 1.78%), which R9 missed
+(setup -15.2 ps, hold -1.0 and -4.5 ps, VDD 2.01%). The misses stand in `signoff/pending`. The ECO's fault is
+mended in the commit after 8c3d567 and checked on a trial run (T52, below), not yet by a sign-off run. Main
+carries three RTL mends and the partition's sign-off counts every SRAM at the specification's power (commits
+70bca3f and fd54f0b, below).
 
 Release 1.1 is commit 5d8d9b4 (branch `release-1.1`, tag `v1.1`), signed off at both levels in run R7
 (`runs/R7-main-signoff.rst`), in the build folder of runs R4 to R6 rather than from a fresh clone. It has the
@@ -31,7 +34,7 @@ for up to 4,096 edges. Its drop check counts the SRAMs at their models' power al
 Release 1.0 (commit c291c11, run R2: `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL) stays on its branch and
 tag.
 
-Still open or listed: the top's setup, hold and VDD drop above; sign-off's DRC judges a sample of the top's
+Still open or listed: the top's setup and open net above; sign-off's DRC judges a sample of the top's
 windows (R7: 702 of 3,510); the top's own Liberty views keep nominal scalar checks (the integration notes,
 section Hand-off views); three mutants survive without a test, with their reasons (runs B1 and B2; run R9: decay_fit.v:308 at the top, sram_256x64.v:35 and cov_flush.v:123 in the partition); the
 SRAMs' timing rests on typical-only models (the plan, section SRAM power in sign-off); a slot whose last beat
@@ -46,8 +49,12 @@ again from its guide, since routing only the new cells' neighbours met DRT-1231 
 started from the failed attempt's wires (run R5, fixed in R6); and it swaps masters on the worst paths below
 10 ps at SS after the hold buffers (run R6 left u_pwr/part_rst_n[1] into carrier[1].u_irc/req_ready at -13.2 ps,
 a path without a hold buffer; R7's swaps of a BUFx16f and the endpoint flop to SLVT took it to +2.6 ps on the
-flow's reading before routing). Flat timing counts the top's port budgets from the reference registers that the
-top's own run chooses, and `make flat-timing` fails on a negative slack.
+flow's reading before routing). Since R10 the ECO first corrects the clock of the port registers that the tree's
+estimates left late: a padded register that launches a failing path or holds too little moves ahead of its pad,
+a pad whose registers then stand nearer the mean comes out, and clock buffers leave the rows' east end, where the
+rails are fed from one side (R9's worst path, u_part4/rst_n at -15.2 ps, and its VDD drop of 2.01% closed so; the
+plan, section Clock tree and port budgets). Flat timing counts the top's port budgets from the reference
+registers that the top's own run chooses, and `make flat-timing` fails on a negative slack.
 
 The RTL was frozen at commit 824a843. Four changes have gone in since, each for a report line. Release 1.0
 holds the first, release 1.1 the first three:
@@ -100,20 +107,20 @@ doc/img/clie_top_routed_R7.png.
 | `clie_part` power in the workload's peak window | | 42.58 mW, of it 17.36 mW in the SRAMs (12.4 mW added by sign-off's macro_mw; 30.18 mW in R7) | R9 |
 | `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R9 |
 | `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R9 (`make slvt-share`) |
-| SLVT share | at most 35% of cells | 22.0% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.2% of the top's cells | R9 (`make slvt-share`) |
+| SLVT share | at most 35% of cells | 22.0% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.2% of the top's cells | R9, R10 (`make slvt-share`) |
 | `clie_top` placed setup slack at SS | no worse than -41 ps | -85.6 ps (missed; carrier 6's IRC capture mask from u_pwr's pin registers; R5's placement, used by R7, +0.3 ps) | R9 |
-| `clie_top` setup and hold slack, sign-off | met | setup -15.2 ps at SS (60 of 17,160 endpoints); hold -1.0 ps at FF, shift hold -4.5 ps at FF (missed; listed in `signoff/pending`; release 1.1, run R7: setup +1.8 ps, hold +5.1 ps, shift hold +2.3 ps) | R9 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 27.2 ps at SS, 28.5 ps at TT, 37.1 ps at FF, none outside (R7 22.3, 30.0, 37.5 ps) | R9 |
-| `clie_top` static IR drop | at most 1.8% | VDD 2.01% (14.0 mV, a clock buffer on the east edge; missed, listed in `signoff/pending`), VDD_CLI 1.59% (11.1 mV), VSS 1.70% (11.9 mV), each partition at the 42.58 mW of its own run; with the partition's own drop every net stays within the specification's 3% at 1.25 x peak (the plan, section Drop of run R9; `doc/img/clie_top_ir_*_8a83997.png`) | R9 |
-| `clie_top` power in the workload's peak window | | 396.5 mW: the top's own cells 55.9 mW and each partition at the 42.58 mW of its own run (R7: 297.0 mW) | R9 |
-| `clie_top` routing and DRC | clean | the ECO's route without a marker; routing, LVS and DRC pass (the deck on 702 of the die's 3,510 windows; 395,393 markers in the stock rules that stock blocks break too are not judged) | R9 |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes (650 edges, none unknown, the IRC responses read from edge 21 as the interface allows), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | R9 |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -18.2 ps, hold +23.6 ps; SS shift hold +23.6 ps; FF func setup +126.5 ps, hold -1.7 ps; FF shift hold -4.5 ps (missed on the paths that the top's sign-off names; release 1.1, run R7: +1.8, +10.0, +23.7, +158.3, +1.8 and +1.4 ps) | `make flat-timing` in R9 |
-| slew, sign-off | at most 320 ps | top: none over at any corner, worst 306.9 ps at SS (place19841/A); partition: within at every corner, worst 294.1 ps at FF | R9 |
+| `clie_top` setup and hold slack, sign-off | met | setup -3.1 ps at SS (5 endpoints: gb_tag[1] into u_ingress/head_align, four scan_in pins into their stage registers; missed, listed in `signoff/pending`); hold +0.3 ps at FF in func and in shift (met; R9: setup -15.2 ps, hold -1.0 ps, shift hold -4.5 ps; release 1.1, run R7: setup +1.8 ps, hold +5.1 ps, shift hold +2.3 ps) | R10 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | 27.2 ps at SS, 29.5 ps at TT, 37.5 ps at FF, none outside (R9 27.2, 28.5, 37.1 ps; R7 22.3, 30.0, 37.5 ps) | R10 |
+| `clie_top` static IR drop | at most 1.8% | VDD 1.78% (12.4 mV, carrier 6's IRC registers in the south edge row under u_part7; R9 2.01% at east-edge clock buffers, which R10's ECO moved), VDD_CLI 1.59% (11.1 mV), VSS 1.70% (11.9 mV), each partition at the 42.58 mW of its own run (met); with the partition's own drop every net stays within the specification's 3% at 1.25 x peak (the plan, section Drop of runs R9 and R10; `doc/img/clie_top_ir_*_8c3d567.png`) | R10 |
+| `clie_top` power in the workload's peak window | | 396.5 mW: the top's own cells 55.9 mW and each partition at the 42.58 mW of its own run (R7: 297.0 mW) | R10 (as R9) |
+| `clie_top` routing and DRC | clean | the ECO's route without a marker, but one net of the ECO without a wire (u_pwr/eco_hold_net29039; routing, LVS and parasitics fail, listed in `signoff/pending`; the ECO is mended, run T52); DRC passes (the deck on 702 of the die's 3,510 windows; 395,393 markers in the stock rules that stock blocks break too are not judged) | R10 |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes (650 edges, none unknown, the IRC responses read from edge 21 as the interface allows), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | R10 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -3.3 ps (TNS -13.6 ps), hold +23.7 ps; SS shift hold +23.7 ps; FF func setup +127.9 ps, hold +0.3 ps; FF shift hold +0.4 ps (setup missed on the paths that the top's sign-off names; R9: -18.2 ps setup, -1.7 and -4.5 ps hold; release 1.1, run R7: +1.8, +10.0, +23.7, +158.3, +1.8 and +1.4 ps) | `make flat-timing` in R10 |
+| slew, sign-off | at most 320 ps | top: none over at any corner, worst 307.8 ps at SS (place19655/A); partition: within at every corner, worst 294.1 ps at FF | R10 |
 | die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R9 (as R2) |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
 | boundary cells (clamp gates) | | 1,280 (160 a partition), 158.66 um2, 2.45% of the top's logic cell area | `make upf-check` in R9 |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R7); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R9, 65 minutes |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R7 and R9); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R10, 75 minutes |
 | four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R9 |
 | isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 447 edges for lost credits (the interface allows 512; 4,081 with the restore of release 1.1) | `make bench-iso-release`, runs B3 and B4 (B2 missed) |
 
