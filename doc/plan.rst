@@ -876,9 +876,10 @@ database these steps read u_part4/rst_n at +6.1 ps before routing, against -19.3
 the result read setup -3.1 ps at SS on five input-port paths that the clock steps do not reach, and hold +0.3 ps
 at FF in func and in shift. Repeaters halfway along the longest wire of each failing path were tried and dropped:
 routed and extracted, they read u_part4/rst_n 6 ps worse and carrier 6's capture mask 12 ps worse than without
-them. A hold buffer for a pin further back stands two of its widths east of that pin: in R10 one stood on the row
-above its gate, its output 54 nm from the gate's input, and detailed routing left that net without a wire and
-without a marker. The ECO now stops when a signal net with two pins or more has no wire after detailed routing.
+them. In R10 one hold buffer stood on the row above its gate, its output 54 nm from the gate's input, and
+detailed routing left that net without a wire and without a marker, which sign-off's routing, LVS and parasitics
+checks fail. A trial that put such buffers two widths east of the pin (run T52) left another hold buffer's net
+without a wire; the cause is open.
 
 Flat timing reads the top's constraints with the partitions' netlists inside the top's, where a port budget's
 reference register would be chosen among the partitions' registers as well; sign-off's own run leaves the

@@ -75,6 +75,7 @@ What was noticed and left
 * The remaining setup misses are input-port paths: gb_tag into the skid buffer's align bit (eight logic levels
   from the pin), and scan_in pins whose stage registers' hold buffers leave their window at a few ps. Neither
   moves with the clock steps above.
-* The open net is a fault of the ECO's placement of a hold buffer, mended in the commit after 8c3d567 (the
-  buffer for a pin further back stands two of its widths east of the pin, and the ECO stops when a signal net
-  has no wire after detailed routing); see run T52.
+* The open net is a fault of the ECO or of the router: the hold buffer stood on the row above its load gate,
+  its output 54 nm from the gate's input, and the net got no wire and no marker. Run T52 tried placing such
+  buffers two widths east of the pin, with a stop on any signal net left without a wire; the stop fired on
+  another hold buffer's net, so the cause is not found and that commit was reverted.

@@ -1109,11 +1109,7 @@ proc hold_at_loads {margin cell reach} {
       } else {
         set box [[sta::sta_to_db_pin $at_pin] getBBox]
       }
-      # A buffer for a pin further back stands two of its widths east of the pin. Run R10's ECO put one for
-      # u_pwr/_306_/B on the row above the gate, its output 54 nm from that pin, and detailed routing left the net
-      # without a wire (an open that sign-off's routing, LVS and parasitics checks found).
-      set offset [expr {$at eq $name ? 0 : 2 * $width}]
-      set point [row_point [expr {([$box xMin] + [$box xMax]) / 2 + $offset}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      set point [row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
         $reach $width]
       if {$point eq ""} {
         utl::warn FLW 605 "no row within reach of hold load $at"
@@ -1160,24 +1156,6 @@ if {[info commands ::eco_first_detailed_route] eq ""} {
         router's copy of the first"
     }
     uplevel 1 [list ::eco_first_detailed_route {*}$args]
-    unwired_nets
-  }
-}
-
-# Every signal net with two or more pins must have a wire after detailed routing: the router can leave a net
-# unrouted without a marker (run R10's ECO, u_pwr/eco_hold_net29039), which sign-off then finds open.
-proc unwired_nets {} {
-  set missing {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend missing [$net getName]
-    }
-  }
-  if {[llength $missing] > 0} {
-    utl::error FLW 641 "[llength $missing] nets without a wire after detailed routing: [lrange $missing 0 4]"
   }
 }
 

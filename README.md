@@ -21,8 +21,9 @@ partition and top are R9's, built from an empty build (`runs/R9-main-signoff.rst
 guard ingress's skid buffer, scan_in[18], [3], [4] and [0] into their stage registers), and one net of the ECO,
 u_pwr/eco_hold_net29039, was left without a wire, which the routing, LVS and parasitics checks fail. Hold is met
 in func and shift (+0.3 ps at FF) and every rail's drop is within the level's 1.8% (VDD 1.78%), which R9 missed
-(setup -15.2 ps, hold -1.0 and -4.5 ps, VDD 2.01%). The misses stand in `signoff/pending`. The ECO's fault is
-mended in the commit after 8c3d567 and checked on a trial run (T52, below), not yet by a sign-off run. Main
+(setup -15.2 ps, hold -1.0 and -4.5 ps, VDD 2.01%). The misses stand in `signoff/pending`. A trial that placed
+the ECO's hold buffers for pins further back two widths from the pin (run T52) left another ECO net without a
+wire; the cause is not found, and the ECO stands as R10 ran it. Main
 carries three RTL mends and the partition's sign-off counts every SRAM at the specification's power (commits
 70bca3f and fd54f0b, below).
 
@@ -113,7 +114,7 @@ doc/img/clie_top_routed_R7.png.
 | `clie_top` port-register skew | within 40.7 ps of the mean | 27.2 ps at SS, 29.5 ps at TT, 37.5 ps at FF, none outside (R9 27.2, 28.5, 37.1 ps; R7 22.3, 30.0, 37.5 ps) | R10 |
 | `clie_top` static IR drop | at most 1.8% | VDD 1.78% (12.4 mV, carrier 6's IRC registers in the south edge row under u_part7; R9 2.01% at east-edge clock buffers, which R10's ECO moved), VDD_CLI 1.59% (11.1 mV), VSS 1.70% (11.9 mV), each partition at the 42.58 mW of its own run (met); with the partition's own drop every net stays within the specification's 3% at 1.25 x peak (the plan, section Drop of runs R9 and R10; `doc/img/clie_top_ir_*_8c3d567.png`) | R10 |
 | `clie_top` power in the workload's peak window | | 396.5 mW: the top's own cells 55.9 mW and each partition at the 42.58 mW of its own run (R7: 297.0 mW) | R10 (as R9) |
-| `clie_top` routing and DRC | clean | the ECO's route without a marker, but one net of the ECO without a wire (u_pwr/eco_hold_net29039; routing, LVS and parasitics fail, listed in `signoff/pending`; the ECO is mended, run T52); DRC passes (the deck on 702 of the die's 3,510 windows; 395,393 markers in the stock rules that stock blocks break too are not judged) | R10 |
+| `clie_top` routing and DRC | clean | the ECO's route without a marker, but one net of the ECO without a wire (u_pwr/eco_hold_net29039; routing, LVS and parasitics fail, listed in `signoff/pending`; a trial mend, run T52, left another such net and was dropped); DRC passes (the deck on 702 of the die's 3,510 windows; 395,393 markers in the stock rules that stock blocks break too are not judged) | R10 |
 | scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes (650 edges, none unknown, the IRC responses read from edge 21 as the interface allows), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | R10 |
 | flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -3.3 ps (TNS -13.6 ps), hold +23.7 ps; SS shift hold +23.7 ps; FF func setup +127.9 ps, hold +0.3 ps; FF shift hold +0.4 ps (setup missed on the paths that the top's sign-off names; R9: -18.2 ps setup, -1.7 and -4.5 ps hold; release 1.1, run R7: +1.8, +10.0, +23.7, +158.3, +1.8 and +1.4 ps) | `make flat-timing` in R10 |
 | slew, sign-off | at most 320 ps | top: none over at any corner, worst 307.8 ps at SS (place19655/A); partition: within at every corner, worst 294.1 ps at FF | R10 |
