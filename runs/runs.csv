@@ -120,3 +120,4 @@ R9,clie_top,sign-off,8a83997,1,28929,,7364,75,-15.2,,-4.5,,0,"SIGNOFF FAIL: slac
 R10,clie_part,sign-off,8c3d567 (layout of run R9 by its stage keys),1,71747,,12236,63,8.6,,2.7,,0,"SIGNOFF PASS, 27 checks; the figures of R9; see runs/R10-main-signoff.rst"
 R10,clie_top,layout,8c3d567 (run R9's routed top by its stage keys; ECO new),1,28929,,7364,75,-3.9,,0.3,0,0,"ECO 60 min on R9's routed top: 14 port registers ahead of their pads, 2 pads out, 111 clock buffers off the rows' east end, 196 new cells, every net routed again, no marker; flow extraction setup -22.4 to -3.9 ps SS, hold -13.3 to +0.3 ps FF"
 R10,clie_top,sign-off,8c3d567,1,28929,,7364,75,-3.1,,0.3,,0,"SIGNOFF FAIL: routing, lvs, parasitics (one ECO net without a wire), ir (only R9's stale pending row; VDD 1.78%, VDD_CLI 1.59%, VSS 1.70%); slack open (setup -3.1 ps SS on 5 input-port endpoints; hold +0.3 ps FF func and shift); flat timing SS setup -3.3 ps; see runs/R10-main-signoff.rst"
+T52,clie_top,ECO trial,9363f05 (on a copy of run R9's build),1,28929,,7364,,,,,,,"hold buffers for pins further back placed two widths from the pin, with a stop on nets without a wire: the stop fired on eco_hold_net29118 after detailed routing; commit reverted; see runs/T52-top-eco-hold-offset.rst"
