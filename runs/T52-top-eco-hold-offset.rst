@@ -22,5 +22,5 @@ What follows
 ------------
 
 The offset did not keep the router from leaving a hold buffer's net without a wire, and why it does was not
-found in this session. Commit 9363f05 was reverted, so main's ECO is the one that R10 signed off, whose open net
+found. Commit 9363f05 was reverted, so main's ECO is the one that R10 signed off, whose open net
 stands in signoff/pending under routing, LVS and parasitics; sign-off's routing check is what finds such nets.
