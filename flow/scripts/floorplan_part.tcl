@@ -76,7 +76,7 @@ check_macros
 # Pins alternate between M3 and M5 in pairs at a multiple of the 0.144 um common track period, so they
 # stay on the top level's tracks when the partition origin is on that period.
 set pin_order {
-  smp_valid smp_first smp_data* smp_credit
+  smp_valid smp_first smp_data* smp_credit*
   cfg_symbols* cfg_prbs0* cfg_prbs1* cfg_groups* cfg_decay0* cfg_decay1* cfg_shift*
   rst_n test_mode scan_en scan_in* clk_core scan_out*
   rd_req_valid rd_req_group* rd_req_ready

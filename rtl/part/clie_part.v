@@ -8,7 +8,7 @@ module clie_part (
   input  wire         smp_valid,
   input  wire         smp_first,
   input  wire [255:0] smp_data,
-  output wire         smp_credit,
+  output wire [2:0]   smp_credit,
   input  wire [3:0]   cfg_symbols,
   input  wire [2:0]   cfg_prbs0,
   input  wire [2:0]   cfg_prbs1,

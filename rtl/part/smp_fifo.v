@@ -9,9 +9,10 @@ module smp_fifo (
   output wire         head_valid,
   output wire         head_first,
   output wire [255:0] head_data,
-  output reg          smp_credit
+  output reg  [2:0]   smp_credit
 );
 
+  // smp_credit counts the beats taken, modulo eight, so that the top recovers credits returned behind a closed clamp
   reg [1:0] write_ptr;
   reg [1:0] read_ptr;
   reg [2:0] count;
@@ -26,7 +27,7 @@ module smp_fifo (
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
       count <= 3'd0;
-      smp_credit <= 1'b0;
+      smp_credit <= 3'd0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 2'd1;
@@ -35,7 +36,7 @@ module smp_fifo (
         read_ptr <= read_ptr + 2'd1;
       end
       count <= count + {2'd0, push} - {2'd0, pull};
-      smp_credit <= pull;
+      smp_credit <= smp_credit + {2'd0, pull};
     end
   end
 

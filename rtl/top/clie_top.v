@@ -33,7 +33,7 @@ module clie_top (
   input  wire [7:0]    pwr_rst_n
 );
 
-  localparam CLAMP_WIDTH = 160;
+  localparam CLAMP_WIDTH = 162;
 
   wire core_clk;
   wire reg_clk;
@@ -166,7 +166,7 @@ module clie_top (
   );
 
   // guard ingress
-  wire [7:0]   clamp_credit;
+  wire [23:0]  clamp_credit;
   wire [7:0]   bc_target;
   wire         bc_first;
   wire [255:0] bc_data;
@@ -215,7 +215,7 @@ module clie_top (
 
   // partition outputs, before and after the clamps
   wire [31:0]   part_scan_out;
-  wire [7:0]    part_credit;
+  wire [23:0]   part_credit;
   wire [7:0]    part_req_ready;
   wire [7:0]    part_rsp_valid;
   wire [1023:0] part_rsp_data;
@@ -279,10 +279,10 @@ module clie_top (
         .pass(clamp_pass[k]),
         .part_out({part_scan_out[4*k +: 4], part_sts_refresh[11*k +: 11], part_sts_shift[4*k +: 4],
                    part_sts_slot[4*k +: 4], part_sts_valid[k], part_rsp_slot[4*k +: 4], part_rsp_miss[k],
-                   part_rsp_data[128*k +: 128], part_rsp_valid[k], part_req_ready[k], part_credit[k]}),
+                   part_rsp_data[128*k +: 128], part_rsp_valid[k], part_req_ready[k], part_credit[3*k +: 3]}),
         .clamped({clamp_scan_out[4*k +: 4], clamp_sts_refresh[11*k +: 11], clamp_sts_shift[4*k +: 4],
                   clamp_sts_slot[4*k +: 4], clamp_sts_valid[k], clamp_rsp_slot[4*k +: 4], clamp_rsp_miss[k],
-                  clamp_rsp_data[128*k +: 128], clamp_rsp_valid[k], clamp_req_ready[k], clamp_credit[k]})
+                  clamp_rsp_data[128*k +: 128], clamp_rsp_valid[k], clamp_req_ready[k], clamp_credit[3*k +: 3]})
       );
 
       irc_port u_irc (
@@ -327,7 +327,7 @@ module clie_top (
     .smp_valid(stage_valid[0]),
     .smp_first(stage_first[0]),
     .smp_data(stage_data[255:0]),
-    .smp_credit(part_credit[0]),
+    .smp_credit(part_credit[2:0]),
     .cfg_symbols(stage_symbols[3:0]),
     .cfg_prbs0(stage_prbs0[2:0]),
     .cfg_prbs1(stage_prbs1[2:0]),
@@ -358,7 +358,7 @@ module clie_top (
     .smp_valid(stage_valid[1]),
     .smp_first(stage_first[1]),
     .smp_data(stage_data[511:256]),
-    .smp_credit(part_credit[1]),
+    .smp_credit(part_credit[5:3]),
     .cfg_symbols(stage_symbols[7:4]),
     .cfg_prbs0(stage_prbs0[5:3]),
     .cfg_prbs1(stage_prbs1[5:3]),
@@ -389,7 +389,7 @@ module clie_top (
     .smp_valid(stage_valid[2]),
     .smp_first(stage_first[2]),
     .smp_data(stage_data[767:512]),
-    .smp_credit(part_credit[2]),
+    .smp_credit(part_credit[8:6]),
     .cfg_symbols(stage_symbols[11:8]),
     .cfg_prbs0(stage_prbs0[8:6]),
     .cfg_prbs1(stage_prbs1[8:6]),
@@ -420,7 +420,7 @@ module clie_top (
     .smp_valid(stage_valid[3]),
     .smp_first(stage_first[3]),
     .smp_data(stage_data[1023:768]),
-    .smp_credit(part_credit[3]),
+    .smp_credit(part_credit[11:9]),
     .cfg_symbols(stage_symbols[15:12]),
     .cfg_prbs0(stage_prbs0[11:9]),
     .cfg_prbs1(stage_prbs1[11:9]),
@@ -451,7 +451,7 @@ module clie_top (
     .smp_valid(stage_valid[4]),
     .smp_first(stage_first[4]),
     .smp_data(stage_data[1279:1024]),
-    .smp_credit(part_credit[4]),
+    .smp_credit(part_credit[14:12]),
     .cfg_symbols(stage_symbols[19:16]),
     .cfg_prbs0(stage_prbs0[14:12]),
     .cfg_prbs1(stage_prbs1[14:12]),
@@ -482,7 +482,7 @@ module clie_top (
     .smp_valid(stage_valid[5]),
     .smp_first(stage_first[5]),
     .smp_data(stage_data[1535:1280]),
-    .smp_credit(part_credit[5]),
+    .smp_credit(part_credit[17:15]),
     .cfg_symbols(stage_symbols[23:20]),
     .cfg_prbs0(stage_prbs0[17:15]),
     .cfg_prbs1(stage_prbs1[17:15]),
@@ -513,7 +513,7 @@ module clie_top (
     .smp_valid(stage_valid[6]),
     .smp_first(stage_first[6]),
     .smp_data(stage_data[1791:1536]),
-    .smp_credit(part_credit[6]),
+    .smp_credit(part_credit[20:18]),
     .cfg_symbols(stage_symbols[27:24]),
     .cfg_prbs0(stage_prbs0[20:18]),
     .cfg_prbs1(stage_prbs1[20:18]),
@@ -544,7 +544,7 @@ module clie_top (
     .smp_valid(stage_valid[7]),
     .smp_first(stage_first[7]),
     .smp_data(stage_data[2047:1792]),
-    .smp_credit(part_credit[7]),
+    .smp_credit(part_credit[23:21]),
     .cfg_symbols(stage_symbols[31:28]),
     .cfg_prbs0(stage_prbs0[23:21]),
     .cfg_prbs1(stage_prbs1[23:21]),

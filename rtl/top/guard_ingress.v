@@ -16,7 +16,7 @@ module guard_ingress (
   input  wire [95:0]  cfg_decay0,
   input  wire [95:0]  cfg_decay1,
   input  wire [31:0]  cfg_shift,
-  input  wire [7:0]   credit_return,
+  input  wire [23:0]  credit_return,
   input  wire [7:0]   carrier_align,
   output wire [7:0]   in_step,
   output reg  [7:0]   bc_target,
@@ -198,7 +198,6 @@ module guard_ingress (
       reg       first;
       reg       pending;
       reg       step;
-      reg       returned;
       reg [2:0] credit;
       reg       credit_ok;
       reg [3:0] subcarrier;
@@ -270,47 +269,34 @@ module guard_ingress (
       end
 
       // credits
-      always @(posedge clk) begin
-        if (!rst_local_n) begin
-          returned <= 1'b0;
-        end else begin
-          returned <= credit_return[k];
-        end
-      end
+      // The partition counts the beats that it takes, modulo eight, and at most four are outstanding, so the step
+      // of that count since the last read is the number of credits returned. The count is read only outside the
+      // carrier's hold, which covers every edge at which the clamp holds it at 0, so an isolation alone loses none.
+      reg  [2:0] taken;
+      reg  [2:0] seen;
+      wire [2:0] back = carrier_hold[k] ? 3'd0 : taken - seen;
+      wire       any_back = |back;
 
-      // A reset empties the partition's FIFO, so the count is restored to four. An isolation alone leaves the
-      // beats in the FIFO and the count keeps them, but a credit that the partition returns behind the closed
-      // clamp is lost. A count left below four by an isolation is therefore restored once no beat has been sent
-      // for 4,096 edges, longer than the partition can hold a beat in its FIFO.
-      reg        uncertain;
-      reg [8:0]  quiet;
-      wire       restore = uncertain & (&quiet) & ~send[k];
+      always @(posedge clk) begin
+        taken <= credit_return[3*k +: 3];
+      end
 
       always @(posedge clk) begin
         if (!rst_local_n || carrier_reset[k]) begin
-          credit <= 3'd4;
-          credit_ok <= 1'b1;
-        end else if (send[k]) begin
-          credit <= credit - {2'd0, ~returned};
-          credit_ok <= returned | credit[2] | credit[1];
-        end else if (restore) begin
+          seen <= 3'd0;
           credit <= 3'd4;
           credit_ok <= 1'b1;
         end else begin
-          if (returned && credit != 3'd4) begin
-            credit <= credit + 3'd1;
+          if (!carrier_hold[k]) begin
+            seen <= taken;
           end
-          credit_ok <= credit_ok | returned;
-        end
-      end
-
-      always @(posedge clk) begin
-        if (!rst_local_n || carrier_reset[k]) begin
-          uncertain <= 1'b0;
-          quiet <= 9'd0;
-        end else begin
-          uncertain <= (uncertain | carrier_hold[k]) & (credit != 3'd4) & ~restore;
-          quiet <= (send[k] || !uncertain) ? 9'd0 : quiet + {8'd0, ~&quiet};
+          if (send[k]) begin
+            credit <= credit + back - 3'd1;
+            credit_ok <= any_back | credit[2] | credit[1];
+          end else begin
+            credit <= credit + back;
+            credit_ok <= credit_ok | any_back;
+          end
         end
       end
 
