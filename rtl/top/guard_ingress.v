@@ -123,6 +123,9 @@ module guard_ingress (
   wire       head_free = ~head_valid | pop;
   wire       spare_next = spare_valid ? ~head_free : (accept & ~head_free);
 
+  // an indexed select keeps the align flag three mux levels from the late gb_tag pins
+  wire       tag_align = align_pending[gb_tag];
+
   always @(posedge clk) begin
     if (!rst_local_n) begin
       head_valid <= 1'b0;
@@ -150,7 +153,7 @@ module guard_ingress (
   always @(posedge clk) begin
     if (head_free) begin
       head_data <= spare_valid ? spare_data : gb_data;
-      head_align <= spare_valid ? spare_align : |(tag_sel & align_pending);
+      head_align <= spare_valid ? spare_align : tag_align;
       head_fwd <= spare_fresh ? fresh_fwd : spare_fwd;
       head_first <= spare_fresh ? fresh_first : spare_first;
       head_cfg <= spare_fresh ? fresh_cfg : spare_cfg;
@@ -161,7 +164,7 @@ module guard_ingress (
     end
     if (!spare_valid) begin
       spare_data <= gb_data;
-      spare_align <= |(tag_sel & align_pending);
+      spare_align <= tag_align;
     end else if (spare_fresh) begin
       spare_fwd <= fresh_fwd;
       spare_first <= fresh_first;
