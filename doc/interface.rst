@@ -392,8 +392,8 @@ All pins of ``clie_part`` are on its south edge, facing the spine. The top clamp
      - the beat, as gb_data
    * - smp_credit
      - out
-     - 1
-     - one credit returned, for one cycle, for each beat popped from the input FIFO
+     - 3
+     - count of the beats popped from the input FIFO, modulo eight, cleared by rst_n
    * - cfg_symbols
      - in
      - 4
@@ -553,9 +553,11 @@ takes the registered pin. A beat accepted from edge n+1 on is discarded. A beat 
 forwarded even if it still waits for a credit when the isolation begins, so a slot whose last beat is accepted
 at edge n or earlier gives its table.
 
-The top keeps one credit count for each carrier. The count falls by one for every beat sent to the partition
-and rises by one, up to four, for every credit that the partition returns through its clamp. A credit that the
-partition returns while the clamp is closed is lost, because the clamp holds smp_credit at 0.
+The top keeps one credit count for each carrier, which falls by one for every beat sent to the partition. The
+partition counts the beats that it takes from its FIFO, modulo eight, on smp_credit, and the top adds the step of
+that count since its last read. While an isolation first sampled at n and released at r closes the clamp, which
+holds smp_credit at 0, the top does not read the count, from edge n+2 to edge r+4. The credits that the
+partition returns while it is isolated are therefore counted at edge r+5.
 
 .. list-table::
    :header-rows: 1
@@ -564,22 +566,16 @@ partition returns while the clamp is closed is lost, because the clamp holds smp
      - credit count of carrier k
    * - rst_core_n or pwr_rst_n[k], a power cycle included
      - four while the reset lasts and for three edges after it, because the reset empties the partition's FIFO
+       and clears its count of beats taken
    * - isolation alone
-     - kept, so every beat still in the FIFO stays counted until its credit returns after the isolation
-   * - 512 edges without a beat sent to partition k, after an isolation that found the count below four
-     - four
+     - kept, and every credit returned during the isolation is added at edge r+5
 
-After an isolation alone the count can therefore be short by the credits lost behind the clamp, and the carrier
-runs on fewer credits until the count is restored. A beat of the carrier that finds no credit waits and holds the
-bus, as any beat without a credit does. The restore waits for 512 edges without a beat sent, longer than the
-partition holds a beat in its FIFO when every slot has the length that "Guard bus" requires, so that the FIFO is
-empty when the count returns to four (see the plan, section Credit restore). The 512 edges count from the last
-beat sent or from edge n+3 of an isolation first sampled at n, whichever is later, and a beat that waits for the
-count leaves the skid buffer at the edge after the last of them. A wait for lost credits therefore ends at most
-515 edges after the isolation's first sample or the last beat sent. A slot whose last beat is accepted behind such
-a wait can give its table up to that much later than 136 + 1,728 / LANES cycles. An isolation of 515 edges or
-more, and one followed by a partition reset as in power sequencing, leave the count at four. No beat is sent to a
-full FIFO.
+A beat that finds no credit waits in the skid buffer and holds the bus, except while its carrier is isolated or
+in the three edges after. Such a beat leaves the skid buffer for one of two held entries, and the bus goes on.
+Held beats go to their partitions in order, ahead of the skid buffer, each once its carrier has a credit, which is
+at edge r+6 if partition k took a beat while isolated. A beat of the same carrier in the skid buffer waits behind
+them, and a beat that finds both entries taken waits in the skid buffer. No beat is sent to a full FIFO. A slot
+whose last beat was held gives its table within 136 + 1,728 / LANES cycles of the edge at which that beat is sent.
 
 Power sequencing
 ----------------

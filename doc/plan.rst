@@ -236,7 +236,7 @@ The decision adds no stage.
      - earliest MAC pop
      - partition k
 
-Each pop returns one credit over a registered, clamped signal:
+Each pop advances the partition's count of pops (smp_credit), which returns over a registered, clamped signal:
 
 .. list-table::
    :header-rows: 1
@@ -244,9 +244,9 @@ Each pop returns one credit over a registered, clamped signal:
    * - edge
      - step
    * - P
-     - MAC pops a beat and loads smp_credit
+     - MAC pops a beat, and smp_credit counts it
    * - P+1
-     - credit captured in the west strip
+     - count captured in the west strip
    * - P+2
      - carrier's credit count updated
    * - P+3
@@ -268,24 +268,31 @@ When the bus is saturated every FIFO stays full. A beat then uses the credit of 
 P+5 behind three beats and is popped at P+36. In the steady rotation it is accepted at P+1 at the earliest, so
 acceptance to pop takes at most 35 edges, against 4 on an idle bus.
 
-Credit restore
-~~~~~~~~~~~~~~
+Credits across an isolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A credit that the partition returns while its clamp is closed is lost, so an isolation alone can leave the
-carrier's count below the FIFO's free entries. The top then restores the count to four after 512 edges in which
-no beat was sent to the partition, which must be longer than any beat can stay in the FIFO. With slots of the
-supported length a first beat is never held for tables, and the longest hold is a PRB's last beat that waits for
-the flush buffer. The buffer waits for edge 1's bank, which is free 303 to 316 cycles after the closing flush
-starts, and then takes the 72 bank cycles of its own flush. With three beats ahead at 9 cycles each, a beat
-leaves the FIFO at most about 415 cycles after it was sent. Run B4 measured at most 136 edges at one lane and 120
-at three over the bench's isolation sweep, and 1,142 edges at one lane (246 at three) only in the opening slots
-of the bench's cases, which are shorter than a refresh and not supported. The restore takes 512, the next power
-of two above 415, because a count restored too early sends a beat to a full FIFO, which drops it.
+An isolation alone closes the clamp on smp_credit but leaves the partition running, so the partition goes on
+taking beats from its FIFO. smp_credit is therefore a count of pops modulo eight rather than a pulse a pop, and
+the ingress adds the count's step since its last read to the carrier's credits. The beats in the FIFO and on their
+way to it never exceed the four credits, so the count moves by at most four between two reads, and the step modulo
+eight is exact.
 
-The 512 edges count from the last beat sent or from the third edge of the isolation, whichever is later, and a
-beat that finds no credit holds the bus until the edge after the last of them. A wait for credits lost behind the
-clamp therefore ends at most 515 edges after the isolation's first sample or the last beat sent. The isolation
-sweep held the bus for at most 447 edges (run B4), against 4,081 with the earlier restore after 4,096 edges.
+The ingress reads the count only outside the carrier's hold, because the closed clamp reads as a count of 0. For
+an isolation first sampled at n and released at r, the capture register holds a clamped count for the reads at
+edges n+3 to r+2, and the hold stops the reads at edges n+2 to r+4, one edge before and two after. The credits
+returned during the isolation are added at edge r+5, and a beat that waited for one is sent at edge r+6.
+A reset clears the partition's count and the ingress's last read together, and the carrier's credits are four
+from three edges after the reset.
+
+A beat that waits for a credit when its carrier's isolation begins would otherwise hold the skid buffer, which
+every carrier shares, until r+6. While the carrier is held it moves instead to one of two held entries beside the
+skid buffer, which send ahead of it once their carriers have credits again. Two entries cover the skid buffer's
+two beats, the most that an isolation can catch, since beats accepted after its first edge are discarded. A third
+beat, which needs overlapping isolations of two carriers, waits in the skid buffer while both are taken. A beat of
+the same carrier waits behind the held ones, so each partition receives its beats in order.
+
+The count takes two more outputs and clamp gates a partition (162 of each). The west strip keeps two three-bit
+registers a carrier for it, the capture and the last read, and 620 flops for the held entries.
 
 Table latency
 ~~~~~~~~~~~~~
@@ -641,7 +648,7 @@ south row keep the same order.
    * - group, west to east
      - pins
    * - smp_valid, smp_first, smp_data, smp_credit
-     - 259
+     - 261
    * - cfg_symbols, cfg_prbs0, cfg_prbs1, cfg_groups, cfg_decay0, cfg_decay1, cfg_shift
      - 44
    * - rst_n, test_mode, scan_en, scan_in, clk_core, scan_out
@@ -652,12 +659,12 @@ south row keep the same order.
      - 134
    * - sts_valid, sts_slot, sts_refresh, sts_shift
      - 20
-   * - total (317 inputs, 160 outputs)
-     - 477
+   * - total (317 inputs, 162 outputs)
+     - 479
 
 Pins alternate between M3 and M5 in pairs. At the track pitch a pair needs one 0.144 um period (four M3 tracks,
-three M5 tracks), and the 239 pairs would fit in 34 um. They are spread at three periods, 0.432 um a pair, and
-span 103.2 um of the 139.68 um edge, which gives the partition's routing room to turn each pin toward its logic.
+three M5 tracks), and the 240 pairs would fit in 35 um. They are spread at three periods, 0.432 um a pair, and
+span 103.7 um of the 139.68 um edge, which gives the partition's routing room to turn each pin toward its logic.
 
 Signals route on M1 to M6. M5 and M6 also carry the partition's straps, and M7 and above are left to the top.
 

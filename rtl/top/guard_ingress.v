@@ -110,12 +110,65 @@ module guard_ingress (
   wire        now_first = head_fresh ? fresh_first : head_first;
   wire [43:0] now_cfg = head_fresh ? fresh_cfg : head_cfg;
 
+  // held beats
+  // A forwarded beat that finds no credit while its carrier is isolated leaves the skid buffer for one of two held
+  // entries, so that it does not hold the bus until the isolation ends. Entry 0 is the older, and a beat of the
+  // same carrier in the skid buffer waits behind them.
+  reg         held0_valid;
+  reg [7:0]   held0_sel;
+  reg [255:0] held0_data;
+  reg         held0_first;
+  reg [43:0]  held0_cfg;
+  reg         held1_valid;
+  reg [7:0]   held1_sel;
+  reg [255:0] held1_data;
+  reg         held1_first;
+  reg [43:0]  held1_cfg;
+
+  wire       held0_reset = |(held0_sel & carrier_reset);
+  wire       held1_reset = |(held1_sel & carrier_reset);
+  wire       held0_go = held0_valid & ~held0_reset & |(held0_sel & has_credit);
+  wire       held1_go = held1_valid & ~held1_reset & |(held1_sel & has_credit) & ~held0_go;
+  wire       held_go = held0_go | held1_go;
+  wire       held0_keep = held0_valid & ~held0_reset & ~held0_go;
+  wire       held1_keep = held1_valid & ~held1_reset & ~held1_go;
+  wire [7:0] held_sel = (held0_sel & {8{held0_valid}}) | (held1_sel & {8{held1_valid}});
+
   // a beat decided before a reset of its carrier is dropped, since the reset empties the partition's FIFO
   wire head_reset = |(head_sel & carrier_reset);
   wire head_live = now_fwd & ~head_reset;
-  wire stall = head_valid & head_live & ~|(head_sel & has_credit);
+  wire head_credit = |(head_sel & has_credit);
+  wire head_park = head_valid & head_live & ~head_credit & |(head_sel & carrier_hold) & ~held1_valid;
+  wire stall = head_valid & head_live & ~head_park & (~head_credit | held_go | |(head_sel & held_sel));
   wire pop = head_valid & ~stall;
-  wire [7:0] send = head_sel & {8{pop & head_live}};
+  wire [7:0] send = (head_sel & {8{pop & head_live & ~head_park}}) | (held0_sel & {8{held0_go}}) |
+                    (held1_sel & {8{held1_go}});
+
+  always @(posedge clk) begin
+    if (!rst_local_n) begin
+      held0_valid <= 1'b0;
+      held1_valid <= 1'b0;
+    end else begin
+      held0_valid <= held0_keep | held1_keep | head_park;
+      held1_valid <= (held0_keep & held1_keep) | ((held0_keep | held1_keep) & head_park);
+    end
+  end
+
+  // a parked beat is never fresh, because a carrier that is held at the decision discards its beat
+  always @(posedge clk) begin
+    if (!held0_keep) begin
+      held0_sel <= held1_keep ? held1_sel : head_sel;
+      held0_data <= held1_keep ? held1_data : head_data;
+      held0_first <= held1_keep ? held1_first : head_first;
+      held0_cfg <= held1_keep ? held1_cfg : head_cfg;
+    end
+    if (!(held0_keep && held1_keep)) begin
+      held1_sel <= head_sel;
+      held1_data <= head_data;
+      held1_first <= head_first;
+      held1_cfg <= head_cfg;
+    end
+  end
 
   // skid buffer
   wire [7:0] tag_sel = 8'd1 << gb_tag;
@@ -186,11 +239,14 @@ module guard_ingress (
     end
   end
 
+  wire        out_first = held0_go ? held0_first : held1_go ? held1_first : now_first;
+  wire [43:0] out_cfg = held0_go ? held0_cfg : held1_go ? held1_cfg : now_cfg;
+
   always @(posedge clk) begin
-    bc_first <= now_first;
-    bc_data <= head_data;
-    if (now_first) begin
-      bc_cfg <= now_cfg;
+    bc_first <= out_first;
+    bc_data <= held0_go ? held0_data : held1_go ? held1_data : head_data;
+    if (out_first) begin
+      bc_cfg <= out_cfg;
     end
   end
 
