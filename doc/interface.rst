@@ -201,10 +201,10 @@ subcarriers, so a slot is 12 x S x (P0 + P1) beats:
            one beat
 
 Each slot of a carrier lasts at least 136 + 1,728 / LANES cycles from its first beat to the next slot's first
-beat, where LANES is the lane count in ID[3:0]. A shorter slot is not supported, because its first beat can hold
-the guard bus for every carrier. With such slots, gb_valid held high and tags in rotation over eight enabled
-carriers, each table is complete at its IRC port within 136 + 1,728 / LANES cycles of the acceptance of its slot's
-last beat.
+beat, and the first beat of its last symbol comes at least that long after the previous slot's last beat, where
+LANES is the lane count in ID[3:0]. Other slots are not supported, because their beats can hold the guard bus for
+every carrier and their tables can come late. Each table is complete at its IRC port within 136 + 1,728 / LANES
+cycles of the acceptance of its slot's last beat.
 
 A carrier's slot boundary can still hold the bus while its partition empties the flush buffer (see "Partition
 ports"). With six guard PRBs on each edge, 48 groups and one beat per carrier in 10 cycles, no boundary holds the
@@ -522,8 +522,8 @@ isolation alone, see below), and a request returns nine zero beats with status 2
 after a reset ends is accepted normally, two edges after the first sample with the reset released. Two figures
 of carrier k are later, counted from that sample r. For the guard bus, a beat of carrier k accepted up to r+3
 after its isolation or partition reset is released is still discarded, so the carrier starts at a slot whose first
-beat is accepted from r+4 on. After an isolation alone, irc_req_ready[k] returns at edge r+4, when the carrier has
-a table.
+beat is accepted from r+4 on. After an isolation alone, irc_req_ready[k] returns at edge r+4, or r+2 after an
+isolation of one edge, when the carrier has a table.
 
 rst_core_n passes one more register in each unit of the top (a reset tree), so the whole clk_core domain sees it
 one edge later than pwr_rst_n and pwr_iso. Every figure above is one edge later for rst_core_n: the ready outputs

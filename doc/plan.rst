@@ -300,10 +300,10 @@ Table latency
 The specification bounds the time from the acceptance of a slot's last guard beat to the edge at which the new
 table shows complete at the IRC port by 136 + 1,728 / LANES cycles. The budget below covers the worst case of six
 guard PRBs on each edge, 48 groups and a saturated bus. Only the total is a limit, and the split is the budget
-to which each unit is designed. The budget presumes that the lanes are free when the slot's fits are ready, which
-holds when each slot's last beat comes at least 136 + 1,728 / LANES cycles after the previous slot's last beat,
-as in the bus's rotation. A slot whose beats all follow within a refresh of the previous slot's last beat waits
-for the lanes, and its table can show up to about a refresh late.
+to which each unit is designed. The budget presumes that the lanes are free when the slot's fits are ready. The
+interface's slot rule (section Guard bus) gives that: the first beat of a slot's last symbol comes at least
+136 + 1,728 / LANES cycles after the previous slot's last beat, when the previous table is complete, so a
+supported slot never waits for the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -375,8 +375,8 @@ The slopes of all nine quads (72 of 13 bits) are kept in registers beside the la
 banks' spare words, and the lanes fetch each quad's eight references, four words from each bank, into a buffer of
 two quads before they need them. A fetch takes the bank ahead of the fitter and of a flush, and at four words a
 quad it takes at most about 12 of the 108 cycles in which a flush must end. A closing flush waits until the
-previous table's references on its bank have all been fetched, which matters only when a slot ends within a
-refresh of the slot before.
+previous table's references on its bank have all been fetched. With supported slots it never waits, because the
+previous table is complete before the slot's last symbol begins.
 
 The next slot's beats are accumulated in the PRB ring while the fitter reads. A PRB's sums then wait in the flush
 buffer for the bank, and the MAC holds a beat only when it would end the next PRB while the flush buffer still
@@ -401,8 +401,8 @@ slot's first PRB needs the bank that the fitter is still reading. Both hold the 
 longer than the 16 edges above.
 
 A slot's first beat is also held while two tables are unfinished, and after a cut slot until the edge 0 results
-of the cut slot are dropped. Slots of the length that the interface requires (section "Guard bus") never meet the
-first, because each table is then complete before the slot after next begins.
+of the cut slot are dropped. Supported slots never meet the first, because each table is then complete before the next
+slot's last symbol begins.
 
 Accumulation flush
 ~~~~~~~~~~~~~~~~~~
