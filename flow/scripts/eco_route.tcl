@@ -1156,6 +1156,91 @@ if {[info commands ::eco_first_detailed_route] eq ""} {
         router's copy of the first"
     }
     uplevel 1 [list ::eco_first_detailed_route {*}$args]
+    unwired_nets
+  }
+}
+
+# guides
+# Incremental global routing can leave a new net without a guide, and detailed routing then leaves it without a
+# wire and without a marker (run R10's ECO, u_pwr/eco_hold_net29039, a hold buffer on the row above its load gate;
+# run T52, eco_hold_net29118). A net left so gets the guides that global routing gives a net inside a few gcells:
+# M1 on each pin's gcell, and M2 and M3 over the gcells between them.
+proc guide_unguided_nets {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set guided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      utl::error FLW 642 "[$net getName] has no guide after global routing and holds a port"
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set i [expr {[lsearch -sorted -integer -bisect $xs $x]}]
+      set j [expr {[lsearch -sorted -integer -bisect $ys $y]}]
+      lappend cells [list [lindex $xs $i] [lindex $ys $j] [lindex $xs [expr {$i + 1}]] [lindex $ys [expr {$j + 1}]]]
+    }
+    set cells [lsort -unique $cells]
+    foreach cell $cells {
+      set guide [odb::dbGuide_create $net $m1 $m2 [odb::new_Rect {*}$cell] 0]
+      $guide setIsConnectedToTerm 1
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 3}]]
+    odb::dbGuide_create $net $m2 $m1 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    odb::dbGuide_create $net $m3 $m2 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    lappend guided [$net getName]
+  }
+  if {[llength $guided] > 0} {
+    utl::warn FLW 643 "[llength $guided] nets without a guide after global routing were given one: [lrange $guided 0 4]"
+  }
+}
+
+if {[info commands ::eco_global_route] eq ""} {
+  rename ::global_route ::eco_global_route
+  proc ::global_route {args} {
+    uplevel 1 [list ::eco_global_route {*}$args]
+    if {"-end_incremental" in $args} {
+      guide_unguided_nets
+    }
+  }
+}
+
+# Every signal net with two or more pins should have a wire after detailed routing. One without is reported here
+# and left for sign-off's routing, LVS and parasitics checks, which fail on it.
+proc unwired_nets {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    utl::warn FLW 641 "[llength $missing] nets without a wire after detailed routing: [lrange $missing 0 4]"
+  } else {
+    utl::info FLW 644 "every net with two pins or more has a wire after detailed routing"
   }
 }
 
