@@ -3106,6 +3106,132 @@ module clie_tb;
              CREDIT_ROUNDS, CREDIT_SEND_EDGES, CREDIT_SEND_EDGES + CREDIT_ROUNDS - 1, table_latency_max, table_limit(), bus_wait_longest);
   endtask
 
+  // S = 1, P0 = 1, P1 = 0, N = 48 on carrier 2: twelve beats and a full refresh
+  localparam logic [31:0] LOST_SHORT_CFG0 = 32'h0830_0111;
+  localparam int LOST_FIRST_DELAY = 10;
+  localparam int LOST_DELAYS = 3;
+
+  // Beats of an isolated carrier accepted up to r+3 are discarded, r being the first edge that samples pwr_iso
+  // released (Rosewood-CLIE interface, section Resets). The ingress reads the partition's count again from the
+  // edge after that hold, r+5, so a beat that waited across the isolation leaves at r+6 and gb_ready is sampled
+  // high at r+7.
+  localparam int RELEASE_READY_EDGES = 7;
+
+  // Carrier 2 sends eleven beats of its slot, then carrier 0 a whole slot with gb_valid held high, so that each
+  // of carrier 0's beats waits in the skid buffer for a credit. Carrier 2's last beat is accepted behind carrier
+  // 0's last while that one still waits, and pwr_iso[0] alone is first sampled 10 to 12 edges after carrier 0's
+  // last beat, so the credit for that beat is returned behind the closed clamp. Both tables must show within the
+  // table latency of their slots' last beats, and gb_ready must rise RELEASE_READY_EDGES after the isolation at
+  // the latest. A late table is reported once it shows, so that the failure gives its latency.
+  task automatic test_iso_lost_credits();
+    int c;
+    int r;
+    int k;
+    int watched [2] = '{2, 0};
+    int ends [CARRIERS];
+    int need [CARRIERS];
+    int latency [CARRIERS][LOST_DELAYS];
+    int low [LOST_DELAYS];
+    int bound [LOST_DELAYS];
+    int low_longest;
+    string delays;
+    string tables0;
+    string tables2;
+    string lows;
+    string bounds;
+    load_case(case_or("workload"));
+    foreach (run_cfg0[j]) run_cfg0[j] = CFG0_RESET;
+    run_cfg0[0] = CREDIT_CFG0;
+    run_cfg0[2] = LOST_SHORT_CFG0;
+    runs = 0;
+    for (int d = 0; d < LOST_DELAYS; d++) begin
+      add_run(2, slot_beats(LOST_SHORT_CFG0) - 1);
+      add_run(0, slot_beats(CREDIT_CFG0));
+      add_run(2, 1);
+    end
+    make_run_case(0);
+    c = cases - 1;
+    edge_limit = 30000;
+    power_up();
+    read_identity();
+    reg_write_word(8'h00, CREDIT_CFG0);
+    reg_write_word(8'h02, LOST_SHORT_CFG0);
+    iso_after_carrier = 0;
+    iso_after_length = ISO_EDGES;
+    segment_case[0] = c;
+    segments = 1;
+    low_longest = 0;
+
+    for (int d = 0; d < LOST_DELAYS; d++) begin
+      r = 3 * d;
+
+      // slots of the length that the interface requires
+      while (edge_count < last_first[0] + table_limit() || edge_count < last_first[2] + table_limit()) @(core_step);
+      foreach (watched[i]) need[watched[i]] = tables_seen[watched[i]] + 1;
+      iso_after_delay = LOST_FIRST_DELAY + d;
+      stream_stop_beat = d + 1 < LOST_DELAYS ? run_start[r + 3] : -1;
+      if (d == 0) play_segments();
+      wait_stream_at(d + 1 < LOST_DELAYS ? run_start[r + 3] : case_beats[c], 12000);
+      ends[0] = iso_after_slot_edge;
+      ends[2] = last_beat_edge[2];
+      if (iso_after_delay != 0) fail("bench: carrier 0 completes no slot in step");
+      if (iso_on_at[0] <= ends[2]) begin
+        fail($sformatf("bench: pwr_iso[0] is first sampled at edge %0d, before carrier 2's last beat at edge %0d", iso_on_at[0], ends[2]));
+      end
+
+      // gb_ready from the edge after carrier 2's last beat
+      low[d] = 0;
+      do begin
+        @(core_step);
+        if (s_gb_ready !== 1'b1) low[d]++;
+      end while (s_gb_ready !== 1'b1 && low[d] < TABLE_TIMEOUT);
+      if (low[d] == 0) fail("bench: gb_ready stays high after carrier 2's last beat, so no beat waits across the isolation");
+      bound[d] = iso_off_at[0] + RELEASE_READY_EDGES - ends[2] - 1;
+      if (low[d] > low_longest) low_longest = low[d];
+      if (trace) $display("edge %0d: last beats of carrier 0 at edge %0d and carrier 2 at %0d, pwr_iso[0] from edge %0d to %0d, gb_ready low for %0d edges",
+                          edge_count, ends[0], ends[2], iso_on_at[0], iso_off_at[0] - 1, low[d]);
+
+      while ((tables_seen[0] < need[0] || tables_seen[2] < need[2]) && edge_count < ends[2] + TABLE_TIMEOUT) @(core_step);
+      foreach (watched[i]) begin
+        k = watched[i];
+        latency[k][d] = tables_seen[k] >= need[k] ? table_latency_last[k] : -1;
+        if (latency[k][d] < 0) begin
+          fail($sformatf("carrier %0d shows no table for its slot whose last beat was accepted at edge %0d", k, ends[k]));
+        end else if (latency[k][d] > table_limit()) begin
+          fail($sformatf("carrier %0d shows its table %0d edges after its slot's last beat at edge %0d, beyond the table latency of %0d, pwr_iso[0] first sampled %0d edges after carrier 0's last beat",
+                         k, latency[k][d], ends[k], table_limit(), LOST_FIRST_DELAY + d));
+        end
+      end
+      if (low[d] > bound[d]) begin
+        fail($sformatf("gb_ready stays 0 for %0d edges after carrier 2's last beat at edge %0d, beyond the limit of %0d (high again %0d edges after pwr_iso[0] is released)",
+                       low[d], ends[2], bound[d], RELEASE_READY_EDGES));
+      end
+    end
+    drain(8000);
+
+    delays = "";
+    tables0 = "";
+    tables2 = "";
+    lows = "";
+    bounds = "";
+    for (int d = 0; d < LOST_DELAYS; d++) begin
+      if (d > 0) begin
+        delays = {delays, ", "};
+        tables0 = {tables0, ", "};
+        tables2 = {tables2, ", "};
+        lows = {lows, ", "};
+        bounds = {bounds, ", "};
+      end
+      delays = {delays, $sformatf("%0d", LOST_FIRST_DELAY + d)};
+      tables0 = {tables0, $sformatf("%0d", latency[0][d])};
+      tables2 = {tables2, $sformatf("%0d", latency[2][d])};
+      lows = {lows, $sformatf("%0d", low[d])};
+      bounds = {bounds, $sformatf("%0d", bound[d])};
+    end
+    $display("pwr_iso[0] first sampled %s edges after carrier 0's last beat: carrier 0's tables %s and carrier 2's %s edges after their slots' last beats, against %0d; gb_ready low for %s edges after carrier 2's last beat, against %s; longest %0d",
+             delays, tables0, tables2, table_limit(), lows, bounds, low_longest);
+  endtask
+
   task automatic test_burst_events(input int kind);
     bit busy;
     string pin;
@@ -3419,6 +3545,7 @@ module clie_tb;
     else if (test_name == "core_reset_bursts") test_core_reset_bursts();
     else if (test_name == "guard_skid") test_guard_skid();
     else if (test_name == "iso_credits") test_iso_credits();
+    else if (test_name == "iso_lost_credits") test_iso_lost_credits();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
