@@ -698,7 +698,6 @@ module clie_tb;
 
   // tables due within the table latency limit
   bit latency_watch [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
-  int latency_allow [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int latency_reported [CARRIERS] = '{-1, -1, -1, -1, -1, -1, -1, -1};
   string latency_note [CARRIERS];
 
@@ -1076,12 +1075,12 @@ module clie_tb;
       slot = s_irc_tbl_slot[4 * k +: 4];
       head = pend_head[k];
       if (latency_watch[k] && pend_count[k] > 0 && !pend_optional[k][head] &&
-          e - pend_edge[k][head] > limit + latency_allow[k] && latency_reported[k] != pend_edge[k][head]) begin
+          e - pend_edge[k][head] > limit && latency_reported[k] != pend_edge[k][head]) begin
         latency_reported[k] = pend_edge[k][head];
         waiting = "";
         if (bus_wait > 0) waiting = $sformatf(", the guard bus waiting for %0d edges", bus_wait);
         fail($sformatf("carrier %0d shows no table %0d edges after its slot's last beat at edge %0d, beyond the table latency of %0d%s%s",
-                       k, e - pend_edge[k][head], pend_edge[k][head], limit + latency_allow[k], latency_note[k], waiting));
+                       k, e - pend_edge[k][head], pend_edge[k][head], limit, latency_note[k], waiting));
       end
       if (pend_count[k] > 0 && pend_optional[k][pend_head[k]] && e - pend_edge[k][pend_head[k]] > TABLE_TIMEOUT) begin
         pend_head[k] = (pend_head[k] + 1) % 8;
@@ -2866,10 +2865,6 @@ module clie_tb;
     skid_restart();
     reg_write_word(8'h00, cfg0);
     latency_watch[0] = 1'b1;
-
-    // The slot's last beat waits for a credit when the isolation begins, and the credits that the partition
-    // returns behind the closed clamp are lost, so the beat can wait for the credit restore as well.
-    latency_allow[0] = RESTORE_EDGES;
     iso_after_carrier = 0;
     iso_after_length = ISO_EDGES;
     segment_case[0] = c;
@@ -2897,7 +2892,7 @@ module clie_tb;
         @(core_step);
       end
       stream_hold = 1'b0;
-      while (tables_seen[0] < needed && edge_count <= iso_after_slot_edge + table_limit() + latency_allow[0]) @(core_step);
+      while (tables_seen[0] < needed && edge_count <= iso_after_slot_edge + table_limit()) @(core_step);
       if (tables_seen[0] >= needed) skid_tables++;
       if (table_latency_last[0] > skid_latency_max) skid_latency_max = table_latency_last[0];
       if (trace) $display("edge %0d: slot ended at edge %0d, pwr_iso[0] from edge %0d, %0d tables shown", edge_count,
@@ -2908,7 +2903,6 @@ module clie_tb;
     stream_repeat = 1'b0;
     wait_stream_at(slot_beats(cfg0), 12000);
     latency_watch[0] = 1'b0;
-    latency_allow[0] = 0;
   endtask
 
   // A beat of carrier 1 is accepted behind a beat of carrier 0 that waits for a credit, and CARRIER_CFG0[1] is
@@ -3038,8 +3032,8 @@ module clie_tb;
     if (pick[3]) skid_write(0, 1'b0, 1'b1);
     if (pick[4]) skid_write(0, 1'b1, 1'b1);
     drain(8000);
-    $display("%0d of %0d slots ended before pwr_iso[0] gave their tables, the latest %0d edges after the slot's last beat (table latency %0d, with the credit restore %0d); CARRIER_CFG0[1] was written while carrier 1's beat still waited in %0d of %0d cases",
-             skid_tables, pick[0] ? 2 * SKID_DELAYS : 0, skid_latency_max, table_limit(), table_limit() + RESTORE_EDGES,
+    $display("%0d of %0d slots ended before pwr_iso[0] gave their tables, the latest %0d edges after the slot's last beat (table latency %0d); CARRIER_CFG0[1] was written while carrier 1's beat still waited in %0d of %0d cases",
+             skid_tables, pick[0] ? 2 * SKID_DELAYS : 0, skid_latency_max, table_limit(),
              skid_late_writes, int'(pick[1]) + int'(pick[2]) + int'(pick[3]) + int'(pick[4]));
   endtask
 
