@@ -2707,11 +2707,14 @@ module clie_tb;
     if (bus_wait_longest > allowed) fail($sformatf("the guard bus waits %0d edges, more than %0d", bus_wait_longest, allowed));
   endtask
 
-  // Every carrier holds four credits again after RESTORE_EDGES without a beat, and right after a partition reset.
-  // A blind slot sent in runs of four beats a carrier must then start without the bus waiting, once after an idle
-  // wait and once after every partition was reset in the middle of the slot before. Ahead of the idle wait every
-  // carrier is isolated alone for 60 edges as the slot before ends, while its FIFO still holds beats, so that
-  // its count is short by the credits lost behind the clamp.
+  // Every carrier holds four credits again once the hold of an isolation alone has ended, and right after a
+  // partition reset. A blind slot sent in runs of four beats a carrier must then start without the bus waiting,
+  // once right after every carrier was isolated alone for 60 edges as the slot before ended, while its FIFO still
+  // held beats, and once after every partition was reset in the middle of the slot before. The partitions take
+  // those beats behind their closed clamps, and a credit lost there would hold the bus.
+  // +bad=restore_wait sends the blind slot in runs of eight beats a carrier, so that every carrier runs out of
+  // credits in its first run, as it would with credits lost behind its clamp. It stands in for the cut-short wait
+  // for the credit restore, which the ingress no longer has.
   task automatic credits_back();
     int source;
     int runs;
@@ -2719,9 +2722,9 @@ module clie_tb;
     source = -1;
     for (int c = 0; c < cases; c++) if (case_names[c] == "workload") source = c;
     if (source < 0) fail("bench: no workload case to take blind beats from");
-    make_blind_case(source, HOLD_CFG0, '1, 4);
+    make_blind_case(source, HOLD_CFG0, '1, bad_case == "restore_wait" ? 8 : 4);
     runs = cases - 1;
-    edge_limit = edge_count + RESTORE_EDGES + 40000;
+    edge_limit = edge_count + 40000;
     segment_case[0] = runs;
     segments = 1;
     play_segments();
@@ -2731,7 +2734,6 @@ module clie_tb;
       iso_off_at[k] = edge_count + 62;
     end
     wait_edges(66);
-    wait_edges(bad_case == "restore_wait" ? 100 : RESTORE_EDGES);
     segment_case[0] = runs;
     segments = 1;
     burst_watch = 4 * CARRIERS;
@@ -2754,7 +2756,7 @@ module clie_tb;
     play_segments();
     while (!stream_done()) @(core_step);
 
-    // a reset right after credits were lost behind the clamp, well within RESTORE_EDGES of the last beat
+    // a partition reset right after an isolation alone that found beats in the FIFO
     for (int k = 0; k < CARRIERS; k++) begin
       iso_on_at[k] = edge_count + 2;
       iso_off_at[k] = edge_count + 62;
