@@ -2627,11 +2627,14 @@ module clie_tb;
 
   // Isolations alone of 1 to 400 edges that end a few beats before a slot's first beat, at the end of every other
   // slot of each carrier, on the four blind slots that isolate_near_boundaries made. Over six rounds every length
-  // meets every lead once. The slot after each isolation is undisturbed and must give its table, and a beat that
-  // waits for a credit lost behind the clamp may hold the bus for at most RESTORE_EDGES, here or in the isolations
-  // before.
+  // meets every lead once. The slot after each isolation is undisturbed and must give its table. No credit is
+  // lost behind a clamp, so a beat holds the bus only while its partition keeps four beats in its FIFO, here or in
+  // the isolations before, for at most FIFO_HOLD_EDGES.
   localparam int SWEEP_ROUNDS = 6;
-  localparam int RESTORE_EDGES = 512;
+
+  // the longest stay of a beat in a partition's FIFO with slots of the supported length (Rosewood-CLIE plan,
+  // section Credit restore)
+  localparam int FIFO_HOLD_EDGES = 415;
 
   task automatic isolate_before_boundaries();
     int lengths [8] = '{1, 2, 3, 6, 12, 40, 150, 400};
@@ -2703,7 +2706,7 @@ module clie_tb;
     if (measured != CARRIERS * SWEEP_ROUNDS) fail($sformatf("bench: %0d of %0d sweep isolations measured", measured, CARRIERS * SWEEP_ROUNDS));
     $display("sweep: %0d isolations alone of 1 to 400 edges, released with %0d to %0d beats of the slot to come and %0d to %0d edges before the next first beat; bus held at most %0d edges in the run",
              measured, fewest, most, nearest, farthest, bus_wait_longest);
-    allowed = bad_case == "bus_wait" ? 100 : RESTORE_EDGES;
+    allowed = bad_case == "bus_wait" ? 100 : FIFO_HOLD_EDGES;
     if (bus_wait_longest > allowed) fail($sformatf("the guard bus waits %0d edges, more than %0d", bus_wait_longest, allowed));
   endtask
 
