@@ -2910,13 +2910,15 @@ module clie_tb;
     latency_watch[0] = 1'b0;
   endtask
 
-  // A beat of carrier 1 is accepted behind a beat of carrier 0 that waits for a credit, and CARRIER_CFG0[1] is
-  // written while it may still wait. The beat must keep what its acceptance decided: in the first kind of case it
-  // is the first beat of a slot of four groups, whose table must answer group 4 and above with status 1 after a
-  // write of 44 groups, and in the second it is the last beat of a slot, whose table must show after a write that
-  // disables the carrier. Carrier 0's beat waits either for the credits lost behind its clamp, after 600 edges
-  // alone, 60 isolated and 100 held at its slot boundary, or, with held set, because its partition holds the first
-  // beat of a third slot shorter than a refresh until the lanes finish the first table.
+  // A beat of carrier 1 is accepted right behind a beat of carrier 0, and CARRIER_CFG0[1] is written while it may
+  // still wait. The beat must keep what its acceptance decided: in the first kind of case it is the first beat of a
+  // slot of four groups, whose table must answer group 4 and above with status 1 after a write of 44 groups, and in
+  // the second it is the last beat of a slot, whose table must show after a write that disables the carrier.
+  // With held set, carrier 0's beat waits because its partition holds the first beat of a third slot shorter than
+  // a refresh until the lanes finish the first table. Without it, carrier 0 first sends alone for 600 edges, is
+  // isolated for 60 with a full FIFO and is held for 100 at its slot boundary. Its partition takes those beats
+  // behind the closed clamp, and their credits are counted after the isolation, so neither beat may still wait
+  // after the write. A credit lost behind the clamp would hold both.
   task automatic skid_write(input int source, input bit whole_slot, input bit held);
     int alone;
     int c;
@@ -2996,6 +2998,10 @@ module clie_tb;
     end
     if (s_gb_ready === 1'b0) skid_late_writes++;
     if (trace) $display("edge %0d: CARRIER_CFG0[1] written from edge %0d, gb_ready %b", edge_count, write_at, s_gb_ready);
+    if (!held && s_gb_ready === 1'b0) begin
+      fail($sformatf("carrier 1's beat still holds the bus %0d edges after it was accepted behind carrier 0's first beat after its isolation",
+                     edge_count - write_at));
+    end
 
     // the rest, then carrier 1's table and its reads
     stream_stop_beat = -1;
@@ -3011,8 +3017,8 @@ module clie_tb;
     latency_watch[1] = 1'b0;
   endtask
 
-  // +skid_cases= picks some of the cases: a, the sweep; b and c, the group count and the disable behind lost
-  // credits; d and e, the same behind a first beat that the lanes hold
+  // +skid_cases= picks some of the cases: a, the sweep; b and c, the group count and the disable after carrier 0's
+  // isolation; d and e, the same behind a first beat that the lanes hold
   task automatic test_guard_skid();
     string picked;
     bit pick [5];
@@ -3051,7 +3057,7 @@ module clie_tb;
   // FIFO, is isolated alone for 60 edges, and finishes the cut slot out of step. Its next first beat follows no
   // sooner than a table latency and 50 edges after the cut slot's first beat, so that no table of its own holds
   // it, and carrier 1's last beat is offered right behind it. Carrier 1's table must show within the table latency
-  // of that beat, whatever credits carrier 0 lost behind its clamp.
+  // of that beat, with carrier 0's credits returned behind its clamp.
   task automatic test_iso_credits();
     int c;
     int r;
