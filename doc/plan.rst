@@ -291,6 +291,12 @@ two beats, the most that an isolation can catch, since beats accepted after its 
 beat, which needs overlapping isolations of two carriers, waits in the skid buffer while both are taken. A beat of
 the same carrier waits behind the held ones, so each partition receives its beats in order.
 
+A beat still waits for a credit while its partition keeps four beats in the FIFO. With slots of the supported
+length the longest stay of a beat in the FIFO is a PRB's last beat that waits for the flush buffer. The buffer
+waits for edge 1's bank, which is free 303 to 316 cycles after the closing flush starts, and then takes the 72
+bank cycles of its own flush. With three beats ahead at 9 cycles each, a beat leaves the FIFO at most about 415
+cycles after it was sent.
+
 The count takes two more outputs and clamp gates a partition (162 of each). The west strip keeps two three-bit
 registers a carrier for it, the capture and the last read, and 620 flops for the held entries.
 

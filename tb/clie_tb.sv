@@ -2633,7 +2633,7 @@ module clie_tb;
   localparam int SWEEP_ROUNDS = 6;
 
   // the longest stay of a beat in a partition's FIFO with slots of the supported length (Rosewood-CLIE plan,
-  // section Credit restore)
+  // section Credits across an isolation)
   localparam int FIFO_HOLD_EDGES = 415;
 
   task automatic isolate_before_boundaries();

@@ -75,7 +75,7 @@ module pwr_ctl (
   end
 
   // local clamp enables
-  // a second copy of each clamp enable is placed beside its partition so that the 160 clamp gates are driven
+  // a second copy of each clamp enable is placed beside its partition so that the 162 clamp gates are driven
   // locally. It adds one edge to the clamp, which still closes before pwr_rst_n can follow pwr_iso.
   always @(posedge clk) begin
     if (!core_reset_local_n) begin
@@ -90,7 +90,7 @@ module pwr_ctl (
   wire [7:0] down_now = iso_hold_reg | reset_now;
 
   // the ingress hold lasts three edges past the event to cover a partition that registers its reset once more
-  // and a credit pulse still on its way back
+  // and a count of credits still on its way back
   always @(posedge clk) begin
     down_1 <= down_now;
     down_2 <= down_1;
