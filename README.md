@@ -38,10 +38,8 @@ tag.
 Still open or listed: the top's setup and open net above; sign-off's DRC judges a sample of the top's
 windows (R7: 702 of 3,510); the top's own Liberty views keep nominal scalar checks (the integration notes,
 section Hand-off views); three mutants survive without a test, with their reasons (runs B1 and B2; run R9: decay_fit.v:308 at the top, sram_256x64.v:35 and cov_flush.v:123 in the partition); the
-SRAMs' timing rests on typical-only models (the plan, section SRAM power in sign-off); a slot whose last beat
-waits for credits lost behind a clamp can give its table up to 515 edges after the table latency (the interface,
-section Isolation; 893 edges against 712 at three lanes in the bench's guard_skid); and at three lanes the bench's
-workload, registers and r3_partition cases fail on checks written for one lane (run B4).
+SRAMs' timing rests on typical-only models (the plan, section SRAM power in sign-off); and at three lanes the
+bench's workload, registers and r3_partition cases fail on checks written for one lane (run B4).
 
 What closed the top since R4: the flow's constraints hold the register port's pins from clk_core's mean as well,
 so that the flow's hold repair sees the shift-mode check (R4: -9.6 ps at SS from reg_req); the ECO takes hold
@@ -57,7 +55,7 @@ rails are fed from one side (R9's worst path, u_part4/rst_n at -15.2 ps, and its
 plan, section Clock tree and port budgets). Flat timing counts the top's port budgets from the reference
 registers that the top's own run chooses, and `make flat-timing` fails on a negative slack.
 
-The RTL was frozen at commit 824a843. Four changes have gone in since, each for a report line. Release 1.0
+The RTL was frozen at commit 824a843. Six changes have gone in since, each for a report line. Release 1.0
 holds the first, release 1.1 the first three:
 
 - Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
@@ -72,9 +70,8 @@ holds the first, release 1.1 the first three:
   sees the change, and the synthesized partition gains 222 cells.
 - Commit 6757c8c, the ingress credit restore, for the line "make bench-iso-release on commit 38346e8: an
   isolation alone of 2 edges that ends just before a slot boundary restores the ingress credits to four while
-  the partition's FIFO still holds beats of the slot before". Only a reset now restores the count. Across an
-  isolation alone the count keeps the beats sent, and a count left short by credits lost behind the clamp is
-  restored after 4,096 edges without a beat sent (run B3), which commit 70bca3f shortened to 512.
+  the partition's FIFO still holds beats of the slot before". From it only a reset restored the count, and a
+  count left short by credits lost behind the clamp was restored after 4,096 edges without a beat sent (run B3).
 - Commit 70bca3f, three mends in the top. An IRC port let a core reset clear its burst registers two edges after
   the pin, so bursts in flight and requests accepted at edges x to x+2 returned fewer than nine beats; the port
   now finishes them with status 2 and clears its burst state 19 edges into the reset. The guard ingress decided
@@ -82,9 +79,18 @@ holds the first, release 1.1 the first three:
   there for a credit was lost to an isolation that began after its acceptance, or framed with a configuration
   written after it; each beat is now decided at the edge after its acceptance and keeps that decision. Credits
   lost behind a closed clamp held the shared bus until 4,096 edges without a beat sent (4,081 edges in the
-  bench's isolation sweep), longer than another carrier's table latency allows; the count is now restored after
-  512 edges, longer than a beat stays in the partition's FIFO with slots of the supported length (447 edges in
-  the sweep; run B4). The interface, sections Guard bus, Resets and Isolation, states the behaviour.
+  bench's isolation sweep); the count was restored after 512 edges instead (run B4).
+- Commits 0a69220 and 82ab850, credits across an isolation alone, for the line "iso_lost_credits on commit
+  2f15307: carrier 2 shows its table 2298 edges after its slot's last beat, beyond the table latency of 1864".
+  A beat that waited for a credit lost behind a clamp held the shared skid buffer, and every carrier behind it,
+  until the 512-edge restore. The partition now returns a three-bit count of the beats that it takes in place of
+  a pulse a beat, so the ingress counts the credits returned behind a closed clamp once the clamp opens, and the
+  restore is gone. A beat that finds no credit while its carrier is isolated moves to one of two held entries
+  beside the skid buffer, so it holds no other carrier. The interface, sections Guard bus, Resets and Isolation,
+  states the behaviour.
+- Commit 64c40df, for the line "setup -3.1 ps at SS, gb_tag[1] to u_ingress/head_align" of run R10: the skid
+  buffer takes a beat's align flag by an indexed select of the pending flags, three mux levels from the pins in
+  place of eight levels.
 
 ![clie_top after routing](doc/img/clie_top_routed_R9.png)
 
@@ -123,7 +129,7 @@ doc/img/clie_top_routed_R7.png.
 | boundary cells (clamp gates) | | 1,280 (160 a partition), 158.66 um2, 2.45% of the top's logic cell area | `make upf-check` in R9 |
 | four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R7 and R9); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R10, 75 minutes |
 | four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R9 |
-| isolation alone just before a slot boundary | no beat lost | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table; the bus waits at most 447 edges for lost credits (the interface allows 512; 4,081 with the restore of release 1.1) | `make bench-iso-release`, runs B3 and B4 (B2 missed) |
+| isolation alone just before a slot boundary, and a beat waiting for a credit across an isolation | no beat lost; every table within the table latency | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table, the bus held at most 106 edges (at a blind slot's boundary); with carrier 0's beat waiting for a credit when its 60-edge isolation begins, carrier 2's table 1,785 to 1,787 edges after its last beat at one lane (limit 1,864) and 633 to 635 at three (limit 712), gb_ready low for 3 to 5 edges (commit 2f15307: 2,298 to 2,300 and 1,146 to 1,148 edges, gb_ready low for 516 to 518) | `make bench-iso-release` and `make bench-lanes1`, `make bench-lanes3` (iso_lost_credits) at commit f8ba6c4 |
 
 ## Tools
 
@@ -154,7 +160,7 @@ library.
 | `make slvt-share`, `make slvt-share-bad` | SLVT share of the chip's final netlists (eight partitions and the top) against the specification's 35%, by count and area, with the partition's final utilization beside the placed one; the bad case swaps buffers to SLVT |
 | `make ir-maps`, `make ir-maps-bad` | pictures of the static drop of each net of both levels from their sign-off runs (`IR_SIGNOFF`, default `build/signoff`) into `doc/img`, named after `IR_RUN`; the bad case fails on a missing, unreadable, empty or cut voltage file |
 | `make views` | the hand-off of both levels from their final databases into `build/views/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF, the written func and shift SDCs read back against the source (`handoff-sdc-bad` shows the read-back failing), and the UPF |
-| `make bench-bad`, `make bench-iso-release` | the bench's six bad cases, each of which must fail with its own check's message (`bus_wait` and `restore_wait` since run B3); isolations alone that end just before a slot boundary, then a sweep of 48 isolations alone of 1 to 400 edges released with 1 to 24 beats of their slot to come, the slot after each of which must give its table, then four credits on every carrier after 512 idle edges that follow credits lost behind the clamp, after a partition reset in mid-slot, and right after a reset that follows lost credits (in CI since run B3) |
+| `make bench-bad`, `make bench-iso-release` | the bench's eight bad cases, each of which must fail with its own check's message (`restore_wait` sends a slot in runs of eight beats a carrier, as credits lost behind a clamp would); isolations alone that end just before a slot boundary, then a sweep of 48 isolations alone of 1 to 400 edges released with 1 to 24 beats of their slot to come, the slot after each of which must give its table, then four credits on every carrier right after isolations alone that ended while the partitions' FIFOs held beats, after a partition reset in mid-slot, and right after a reset that follows such an isolation (in CI since run B3) |
 | `make eco-checks-bad` | the top ECO's placement checks on a buffer 10 um inside a partition's edge: off the rows before legalization, moved more than the settings' 10 um by it (both fail, as they should, on run R4's routed top with the settings of commit 543712e) |
 
 Each flow stage saves a database under `build/flow/LEVEL/` and is redone only when the content of its inputs
