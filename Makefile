@@ -34,14 +34,18 @@ BENCH := $(BENCH_DIR)/obj/clie_tb
 BENCH_JOBS ?= 4
 BENCH_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/icg_asap7.v
 
+# a second top that copies the top's broadcast and the partitions' sample pins into the bench, for the tests that
+# follow beats held across an isolation; sign-off builds the bench without it
+BENCH_PROBE := tb/clie_probe.sv
+
 .PHONY: bench bench-bad
 
 # built at -O0, because the bench's largest generated C++ file took 30 minutes to compile at -O1
 VERILATE_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  --top-module clie_tb -o clie_tb -j $(BENCH_JOBS) --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $(BENCH_MODELS) $(BENCH_SOURCES)
+  -Wno-MULTITOP -o clie_tb -j $(BENCH_JOBS) --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_PROBE)
 
-$(BENCH): $(BENCH_SOURCES) $(BENCH_MODELS) designs/clie_top.json rtl/part/clie_lanes.vh
+$(BENCH): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_PROBE) designs/clie_top.json rtl/part/clie_lanes.vh
 	mkdir -p $(BENCH_DIR)
 	$(VERILATE_BENCH) -Irtl/part --Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
@@ -58,7 +62,7 @@ $(BENCH3_DIR)/include/clie_lanes.vh: rtl/part/clie_lanes.vh
 	grep -qx 'localparam LANES = 3;' $@.tmp
 	mv $@.tmp $@
 
-$(BENCH3): $(BENCH_SOURCES) $(BENCH_MODELS) designs/clie_top.json $(BENCH3_DIR)/include/clie_lanes.vh
+$(BENCH3): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_PROBE) designs/clie_top.json $(BENCH3_DIR)/include/clie_lanes.vh
 	$(VERILATE_BENCH) -I$(BENCH3_DIR)/include -Irtl/part --Mdir $(BENCH3_DIR)/obj > $(BENCH3_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH3_DIR)/build.log; exit 1; }
 

@@ -1119,10 +1119,123 @@ module clie_tb;
     if ($isunknown(s_reg_ack) || $isunknown(s_reg_rdata)) fail("reg_ack or reg_rdata is unknown with VDD_CLI off");
   endfunction
 
+  // beats sent to the partitions
+
+  // Set by clie_probe, which the Makefile's bench builds add beside the bench: the top's broadcast register and the
+  // partitions' smp_valid and smp_credit pins, sampled with the outputs. A broadcast seen at edge e was sent at e-1.
+  bit probed = 1'b0;
+  logic [7:0] s_bc_target = '0;
+  logic [255:0] s_bc_data = '0;
+  logic [7:0] s_smp_valid = '0;
+  logic [23:0] s_smp_credit = '0;
+
+  // beats owed to each watched partition, oldest first
+  localparam int OWED_DEPTH = 8;
+  bit send_watch [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  logic [255:0] owed_data [CARRIERS][OWED_DEPTH];
+  bit owed_last [CARRIERS][OWED_DEPTH];
+  int owed_head [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int owed_count [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int owed_drop_at [CARRIERS] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int owed_dropped [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int beats_sent [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int send_edge [CARRIERS] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int send_edge_before [CARRIERS] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  int slot_send_edge [CARRIERS] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+
+  // FIFO fill of each watched partition, one edge behind its pins
+  int fifo_fill [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int fifo_peak [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int fifo_quiet [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  logic [2:0] credit_seen [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  bit push_seen [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  // table outputs of a watched carrier while it is isolated
+  bit iso_zero_watch [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int iso_zero_edges = 0;
+
+  function automatic void owe_beat(input int k, input logic [255:0] data, input bit last);
+    int j;
+    if (owed_count[k] == OWED_DEPTH) begin
+      fail($sformatf("bench: more than %0d beats owed to partition %0d", OWED_DEPTH, k));
+      return;
+    end
+    j = (owed_head[k] + owed_count[k]) % OWED_DEPTH;
+    owed_data[k][j] = data;
+    owed_last[k][j] = last;
+    owed_count[k]++;
+  endfunction
+
+  function automatic void watch_sends(input int e);
+    int j;
+    int pulls;
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (!send_watch[k]) continue;
+
+      // broadcast against the beats owed
+      if (s_bc_target[k] === 1'b1) begin
+        beats_sent[k]++;
+        send_edge_before[k] = send_edge[k];
+        send_edge[k] = e - 1;
+        j = owed_head[k];
+        if (owed_count[k] == 0) begin
+          fail($sformatf("carrier %0d's partition is sent a beat at edge %0d that no accepted beat accounts for", k, e - 1));
+        end else begin
+          if (s_bc_data !== owed_data[k][j]) begin
+            fail($sformatf("carrier %0d's partition is sent a beat at edge %0d other than the oldest of the %0d owed to it",
+                           k, e - 1, owed_count[k]));
+          end
+          if (owed_last[k][j]) slot_send_edge[k] = e - 1;
+          owed_head[k] = (j + 1) % OWED_DEPTH;
+          owed_count[k]--;
+        end
+      end
+
+      // a reset drops the carrier's beats in the ingress from two edges after its first sample
+      if (!s_rst[k] && p_rst[k]) owed_drop_at[k] = e + 2;
+      if (!s_core && p_core) owed_drop_at[k] = e + 3;
+      if (e == owed_drop_at[k]) begin
+        owed_dropped[k] += owed_count[k];
+        owed_count[k] = 0;
+      end
+
+      // A beat that reaches a full FIFO without a pop at that edge is lost. The fill starts again from 0 at each
+      // reset, which clears the FIFO and the count of beats taken.
+      if (!s_core || !s_rst[k]) fifo_quiet[k] = e + 4;
+      if (e <= fifo_quiet[k] || $isunknown(s_smp_credit[3 * k +: 3])) begin
+        fifo_fill[k] = 0;
+      end else begin
+        pulls = int'(3'(s_smp_credit[3 * k +: 3] - credit_seen[k]));
+        if (push_seen[k] && fifo_fill[k] >= 4 && pulls == 0) begin
+          fail($sformatf("carrier %0d's partition is given a beat at edge %0d with four beats in its FIFO", k, e - 1));
+        end
+        fifo_fill[k] = fifo_fill[k] + int'(push_seen[k]) - pulls;
+        if (fifo_fill[k] > fifo_peak[k]) fifo_peak[k] = fifo_fill[k];
+      end
+      credit_seen[k] = s_smp_credit[3 * k +: 3];
+      push_seen[k] = s_smp_valid[k] === 1'b1;
+
+      // irc_tbl_valid[k] is 0 from the third edge of an isolation and irc_tbl_slot[k] from the fifth
+      if (iso_zero_watch[k] && s_iso[k]) begin
+        iso_zero_edges++;
+        if (clamped_edges[k] >= 3 && s_irc_tbl_valid[k] !== 1'b0) begin
+          fail($sformatf("irc_tbl_valid[%0d] is %b %0d edges after pwr_iso[%0d] was first sampled", k, s_irc_tbl_valid[k],
+                         clamped_edges[k] - 1, k));
+        end
+        if (clamped_edges[k] >= 5 && s_irc_tbl_slot[4 * k +: 4] !== 4'd0) begin
+          fail($sformatf("irc_tbl_slot[%0d] is %h %0d edges after pwr_iso[%0d] was first sampled", k, s_irc_tbl_slot[4 * k +: 4],
+                         clamped_edges[k] - 1, k));
+        end
+      end
+    end
+  endfunction
+
   // guard bus
 
   function automatic void watch_guard(input int e);
     int k;
+    bit opening;
+    bit forwarded;
     if (s_gb_ready !== 1'b0 && s_gb_ready !== 1'b1) fail("gb_ready is unknown");
     // the ready register sees rst_core_n three edges late, in both directions
     if (s_gb_ready && !p3_core) fail("gb_ready is high while rst_core_n is asserted");
@@ -1149,7 +1262,11 @@ module clie_tb;
       beats_accepted++;
       if (presented_index == round_start_index && round_first_edge < 0) round_first_edge = e;
       if (presented_index == round_end_index && round_last_edge < 0) round_last_edge = e;
+      opening = pos[k] == 0;
+      forwarded = tracked[k] || iso_first_edge[k];
       if (s_core) track_beat(k, presented_index, e);
+      if (opening) forwarded = tracked[k];
+      if (send_watch[k] && s_core && forwarded) owe_beat(k, gb_data, pos[k] == 0);
     end
     foreach (iso_first_edge[j]) iso_first_edge[j] = 1'b0;
   endfunction
@@ -1493,6 +1610,7 @@ module clie_tb;
       watch_pins(e);
       watch_tables(e);
       watch_guard(e);
+      watch_sends(e);
       watch_ports(e);
       if (clamp_watch) watch_clamps();
       if (e < RECORD_EDGES) for (int k = 0; k < CARRIERS; k++) ports_reading[e][k] = irc_req_valid[k] && b_count[k] > 0;
