@@ -66,10 +66,10 @@ $(BENCH3): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_PROBE) designs/clie_top.json
 	$(VERILATE_BENCH) -I$(BENCH3_DIR)/include -Irtl/part --Mdir $(BENCH3_DIR)/obj > $(BENCH3_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH3_DIR)/build.log; exit 1; }
 
-# rst_core_n across IRC bursts, beats waiting in the skid buffer across isolations and writes, and credits returned
-# behind a closed clamp; each test runs even when one before it fails, and must end with BENCH PASS at the lane count
-# given
-LANE_TESTS := core_reset_bursts guard_skid iso_credits iso_lost_credits
+# rst_core_n across IRC bursts, beats waiting in the skid buffer across isolations and writes, credits returned
+# behind a closed clamp, and beats held across isolations; each test runs even when one before it fails, and must
+# end with BENCH PASS at the lane count given
+LANE_TESTS := core_reset_bursts guard_skid iso_credits iso_lost_credits iso_held_long
 
 define run_lane_tests
 failed=0; \

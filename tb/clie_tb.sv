@@ -3355,6 +3355,226 @@ module clie_tb;
              delays, tables0, tables2, table_limit(), lows, bounds, low_longest);
   endtask
 
+  // beats held across an isolation
+
+  // The beat that waits for carrier k's credit leaves the skid buffer once the ingress holds the carrier, from n+2,
+  // the first edge at which the top no longer reads the partition's count (Rosewood-CLIE interface, section
+  // Isolation). gb_ready is registered, so it is sampled high again at n+3.
+  localparam int HOLD_READY_EDGES = 3;
+
+  // held beats go once the credits returned behind the clamp are counted at r+5
+  localparam int HELD_SEND_EDGES = 6;
+
+  // After the send that frees a held entry, the beat that waits for one takes it at the next edge, and gb_ready
+  // is sampled high at the edge after that.
+  localparam int FREED_READY_EDGES = 2;
+
+  int isolated_reads = 0;
+
+  // Held beats are followed to the partitions through the probe, so a build without it cannot run these tests.
+  task automatic watch_held(input logic [7:0] carriers, input logic [7:0] isolated);
+    if (!probed) fail("bench: this build has no probe of the top's broadcast, so held beats cannot be followed to the partitions");
+    for (int k = 0; k < CARRIERS; k++) begin
+      send_watch[k] = carriers[k];
+      iso_zero_watch[k] = isolated[k];
+    end
+  endtask
+
+  task automatic check_owed();
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (send_watch[k] && owed_count[k] != 0) fail($sformatf("%0d beats accepted for carrier %0d never reach its partition", owed_count[k], k));
+    end
+  endtask
+
+  function automatic string sent_figures();
+    string text;
+    text = "";
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (!send_watch[k]) continue;
+      if (text != "") text = {text, ", "};
+      text = {text, $sformatf("%0d to carrier %0d (FIFO fill at most %0d)", beats_sent[k], k, fifo_peak[k])};
+    end
+    return text;
+  endfunction
+
+  // every table shown and read, and a table latency since each carrier's last beat
+  task automatic settle_tables(input int limit);
+    int start;
+    bit spaced;
+    start = edge_count;
+    do begin
+      spaced = 1'b1;
+      for (int k = 0; k < CARRIERS; k++) spaced &= edge_count >= last_beat_edge[k] + table_limit();
+      if (spaced && tables_settled()) break;
+      @(core_step);
+    end while (edge_count - start <= limit);
+    if (edge_count - start > limit) fail($sformatf("bench: the tables do not settle within %0d edges", limit));
+  endtask
+
+  // TABLE[k] and STATUS, read from the fifth edge of carrier k's isolation on
+  task automatic read_isolated(input int k);
+    logic [31:0] word;
+    logic [31:0] status;
+    int start;
+    while (edge_count < iso_on_at[k] + 4) @(core_step);
+    start = edge_count;
+    reg_read_word(ADDR_TABLE + 8'(k), word);
+    reg_read_word(ADDR_STATUS, status);
+    if (edge_count >= iso_off_at[k]) begin
+      fail($sformatf("bench: the reads of TABLE[%0d] and STATUS from edge %0d to %0d outlast pwr_iso[%0d], released at edge %0d",
+                     k, start, edge_count, k, iso_off_at[k]));
+    end else begin
+      if (word !== '0) fail($sformatf("TABLE[%0d] reads %h while carrier %0d is isolated", k, word, k));
+      if (status[k] !== 1'b0 || status[8 + k] !== 1'b1) fail($sformatf("STATUS reads %h while carrier %0d is isolated", status, k));
+      isolated_reads++;
+    end
+  endtask
+
+  // edges after edge beat with gb_ready sampled low, up to the first with it high
+  task automatic count_ready_low(input int beat, output int low);
+    low = 0;
+    while (edge_count < beat) @(core_step);
+    do begin
+      @(core_step);
+      if (s_gb_ready !== 1'b1) low++;
+    end while (s_gb_ready !== 1'b1 && low < TABLE_TIMEOUT);
+  endtask
+
+  // The held beat that ends carrier k's slot, sent behind the given number of held beats of the carrier, one an
+  // edge from r+6.
+  task automatic wait_held_send(input int k, input int held_from, input int ahead = 0);
+    int due;
+    due = iso_off_at[k] + HELD_SEND_EDGES + ahead;
+    while (slot_send_edge[k] < held_from && edge_count < due + 100) @(core_step);
+    if (slot_send_edge[k] < held_from) begin
+      fail($sformatf("carrier %0d's last beat, held from pwr_iso[%0d] at edge %0d, is not sent to its partition within %0d edges of its release at edge %0d",
+                     k, k, held_from, due + 100 - iso_off_at[k], iso_off_at[k]));
+    end else if (slot_send_edge[k] != due) begin
+      fail($sformatf("carrier %0d's held last beat is sent at edge %0d, %0d edges after pwr_iso[%0d] is released at edge %0d, not %0d",
+                     k, slot_send_edge[k], slot_send_edge[k] - iso_off_at[k], k, iso_off_at[k], due - iso_off_at[k]));
+    end
+  endtask
+
+  // A table of a slot whose last beat was held counts from that beat's send, any other from the acceptance of the
+  // slot's last beat. Returns the latency, or -1 when no table showed.
+  function automatic int held_table_latency(input int k, input int need, input int from, input string what);
+    int latency;
+    if (tables_seen[k] < need) begin
+      fail($sformatf("carrier %0d shows no table for its slot whose %s at edge %0d", k, what, from));
+      return -1;
+    end
+    latency = shown_edge[k] - from;
+    if (latency > table_limit()) begin
+      fail($sformatf("carrier %0d shows its table %0d edges after its slot's %s at edge %0d, beyond the table latency of %0d",
+                     k, latency, what, from, table_limit()));
+    end
+    return latency;
+  endfunction
+
+  // Icarus loses a string chosen by ?:
+  function automatic string list_add(input string text, input int value);
+    if (text == "") return $sformatf("%0d", value);
+    return $sformatf("%s, %0d", text, value);
+  endfunction
+
+  localparam int HELD_ROUNDS = 6;
+
+  // The case of iso_lost_credits with pwr_iso[0] held 300 and 1,000 edges, first sampled 10 to 12 edges after
+  // carrier 0's last beat. Carrier 2's table must show within the table latency of its last beat, and gb_ready must
+  // be high again HOLD_READY_EDGES after pwr_iso[0] is first sampled, whatever the isolation's length. Carrier 0's
+  // last beat must be sent at r+6 and its table must show within the table latency of that send.
+  task automatic test_iso_held_long();
+    int lengths [2] = '{300, 1000};
+    int c;
+    int r;
+    int n;
+    int length;
+    int ends [CARRIERS];
+    int need [CARRIERS];
+    int low;
+    int bound;
+    int latency;
+    string lows;
+    string bounds;
+    string sends;
+    string tables0;
+    string tables2;
+    load_case(case_or("workload"));
+    foreach (run_cfg0[j]) run_cfg0[j] = CFG0_RESET;
+    run_cfg0[0] = CREDIT_CFG0;
+    run_cfg0[2] = LOST_SHORT_CFG0;
+    runs = 0;
+    for (int i = 0; i < HELD_ROUNDS; i++) begin
+      add_run(2, slot_beats(LOST_SHORT_CFG0) - 1);
+      add_run(0, slot_beats(CREDIT_CFG0));
+      add_run(2, 1);
+    end
+    make_run_case(0);
+    c = cases - 1;
+    edge_limit = 60000;
+    power_up();
+    read_identity();
+    watch_held(8'h05, 8'h01);
+    reg_write_word(8'h00, CREDIT_CFG0);
+    reg_write_word(8'h02, LOST_SHORT_CFG0);
+    iso_after_carrier = 0;
+    segment_case[0] = c;
+    segments = 1;
+    lows = "";
+    bounds = "";
+    sends = "";
+    tables0 = "";
+    tables2 = "";
+
+    for (int i = 0; i < HELD_ROUNDS; i++) begin
+      r = 3 * i;
+      length = lengths[i / 3];
+
+      // slots of the length that the interface requires
+      while (edge_count < last_first[0] + table_limit() || edge_count < last_first[2] + table_limit()) @(core_step);
+      need[0] = tables_seen[0] + 1;
+      need[2] = tables_seen[2] + 1;
+      iso_after_delay = LOST_FIRST_DELAY + i % 3;
+      iso_after_length = length;
+      stream_stop_beat = i + 1 < HELD_ROUNDS ? run_start[r + 3] : -1;
+      if (i == 0) play_segments();
+      wait_stream_at(i + 1 < HELD_ROUNDS ? run_start[r + 3] : case_beats[c], 12000);
+      ends[0] = iso_after_slot_edge;
+      ends[2] = last_beat_edge[2];
+      n = iso_on_at[0];
+      if (iso_after_delay != 0) fail("bench: carrier 0 completes no slot in step");
+      if (n <= ends[2]) fail($sformatf("bench: pwr_iso[0] is first sampled at edge %0d, before carrier 2's last beat at edge %0d", n, ends[2]));
+
+      // gb_ready after carrier 2's last beat, TABLE[0] and STATUS meanwhile
+      fork
+        read_isolated(0);
+        count_ready_low(ends[2], low);
+      join
+      if (low == 0) fail("bench: gb_ready stays high after carrier 2's last beat, so no beat waits across the isolation");
+      bound = n + HOLD_READY_EDGES - ends[2] - 1;
+      lows = list_add(lows, low);
+      bounds = list_add(bounds, bound);
+      if (low > bound) begin
+        fail($sformatf("gb_ready stays 0 for %0d edges after carrier 2's last beat at edge %0d, beyond the limit of %0d (pwr_iso[0] first sampled at edge %0d and held %0d edges)",
+                       low, ends[2], bound, n, length));
+      end
+
+      wait_held_send(0, n);
+      sends = list_add(sends, slot_send_edge[0] - iso_off_at[0]);
+      while ((tables_seen[0] < need[0] || tables_seen[2] < need[2]) && edge_count < ends[2] + TABLE_TIMEOUT) @(core_step);
+      latency = held_table_latency(2, need[2], ends[2], "last beat was accepted");
+      tables2 = list_add(tables2, latency);
+      latency = held_table_latency(0, need[0], slot_send_edge[0], "held last beat was sent");
+      tables0 = list_add(tables0, latency);
+      if (trace) $display("edge %0d: pwr_iso[0] from edge %0d to %0d, carrier 0's last beat accepted at edge %0d and sent at %0d, gb_ready low for %0d edges",
+                          edge_count, n, iso_off_at[0] - 1, ends[0], slot_send_edge[0], low);
+    end
+    drain(8000);
+    check_owed();
+    $display("pwr_iso[0] held 300 and 1000 edges, first sampled 10 to 12 edges after carrier 0's last beat: gb_ready low for %s edges after carrier 2's last beat, against %s; carrier 2's tables %s edges after their last beats; carrier 0's held beat sent %s edges after the release, its tables %s edges after that; table latency %0d; %0d isolated edges with table outputs 0, TABLE[0] read 0 %0d times; beats sent in order: %s",
+             lows, bounds, tables2, sends, tables0, table_limit(), iso_zero_edges, isolated_reads, sent_figures());
+  endtask
+
   task automatic test_burst_events(input int kind);
     bit busy;
     string pin;
@@ -3669,6 +3889,7 @@ module clie_tb;
     else if (test_name == "guard_skid") test_guard_skid();
     else if (test_name == "iso_credits") test_iso_credits();
     else if (test_name == "iso_lost_credits") test_iso_lost_credits();
+    else if (test_name == "iso_held_long") test_iso_held_long();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
