@@ -539,7 +539,8 @@ module clie_tb;
 
   // A blind case of runs: run i sends run_count[i] beats of carrier run_carrier[i], taken in turn from that
   // carrier's beats in case source, and each carrier counts its slots with run_cfg0. run_start[i] is the index of
-  // the run's first beat in the case.
+  // the run's first beat in the case. The carriers in kept keep the source's slots and tables, so their tables are
+  // checked, and run_cfg0 must then give them the source's setting.
   localparam int MAX_RUNS = 64;
   int run_carrier [MAX_RUNS];
   int run_count [MAX_RUNS];
@@ -557,10 +558,11 @@ module clie_tb;
     runs++;
   endfunction
 
-  task automatic make_run_case(input int source);
+  task automatic make_run_case(input int source, input logic [7:0] kept = '0);
     int c;
     int k;
     int next;
+    int index;
     int taken [CARRIERS];
     int position [CARRIERS];
     if (cases == MAX_CASES) fail("too many cases for one run");
@@ -577,6 +579,7 @@ module clie_tb;
       case_slots[c][k] = 0;
       taken[k] = 0;
       position[k] = 0;
+      if (kept[k] && run_cfg0[k] != case_cfg0[source][k]) fail($sformatf("bench: carrier %0d keeps the slots of case %s with another setting", k, case_names[source]));
     end
     next = beats_loaded;
     for (int r = 0; r < runs; r++) begin
@@ -588,10 +591,11 @@ module clie_tb;
           fail("too many beats for one run");
           return;
         end
-        beat_mem[next] = beat_mem[carrier_list[k][taken[k] % list_fill[k]]];
-        beat_pos[next] = position[k];
-        beat_slot[next] = 0;
-        beat_case[next] = c;
+        index = carrier_list[k][taken[k] % list_fill[k]];
+        beat_mem[next] = beat_mem[index];
+        beat_pos[next] = kept[k] ? beat_pos[index] : position[k];
+        beat_slot[next] = kept[k] ? beat_slot[index] : 0;
+        beat_case[next] = kept[k] ? beat_case[index] : c;
         taken[k]++;
         position[k] = (position[k] + 1) % slot_beats(run_cfg0[k]);
         if (position[k] == 0) case_slots[c][k]++;
@@ -3575,6 +3579,131 @@ module clie_tb;
              lows, bounds, tables2, sends, tables0, table_limit(), iso_zero_edges, isolated_reads, sent_figures());
   endtask
 
+  localparam int PAIR_ROUNDS = 2;
+  localparam int PAIR_ISO_EDGES = 300;
+
+  // Carrier 0 sends a slot of the workload case alone with gb_valid high, and pwr_iso[0] is first sampled 1 or 2
+  // edges after its last beat, so that its last two beats both wait in the skid buffer without a credit. Carrier 2's
+  // slot of twelve beats follows and must be accepted before the isolation ends. Carrier 0's beats must reach its
+  // partition in order, the two held ones at r+6 and r+7, and its table, read against the case's, must show within
+  // the table latency of the last one's send.
+  task automatic test_iso_held_pair();
+    int c;
+    int r;
+    int n;
+    int stop;
+    int start;
+    int ends0;
+    int need [CARRIERS];
+    int low;
+    int bound;
+    int wait_most;
+    int latency;
+    string lows;
+    string bounds;
+    string ends2;
+    string sends;
+    string tables0;
+    string tables2;
+    load_case(case_or("workload"));
+    foreach (run_cfg0[j]) run_cfg0[j] = CFG0_RESET;
+    run_cfg0[0] = case_cfg0[0][0];
+    run_cfg0[2] = LOST_SHORT_CFG0;
+    runs = 0;
+    for (int i = 0; i < PAIR_ROUNDS; i++) begin
+      add_run(0, slot_beats(run_cfg0[0]));
+      add_run(2, slot_beats(LOST_SHORT_CFG0));
+    end
+    make_run_case(0, 8'h01);
+    c = cases - 1;
+    edge_limit = 40000;
+    power_up();
+    read_identity();
+    watch_held(8'h05, 8'h01);
+    reg_write_word(8'h08, case_cfg1[0][0]);
+    reg_write_word(8'h00, run_cfg0[0]);
+    reg_write_word(8'h02, LOST_SHORT_CFG0);
+    req_mode = REQ_STREAM;
+    iso_after_carrier = 0;
+    iso_after_length = PAIR_ISO_EDGES;
+    segment_case[0] = c;
+    segments = 1;
+    wait_most = 0;
+    lows = "";
+    bounds = "";
+    ends2 = "";
+    sends = "";
+    tables0 = "";
+    tables2 = "";
+
+    for (int i = 0; i < PAIR_ROUNDS; i++) begin
+      r = 2 * i;
+      settle_tables(8000);
+      need[0] = tables_seen[0] + 1;
+      need[2] = tables_seen[2] + 1;
+      iso_after_delay = 1 + i;
+      stop = i + 1 < PAIR_ROUNDS ? run_start[r + 2] : case_beats[c];
+      stream_stop_beat = i + 1 < PAIR_ROUNDS ? stop : -1;
+      if (i == 0) play_segments();
+      start = edge_count;
+      while (iso_after_delay != 0 && edge_count - start < 12000) @(core_step);
+      if (iso_after_delay != 0) fail("bench: carrier 0 completes no slot in step");
+      ends0 = iso_after_slot_edge;
+      n = iso_on_at[0];
+
+      // gb_ready after carrier 0's last beat, then carrier 2's slot, with TABLE[0] and STATUS read meanwhile
+      fork
+        read_isolated(0);
+        begin
+          count_ready_low(ends0, low);
+          start = edge_count;
+          while (!stream_done() && segment_beat < stop) begin
+            @(core_step);
+            if (bus_wait > wait_most) wait_most = bus_wait;
+            if (edge_count - start > 12000) begin
+              fail("bench: carrier 2's slot is not accepted within 12000 edges");
+              break;
+            end
+          end
+        end
+      join
+      bound = n + HOLD_READY_EDGES - ends0 - 1;
+      lows = list_add(lows, low);
+      bounds = list_add(bounds, bound);
+      if (low > bound) begin
+        fail($sformatf("gb_ready stays 0 for %0d edges after carrier 0's last beat at edge %0d, beyond the limit of %0d (pwr_iso[0] first sampled at edge %0d)",
+                       low, ends0, bound, n));
+      end
+      ends2 = list_add(ends2, iso_off_at[0] - last_beat_edge[2]);
+      if (last_beat_edge[2] >= iso_off_at[0]) begin
+        fail($sformatf("carrier 2's last beat is accepted at edge %0d, %0d edges after pwr_iso[0] is released at edge %0d, so its slot waited behind carrier 0's held beats",
+                       last_beat_edge[2], last_beat_edge[2] - iso_off_at[0], iso_off_at[0]));
+      end
+
+      // both held beats, in order
+      wait_held_send(0, n, 1);
+      if (send_edge_before[0] < n) begin
+        fail($sformatf("bench: carrier 0's last beat but one is sent at edge %0d, before pwr_iso[0] at edge %0d, so only one beat is held",
+                       send_edge_before[0], n));
+      end else if (send_edge_before[0] != iso_off_at[0] + HELD_SEND_EDGES) begin
+        fail($sformatf("carrier 0's held last beat but one is sent at edge %0d, %0d edges after pwr_iso[0] is released at edge %0d, not %0d",
+                       send_edge_before[0], send_edge_before[0] - iso_off_at[0], iso_off_at[0], HELD_SEND_EDGES));
+      end
+      sends = list_add(sends, send_edge_before[0] - iso_off_at[0]);
+      sends = $sformatf("%s and %0d", sends, slot_send_edge[0] - iso_off_at[0]);
+
+      while ((tables_seen[0] < need[0] || tables_seen[2] < need[2]) && edge_count < ends0 + TABLE_TIMEOUT) @(core_step);
+      latency = held_table_latency(2, need[2], last_beat_edge[2], "last beat was accepted");
+      tables2 = list_add(tables2, latency);
+      latency = held_table_latency(0, need[0], slot_send_edge[0], "held last beat was sent");
+      tables0 = list_add(tables0, latency);
+    end
+    drain(8000);
+    check_owed();
+    $display("pwr_iso[0] first sampled 1 and 2 edges after carrier 0's last beat: gb_ready low for %s edges after it, against %s; carrier 2's slot ends %s edges before the release, the bus waiting at most %0d edges at a time; carrier 0's held beats sent %s edges after the release; tables of carrier 2 %s and of carrier 0 %s edges after the last beat and the last send, against %0d; beats sent in order: %s",
+             lows, bounds, ends2, wait_most, sends, tables2, tables0, table_limit(), sent_figures());
+  endtask
+
   task automatic test_burst_events(input int kind);
     bit busy;
     string pin;
@@ -3890,6 +4019,7 @@ module clie_tb;
     else if (test_name == "iso_credits") test_iso_credits();
     else if (test_name == "iso_lost_credits") test_iso_lost_credits();
     else if (test_name == "iso_held_long") test_iso_held_long();
+    else if (test_name == "iso_held_pair") test_iso_held_pair();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
