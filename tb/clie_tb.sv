@@ -3704,6 +3704,131 @@ module clie_tb;
              lows, bounds, ends2, wait_most, sends, tables2, tables0, table_limit(), sent_figures());
   endtask
 
+  localparam int THIRD_ROUNDS = 2;
+  localparam int THIRD_WAIT_EDGES = 60;
+  localparam int THIRD_GAP_EDGES = 40;
+
+  // Carriers 0, 1 and 3 each send a slot of the reset case alone with gb_valid high, and each is isolated 10 edges
+  // after its last beat, which it holds without a credit. Carriers 0 and 1 fill both held entries, so carrier 3's
+  // last beat waits in the skid buffer with carrier 2's first beat behind it. Held beats leave from THIRD_WAIT_EDGES
+  // after pwr_iso[3] is first sampled, carrier 0's first in the first round and carrier 1's in the second. gb_ready
+  // must stay low until the first held beat is sent and be high FREED_READY_EDGES later. Every held beat must be
+  // sent at r+6 of its own carrier, every beat must reach its partition in order, and all four tables, read
+  // against the case's, must show in time.
+  task automatic test_iso_held_third();
+    int held [3] = '{0, 1, 3};
+    int c;
+    int r;
+    int k;
+    int start;
+    int stop;
+    int first;
+    int other;
+    int high;
+    int latency;
+    int need [CARRIERS];
+    int n [CARRIERS];
+    int released [CARRIERS];
+    string highs;
+    string sends;
+    string tables;
+    load_case(case_or("reset"));
+    foreach (run_cfg0[j]) run_cfg0[j] = j < 4 ? case_cfg0[0][j] : CFG0_RESET;
+    runs = 0;
+    for (int i = 0; i < THIRD_ROUNDS; i++) begin
+      foreach (held[j]) add_run(held[j], slot_beats(run_cfg0[held[j]]));
+      add_run(2, slot_beats(run_cfg0[2]));
+    end
+    make_run_case(0, 8'h0F);
+    c = cases - 1;
+    edge_limit = 40000;
+    power_up();
+    read_identity();
+    watch_held(8'h0F, 8'h0B);
+    for (int j = 0; j < 4; j++) begin
+      reg_write_word(8'h08 + 8'(j), case_cfg1[0][j]);
+      reg_write_word(8'(j), run_cfg0[j]);
+    end
+    req_mode = REQ_STREAM;
+    segment_case[0] = c;
+    segments = 1;
+    highs = "";
+    sends = "";
+    tables = "";
+
+    for (int i = 0; i < THIRD_ROUNDS; i++) begin
+      r = 4 * i;
+      settle_tables(8000);
+      for (int j = 0; j < 4; j++) need[j] = tables_seen[j] + 1;
+      stop = i + 1 < THIRD_ROUNDS ? run_start[r + 4] : case_beats[c];
+      stream_stop_beat = i + 1 < THIRD_ROUNDS ? stop : -1;
+      if (i == 0) play_segments();
+
+      // each held carrier isolated at the end of its slot, until released below
+      foreach (held[j]) begin
+        k = held[j];
+        iso_after_carrier = k;
+        iso_after_delay = LOST_FIRST_DELAY;
+        iso_after_length = 4 * TABLE_TIMEOUT;
+        start = edge_count;
+        while (iso_after_delay != 0 && edge_count - start < 12000) @(core_step);
+        if (iso_after_delay != 0) fail($sformatf("bench: carrier %0d completes no slot in step", k));
+        n[k] = iso_on_at[k];
+      end
+      first = i == 0 ? 0 : 1;
+      other = 1 - first;
+      released[first] = n[3] + THIRD_WAIT_EDGES;
+      released[other] = released[first] + THIRD_GAP_EDGES;
+      released[3] = released[other] + THIRD_GAP_EDGES;
+      foreach (held[j]) iso_off_at[held[j]] = released[held[j]];
+      if (n[1] >= released[0] || n[3] >= released[first]) fail("bench: the isolations of carriers 0, 1 and 3 do not overlap");
+
+      // carrier 2's first beat waits behind carrier 3's last until an entry frees
+      start = edge_count;
+      while (last_first[2] <= n[3] - LOST_FIRST_DELAY && edge_count - start < 2000) @(core_step);
+      if (last_first[2] <= n[3] - LOST_FIRST_DELAY) fail("bench: carrier 2's first beat is not accepted behind carrier 3's last");
+      high = -1;
+      while (high < 0 && edge_count - start < 4000) begin
+        @(core_step);
+        if (s_gb_ready === 1'b1) high = edge_count;
+      end
+      wait_held_send(first, n[first]);
+      highs = list_add(highs, high - slot_send_edge[first]);
+      if (high <= slot_send_edge[first]) begin
+        fail($sformatf("gb_ready is sampled high at edge %0d, before carrier %0d's held beat frees its entry at edge %0d, so carrier 3's last beat did not wait for one",
+                       high, first, slot_send_edge[first]));
+      end else if (high > slot_send_edge[first] + FREED_READY_EDGES) begin
+        fail($sformatf("gb_ready stays 0 until edge %0d, %0d edges after carrier %0d's held beat frees its entry at edge %0d, beyond the limit of %0d",
+                       high, high - slot_send_edge[first], first, slot_send_edge[first], FREED_READY_EDGES));
+      end
+
+      // the other held beats, carrier 2's slot and the four tables
+      wait_held_send(other, n[other]);
+      wait_held_send(3, n[3]);
+      foreach (held[j]) sends = list_add(sends, slot_send_edge[held[j]] - released[held[j]]);
+      wait_stream_at(stop, 12000);
+      start = edge_count;
+      while (edge_count - start < TABLE_TIMEOUT) begin
+        bit shown;
+        shown = 1'b1;
+        for (int j = 0; j < 4; j++) shown &= tables_seen[j] >= need[j];
+        if (shown) break;
+        @(core_step);
+      end
+      foreach (held[j]) begin
+        k = held[j];
+        latency = held_table_latency(k, need[k], slot_send_edge[k], "held last beat was sent");
+        tables = list_add(tables, latency);
+      end
+      latency = held_table_latency(2, need[2], last_beat_edge[2], "last beat was accepted");
+      tables = list_add(tables, latency);
+    end
+    drain(8000);
+    check_owed();
+    $display("carriers 0 and 1 held, carrier 3's last beat waiting for an entry: gb_ready high %s edges after the first held beat left, against 1 to %0d; held beats sent %s edges after their releases (carriers 0, 1 and 3 by round); tables of carriers 0, 1, 3 and 2 %s edges after the last send or beat, against %0d; beats sent in order: %s",
+             highs, FREED_READY_EDGES, sends, tables, table_limit(), sent_figures());
+  endtask
+
   task automatic test_burst_events(input int kind);
     bit busy;
     string pin;
@@ -4020,6 +4145,7 @@ module clie_tb;
     else if (test_name == "iso_lost_credits") test_iso_lost_credits();
     else if (test_name == "iso_held_long") test_iso_held_long();
     else if (test_name == "iso_held_pair") test_iso_held_pair();
+    else if (test_name == "iso_held_third") test_iso_held_third();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
