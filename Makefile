@@ -69,7 +69,8 @@ $(BENCH3): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_PROBE) designs/clie_top.json
 # rst_core_n across IRC bursts, beats waiting in the skid buffer across isolations and writes, credits returned
 # behind a closed clamp, and beats held across isolations; each test runs even when one before it fails, and must
 # end with BENCH PASS at the lane count given
-LANE_TESTS := core_reset_bursts guard_skid iso_credits iso_lost_credits iso_held_long iso_held_pair iso_held_third
+LANE_TESTS := core_reset_bursts guard_skid iso_credits iso_lost_credits iso_held_long iso_held_pair iso_held_third \
+  iso_held_reset
 
 define run_lane_tests
 failed=0; \

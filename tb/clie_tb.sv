@@ -3829,6 +3829,117 @@ module clie_tb;
              highs, FREED_READY_EDGES, sends, tables, table_limit(), sent_figures());
   endtask
 
+  // pwr_rst_n[0] first sampled low 4 edges after pwr_iso[0] and both released together
+  localparam int RESET_DELAY_EDGES = 4;
+  localparam int RESET_HOLD_EDGES = 200;
+
+  // Carrier 0 holds the last two beats of its slot across an isolation as in iso_held_pair, and its partition is
+  // then reset. Both beats must be dropped, carrier 2's slot must be accepted during the reset, and carrier 0's
+  // next slot, sent with gb_valid high, must find four credits: its first four beats go to the partition at the
+  // edges after their acceptance, and no beat reaches a full FIFO. Its table is read against the case's.
+  task automatic test_iso_held_reset();
+    int c;
+    int n;
+    int x;
+    int stop;
+    int start;
+    int ends0;
+    int low;
+    int bound;
+    int dropped;
+    int first;
+    int count;
+    int latency0;
+    int latency2;
+    int need [CARRIERS];
+    int sent [4];
+    load_case(case_or("workload"));
+    foreach (run_cfg0[j]) run_cfg0[j] = CFG0_RESET;
+    run_cfg0[0] = case_cfg0[0][0];
+    run_cfg0[2] = LOST_SHORT_CFG0;
+    runs = 0;
+    add_run(0, slot_beats(run_cfg0[0]));
+    add_run(2, slot_beats(LOST_SHORT_CFG0));
+    add_run(0, slot_beats(run_cfg0[0]));
+    make_run_case(0, 8'h01);
+    c = cases - 1;
+    edge_limit = 30000;
+    power_up();
+    read_identity();
+    watch_held(8'h05, 8'h01);
+    reg_write_word(8'h08, case_cfg1[0][0]);
+    reg_write_word(8'h00, run_cfg0[0]);
+    reg_write_word(8'h02, LOST_SHORT_CFG0);
+    req_mode = REQ_STREAM;
+    need[2] = tables_seen[2] + 1;
+    iso_after_carrier = 0;
+    iso_after_delay = 1;
+    iso_after_length = 4 * TABLE_TIMEOUT;
+    segment_case[0] = c;
+    segments = 1;
+    stop = run_start[2];
+    stream_stop_beat = stop;
+    play_segments();
+    start = edge_count;
+    while (iso_after_delay != 0 && edge_count - start < 12000) @(core_step);
+    if (iso_after_delay != 0) fail("bench: carrier 0 completes no slot in step");
+    ends0 = iso_after_slot_edge;
+    n = iso_on_at[0];
+    x = n + RESET_DELAY_EDGES;
+    rst_on_at[0] = x;
+    rst_off_at[0] = x + RESET_HOLD_EDGES;
+    iso_off_at[0] = x + RESET_HOLD_EDGES;
+    dropped = owed_dropped[0];
+
+    // carrier 2's slot during the isolation and reset
+    count_ready_low(ends0, low);
+    bound = n + HOLD_READY_EDGES - ends0 - 1;
+    if (low > bound) begin
+      fail($sformatf("gb_ready stays 0 for %0d edges after carrier 0's last beat at edge %0d, beyond the limit of %0d (pwr_iso[0] first sampled at edge %0d)",
+                     low, ends0, bound, n));
+    end
+    wait_stream_at(stop, 12000);
+    if (last_beat_edge[2] >= iso_off_at[0]) begin
+      fail($sformatf("carrier 2's last beat is accepted at edge %0d, %0d edges after carrier 0's reset and isolation end at edge %0d, so its slot waited behind carrier 0's held beats",
+                     last_beat_edge[2], last_beat_edge[2] - iso_off_at[0], iso_off_at[0]));
+    end
+
+    // carrier 0's held beats dropped, and no beat sent to it until its next slot
+    while (edge_count < iso_off_at[0] + 12) @(core_step);
+    dropped = owed_dropped[0] - dropped;
+    if (dropped != 2) fail($sformatf("bench: pwr_rst_n[0] finds %0d beats owed to carrier 0's partition, not its two held beats", dropped));
+    if (send_edge[0] >= n) begin
+      fail($sformatf("carrier 0's partition is sent a beat at edge %0d, after pwr_iso[0] at edge %0d and before its next slot", send_edge[0], n));
+    end
+
+    // carrier 0's next slot from four credits
+    count = beats_sent[0];
+    need[0] = tables_seen[0] + 1;
+    burst_watch = 4;
+    stream_stop_beat = -1;
+    start = edge_count;
+    while (beats_sent[0] < count + 4 && edge_count - start < 1000) begin
+      @(core_step);
+      if (beats_sent[0] > count && beats_sent[0] <= count + 4 && s_bc_target[0] === 1'b1) sent[beats_sent[0] - count - 1] = send_edge[0];
+    end
+    first = last_first[0];
+    if (beats_sent[0] < count + 4) fail("carrier 0's partition is not sent four beats of its next slot within 1000 edges");
+    else if (sent[0] != first + 1 || sent[3] != first + 4) begin
+      fail($sformatf("carrier 0's first four beats after pwr_rst_n[0] are sent at edges %0d, %0d, %0d and %0d, not at %0d to %0d, the edges after their acceptance from edge %0d: carrier 0 holds fewer than four credits",
+                     sent[0], sent[1], sent[2], sent[3], first + 1, first + 4, first));
+    end
+    wait_stream_at(case_beats[c], 12000);
+    start = edge_count;
+    while ((tables_seen[0] < need[0] || tables_seen[2] < need[2]) && edge_count - start < TABLE_TIMEOUT) @(core_step);
+    latency2 = held_table_latency(2, need[2], last_beat_edge[2], "last beat was accepted");
+    latency0 = held_table_latency(0, need[0], last_beat_edge[0], "last beat was accepted");
+    drain(8000);
+    check_owed();
+    $display("pwr_rst_n[0] %0d edges after pwr_iso[0], which held carrier 0's last two beats: %0d beats dropped; gb_ready low for %0d edges after carrier 0's last beat, against %0d; carrier 2's slot ends %0d edges before the release, its table %0d edges after its last beat; carrier 0's next four beats sent %0d to %0d edges after the first was accepted, its table %0d edges after its last beat, against %0d; beats sent in order: %s",
+             RESET_DELAY_EDGES, dropped, low, bound, iso_off_at[0] - last_beat_edge[2], latency2, sent[0] - first, sent[3] - first, latency0,
+             table_limit(), sent_figures());
+  endtask
+
   task automatic test_burst_events(input int kind);
     bit busy;
     string pin;
@@ -4146,6 +4257,7 @@ module clie_tb;
     else if (test_name == "iso_held_long") test_iso_held_long();
     else if (test_name == "iso_held_pair") test_iso_held_pair();
     else if (test_name == "iso_held_third") test_iso_held_third();
+    else if (test_name == "iso_held_reset") test_iso_held_reset();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
