@@ -142,7 +142,7 @@ library.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`), isolation sweep (`make bench-iso-release`) and reset, skid-buffer and credit tests at one and three lanes (`make bench-lanes1`, `make bench-lanes3`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
+| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`), isolation sweep (`make bench-iso-release`) and reset, skid-buffer, credit and held-beat tests at one and three lanes (`make bench-lanes1`, `make bench-lanes3`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
 | `make cases` | regenerates the test vectors in `tests/cases` from the reference model |
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
 | `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, global and detailed routing, the ECO on the routed database, GDS and its timing views |
@@ -171,7 +171,7 @@ changes. `build/` is a scratch folder (a link to a cache folder is fine) and is 
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog: `common/` wrappers (clock gate, clock multiplexer, synchronizer, SRAMs), `part/` the partition, `top/` the top level |
-| `tb/` | the top-level testbench and the project's write-replace models of the two SRAM macros |
+| `tb/` | the top-level testbench, a probe that the bench's own builds add to see the broadcast register and the partitions' sample pins, and the project's write-replace models of the two SRAM macros |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | one SDC per level for the func and shift modes |
