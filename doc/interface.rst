@@ -570,13 +570,13 @@ partition returns while it is isolated are therefore counted at edge r+5.
    * - isolation alone
      - kept, and every credit returned during the isolation is added at edge r+5
 
-A beat that finds no credit waits in the skid buffer and holds the bus, except while its carrier is isolated or
-in the three edges after. Such a beat leaves the skid buffer for one of two held entries, at edge n+2 if it
-waits when the isolation begins, and the bus goes on.
-Held beats go to their partitions in order, ahead of the skid buffer, each once its carrier has a credit, which is
-at edge r+6 if partition k took a beat while isolated. A beat of the same carrier in the skid buffer waits behind
-them, and a beat that finds both entries taken waits in the skid buffer. No beat is sent to a full FIFO. A slot
-whose last beat was held gives its table within 136 + 1,728 / LANES cycles of the edge at which that beat is sent.
+A beat that finds no credit waits in the skid buffer and holds the bus, except while its carrier is isolated or in
+the three edges after. Such a beat leaves the skid buffer for one of two held entries, at edge n+2 if it waits when
+the isolation begins, and the bus goes on. Held beats go to their partitions in order, ahead of the skid buffer,
+each once its carrier has a credit, which is at edge r+6 if partition k took a beat while isolated. A beat of the
+same carrier in the skid buffer waits behind them, and a beat that finds both entries taken waits in the skid
+buffer. No beat is sent to a full FIFO. A slot whose last beat was held gives its table within 136 + 1,728 / LANES
+cycles of the edge at which that beat is sent.
 
 Power sequencing
 ----------------
