@@ -121,3 +121,6 @@ R10,clie_part,sign-off,8c3d567 (layout of run R9 by its stage keys),1,71747,,122
 R10,clie_top,layout,8c3d567 (run R9's routed top by its stage keys; ECO new),1,28929,,7364,75,-3.9,,0.3,0,0,"ECO 60 min on R9's routed top: 14 port registers ahead of their pads, 2 pads out, 111 clock buffers off the rows' east end, 196 new cells, every net routed again, no marker; flow extraction setup -22.4 to -3.9 ps SS, hold -13.3 to +0.3 ps FF"
 R10,clie_top,sign-off,8c3d567,1,28929,,7364,75,-3.1,,0.3,,0,"SIGNOFF FAIL: routing, lvs, parasitics (one ECO net without a wire), ir (only R9's stale pending row; VDD 1.78%, VDD_CLI 1.59%, VSS 1.70%); slack open (setup -3.1 ps SS on 5 input-port endpoints; hold +0.3 ps FF func and shift); flat timing SS setup -3.3 ps; see runs/R10-main-signoff.rst"
 T52,clie_top,ECO trial,9363f05 (on a copy of run R9's build),1,28929,,7364,,,,,,,"hold buffers for pins further back placed two widths from the pin, with a stop on nets without a wire: the stop fired on eco_hold_net29118 after detailed routing; commit reverted; see runs/T52-top-eco-hold-offset.rst"
+R11,clie_part,layout,0a69220 (fresh clone; empty build),1,72096,,12238,63,4.5,,3.1,0,0,"make layout-part, 2 h 47 min at 11 threads; global route setup -23.7 ps; ECO -6.7 -> +4.5 ps setup, -1.0 -> +3.1 ps hold (flow extraction); see runs/R11-main-layout.rst"
+R11,clie_part,sign-off,0a69220,1,72096,,12238,63,-9.5,,,,,"slack fails: setup -9.5 ps SS func, scan_in[2] into u_smp_fifo/smp_credit[1]/SI through seven hold buffers; not --record"
+R11,clie_top,layout,1f0dbb8 (partition of 0a69220 by its stage keys),1,32681,,7944,75,-307.7,-20617.9,-10.2,,,"placement -91.9 ps; clock tree -307.7 ps (u_pwr/part_rst_n[2] into carrier 2's IRC); global-route stage stopped in repair_design with GRT-0183 on net29246"

@@ -14,18 +14,18 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-Main is not signed off. Run R10 (`runs/R10-main-signoff.rst`) is a `make signoff` of main at 8c3d567 from a
-fresh clone whose build held run R9's stage outputs; only the top's ECO stage had new inputs, so the routed
-partition and top are R9's, built from an empty build (`runs/R9-main-signoff.rst`). `clie_part` SIGNOFF PASS
-(27 checks). `clie_top` SIGNOFF FAIL: setup misses by 3.1 ps at SS on five input-port paths (gb_tag[1] into the
-guard ingress's skid buffer, scan_in[18], [3], [4] and [0] into their stage registers), and one net of the ECO,
-u_pwr/eco_hold_net29039, was left without a wire, which the routing, LVS and parasitics checks fail. Hold is met
-in func and shift (+0.3 ps at FF) and every rail's drop is within the level's 1.8% (VDD 1.78%), which R9 missed
-(setup -15.2 ps, hold -1.0 and -4.5 ps, VDD 2.01%). The misses stand in `signoff/pending`. A trial that placed
-the ECO's hold buffers for pins further back two widths from the pin (run T52) left another ECO net without a
-wire; the cause is not found, and the ECO stands as R10 ran it. Main
-carries three RTL mends and the partition's sign-off counts every SRAM at the specification's power (commits
-70bca3f and fd54f0b, below).
+Main is not signed off. Since run R10 (`runs/R10-main-signoff.rst`, a `make signoff` of main at 8c3d567) the RTL
+has changed: the partition returns its credits as a count, and the top's guard ingress keeps a beat that waits for
+a credit across an isolation out of the shared skid buffer (commits 0a69220 and 82ab850, below). Run R11
+(`runs/R11-main-layout.rst`) laid out the new partition, whose sign-off run fails on one setup path only, scan_in[2]
+into the count's first flop at -9.5 ps (SS), listed in `signoff/pending`. The new top's layout stopped in its
+global-route stage, where repair_design met GRT-0183 (heap underflow in the global router) on a net that it had
+made, so the top has no routed layout of main's RTL. Its last sign-off figures are R10's, of the older RTL: setup
+-3.1 ps at SS on five input-port paths and one ECO net without a wire (routing, LVS and parasitics fail), hold met,
+every rail's drop within 1.8% (VDD 1.78%). That net was the only one of R10's ECO database without a guide after
+incremental global routing; the ECO now gives such nets guides (commit 33b484d), which no run has used yet. Main
+carries the RTL mends below, and the partition's sign-off counts every SRAM at the specification's power (commit
+fd54f0b).
 
 Release 1.1 is commit 5d8d9b4 (branch `release-1.1`, tag `v1.1`), signed off at both levels in run R7
 (`runs/R7-main-signoff.rst`), in the build folder of runs R4 to R6 rather than from a fresh clone. It has the
