@@ -32,6 +32,14 @@ proc read_extracted {name {extract 1}} {
   }
   read_constraints
   set_propagated_clock [all_clocks]
+  # The flow's constraints give setup checks into scan inputs twelve cycles, but sign-off's func mode times a
+  # chain's first flop from its scan_in port in one clk_core cycle (run R11: -9.5 ps from scan_in[2] into the
+  # partition's u_smp_fifo/smp_credit[1]/SI, which the flow read as met). The ECO times those paths as sign-off.
+  set heads [get_pins -quiet -of_objects [all_registers] -filter "lib_pin_name == SI"]
+  if {[llength [get_ports -quiet scan_in*]] > 0 && [llength $heads] > 0} {
+    set_multicycle_path -setup 1 -from [get_ports scan_in*] -to $heads
+    set_multicycle_path -hold 0 -from [get_ports scan_in*] -to $heads
+  }
 }
 
 # nets named in a marker of detailed routing's report
