@@ -161,12 +161,26 @@ proc without_case_analysis {body} {
     return -options $options $message
   }
 }
+# Once the full global route has run, repair_design works on placement parasitics with the router already open,
+# and the stage's next -start_incremental is taken as done. On global-route parasitics repair_design stopped in run
+# R11 with GRT-0183 (heap underflow in the router's 3D maze) on the net of a long-wire buffer that it had just put
+# at the spine's north edge (net29246, wire29246 to place19753/A in the east strip). On the same database, repaired
+# this way, the incremental route ended cleanly with every net guided.
+set global_routed 0
+set router_opened_early 0
 if {[info commands ::global_route] ne "" && [info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    global global_route_arguments
+    global global_route_arguments global_routed router_opened_early
+    if {"-start_incremental" in $args && $router_opened_early} {
+      set router_opened_early 0
+      return
+    }
     if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
       lappend args {*}$global_route_arguments
+      ::flow_global_route {*}$args
+      set global_routed 1
+      return
     }
     ::flow_global_route {*}$args
   }
@@ -175,5 +189,17 @@ foreach command {repair_design buffer_ports} {
   if {[info commands ::$command] ne "" && [info commands ::flow_$command] eq ""} {
     rename ::$command ::flow_$command
     proc ::$command {args} [string map [list COMMAND $command] {without_case_analysis [list ::flow_COMMAND {*}$args]}]
+  }
+}
+if {[info commands ::repair_design] ne "" && [info commands ::level_repair_design] eq ""} {
+  rename ::repair_design ::level_repair_design
+  proc ::repair_design {args} {
+    global global_routed router_opened_early
+    if {$global_routed && !$router_opened_early} {
+      ::flow_global_route -start_incremental
+      estimate_parasitics -placement
+      set router_opened_early 1
+    }
+    uplevel 1 [list ::level_repair_design {*}$args]
   }
 }
