@@ -68,14 +68,43 @@ Partition layout
      - 167 s, 13 s, 271 s and the corners' sessions
      -
 
-The partition's sign-off run fails on slack alone: setup -9.5 ps at SS in func, from scan_in[2] into
-u_smp_fifo/smp_credit[1]$_SDFF_PN0_/SI, one endpoint of 25,133. The new count's first bit heads scan chain 2,
-beside the south-edge pins, and the path passes seven hold buffers (212 ps at SS) after the 540 ps input budget;
-the flop's clock leaf arrives 32 ps before the budgets' reference register. The flow's ECO read +4.5 ps over the
-whole partition. Every other check of the run passed that had ended when this record was written (listed in the
-closing lines of its log): structure, crossings, design, equiv, placement, parasitics, electrical, corners,
-macros, exceptions, clocks, constrained, sdc, ir (static, VDD_CLI and VSS over the partition's own pins), coverage,
-bench.
+The partition's sign-off run ended "SIGNOFF FAIL clie_part (not signed off): 26 passed; failed: slack, record".
+Slack: setup -9.5 ps at SS in func, from scan_in[2] into u_smp_fifo/smp_credit[1]$_SDFF_PN0_/SI, one endpoint of
+25,133; hold +3.1 ps. The new count's first bit heads scan chain 2, beside the south-edge pins, and the path passes
+seven hold buffers (212 ps at SS) after the 540 ps input budget, the flop's clock leaf 32 ps before the budgets'
+reference register. Record: the setup figure against R10's recorded +8.6 ps. The rest passed, among them power
+(42.67 mW), ir (0.34%), port skew (25.1 ps), drc, routing, gatesim, equiv, bench, coverage and mutants (survivor
+cov_flush.v:123 as before).
+
+The flow read the path as met because its constraints give setup checks into scan inputs twelve clk_core cycles
+(the chains move with scan_clk), where sign-off's func mode gives the path from a scan_in port one cycle. With one
+cycle on those paths the flow reads -10.3 ps there, hold +18.1 ps at FF, and every other chain head met. Commit
+dab89de makes the ECO time them so, and the clone, fast-forwarded to it, ran ``make layout-part SIGNOFF_JOBS=11``
+again at 04:20: the stages up to detailed routing were skipped by their keys, and the ECO (04:20 to 05:21), final,
+GDS and views ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ECO (flow extraction)
+     - first (0a69220's eco.tcl)
+     - second (dab89de's)
+   * - setup at SS before, after
+     - -6.7, +4.5 ps
+     - -9.5 (the chain head), +4.3 ps
+   * - hold at FF before, after
+     - -1.0, +3.1 ps
+     - -1.0, +3.5 ps
+   * - repairs
+     - 8 cells resized, 49 hold buffers
+     - 15 cells resized, 50 hold buffers
+   * - pins over the slew or capacitance limit at SS after
+     - 0
+     - 42, all on u_cov_mac/net6648 (BUFx10_ASAP7_75t_L driving 145 loads), up to 340.5 ps against 320 ps
+
+The second ECO routed every net again, and that net's new route leaves its far loads over the slew limit; the
+ECO has no slew repair after routing on the partition. No sign-off run has read the second ECO's partition. The
+first ECO's build was kept aside, so its layout can be taken up again with 0a69220's eco.tcl.
 
 Top layout
 ----------
@@ -102,11 +131,35 @@ Top layout
        global-route parasitics, stopped in its first iteration with GRT-0183, heap underflow during 3D maze
        routing, on net29246, a net that the repair had made. The stage saved no database.
 
+Global-route stage of the top, probed
+--------------------------------------
+
+net29246 ran from wire29246 (BUFx12f_ASAP7_75t_R at 555.228, 304.830 um, at the spine's north edge under the
+rightmost partition of the north row) to place19753/A (BUFx3_ASAP7_75t_L at 622.404, 312.930 um, in the east
+strip). Three probe sessions ran the stage's script on R11's clock-tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair after the full global route
+     - result
+   * - as the stage runs it: repair_design on global-route parasitics
+     - GRT-0183 on net29246 again
+   * - repair_design on placement parasitics, then the router opened for the legalizer
+     - segmentation fault in addDirtyNet during legalization
+   * - the router opened first, then repair_design on placement parasitics, legalization and the incremental
+       route
+     - no error, every net with two pins or more guided; setup -406.6 ps and hold -78.6 ps at that point, before
+       the port-register pads and timing repair
+
+Commit 0db015e makes the top's stage do the third, in the level's settings.
+
 What follows
 ------------
 
-* The top needs its global-route stage to get past GRT-0183, then detailed routing, the ECO and the checks.
-* The partition needs its scan_in[2] path mended (an ECO that takes a hold buffer off it where the FF corner
-  allows, or a chain order that does not start at the count's flop) and its sign-off run again.
+* The top's layout from synthesis again (its settings changed), with the repair of commit 0db015e at global
+  route, then detailed routing, the ECO with commit 33b484d's guides, and the checks.
+* The partition: the second ECO's slew misses on u_cov_mac/net6648 need a mend, or the first ECO's layout stands
+  with its listed setup miss at scan_in[2]; either way a sign-off run.
 * The clock tree's worst setup path is twice R9's; whether global routing and the ECO bring it back as far as
   they did in R9 is not known.

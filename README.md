@@ -18,9 +18,13 @@ Main is not signed off. Since run R10 (`runs/R10-main-signoff.rst`, a `make sign
 has changed: the partition returns its credits as a count, and the top's guard ingress keeps a beat that waits for
 a credit across an isolation out of the shared skid buffer (commits 0a69220 and 82ab850, below). Run R11
 (`runs/R11-main-layout.rst`) laid out the new partition, whose sign-off run fails on one setup path only, scan_in[2]
-into the count's first flop at -9.5 ps (SS), listed in `signoff/pending`. The new top's layout stopped in its
-global-route stage, where repair_design met GRT-0183 (heap underflow in the global router) on a net that it had
-made, so the top has no routed layout of main's RTL. Its last sign-off figures are R10's, of the older RTL: setup
+into the count's first flop at -9.5 ps (SS), listed in `signoff/pending`. The flow had read that path as met,
+because it gave chain inputs twelve cycles; the ECO now gives a scan_in port's path into its chain one cycle, as
+sign-off does (commit dab89de). R11's second partition ECO with it read +4.3 ps there, but left 42 pins of one
+145-load net over the slew limit (up to 340.5 ps at SS, flow extraction) and has no sign-off run. The new top's
+layout stopped in its global-route stage, where repair_design met GRT-0183 (heap underflow in the global router)
+on a net that it had made, so the top has no routed layout of main's RTL; the top now repairs there on placement
+parasitics with the router opened first, which probe runs on R11's database passed (commit 0db015e). Its last sign-off figures are R10's, of the older RTL: setup
 -3.1 ps at SS on five input-port paths and one ECO net without a wire (routing, LVS and parasitics fail), hold met,
 every rail's drop within 1.8% (VDD 1.78%). That net was the only one of R10's ECO database without a guide after
 incremental global routing; the ECO now gives such nets guides (commit 33b484d), which no run has used yet. Main
