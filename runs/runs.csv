@@ -124,3 +124,4 @@ T52,clie_top,ECO trial,9363f05 (on a copy of run R9's build),1,28929,,7364,,,,,,
 R11,clie_part,layout,0a69220 (fresh clone; empty build),1,72096,,12238,63,4.5,,3.1,0,0,"make layout-part, 2 h 47 min at 11 threads; global route setup -23.7 ps; ECO -6.7 -> +4.5 ps setup, -1.0 -> +3.1 ps hold (flow extraction); see runs/R11-main-layout.rst"
 R11,clie_part,sign-off,0a69220,1,72096,,12238,63,-9.5,,,,,"slack fails: setup -9.5 ps SS func, scan_in[2] into u_smp_fifo/smp_credit[1]/SI through seven hold buffers; not --record"
 R11,clie_top,layout,1f0dbb8 (partition of 0a69220 by its stage keys),1,32681,,7944,75,-307.7,-20617.9,-10.2,,,"placement -91.9 ps; clock tree -307.7 ps (u_pwr/part_rst_n[2] into carrier 2's IRC); global-route stage stopped in repair_design with GRT-0183 on net29246"
+R11,clie_part,ECO again,dab89de (R11's routed partition by its stage keys),1,72096,,12238,63,4.3,,3.5,0,0,"the ECO times scan_in ports into chain heads in one cycle: setup -9.5 -> +4.3 ps, hold -1.0 -> +3.5 ps (flow extraction); 42 pins of u_cov_mac/net6648 over the slew limit at SS after routing again (up to 340.5 ps); no sign-off run"
