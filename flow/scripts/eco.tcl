@@ -147,10 +147,11 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || [llength $marked] >
     set moved [check_displacement $places $eco_max_displacement]
     utl::info FLW 610 [format "%d new cells legalized, largest move %.2f um" [llength $new_cells] $moved]
   } else {
-    # a level whose settings set eco_repair_design mends slew and capacitance on the extracted wires first
-    if {[info exists eco_repair_design] && $eco_repair_design} {
-      repair_design {*}[repair_design_args]
-    }
+    # Every signal net is routed again below, and in run R11's second partition ECO that alone took the 146 loads of
+    # u_cov_mac/net6648 (one BUFx10) from under the slew limit to 340.5 ps at SS. So slew and capacitance are
+    # repaired first on the extracted wires, with the level's margins of global routing (a probe on R11's routed
+    # partition: 10 buffers on 9 nets at the partition's 30 ps).
+    repair_design {*}[repair_design_args]
     if {$setup_before < 0} {
       repair_timing -setup -setup_margin $eco_margin -repair_tns 100
     }
