@@ -161,21 +161,20 @@ proc without_case_analysis {body} {
     return -options $options $message
   }
 }
-# Once the full global route has run, repair_design works on placement parasitics with the router already open,
-# and the stage's next -start_incremental is taken as done. On global-route parasitics repair_design stopped in run
-# R11 with GRT-0183 (heap underflow in the router's 3D maze) on the net of a long-wire buffer that it had just put
-# at the spine's north edge (net29246, wire29246 to place19753/A in the east strip). On the same database, repaired
-# this way, the incremental route ended cleanly with every net guided.
+# Once the full global route has run, this level's repair_design is skipped, and the ECO repairs slew and
+# capacitance along the routed wires (flow/scripts/eco_route.tcl). On global-route parasitics repair_design stopped
+# in run R11 with GRT-0183 (heap underflow in the router's 3D maze) on the net of a long-wire buffer that it had
+# just put at the spine's north edge (net29246, wire29246 to place19753/A in the east strip). On placement
+# parasitics, with the router opened first, it ran, but blind to the partitions, over which only M7 runs and
+# no wire runs east-west: in a probe of main's top at 88ffe85 it put wire28163 in the channel at x = 470 um to
+# drive wire22138 at x = 325 um in the same row, and the incremental route took that net 350 um round through the
+# spine on M2 and M3. u_pwr/part_rst_n[4] into carrier 4's IRC then read -316.9 ps at SS after repair_timing
+# (-416.0 ps before it; -146.9 ps after the clock tree).
 set global_routed 0
-set router_opened_early 0
 if {[info commands ::global_route] ne "" && [info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    global global_route_arguments global_routed router_opened_early
-    if {"-start_incremental" in $args && $router_opened_early} {
-      set router_opened_early 0
-      return
-    }
+    global global_route_arguments global_routed
     if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
       lappend args {*}$global_route_arguments
       ::flow_global_route {*}$args
@@ -194,11 +193,10 @@ foreach command {repair_design buffer_ports} {
 if {[info commands ::repair_design] ne "" && [info commands ::level_repair_design] eq ""} {
   rename ::repair_design ::level_repair_design
   proc ::repair_design {args} {
-    global global_routed router_opened_early
-    if {$global_routed && !$router_opened_early} {
-      ::flow_global_route -start_incremental
-      estimate_parasitics -placement
-      set router_opened_early 1
+    global global_routed
+    if {$global_routed} {
+      utl::info FLW 645 "repair_design skipped after the full global route"
+      return
     }
     uplevel 1 [list ::level_repair_design {*}$args]
   }
