@@ -125,3 +125,7 @@ R11,clie_part,layout,0a69220 (fresh clone; empty build),1,72096,,12238,63,4.5,,3
 R11,clie_part,sign-off,0a69220,1,72096,,12238,63,-9.5,,,,,"slack fails: setup -9.5 ps SS func, scan_in[2] into u_smp_fifo/smp_credit[1]/SI through seven hold buffers; not --record"
 R11,clie_top,layout,1f0dbb8 (partition of 0a69220 by its stage keys),1,32681,,7944,75,-307.7,-20617.9,-10.2,,,"placement -91.9 ps; clock tree -307.7 ps (u_pwr/part_rst_n[2] into carrier 2's IRC); global-route stage stopped in repair_design with GRT-0183 on net29246"
 R11,clie_part,ECO again,dab89de (R11's routed partition by its stage keys),1,72096,,12238,63,4.3,,3.5,0,0,"the ECO times scan_in ports into chain heads in one cycle: setup -9.5 -> +4.3 ps, hold -1.0 -> +3.5 ps (flow extraction); 42 pins of u_cov_mac/net6648 over the slew limit at SS after routing again (up to 340.5 ps); no sign-off run"
+R12,clie_part,ECO again,88ffe85 (R11's routed partition by its stage keys),1,72096,,12238,63,5.5,,1.8,0,0,"slew and capacitance repaired at the level's margins before the full reroute: setup -9.5 -> +5.5 ps, hold -1.0 -> +1.8 ps (flow extraction); 0 pins over a limit; see runs/R12-main-signoff.rst"
+R12,clie_part,sign-off,559ad81 (R12's partition),1,72096,,12238,63,4.0,,1.8,,,"SIGNOFF PASS clie_part: 27 passed; setup +4.0 ps SS, hold +1.8 ps FF, 42.68 mW; --record"
+R12,clie_top,layout,b34c2c1 (make signoff),1,32681,,7944,75,-18.0,-484.3,-8.8,,0,"placement -96.8 ps, clock tree -152.6 ps, global route -21.1 ps, ECO -38.2 -> -18.0 ps setup and -11.5 -> -8.8 ps hold (flow extraction); 3 h 44 min at 10 threads"
+R12,clie_top,sign-off,b34c2c1,1,32681,,7944,75,-17.1,-466.9,-11.2,,,"SIGNOFF FAIL clie_top: slack (input-port paths), electrical (30 slew pins up to 329.3 ps), ir (VDD 2.00%); routing, LVS and parasitics pass; flat timing fails (-16.4 ps setup, -11.6 ps hold); --record"
