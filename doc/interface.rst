@@ -185,8 +185,8 @@ Guard bus
 ---------
 
 A beat is transferred at each edge with gb_valid and gb_ready both 1. A beat that is not yet accepted may be
-withdrawn or changed. gb_ready is 0 while rst_core_n is asserted and while the beat ahead of the skid buffer waits
-for a credit. It is otherwise 1.
+withdrawn or changed. gb_ready is 0 while rst_core_n is asserted and while both entries of the two-beat skid
+buffer are taken. It is otherwise 1.
 
 The bus has no framing signal. For each carrier the top counts beats into slots from the carrier's configuration.
 A slot holds S symbols; in each symbol edge 0's P0 guard PRBs come first and then edge 1's P1, and each PRB has 12
@@ -210,8 +210,9 @@ A carrier's slot boundary can still hold the bus while its partition empties the
 ports"). With six guard PRBs on each edge, 48 groups and one beat per carrier in 10 cycles, no boundary holds the
 bus at one or two lanes, and a boundary holds it for up to 16 edges at three lanes. With six guard PRBs on each
 edge, 48 groups, gb_valid held high and tags in rotation over eight enabled carriers, the bus accepts at least 800
-beats per 1,000 cycles. With fewer than 10 groups a lane, or with guard PRBs on one edge only, a boundary holds the bus longer,
-and the bus can accept fewer than 800 beats per 1,000 cycles.
+beats per 1,000 cycles. With fewer than 10 groups a lane, or with guard PRBs on one edge only, a boundary holds
+the bus longer, and the bus can accept fewer than 800 beats per 1,000 cycles. A hold delays only beats that are not
+yet accepted, because a beat of another carrier in the skid buffer passes the waiting one.
 
 The count of carrier k advances on every beat tagged k, including beats that are discarded. rst_core_n
 clears it, and a write of CARRIER_ALIGN with bit k set restarts it. The configuration of a slot (S, P0, P1, group
@@ -224,8 +225,10 @@ reset. It leaves step when it is disabled, isolated or reset. Beats of a carrier
 accepted and discarded, so they never stall the bus. A partition that leaves reset, or a carrier that is
 enabled, therefore starts at the next slot. Whether a beat is forwarded or discarded, and a first beat's
 configuration, are settled from the carrier's state when the beat is accepted, and a beat that waits in the skid
-buffer keeps them. A forwarded beat goes to its partition when the carrier has a credit, and otherwise waits,
-holding the bus.
+buffer keeps them. A forwarded beat goes to its partition when the carrier has a credit, and otherwise waits in
+the skid buffer. A beat of another carrier accepted behind it passes it once that carrier has a credit, so a beat
+waits only for the credits and earlier beats of its own carrier. The bus is held while the second entry also
+waits, for example when it holds the next beat of the same carrier.
 
 The enable bit acts at once. The slot in progress when a carrier is disabled gives no table, even if the carrier
 is enabled again before the slot ends. A slot whose last beat was accepted before the write gives its table.
@@ -570,13 +573,14 @@ partition returns while it is isolated are therefore counted at edge r+5.
    * - isolation alone
      - kept, and every credit returned during the isolation is added at edge r+5
 
-A beat that finds no credit waits in the skid buffer and holds the bus, except while its carrier is isolated or in
-the three edges after. Such a beat leaves the skid buffer for one of two held entries, at edge n+2 if it waits when
-the isolation begins, and the bus goes on. Held beats go to their partitions in order, ahead of the skid buffer,
-each once its carrier has a credit, which is at edge r+6 if partition k took a beat while isolated. A beat of the
-same carrier in the skid buffer waits behind them, and a beat that finds both entries taken waits in the skid
-buffer. No beat is sent to a full FIFO. A slot whose last beat was held gives its table within 136 + 1,728 / LANES
-cycles of the edge at which that beat is sent.
+A beat that finds no credit waits in the skid buffer, where beats of other carriers pass it (see "Guard bus").
+While its carrier is isolated, and in the three edges after, such a beat at the head of the skid buffer leaves it
+for one of two held entries, at edge n+2 if it waits when the isolation begins. Held beats go to their partitions
+in order, ahead of the skid buffer, each once its carrier has a credit, which is at edge r+6 if partition k took a
+beat while isolated. A beat of the same carrier in the skid buffer waits behind them. A beat that finds both held
+entries taken stays at the head of the skid buffer until its carrier has a credit, and beats of other carriers pass
+it there. No beat is sent to a full FIFO. A slot whose last beat was held gives its table within
+136 + 1,728 / LANES cycles of the edge at which that beat is sent.
 
 Power sequencing
 ----------------

@@ -284,12 +284,18 @@ returned during the isolation are added at edge r+5, and a beat that waited for 
 A reset clears the partition's count and the ingress's last read together, and the carrier's credits are four
 from three edges after the reset.
 
-A beat that waits for a credit when its carrier's isolation begins would otherwise hold the skid buffer, which
-every carrier shares, until r+6. While the carrier is held it moves instead to one of two held entries beside the
-skid buffer, which send ahead of it once their carriers have credits again. Two entries cover the skid buffer's
-two beats, the most that an isolation can catch, since beats accepted after its first edge are discarded. A third
-beat, which needs overlapping isolations of two carriers, waits in the skid buffer while both are taken. A beat of
-the same carrier waits behind the held ones, so each partition receives its beats in order.
+The skid buffer holds two beats, the head and the spare behind it. A beat that has no credit stalls the head, and a
+decided spare beat of another carrier goes past it as soon as its own carrier has a credit, taking the broadcast
+register after any held beat that goes at the same edge. Beats of one carrier never pass each other, so each
+partition receives its beats in order. A waiting beat therefore delays only later beats of its own carrier, and the
+bus only once the spare also waits. This costs a fourth input on the broadcast register's data and configuration.
+
+A beat that waits for a credit when its carrier's isolation begins would hold the head until r+6, and the bus
+whenever the spare waits too. While the carrier is held it moves instead to one of two held entries beside the skid
+buffer, which send ahead of it once their carriers have credits again. Two entries cover the skid buffer's two
+beats, the most that an isolation can catch, since beats accepted after its first edge are discarded. A third beat,
+which needs overlapping isolations of two carriers, stays at the head while both are taken, and beats of other
+carriers pass it there. A beat of the same carrier waits behind the held ones.
 
 A beat still waits for a credit while its partition keeps four beats in the FIFO. With slots of the supported
 length the longest stay of a beat in the FIFO is a PRB's last beat that waits for the flush buffer. The buffer
@@ -390,7 +396,9 @@ waits. At a slot boundary the closing PRB is already in the flush buffer, so the
 PRB and the FIFO four more beats, and the 16th beat after the slot's last is the first to wait for a credit. At
 the source's rate of one beat per carrier in 10 cycles that beat comes 160 cycles after the slot's last. Less the
 13 cycles from the last beat to the start of the closing flush and the credit loop, the closing flush must empty
-the buffer within about 140 cycles of its start, or the carrier's beat holds the bus.
+the buffer within about 140 cycles of its start, or the carrier's beat waits at the head of the skid buffer and
+the carrier's next beat, accepted behind it, holds the bus. Beats of other carriers in the skid buffer pass the
+waiting beat, so the hold delays no accepted beat of another carrier.
 
 The closing flush needs 72 bank cycles, and the fitter reads each quad, 24 words, as soon as the flush has written
 it. From 10 groups a lane, the fitter gives way on its bank while the closing flush still runs and the lanes have

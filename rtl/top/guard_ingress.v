@@ -141,8 +141,19 @@ module guard_ingress (
   wire head_park = head_valid & head_live & ~head_credit & |(head_sel & carrier_hold) & ~held1_valid;
   wire stall = head_valid & head_live & ~head_park & (~head_credit | held_go | |(head_sel & held_sel));
   wire pop = head_valid & ~stall;
+
+  // spare beat past a waiting head
+  // A decided spare beat of another carrier leaves ahead of a stalled head beat, so that a beat waiting for its own
+  // carrier's credit never holds the beats of other carriers. Beats of one carrier still leave in order.
+  wire spare_reset = |(spare_sel & carrier_reset);
+  wire spare_live = spare_fwd & ~spare_reset;
+  wire spare_credit = |(spare_sel & has_credit);
+  wire spare_other = ~|(spare_sel & (head_sel | held_sel));
+  wire spare_go = spare_valid & ~spare_fresh & stall & spare_other & (~spare_live | (spare_credit & ~held_go));
+  wire spare_send = spare_go & spare_live;
+
   wire [7:0] send = (head_sel & {8{pop & head_live & ~head_park}}) | (held0_sel & {8{held0_go}}) |
-                    (held1_sel & {8{held1_go}});
+                    (held1_sel & {8{held1_go}}) | (spare_sel & {8{spare_send}});
 
   always @(posedge clk) begin
     if (!rst_local_n) begin
@@ -174,7 +185,7 @@ module guard_ingress (
   wire [7:0] tag_sel = 8'd1 << gb_tag;
   wire       accept = gb_valid & gb_ready;
   wire       head_free = ~head_valid | pop;
-  wire       spare_next = spare_valid ? ~head_free : (accept & ~head_free);
+  wire       spare_next = spare_valid ? ~head_free & ~spare_go : (accept & ~head_free);
 
   // an indexed select keeps the align flag three mux levels from the late gb_tag pins
   wire       tag_align = align_pending[gb_tag];
@@ -239,12 +250,12 @@ module guard_ingress (
     end
   end
 
-  wire        out_first = held0_go ? held0_first : held1_go ? held1_first : now_first;
-  wire [43:0] out_cfg = held0_go ? held0_cfg : held1_go ? held1_cfg : now_cfg;
+  wire        out_first = held0_go ? held0_first : held1_go ? held1_first : spare_send ? spare_first : now_first;
+  wire [43:0] out_cfg = held0_go ? held0_cfg : held1_go ? held1_cfg : spare_send ? spare_cfg : now_cfg;
 
   always @(posedge clk) begin
     bc_first <= out_first;
-    bc_data <= held0_go ? held0_data : held1_go ? held1_data : head_data;
+    bc_data <= held0_go ? held0_data : held1_go ? held1_data : spare_send ? spare_data : head_data;
     if (out_first) begin
       bc_cfg <= out_cfg;
     end
