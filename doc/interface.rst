@@ -226,9 +226,10 @@ accepted and discarded, so they never stall the bus. A partition that leaves res
 enabled, therefore starts at the next slot. Whether a beat is forwarded or discarded, and a first beat's
 configuration, are settled from the carrier's state when the beat is accepted, and a beat that waits in the skid
 buffer keeps them. A forwarded beat goes to its partition when the carrier has a credit, and otherwise waits in
-the skid buffer. A beat of another carrier accepted behind it passes it once that carrier has a credit, so a beat
-waits only for the credits and earlier beats of its own carrier. The bus is held while the second entry also
-waits, for example when it holds the next beat of the same carrier.
+the skid buffer. A beat of another carrier accepted behind it at edge a passes it once that carrier has a credit,
+at edge a+2 at the earliest, and gb_ready is then sampled high again from edge a+3. A held beat that goes at the
+same edge goes first. A beat therefore waits only for the credits and earlier beats of its own carrier. The bus is
+held while the second entry also waits, for example when it holds the next beat of the same carrier.
 
 The enable bit acts at once. The slot in progress when a carrier is disabled gives no table, even if the carrier
 is enabled again before the slot ends. A slot whose last beat was accepted before the write gives its table.
