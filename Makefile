@@ -67,10 +67,11 @@ $(BENCH3): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_PROBE) designs/clie_top.json
 	  || { tail -n 20 $(BENCH3_DIR)/build.log; exit 1; }
 
 # rst_core_n across IRC bursts, beats waiting in the skid buffer across isolations and writes, credits returned
-# behind a closed clamp, and beats held across isolations; each test runs even when one before it fails, and must
-# end with BENCH PASS at the lane count given
+# behind a closed clamp, beats held across isolations, and the tables of other carriers behind a beat that holds
+# the bus while both held entries are taken or at a slot boundary of four groups; each test runs even when one
+# before it fails, and must end with BENCH PASS at the lane count given
 LANE_TESTS := core_reset_bursts guard_skid iso_credits iso_lost_credits iso_held_long iso_held_pair iso_held_third \
-  iso_held_reset
+  iso_held_reset held_entries_taken boundary_hold boundary_rate
 
 define run_lane_tests
 failed=0; \

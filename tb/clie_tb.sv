@@ -541,7 +541,7 @@ module clie_tb;
   // carrier's beats in case source, and each carrier counts its slots with run_cfg0. run_start[i] is the index of
   // the run's first beat in the case. The carriers in kept keep the source's slots and tables, so their tables are
   // checked, and run_cfg0 must then give them the source's setting.
-  localparam int MAX_RUNS = 64;
+  localparam int MAX_RUNS = 12000;
   int run_carrier [MAX_RUNS];
   int run_count [MAX_RUNS];
   int run_start [MAX_RUNS];
@@ -618,6 +618,8 @@ module clie_tb;
   bit stream_repeat = 1'b0;
   bit stream_rewind = 1'b0;
   int stall_percent = 0;
+  // gb_valid is 0 at every edge that is a multiple of this, for a source at its own rate
+  int idle_every = 0;
   int stream_stop_beat = -1;
   int presented_index = 0;
   int beats_accepted = 0;
@@ -704,6 +706,12 @@ module clie_tb;
   bit latency_watch [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int latency_reported [CARRIERS] = '{-1, -1, -1, -1, -1, -1, -1, -1};
   string latency_note [CARRIERS];
+
+  // tables judged against the table latency as they show, so that a late one fails with its figure
+  localparam int JUDGED_TABLES = 16;
+  bit latency_judged [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int judged_count [CARRIERS] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int judged_latency [CARRIERS][JUDGED_TABLES];
 
   // pins as sampled at this edge and the two before, three for rst_core_n
 
@@ -895,6 +903,15 @@ module clie_tb;
     sequence_next[k] = 0;
   endfunction
 
+  function automatic void judge_table(input int k, input int e, input int from);
+    if (judged_count[k] < JUDGED_TABLES) judged_latency[k][judged_count[k]] = e - from;
+    judged_count[k]++;
+    if (e - from > table_limit()) begin
+      fail($sformatf("carrier %0d shows its table %0d edges after its slot's last beat at edge %0d, beyond the table latency of %0d%s",
+                     k, e - from, from, table_limit(), latency_note[k]));
+    end
+  endfunction
+
   function automatic void new_table(input int k, input int slot, input int e);
     int t;
     int head;
@@ -929,6 +946,7 @@ module clie_tb;
     tbl_probe[t] = '0;
     tbl_cut[t] = !reads_required || case_blind[tbl_case[t]];
     table_latency_last[k] = e - pend_edge[k][head];
+    if (latency_judged[k] && !pend_optional[k][head]) judge_table(k, e, pend_edge[k][head]);
     if (trace) $display("edge %0d: carrier %0d shows slot count %0d, %0d edges after its slot ended", e, k, slot, table_latency_last[k]);
     if (table_latency_last[k] > table_latency_max) table_latency_max = table_latency_last[k];
     pend_head[k] = (head + 1) % 8;
@@ -1535,7 +1553,8 @@ module clie_tb;
       stream_hold = 1'b1;
       align_due = 1'b1;
     end
-    if (stream_on && !stream_hold && !stream_done() && segment_beat != stream_stop_beat && $urandom_range(99) >= stall_percent) begin
+    if (stream_on && !stream_hold && !stream_done() && segment_beat != stream_stop_beat && $urandom_range(99) >= stall_percent &&
+        !(idle_every > 0 && (edge_count + 1) % idle_every == 0)) begin
       index = stream_index();
       presented_index = index;
       gb_data <= #(drive_delay) beat_mem[index][255:0];
@@ -3940,6 +3959,311 @@ module clie_tb;
              table_limit(), sent_figures());
   endtask
 
+  // tables behind a beat that holds the bus
+
+  localparam int TAKEN_ROUNDS = 6;
+  localparam int TAKEN_BEATS = 100;
+  localparam int TAKEN_ISO_EDGES = 300;
+  localparam int TAKEN_RELEASE_GAP = 50;
+
+  // pwr_iso[1] is first sampled two edges after carrier 1's last beat, before the beat ahead of it has found a
+  // credit, so that both skid entries still hold carrier 1's beats
+  localparam int TAKEN_ISO_LEAD = 2;
+
+  // Carrier 1 sends the first 100 beats of a slot alone with gb_valid high and is isolated alone while two of them
+  // wait for credits, which takes both held entries. Carrier 2 sends eleven beats of its slot, then carrier 0 a whole
+  // slot with gb_valid high, and carrier 2's last beat is offered right behind carrier 0's last. pwr_iso[0] alone is
+  // first sampled 10 to 12 edges after carrier 0's last beat and held 300 edges, and pwr_iso[1] is released 50 edges
+  // after it. Carrier 2, never isolated, must show every table within the table latency of its last beat. Carrier 0's
+  // last beat follows the held-beat rules, and no beat of carrier 0 or 1 may be lost. The rest of carrier 1's slot is
+  // sent out of step before the next round.
+  task automatic test_held_entries_taken();
+    int c;
+    int r;
+    int n0;
+    int n1;
+    int stop;
+    int start;
+    int low;
+    int low_longest;
+    int latency;
+    int ends [CARRIERS];
+    int need [CARRIERS];
+    string waiting;
+    string behind;
+    string lows;
+    string tables2;
+    string tables0;
+    string sends0;
+    string sends1;
+    load_case(case_or("workload"));
+    foreach (run_cfg0[j]) run_cfg0[j] = CFG0_RESET;
+    run_cfg0[0] = CREDIT_CFG0;
+    run_cfg0[1] = CREDIT_CFG0;
+    run_cfg0[2] = LOST_SHORT_CFG0;
+    runs = 0;
+    for (int i = 0; i < TAKEN_ROUNDS; i++) begin
+      add_run(1, TAKEN_BEATS);
+      add_run(2, slot_beats(LOST_SHORT_CFG0) - 1);
+      add_run(0, slot_beats(CREDIT_CFG0));
+      add_run(2, 1);
+      add_run(1, slot_beats(CREDIT_CFG0) - TAKEN_BEATS);
+    end
+    make_run_case(0);
+    c = cases - 1;
+    edge_limit = 60000;
+    power_up();
+    read_identity();
+    watch_held(8'h07, 8'h03);
+    reg_write_word(8'h00, CREDIT_CFG0);
+    reg_write_word(8'h01, CREDIT_CFG0);
+    reg_write_word(8'h02, LOST_SHORT_CFG0);
+    latency_judged[2] = 1'b1;
+    iso_after_carrier = 0;
+    iso_after_length = TAKEN_ISO_EDGES;
+    segment_case[0] = c;
+    segments = 1;
+    low_longest = 0;
+    waiting = "";
+    behind = "";
+    lows = "";
+    tables2 = "";
+    tables0 = "";
+    sends0 = "";
+    sends1 = "";
+
+    for (int i = 0; i < TAKEN_ROUNDS; i++) begin
+      r = 5 * i;
+
+      // slots of the length that the interface requires
+      while (edge_count < last_first[0] + table_limit() || edge_count < last_first[1] + table_limit() ||
+             edge_count < last_first[2] + table_limit() || edge_count < last_beat_edge[0] + table_limit() ||
+             edge_count < last_beat_edge[2] + table_limit() || edge_count < iso_off_at[1] + 2 * SETTLE_EDGES) begin
+        @(core_step);
+      end
+      need[0] = tables_seen[0] + 1;
+      need[2] = tables_seen[2] + 1;
+
+      // carrier 1 alone, then isolated with beats waiting
+      stream_stop_beat = run_start[r + 1];
+      if (i == 0) play_segments();
+      wait_stream_at(run_start[r + 1], 12000);
+      n1 = last_beat_edge[1] + TAKEN_ISO_LEAD;
+      iso_on_at[1] = n1;
+      iso_off_at[1] = n1 + 4 * TABLE_TIMEOUT;
+      while (edge_count < n1 + 1) @(core_step);
+      if (owed_count[1] == 0) fail($sformatf("bench: no accepted beat of carrier 1 waits to be sent when pwr_iso[1] is first sampled at edge %0d", n1));
+      waiting = list_add(waiting, owed_count[1]);
+
+      // carrier 2's first beats, carrier 0's slot and carrier 2's last beat
+      iso_after_delay = LOST_FIRST_DELAY + i % 3;
+      stop = run_start[r + 4];
+      stream_stop_beat = stop;
+      start = edge_count;
+      while (iso_after_delay != 0 && edge_count - start < 12000) @(core_step);
+      if (iso_after_delay != 0) fail("bench: carrier 0 completes no slot in step");
+      ends[0] = iso_after_slot_edge;
+      n0 = iso_on_at[0];
+      iso_off_at[1] = iso_off_at[0] + TAKEN_RELEASE_GAP;
+      latency_note[2] = $sformatf(", behind carrier 0's last beat at edge %0d, pwr_iso[0] first sampled %0d edges after it with carrier 1's beats held",
+                                  ends[0], n0 - ends[0]);
+      wait_stream_at(stop, 12000);
+      ends[2] = last_beat_edge[2];
+      behind = list_add(behind, ends[2] - ends[0]);
+      count_ready_low(ends[2], low);
+      lows = list_add(lows, low);
+      if (low > low_longest) low_longest = low;
+
+      // carrier 2's table, then carrier 0's by the rule for its last beat
+      start = edge_count;
+      while ((tables_seen[0] < need[0] || tables_seen[2] < need[2]) && edge_count - start < TABLE_TIMEOUT) @(core_step);
+      if (tables_seen[2] < need[2]) fail($sformatf("carrier 2 shows no table for its slot whose last beat was accepted at edge %0d", ends[2]));
+      tables2 = list_add(tables2, table_latency_last[2]);
+      if (slot_send_edge[0] >= ends[0] && slot_send_edge[0] <= n0 + 1) begin
+        sends0 = list_add(sends0, slot_send_edge[0] - n0);
+        latency = held_table_latency(0, need[0], ends[0], "last beat was accepted");
+      end else begin
+        wait_held_send(0, n0);
+        sends0 = list_add(sends0, slot_send_edge[0] - iso_off_at[0]);
+        latency = held_table_latency(0, need[0], slot_send_edge[0], "held last beat was sent");
+      end
+      tables0 = list_add(tables0, latency);
+
+      // carrier 1's held beats reach its partition after its release
+      while (edge_count < iso_off_at[1] + TAKEN_RELEASE_GAP) @(core_step);
+      check_owed();
+      sends1 = list_add(sends1, send_edge[1] - iso_off_at[1]);
+      if (trace) $display("edge %0d: pwr_iso[1] from edge %0d, carrier 0's last beat at edge %0d, pwr_iso[0] from edge %0d to %0d, carrier 2's last beat at edge %0d, gb_ready low for %0d edges",
+                          edge_count, n1, ends[0], n0, iso_off_at[0] - 1, ends[2], low);
+      if (i + 1 == TAKEN_ROUNDS) stream_stop_beat = -1;
+    end
+    drain(8000);
+    check_owed();
+    $display("carrier 1 isolated with %s beats waiting, pwr_iso[0] first sampled 10 to 12 edges after carrier 0's last beat: carrier 2's last beat %s edges behind it; gb_ready low for %s edges after carrier 2's last beat, longest %0d; carrier 2's tables %s edges after their last beats, against %0d; carrier 0's last beat sent %s edges after its release and its tables %s edges after that; carrier 1's held beats sent by %s edges after its release; beats sent in order: %s",
+             waiting, behind, lows, low_longest, tables2, table_limit(), sends0, tables0, sends1, sent_figures());
+  endtask
+
+  // S = 1, P0 = P1 = 1, N = 48: 24 beats
+  localparam logic [31:0] BOUNDARY_SHORT_CFG0 = 32'h0830_1111;
+  localparam int BOUNDARY_ROUNDS = 6;
+
+  // the beats of a new slot that the ring and the FIFO take before one waits for a credit (Rosewood-CLIE plan,
+  // section Slot boundaries)
+  localparam int BOUNDARY_LEAD = 16;
+
+  // Carrier 2 sends 23 beats of its slot. Carrier 0, at four groups, then sends alone with gb_valid high through the
+  // end of its slot and 16 beats into the next, and carrier 2's last beat is offered right behind the 16th. No
+  // carrier is isolated or reset, so every table of both carriers must show within the table latency of its slot's
+  // last beat.
+  task automatic test_boundary_hold();
+    int c;
+    int r;
+    int stop;
+    int start;
+    int low;
+    int low_longest;
+    int slot_end0;
+    int need [CARRIERS];
+    string behind;
+    string lows;
+    string tables2;
+    string tables0;
+    load_case(case_or("workload"));
+    foreach (run_cfg0[j]) run_cfg0[j] = CFG0_RESET;
+    run_cfg0[0] = CREDIT_CFG0;
+    run_cfg0[2] = BOUNDARY_SHORT_CFG0;
+    runs = 0;
+    for (int i = 0; i < BOUNDARY_ROUNDS; i++) begin
+      add_run(2, slot_beats(BOUNDARY_SHORT_CFG0) - 1);
+      add_run(0, slot_beats(CREDIT_CFG0) - (i == 0 ? 0 : BOUNDARY_LEAD));
+      add_run(0, BOUNDARY_LEAD);
+      add_run(2, 1);
+    end
+    make_run_case(0);
+    c = cases - 1;
+    edge_limit = 50000;
+    power_up();
+    read_identity();
+    reg_write_word(8'h00, CREDIT_CFG0);
+    reg_write_word(8'h02, BOUNDARY_SHORT_CFG0);
+    latency_judged[0] = 1'b1;
+    latency_judged[2] = 1'b1;
+    latency_note[2] = ", behind carrier 0's 16th beat of a new slot";
+    segment_case[0] = c;
+    segments = 1;
+    slot_end0 = -table_limit();
+    low_longest = 0;
+    behind = "";
+    lows = "";
+    tables2 = "";
+    tables0 = "";
+
+    for (int i = 0; i < BOUNDARY_ROUNDS; i++) begin
+      r = 4 * i;
+
+      // Carrier 0 resumes its slot here, so the first beat of its last symbol is held back as well. Each carrier's
+      // slot rule is met before the round starts.
+      while (edge_count < last_first[2] + table_limit() || edge_count < last_beat_edge[2] + table_limit() ||
+             edge_count < slot_end0 + table_limit()) begin
+        @(core_step);
+      end
+      need[0] = tables_seen[0] + 1;
+      need[2] = tables_seen[2] + 1;
+
+      stop = i + 1 < BOUNDARY_ROUNDS ? run_start[r + 4] : case_beats[c];
+      stream_stop_beat = i + 1 < BOUNDARY_ROUNDS ? stop : -1;
+      if (i == 0) play_segments();
+      wait_stream_at(stop, 12000);
+      behind = list_add(behind, last_beat_edge[2] - last_beat_edge[0]);
+      count_ready_low(last_beat_edge[2], low);
+      lows = list_add(lows, low);
+      if (low > low_longest) low_longest = low;
+
+      start = edge_count;
+      while ((tables_seen[0] < need[0] || tables_seen[2] < need[2]) && edge_count - start < TABLE_TIMEOUT) @(core_step);
+      if (tables_seen[2] < need[2]) fail($sformatf("carrier 2 shows no table for its slot whose last beat was accepted at edge %0d", last_beat_edge[2]));
+      if (tables_seen[0] < need[0]) fail("carrier 0 shows no table for the slot that it closed");
+      slot_end0 = shown_edge[0] - table_latency_last[0];
+      tables2 = list_add(tables2, table_latency_last[2]);
+      tables0 = list_add(tables0, table_latency_last[0]);
+      if (trace) $display("edge %0d: carrier 0's slot ends at edge %0d, its 16th beat after at %0d, carrier 2's last beat at %0d, gb_ready low for %0d edges",
+                          edge_count, slot_end0, last_beat_edge[0], last_beat_edge[2], low);
+    end
+    drain(8000);
+    $display("carrier 0 at N = 4 with gb_valid high across its slot boundaries: carrier 2's last beat %s edges behind carrier 0's 16th beat of the next slot; gb_ready low for %s edges after it, longest %0d; tables of carrier 2 %s and of carrier 0 %s edges after their last beats, against %0d",
+             behind, lows, low_longest, tables2, tables0, table_limit());
+  endtask
+
+  // S = 3, P0 = P1 = 6, at 4 and at 48 groups
+  localparam logic [31:0] RATE_FEW_CFG0 = 32'h0804_6631;
+  localparam logic [31:0] RATE_CFG0 = 32'h0830_6631;
+  localparam int RATE_SLOTS = 3;
+  localparam int RATE_IDLE_EVERY = 5;
+
+  // The source's rate over eight carriers: gb_valid high in four edges of five and tags in rotation, so each carrier
+  // sends one beat in 10 cycles. Carrier 0, at four groups, starts 16 beats ahead, so that carrier 1's last beat of
+  // each slot is accepted right after carrier 0's 16th beat of its next slot. Carriers 1 to 7 send three slots and
+  // carrier 0 three and 16 beats, which covers three of carrier 0's boundaries. Every table of every carrier must
+  // show within the table latency of its slot's last beat.
+  task automatic test_boundary_rate();
+    int c;
+    int low;
+    int slot;
+    int hold [RATE_SLOTS + 2];
+    string holds;
+    string longest;
+    string tables1;
+    load_case(case_or("workload"));
+    run_cfg0[0] = RATE_FEW_CFG0;
+    for (int k = 1; k < CARRIERS; k++) run_cfg0[k] = RATE_CFG0;
+    runs = 0;
+    add_run(0, BOUNDARY_LEAD);
+    for (int b = 0; b < RATE_SLOTS * slot_beats(RATE_CFG0); b++) begin
+      for (int k = 0; k < CARRIERS; k++) add_run(k, 1);
+    end
+    make_run_case(0);
+    c = cases - 1;
+    edge_limit = 40000;
+    power_up();
+    read_identity();
+    for (int k = 0; k < CARRIERS; k++) reg_write_word(8'(k), run_cfg0[k]);
+    foreach (latency_judged[k]) latency_judged[k] = 1'b1;
+    latency_note[1] = ", behind carrier 0's 16th beat of a new slot";
+    idle_every = RATE_IDLE_EVERY;
+    foreach (hold[j]) hold[j] = 0;
+    segment_case[0] = c;
+    segments = 1;
+    stream_stop_beat = -1;
+    play_segments();
+
+    // longest gb_ready low in each of carrier 0's slots
+    low = 0;
+    while (!stream_done()) begin
+      @(core_step);
+      low = s_gb_ready === 1'b1 ? 0 : low + 1;
+      slot = slots_started[0] < RATE_SLOTS + 2 ? slots_started[0] : RATE_SLOTS + 1;
+      if (low > hold[slot]) hold[slot] = low;
+    end
+    drain(8000);
+
+    if (slots_started[0] < RATE_SLOTS + 1) fail($sformatf("bench: carrier 0 starts %0d slots, too few to cross %0d boundaries", slots_started[0], RATE_SLOTS));
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (judged_count[k] != RATE_SLOTS) fail($sformatf("carrier %0d shows %0d tables, not %0d", k, judged_count[k], RATE_SLOTS));
+    end
+    holds = "";
+    for (int s = 2; s <= RATE_SLOTS + 1; s++) holds = list_add(holds, hold[s]);
+    tables1 = "";
+    for (int s = 0; s < RATE_SLOTS; s++) tables1 = list_add(tables1, judged_latency[1][s]);
+    longest = "";
+    for (int k = 0; k < CARRIERS; k++) begin
+      low = 0;
+      for (int s = 0; s < RATE_SLOTS; s++) if (judged_latency[k][s] > low) low = judged_latency[k][s];
+      longest = list_add(longest, low);
+    end
+    $display("eight carriers at one beat in 10 cycles, carrier 0 at N = 4 and 16 beats ahead: gb_ready low for %s edges after carrier 0's slot boundaries, %0d before them; carrier 1's tables %s edges after their last beats; longest of carriers 0 to 7 %s, against %0d",
+             holds, hold[1], tables1, longest, table_limit());
+  endtask
+
   task automatic test_burst_events(input int kind);
     bit busy;
     string pin;
@@ -4258,6 +4582,9 @@ module clie_tb;
     else if (test_name == "iso_held_pair") test_iso_held_pair();
     else if (test_name == "iso_held_third") test_iso_held_third();
     else if (test_name == "iso_held_reset") test_iso_held_reset();
+    else if (test_name == "held_entries_taken") test_held_entries_taken();
+    else if (test_name == "boundary_hold") test_boundary_hold();
+    else if (test_name == "boundary_rate") test_boundary_rate();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
