@@ -297,19 +297,37 @@ proc buffer_route {name cell spacing reach} {
   return $made
 }
 
-# nets with a pin over its slew or capacitance limit at the slow corner
+# nets with a pin over its capacitance limit, or within eco_slew_margin percent of the Liberty's 320 ps slew limit,
+# at either corner
+# Routing every changed net again and the hold buffers move slews after the selection. In run R12 the ECO buffered
+# the 93 nets over the limit at SS, and sign-off then found 30 pins up to 329.3 ps at SS and FF, among them the
+# loads of u_ingress/net16039, which had been within 5% of the limit before the ECO. A probe on R12's routed top
+# counted 134 nets within 10%.
 proc limit_nets {} {
-  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators -scenes slow}
+  global eco_slew_margin
+  if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 10
+  }
+  set_max_transition [expr {320.0 * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
   set nets {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        set pin [get_ports $name]
+  foreach scene {slow fast} {
+    tee -variable text -quiet [list report_check_types -max_slew -max_capacitance -violators -scenes $scene]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+          set net [get_nets -quiet -of_objects $pin]
+        } else {
+          set net [get_nets -quiet $name]
+        }
+        if {$net eq ""} {
+          utl::error FLW 646 "no net found for $name, over a limit at the $scene corner"
+        }
+        dict set nets [get_full_name $net] 1
       }
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
+  set_max_transition 320 [current_design]
   return [dict keys $nets]
 }
 
