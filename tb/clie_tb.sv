@@ -3369,9 +3369,10 @@ module clie_tb;
   // held beats go once the credits returned behind the clamp are counted at r+5
   localparam int HELD_SEND_EDGES = 6;
 
-  // After the send that frees a held entry, the beat that waits for one takes it at the next edge, and gb_ready
-  // is sampled high at the edge after that.
-  localparam int FREED_READY_EDGES = 2;
+  // A beat of another carrier accepted at edge a behind a head beat that waits for a credit is decided at a+1 and
+  // sent at a+2, and gb_ready, low while both skid entries are taken, is sampled high again at a+3.
+  localparam int PASS_SEND_EDGES = 2;
+  localparam int PASS_READY_EDGES = 3;
 
   int isolated_reads = 0;
 
@@ -3710,11 +3711,11 @@ module clie_tb;
 
   // Carriers 0, 1 and 3 each send a slot of the reset case alone with gb_valid high, and each is isolated 10 edges
   // after its last beat, which it holds without a credit. Carriers 0 and 1 fill both held entries, so carrier 3's
-  // last beat waits in the skid buffer with carrier 2's first beat behind it. Held beats leave from THIRD_WAIT_EDGES
-  // after pwr_iso[3] is first sampled, carrier 0's first in the first round and carrier 1's in the second. gb_ready
-  // must stay low until the first held beat is sent and be high FREED_READY_EDGES later. Every held beat must be
-  // sent at r+6 of its own carrier, every beat must reach its partition in order, and all four tables, read
-  // against the case's, must show in time.
+  // last beat stays at the head of the skid buffer, and carrier 2's first beat, accepted behind it at edge a, must
+  // pass it. That beat must be sent at a+2, before carrier 3's, with gb_ready sampled high again at a+3. Held
+  // beats leave from THIRD_WAIT_EDGES after pwr_iso[3] is first sampled, carrier 0's first in the first round and
+  // carrier 1's in the second. Every held beat must be sent at r+6 of its own carrier, every beat must reach its
+  // partition in order, and all four tables, read against the case's, must show in time.
   task automatic test_iso_held_third();
     int held [3] = '{0, 1, 3};
     int c;
@@ -3724,11 +3725,15 @@ module clie_tb;
     int stop;
     int first;
     int other;
+    int accepted;
+    int passed;
+    int sent;
     int high;
     int latency;
     int need [CARRIERS];
     int n [CARRIERS];
     int released [CARRIERS];
+    string passes;
     string highs;
     string sends;
     string tables;
@@ -3752,6 +3757,7 @@ module clie_tb;
     req_mode = REQ_STREAM;
     segment_case[0] = c;
     segments = 1;
+    passes = "";
     highs = "";
     sends = "";
     tables = "";
@@ -3783,26 +3789,42 @@ module clie_tb;
       foreach (held[j]) iso_off_at[held[j]] = released[held[j]];
       if (n[1] >= released[0] || n[3] >= released[first]) fail("bench: the isolations of carriers 0, 1 and 3 do not overlap");
 
-      // carrier 2's first beat waits behind carrier 3's last until an entry frees
+      // carrier 2's first beat passes carrier 3's last
       start = edge_count;
       while (last_first[2] <= n[3] - LOST_FIRST_DELAY && edge_count - start < 2000) @(core_step);
       if (last_first[2] <= n[3] - LOST_FIRST_DELAY) fail("bench: carrier 2's first beat is not accepted behind carrier 3's last");
+      accepted = last_first[2];
+      sent = beats_sent[2] + owed_count[2];
       high = -1;
+      while (beats_sent[2] < sent && slot_send_edge[3] < n[3] && edge_count - start < 4000) begin
+        @(core_step);
+        if (high < 0 && s_gb_ready === 1'b1) high = edge_count;
+      end
+      passed = beats_sent[2] >= sent ? send_edge[2] : -1;
+      passes = list_add(passes, passed - accepted);
+      if (passed < 0 && slot_send_edge[3] >= n[3]) begin
+        fail($sformatf("carrier 2's first beat, accepted at edge %0d behind carrier 3's waiting last beat, is not sent to its partition before that beat at edge %0d",
+                       accepted, slot_send_edge[3]));
+      end else if (passed < 0) begin
+        fail($sformatf("carrier 2's first beat, accepted at edge %0d behind carrier 3's waiting last beat, is not sent to its partition by edge %0d",
+                       accepted, edge_count));
+      end else if (passed != accepted + PASS_SEND_EDGES) begin
+        fail($sformatf("carrier 2's first beat, accepted at edge %0d behind carrier 3's waiting last beat, is sent to its partition at edge %0d, not %0d",
+                       accepted, passed, accepted + PASS_SEND_EDGES));
+      end
+
       while (high < 0 && edge_count - start < 4000) begin
         @(core_step);
         if (s_gb_ready === 1'b1) high = edge_count;
       end
-      wait_held_send(first, n[first]);
-      highs = list_add(highs, high - slot_send_edge[first]);
-      if (high <= slot_send_edge[first]) begin
-        fail($sformatf("gb_ready is sampled high at edge %0d, before carrier %0d's held beat frees its entry at edge %0d, so carrier 3's last beat did not wait for one",
-                       high, first, slot_send_edge[first]));
-      end else if (high > slot_send_edge[first] + FREED_READY_EDGES) begin
-        fail($sformatf("gb_ready stays 0 until edge %0d, %0d edges after carrier %0d's held beat frees its entry at edge %0d, beyond the limit of %0d",
-                       high, high - slot_send_edge[first], first, slot_send_edge[first], FREED_READY_EDGES));
+      highs = list_add(highs, high - accepted);
+      if (high != accepted + PASS_READY_EDGES) begin
+        fail($sformatf("gb_ready is first sampled high again at edge %0d after carrier 2's first beat is accepted behind carrier 3's waiting last beat at edge %0d, not at %0d",
+                       high, accepted, accepted + PASS_READY_EDGES));
       end
 
-      // the other held beats, carrier 2's slot and the four tables
+      // the held beats, carrier 2's slot and the four tables
+      wait_held_send(first, n[first]);
       wait_held_send(other, n[other]);
       wait_held_send(3, n[3]);
       foreach (held[j]) sends = list_add(sends, slot_send_edge[held[j]] - released[held[j]]);
@@ -3825,8 +3847,8 @@ module clie_tb;
     end
     drain(8000);
     check_owed();
-    $display("carriers 0 and 1 held, carrier 3's last beat waiting for an entry: gb_ready high %s edges after the first held beat left, against 1 to %0d; held beats sent %s edges after their releases (carriers 0, 1 and 3 by round); tables of carriers 0, 1, 3 and 2 %s edges after the last send or beat, against %0d; beats sent in order: %s",
-             highs, FREED_READY_EDGES, sends, tables, table_limit(), sent_figures());
+    $display("carriers 0 and 1 held, carrier 3's last beat waiting at the head: carrier 2's first beat sent %s edges after its acceptance behind it and gb_ready high again after %s, against %0d and %0d; held beats sent %s edges after their releases (carriers 0, 1 and 3 by round); tables of carriers 0, 1, 3 and 2 %s edges after the last send or beat, against %0d; beats sent in order: %s",
+             passes, highs, PASS_SEND_EDGES, PASS_READY_EDGES, sends, tables, table_limit(), sent_figures());
   endtask
 
   // pwr_rst_n[0] first sampled low 4 edges after pwr_iso[0] and both released together
