@@ -129,3 +129,6 @@ R12,clie_part,ECO again,88ffe85 (R11's routed partition by its stage keys),1,720
 R12,clie_part,sign-off,559ad81 (R12's partition),1,72096,,12238,63,4.0,,1.8,,,"SIGNOFF PASS clie_part: 27 passed; setup +4.0 ps SS, hold +1.8 ps FF, 42.68 mW; --record"
 R12,clie_top,layout,b34c2c1 (make signoff),1,32681,,7944,75,-18.0,-484.3,-8.8,,0,"placement -96.8 ps, clock tree -152.6 ps, global route -21.1 ps, ECO -38.2 -> -18.0 ps setup and -11.5 -> -8.8 ps hold (flow extraction); 3 h 44 min at 10 threads"
 R12,clie_top,sign-off,b34c2c1,1,32681,,7944,75,-17.1,-466.9,-11.2,,,"SIGNOFF FAIL clie_top: slack (input-port paths), electrical (30 slew pins up to 329.3 ps), ir (VDD 2.00%); routing, LVS and parasitics pass; flat timing fails (-16.4 ps setup, -11.6 ps hold); --record"
+R13,clie_top,layout,540ec79 and a5af5fd (partition of R12 by its stage keys),1,33041,,7944,75,-131.5,-12586.9,-17.3,,0,"placement -87.6 ps, clock tree -164.8 ps, global route -29.5 ps, detailed route -132.0 ps (u_pwr/part_rst_n[4] into carrier 4's IRC), ECO -132.0 -> -131.5 ps setup and -28.4 -> -17.3 ps hold, 125 -> 4 pins over a limit (flow extraction); see runs/R13-main-signoff.rst"
+R13,clie_part,sign-off,2dd9b34 (make signoff; the layout of R12),1,72096,,12238,63,4.0,,1.8,,,"SIGNOFF PASS clie_part: 27 passed; 42.68 mW; --record"
+R13,clie_top,sign-off,2dd9b34 (signoff run beside make signoff; not --record),1,33041,,7944,75,-131.5,-12590,-20.7,,,"SIGNOFF FAIL clie_top: slack, electrical (4 slew pins up to 371.2 ps), clocks (port skew at TT and FF), plus ir, levels and record on stale rows and reports; drop VDD 1.57%; 400.3 mW; DRC, routing, LVS pass"

@@ -1,5 +1,5 @@
 name,figure,value
-clie_part,bench_guard_beats_per_kcycle,877
+clie_part,bench_guard_beats_per_kcycle,876
 clie_part,bench_lanes,1
 clie_part,bench_peak_end_ns,7253
 clie_part,bench_peak_start_ns,6921

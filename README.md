@@ -14,22 +14,20 @@ edges, the two 256x64 accumulation banks at the north end of the centre column, 
 
 ## Status
 
-Main is not signed off. Since run R10 (`runs/R10-main-signoff.rst`, a `make signoff` of main at 8c3d567) the RTL
-has changed: the partition returns its credits as a count, and the top's guard ingress keeps a beat that waits for
-a credit across an isolation out of the shared skid buffer (commits 0a69220 and 82ab850, below). Run R11
-(`runs/R11-main-layout.rst`) laid out the new partition, whose sign-off run fails on one setup path only, scan_in[2]
-into the count's first flop at -9.5 ps (SS), listed in `signoff/pending`. The flow had read that path as met,
-because it gave chain inputs twelve cycles; the ECO now gives a scan_in port's path into its chain one cycle, as
-sign-off does (commit dab89de). R11's second partition ECO with it read +4.3 ps there, but left 42 pins of one
-145-load net over the slew limit (up to 340.5 ps at SS, flow extraction) and has no sign-off run. The new top's
-layout stopped in its global-route stage, where repair_design met GRT-0183 (heap underflow in the global router)
-on a net that it had made, so the top has no routed layout of main's RTL; the top now repairs there on placement
-parasitics with the router opened first, which probe runs on R11's database passed (commit 0db015e). Its last sign-off figures are R10's, of the older RTL: setup
--3.1 ps at SS on five input-port paths and one ECO net without a wire (routing, LVS and parasitics fail), hold met,
-every rail's drop within 1.8% (VDD 1.78%). That net was the only one of R10's ECO database without a guide after
-incremental global routing; the ECO now gives such nets guides (commit 33b484d), which no run has used yet. Main
-carries the RTL mends below, and the partition's sign-off counts every SRAM at the specification's power (commit
-fd54f0b).
+Main is not signed off. Run R13 (`runs/R13-main-signoff.rst`) laid out the top of commit 2dd9b34, in which a beat
+of another carrier passes a beat that waits for a credit in the guard ingress (commit 540ec79, below), and ran
+`make signoff` on it with the partition of run R12. The partition signs off (SIGNOFF PASS clie_part: setup +4.0 ps
+at SS, hold +1.8 ps at FF, 42.68 mW). The top does not: setup -131.5 ps at SS on 245 endpoints, worst
+u_pwr/part_rst_n[4] into carrier 4's IRC beat registers, where detailed routing left a long wire that the ECO's
+master swaps cannot shorten (global routing had read -29.5 ps); hold -17.2 ps at FF in func and -20.7 ps in shift
+on input-port paths (pwr_rst_n[6]); four pins over the slew limit (up to 371.2 ps); and port-register skew over
+40.69 ps at TT and FF (up to 53.4 ps). The top's drop is within 1.8% on every rail (VDD 1.57%), where R12 missed
+it. Every other design check of the top passes, DRC, routing, LVS and parasitics among them (its levels and record
+checks failed on a stale partition report in the build and on R12's recorded figures, as the run record explains),
+and every miss stands in `signoff/pending` with its figure and cause. The top's sign-off figures come from the same
+`signoff run` command on the same layout with an --out of its own, started beside the partition's run so that it
+ended within the session; the release's own run of the top was stopped (the run record, section What ran). The
+top's ECO scripts are part of the flow, and no ECO or metal-change script outside it is kept.
 
 Release 1.1 is commit 5d8d9b4 (branch `release-1.1`, tag `v1.1`), signed off at both levels in run R7
 (`runs/R7-main-signoff.rst`), in the build folder of runs R4 to R6 rather than from a fresh clone. It has the
@@ -39,7 +37,7 @@ for up to 4,096 edges. Its drop check counts the SRAMs at their models' power al
 Release 1.0 (commit c291c11, run R2: `clie_part` SIGNOFF PASS, `clie_top` SIGNOFF FAIL) stays on its branch and
 tag.
 
-Still open or listed: the top's setup and open net above; sign-off's DRC judges a sample of the top's
+Still open or listed: the top's misses above; sign-off's DRC judges a sample of the top's
 windows (R7: 702 of 3,510); the top's own Liberty views keep nominal scalar checks (the integration notes,
 section Hand-off views); three mutants survive without a test, with their reasons (runs B1 and B2; run R9: decay_fit.v:308 at the top, sram_256x64.v:35 and cov_flush.v:123 in the partition); the
 SRAMs' timing rests on typical-only models (the plan, section SRAM power in sign-off); and at three lanes the
@@ -59,7 +57,7 @@ rails are fed from one side (R9's worst path, u_part4/rst_n at -15.2 ps, and its
 plan, section Clock tree and port budgets). Flat timing counts the top's port budgets from the reference
 registers that the top's own run chooses, and `make flat-timing` fails on a negative slack.
 
-The RTL was frozen at commit 824a843. Six changes have gone in since, each for a report line. Release 1.0
+The RTL was frozen at commit 824a843. Seven changes have gone in since, each for a report line. Release 1.0
 holds the first, release 1.1 the first three:
 
 - Commit a8a1af6, a reset tree. The top's sign-off run of R1 gave setup -134.9 ps at SS from u_pwr/core_reset_n,
@@ -95,45 +93,53 @@ holds the first, release 1.1 the first three:
 - Commit 64c40df, for the line "setup -3.1 ps at SS, gb_tag[1] to u_ingress/head_align" of run R10: the skid
   buffer takes a beat's align flag by an indexed select of the pending flags, three mux levels from the pins in
   place of eight levels.
+- Commit 540ec79, a beat of another carrier passes a beat that waits for a credit, for the lines "carrier 2's
+  table 2,089 to 2,091 edges after its last beat at one lane (limit 1,864)" with both held entries taken and
+  "1,990 edges ... 838 edges" behind a slot boundary at fewer than 10 groups a lane. A forwarded beat without a
+  credit stalled the head of the shared two-beat skid buffer, so a beat of another carrier accepted behind it
+  waited for the first carrier's credits. The spare entry now leaves ahead of a stalled head once it is decided,
+  its carrier differs from the head's and from the held beats', and its carrier has a credit. Beats of one carrier
+  stay in order. The interface, sections Guard bus and Isolation, and the plan, sections Credits across an
+  isolation and Slot boundaries, state the behaviour. The top gains 360 cells in synthesis.
 
-![clie_top after routing](doc/img/clie_top_routed_R9.png)
+![clie_top after routing](doc/img/clie_top_routed_R13.png)
 
-The routed top of run R9, main at 8a83997 (cells shown): eight partitions in two rows about the spine, the guard
-ingress in the west strip and the IRC ports in the east strip. The picture of release 1.1's top (run R7) is
-doc/img/clie_top_routed_R7.png.
+The routed top of run R13, main at 2dd9b34 (cells shown): eight partitions in two rows about the spine, the guard
+ingress in the west strip and the IRC ports in the east strip. The pictures of run R9 and of release 1.1's top
+(run R7) are doc/img/clie_top_routed_R9.png and doc/img/clie_top_routed_R7.png.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| guard beats per 1,000 cycles | at least 800 | 877 (slot ends spread over the carriers) | bench workload run, commit b16b4b5 |
-| read latency (cycles) | at most 7 | 7 (a spine register on each request leg) | bench workload run, commit b16b4b5 |
-| refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run, commit b16b4b5 |
-| table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run, commit b16b4b5 |
+| guard beats per 1,000 cycles | at least 800 | 876 (slot ends spread over the carriers; 877 before the passing spare beat) | bench workload run in R13's sign-off, commit 2dd9b34 |
+| read latency (cycles) | at most 7 | 7 (a spine register on each request leg) | bench workload run in R13's sign-off |
+| refresh cycles x lanes | at most 1,728 | 1,728 x 1 = 1,728 | bench workload run in R13's sign-off |
+| table latency less 1,728 / lanes (cycles) | at most 136 | 1,850 - 1,728 = 122 | bench workload run in R13's sign-off |
 | interpolation lanes | 1 to 3, nearest 27,000 cells | 1 | first synthesis, runs S1 and S2 |
-| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 71,747 (with the accumulator's reset; 71,525 in R2) | R7 (the synthesis of R4) |
-| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 28,929 with 7,364 flops (28,617 and 7,276 in release 1.1, run R7) | R9 |
-| line and branch coverage | at least 90% each | 99.42% and 98.27% (part), 99.59% and 98.74% (top) | R9 |
-| `clie_part` setup slack at SS, sign-off | met | +8.6 ps (R3 +7.1 ps, R2 +1.9 ps) | R9 (as R4 to R7) |
-| `clie_part` hold slack, sign-off | met | +2.7 ps at FF | R9 (as R4 to R7) |
-| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.36% (2.49 mV), VSS 0.33% (2.31 mV), every SRAM with the specification's figure added to its model's power (the same figures as R7 without it; `doc/img/clie_part_ir_*_8a83997.png`) | R9 |
-| `clie_part` power in the workload's peak window | | 42.58 mW, of it 17.36 mW in the SRAMs (12.4 mW added by sign-off's macro_mw; 30.18 mW in R7) | R9 |
-| `clie_part` port-register skew | within 40 ps of the mean | 20.4 ps | R9 |
-| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.7%, 1.600 at placement; 62.4% final | R9 (`make slvt-share`) |
-| SLVT share | at most 35% of cells | 22.0% of cells, 21.5% of cell area (chip: eight partitions and the top, final netlists); 25.2% of the top's cells | R9, R10 (`make slvt-share`) |
-| `clie_top` placed setup slack at SS | no worse than -41 ps | -85.6 ps (missed; carrier 6's IRC capture mask from u_pwr's pin registers; R5's placement, used by R7, +0.3 ps) | R9 |
-| `clie_top` setup and hold slack, sign-off | met | setup -3.1 ps at SS (5 endpoints: gb_tag[1] into u_ingress/head_align, four scan_in pins into their stage registers; missed, listed in `signoff/pending`); hold +0.3 ps at FF in func and in shift (met; R9: setup -15.2 ps, hold -1.0 ps, shift hold -4.5 ps; release 1.1, run R7: setup +1.8 ps, hold +5.1 ps, shift hold +2.3 ps) | R10 |
-| `clie_top` port-register skew | within 40.7 ps of the mean | 27.2 ps at SS, 29.5 ps at TT, 37.5 ps at FF, none outside (R9 27.2, 28.5, 37.1 ps; R7 22.3, 30.0, 37.5 ps) | R10 |
-| `clie_top` static IR drop | at most 1.8% | VDD 1.78% (12.4 mV, carrier 6's IRC registers in the south edge row under u_part7; R9 2.01% at east-edge clock buffers, which R10's ECO moved), VDD_CLI 1.59% (11.1 mV), VSS 1.70% (11.9 mV), each partition at the 42.58 mW of its own run (met); with the partition's own drop every net stays within the specification's 3% at 1.25 x peak (the plan, section Drop of runs R9 and R10; `doc/img/clie_top_ir_*_8c3d567.png`) | R10 |
-| `clie_top` power in the workload's peak window | | 396.5 mW: the top's own cells 55.9 mW and each partition at the 42.58 mW of its own run (R7: 297.0 mW) | R10 (as R9) |
-| `clie_top` routing and DRC | clean | the ECO's route without a marker, but one net of the ECO without a wire (u_pwr/eco_hold_net29039; routing, LVS and parasitics fail, listed in `signoff/pending`; a trial mend, run T52, left another such net and was dropped); DRC passes (the deck on 702 of the die's 3,510 windows; 395,393 markers in the stock rules that stock blocks break too are not judged) | R10 |
-| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes (650 edges, none unknown, the IRC responses read from edge 21 as the interface allows), clamp trace 1,280 of 1,280 clamp inputs; each check's bad case fails | R10 |
-| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -3.3 ps (TNS -13.6 ps), hold +23.7 ps; SS shift hold +23.7 ps; FF func setup +127.9 ps, hold +0.3 ps; FF shift hold +0.4 ps (setup missed on the paths that the top's sign-off names; R9: -18.2 ps setup, -1.7 and -4.5 ps hold; release 1.1, run R7: +1.8, +10.0, +23.7, +158.3, +1.8 and +1.4 ps) | `make flat-timing` in R10 |
-| slew, sign-off | at most 320 ps | top: none over at any corner, worst 307.8 ps at SS (place19655/A); partition: within at every corner, worst 294.1 ps at FF | R10 |
-| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R9 (as R2) |
+| `clie_part` cells after synthesis | at most 81,000 (1.5 x the 54,000 ceiling) | 72,096 with 12,238 flops (with the credit count) | R11 (the synthesis of R12 and R13) |
+| `clie_top` cells after synthesis | at most 39,000 (1.5 x the 26,000 ceiling) | 33,041 with 7,944 flops (R12 32,681; 28,617 and 7,276 in release 1.1, run R7) | R13 |
+| line and branch coverage | at least 90% each | 99.42% and 98.27% (part), 99.59% and 98.49% (top) | R13 |
+| `clie_part` setup slack at SS, sign-off | met | +4.0 ps (R11 -9.5 ps, before the ECO timed scan_in ports in one cycle) | R13 (the layout of R12) |
+| `clie_part` hold slack, sign-off | met | +1.8 ps at FF | R13 (the layout of R12) |
+| `clie_part` static IR drop | at most 0.6% | VDD_CLI 0.34% (2.39 mV), VSS 0.26% (1.84 mV), every SRAM with the specification's figure added to its model's power (`doc/img/clie_part_ir_*_2dd9b34.png`) | R13 |
+| `clie_part` power in the workload's peak window | | 42.68 mW, of it 17.37 mW in the SRAMs (R9 42.58 mW) | R13 |
+| `clie_part` port-register skew | within 40 ps of the mean | 25.1 ps | R13 |
+| `clie_part` utilization, aspect | 56% +/- 2, 1.6 | 57.8%, 1.600 at placement; 62.3% final | R13 (`make slvt-share`) |
+| SLVT share | at most 35% of cells | 22.7% of cells, 22.1% of cell area (chip: eight partitions and the top, final netlists); 25.1% of the top's cells | R13 (`make slvt-share`) |
+| `clie_top` placed setup slack at SS | no worse than -41 ps | -87.6 ps (missed; R12 -96.8 ps, R9 -85.6 ps) | R13 |
+| `clie_top` setup and hold slack, sign-off | met | setup -131.5 ps at SS on 245 endpoints (u_pwr/part_rst_n[4] into carrier 4's IRC beat registers, a long wire left by detailed routing), hold -17.2 ps at FF in func and -20.7 ps in shift (input ports, pwr_rst_n[6]); missed, listed in `signoff/pending` (R12: -17.1 ps, -8.2 ps, -11.2 ps; R10: -3.1 ps, +0.3 ps) | R13 |
+| `clie_top` port-register skew | within 40.7 ps of the mean | within at SS; 42.5 ps at TT (1 of 1,814 registers) and 53.4 ps at FF (30), u_pwr/iso_hold_reg[5] (missed, listed in `signoff/pending`; R10 27.2, 29.5 and 37.5 ps) | R13 |
+| `clie_top` static IR drop | at most 1.8% | VDD 1.57% (11.0 mV), VDD_CLI 1.60% (11.2 mV), VSS 1.71% (11.9 mV), each partition at the 42.68 mW of its own run (met; R12 VDD 2.00% at a clock buffer on the south edge; `doc/img/clie_top_ir_*_2dd9b34.png`) | R13 |
+| `clie_top` power in the workload's peak window | | 400.3 mW, each partition at the 42.68 mW of its own run (R12 399.3 mW, R10 396.5 mW) | R13 |
+| `clie_top` routing and DRC | clean | every net wired, routing, LVS and parasitics pass; DRC passes (the deck on 702 of the die's 3,510 windows; 394,426 markers in the stock rules that stock blocks break too are not judged) | R13 |
+| scan shift, four-state power-up, clamp trace | see the requirements | partition: 4 of 4 chains pass, power-up passes; top: 36 of 36 chains pass, power-up passes (650 edges, none unknown), clamp trace 1,296 of 1,296 clamp inputs; each check's bad case fails | R13 |
+| flat timing (both netlists, each copy's parasitics, flow extraction) | see the requirements | SS func setup -131.5 ps (TNS -12,243.1 ps), hold +12.2 ps; SS shift hold +7.8 ps; FF func setup +117.3 ps, hold -17.9 ps; FF shift hold -20.9 ps (missed on the paths that the top's sign-off names; R12: -16.4, -9.2 and -11.6 ps) | `make flat-timing` in R13 |
+| slew, sign-off | at most 320 ps | top: 4 pins over at SS, 3 at TT, 1 at FF, worst 371.2 ps at SS (place17254/A; missed, listed in `signoff/pending`); partition: within at every corner | R13 |
+| die area | `clie_part` at most 32,100 um2, `clie_top` at most 360,000 um2 | 31,216.8 um2 (139.680 x 223.488 um) and 344,866.8 um2 (644.688 x 534.936 um) (met; the goals check passes at both levels) | R13 (as R2) |
 | partition views against flat timing, rd_req pins | within a few ps on every copy | setup at SS within 2.7 ps, hold at FF within 1.0 ps (R1's views: up to 111.3 ps optimistic) | `make boundary-check` on R1's netlists, run V1 |
-| boundary cells (clamp gates) | | 1,280 (160 a partition), 158.66 um2, 2.45% of the top's logic cell area | `make upf-check` in R9 |
-| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,632 of 98,632 state cells unknown at power-up, then the workload passes with 877 beats per 1,000 cycles, read latency 7, table latency 1,850 (met, as R7 and R9); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R10, 75 minutes |
-| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again (met; R1's final netlist: 8,430 output bits unknown) | `make four-state-part` in R9 |
-| isolation alone just before a slot boundary, and a beat waiting for a credit across an isolation | no beat lost; every table within the table latency | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table, the bus held at most 106 edges (at a blind slot's boundary); with carrier 0's beat waiting for a credit when its 60-edge isolation begins, carrier 2's table 1,785 to 1,787 edges after its last beat at one lane (limit 1,864) and 633 to 635 at three (limit 712), gb_ready low for 3 to 5 edges (commit 2f15307: 2,298 to 2,300 and 1,146 to 1,148 edges, gb_ready low for 516 to 518) | `make bench-iso-release` and `make bench-lanes1`, `make bench-lanes3` (iso_lost_credits) at commit f8ba6c4 |
+| boundary cells (clamp gates) | | 1,296 (162 a partition), 150.79 um2, 2.14% of the top's logic cell area | `make upf-check` in R13 |
+| four-state power cycle of VDD_CLI, then the workload | clamps hold while off; the workload passes after power-up | clamps hold on 184 of 184 cycles, 98,648 of 98,648 state cells unknown at power-up, then the workload passes with 876 beats per 1,000 cycles, read latency 7, table latency 1,850 (met); the open-clamp and broken-output cases fail as they should | `make power-cycle-top` in R13, 73 minutes |
+| four-state workload of the partition netlist alone | no output unknown or unlike the RTL, no state cell unknown again once known | 0 unknown and 0 wrong on 11,593 edges, no state cell unknown again after edge 45 (met) | `make four-state-part` in R13 |
+| isolation alone just before a slot boundary, a beat waiting for a credit across an isolation, and other carriers' tables behind a waiting beat | no beat lost; every table within the table latency | none lost: the 16 isolations of run B2 and 48 more of 1 to 400 edges, released with 1 to 24 beats of their slot to come, each followed by a slot that gives its table, the bus held at most 106 edges (at a blind slot's boundary); with carrier 0's beat waiting for a credit when its 60-edge isolation begins, carrier 2's table 1,783 edges after its last beat at one lane (limit 1,864) and 631 at three (limit 712); with both held entries taken by carrier 1 (held_entries_taken), behind carrier 0's slot boundary at four groups (boundary_hold), and at the source's rate with carrier 0 at four groups (boundary_rate), every other carrier's table at most 1,805 edges after its last beat at one lane and 653 at three, gb_ready low for 2 edges behind a waiting beat (commit 559ad81: carrier 2 at 2,089 to 2,091 and 937 to 939 edges, 1,991 and 839; carrier 1 at 1,959 and 807) | `make bench-iso-release`, `make bench-bad` and `make bench-lanes1`, `make bench-lanes3` (11 tests each) at commit 2dd9b34 |
 
 ## Tools
 
@@ -146,7 +152,7 @@ library.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`), isolation sweep (`make bench-iso-release`) and reset, skid-buffer, credit and held-beat tests at one and three lanes (`make bench-lanes1`, `make bench-lanes3`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
+| `make test` | the continuous-integration checks (what `.ci/run` calls): model self-check, vectors regenerated and compared, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the bench's bad cases (`make bench-bad`), isolation sweep (`make bench-iso-release`) and reset, skid-buffer, credit, held-beat and passing-beat tests at one and three lanes (`make bench-lanes1`, `make bench-lanes3`), the flow through placement and scan stitching of `clie_part` and synthesis of `clie_top`, the floorplan and chain check (and its failure on a bad outline and on a bad chain report), and `signoff run --early` at both levels |
 | `make cases` | regenerates the test vectors in `tests/cases` from the reference model |
 | `make -f flow/flow.mk place-part` | synthesis, floorplan, scan flop swap, power grid and placement of `clie_part` |
 | `make -f flow/flow.mk views-part` | the partition on to scan stitching, clock tree, global and detailed routing, the ECO on the routed database, GDS and its timing views |
